@@ -1,0 +1,659 @@
+=====================================
+Baltrum-MLR interface specification
+=====================================
+
+Baltrum-MLR receives packets from four external 2.4 GHz radios, one demodulation lane each, and hands them to a host over an SPI target port. This page specifies what is seen at the pins and in the registers and memories, fully enough to verify the chip from. Terms follow the Bluetooth Core Specification where a field has the same meaning there, but where this page defines a bit order, polynomial or seed, this page is the reference.
+
+Pins
+====
+
+Every signal pin goes through a pad. Times are at the pins, at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - dir
+     - side
+     - function
+   * - ``clk``
+     - in
+     - south (westmost)
+     - 120 MHz core clock; 20 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - west
+     - chip reset, low active, asynchronous assertion
+   * - ``test_mode``
+     - in
+     - west
+     - test mode (scan, pin-started BIST); low in operation
+   * - ``scan_en``
+     - in
+     - west
+     - scan shift enable; only acts while ``test_mode`` is high
+   * - ``bist_start``
+     - in
+     - west
+     - a rising edge starts memory BIST while ``test_mode`` is high
+   * - ``bist_done``
+     - out
+     - west
+     - high once BIST has ended, until the next start or ``rst_n``
+   * - ``host_irq``
+     - out
+     - west
+     - level interrupt; in test mode the BIST fail flag
+   * - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
+     - in
+     - south
+     - SPI mode 0 target, up to 25 MHz
+   * - ``spi_miso``
+     - out
+     - south
+     - SPI data out, changes at the falling edge of ``spi_sck``
+   * - ``rf0_d[5:0]`` .. ``rf3_d[5:0]``
+     - in
+     - north (0, 1), east (2, 3)
+     - radio sample words, two's complement
+   * - ``rf_clk``
+     - out
+     - north
+     - 24 MHz sample word clock, shared by the four radios
+   * - ``rf_iq``
+     - out
+     - north
+     - high while the radios should present the I word
+   * - ``rctl_clk``, ``rctl_data``, ``rctl_le``
+     - out
+     - east
+     - 12 MHz radio control bus, shared by the four radios
+
+In scan shift (``test_mode`` and ``scan_en`` high) ``rf0_d[5:0]`` carry the six scan inputs, and ``rf_iq``, ``rctl_data``, ``rctl_le``, ``host_irq``, ``bist_done`` and ``spi_miso`` carry scan outputs 0 to 5.
+
+Clocks and the core frame
+=========================
+
+All core logic runs on ``clk``. A free-running phase counter divides ``clk`` by ten into the core frame, phases 0 to 9, which starts at phase 0 when ``rst_n`` is released. The forwarded clocks and strobes are registered outputs of that counter:
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - high in phases
+     - notes
+   * - ``rf_clk``
+     - 0, 1, 5, 6
+     - rises entering phases 0 and 5 (clk divided by 5, 40% duty)
+   * - ``rf_iq``
+     - 7, 8, 9, 0, 1
+     - changes with the falling edge of ``rf_clk``
+   * - ``rctl_clk``
+     - 0 to 4
+     - clk divided by 10
+
+A radio samples ``rf_iq`` at each rising edge of ``rf_clk`` and drives the I word (``rf_iq`` was high) or the Q word 2 to 12 ns after that edge, holding it until at least 2 ns after the next rising edge. The core captures the word at the fourth ``clk`` edge after the ``rf_clk`` edge, so the I word is taken entering phase 4 and the Q word entering phase 9. One complex sample per radio thus arrives every ten cycles (12 MS/s).
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - source
+     - what it clears
+   * - chip reset
+     - ``rst_n`` low, released through a two-stage synchronizer on ``clk``
+     - everything, the registers below to their reset values and the SPI holding registers
+   * - SPI frame reset
+     - ``spi_cs_n`` high
+     - the SPI bit counter and shift register only
+   * - soft reset
+     - ``CTRL.soft_reset``, set by ``rst_n``
+     - the lanes, slot scheduler, context manager and channel-quality unit, with their registers; the SPI target, host registers, interrupt logic and BIST stay up
+
+After ``rst_n`` rises, ``spi_cs_n`` must be seen high by the core for three ``clk`` cycles before a transfer is taken. A transfer whose ``spi_cs_n`` fell earlier, or that was under way when ``rst_n`` fell, is refused whole: it makes no access, and ``spi_miso`` stays low. The next transfer after ``spi_cs_n`` has risen again is taken normally.
+
+A unit in soft reset accepts nothing. A lane under soft reset takes no radio samples (its counters do not move), and the SPI target refuses every register and memory access to the units in soft reset, with the status given under `Refused accesses`_. ``CTRL.soft_reset`` reads 1 after ``rst_n``, so the host releases the datapath after setting it up. A lane accepts the first sample strobe after the release, and a register access that reaches the core in the first cycle after the release is taken.
+
+SPI transfers
+=============
+
+The target uses SPI mode 0: ``spi_mosi`` is sampled at the rising edge of ``spi_sck`` and ``spi_miso`` changes at the falling edge, most significant bit first. Each transfer starts with ``spi_cs_n`` falling and ends with it rising. ``spi_cs_n`` must stay high for at least 80 ns between transfers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - write transfer
+     - read transfer
+   * - 0
+     - ``0`` then address bits 14 to 8
+     - ``1`` then address bits 14 to 8
+   * - 1
+     - address bits 7 to 0
+     - address bits 7 to 0
+   * - 2
+     - data word, 32 bits
+     - dummy byte, ``spi_miso`` low
+   * - then
+     - further data words
+     - data words, 32 bits each
+
+Addresses count 32-bit words. After each word the address increments by one, so a long transfer streams consecutive words. A read prefetches the next word while the current one is shifted out. A write is carried out once its 32nd bit has been taken, even if ``spi_cs_n`` rises 2 ns after that edge. A word that was cut short by ``spi_cs_n`` is discarded and writes nothing. During the command, address and dummy bytes ``spi_miso`` is low.
+
+Writes need no acknowledge: the core completes each write within 1.28 us, before the next word can arrive. A read's access is complete before the dummy byte ends.
+
+Refused accesses
+----------------
+
+A refused read returns the status word below in place of data. A refused write changes nothing, and sets ``STATUS.refused_write``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - read value
+     - cause
+   * - ``0xBAD00001``
+     - the unit behind the address is in soft reset
+   * - ``0xBAD00002``
+     - a memory address while BIST runs, up to and including the cycle in which BIST ends
+   * - ``0xBAD00003``
+     - an unmapped address
+
+Address map
+===========
+
+.. list-table::
+   :header-rows: 1
+
+   * - word address
+     - contents
+     - in soft reset
+   * - ``0x0000``-``0x001F``
+     - host registers
+     - taken
+   * - ``0x0020``-``0x002F``
+     - schedule entries 0 to 15
+     - refused
+   * - ``0x0030``-``0x003F``
+     - slot and channel-quality registers
+     - refused
+   * - ``0x0040``-``0x007F``
+     - lane registers, 16 words per lane
+     - refused
+   * - ``0x0800`` + 512 x lane
+     - packet buffer of lane 0 to 3 (512 words)
+     - refused
+   * - ``0x1000``-``0x13FF``
+     - channel statistics (512 x 64 bits)
+     - refused
+   * - ``0x1400``-``0x147F``
+     - hop maps (64 x 64 bits)
+     - refused
+   * - ``0x1480``-``0x14FF``
+     - link contexts (64 x 64 bits)
+     - refused
+
+A 64-bit memory word *n* appears as two 32-bit words: address base + 2 *n* holds bits 31 to 0, base + 2 *n* + 1 bits 63 to 32. A write of the low half is held in the chip, and the write of the high half writes all 64 bits, so the host writes the low half first. Each read reads the memory afresh.
+
+Host registers
+==============
+
+Unlisted bits read 0 and ignore writes. W1C bits clear where a 1 is written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - reset
+   * - ``0x00``
+     - ``ID``
+     - read only, ``0xBA170001``
+     - 
+   * - ``0x01``
+     - ``CTRL``
+     - [0] ``soft_reset``, [1] ``sched_enable``, [2] ``sched_repeat``, [7:4] ``lane_enable``, [8] ``clear_counters`` (write 1, reads 0)
+     - ``0x00000001``
+   * - ``0x02``
+     - ``STATUS``
+     - [0] ``refused_write`` W1C, [1] ``refused_read`` W1C, [2] ``commit_refused`` W1C, [8] ``soft_reset_active``, [9] ``bist_running``, [10] ``bist_done``, [11] ``bist_fail``
+     - 0
+   * - ``0x03``
+     - ``IRQ_STATUS``
+     - W1C: [3:0] packet ready per lane, [7:4] packet dropped per lane, [8] rebuild ready, [9] rebuild failed, [10] schedule underrun, [11] BIST done
+     - 0
+   * - ``0x04``
+     - ``IRQ_ENABLE``
+     - [11:0], as ``IRQ_STATUS``
+     - 0
+   * - ``0x05``
+     - ``CYCLE``
+     - read only, free-running ``clk`` cycle count, 32 bits
+     - 0
+   * - ``0x06``
+     - ``BIST_CTRL``
+     - [0] ``start`` (write 1, reads 0), [1] ``invert_expect``
+     - 0
+   * - ``0x07``
+     - ``BIST_STATUS``
+     - read only: [0] running, [1] done, [2] fail, [9:3] fail per memory (pbuf0 to pbuf3, stats, hopmap, context), [31:16] refused starts
+     - 0
+
+``host_irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``. ``CTRL.clear_counters`` clears every lane counter (accepted, dropped, time stamps, packet counts). ``BIST_CTRL.invert_expect`` inverts the data that the BIST comparators expect, so that a run fails on good memories; it checks the fail path end to end.
+
+Slot and channel-quality registers
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - reset
+   * - ``0x20`` + e
+     - ``SCHED[e]``
+     - [5:0] radio 0 entry, [13:8] radio 1, [21:16] radio 2, [29:24] radio 3 (each: [5] valid, [4:0] link); [31] ready (set by every write, cleared when consumed)
+     - 0
+   * - ``0x30``
+     - ``SLOT_LEN``
+     - [17:0] slot length in cycles, 4,000 or more
+     - 75,000
+   * - ``0x31``
+     - ``RETUNE_LEAD``
+     - [15:0] cycles before the slot boundary at which the next entry is fetched
+     - 6,000
+   * - ``0x32``
+     - ``SLOT_NUMBER``
+     - [15:0] the current slot's number; writable while ``sched_enable`` is 0
+     - 0
+   * - ``0x33``
+     - ``SCHED_LEN``
+     - [4:0] entries in use, 1 to 16
+     - 16
+   * - ``0x34``
+     - ``UNDERRUNS``
+     - read only, [15:0] slots with no ready entry
+     - 0
+   * - ``0x35``
+     - ``SKIPS``
+     - read only, [7:0] per radio r at [8r+7:8r]: entries skipped because the lane was held
+     - 0
+   * - ``0x36``
+     - ``CQ_THRESH``
+     - [3:0] CRC failure threshold, [11:8] interference threshold
+     - ``0x0000_0404``
+   * - ``0x37``
+     - ``HOP_LOCK``
+     - write [4:0] link: lock its staging words; reads the 32 lock bits
+     - 0
+   * - ``0x38``
+     - ``HOP_CANCEL``
+     - write [4:0] link: release its lock
+     - 
+   * - ``0x39``
+     - ``HOP_COMMIT``
+     - write [4:0] link, [31:16] instant (a slot number)
+     - 
+   * - ``0x3A``
+     - ``REBUILD_READY``
+     - W1C bit per link: a rebuilt map waits in the link's staging words
+     - 0
+   * - ``0x3B``
+     - ``REBUILD_FAILED``
+     - W1C bit per link: a rebuild found too few good channels
+     - 0
+   * - ``0x3C``
+     - ``REBUILD_REQ``
+     - write [4:0] link: rebuild its map now
+     - 
+   * - ``0x3D``
+     - ``COMMIT_PENDING``
+     - read only, bit per link
+     - 0
+
+Lane registers
+--------------
+
+Lane *l* has 16 words at ``0x40 + 16 l``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - contents
+   * - 0
+     - ``ACCEPTED``
+     - samples accepted
+   * - 1
+     - ``DROPPED``
+     - samples dropped (the lane could not take them)
+   * - 2
+     - ``FIRST_STAMP``
+     - ``CYCLE`` at the first accepted sample since the counters were cleared
+   * - 3
+     - ``LAST_STAMP``
+     - ``CYCLE`` at the last accepted sample
+   * - 4
+     - ``SYNCS``
+     - sync words or access addresses found
+   * - 5
+     - ``PACKETS``
+     - packets written to the buffer
+   * - 6
+     - ``CRC_FAILS``
+     - packets whose CRC failed (written, flagged)
+   * - 7
+     - ``HEC_FAILS``
+     - Classic headers whose HEC failed (not written)
+   * - 8
+     - ``BUF_DROPS``
+     - packets dropped because both buffer halves were full
+   * - 9
+     - ``ABORTS``
+     - packets cut by a slot swap
+   * - 10, 11
+     - ``DESC[h]``
+     - descriptor of buffer half h: [31] full, [30] CRC good, [28:24] link, [23:21] mode, [20:14] channel, [13:10] type, [9:0] payload bytes
+   * - 12, 13
+     - ``HDR[h]``
+     - header of half h: [15:0] Classic payload header or LE PDU header, [18:16] LT_ADDR, [19] FLOW, [20] ARQN, [21] SEQN (Classic)
+   * - 14
+     - ``RELEASE``
+     - write [0] to free half 0, [1] to free half 1
+   * - 15
+     - ``LANE_STATE``
+     - read only: [4:0] link, [7:5] mode, [14:8] channel, [15] held, [16] in packet
+
+The counters are 32 bits and wrap.
+
+Memories
+========
+
+Link contexts
+-------------
+
+Two words per link, link *k* at words 2 *k* and 2 *k* + 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+     - owner
+   * - 0
+     - [63:61]
+     - mode: 0 off, 1 LE 1M, 2 LE 2M, 3 BR, 4 EDR 2 Mb/s, 5 EDR 3 Mb/s (6, 7 act as off)
+     - host
+   * - 0
+     - [60:37]
+     - CRC init (LE, 24 bits); Classic uses [44:37] as the UAP
+     - host
+   * - 0
+     - [36:20]
+     - kept as written
+     - host
+   * - 0
+     - [19:16]
+     - timing phase, 0 to 11
+     - loop state
+   * - 0
+     - [15:0]
+     - frequency integrator, two's complement
+     - loop state
+   * - 1
+     - [63:0]
+     - Classic sync word, or LE access address in [31:0]
+     - host
+
+At each swap the context manager writes back only the loop-state bits [19:0] of word 0, through the macro's bit mask, so host fields are never overwritten. A host write of word 0 of a link that is loaded in a lane also cancels that link's next save, so the written loop state is the one restored next.
+
+Hop maps
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - 0
+     - [63:0]
+     - channel map, bit c for channel c (1 = used)
+   * - 1
+     - [14:0]
+     - channel map, channels 64 to 78
+   * - 1
+     - [21:15]
+     - last unmapped channel (selection state)
+   * - 1
+     - [26:22]
+     - hop increment, 5 to 16
+   * - 1
+     - [27]
+     - LE link (37 data channels, else 79)
+   * - 1
+     - [37:28]
+     - Classic clock offset in slots
+
+Channel statistics and staging words
+------------------------------------
+
+Link *k* owns words 16 *k* to 16 *k* + 15. Words 0 to 9 hold one byte per channel, channel c in byte c mod 8 of word c / 8: bits [7:4] count CRC and HEC failures and bits [3:0] count slots with no sync found, both saturating at 15. Words 10 and 11 stage a rebuilt map in the layout of hop-map words 0 and 1 (map bits only, other bits 0). Words 12 to 15 are unused.
+
+Packet buffers
+--------------
+
+Each lane's buffer has two halves of 256 words: half 0 at words 0 to 255 and half 1 at 256 to 511. A packet's payload (without payload header and CRC) is stored from the half's first word, four bytes a word, the first received byte in bits [7:0].
+
+Slots and schedule
+==================
+
+When ``CTRL.sched_enable`` is set the slot timer runs. Each slot lasts ``SLOT_LEN`` cycles, and ``SLOT_NUMBER`` increments at each boundary. ``RETUNE_LEAD`` cycles before a boundary (the fetch point) the scheduler fetches entry ``(SLOT_NUMBER + 1) mod SCHED_LEN``:
+
+1. If the entry is not ready, the next slot is an underrun: every radio goes idle, ``UNDERRUNS`` counts it and ``IRQ_STATUS`` bit 10 is set. Otherwise the entry is consumed, and its ready bit is cleared unless ``CTRL.sched_repeat`` is set.
+2. Each lane's hold decision for the next slot is latched now: a lane that is inside a packet (sync found, packet not ended) is held. A held lane's radio entry is skipped and counted in ``SKIPS``, no control frame is sent for it, and its lane keeps its link at the boundary.
+3. For each radio with a valid entry and a free lane, the channel-quality unit first applies a committed hop map whose instant is the next slot, then selects the link's next channel and whitening seed.
+4. The radio controller sends one control frame per radio that is not held, radio 0 first.
+
+At the boundary the context manager saves the loop state of every free lane that had a link, then restores the next link of every free lane with a valid entry; a free lane with no valid entry goes idle. A packet that is still being received in a free lane at the boundary is cut and counted in ``ABORTS``. A schedule entry written in the same cycle as its fetch is fetched as it was before the write.
+
+A lane searches for its link's sync word or access address for the whole slot, and again after a packet has ended. A slot in which a lane with a link found no sync counts one interference on that link and channel.
+
+Radio control frames
+--------------------
+
+A frame is 16 bits, most significant first: [15:14] radio, [13] receive on, [12] LE channel numbering, [11:5] channel, [4:0] zero. ``rctl_le`` is high for the frame's 16 bits. ``rctl_data`` and ``rctl_le`` change at the falling edge of ``rctl_clk``, and the radios sample them at its rising edge. Frames are separated by at least two ``rctl_clk`` periods with ``rctl_le`` low. A radio whose next entry is not valid gets a frame with receive off.
+
+Channel selection
+-----------------
+
+For a link with *N* channels (79, or 37 for an LE link) and *U* used channels in its map, the next channel is found from the selection state: the unmapped channel is (last unmapped + hop increment) mod *N*, and it is stored back as the new last unmapped channel. If the map marks it used, it is the channel. Otherwise the channel is entry (unmapped mod *U*) of the list of used channels in ascending order. This is the LE channel selection algorithm 1, applied to Classic links as well in place of the Classic hop kernel.
+
+Whitening seeds
+---------------
+
+The whitening register is 7 bits, ``w[6:0]``. For each data bit in air order, the whitened bit is the data bit XOR ``w[6]``, and then ``w`` becomes ``{w[5:0], w[6]}`` with bit 4 also XORed with the old ``w[6]`` (polynomial x^7 + x^4 + 1). The seed is ``{1, channel[5:0]}`` for LE and ``{1, c[5:0]}`` for Classic, where c is the next slot's number plus the link's clock offset. The channel-quality unit computes the seed at the fetch point and hands it to the lane with the swap.
+
+Hop-map rebuild, lock and commit
+--------------------------------
+
+After each statistics update, a link whose updated channel reaches either threshold of ``CQ_THRESH`` is queued for a rebuild, as is a link written to ``REBUILD_REQ``. A rebuild marks a channel used when both its counts are below their thresholds. If fewer than 20 channels (2 for an LE link) would be used, the staging words are not written and ``REBUILD_FAILED`` is set. Otherwise the map is written to the staging words and ``REBUILD_READY`` is set with ``IRQ_STATUS`` bit 8.
+
+A locked link's staging words are never rewritten, and a rebuild queued for it waits until its lock is released. The host locks a link (``HOP_LOCK``) before it reads the staging words, negotiates the map with the peer, and writes ``HOP_COMMIT`` with the agreed instant. At the fetch point for the instant's slot the staging map is copied into the link's hop-map words 0 and 1 (map bits only, the selection state is kept), and the lock, ``REBUILD_READY`` and ``COMMIT_PENDING`` bits of the link are cleared. A commit of a link that is not locked is refused and sets ``STATUS.commit_refused``. ``HOP_CANCEL`` releases the lock and drops a pending commit.
+
+Air formats
+===========
+
+The radios deliver 12 complex samples per symbol at 1 Msym/s (LE 1M, BR and EDR) and 6 at 2 Msym/s (LE 2M). GFSK symbols are decided from the frequency, DPSK symbols from the phase change over one symbol. Bits are sent least significant first within each field unless this page says otherwise.
+
+LE 1M and LE 2M
+---------------
+
+Preamble (8 bits at 1M, 16 at 2M, alternating), access address (32 bits), PDU header (16 bits: type in [3:0], length in [15:8]), payload (length bytes, 0 to 255), CRC (24 bits). The CRC register ``c[23:0]`` starts at the link's CRC init; for each PDU bit d in air order, f = d XOR ``c[23]``, ``c`` shifts left by one and is XORed with ``0x00065B`` when f is 1. The CRC is sent ``c[23]`` first. The PDU and CRC are whitened with the channel's seed.
+
+BR and EDR (Classic)
+--------------------
+
+Access code: preamble (4 bits), sync word (64 bits, bit 0 first), trailer (4 bits). Then the header: LT_ADDR (3), TYPE (4), FLOW, ARQN, SEQN and HEC (8), 18 bits, whitened from the slot's seed and then sent three times each (rate 1/3). The HEC register ``h[7:0]`` starts at the UAP and takes the ten header bits with polynomial ``0xA7`` in the same way as the CRC; it is sent ``h[7]`` first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TYPE
+     - BR link (mode 3)
+     - EDR link (modes 4, 5)
+     - slots
+     - payload header
+     - most bytes
+   * - 0x3
+     - DM1
+     - DM1
+     - 1
+     - 1 byte
+     - 17
+   * - 0x4
+     - DH1
+     - 2-DH1
+     - 1
+     - 1 (BR), 2 (EDR) bytes
+     - 27, 54
+   * - 0x8
+     - 
+     - 3-DH1
+     - 1
+     - 2 bytes
+     - 83
+   * - 0xA
+     - DM3
+     - 2-DH3
+     - 3
+     - 2 bytes
+     - 121, 367
+   * - 0xB
+     - DH3
+     - 3-DH3
+     - 3
+     - 2 bytes
+     - 183, 552
+   * - 0xE
+     - DM5
+     - 2-DH5
+     - 5
+     - 2 bytes
+     - 224, 679
+   * - 0xF
+     - DH5
+     - 3-DH5
+     - 5
+     - 2 bytes
+     - 339, 1021
+
+A 1-byte payload header holds L_CH [1:0], FLOW [2] and LENGTH [7:3]; a 2-byte one L_CH [1:0], FLOW [2] and LENGTH [12:3]. The CRC-16 (polynomial ``0x1021``, register starting at ``{UAP, 0x00}``) covers payload header and payload and is sent ``c[15]`` first. Whitening runs on from the header through payload header, payload and CRC. Other TYPE codes, and a LENGTH above the type's most, end the packet as a CRC failure with nothing stored.
+
+DM packets carry payload header, payload and CRC in the (15,10) code: after whitening, each ten bits are followed by five parity bits, from a register ``p[4:0]`` that starts at 0 and takes each of the ten bits with polynomial ``0x15`` in the same way as the CRC, sent ``p[4]`` first. The last block is padded with zeros to ten bits. The receiver corrects one error per block.
+
+EDR packets (types other than 0x3 on an EDR link) switch after the header to DPSK: a guard of five symbol periods, a reference symbol and ten synchronization symbols, whose phase changes alternate +3 pi/4 and -3 pi/4, then payload header, payload and CRC as DPSK symbols, then two trailer symbols. pi/4-DQPSK (mode 4) carries two bits per symbol and 8DPSK (mode 5) three, mapped to the phase change as follows (first bit in air order on the left):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pi/4-DQPSK bits
+     - phase change
+     - 8DPSK bits
+     - phase change
+   * - 00
+     - +pi/4
+     - 000
+     - 0
+   * - 01
+     - +3 pi/4
+     - 001
+     - +pi/4
+   * - 11
+     - -3 pi/4
+     - 011
+     - +pi/2
+   * - 10
+     - -pi/4
+     - 010
+     - +3 pi/4
+   * - 
+     - 
+     - 110
+     - pi
+   * - 
+     - 
+     - 111
+     - -3 pi/4
+   * - 
+     - 
+     - 101
+     - -pi/2
+   * - 
+     - 
+     - 100
+     - -pi/4
+
+Signals received
+----------------
+
+The lanes decode GFSK with modulation index 0.28 to 0.35 (BR) and 0.45 to 0.55 (LE) and BT 0.5, and DPSK whose phase at each symbol centre is the ideal one, at amplitudes of 12 to 31 codes, with a carrier offset of up to +-75 kHz, a symbol-rate offset of up to +-50 ppm, and noise 20 dB or more below the signal. A sync word or access address is found with up to four (Classic) or two (LE) bit errors.
+
+Packets in the buffer
+=====================
+
+When a lane finds its link's sync word or access address it takes a free buffer half, lower half first. If both halves are full the packet is received but not stored, ``BUF_DROPS`` counts it and ``IRQ_STATUS`` bit 4 + lane is set. At the end of a stored packet the half's ``DESC`` and ``HDR`` are written, ``DESC.full`` is set and ``IRQ_STATUS`` bit lane is set. A Classic packet whose HEC fails stores nothing. The host reads the payload and frees the half through ``RELEASE``.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests
+     - outcome
+   * - packet buffer
+     - lane write and host read in one cycle
+     - the lane writes first; the host read is done in the next cycle and sees the written word
+   * - packet buffer
+     - lane write and host write
+     - the lane writes first, the host write follows; a host write into a half that the lane is filling is overwritten or not, the order is free
+   * - link contexts
+     - swap and host access
+     - the host access waits until the swap is done (at most 22 cycles)
+   * - link contexts
+     - host write of word 0 of a loaded link
+     - taken at once; that link's next save is cancelled
+   * - channel statistics
+     - statistics update and host read or write of the same word
+     - an update in progress completes first; the host read sees the updated word, and a host write lands after it
+   * - staging words
+     - rebuild and host read
+     - no rebuild writes a locked link's staging words
+   * - schedule
+     - host write and the fetch of that entry in one cycle
+     - the fetch sees the entry as it was
+   * - every memory
+     - BIST and host access
+     - host accesses are refused until the cycle after BIST ends
+   * - ``IRQ_STATUS``
+     - an event and a W1C of the same bit in one cycle
+     - the event wins and the bit stays set
+
+Memory BIST
+===========
+
+BIST runs March C- on all seven memories at once, about 5,200 cycles, and leaves every memory cleared. It starts on a rising edge of ``bist_start`` while ``test_mode`` is high, or on a write of ``BIST_CTRL.start`` while ``CTRL.soft_reset`` is set. Any other start is refused and counted in ``BIST_STATUS``. ``bist_done`` and ``STATUS.bist_done`` rise at the end, and ``BIST_STATUS`` holds the result. In test mode ``host_irq`` shows the fail flag.
+
+Throughput and its figures
+==========================
+
+Each lane accepts one complex sample every ten cycles with no stall across slot boundaries, so ``(LAST_STAMP - FIRST_STAMP) / (ACCEPTED - 1)`` is exactly 10 and ``DROPPED`` stays 0 in operation. The workload test prints these as ``FIGURE cycles_per_sample`` (worst lane) and ``FIGURE samples_dropped`` (sum over lanes).
