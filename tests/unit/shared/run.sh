@@ -1,0 +1,38 @@
+#!/bin/sh
+# Build and run the shared-unit tests; prints one line per test.
+set -eu
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=${OUT:-$root/build/unit_shared}
+model=${SRAM_MODEL:-$out/tb_sram_model.sv}
+tests=${TESTS:-"move cancel held underrun collide remap stats commit worst reset"}
+
+# The memories are behavioural until the wrappers land.
+if [ ! -f "$model" ]; then
+    echo "missing SRAM model $model" >&2
+    exit 1
+fi
+
+mkdir -p "$out"
+for unit in slot_scheduler context_manager channel_quality radio_ctrl; do
+    verilator --lint-only -Wall "$root/tests/unit/shared/lint.vlt" "$root/rtl/$unit.sv"
+done
+
+verilator --binary --timing -j 2 --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --top-module shared_units_tb -Mdir "$out/obj" -o shared_units_tb \
+    "$model" \
+    "$root/rtl/slot_scheduler.sv" "$root/rtl/context_manager.sv" \
+    "$root/rtl/channel_quality.sv" "$root/rtl/radio_ctrl.sv" \
+    "$root/tests/unit/shared/shared_units_tb.sv" > "$out/build.log"
+
+status=0
+for test in $tests; do
+    "$out/obj/shared_units_tb" "+test=$test" > "$out/$test.log" 2>&1 || true
+    if grep -q "^BENCH PASS" "$out/$test.log" && ! grep -q "%Error" "$out/$test.log"; then
+        echo "PASS $test"
+    else
+        echo "FAIL $test (see $out/$test.log)"
+        status=1
+    fi
+done
+exit $status
