@@ -261,11 +261,11 @@ Slot and channel-quality registers
      - 0
    * - ``0x30``
      - ``SLOT_LEN``
-     - [17:0] slot length in cycles, 4,000 or more
+     - [17:0] slot length in cycles; below 4,000 acts as 4,000; takes effect at the next boundary
      - 75,000
    * - ``0x31``
      - ``RETUNE_LEAD``
-     - [15:0] cycles before the slot boundary at which the next entry is fetched
+     - [15:0] cycles before the slot boundary at which the next entry is fetched, 2,000 or more; above ``SLOT_LEN`` - 33 acts as ``SLOT_LEN`` - 33; takes effect at the next boundary
      - 6,000
    * - ``0x32``
      - ``SLOT_NUMBER``
@@ -273,7 +273,7 @@ Slot and channel-quality registers
      - 0
    * - ``0x33``
      - ``SCHED_LEN``
-     - [4:0] entries in use, 1 to 16
+     - [4:0] entries in use, 1 to 16 (0 acts as 1, more as 16)
      - 16
    * - ``0x34``
      - ``UNDERRUNS``
@@ -370,7 +370,7 @@ Lane *l* has 16 words at ``0x40 + 16 l``.
      - ``LANE_STATE``
      - read only: [4:0] link, [7:5] mode, [14:8] channel, [15] held, [16] in packet
 
-The counters are 32 bits and wrap.
+The counters are 32 bits and wrap, as do ``UNDERRUNS`` and ``SKIPS``.
 
 Memories
 ========
@@ -445,7 +445,7 @@ Hop maps
 Channel statistics and staging words
 ------------------------------------
 
-Link *k* owns words 16 *k* to 16 *k* + 15. Words 0 to 9 hold one byte per channel, channel c in byte c mod 8 of word c / 8: bits [7:4] count CRC and HEC failures and bits [3:0] count slots with no sync found, both saturating at 15. Words 10 and 11 stage a rebuilt map in the layout of hop-map words 0 and 1 (map bits only, other bits 0). Words 12 to 15 are unused.
+Link *k* owns words 16 *k* to 16 *k* + 15. Words 0 to 9 hold one byte per channel, channel c in byte c mod 8 of word c / 8: bits [7:4] count CRC and HEC failures and bits [3:0] count slots with no sync found, both saturating at 15. Words 10 and 11 stage a rebuilt map in the layout of hop-map words 0 and 1 (map bits only, other bits 0). Word 12 bits [15:0] hold the instant of a pending commit (a host write there moves the instant), and words 13 to 15 are unused.
 
 Packet buffers
 --------------
@@ -486,7 +486,7 @@ Hop-map rebuild, lock and commit
 
 After each statistics update, a link whose updated channel reaches either threshold of ``CQ_THRESH`` is queued for a rebuild, as is a link written to ``REBUILD_REQ``. A rebuild marks a channel used when both its counts are below their thresholds. If fewer than 20 channels (2 for an LE link) would be used, the staging words are not written and ``REBUILD_FAILED`` is set. Otherwise the map is written to the staging words and ``REBUILD_READY`` is set with ``IRQ_STATUS`` bit 8.
 
-A locked link's staging words are never rewritten, and a rebuild queued for it waits until its lock is released. The host locks a link (``HOP_LOCK``) before it reads the staging words, negotiates the map with the peer, and writes ``HOP_COMMIT`` with the agreed instant. At the fetch point for the instant's slot the staging map is copied into the link's hop-map words 0 and 1 (map bits only, the selection state is kept), and the lock, ``REBUILD_READY`` and ``COMMIT_PENDING`` bits of the link are cleared. A commit of a link that is not locked is refused and sets ``STATUS.commit_refused``. ``HOP_CANCEL`` releases the lock and drops a pending commit.
+A locked link's staging words are never rewritten, and a rebuild queued for it waits until its lock is released. The host locks a link (``HOP_LOCK``) before it reads the staging words, negotiates the map with the peer, and writes ``HOP_COMMIT`` with the agreed instant. At the fetch point for the instant's slot the staging map is copied into the link's hop-map words 0 and 1 (map bits only, the selection state is kept), and the lock, ``REBUILD_READY`` and ``COMMIT_PENDING`` bits of the link are cleared. From the fetch point to the next slot's channels the channel-quality unit needs at most about 1,150 cycles and the four control frames at most about 1,860 cycles, which is why ``RETUNE_LEAD`` is at least 2,000. A rebuild is queued when a count goes from below its threshold to at or above it. A commit of a link that is not locked is refused and sets ``STATUS.commit_refused``. ``HOP_CANCEL`` releases the lock and drops a pending commit.
 
 Air formats
 ===========
@@ -638,6 +638,9 @@ Where requests meet
    * - staging words
      - rebuild and host read
      - no rebuild writes a locked link's staging words
+   * - hop maps
+     - host write of word 1 while that link's next channel is selected
+     - the selection may overwrite the last unmapped channel [21:15]; the other fields keep the host's value
    * - schedule
      - host write and the fetch of that entry in one cycle
      - the fetch sees the entry as it was
