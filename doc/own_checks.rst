@@ -1,0 +1,95 @@
+Own sign-off scripts
+====================
+
+The sign-off command judges function, timing, layout, power and the decks. A few targets of the specification lie outside what it measures, and our own scripts in ``scripts/`` cover them. ``make checks`` runs them on the final layout (``make signoff`` includes it), and ``make checks-negative`` shows each one failing on a bad input kept in ``tests/cases/own_checks/``. Every script exits non-zero on a miss, and also on a missing file, a line it cannot parse or an empty table, so a check that could not run never reads as a pass.
+
+The file names of the layout (``6_final.def``, ``6_final.v``, ``6_final.spef``, ``4_place.def`` and ``4_stitch.chains`` under ``build/baltrum``) are make variables in ``scripts/checks.mk`` and can be pointed at another stage.
+
+Where each script stands
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - target
+     - run on the chip
+     - seen failing on
+   * - four-state reset (``check-reset-x``)
+     - no control output unknown after reset
+     - yes, RTL
+     - ``rctl_le`` without its reset
+   * - supply EM (``check-supply-em``)
+     - 0.48 of the DC limit at peak
+     - no
+     - a constructed rail over its limit
+   * - clock insertion and skew (``check-clock-insertion``)
+     - 3.5 ns and 0.6 ns at the slow corner
+     - no
+     - a constructed tree with a late branch
+   * - trunk width (``check-clock-trunk``)
+     - twice the minimum width
+     - no (tracing only)
+     - a constructed branch net at minimum width
+   * - utilization (``check-utilization``)
+     - 53% target
+     - yes, placed design
+     - a constructed core crowded by its macro
+   * - scan shift (``check-scan-shift``)
+     - every chain shifts its pattern out
+     - yes, an earlier stitched netlist
+     - the same netlist with two scan inputs swapped
+
+Four-state reset
+----------------
+
+``scripts/reset_x_tb.sv`` runs ``baltrum_chip`` from its RTL with the kit's cell, pad and SRAM models in the simulator, four-state and from X. ``rst_n`` is low from the first instant for 24 cycles of ``clk`` and is then released, and the bench runs 400 more cycles with the SPI idle, ``test_mode`` and ``scan_en`` low. From the fourth cycle of reset to the end, ``rf_clk``, ``rf_iq``, ``rctl_clk``, ``rctl_data``, ``rctl_le``, ``spi_miso``, ``host_irq`` and ``bist_done`` are sampled at both clock edges, and any X or Z fails the check. The bench also requires ``rf_clk`` to toggle after the release, so that a core stuck in reset cannot pass. Any assertion of the RTL that fires in this run fails it too.
+
+The bad input is ``reset_x_rctl_le_no_reset.patch``, which takes the reset off ``rctl_le`` in ``radio_ctrl``. Make applies it to a copy of ``rtl/`` under ``build/checks``, and the check reports ``rctl_le`` unknown in every sample.
+
+The bench does not cover outputs before reset has acted, test mode, or a reset in mid-traffic (the testbench does that). An output that is known but wrong is not caught here either.
+
+Supply EM
+---------
+
+``scripts/check_supply_em.py`` reads the current table that sign-off's IR step writes for each supply net (``ir/VDD.current.csv`` and ``ir/VSS.current.csv``, currents in amperes), the routed DEF and the technology LEF. The limit is 0.48 of the LEF's ``DCCURRENTDENSITY``, which is the specification's 60% at 1.25 times peak current, scaled to the peak that sign-off analyses.
+
+The table gives node pairs and currents but no widths. A resistor on one layer is matched to the widest special wire of that net that holds it along its centre line, and its current is divided by that width (mA per um). Where the solver puts nodes on an intermediate layer of a via stack, the cut array's extent across the segment is taken as the width, which understates the landing metal and so errs on the safe side. The resistors of one via array are summed and the sum is shared over its cuts (mA per cut). Resistors inside the pins of pads, bond pads and macros are counted and reported, but not judged, since those shapes belong to the cells. Any other resistor that matches no wire or via fails the check.
+
+The constructed grid ``em_grid.def`` passes with ``em_peak_pass.csv``, whose worst rail sits at 0.455 of its limit, and fails with ``em_rail_over.csv``, where the same Metal1 rail carries 0.6 mA (1.36 of the 1 mA/um limit).
+
+The script has not run on the chip, because no whole sign-off run has written the current tables yet. As a test of the reader only, a table written by the router's grid analysis from the placed design (its own default feed points and power, not sign-off's) was matched in full, every resistor to a wire, a via or a cell pin. That table is no EM result. The script does not judge the pads' or macros' own metal, signal wires, or AC and peak (RMS) limits.
+
+Clock insertion and skew
+------------------------
+
+``scripts/check_clock_insertion.tcl`` runs in ``sta`` on the final netlist and SPEF at the slow corner, with ``constraints/func.sdc`` and the clock propagated. Its sinks are every register and SRAM clock pin of ``clk`` (clock gates pass the clock on and are left out), and it fails unless all seven SRAM clock pins are among them. Insertion is the latest arrival of the clock's rising edge from the ``clk`` port, through the pad, at any sink, and skew is the latest minus the earliest. The limits are 3.5 ns and 0.6 ns. The sign-off command's own latency and skew figures count only registers and start at the core, which is why this script exists.
+
+On the constructed netlist ``clock_balanced.v`` (pad, root buffer, two branches, four flops and an SRAM) it passes, and on ``clock_late_branch.v``, with one flop behind four delay cells, it reports 2.229 ns of skew and fails. Neither case has wire parasitics.
+
+It has not run on the chip, because the flow has not yet written a routed netlist and SPEF. The script applies no OCV derate, and it measures the functional mode only (the ``shift`` clock at 50 ns is not checked).
+
+Trunk width
+-----------
+
+``scripts/check_clock_trunk.py`` traces the trunk in the routed DEF from ``u_pad_clk/p2c`` through single buffers, up to and including the first net that fans out. This is the rule that the clock tree step uses to assign the trunk's non-default rule. Every routed piece of those nets must be at least twice its layer's minimum ``WIDTH`` from the technology LEF. A piece takes the width of its net's non-default rule on that layer, and the layer's default width where the rule has none or the wire is tapered. Pieces up to 5 um long are exempt as pin access, but are listed. A trunk net without routing fails.
+
+``trunk_wide.def`` passes, and ``trunk_narrow_branch.def``, whose branch net has lost its rule, fails on 48 um to 200 um of Metal4 and Metal5 at 0.2 um. On the clock-tree stage of the chip (``5_cts.def``, not routed) the trace finds four nets from the pad to the first branch and fails for want of wires, as it should before routing.
+
+Patch metal (``RECT``) on a trunk net is skipped, and spacing is not judged.
+
+Utilization
+-----------
+
+``scripts/check_utilization.py`` divides the area of the standard cells and macros by the core area. The core is the bounding box of the ``CoreSite`` rows, and fill and decap cells are listed but not counted. The target is 53%, which set the outline from the scan-inserted netlist. After placement the repair buffers add area, so the check accepts 50% to 58% and prints the figure for the run table.
+
+On the placed design of the flow's run with a 2,665 um die (``4_place.def``) it gave 54.53% (1.4222 mm2 of cells, 0.5700 mm2 of macros, 3.6531 mm2 of core). The constructed ``util_macro_crowds_core.def``, a 64x64 SRAM in a 0.06 mm2 core, fails at 83.58%.
+
+Scan shift
+----------
+
+``scripts/scan_shift_tb.sv`` runs the stitched netlist with the kit's cell models in the simulator, at zero delay and from X, in shift mode: ``test_mode`` and ``scan_en`` high, ``clk`` at 50 ns, ``rst_n`` high and ``spi_cs_n`` low. Note that ``spi_cs_n`` high clears the SPI frame registers directly, so the tester must hold it low during shift. A random bit goes into each of ``rf0_d[5:0]`` at every falling edge, and the six scan outputs (``rf_iq``, ``rctl_data``, ``rctl_le``, ``host_irq``, ``bist_done``, ``spi_miso``) are read just before it. ``scripts/check_scan_shift.py`` then requires, for every chain, that the output repeats the input exactly after as many cycles as the chain report of the stitching stage gives flops, with no unknown bit after the chain has filled, and at least 64 bits compared. The falling-edge flop at the head of chain 0 and the lockup latches add no cycle.
+
+It ran on ``4_stitch.v`` of an earlier run of the flow, which holds 13,386 scan flops. The current chain report belongs to a later stitch whose netlist had not been written, so the lengths were taken from the stitcher's rule of equal slices (2,231 flops in each chain). All six chains shifted their pattern out after 2,231 cycles. The same netlist with the scan inputs of two flops swapped (``swap_scan_inputs.py``) fails, with chain 0 cut short and chain 1 closed into a loop.
+
+At zero delay a flop behind a deeper clock branch can take new data in the same edge. The stitched netlist has no clock tree yet, so this has not been seen, but the final netlist may need delays on the flops' outputs. The run checks shift only. Capture, and the scan enable's own tree, are not covered.

@@ -1,0 +1,89 @@
+# Clock insertion from the clk pad and skew over every register and SRAM clock pin, in sta
+
+proc fail {message} {
+    puts "clock-insertion: FAIL, cannot judge: $message"
+    exit 1
+}
+
+foreach name {CLOCK_LIBS CLOCK_NETLIST CLOCK_TOP CLOCK_SDC} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
+}
+set clock_name [expr {[info exists ::env(CLOCK_NAME)] ? $::env(CLOCK_NAME) : "clk"}]
+set max_insertion [expr {[info exists ::env(CLOCK_MAX_INSERTION)] ? $::env(CLOCK_MAX_INSERTION) : 3.5}]
+set max_skew [expr {[info exists ::env(CLOCK_MAX_SKEW)] ? $::env(CLOCK_MAX_SKEW) : 0.6}]
+set macro_pattern [expr {[info exists ::env(CLOCK_MACROS)] ? $::env(CLOCK_MACROS) : "RM_IHPSG13_*"}]
+
+# Design at the slow corner
+foreach lib $::env(CLOCK_LIBS) {
+    if {![file exists $lib]} { fail "no Liberty file $lib" }
+    read_liberty $lib
+}
+if {![file exists $::env(CLOCK_NETLIST)]} { fail "no netlist $::env(CLOCK_NETLIST)" }
+read_verilog $::env(CLOCK_NETLIST)
+if {[catch {link_design $::env(CLOCK_TOP)} message]} { fail "link: $message" }
+read_sdc $::env(CLOCK_SDC)
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+    if {![file exists $::env(CLOCK_SPEF)]} { fail "no SPEF $::env(CLOCK_SPEF)" }
+    read_spef $::env(CLOCK_SPEF)
+    set wires "wires from $::env(CLOCK_SPEF)"
+} else {
+    set wires "no wire parasitics, so the figures leave out every wire"
+}
+set clock [get_clocks -quiet $clock_name]
+if {[llength $clock] == 0} { fail "no clock $clock_name in $::env(CLOCK_SDC)" }
+set_propagated_clock $clock
+set period [get_property $clock period]
+
+# Sinks
+# Clock gates pass the clock on and are not sinks.
+set sinks {}
+set macro_sinks 0
+foreach pin [all_registers -clock $clock_name -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match sg13g2_*lgcp* $master]} continue
+    if {[string match $macro_pattern $master]} { incr macro_sinks }
+    lappend sinks $pin
+}
+set macros [get_cells -quiet -hierarchical -filter "ref_name =~ $macro_pattern"]
+if {[llength $sinks] == 0} { fail "no register clock pin on $clock_name" }
+if {$macro_sinks != [llength $macros]} {
+    fail "$macro_sinks of [llength $macros] macros have a clock pin on $clock_name"
+}
+
+# Arrival of the clock's rising source edge at each sink. A sink behind an
+# odd number of inverters sees that edge as its falling one.
+set arrivals {}
+set inverted 0
+foreach pin $sinks {
+    set rise [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+        fail "no clock arrival at [get_full_name $pin]"
+    }
+    if {$fall < $rise} {
+        incr inverted
+        lappend arrivals [list $fall [get_full_name $pin]]
+    } else {
+        lappend arrivals [list $rise [get_full_name $pin]]
+    }
+}
+set arrivals [lsort -real -index 0 $arrivals]
+lassign [lindex $arrivals 0] earliest earliest_pin
+lassign [lindex $arrivals end] latest latest_pin
+set skew [expr {$latest - $earliest}]
+
+puts "clock-insertion: $clock_name, period $period, [llength $sinks] sinks ($macro_sinks macro clock pins, $inverted inverted), $wires"
+puts [format "clock-insertion: earliest %.3f ns at %s" $earliest $earliest_pin]
+puts [format "clock-insertion: latest   %.3f ns at %s" $latest $latest_pin]
+set failed 0
+if {$latest > $max_insertion} {
+    set failed 1
+    puts [format "clock-insertion: insertion %.3f ns over %.3f ns" $latest $max_insertion]
+}
+if {$skew > $max_skew} {
+    set failed 1
+    puts [format "clock-insertion: skew %.3f ns over %.3f ns" $skew $max_skew]
+}
+puts [format "clock-insertion: %s, insertion %.3f ns (limit %.3f), skew %.3f ns (limit %.3f)" \
+    [expr {$failed ? "FAIL" : "PASS"}] $latest $max_insertion $skew $max_skew]
+exit $failed

@@ -1,0 +1,123 @@
+# The project's own sign-off scripts, for what the sign-off command does not measure
+include tools/fourstate.mk
+
+BUILD ?= build
+PYTHON ?= python3
+CHECKS_BUILD ?= $(BUILD)/checks
+CHECKS_FLOW ?= $(BUILD)/baltrum
+CHECKS_CASES := tests/cases/own_checks
+SIGNOFF_OUT ?= $(BUILD)/signoff/baltrum
+
+# Final layout of the flow, and the placed design
+ROUTED_DEF ?= $(CHECKS_FLOW)/6_final.def
+FINAL_NETLIST ?= $(CHECKS_FLOW)/6_final.v
+FINAL_SPEF ?= $(CHECKS_FLOW)/6_final.spef
+PLACED_DEF ?= $(CHECKS_FLOW)/4_place.def
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+SCAN_CHAINS ?= $(CHECKS_FLOW)/4_stitch.chains
+
+# Kit views; an SRAM that the flow platform lacks comes from the kit itself
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MASTERS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+platform_or_kit = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2)) $(KIT_REF)/sg13g2_sram/$(1)/$(2))
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+    $(foreach master,$(SRAM_MASTERS),$(call platform_or_kit,lef,$(master).lef))
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+    $(foreach master,$(SRAM_MASTERS),$(call platform_or_kit,lib,$(master)_slow_1p08V_125C.lib))
+KIT_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/verilog/$(master).v)
+CHECK_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: checks checks-negative check-reset-x check-supply-em check-clock-insertion check-clock-trunk \
+        check-utilization check-scan-shift check-reset-x-negative check-supply-em-cases \
+        check-clock-insertion-cases check-clock-trunk-cases check-utilization-negative check-scan-shift-negative
+
+checks: check-reset-x check-supply-em check-clock-insertion check-clock-trunk check-utilization check-scan-shift
+
+checks-negative: check-reset-x-negative check-supply-em-cases check-clock-insertion-cases check-clock-trunk-cases \
+        check-utilization-negative check-scan-shift-negative
+
+# expect_fail,NAME,COMMAND,WORDS: COMMAND must fail, and its output must hold WORDS.
+define expect_fail
+	@mkdir -p $(CHECKS_BUILD)
+	@if $(2) > $(CHECKS_BUILD)/$(1).out 2>&1; then \
+	    cat $(CHECKS_BUILD)/$(1).out; echo "$(1): the bad input passed"; exit 1; fi
+	@grep -q -- "$(3)" $(CHECKS_BUILD)/$(1).out || { cat $(CHECKS_BUILD)/$(1).out; echo "$(1): failed, but not on \"$(3)\""; exit 1; }
+	@grep -- "$(3)" $(CHECKS_BUILD)/$(1).out | head -3
+	@echo "$(1): fails as it should"
+endef
+
+# Four-state reset
+RESET_X_RUN = $(FOURSTATE_SIM) --top reset_x_tb $(KIT_MODELS) $(1) scripts/reset_x_tb.sv
+
+check-reset-x:
+	@mkdir -p $(CHECKS_BUILD)/reset_x
+	$(call RESET_X_RUN,$(CHECK_RTL)) > $(CHECKS_BUILD)/reset_x/run.log 2>&1 || { tail -20 $(CHECKS_BUILD)/reset_x/run.log; exit 1; }
+	@grep "^reset-x:" $(CHECKS_BUILD)/reset_x/run.log
+	@grep -q "^reset-x: PASS" $(CHECKS_BUILD)/reset_x/run.log
+
+check-reset-x-negative:
+	rm -rf $(CHECKS_BUILD)/reset_x_bad && mkdir -p $(CHECKS_BUILD)/reset_x_bad
+	cp -r rtl $(CHECKS_BUILD)/reset_x_bad/
+	patch -s -p1 -d $(CHECKS_BUILD)/reset_x_bad < $(CHECKS_CASES)/reset_x_rctl_le_no_reset.patch
+	$(call expect_fail,reset_x_bad,$(call RESET_X_RUN,$(addprefix $(CHECKS_BUILD)/reset_x_bad/,$(CHECK_RTL))),reset-x: rctl_le unknown)
+
+# Supply EM from sign-off's current tables
+SUPPLY_EM = $(PYTHON) scripts/check_supply_em.py --lef $(TECH_LEF) $(CELL_LEFS)
+
+check-supply-em:
+	$(SUPPLY_EM) --def $(ROUTED_DEF) --current VDD=$(SIGNOFF_OUT)/ir/VDD.current.csv VSS=$(SIGNOFF_OUT)/ir/VSS.current.csv
+
+check-supply-em-cases:
+	$(SUPPLY_EM) --def $(CHECKS_CASES)/em_grid.def --current VDD=$(CHECKS_CASES)/em_peak_pass.csv
+	$(call expect_fail,supply_em_rail_over,$(SUPPLY_EM) --def $(CHECKS_CASES)/em_grid.def \
+	    --current VDD=$(CHECKS_CASES)/em_rail_over.csv,OVER)
+
+# Clock insertion and skew at the slow corner
+CLOCK_RUN = CLOCK_LIBS="$(SLOW_LIBS)" CLOCK_NETLIST=$(1) CLOCK_TOP=$(2) CLOCK_SDC=$(3) CLOCK_SPEF=$(4) \
+    sta -no_init -no_splash -exit scripts/check_clock_insertion.tcl
+
+check-clock-insertion:
+	$(call CLOCK_RUN,$(FINAL_NETLIST),baltrum_chip,constraints/func.sdc,$(FINAL_SPEF))
+
+check-clock-insertion-cases:
+	$(call CLOCK_RUN,$(CHECKS_CASES)/clock_balanced.v,clock_case,$(CHECKS_CASES)/clock_case.sdc,)
+	$(call expect_fail,clock_late_branch,$(call CLOCK_RUN,$(CHECKS_CASES)/clock_late_branch.v,clock_case,$(CHECKS_CASES)/clock_case.sdc,),skew .* over 0.600 ns)
+
+# Trunk width
+CLOCK_TRUNK = $(PYTHON) scripts/check_clock_trunk.py --lef $(TECH_LEF) $(CELL_LEFS)
+
+check-clock-trunk:
+	$(CLOCK_TRUNK) --def $(ROUTED_DEF)
+
+check-clock-trunk-cases:
+	$(CLOCK_TRUNK) --def $(CHECKS_CASES)/trunk_wide.def
+	$(call expect_fail,trunk_narrow_branch,$(CLOCK_TRUNK) --def $(CHECKS_CASES)/trunk_narrow_branch.def,under 2 x 0.2 um)
+
+# Utilization
+UTILIZATION = $(PYTHON) scripts/check_utilization.py --lef $(TECH_LEF) $(CELL_LEFS)
+
+check-utilization:
+	$(UTILIZATION) --def $(PLACED_DEF)
+
+check-utilization-negative:
+	$(call expect_fail,utilization_crowded,$(UTILIZATION) --def $(CHECKS_CASES)/util_macro_crowds_core.def,utilization: FAIL)
+
+# Scan shift through every chain
+SCAN_RUN = $(GATE_SIM) --top scan_shift_tb $(KIT_MODELS) $(1) scripts/scan_shift_tb.sv \
+    +cycles=$$(awk '$$4 > longest { longest = $$4 } END { print longest + 200 }' $(SCAN_CHAINS))
+
+check-scan-shift:
+	@mkdir -p $(CHECKS_BUILD)/scan_shift
+	$(call SCAN_RUN,$(SCAN_NETLIST)) > $(CHECKS_BUILD)/scan_shift/run.log 2>&1 || { tail -20 $(CHECKS_BUILD)/scan_shift/run.log; exit 1; }
+	$(PYTHON) scripts/check_scan_shift.py --log $(CHECKS_BUILD)/scan_shift/run.log --chains $(SCAN_CHAINS)
+
+check-scan-shift-negative:
+	@mkdir -p $(CHECKS_BUILD)/scan_shift_bad
+	$(PYTHON) $(CHECKS_CASES)/swap_scan_inputs.py $(SCAN_NETLIST) $(CHECKS_BUILD)/scan_shift_bad/netlist.v
+	$(call SCAN_RUN,$(CHECKS_BUILD)/scan_shift_bad/netlist.v) > $(CHECKS_BUILD)/scan_shift_bad/run.log 2>&1 || true
+	$(call expect_fail,scan_shift_bad,$(PYTHON) scripts/check_scan_shift.py --log $(CHECKS_BUILD)/scan_shift_bad/run.log \
+	    --chains $(SCAN_CHAINS),scan-shift: FAIL)

@@ -1,0 +1,23 @@
+// Small clock tree with one flop behind four delay cells
+module clock_case (clk, rst_n, d, q);
+  input clk;
+  input rst_n;
+  input d;
+  output [3:0] q;
+  wire clk_core, trunk, leaf_0, leaf_1, late_0, late_1, late_2, late_3;
+
+  sg13g2_IOPadIn u_pad_clk (.pad(clk), .p2c(clk_core));
+  sg13g2_buf_16 clkbuf_root (.A(clk_core), .X(trunk));
+  sg13g2_buf_8 clkbuf_branch_0 (.A(trunk), .X(leaf_0));
+  sg13g2_buf_8 clkbuf_branch_1 (.A(trunk), .X(leaf_1));
+
+  sg13g2_dfrbp_1 r0 (.CLK(leaf_0), .D(d), .RESET_B(rst_n), .Q(q[0]));
+  sg13g2_dfrbp_1 r1 (.CLK(leaf_0), .D(d), .RESET_B(rst_n), .Q(q[1]));
+  sg13g2_dfrbp_1 r2 (.CLK(leaf_1), .D(d), .RESET_B(rst_n), .Q(q[2]));
+  sg13g2_dlygate4sd3_1 late_cell_0 (.A(leaf_1), .X(late_0));
+  sg13g2_dlygate4sd3_1 late_cell_1 (.A(late_0), .X(late_1));
+  sg13g2_dlygate4sd3_1 late_cell_2 (.A(late_1), .X(late_2));
+  sg13g2_dlygate4sd3_1 late_cell_3 (.A(late_2), .X(late_3));
+  sg13g2_dfrbp_1 r3 (.CLK(late_3), .D(d), .RESET_B(rst_n), .Q(q[3]));
+  RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (.A_CLK(leaf_1));
+endmodule
