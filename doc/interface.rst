@@ -347,16 +347,16 @@ Lane *l* has 16 words at ``0x40 + 16 l``.
      - packets written to the buffer
    * - 6
      - ``CRC_FAILS``
-     - packets whose CRC failed (written, flagged)
+     - packets ended as CRC failures: a failed CRC (stored and flagged), an unknown type or a LENGTH above the type's most (not stored), and failures of packets dropped for a full buffer
    * - 7
      - ``HEC_FAILS``
      - Classic headers whose HEC failed (not written)
    * - 8
      - ``BUF_DROPS``
-     - packets dropped because both buffer halves were full
+     - packets dropped because both buffer halves were full, counted at the packet's end
    * - 9
      - ``ABORTS``
-     - packets cut by a slot swap
+     - packets cut by a slot swap (a lane disabled in mid-packet also cuts it, without counting)
    * - 10, 11
      - ``DESC[h]``
      - descriptor of buffer half h: [31] full, [30] CRC good, [28:24] link, [23:21] mode, [20:14] channel, [13:10] type, [9:0] payload bytes
@@ -559,7 +559,7 @@ A 1-byte payload header holds L_CH [1:0], FLOW [2] and LENGTH [7:3]; a 2-byte on
 
 DM packets carry payload header, payload and CRC in the (15,10) code: after whitening, each ten bits are followed by five parity bits, from a register ``p[4:0]`` that starts at 0 and takes each of the ten bits with polynomial ``0x15`` in the same way as the CRC, sent ``p[4]`` first. The last block is padded with zeros to ten bits. The receiver corrects one error per block.
 
-EDR packets (types other than 0x3 on an EDR link) switch after the header to DPSK: a guard of five symbol periods, a reference symbol and ten synchronization symbols, whose phase changes alternate +3 pi/4 and -3 pi/4, then payload header, payload and CRC as DPSK symbols, then two trailer symbols. pi/4-DQPSK (mode 4) carries two bits per symbol and 8DPSK (mode 5) three, mapped to the phase change as follows (first bit in air order on the left):
+EDR packets (types other than 0x3 on an EDR link) switch after the header to DPSK: a guard of five symbol periods, a reference symbol and ten synchronization symbols, whose phase changes alternate +3 pi/4 and -3 pi/4, then payload header, payload and CRC as DPSK symbols, then two trailer symbols. The packet type sets the modulation on either EDR mode: 2-DH types use pi/4-DQPSK, two bits per symbol, and 3-DH types 8DPSK, three bits per symbol, mapped to the phase change as follows (first bit in air order on the left):
 
 .. list-table::
    :header-rows: 1
