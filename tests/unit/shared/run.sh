@@ -4,10 +4,10 @@ set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$root/build/unit_shared}
-model=${SRAM_MODEL:-$out/tb_sram_model.sv}
+model=${SRAM_MODEL:-$root/tests/unit/shared/tb_sram_model.sv}
 tests=${TESTS:-"move cancel held underrun collide remap stats commit worst reset"}
 
-# The memories are behavioural until the wrappers land.
+# Behavioural memories with the wrappers' read timing
 if [ ! -f "$model" ]; then
     echo "missing SRAM model $model" >&2
     exit 1
