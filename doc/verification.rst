@@ -1,0 +1,212 @@
+========================
+Baltrum-MLR verification
+========================
+
+The top-level testbench drives ``baltrum_chip`` only through its pins, the way the board does. Four radio models feed it modulated samples, an SPI host model configures it and drains the packet buffers, and monitors watch the control bus and the forwarded clocks. Everything the host can see is compared against a reference model written from the interface specification. The bench was written from that specification and from the design review, without reading the RTL or its unit benches.
+
+Structure
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tb/baltrum_tb.sv``
+     - top module ``baltrum_tb``: clock, pins, the design as ``dut``, models and monitors, run selection, watchdog and verdict
+   * - ``tb/baltrum_bench_pkg.sv``
+     - register map, mismatch log, the air samples of each radio and the decoded control frames
+   * - ``tb/spi_bus.sv``, ``tb/spi_host.sv``
+     - SPI mode 0 host at 25 MHz, asynchronous to ``clk``, with cut transfers, a chosen chip-select hold and a chosen start time
+   * - ``tb/bench_pins.sv``
+     - the reset, test and level pins that the bench classes drive and watch
+   * - ``tb/radio_model.sv``
+     - one radio: takes ``rf_iq`` at each ``rf_clk`` rise and drives the I or Q word after its own delay of 2 to 12 ns, with random data between the 2 ns hold and that delay
+   * - ``tb/rctl_monitor.sv``
+     - decodes control frames and checks that ``rctl_data`` and ``rctl_le`` change only where ``rctl_clk`` falls, frames of exactly 16 bits, two idle periods between frames and bits [4:0] zero
+   * - ``tb/core_frame_checker.sv``
+     - ``rf_clk``, ``rf_iq`` and ``rctl_clk`` against the core-frame phase table in every cycle after reset, ``host_irq`` low while no interrupt is enabled, ``bist_done`` low before the first BIST and high after it
+   * - ``tb/air_packet.sv``
+     - one packet as the peer sends it, its faults and what the host should read of it
+   * - ``tb/baltrum_reference.sv``
+     - reference model: whitening, CRC-24, CRC-16, HEC, the (15,10) code, packet assembly, channel selection, whitening seeds, schedule fetch with holds, skips and underruns, statistics bytes and the rebuild rule
+   * - ``tb/baltrum_modulator.sv``
+     - GFSK with a BT 0.5 Gaussian filter and DPSK with the ideal phase at each symbol centre, carrier and symbol-rate offsets, amplitude and noise, quantized to 6-bit words
+   * - ``tb/baltrum_scoreboard.sv``
+     - expected packets and lane counters, matched against descriptors, headers and payload read from the buffers
+   * - ``tb/baltrum_env.sv``
+     - register access, the slot engine, the host drain loop and the end-of-run comparisons
+   * - ``tb/baltrum_runs.sv``
+     - the runs
+
+The slot engine follows the schedule that a run writes. At each fetch point it asks the reference model for the next slot: underrun or entry, which lanes are held, the channel and whitening seed of every scheduled link, and the control frames in order. At the boundary it compares the frames seen on the bus, counts the statistics of the slot that ends, cuts what a free lane was receiving and hands each radio the tuning of its last frame. The peer of a link then transmits its planned packet on the channel that the reference model predicts, and the radio passes it on only if it is tuned to that channel, so a wrong channel shows up both as a frame mismatch and as a lost packet. The engine refuses a plan in which a fetch point falls within 500 cycles of a packet's sync or end, because the hold decision is then not defined by the air alone.
+
+While a run goes on, the host polls ``IRQ_STATUS``, clears what it saw, reads the descriptors of the lanes that raised a bit, reads header and payload of every full half and frees it. Each full half must match an expected packet exactly in descriptor, header and payload bytes. At the end every expected packet must have been read, the lane counters must equal the scoreboard's, and ``SKIPS``, ``UNDERRUNS``, the selection state of every link (hop-map word 1) and the statistics bytes of the links used must equal the reference model's. Each check prints a ``MISMATCH`` line, and the last line is ``BENCH PASS`` only with none.
+
+Before each run the modulator is checked against an ideal discriminator, and the access code of every packet sent is decoded again from its own samples, whose error count is printed beside any packet the chip misses. A fault of the bench's own signal then shows up as a bench fault rather than as a receiver fault.
+
+Runs
+====
+
+Each run is selected by ``+test=NAME`` and has a simulated-time watchdog. ``+seed=N`` reseeds the random choices (links, access words, payloads, carrier and rate offsets, modulation index, amplitude, radio delays); the default is 1. Where a run needs many slots it shortens ``SLOT_LEN`` below 75,000 cycles and ``RETUNE_LEAD`` with it, as the table says, because a slot of 75,000 cycles costs about a second of simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - covers
+     - answers
+   * - ``workload``
+     - Four 8DPSK links, one per lane, in slots of 13,000 cycles. A 3-DH1 (80 bytes) on every lane is left in the buffers, then a 3-DH5 (200 bytes) on every lane runs across six slot boundaries. Once all four lanes are in their payloads the host drains the first packets, streams reads of the halves being filled and requests rebuilds of four other links. The run prints ``cycles_per_sample`` (worst lane), ``samples_dropped`` (sum), ``peak_start_ns`` and ``peak_end_ns``. The figures are read after ``lane_enable`` has been cleared, so that the counters stand still while they are read.
+     - throughput and the power window (R9, R10)
+   * - ``modulations``
+     - BR GFSK (DH1), LE 1M, pi/4-DQPSK (2-DH1) and 8DPSK (3-DH1) with carrier offsets of +-75 kHz, symbol-rate offsets of +-50 ppm, modulation index and amplitude at both ends of their ranges, some with noise, then the same links on other lanes. Then six LE 2M packets per lane in one slot, one at each of the six sample offsets, on all four lanes. Every access address and sync word must be found and ``DROPPED`` must stay 0. Slots of 44,000 cycles.
+     - R4
+   * - ``errors``
+     - A CRC failure (BR and LE), a HEC failure, a length above the type's most and an unused type, each counted and each raising the failure count of its link and channel. With a failure threshold of 1 every failure rebuilds its link's map, and the staging words must hold the map that the rebuild rule gives for the statistics read back. Three packets into two halves on lane 3 (one dropped, counted, its IRQ bit set), a schedule underrun, a rebuild with too few channels (staging words untouched, ``REBUILD_FAILED``) and an LE rebuild with exactly two channels left. Slots of 30,000 cycles.
+     - statistics, rebuild, overflow, underrun
+   * - ``packet_types``
+     - Every Classic type that the first runs leave out: DM3, DH3, DM5 and DH5 on a BR link, DM1, 2-DH3 and 2-DH5 on a 2 Mb/s link, 3-DH3, 3-DH5 and DM1 on a 3 Mb/s link, then a CRC failure and a HEC failure on EDR links. The DM packets carry one bit error in every (15,10) block, two of them also a wrong copy of some header bits. A fourth link has one channel in its map and hears nothing, so its interference count reaches a threshold of 2 and rebuilds its map. Slots of 38,000 cycles.
+     - FEC, interference rebuild
+   * - ``holds``
+     - Two links swapping between radios 1 and 2 every slot. A 3-DH5 on radio 0 with other links in the next four entries (four skips, no frame for radio 0, good CRC) and a 60-byte LE PDU on radio 3 over three boundaries. An LE packet that is in progress at the fetch point and ends between the frames and the boundary (held, skip counted), and one that starts after the frames (not held, cut at the boundary, counted in ``ABORTS``). ``LANE_STATE`` is read during the hold. Slots of 20,000 cycles with the fetch 8,000 cycles before the boundary.
+     - R3
+   * - ``whitening``
+     - Four BR links whose clock offsets are 16 slots apart, one per radio, over 16 slots of 21,600 cycles, so that every Classic seed is used. Then four LE 2M links on one hop sequence, ten steps apart, over ten slots of 11,000 cycles, so that every LE data channel is used. Every HEC and CRC must pass, and the run checks that its own plan reached all 64 seeds and 37 channels.
+     - R5
+   * - ``hopmaps``
+     - A round trip of every context, hop-map, statistics and staging field of four links. A rebuild on request, a lock, a second rebuild while locked (staging unchanged), a commit that is applied at its instant while the peer switches at the same slot, frames compared in every slot, the held-back rebuild after the commit, a lock with a commit that is cancelled, and a commit without a lock refused. Slots of 21,600 cycles.
+     - R6
+   * - ``contexts``
+     - A host write of word 0 of a link loaded in lane 0 (mode LE 2M to LE 1M, a new CRC init and loop state). The next slot must use it (the packet with the new CRC init passes and ``LANE_STATE`` shows the new mode), and word 0 must read back as written, because the save was cancelled. A context read meets the swap at a boundary. Slots of 14,000 cycles.
+     - context save and cancel
+   * - ``spi_resets``
+     - Single-word writes with ``spi_cs_n`` rising 2 ns and 20 ns after the last SCK rise, at each of the ten core-frame phases and ten sub-cycle offsets, read back. A word one bit short and a stream cut in its third word. Transfers begun too early after ``rst_n`` refused whole, the first transfer after ``rst_n`` reading ``ID``, ``rst_n`` pulsed during a write and during a read, reset values, refused accesses with their status words and ``STATUS`` bits. Soft reset with packets on the air and the host reading, then lane counters and scheduler registers back at reset values. A cut chip select followed by an exact transfer, and ``rst_n`` with packets on the air followed by the earliest transfer.
+     - R1, R2, resets
+   * - ``bist``
+     - BIST over SPI under soft reset (memories filled first, read back zero after), a memory read during it refused, a clean packet afterwards with a BIST start during it refused and counted, a pin-started BIST in test mode with ``invert_expect`` (fail bits of all seven memories, ``host_irq`` high in test mode) and a passing pin-started BIST. It ends with a short scan shift, whose chain contents are not judged, and a reset. The run is kept short for the netlist simulation.
+     - R7
+
+Checks seen to fail
+===================
+
+Each kind of check was seen to fail once on a bad input. The phase-table checker and the control-bus timing checker failed on a stand-in design whose ``rf_iq`` was high one phase early and whose ``rctl_data`` changed at the rising edge. The register, SPI, status-word, interrupt and BIST checks failed on a register-file stand-in that knows nothing of soft reset or refusals. The modulator self-check failed when one 8DPSK phase change of the modulator was inverted, because it compares against its own copy of the table in the specification. The frame, descriptor, payload, counter, statistics and selection-state checks failed on the RTL, as the results below show.
+
+Readings of the specification
+=============================
+
+Where the interface specification leaves a choice, the bench takes the reading below.
+
+- An 8DPSK or pi/4-DQPSK payload whose bit count is not a multiple of the bits per symbol would be padded with zero bits. The runs only use lengths that need no padding, and the trailer is two symbols of zero bits.
+- The preamble alternates into the first bit of the access address or sync word, and the Classic trailer alternates out of sync bit 63.
+- The peer of a malformed Classic packet (unused type or too long) stops soon after the field that makes it invalid. The lane counts it in ``CRC_FAILS`` and stores nothing.
+- A lane ends a packet, for the hold decision, within 500 cycles of its last bit on the air. The bench refuses a plan whose fetch point falls closer than that to a sync or an end.
+- Whether a slot in which a lane stays held counts as a slot without sync is not stated, so the bench accepts either for those slots. Every other slot is counted exactly.
+- Frames in an underrun slot may be sent with receive off or not at all, but none may turn receive on. The channel and LE bits of a frame with receive off are not compared.
+- Clearing ``lane_enable`` stops a lane's counters without counting drops. The workload freezes the counters this way before it reads them.
+- The earliest transfer after ``rst_n`` starts 12 core cycles after ``rst_n`` rises, and the too-early one 1 cycle after. The specification states the three cycles as seen by the core, not at the pins.
+- Radios send zero words while they have nothing to send.
+
+Where the chip holds a lane that the model thought free, or frees one that it thought held, the bench reports it once and then follows the chip, so that one fault is not reported again in every later slot.
+
+Not checked
+===========
+
+- A schedule entry written in the very cycle of its fetch, and a statistics update meeting a host write of the same word, cannot be placed to the cycle from the SPI pins, so these orderings are only met by chance.
+- A lane write and a host read of the same buffer word meet in the workload, but the data of a half still being filled is not compared.
+- A register access in the first cycle after the soft reset ends cannot be timed from the pins. The bench checks instead that the lanes take the first sample strobes after the release and that the next transfer is exact.
+- The design review asks for a Classic link over 64 consecutive slots. The whitening run uses four links over 16 slots instead, which reaches the same 64 seeds in a quarter of the time.
+- Scan shift and capture are left to the scan simulation.
+
+Running
+=======
+
+The bench builds from the RTL files in ``design.json``, the kit's SRAM and pad models and the bench files in the order of the structure table, with ``baltrum_bench_pkg.sv`` first and ``baltrum_tb.sv`` last::
+
+    verilator --binary --timing --timescale 1ns/1ps --top-module baltrum_tb \
+        RTL_FILES KIT_MODELS tb/baltrum_bench_pkg.sv tb/spi_bus.sv tb/bench_pins.sv \
+        tb/spi_host.sv tb/air_packet.sv tb/baltrum_reference.sv tb/baltrum_modulator.sv \
+        tb/baltrum_scoreboard.sv tb/baltrum_env.sv tb/baltrum_runs.sv tb/radio_model.sv \
+        tb/rctl_monitor.sv tb/core_frame_checker.sv tb/baltrum_tb.sv -o sim
+    obj_dir/sim +test=workload +period_ns=8.333
+
+The runs are ``+test=`` ``workload``, ``modulations``, ``errors``, ``packet_types``, ``holds``, ``whitening``, ``hopmaps``, ``contexts``, ``spi_resets`` and ``bist``. The simulator runs the same files unchanged.
+
+Results
+=======
+
+Results against the RTL as it stood when the bench was first run, seed 1, one run after another on the shared machine. For the column headed assertions off, each run was repeated with ``+verilator+noassert``, to see what follows the first assertion. The kit's standard-cell Verilog could not be read by Verilator (its user-defined primitives), so the three kit cells that the RTL instantiates were given behavioural stand-ins outside the repository for these runs. The lane demodulation was still being tuned, so these results record the state of the RTL at that point, not a final verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - simulated
+     - wall (s)
+     - assertions on
+     - assertions off
+     - mismatches seen with assertions off
+   * - ``workload``
+     - 1.98 ms
+     - 3.1
+     - fail
+     - fail
+     - 8DPSK payloads with CRC flagged bad, a 3-DH5 that never ends, dropped samples
+   * - ``modulations``
+     - 1.74 ms
+     - 2.7
+     - fail
+     - fail
+     - a 3-DH1 sync missed at -75 kHz and +50 ppm, dropped samples
+   * - ``errors``
+     - 1.40 ms
+     - 2.0
+     - fail
+     - fail
+     - dropped samples only
+   * - ``packet_types``
+     - 1.96 ms
+     - 2.4
+     - fail
+     - fail
+     - a 3-DH3 with CRC flagged bad, dropped samples
+   * - ``holds``
+     - 1.59 ms
+     - 1.9
+     - fail
+     - fail
+     - 3-DH5 length misread, the 60-byte LE PDU never found, dropped samples
+   * - ``whitening``
+     - 4.56 ms
+     - 6.8
+     - fail
+     - fail
+     - dropped samples only; every seed and channel decoded
+   * - ``hopmaps``
+     - 2.30 ms
+     - 3.7
+     - pass
+     - pass
+     -
+   * - ``contexts``
+     - 0.60 ms
+     - 0.9
+     - fail
+     - fail
+     - one dropped sample
+   * - ``spi_resets``
+     - 0.73 ms
+     - 1.2
+     - fail
+     - pass
+     -
+   * - ``bist``
+     - 0.82 ms
+     - 1.4
+     - fail
+     - fail
+     - one dropped sample, one extra sync
+
+All ten runs took 26 s one after another with assertions off, and the longest, ``whitening``, 6.8 s. With ``+seed=2``, ``errors``, ``spi_resets`` and ``bist`` pass and ``holds`` and ``hopmaps`` fail only on dropped samples, so the hold, skip and abort predictions of the ``holds`` run agree with the chip whenever its packets are decoded. With assertions on, every run but ``hopmaps`` stops about 45 cycles after a context swap, where an assertion of the access correlator reports an entry arriving before the previous correlation has finished. The simulator does not raise it in the two runs tried there (``spi_resets`` and ``contexts``), so it may be an ordering race at the swap. The workload printed ``cycles_per_sample 10.000``, ``samples_dropped 6``, ``peak_start_ns 810009`` and ``peak_end_ns 1348988``.
+
+Every packet that the chip missed or flagged was also decoded by an ideal discriminator from the very samples sent, with no access-code bit error, so the misses are the receiver's. The runs that fail stay listed in ``tb/pending`` until the RTL passes them. Coverage and mutants were not measured through sign-off, because its coverage check refuses to start while a run fails. A line-coverage build of the same ten runs (Verilator's ``--coverage-line``, assertions off) reached 98% of the RTL's 1,161 coverage points, with the channel-quality unit lowest at 92%.
