@@ -1,0 +1,270 @@
+Lane demodulation chain
+=======================
+
+The demodulation chain of a lane (``lane_demod``) turns the radio's 6-bit I and Q words into sync events and symbol decisions for the bit unit. It works on one complex sample every ten cycles and has seven parts, one module each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - work
+   * - ``rx_capture``
+     - registers I at ``i_capture`` and Q at ``q_capture`` and gives one ``sample_strobe`` per sample while ``enable`` is high
+   * - ``nco_derotator``
+     - NCO phase accumulator, quarter-wave sine table and the complex multiply by exp(-j phase)
+   * - ``phase_extract``
+     - CORDIC vectoring of the derotated sample to its phase and magnitude
+   * - ``freq_loop``
+     - phase step between samples (the frequency) and the frequency-offset loop that drives the NCO
+   * - ``timing_loop``
+     - sample index within the symbol and the timing phase, tracked on GFSK and on DPSK
+   * - ``symbol_decide``
+     - GFSK bits and pi/4-DQPSK and 8DPSK symbols, with the residual offset taken out
+   * - ``access_correlator``
+     - soft correlator for the Classic sync word and the LE access address, which also gives the symbol timing
+
+The frequency loop
+------------------
+
+The loop is the chain's hardest path, because a sample's correction has to reach the NCO before the next sample's table lookup. We count cycles from the sample strobe (cycle 0, the cycle after Q has been registered). Every stage holds at most one adder or one small multiply, except the CORDIC, which runs two micro-rotations per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - module
+     - work
+     - registered at its end
+   * - 0
+     - ``rx_capture``
+     - strobe, I and Q held
+     - 
+   * - 1
+     - ``nco_derotator``
+     - table at ``nco_phase[19:12]``
+     - cosine, sine (8 bits)
+   * - 2
+     - ``nco_derotator``
+     - four 6 x 8 products
+     - products (14 bits)
+   * - 3
+     - ``nco_derotator``
+     - two sums
+     - derotated I and Q
+   * - 4 to 7
+     - ``phase_extract``
+     - fold to the right half plane, then micro-rotations 0 and 1, 2 and 3, 4 and 5, 6 and 7
+     - phase, magnitude
+   * - 8
+     - ``freq_loop``
+     - phase step, gain select
+     - frequency, correction
+   * - 9
+     - ``freq_loop``
+     - integrator add and limit
+     - integrator
+   * - 10
+     - ``nco_derotator``
+     - phase accumulator add
+     - ``nco_phase``
+   * - 11 = 1
+     - ``nco_derotator``
+     - the next sample's lookup sees the corrected phase
+     - 
+
+The NCO accumulator and the integrator each update in one cycle. The fold in cycle 4 uses the ones' complement instead of a negation to keep a carry chain out of that cycle, which costs at most one LSB of the scaled input (under 0.2 degrees at 12 codes). An assertion in ``freq_loop`` checks on every sample that the NCO update comes no later than cycle 10 after its strobe and that no strobe arrives before the previous sample's update.
+
+The loop is first order. While the lane searches, the integrator adds every phase step at a gain of 2^-8, which gives a time constant of 256 samples (21 symbols at 1 Msym/s). The GFSK modulation itself also moves the integrator: a run of five equal BR bits moves it by up to about a quarter of the deviation. Samples below about 6 codes (``present`` low) add nothing, so the integrator keeps its restored value over noise before a packet. Once a sync has been found, the lane tracks the packet and the integrator takes the offset that the GFSK decisions measure (the threshold below) instead, once per symbol, which is a gain of about 1/21 per symbol. The data pattern does not bias that measure, so the loop no longer follows the modulation. ``loop_hold`` freezes the integrator during DPSK payloads. A restore loads the integrator and the timing phase at the next sample strobe, and the first phase step after it counts as zero, because the previous phase belongs to the previous link.
+
+The tracking state is set by ``sync_found`` and cleared by a restore or a rising ``search_en``. The bit unit therefore has to drop ``search_en`` from the sync until the packet ends, which it does.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - bits
+     - unit
+   * - I, Q sample
+     - 6, signed
+     - code
+   * - sine, cosine
+     - 8, signed
+     - 1/127
+   * - derotated sample
+     - 14, signed
+     - code x 127
+   * - CORDIC x, y
+     - 13, signed
+     - derotated sample / 4, x grows by 1.647
+   * - phase
+     - 12
+     - 2^-12 turn (0.088 degrees)
+   * - frequency (phase step)
+     - 12, signed
+     - 2^-12 turn per sample (2.93 kHz at 12 MS/s)
+   * - integrator
+     - 16, signed
+     - 2^-20 turn per sample (11.44 Hz), limited to +-8191 (+-93.7 kHz)
+   * - NCO phase
+     - 20
+     - 2^-20 turn
+   * - symbol sum, threshold
+     - 12 and 13, signed
+     - 2^-12 turn per symbol
+   * - soft value
+     - 4, signed
+     - 11.25 degrees per symbol (Classic), 22.5 degrees (LE)
+   * - timing phase
+     - 4
+     - sample index (0 to 11, or 0 to 5 for LE 2M) of the sample that ends a symbol
+
+As an example, a carrier offset of 75 kHz is 2.25 degrees per sample, 25.6 LSB of frequency and 6554 LSB of the integrator. The BR deviation at h = 0.32 is 4.8 degrees per sample, and a BR symbol sums to about 650 LSB (57 degrees). LE sums to 1024 LSB (90 degrees) at both rates.
+
+Timing and decisions
+--------------------
+
+A sample index counts the samples modulo 12 (6 for LE 2M), and the timing phase names the index of the sample that ends a symbol. The centre is half a symbol later. The correlator sets the timing phase at the sync. The timing loop then sums an early-late error and moves the phase by one sample when the sum reaches 768, or 256 during the first 31 symbols after a sync, to pull in the up to 1.5 samples that the correlator leaves. The step is applied a quarter symbol after the boundary, so one symbol (and one centre interval) becomes 11 or 13 samples long, and no boundary or centre is doubled or lost.
+
+* On GFSK, at every bit transition the phase change from three samples before the boundary to three samples after it (one for LE 2M) should be zero. Its sign, taken in the direction of the transition, says whether the boundary sample is early or late.
+* On DPSK the envelope peaks at the symbol centre, so the magnitude three samples after the centre less the magnitude three samples before it gives the error.
+
+A drift of 50 ppm moves the timing by one sample in about 1,700 symbols, so a 3-DH5 (2.9 ms) needs one or two steps, most of them in the 8DPSK payload.
+
+GFSK decisions compare the phase change from one boundary to the next (the frequency summed over the symbol) with a threshold. The threshold is the midpoint of the running means of the ones and of the zeros (each a leaky mean with a factor 1/8, started at +-90 degrees for LE and +-53 degrees for BR at the sync), so it holds the offset that the loop has not removed yet and is not moved by runs of equal bits.
+
+DPSK decisions take the phase at the symbol centre, smoothed with its two neighbours at weights 1, 2, 1, which removes about 40% of the phase noise. The change from one centre to the next, less the threshold (the residual offset over one symbol), is rounded to the nearest multiple of pi/4 and Gray coded, which gives the tables of the interface specification, section Air formats. 8DPSK uses all eight octants, pi/4-DQPSK the quadrants of the odd multiples. While the loop holds, the distance of each decision from its ideal point refines the threshold with a gain of 1/16, so a residual offset of the held integrator is followed through a long payload.
+
+The access correlator
+---------------------
+
+Every 12/``CORR_PHASES`` samples the correlator takes the phase change over the last symbol, removes the offset and stores the result as a 4-bit soft value. The history keeps 64 symbols of these entries and shifts through a clock gate only when an entry arrives. At LE 2M a symbol is six samples, so it keeps ``CORR_PHASES``/2 entries per symbol at the same entry spacing.
+
+The offset is removed with the same idea as in the GFSK threshold: a running mean (factor 1/8) of the positive and one of the negative symbol phase changes, whose midpoint is subtracted. This follows the loop during acquisition and is not moved by runs of equal bits. A step goes to a mean by its own sign and not by its side of the midpoint. Strong noise before a packet can leave a mean far outside the signal, and with a split at the midpoint that mean would then never be updated again. The sign is safe as long as the offset left over one symbol stays below the weakest bit, about 35 degrees for BR. The means hold over samples below about 6 codes.
+
+After each entry the 64 (LE 32) entries one symbol apart that end with it are compared with the sync word, eight terms per cycle. A term agrees when its sign matches the expected bit, and the correlator sums the weights of agreeing and disagreeing terms and counts the wrong signs. A zero term is never counted as wrong. A match needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - wrong signs at most
+     - agreeing weight at least
+   * - Classic (64 terms)
+     - 4, counting only terms of weight 2 or more
+     - 96
+   * - LE (32 terms)
+     - 2, counting every term of weight 1 or more
+     - 32
+
+Isolated BR bits come out weak, so a Classic term of weight 1 is not counted. LE keeps the stricter count, because 32 terms leave little room. On noise a term is wrong with a probability of about 0.47, which gives about 6e-7 false matches per entry, or about 1.5e-3 per slot of search at ``CORR_PHASES`` = 4. Classic false matches are below 1e-9 per entry. A Classic match can come half a symbol early, when runs still agree and transitions read near zero. The correlator therefore keeps the best match (agreeing less disagreeing weight) over the following half symbol (one entry at LE 2M) and reports ``sync_found`` at the end of that window with the best entry's sample index and phase. The timing loop takes the index as its timing phase and the decisions take the phase as the last boundary, so the next ``sym_valid`` is the first symbol after the sync word or access address. A restore or a sync empties the history count, and a new match needs 64 (LE 32) symbols of new entries.
+
+Correlator budget
+~~~~~~~~~~~~~~~~~
+
+An entry is taken in cycle 9 of its sample (E). The symbol step, the offset removal and the soft value take cycles E to E+2, the history shifts at the end of E+3, eight read cycles follow (four for LE), and the result is judged in E+13.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - ``CORR_PHASES`` = 4
+     - ``CORR_PHASES`` = 6
+   * - entry spacing
+     - 3 samples, 30 cycles
+     - 2 samples, 20 cycles
+   * - entries per symbol at LE 2M
+     - 2
+     - 3
+   * - history registers
+     - 64 x 4 x 4 = 1,024
+     - 64 x 6 x 4 = 1,536
+   * - phase registers for the symbol step
+     - 4 x 12
+     - 6 x 12
+   * - busy from entry to result
+     - 14 cycles (LE 10)
+     - 14 cycles (LE 10)
+   * - free cycles before the next entry
+     - 16
+     - 6
+   * - sync window after the first match
+     - 2 entries (1 at LE 2M)
+     - 3 entries (1 at LE 2M)
+   * - least margin from ``sync_found`` to the next boundary
+     - 46 cycles (20 at LE 2M)
+     - 46 cycles (30 at LE 2M)
+
+An assertion in ``access_correlator`` checks that no entry arrives while the previous correlation is busy, and such an entry would also raise ``sample_dropped``. The read side needs, for each of the eight terms, one 8-input selection by group (and a second, 4-input one for LE 2M) of 4 bits, and the same for the sync word bits.
+
+Size
+----
+
+Synthesis to generic gates (``yosys`` with ``read_slang`` and ``synth``, with a behavioural clock gate) gives, for one ``lane_demod``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CORR_PHASES``
+     - generic cells
+     - flip-flops
+   * - 4
+     - 9,460
+     - 1,924
+   * - 6
+     - 9,974
+     - 2,452
+
+These are two-input gates before technology mapping, so they only compare the two settings. The history is 1,024 or 1,536 of the flip-flops.
+
+Verification
+------------
+
+The unit testbench (``tests/unit/lane_demod``) holds its own GFSK and DPSK modulator, written from the interface specification, section Air formats. GFSK is a Gaussian pulse (BT 0.5) at h = 0.32 for BR and h = 0.5 for LE. DPSK interpolates I and Q linearly between symbol centres, so the phase is exact at each centre. Each run adds a carrier offset, a symbol-rate offset, noise 20 dB below the signal and 6-bit quantisation with clipping. It starts with 40 symbols of noise, then the preamble, the sync word or access address with 4 (Classic) or 2 (LE) bits inverted, and then 3,000 GFSK bits, or 20 GFSK bits, the guard, the reference, the 10 DPSK sync symbols and 1,000 DPSK symbols. The testbench plays the bit unit (``search_en``, ``decide_mode``, ``loop_hold``), restores a loop state first and checks it at the next strobe, and compares every decision after the sync. ``tests/unit/lane_demod/run.sh`` builds it at both correlator sizes with Verilator and runs the cases of ``cases.txt``. It reads the kit's cell models, because ``clock_gate`` holds a kit cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - offset, drift
+     - amplitude
+     - checked after sync
+     - result at 4 and 6
+   * - BR
+     - +75 kHz, +50 ppm and -75 kHz, -50 ppm
+     - 20, 12
+     - 3,004 bits
+     - no error
+   * - LE 1M
+     - +75 kHz, -50 ppm and -75 kHz, +50 ppm
+     - 20, 31
+     - 3,000 bits
+     - no error
+   * - LE 2M
+     - +75 kHz, +50 ppm and -75 kHz, -50 ppm
+     - 20, 12
+     - 3,000 bits
+     - no error
+   * - pi/4-DQPSK
+     - +75 kHz, +50 ppm and -75 kHz, -50 ppm
+     - 20, 12
+     - 24 bits, 1,010 symbols
+     - no error
+   * - 8DPSK
+     - +75 kHz, -50 ppm and -75 kHz, +50 ppm
+     - 20, 31
+     - 24 bits, 1,010 symbols
+     - no error
+
+All 20 runs pass under Verilator and under the simulator in four states, between 0.5 and 3 seconds each. With the NCO update moved one cycle later, or with the correlation held 20 cycles longer, the two assertions fail at once in both simulators. The eight modules are lint clean with ``verilator --lint-only -Wall`` at both sizes, with a behavioural stand-in for the kit's clock gate cell. The testbench itself still has style warnings (initialised variables, blocking assignments to reals), so the script builds it with those warnings off.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* A sweep of the same cases over 32 more seeds (``SEEDS="$(seq 11 42)" tests/unit/lane_demod/run.sh``, 640 runs at both sizes) found every sync word and access address with the maximum number of bit errors and decided every GFSK bit. Two runs, the same packet at both sizes (8DPSK at -75 kHz, +50 ppm and amplitude 31, where the 6-bit words clip), had one symbol error in 1,010. So 8DPSK at 20 dB and full amplitude has an error rate near 1e-5 per symbol, not zero.
+* During acquisition the loop follows the GFSK modulation, so at the sync its error can still be 10 to 20 kHz (a BR run of five equal bits). The decision threshold takes this out, and the tracking then removes it within about 20 symbols.
+* In tracking the integrator wanders by up to +-13 kHz on LE, because the cluster means depend on the mix of bit patterns. Decisions are not affected, since the threshold follows. Updating the cluster means only from bits between two equal neighbours would remove this.
+* The testbench's DPSK pulse is a linear interpolation, not the root raised cosine of a real transmitter. Timing and phase errors away from the centre may differ with a real pulse.
+* LE false matches on noise are not measured, only estimated above.

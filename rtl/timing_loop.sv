@@ -1,0 +1,227 @@
+// Symbol timing of one lane.
+// A sample index counts modulo the samples per symbol (12, or 6 for LE 2M),
+// and the timing phase names the index of the sample that ends a symbol.
+// The phase is set from the correlator at sync and then tracked. On GFSK,
+// at each bit transition the phase change across the symbol boundary (three
+// samples either side, one for LE 2M) shows whether the boundary sample is
+// early or late. On DPSK the magnitudes three samples either side of the
+// centre do, because the envelope peaks at the centre. When the summed
+// error reaches a step, the phase moves by one sample a quarter symbol
+// after the boundary, so that symbol and its centre interval are 11 or 13
+// samples. For 31 symbols after a sync the step is a third as large, to
+// pull in the up to 1.5 samples that the correlator leaves.
+module timing_loop (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               le_2m,
+  input  logic               restore_apply,
+  input  logic        [3:0]  restore_phase,
+  input  logic               freq_valid,
+  input  logic        [11:0] freq_phase,
+  input  logic               sync_found,
+  input  logic        [3:0]  sync_index,
+  input  logic               track_enable,
+  input  logic               dpsk_track,
+  input  logic               phase_valid,
+  input  logic        [11:0] magnitude,
+  input  logic               gfsk_valid,
+  input  logic               gfsk_bit,
+  output logic        [3:0]  sample_index,
+  output logic        [3:0]  timing_phase,
+  output logic               at_boundary,
+  output logic               at_centre
+);
+
+  localparam logic signed [10:0] STEP_SUM = 11'sd768;
+  localparam logic signed [10:0] PULL_SUM = 11'sd256;
+
+  logic [3:0] samples;
+  logic [3:0] half;
+  logic [3:0] centre;
+  logic [3:0] before_boundary;
+  logic [3:0] after_boundary;
+  logic [3:0] step_point;
+  logic [3:0] late_point;
+
+  assign samples = le_2m ? 4'd6 : 4'd12;
+  assign half    = le_2m ? 4'd3 : 4'd6;
+
+  function automatic logic [3:0] wrap(logic [4:0] index, logic [3:0] modulus);
+    logic [4:0] result;
+    result = index;
+    if (result >= 5'(modulus)) begin
+      result = result - 5'(modulus);
+    end
+    if (result >= 5'(modulus)) begin
+      result = result - 5'(modulus);
+    end
+    return result[3:0];
+  endfunction
+
+  assign centre         = wrap(5'(timing_phase) + 5'(half), samples);
+  assign before_boundary = wrap(5'(timing_phase) + (le_2m ? 5'd5 : 5'd9), samples);
+  assign after_boundary  = wrap(5'(timing_phase) + (le_2m ? 5'd1 : 5'd3), samples);
+  assign step_point      = after_boundary;
+  assign late_point      = wrap(5'(timing_phase) + 5'd9, samples);
+  assign at_boundary    = freq_valid && sample_index == timing_phase;
+  assign at_centre      = freq_valid && sample_index == centre;
+
+  // Sample index
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_index <= '0;
+    end else if (freq_valid) begin
+      if (sample_index >= samples - 4'd1) begin
+        sample_index <= '0;
+      end else begin
+        sample_index <= sample_index + 4'd1;
+      end
+    end
+  end
+
+  // Phase change across the last boundary
+  logic        [11:0] edge_start;
+  logic signed [11:0] edge_freq;
+  logic               edge_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      edge_start <= '0;
+      edge_freq  <= '0;
+    end else if (freq_valid) begin
+      if (sample_index == before_boundary) begin
+        edge_start <= freq_phase;
+      end
+      if (sample_index == after_boundary) begin
+        edge_freq <= $signed(freq_phase - edge_start);
+      end
+    end
+  end
+
+  // Early-late magnitudes around a DPSK centre, taken as the phase leaves
+  // the CORDIC, one cycle before the sample's frequency
+  logic        [11:0] early_magnitude;
+  logic signed [12:0] envelope_slope;
+  logic               envelope_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_magnitude <= '0;
+      envelope_slope  <= '0;
+      envelope_ready  <= 1'b0;
+    end else begin
+      envelope_ready <= phase_valid && dpsk_track && !le_2m && sample_index == late_point;
+      if (phase_valid && sample_index == step_point) begin
+        early_magnitude <= magnitude;
+      end
+      if (phase_valid && sample_index == late_point) begin
+        envelope_slope <= $signed({1'b0, magnitude}) - $signed({1'b0, early_magnitude});
+      end
+    end
+  end
+
+  // Early-late error at each transition
+  logic               last_bit;
+  logic               bit_seen;
+  logic signed [10:0] error_sum;
+  logic signed [10:0] error_next;
+  logic signed [8:0]  error;
+  logic signed [8:0]  dpsk_error;
+  logic signed [10:0] dpsk_next;
+  logic               step_later;
+  logic               step_earlier;
+  logic        [4:0]  pull_count;
+  logic signed [10:0] step_sum;
+
+  assign step_sum = pull_count != 5'd0 ? PULL_SUM : STEP_SUM;
+
+  always_comb begin
+    if (edge_freq > 12'sd255) begin
+      error = 9'sd255;
+    end else if (edge_freq < -12'sd255) begin
+      error = -9'sd255;
+    end else begin
+      error = 9'(edge_freq);
+    end
+    if (!last_bit) begin
+      error = -error;
+    end
+  end
+
+  assign error_next = error_sum + 11'(error);
+  assign dpsk_next  = error_sum + 11'(dpsk_error);
+
+  always_comb begin
+    if (envelope_slope > 13'sd510) begin
+      dpsk_error = 9'sd255;
+    end else if (envelope_slope < -13'sd510) begin
+      dpsk_error = -9'sd255;
+    end else begin
+      dpsk_error = 9'(envelope_slope >>> 1);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_bit     <= 1'b0;
+      bit_seen     <= 1'b0;
+      edge_seen    <= 1'b0;
+      error_sum    <= '0;
+      step_later   <= 1'b0;
+      step_earlier <= 1'b0;
+      pull_count   <= '0;
+      timing_phase <= '0;
+    end else if (restore_apply || sync_found) begin
+      pull_count   <= sync_found ? 5'd31 : 5'd0;
+      bit_seen     <= 1'b0;
+      edge_seen    <= 1'b0;
+      error_sum    <= '0;
+      step_later   <= 1'b0;
+      step_earlier <= 1'b0;
+      timing_phase <= restore_apply ? wrap(5'(restore_phase), samples) : sync_index;
+    end else begin
+      if (freq_valid && sample_index == after_boundary) begin
+        edge_seen <= bit_seen;
+      end
+      if (gfsk_valid) begin
+        last_bit <= gfsk_bit;
+        bit_seen <= 1'b1;
+        if (pull_count != 5'd0) begin
+          pull_count <= pull_count - 5'd1;
+        end
+        if (track_enable && edge_seen && gfsk_bit != last_bit) begin
+          if (error_next >= step_sum) begin
+            step_later <= 1'b1;
+            error_sum  <= '0;
+          end else if (error_next <= -step_sum) begin
+            step_earlier <= 1'b1;
+            error_sum    <= '0;
+          end else begin
+            error_sum <= error_next;
+          end
+        end
+      end
+      if (envelope_ready) begin
+        if (dpsk_next >= STEP_SUM) begin
+          step_later <= 1'b1;
+          error_sum  <= '0;
+        end else if (dpsk_next <= -STEP_SUM) begin
+          step_earlier <= 1'b1;
+          error_sum    <= '0;
+        end else begin
+          error_sum <= dpsk_next;
+        end
+      end
+      if (freq_valid && sample_index == step_point) begin
+        step_later   <= 1'b0;
+        step_earlier <= 1'b0;
+        if (step_later) begin
+          timing_phase <= wrap(5'(timing_phase) + 5'd1, samples);
+        end else if (step_earlier) begin
+          timing_phase <= (timing_phase == 4'd0) ? samples - 4'd1 : timing_phase - 4'd1;
+        end
+      end
+    end
+  end
+
+endmodule

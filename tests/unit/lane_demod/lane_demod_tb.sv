@@ -1,0 +1,419 @@
+// Unit testbench of lane_demod: GFSK and DPSK packets from a modulator of its own
+`timescale 1ns / 1ps
+
+module lane_demod_tb;
+
+  parameter int CORR_PHASES = 4;
+
+  // Run settings
+  int    mode       = 3;
+  real   offset_hz  = 75.0e3;
+  real   ppm        = 50.0;
+  int    payload    = 3000;
+  int    errors     = -1;
+  real   amplitude  = 20.0;
+  real   snr_db     = 20.0;
+  int    seed       = 1;
+  int    lead       = 40;
+  int    wrong_sync = 0;
+  int    restore_offset = 100;
+
+  // Clock and core frame
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  int   frame_phase = 0;
+
+  always #4.1665 clk = ~clk;
+
+  logic        i_capture;
+  logic        q_capture;
+  logic [5:0]  rf_d;
+  logic        enable = 1'b0;
+  logic        restore = 1'b0;
+  logic [2:0]  dut_mode = 3'd0;
+  logic [63:0] sync_word = '0;
+  logic [19:0] loop_state_in = '0;
+  logic        search_en = 1'b0;
+  logic [1:0]  decide_mode = 2'd0;
+  logic        loop_hold = 1'b0;
+  logic        sample_strobe;
+  logic        sample_dropped;
+  logic [19:0] loop_state_out;
+  logic        sync_found;
+  logic        sym_valid;
+  logic        sym_bit;
+  logic [2:0]  sym_dpsk;
+
+  assign i_capture = frame_phase == 3;
+  assign q_capture = frame_phase == 8;
+
+  always @(posedge clk) begin
+    frame_phase <= (frame_phase == 9) ? 0 : frame_phase + 1;
+  end
+
+  lane_demod #(
+    .CORR_PHASES (CORR_PHASES)
+  ) dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (1'b0),
+    .rf_d           (rf_d),
+    .i_capture      (i_capture),
+    .q_capture      (q_capture),
+    .enable         (enable),
+    .sample_strobe  (sample_strobe),
+    .sample_dropped (sample_dropped),
+    .restore        (restore),
+    .mode           (dut_mode),
+    .sync_word      (sync_word),
+    .loop_state_in  (loop_state_in),
+    .loop_state_out (loop_state_out),
+    .search_en      (search_en),
+    .decide_mode    (decide_mode),
+    .loop_hold      (loop_hold),
+    .sync_found     (sync_found),
+    .sym_valid      (sym_valid),
+    .sym_bit        (sym_bit),
+    .sym_dpsk       (sym_dpsk)
+  );
+
+  // Transmitted symbols. A GFSK symbol is a bit; a DPSK symbol is a phase
+  // at its centre, in units of pi/4.
+  localparam real PI = 3.14159265358979;
+
+  bit  gfsk_bits [$];
+  int  dpsk_steps [$];
+  int  dpsk_start;
+  int  sync_end;
+  real modulation_index;
+  int  samples_per_symbol;
+
+  // Integrated Gaussian frequency pulse for BT 0.5, x in symbols from -3 to 3
+  localparam int PULSE_STEPS = 256;
+  real pulse_integral [6 * PULSE_STEPS + 1];
+
+  task automatic build_pulse();
+    real sigma;
+    real du;
+    real gauss_cdf [6 * PULSE_STEPS + 1];
+    real sum;
+    sigma = $sqrt($ln(2.0)) / (2.0 * PI * 0.5);
+    du    = 1.0 / PULSE_STEPS;
+    sum   = 0.0;
+    for (int i = 0; i <= 6 * PULSE_STEPS; i++) begin
+      real x;
+      x = -3.0 + i * du;
+      sum = sum + $exp(-x * x / (2.0 * sigma * sigma)) / ($sqrt(2.0 * PI) * sigma) * du;
+      gauss_cdf[i] = sum;
+    end
+    sum = 0.0;
+    for (int i = 0; i <= 6 * PULSE_STEPS; i++) begin
+      int lower;
+      int upper;
+      lower = i - PULSE_STEPS / 2;
+      upper = i + PULSE_STEPS / 2;
+      sum = sum + ((upper > 6 * PULSE_STEPS) ? 1.0 : gauss_cdf[upper])
+                - ((lower < 0) ? 0.0 : gauss_cdf[lower]);
+      pulse_integral[i] = sum * du;
+    end
+    for (int i = 0; i <= 6 * PULSE_STEPS; i++) begin
+      pulse_integral[i] = pulse_integral[i] / pulse_integral[6 * PULSE_STEPS];
+    end
+  endtask
+
+  function automatic real integrated_pulse(real x);
+    real position;
+    int  index;
+    if (x <= -3.0) return 0.0;
+    if (x >= 3.0) return 1.0;
+    position = (x + 3.0) * PULSE_STEPS;
+    index    = int'($floor(position));
+    return pulse_integral[index] + (position - index) * (pulse_integral[index + 1] - pulse_integral[index]);
+  endfunction
+
+  // GFSK phase at transmitter time tau (symbols from the first GFSK bit)
+  function automatic real gfsk_phase(real tau);
+    real sum;
+    int  first;
+    int  last;
+    sum   = 0.0;
+    last  = int'($floor(tau + 3.0));
+    first = int'($floor(tau - 3.0));
+    if (first < 0) first = 0;
+    if (last > gfsk_bits.size() - 1) last = gfsk_bits.size() - 1;
+    for (int k = 0; k < first && k < gfsk_bits.size(); k++) begin
+      sum = sum + (gfsk_bits[k] ? 1.0 : -1.0);
+    end
+    for (int k = first; k <= last; k++) begin
+      sum = sum + (gfsk_bits[k] ? 1.0 : -1.0) * integrated_pulse(tau - k - 0.5);
+    end
+    return PI * modulation_index * sum;
+  endfunction
+
+  // Noise
+  function automatic real gaussian();
+    real u1;
+    real u2;
+    u1 = ($urandom() + 1.0) / 4294967297.0;
+    u2 = $urandom() / 4294967296.0;
+    return $sqrt(-2.0 * $ln(u1)) * $cos(2.0 * PI * u2);
+  endfunction
+
+  function automatic logic [5:0] quantize(real value);
+    int code;
+    code = int'(value);
+    if (code > 31) code = 31;
+    if (code < -32) code = -32;
+    return 6'(code);
+  endfunction
+
+  // Sample source: one complex sample per frame
+  logic [5:0] word_i;
+  logic [5:0] word_q;
+  int         sample_number = 0;
+  real        carrier_phase;
+
+  always @(posedge clk) begin
+    if (frame_phase == 9) begin
+      real tau;
+      real phase;
+      real magnitude;
+      real noise;
+      tau       = (real'(sample_number) / samples_per_symbol) * (1.0 + ppm * 1.0e-6) - lead;
+      magnitude = amplitude;
+      if (tau < 0.0) begin
+        magnitude = 0.0;
+        phase     = 0.0;
+      end else if (dpsk_start > 0 && tau >= dpsk_start + 0.5) begin
+        int  k;
+        real a;
+        real re;
+        real im;
+        k  = int'($floor(tau - 0.5));
+        a  = tau - 0.5 - k;
+        if (k - dpsk_start + 1 >= dpsk_steps.size()) begin
+          k = dpsk_start + dpsk_steps.size() - 2;
+          a = 1.0;
+        end
+        re = (1.0 - a) * $cos(dpsk_angle(k)) + a * $cos(dpsk_angle(k + 1));
+        im = (1.0 - a) * $sin(dpsk_angle(k)) + a * $sin(dpsk_angle(k + 1));
+        phase     = $atan2(im, re);
+        magnitude = amplitude * $sqrt(re * re + im * im);
+      end else begin
+        phase = gfsk_phase(tau);
+      end
+      carrier_phase = carrier_phase + 2.0 * PI * offset_hz / 12.0e6;
+      noise = amplitude / $sqrt(2.0 * $pow(10.0, snr_db / 10.0));
+      word_i <= quantize(magnitude * $cos(phase + carrier_phase) + noise * gaussian());
+      word_q <= quantize(magnitude * $sin(phase + carrier_phase) + noise * gaussian());
+      sample_number <= sample_number + 1;
+    end
+  end
+
+  assign rf_d = (frame_phase == 3) ? word_i : (frame_phase == 8) ? word_q : 6'($urandom());
+
+  // DPSK phase at the centre of symbol k, from the GFSK phase at the switch
+  real dpsk_base;
+
+  function automatic real dpsk_angle(int k);
+    real angle;
+    angle = dpsk_base;
+    for (int j = 0; j <= k - dpsk_start && j < dpsk_steps.size(); j++) begin
+      angle = angle + dpsk_steps[j] * PI / 4.0;
+    end
+    return angle;
+  endfunction
+
+  // Packet
+  logic [63:0] word;
+  int          word_bits;
+
+  task automatic build_packet();
+    bit le;
+    int preamble;
+    int flipped [$];
+    int start;
+    le        = mode == 1 || mode == 2;
+    word_bits = le ? 32 : 64;
+    word      = {$urandom(), $urandom()};
+    if (le) word[63:32] = '0;
+    preamble  = mode == 2 ? 16 : le ? 8 : 4;
+
+    // Preamble and word, alternating into the word's first bit
+    for (int k = 0; k < preamble; k++) begin
+      gfsk_bits.push_back(((preamble - k) % 2 == 1) ? !word[0] : word[0]);
+    end
+    start = gfsk_bits.size();
+    for (int k = 0; k < word_bits; k++) begin
+      gfsk_bits.push_back(word[k]);
+    end
+    while (flipped.size() < errors) begin
+      int position;
+      position = $urandom_range(word_bits - 1);
+      if (!(position inside {flipped})) begin
+        flipped.push_back(position);
+        gfsk_bits[start + position] = !gfsk_bits[start + position];
+      end
+    end
+    sync_end = gfsk_bits.size();
+
+    // Classic trailer
+    if (!le) begin
+      for (int k = 0; k < 4; k++) begin
+        gfsk_bits.push_back((k % 2 == 0) ? !word[63] : word[63]);
+      end
+    end
+
+    if (mode >= 4) begin
+      // Header bits, then guard, reference, synchronization and payload
+      for (int k = 0; k < 20; k++) gfsk_bits.push_back(1'($urandom_range(1)));
+      dpsk_start = gfsk_bits.size();
+      for (int k = 0; k < 6; k++) dpsk_steps.push_back(0);
+      for (int k = 0; k < 10; k++) dpsk_steps.push_back((k % 2 == 0) ? 3 : -3);
+      for (int k = 0; k < payload; k++) begin
+        if (mode == 4) dpsk_steps.push_back(2 * $urandom_range(3) + 1);
+        else dpsk_steps.push_back($urandom_range(7));
+      end
+      for (int k = 0; k < 4; k++) dpsk_steps.push_back(0);
+    end else begin
+      for (int k = 0; k < payload + 8; k++) gfsk_bits.push_back(1'($urandom_range(1)));
+    end
+    if (wrong_sync != 0) word = word ^ 64'h0000_0100_0010_0001;
+  endtask
+
+  // Expected DPSK bits for a step of k times pi/4
+  function automatic logic [2:0] dpsk_bits(int step);
+    int k;
+    k = ((step % 8) + 8) % 8;
+    if (mode == 4) begin
+      case (k)
+        1: return 3'b000;
+        3: return 3'b001;
+        5: return 3'b011;
+        default: return 3'b010;
+      endcase
+    end
+    return 3'(k ^ (k >> 1));
+  endfunction
+
+  // Checker, in the place of the bit unit
+  int syncs = 0;
+  int gfsk_checked = 0;
+  int gfsk_errors = 0;
+  int dpsk_seen = 0;
+  int dpsk_checked = 0;
+  int dpsk_errors = 0;
+  int dropped = 0;
+  int strobes = 0;
+  int gfsk_after_sync;
+  bit done = 0;
+
+  always @(posedge clk) begin
+    if (sample_strobe) strobes <= strobes + 1;
+    if (sample_dropped) dropped <= dropped + 1;
+    if (sync_found) begin
+      syncs     <= syncs + 1;
+      search_en <= 1'b0;
+      $display("sync found at sample %0d (word ends at sample %0.1f)", sample_number,
+               (lead + sync_end) * samples_per_symbol / (1.0 + ppm * 1.0e-6));
+    end
+    if (sym_valid && syncs == 1 && !done) begin
+      if (decide_mode == 2'd0) begin
+        bit expected;
+        expected = gfsk_bits[sync_end + gfsk_checked];
+        if (sym_bit != expected) begin
+          gfsk_errors <= gfsk_errors + 1;
+          if (gfsk_errors < 5) $display("GFSK error at symbol %0d after sync", gfsk_checked);
+        end
+        gfsk_checked <= gfsk_checked + 1;
+        if (mode >= 4 && gfsk_checked + 1 == gfsk_after_sync) begin
+          decide_mode <= (mode == 4) ? 2'd2 : 2'd3;
+          loop_hold   <= 1'b1;
+        end
+        if (mode < 4 && gfsk_checked + 1 == gfsk_after_sync + payload) done <= 1;
+      end else begin
+        // The guard and reference symbols are not checked.
+        if (dpsk_seen >= 6) begin
+          logic [2:0] expected;
+          expected = dpsk_bits(dpsk_steps[dpsk_seen]);
+          if (sym_dpsk != expected) begin
+            dpsk_errors <= dpsk_errors + 1;
+            if (dpsk_errors < 5) $display("DPSK error at symbol %0d: %b, expected %b", dpsk_seen, sym_dpsk, expected);
+          end
+          dpsk_checked <= dpsk_checked + 1;
+          if (dpsk_checked + 1 == payload + 10) done <= 1;
+        end
+        dpsk_seen <= dpsk_seen + 1;
+      end
+    end
+  end
+
+  // Run
+  initial begin
+    int limit;
+    bit pass;
+    void'($value$plusargs("mode=%d", mode));
+    void'($value$plusargs("offset_hz=%f", offset_hz));
+    void'($value$plusargs("ppm=%f", ppm));
+    void'($value$plusargs("payload=%d", payload));
+    void'($value$plusargs("errors=%d", errors));
+    void'($value$plusargs("amplitude=%f", amplitude));
+    void'($value$plusargs("snr_db=%f", snr_db));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("wrong_sync=%d", wrong_sync));
+    void'($value$plusargs("restore_offset=%d", restore_offset));
+    void'($urandom(seed));
+    if (errors < 0) errors = (mode == 1 || mode == 2) ? 2 : 4;
+    modulation_index   = (mode == 1 || mode == 2) ? 0.5 : 0.32;
+    samples_per_symbol = (mode == 2) ? 6 : 12;
+    carrier_phase      = 2.0 * PI * ($urandom() / 4294967296.0);
+    dpsk_start         = 0;
+    build_pulse();
+    build_packet();
+    dpsk_base       = gfsk_phase(dpsk_start + 0.5);
+    gfsk_after_sync = (mode == 1 || mode == 2) ? 0 : 4;
+    if (mode >= 4) gfsk_after_sync = 24;
+    $display("mode %0d, CORR_PHASES %0d, offset %0.0f Hz, %0.0f ppm, %0d word errors, amplitude %0.0f, SNR %0.0f dB",
+             mode, CORR_PHASES, offset_hz, ppm, errors, amplitude, snr_db);
+
+    repeat (5) @(posedge clk);
+    rst_n = 1'b1;
+    repeat (3) @(posedge clk);
+    dut_mode  <= 3'(mode);
+    sync_word <= word;
+    enable    <= 1'b1;
+
+    // Restore a loop state and see it at the next strobe
+    @(posedge clk);
+    loop_state_in <= {4'd3, 16'(restore_offset)};
+    restore       <= 1'b1;
+    @(posedge clk);
+    restore <= 1'b0;
+    @(posedge clk iff sample_strobe);
+    @(posedge clk);
+    if (loop_state_out != {4'd3, 16'(restore_offset)}) begin
+      $display("restore not applied: %h", loop_state_out);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    search_en <= 1'b1;
+
+    limit = (lead + gfsk_bits.size() + dpsk_steps.size() + 20) * samples_per_symbol * 10;
+    fork
+      wait (done);
+      repeat (limit) @(posedge clk);
+    join_any
+    repeat (20) @(posedge clk);
+
+    pass = done && syncs == 1 && gfsk_errors == 0 && dpsk_errors == 0 && dropped == 0;
+    $display("syncs %0d, GFSK bits checked %0d, errors %0d, DPSK symbols checked %0d, errors %0d, dropped %0d",
+             syncs, gfsk_checked, gfsk_errors, dpsk_checked, dpsk_errors, dropped);
+    $display("final integrator %0d (offset %0.0f Hz), timing phase %0d",
+             $signed(loop_state_out[15:0]), $signed(loop_state_out[15:0]) * 12.0e6 / 1048576.0,
+             loop_state_out[19:16]);
+    if (pass) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
