@@ -1,0 +1,162 @@
+# Flow settings of baltrum, by stage
+# The sizes behind these numbers are derived in the plan's floorplan section.
+
+set design_top baltrum_chip
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set flow_dir [file dirname [file normalize [info script]]]
+set project_dir [file dirname $flow_dir]
+
+# Libraries
+# The views are the flow platform's copies of the kit's files, which sign-off
+# reads too; an SRAM that the platform lacks comes from the kit itself.
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lefs [list $platform_dir/lef/sg13g2_stdcell.lef $platform_dir/lef/sg13g2_io.lef]
+set bondpad_lef $platform_dir/lef/bondpad_70x70.lef
+set sram_masters {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+set sram_corner(slow) slow_1p08V_125C
+set sram_corner(fast) fast_1p32V_m55C
+set sram_corner(typ) typ_1p20V_25C
+foreach master $sram_masters {
+    set home [expr {[file exists $platform_dir/lef/$master.lef] ? "$platform_dir/lef" : "$kit/sg13g2_sram/lef"}]
+    set sram_lef($master) $home/$master.lef
+    foreach corner {slow fast typ} {
+        set name ${master}_$sram_corner($corner).lib
+        set home [expr {[file exists $platform_dir/lib/$name] ? "$platform_dir/lib" : "$kit/sg13g2_sram/lib"}]
+        set sram_lib($master,$corner) $home/$name
+    }
+}
+set corner_libs(slow) [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+set corner_libs(fast) [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+set corner_libs(typ) [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib $platform_dir/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib]
+set all_lefs [concat [list $tech_lef] $cell_lefs [lmap master $sram_masters { set sram_lef($master) }] [list $bondpad_lef]]
+set rc_file $platform_dir/setRC.tcl
+
+# Floorplan: core
+# Cell area counts every flop as its scan twin, so the outline holds after the swap.
+set core_utilization 0.53
+set core_margin 380.0
+set site_name CoreSite
+set site_width 0.48
+set row_height 3.78
+
+# Floorplan: pad ring
+# From the die edge inwards: 70 um for the seal ring, the 70 um bond pad, the
+# 180 um pad cell, then 60 um to the core for the core ring and pad wiring.
+set sealring_offset 70.0
+set bondpad_size 70.0
+set pad_depth 180.0
+set pad_filler_masters {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+set pad_corner_master sg13g2_Corner
+set bondpad_master bondpad_70x70
+
+# Pads per side, west to east and south to north
+set pads(north) {
+    u_pad_iovdd_north
+    u_pad_rf0_d_0 u_pad_rf0_d_1 u_pad_rf0_d_2 u_pad_rf0_d_3 u_pad_rf0_d_4 u_pad_rf0_d_5
+    u_pad_vdd_north u_pad_vss_north u_pad_rf_clk u_pad_rf_iq
+    u_pad_rf1_d_0 u_pad_rf1_d_1 u_pad_rf1_d_2 u_pad_rf1_d_3 u_pad_rf1_d_4 u_pad_rf1_d_5
+    u_pad_iovss_north
+}
+set pads(east) {
+    u_pad_iovss_east
+    u_pad_rf3_d_0 u_pad_rf3_d_1 u_pad_rf3_d_2 u_pad_rf3_d_3 u_pad_rf3_d_4 u_pad_rf3_d_5
+    u_pad_rctl_le u_pad_rctl_data u_pad_rctl_clk u_pad_vss_east u_pad_vdd_east
+    u_pad_rf2_d_0 u_pad_rf2_d_1 u_pad_rf2_d_2 u_pad_rf2_d_3 u_pad_rf2_d_4 u_pad_rf2_d_5
+    u_pad_iovdd_east
+}
+set pads(south) {
+    u_pad_clk u_pad_vdd_south0 u_pad_vss_south0
+    u_pad_spi_sck u_pad_spi_cs_n u_pad_spi_mosi u_pad_spi_miso
+    u_pad_iovdd_south u_pad_iovss_south u_pad_vdd_south1 u_pad_vss_south1
+}
+set pads(west) {
+    u_pad_rst_n u_pad_test_mode u_pad_scan_en u_pad_bist_start
+    u_pad_vdd_west u_pad_vss_west
+    u_pad_host_irq u_pad_bist_done
+    u_pad_iovdd_west u_pad_iovss_west
+}
+
+# Floorplan: macros
+# Each entry: instance pattern, row, order in that row, orientation.
+# R0 turns the pin edge (the bottom) south, MX turns it north.
+set macro_plan {
+    {u_core/u_pbuf0/u_macro   north 0 R0}
+    {u_core/u_context/u_macro north 1 R0}
+    {u_core/u_pbuf1/u_macro   east  0 R0}
+    {u_core/u_pbuf2/u_macro   east  1 R0}
+    {u_core/u_pbuf3/u_macro   east  2 R0}
+    {u_core/u_hopmap/u_macro  south 0 MX}
+    {u_core/u_stats/u_macro   south 1 MX}
+}
+# Channel where a pin edge faces another macro, and the gap between side-by-side macros
+set macro_channel 60.0
+set macro_side_gap 10.0
+set macro_halo 10.0
+# The south row (1,569 um) plus this corridor sets the least core width.
+set southwest_corridor 40.0
+# Core centre kept free of macros, as a share of the core side
+set core_centre_share 0.3
+
+# Floorplan: tracks, on the cells' grid
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Power grid
+# TopMetal1 may carry 15 mA per um of width by the LEF's DC limit, and at peak
+# only 0.48 of that, so a 10 um ring wire takes 72 mA and a 6 um stripe 43 mA.
+# Five VDD pads feed the ring; the stripe pitch matches the platform's grid.
+set ring_width 10.0
+set ring_spacing 5.0
+set ring_core_offset 4.0
+set stripe_width 6.0
+set stripe_pitch 75.6
+set stripe_offset 13.6
+set sram_strap_width 4.0
+set sram_strap_pitch 20.0
+
+# Scan
+set scan_chains 6
+set scan_balance 0.05
+set scan_masters {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_enable_pad u_pad_scan_en
+set scan_in_pad_pattern u_pad_rf0_d_%d
+set scan_tail_pattern {scan_tail\D*(\d+)}
+set lockup_master sg13g2_dllrq_1
+# Height of the serpentine bands the chains follow: about 16 rows
+set scan_band 60.0
+set tie_high_master sg13g2_tiehi
+set synchronizer_pattern {*/stage1_q*}
+# Mean distance between neighbours in a chain; the stitch goes in 60 um bands.
+set scan_link_limit 200.0
+
+# Placement
+set place_density 0.62
+set place_seed 1
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# Routing layers
+set signal_layer_bottom Metal1
+set signal_layer_top Metal5
+set supply_layer_top TopMetal2
+
+# Clock tree
+set cts_cluster_size 8
+set cts_max_skew 0.4
+set hold_margin 0.15
+# Shift takes the same margin: 0.35 ns, enough for the scan-in paths from the
+# rf0_d pads, put a buffer on nearly every chain link (15,205 of them).
+set scan_hold_margin 0.15
+
+# Routing
+set route_adjustment(Metal2) 0.65
+set route_adjustment(Metal3) 0.5
+set route_adjustment(upper) 0.15
+set route_iterations 64
+set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

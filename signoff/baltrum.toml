@@ -1,0 +1,140 @@
+# Sign-off of baltrum, the whole chip as one flat level
+include = "signoff/baltrum.limits.toml"
+design = "design.json"
+
+[vars]
+# The layout stage that files.def names; the flow's last stage by default
+stage = "6_final"
+
+[files]
+synth = "build/baltrum/1_synth.v"
+def = "build/baltrum/$stage.def"
+gds = "build/baltrum/6_final.gds"
+
+# Pads' Liberty beside the kit's cells, for each locked corner
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Capture is the project's own third mode: test_mode high and scan_en low put
+# the SPI registers on clk, so hold between them and the core is timed too.
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# Its clock and input budgets are those of scan shift; outputs are strobed
+# at the end of the capture cycle.
+[[timing.clock]]
+name = "clk"
+modes = ["capture"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.port]]
+name = "*"
+modes = ["capture"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 0.0]
+
+# rf_iq changes as rf_clk falls and is sampled at its next rise, 25 ns later;
+# like the control bus it is valid within 12 ns, so 13 ns remain outside.
+[[timing.port]]
+name = "rf_iq"
+modes = ["func"]
+output_ns = [0.0, 13.0]
+
+# Output pads drive the 10 pF board load, beyond the limits of their own
+# Liberty (0.7 to 2.6 pF, 1.2 ns) though within their tables.
+[[timing.macro_pin]]
+name = ["u_pad_rf_clk/pad", "u_pad_rf_iq/pad", "u_pad_rctl_clk/pad", "u_pad_rctl_data/pad", "u_pad_rctl_le/pad",
+        "u_pad_spi_miso/pad", "u_pad_host_irq/pad", "u_pad_bist_done/pad"]
+reason = "the specification's 10 pF board load on every output exceeds the pad's Liberty limits, inside its tables"
+
+# Scan flops, chains and lockup latches come with the layout flow; the RTL
+# muxes the chain ends onto existing pads, so no port is added.
+[[inserted]]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "full scan: flops are swapped to muxed scan flops after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain crosses from one clock-tree branch to another"
+
+# Reset: asynchronous assertion, release through the two-flop synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the chip reset, released through the reset synchronizer in clock_reset"
+
+# In test mode the synchronizer is bypassed and the tester drives every reset.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "test mode bypasses the reset synchronizer so that scan controls every reset directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_start"]
+reason = "an outside pin, taken into clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+reason = "mode pins, held by the tester for a whole test and fixed in functional operation"
+
+# SPI target: SCK side into clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+reason = "chip select, taken into clk through the two-flop synchronizer u_cs_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core/u_spi_target/req_toggle"]
+reason = "request toggle, taken into clk through the two-flop synchronizer u_req_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core/u_spi_target/req_we", "u_core/u_spi_target/req_addr", "u_core/u_spi_target/req_wdata"]
+reason = "holding registers, written a full bit before the toggle and read in clk only once the synchronized toggle has changed"
+
+# clk into the SCK side
+[[crossing]]
+scheme = "other"
+from = ["u_core/u_host_regs/rsp_rdata", "u_core/u_spi_target/cs_wait"]
+reason = "read data settles during the dummy byte, 320 ns before SCK loads it; the reset flag changes only while chip select is high and SCK stands still"
+
+# The chip's layout holds pads and bond pads, so their LEFs join the kit's
+# technology and cell views that a layout is read with.
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
