@@ -1,0 +1,17 @@
+run,record,rtl,stage reached,cells,registers,core_um,utilization_pct,wns_ns,tns_ns,hold_ns,overflow,drc,note
+1,01_first_synthesis.rst,draft,synthesis,63553,13358,,,,,,,,first synthesis of baltrum_chip; estimate missed by 22.1 ns on the spi_cs_n bound
+2,01_first_synthesis.rst,draft,synthesis (core),63625,13386,,,+0.19,,,,,trial CORR_PHASES=4 on baltrum_core; synthesis estimate
+3,01_first_synthesis.rst,draft,synthesis (core),65867,15498,,,+0.08,,,,,trial CORR_PHASES=6 on baltrum_core; synthesis estimate
+4,02_first_placement.rst,draft,detailed placement,,13358,1883.04,54.3,-12.719,-12.719,,,,MISO register recovery against the wrong falling edge
+5,02_first_placement.rst,draft,detailed placement,,13358,1883.04,54.8,+0.639,0.000,,,,after the MISO recovery exception
+6,03_early_signoff.rst,draft,early sign-off,,,,,,,,,,DEF unreadable: the kit's technology LEF instead of the platform's
+7,03_early_signoff.rst,draft,early sign-off,,,,,,,,,,sdc 20/21 and constrained 18/19: rf_iq limit and scan-data false path
+8,03_early_signoff.rst,draft,early sign-off,,,,,,,,,,sdc 21/21 constrained 19/19 exceptions 3/3; with capture 30/30 26/26 3/3
+9,04_first_clock_tree.rst,draft,clock tree,,13814,1900.32,54.8,-1.671,-2.550,+0.100,,,outputs held to one period; tree skew 0.76 ns by the builder
+10,05_congestion.rst,draft,global route,,13926,1919.04,54.0,,,,26% of die over,,chains ordered by x: SCD nets span 500 um
+11,06_placement_to_route.rst,e0c665d9827a,detailed placement,69306,14062,1930.08,53.9,+0.857,0.000,,,,placed at the slow corner: the stage target (-0.42 ns) met
+12,06_placement_to_route.rst,e0c665d9827a,detailed route,69306,14062,1930.08,55.5,-0.289,-0.289,+0.029,7 gcell edges,0,flow extraction; the miss is spi_cs_n into its synchronizer
+13,07_signoff_timing.rst,e0c665d9827a,sign-off timing,69306,14062,1930.08,,,,-1.477,,,first run: test-mode hold and capture outputs fail; functional setup met
+14,07_signoff_timing.rst,e0c665d9827a,sign-off timing,69306,14062,1930.08,,,,-0.172,,,second run: 61 of 63 slack items
+15,07_signoff_timing.rst,e0c665d9827a,sign-off timing,69306,14062,1930.08,,+0.645,,-0.496,,,third run: 60 of 63 slack items; func hold +0.022; shift scan-in hold and one slew miss open
+16,03_early_signoff.rst,e0c665d9827a,early sign-off,,,,,,,,,,final constraints on the stitched DEF: sdc 30/30 constrained 26/26 exceptions 3/3
