@@ -1,0 +1,133 @@
+======================
+Baltrum-MLR design plan
+======================
+
+Baltrum-MLR is the whole chip of a cabin audio hub's Bluetooth receiver. Four external 2.4 GHz radios, retuned every slot, each deliver 6-bit I/Q samples at 12 MS/s. The chip demodulates the four streams in parallel, one lane per radio, writes each received packet into that radio's packet buffer, and hands it to a host over an SPI target port. A slot scheduler moves up to 32 LE Audio and Classic EDR links across the four radios from slot to slot, and a channel-quality unit keeps per-link channel statistics, rebuilds the adaptive hop maps and sends every radio its next channel over a serial control bus.
+
+The chip is built in IHP SG13G2 at a 120 MHz core clock, about 32,000 standard cells and seven SRAMs, in a 58-pad ring. What the host and the radios see is specified in the interface specification (doc/interface.rst); this page explains how the chip is built to meet it.
+
+Data flow
+=========
+
+.. code-block:: text
+
+   rfN_d --> rx_capture --> nco_derotator --> phase_extract --> symbol_decide --> bit_unit --> packet buffer N
+                 ^               ^                 |                  ^              |
+                 |               +--- freq_loop <--+-- timing_loop ---+              +--> lane counters, descriptors
+   clock_reset --+                                 +--> access_correlator --> bit_unit (sync found)
+
+   slot_scheduler --> channel_quality --> radio_ctrl --> rctl_clk, rctl_data, rctl_le
+         |                 |  (next channel, seed)
+         +--> context_manager <--> u_context                 channel_quality <--> u_stats, u_hopmap
+
+   spi_sck/cs_n/mosi --> spi_target <--> host_regs <--> every unit's registers and memories
+                                            mbist --> the seven memories' BIST collars
+
+Every lane (``u_lane0`` to ``u_lane3``) is identical and has its own clock gate. The shared units sit between the lanes, as the floorplan below shows, because each of them talks to all four lanes and to one or two of the small memories.
+
+Clocking
+========
+
+One clock, ``clk`` at 8.333 ns, clocks every register and SRAM of the core. The SPI shift logic is the one exception: it runs on ``spi_sck``, asynchronous to ``clk``, and crosses into the core through a toggle handshake and two-stage synchronizers. In test mode a clock mux gives the SPI registers ``clk`` instead, so that they scan like the rest.
+
+A ten-phase counter forms the core frame, one radio sample period. The forwarded clocks ``rf_clk`` (divided by five) and ``rctl_clk`` (divided by ten) and the strobe ``rf_iq`` are registered outputs of it, so no core register is clocked by a divided clock. The radio words are captured by ``clk`` registers enabled at a fixed phase, which makes the path from ``rf_clk`` at its pin to the capture register a multicycle path of four cycles. The capture is placed at the fourth ``clk`` edge after the ``rf_clk`` edge because that edge sits in the middle of the radio's data window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event (slow corner, estimates before layout)
+     - time after the launching ``clk`` edge
+   * - ``rf_clk`` rises at its pin (3.0 ns insertion, 0.4 ns clock-to-output, 3.5 ns output pad into 10 pF)
+     - 6.9 ns
+   * - radio word valid at the capture register (12 ns clock-to-out, 1.0 ns input pad and wire)
+     - 19.9 ns
+   * - capture edge at the register (4 x 8.333 ns + 3.0 ns insertion)
+     - 36.3 ns
+   * - radio word changes at the capture register (next ``rf_clk`` rise + 2 ns hold + 1.0 ns)
+     - 51.6 ns
+
+Setup then has 16.4 ns and hold 15.3 ns to spare, and the third and fifth edges would still leave about 8 ns on one side. The constraints time the path as a multicycle of four (setup) and three (hold) from ``rf_clk``, and an assertion in ``clock_reset`` checks on every frame that the capture enables fire only in the stated phases.
+
+The control bus is launched when ``rctl_clk`` falls (entering phase 5) and sampled by the radios at its next rising edge, 41.667 ns later. Since its outputs must be valid within 12 ns, the output budget is 41.667 - 12 = 29.667 ns, and as ``rctl_clk`` and the data leave through alike pads their delays largely cancel. ``spi_miso`` is launched at the falling edge of ``spi_sck`` and must be valid 15 ns later, which leaves the pad 5 ns of the 20 ns half period.
+
+Resets
+======
+
+``rst_n`` asserts asynchronously and is released through a two-stage synchronizer. A soft reset bit, written over SPI, holds the datapath (lanes, scheduler, context manager, channel quality) in reset while the SPI target, the host registers, the interrupt logic and the BIST stay up. SCK runs only during a transfer, so the SCK domain cannot release a reset through a synchronizer of its own: its bit counter and shift register are reset by ``spi_cs_n`` high, and a ``clk``-side flag, set by ``rst_n`` and cleared once a synchronized ``spi_cs_n`` has been seen high, is sampled at every SCK edge into a sticky refuse bit. A transfer that starts while the flag is set is therefore refused whole rather than taken with a bit missing. The request toggle and the holding registers are reset by ``rst_n`` alone, so a word whose last bit has been taken is written even when ``spi_cs_n`` rises 2 ns later.
+
+Timing budgets
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - path or loop
+     - budget
+     - derivation
+   * - SRAM read to its first register
+     - 7.37 of 8.333 ns
+     - 6.48 ns clock-to-output of the 512x64 at the slow corner, x 1.05 OCV, + 0.32 ns setup + 0.25 ns uncertainty; no logic may sit between ``A_DOUT`` and its register
+   * - frequency correction to the NCO
+     - 11 cycles
+     - strobe (0), table (1), products (2), derotated sample (3), CORDIC (4 to 7), frequency error (8), integrator (9), NCO (10); the next sample's table lookup at cycle 11 uses the corrected phase
+   * - context swap
+     - 22 cycles
+     - four masked saves, then eight reads (two words for each of four lanes), one access a cycle; the last read data is registered by cycle 15
+   * - correlation per history entry
+     - 30 cycles at ``CORR_PHASES`` = 4, 20 at 6
+     - an entry every 120 / ``CORR_PHASES`` cycles
+   * - SPI read access
+     - 320 ns (the dummy byte at 25 MHz)
+     - about 250 ns behind a full context swap: synchronizer, decode, 22-cycle wait, read and return
+
+Sizes
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - four packet buffers, 512x32 (416.6 x 191.3 um)
+     - 0.319 mm2
+   * - statistics, 512x64 (784.5 x 191.3 um)
+     - 0.150 mm2
+   * - hop maps and contexts, 64x64 (784.5 x 64.4 um each)
+     - 0.101 mm2
+   * - standard cells, about 32,000 with some 9,000 scan registers (estimate)
+     - 0.85 mm2
+   * - core at 53% utilization, (0.85 + 0.57) / 0.53
+     - 2.68 mm2, 1,637 um square
+
+The outline is fixed at RTL freeze from the scan-inserted cell area, because plain flip-flops understate it by about 0.13 mm2. With the core ring, the 180 um pad cells, the bond pads and the seal ring the die comes to about 2.45 mm square. The figures measured so far are in runs/.
+
+Floorplan
+=========
+
+.. code-block:: text
+
+               north pads: radio 0, radio 1, rf_clk, rf_iq
+      +---------------------------------------------------+
+      | pbuf0            context (64 um)                  |
+      |   lane 0       lane 1      context manager        |
+      |                                          pbuf1    |   east pads:
+      |  SPI, host regs                 lane 2    pbuf2    |   radio 2, radio 3,
+      |  scheduler, BIST      lane 3              pbuf3    |   rctl
+      |  clock trunk       channel quality                |
+      | [free]    hopmap (64 um)          stats           |
+      +---------------------------------------------------+
+       clk (SW corner)     south pads: SPI
+
+The macros sit flush with the core edges, so that nothing blocks the core centre, where the lanes and the shared units route to all seven memories. Each macro's pins are on one long edge, which faces the core: the north row is placed R0 and the south row MX. Lanes 0 and 1 take their samples from the north pads, and lanes 2 and 3 from the east pads, so each lane's packet buffer lies on its radio's edge: ``u_pbuf0`` in the north-west corner and ``u_pbuf1`` to ``u_pbuf3`` stacked on the east edge with at least 60 um between a macro's pin edge and the next macro. ``u_context`` sits in the north row beside ``u_pbuf0``, close to the context manager, and ``u_hopmap`` and ``u_stats`` in the south row beside the channel-quality unit. The north row needs 1,201 um and the south row 1,569 um plus the south-west corridor, so the south row sets the least core width at about 1,610 um, within the 1,637 um core.
+
+The west side and the south-west corner stay free of macros. The clock enters at the ``clk`` pad in the westmost south slot, and a trunk at twice minimum width and spacing on Metal4 and Metal5 runs from there to a central tap, from which a balanced tree reaches every register and SRAM clock pin. The host logic sits on the west side next to the SPI and test pads. If the south row does not fit the frozen outline, ``u_pbuf0`` joins the east column and ``u_hopmap`` moves to the north row beside ``u_context``, leaving ``u_stats`` alone on the south edge.
+
+Power
+=====
+
+The core ring is on TopMetal1 and TopMetal2, fed from the ten core supply pads, at least one VDD and VSS pair on every side. The grid runs TopMetal1 vertically and TopMetal2 horizontally over the Metal1 rails, with Metal5 straps across each SRAM's Metal4 supply pins. Static drop is linear in current, so the specification's 2% at 1.25 times peak power is 1.6% at peak, and sign-off judges 1.6% over the peak-load window of the workload at the slow corner. By the same scaling, the supply current at peak may reach 0.48 of each LEF DC limit (60% at 1.25 times), which our own script checks on every ring segment, strap, rail and via from sign-off's current tables.
+
+Test
+====
+
+Every register is a muxed scan flop, in six chains balanced within 5%, with scan inputs on ``rf0_d[5:0]`` and scan outputs on ``rf_iq``, ``rctl_data``, ``rctl_le``, ``host_irq``, ``bist_done`` and ``spi_miso``. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with the test enable driven by ``scan_en``. Lockup latches go where a chain crosses between clock-tree branches that can be skewed against each other. Memory BIST runs March C- on all seven macros at once through their BIST ports, from a central sequencer and a collar in each SRAM wrapper.
