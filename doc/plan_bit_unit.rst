@@ -135,7 +135,7 @@ A ``restore`` pulse loads the link, the mode (word 0 bits [63:61]), the CRC init
 Clock gate
 ~~~~~~~~~~
 
-The gate is enabled while ``lane_enable`` or ``in_packet`` is high, and for ``restore``, ``go_idle`` and the delayed restore. A flop behind the gate keeps its output while the clock is off, so a pulse that was high when the clock stopped would stay high for good. The lane therefore takes a pulse from the gated side (``sample_strobe``, ``sample_dropped``, ``pkt_start``, ``pkt_end`` and ``wr_req``) only when the edge before was delivered, which a register of the gate enable tells.
+The gate is enabled while ``lane_enable`` or ``in_packet`` is high, for 40 cycles after ``lane_enable`` falls, and for ``restore``, ``go_idle`` and the delayed restore. The 40 cycles let the last sample leave the chain, whose correlation ends 23 cycles after its strobe. A flop behind the gate keeps its output while the clock is off, so a pulse that was high when the clock stopped would stay high for good. The lane therefore takes a pulse from the gated side (``sample_strobe``, ``sample_dropped``, ``pkt_start``, ``pkt_end`` and ``wr_req``) only when the edge before was delivered, which a register of the gate enable tells.
 
 Cut packets
 ~~~~~~~~~~~
@@ -228,6 +228,14 @@ Both testbenches build their symbol streams from the air formats of the interfac
    * - bit unit
      - LE 1M with a good CRC, LE 2M of 251 bytes with a bad CRC, an empty LE PDU, a DH1 of 27 bytes, a DM1 and a DM3 with one error in every FEC block, a 2-DH1, a 3-DH5 of 1,021 bytes, a bad HEC, a DH1 length of 28, type 0x8 on a BR link, an abort in the payload and an abort while a word waits. Every Classic header has one wrong copy in three of some bits.
    * - lane
-     - restore while disabled, sample counts and stamps with drops and a stop while the strobe is high, descriptors and payload in both halves, a host read in the cycle of the lane's write, a drop with both halves full, release, a bad HEC, cuts by restore, ``go_idle`` and disable, a held lane across a strobe, every rule of the no-sync event, the event queue filled past two, a 3-DH5 of 1,021 bytes into half 1, a stop in the cycle of ``pkt_end``, a datapath reset in a packet with a register read in the first cycle after it, and a clear
+     - restore while disabled, sample counts and stamps with drops and a stop while the strobe is high, descriptors and payload in both halves, a host read in the cycle of the lane's write, a drop with both halves full, release, a bad HEC, cuts by restore, ``go_idle`` and disable, a held lane across a strobe, every rule of the no-sync event, the event queue filled past two, a 3-DH5 of 1,021 bytes into half 1, a stop in the cycle of ``pkt_end`` (counted once, with the clock running on for exactly the 40 cycles), a datapath reset in a packet with a register read in the first cycle after it, and a clear
 
 Both print ``BENCH PASS`` on the present RTL, and ``+wrong_expectation`` changes one expected bit per packet to show the checks failing. The benches are written by the author of the RTL from the same reading of the specification. A misreading shared by both, such as a bit order, passes. The real ``lane_demod`` has not been run with the bit unit, so the guard count and the DPSK bit order at that boundary are checked only against this page.
+
+Fixes after top-level integration
+---------------------------------
+
+The top-level testbench clears ``lane_enable`` to freeze the lane counters before it reads them, and enables the lanes again afterwards. The lane's clock used to stop at once, so a sample could be frozen between its strobe and its NCO update. After the enable, the next strobe came before that update, and the frequency loop assertion fired in the ``workload`` and ``modulations`` runs. The clock gate now stays open for 40 cycles after ``lane_enable`` falls. A packet that is cut by the disable still ends in the first of those cycles, as before.
+
+The stop case of the lane testbench used to check that ``pkt_end`` stays high while the clock is stopped. With the drain that can no longer happen, so the case now checks that the clock still runs 39 cycles after the disable and has stopped two cycles later, and that the packet end counts once. Against the lane without the drain it fails on the first of these checks. Both unit testbenches pass on the present RTL.
+

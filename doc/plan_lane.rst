@@ -129,13 +129,17 @@ Timing and decisions
 A sample index counts the samples modulo 12 (6 for LE 2M), and the timing phase names the index of the sample that ends a symbol. The centre is half a symbol later. The correlator sets the timing phase at the sync. The timing loop then sums an early-late error and moves the phase by one sample when the sum reaches 768, or 256 during the first 31 symbols after a sync, to pull in the up to 1.5 samples that the correlator leaves. The step is applied a quarter symbol after the boundary, so one symbol (and one centre interval) becomes 11 or 13 samples long, and no boundary or centre is doubled or lost.
 
 * On GFSK, at every bit transition the phase change from three samples before the boundary to three samples after it (one for LE 2M) should be zero. Its sign, taken in the direction of the transition, says whether the boundary sample is early or late.
-* On DPSK the envelope peaks at the symbol centre, so the magnitude three samples after the centre less the magnitude three samples before it gives the error.
+* On DPSK the decisions keep the centre to a sixteenth of a sample (see below) and ask the loop for a step whenever the centre sample is more than half a sample away from the true centre. The envelope gives no error here, because a transmitter may keep it flat.
 
 A drift of 50 ppm moves the timing by one sample in about 1,700 symbols, so a 3-DH5 (2.9 ms) needs one or two steps, most of them in the 8DPSK payload.
 
 GFSK decisions compare the phase change from one boundary to the next (the frequency summed over the symbol) with a threshold. The threshold is the midpoint of the running means of the ones and of the zeros (each a leaky mean with a factor 1/8, started at +-90 degrees for LE and +-53 degrees for BR at the sync), so it holds the offset that the loop has not removed yet and is not moved by runs of equal bits.
 
-DPSK decisions take the phase at the symbol centre, smoothed with its two neighbours at weights 1, 2, 1, which removes about 40% of the phase noise. The change from one centre to the next, less the threshold (the residual offset over one symbol), is rounded to the nearest multiple of pi/4 and Gray coded, which gives the tables of the interface specification, section Air formats. 8DPSK uses all eight octants, pi/4-DQPSK the quadrants of the odd multiples. While the loop holds, the distance of each decision from its ideal point refines the threshold with a gain of 1/16, so a residual offset of the held integrator is followed through a long payload.
+DPSK decisions need the phase at the true centre, where the specification puts the ideal phase, and the true centre lies up to half a sample from the centre sample. We assume only that the phase runs roughly straight on each side of a centre, with a kink at the centre. From the frequencies of the three samples before the centre sample and the four after it we take a curvature term, ``(2f(c+1) - f(c+3) - f(c+4) - 2f(c) + f(c-2) + f(c-3)) / 8``, which is zero on two straight lines and averages out the noise of the centre sample (its variance drops to 0.44 of one sample's). The fraction then moves the estimate along the slopes: ``theta = p(c) + curvature - fraction * (3 s_near + s_far) / 4``, where ``s_near`` is the slope on the side of the true centre where the centre sample lies. This is exact for a phase that is straight between centres at any fraction up to half a sample. The old 1, 2, 1 smoothing was off by a quarter of the slope change at the centre, up to 6.6 degrees on time and 11 degrees half a sample off, which 8DPSK cannot afford on top of the noise.
+
+The fraction is measured on symmetric symbols, where the step out of a centre is the exact opposite of the step into it (nine of the ten EDR sync symbols, and about one payload symbol in 16 for 8DPSK and in 8 for pi/4-DQPSK). There the phase is symmetric about the true centre for any symmetric pulse, so ``p(c+1) - p(c-1)`` and ``p(c+2) - p(c-2)`` are zero when the centre sample is on time and twice the slope times the offset otherwise. Only steps of pi/2 and 3 pi/4 are used, because pi/4 gives too little slope against the noise. Each measurement moves the fraction a quarter of the way. Beyond half a sample the fraction asks the timing loop for a step, and the step itself moves the fraction by a whole sample. A step that the fraction did not ask for, such as a GFSK step that is still pending when the DPSK part starts, leaves it alone. The decision comes four samples after the centre plus five cycles, still well before the next step point.
+
+The change from one centre to the next, less the threshold (the residual offset over one symbol), is rounded to the nearest multiple of pi/4 and Gray coded, which gives the tables of the interface specification, section Air formats. 8DPSK uses all eight octants, pi/4-DQPSK the quadrants of the odd multiples. While the loop holds, the distance of each decision from its ideal point refines the threshold with a gain of 1/16, so a residual offset of the held integrator is followed through a long payload.
 
 The access correlator
 ---------------------
@@ -159,7 +163,9 @@ After each entry the 64 (LE 32) entries one symbol apart that end with it are co
      - 2, counting every term of weight 1 or more
      - 32
 
-Isolated BR bits come out weak, so a Classic term of weight 1 is not counted. LE keeps the stricter count, because 32 terms leave little room. On noise a term is wrong with a probability of about 0.47, which gives about 6e-7 false matches per entry, or about 1.5e-3 per slot of search at ``CORR_PHASES`` = 4. Classic false matches are below 1e-9 per entry. A Classic match can come half a symbol early, when runs still agree and transitions read near zero. The correlator therefore keeps the best match (agreeing less disagreeing weight) over the following half symbol (one entry at LE 2M) and reports ``sync_found`` at the end of that window with the best entry's sample index and phase. The timing loop takes the index as its timing phase and the decisions take the phase as the last boundary, so the next ``sym_valid`` is the first symbol after the sync word or access address. A restore or a sync empties the history count, and a new match needs 64 (LE 32) symbols of new entries.
+Isolated BR bits come out weak, so a Classic term of weight 1 is not counted. LE keeps the stricter count, because 32 terms leave little room. On noise a term is wrong with a probability of about 0.47, which gives about 6e-7 false matches per entry, or about 1.5e-3 per slot of search at ``CORR_PHASES`` = 4. Classic false matches are below 1e-9 per entry. A Classic match can come half a symbol early, when runs still agree and transitions read near zero. The correlator therefore keeps the best match (agreeing less disagreeing weight) over the following half symbol (one entry at LE 2M) and reports ``sync_found`` at the end of that window with the best entry's sample index and phase. The timing loop takes the index as its timing phase and the decisions take the phase as the last boundary, so the next ``sym_valid`` is the first symbol after the sync word or access address. A restore or a sync empties the history count, and a new match needs 64 (LE 32) symbols of new entries. From a restore until it is applied at the next sample strobe, the mode and sync word already belong to the new link while the NCO and the phases still belong to the old one. The correlator takes no entries then, and it drops an entry or a correlation in flight together with its ``busy`` flag.
+
+A step taken while the sample was below the presence level is stored as an erasure (the soft value -8, so real values are limited to +-7). An erasure counts as a wrong sign and weighs nothing. The radios send zero words between packets, and as zero terms these never counted as wrong, so the last 16 symbols of an LE 2M packet followed by silence could match the access address on their own.
 
 Correlator budget
 ~~~~~~~~~~~~~~~~~
@@ -219,6 +225,8 @@ Synthesis to generic gates (``yosys`` with ``read_slang`` and ``synth``, with a 
 
 These are two-input gates before technology mapping, so they only compare the two settings. The history is 1,024 or 1,536 of the flip-flops.
 
+The fixes after top-level integration (below) add to this. At ``CORR_PHASES`` = 4 the same synthesis now gives 10,921 generic cells and 2,025 flip-flops, against 9,484 and 1,925 for the chain before the fixes in the same run. Almost all of it is the DPSK centre estimate in ``symbol_decide`` (2,875 cells against 1,059), of which the 6 by 15 bit multiplier of the fraction is about 520. That is about 5,700 generic cells more for the four lanes. The size at 6 has not been synthesized again.
+
 Verification
 ------------
 
@@ -257,14 +265,98 @@ The unit testbench (``tests/unit/lane_demod``) holds its own GFSK and DPSK modul
      - 20, 31
      - 24 bits, 1,010 symbols
      - no error
+   * - six restores while searching, BR and LE 2M
+     - -40 kHz, +20 ppm and +40 kHz, -20 ppm
+     - 20
+     - 504 and 500 bits
+     - no error, no drop
+   * - 8DPSK and pi/4-DQPSK with a flat envelope, at 0.3 to 0.7 sample offsets
+     - +-60 to +-75 kHz, +-40 to +-50 ppm
+     - 20, 12
+     - 24 bits, 1,010 symbols
+     - no error
+   * - 8DPSK with a flat envelope, long
+     - -75 kHz, +50 ppm
+     - 31
+     - 24 bits, 3,010 symbols
+     - no error
+   * - LE 1M and LE 2M ending in the access address's first half, then silence
+     - +-30 kHz, +-10 ppm
+     - 20
+     - 200 bits, then 40 symbols of search
+     - one sync
 
-All 20 runs pass under Verilator and under the simulator in four states, between 0.5 and 3 seconds each. With the NCO update moved one cycle later, or with the correlation held 20 cycles longer, the two assertions fail at once in both simulators. The eight modules are lint clean with ``verilator --lint-only -Wall`` at both sizes, with a behavioural stand-in for the kit's clock gate cell. The testbench itself still has style warnings (initialised variables, blocking assignments to reals), so the script builds it with those warnings off.
+The restores are 37 samples apart, so they meet every phase of the correlator's entries. The flat-envelope cases (``+pulse=1``) turn the phase linearly from one centre to the next at a constant amplitude, as the top-level testbench does, and ``+shift`` moves the symbol grid by a fraction of a sample. In the silence cases the radio sends exact zero words after the packet, and the packet's last 16 bits repeat the first half of the access address, so the silence would complete a match.
+
+All 36 runs (18 cases at both sizes) pass under Verilator. The first 20 passed under the simulator in four states before the fixes below; that run has not been repeated. Against the RTL as it was before the fixes, the restore cases stop on the correlator assertion, the flat 8DPSK cases have 143 to 260 symbol errors in 1,010 and the flat pi/4-DQPSK case 3, and the LE 2M silence case finds two syncs. The LE 1M silence case passes there too, so it does not show that fault.
+
+The earlier results: all 20 runs passed under Verilator and under the simulator in four states, between 0.5 and 3 seconds each. With the NCO update moved one cycle later, or with the correlation held 20 cycles longer, the two assertions fail at once in both simulators. The eight modules are lint clean with ``verilator --lint-only -Wall`` at both sizes, with a behavioural stand-in for the kit's clock gate cell. The testbench itself still has style warnings (initialised variables, blocking assignments to reals), so the script builds it with those warnings off.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
 * A sweep of the same cases over 32 more seeds (``SEEDS="$(seq 11 42)" tests/unit/lane_demod/run.sh``, 640 runs at both sizes) found every sync word and access address with the maximum number of bit errors and decided every GFSK bit. Two runs, the same packet at both sizes (8DPSK at -75 kHz, +50 ppm and amplitude 31, where the 6-bit words clip), had one symbol error in 1,010. So 8DPSK at 20 dB and full amplitude has an error rate near 1e-5 per symbol, not zero.
+* The same four DPSK cases over 32 seeds (31 to 62, 256 runs at both sizes) give 12 8DPSK symbol errors in 129,280 with the present centre estimate, against 2 with the 1, 2, 1 smoothing it replaced, and no pi/4-DQPSK error with either. The errors are spread over the payload, so they come from noise: the estimate keeps 0.44 to 0.58 of a sample's phase noise where the smoothing kept 0.375, and it is up to about 45 LSB off on the linear I and Q pulse for some pairs of steps. Both versions have two GFSK errors in the 24 bits after the sync at seed 49.
 * During acquisition the loop follows the GFSK modulation, so at the sync its error can still be 10 to 20 kHz (a BR run of five equal bits). The decision threshold takes this out, and the tracking then removes it within about 20 symbols.
 * In tracking the integrator wanders by up to +-13 kHz on LE, because the cluster means depend on the mix of bit patterns. Decisions are not affected, since the threshold follows. Updating the cluster means only from bits between two equal neighbours would remove this.
-* The testbench's DPSK pulse is a linear interpolation, not the root raised cosine of a real transmitter. Timing and phase errors away from the centre may differ with a real pulse.
+* The testbench's DPSK pulses are a linear interpolation of I and Q, or of the phase at a flat envelope, not the root raised cosine of a real transmitter. The centre estimate is exact for the second and close for the first. How close it comes for a real pulse has not been measured.
+* The fraction starts at zero for every packet and is first measured on the second EDR sync symbol, so the first sync steps are decided with the GFSK timing alone. The bit unit skips them, but the unit testbench checks them.
 * LE false matches on noise are not measured, only estimated above.
+
+Fixes after top-level integration
+---------------------------------
+
+The top-level testbench, run on the whole chip, found four faults in the chain that the unit testbench had missed. Each is listed with the run that showed it. The runs are those of the top-level testbench at seed 1 unless noted, with assertions checked.
+
+**Restore between an entry and its correlation.** A restore is applied at the next sample strobe, and at ``CORR_PHASES`` = 4 one strobe in three comes one cycle after an entry. The restore cleared the entry pipeline, so the history never shifted, the correlation never started and ``busy`` stayed set. The next entry, about 45 cycles after the swap, raised the correlator assertion and counted a ``DROPPED`` sample. Nine of the ten runs stopped on the assertion, and the drop counters grew with the number of swaps. The mode and the sync word also changed at the restore, one sample before the restore took effect, under a correlation in flight. Now the correlator takes no entries from the restore until it is applied, and drops the entry pipeline and a correlation in flight together with ``busy``. The restore cases of the unit testbench cover it.
+
+**EDR payloads with a flat envelope.** The top-level testbench turns the DPSK phase linearly from one centre to the next at a constant amplitude. The DPSK timing error came from the envelope, which is flat there, so it only wandered with the noise and stepped the timing at random after some hundred symbols. The correlator leaves up to 1.5 samples after the sync, and the GFSK loop did not pull that in over the EDR header, because the rate-1/3 header has few transitions. In ``packet_types`` a 3-DH3 was sampled 1.2 samples before its centres, and the 1, 2, 1 smoothing added its own error at the kinks of the phase. Decision errors reached 300 of the 256 LSB margin on a signal without noise, and payloads failed CRC. A misread payload header length also made a 3-DH5 look 72 bytes long (``holds``) or held a lane for four extra slots (``workload``). The centre estimate and the fraction tracking described above replace the smoothing and the envelope error.
+
+**Lane disabled halfway through a sample.** Clearing ``lane_enable`` stopped the lane's clock at once, with a sample between its strobe and its NCO update. When the lane was enabled again, the next strobe came first and the frequency loop assertion fired (``workload`` and ``modulations``, when the testbench freezes the counters to read them). The clock now runs on for 40 cycles after ``lane_enable`` falls, which covers the 23 cycles that a sample needs to leave the chain.
+
+**Sync found in the silence after a packet.** See the erasures above. In ``bist`` and ``holds`` an LE 2M packet was followed 9 to 11 us later by a second sync. In ``holds`` that false packet read a length of 61 and held lane 2 into the next slot. At seed 2, ``modulations`` showed the same after two EDR packets, on Classic links.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before the fixes
+     - after
+   * - workload
+     - correlator assertion at 1,413 us
+     - 16 mismatches, none from the lanes (see below), ``cycles_per_sample`` 10.000, ``samples_dropped`` 0
+   * - modulations
+     - correlator assertion at 484 us
+     - pass
+   * - errors
+     - correlator assertion at 426 us
+     - pass
+   * - packet_types
+     - correlator assertion at 807 us
+     - pass
+   * - holds
+     - correlator assertion at 363 us
+     - pass
+   * - whitening
+     - correlator assertion at 246 us
+     - pass
+   * - hopmaps
+     - pass
+     - pass
+   * - contexts
+     - correlator assertion at 393 us
+     - pass
+   * - spi_resets
+     - correlator assertion at 349 us
+     - pass
+   * - bist
+     - correlator assertion at 409 us
+     - pass
+
+At seeds 2 and 4 the same nine runs pass, at seed 3 all but ``modulations`` (below), and ``workload`` shows the same 16 mismatches at every seed. These are the hop-map selection state of links 0 to 3 and three interference counts on each. In ``workload`` the write that stops the schedule waits behind the host's drain traffic on the SPI port and reaches the chip about 500 us after the testbench has stopped its own model, so the chip runs four more slots. Its selections and no-sync counts in those slots are the ones the interface specification asks for. This question about the testbench is open.
+
+Still open:
+
+* LE 2M at ``CORR_PHASES`` = 4 can take its sync half a symbol late. At seed 3, ``modulations`` misread the PDU header of two LE 2M packets on lane 3 (HDR 0x63 for 0xc3, 0xd3 for 0x63), and a third was not stored. There the entry on time had six wrong signs and missed the match, the entry half a symbol later matched, and the GFSK timing loop took about ten symbols to pull the three samples back, while the first header bits were decided. Seeds 1, 2 and 4 pass. The cause of the six wrong signs has not been found.
+* 8DPSK with the linear I and Q pulse of the unit testbench has more symbol errors than before (see Known weaknesses), about 1e-4 per symbol at 20 dB.
+

@@ -19,7 +19,7 @@ module access_correlator #(
   input  logic        le_2m,
   input  logic [63:0] sync_word,
   input  logic        search_en,
-  input  logic        restore_apply,
+  input  logic        restarting,
   input  logic        freq_valid,
   input  logic [11:0] freq_phase,
   input  logic        freq_present,
@@ -40,11 +40,18 @@ module access_correlator #(
   localparam logic [6:0] LE_ERRORS      = 7'd2;
   localparam logic [9:0] LE_AGREE       = 10'd32;
 
+  // Soft value of a step taken while the sample was below the presence level
+  localparam logic signed [3:0] ERASED = -4'sd8;
+
   // Entry every STRIDE samples
   logic [1:0] stride_count;
   logic       entry;
 
-  assign entry = active && freq_valid && stride_count == 2'd0;
+  // From a restore until it is applied the mode and sync word already belong to the
+  // new link while the NCO and the phases still belong to the old one. Entries are not
+  // taken then, and a correlation in flight is dropped, because it would otherwise keep
+  // busy set or judge an old history against the new sync word.
+  assign entry = active && freq_valid && stride_count == 2'd0 && !restarting;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -131,7 +138,7 @@ module access_correlator #(
       level_valid     <= 1'b0;
       soft_value      <= '0;
       shift_enable    <= 1'b0;
-    end else if (restore_apply) begin
+    end else if (restarting) begin
       upper         <= initial_level;
       lower         <= -initial_level;
       midpoint      <= '0;
@@ -156,11 +163,14 @@ module access_correlator #(
           lower <= lower + 16'(lower_distance >>> 3);
         end
       end
+      // A step taken without a signal is stored as an erasure
       if (centred_valid) begin
-        if (scaled > 7'sd7) begin
+        if (!centred_present) begin
+          soft_value <= ERASED;
+        end else if (scaled > 7'sd7) begin
           soft_value <= 4'sd7;
-        end else if (scaled < -7'sd8) begin
-          soft_value <= -4'sd8;
+        end else if (scaled < -7'sd7) begin
+          soft_value <= -4'sd7;
         end else begin
           soft_value <= 4'(scaled);
         end
@@ -208,6 +218,13 @@ module access_correlator #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      busy          <= 1'b0;
+      reading       <= 1'b0;
+      group         <= '0;
+      partial_valid <= 1'b0;
+      partial_last  <= 1'b0;
+      total_valid   <= 1'b0;
+    end else if (restarting) begin
       busy          <= 1'b0;
       reading       <= 1'b0;
       group         <= '0;
@@ -269,7 +286,10 @@ module access_correlator #(
   // bit is the hard decision, and a zero term is never counted as a bit
   // error. For Classic a wrong term of weight 1 is not counted either,
   // because isolated BR bits come out weak. LE counts every other wrong
-  // term, which holds its false matches on noise near 6e-7 per entry.
+  // term, which holds its false matches on noise near 6e-7 per entry. An
+  // erasure always counts as wrong and weighs nothing. Without that, the idle
+  // words after a packet read as zero terms, and the packet's last symbols
+  // alone could match with the silence filling the rest of the window.
   logic [3:0] agree_weight [8];
   logic [3:0] disagree_weight [8];
   logic [4:0] agree_pair [4];
@@ -286,10 +306,12 @@ module access_correlator #(
     logic [3:0] weight;
 
     logic       disagree;
+    logic       erased;
 
+    assign erased             = term[k] == ERASED;
     assign disagree           = term[k][3] == expected[k];
-    assign weight             = term[k][3] ? 4'(-term[k]) : 4'(term[k]);
-    assign wrong[k]           = disagree && weight > (le ? 4'd0 : 4'd1);
+    assign weight             = erased ? 4'd0 : term[k][3] ? 4'(-term[k]) : 4'(term[k]);
+    assign wrong[k]           = erased || (disagree && weight > (le ? 4'd0 : 4'd1));
     assign agree_weight[k]    = disagree ? 4'd0 : weight;
     assign disagree_weight[k] = disagree ? weight : 4'd0;
   end
@@ -371,12 +393,12 @@ module access_correlator #(
       sync_phase      <= '0;
     end else begin
       sync_found <= 1'b0;
-      if (restore_apply || sync_found) begin
+      if (restarting || sync_found) begin
         filled <= '0;
       end else if (shift_enable && filled != 9'h1FF) begin
         filled <= filled + 9'd1;
       end
-      if (restore_apply || !search_en) begin
+      if (restarting || !search_en) begin
         candidate <= 1'b0;
       end else if (total_valid) begin
         if (!candidate) begin

@@ -91,11 +91,28 @@ module lane #(
   end
 
   // Gated clock for the DSP chain and bit unit
-  logic bit_in_packet;
-  logic clock_enable;
-  logic clock_on_q;
-  logic gclk;
-  assign clock_enable = lane_enable || bit_in_packet || restore || go_idle || demod_restore_q;
+  // The clock runs on for 40 cycles after lane_enable falls, so that the last sample leaves
+  // the chain (its correlation ends 23 cycles after its strobe). A chain frozen mid-sample
+  // would take the next strobe before the previous NCO update when it is enabled again.
+  localparam logic [5:0] DRAIN_CYCLES = 6'd40;
+
+  logic       bit_in_packet;
+  logic       clock_enable;
+  logic       clock_on_q;
+  logic [5:0] drain_q;
+  logic       gclk;
+  assign clock_enable = lane_enable || bit_in_packet || restore || go_idle || demod_restore_q
+                     || drain_q != 6'd0;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      drain_q <= '0;
+    end else if (lane_enable) begin
+      drain_q <= DRAIN_CYCLES;
+    end else if (drain_q != 6'd0) begin
+      drain_q <= drain_q - 6'd1;
+    end
+  end
 
   clock_gate u_clock_gate (
     .clk     (clk),

@@ -42,9 +42,11 @@ module lane_demod #(
   // Restore, applied at the next sample strobe
   logic        restore_pending;
   logic        restore_apply;
+  logic        restarting;
   logic [19:0] restore_state;
 
   assign restore_apply = restore_pending && sample_strobe;
+  assign restarting    = restore || restore_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -84,7 +86,6 @@ module lane_demod #(
   logic signed [13:0] derot_q;
   logic               phase_valid;
   logic        [11:0] phase;
-  logic        [11:0] magnitude;
   logic               present;
   logic               freq_valid;
   logic signed [11:0] freq;
@@ -128,7 +129,6 @@ module lane_demod #(
     .in_q        (derot_q),
     .phase_valid (phase_valid),
     .phase       (phase),
-    .magnitude   (magnitude),
     .present     (present)
   );
 
@@ -163,6 +163,10 @@ module lane_demod #(
   logic        [3:0]  sync_index;
   logic        [11:0] sync_phase;
   logic               track_enable;
+  logic               fraction_later;
+  logic               fraction_earlier;
+  logic               stepped_later;
+  logic               stepped_earlier;
 
   assign track_enable = tracking && !decide_mode[1] && !loop_hold;
 
@@ -178,10 +182,12 @@ module lane_demod #(
     .sync_index    (sync_index),
     .track_enable  (track_enable),
     .dpsk_track    (tracking && decide_mode[1]),
-    .phase_valid   (phase_valid),
-    .magnitude     (magnitude),
     .gfsk_valid    (gfsk_valid),
     .gfsk_bit      (gfsk_bit),
+    .fraction_later   (fraction_later),
+    .fraction_earlier (fraction_earlier),
+    .stepped_later    (stepped_later),
+    .stepped_earlier  (stepped_earlier),
     .sample_index  (sample_index),
     .timing_phase  (timing_phase),
     .at_boundary   (at_boundary),
@@ -207,7 +213,11 @@ module lane_demod #(
     .offset      (offset),
     .sym_valid   (sym_valid),
     .sym_bit     (sym_bit),
-    .sym_dpsk    (sym_dpsk)
+    .sym_dpsk    (sym_dpsk),
+    .stepped_later    (stepped_later),
+    .stepped_earlier  (stepped_earlier),
+    .fraction_later   (fraction_later),
+    .fraction_earlier (fraction_earlier)
   );
 
   access_correlator #(
@@ -221,7 +231,7 @@ module lane_demod #(
     .le_2m         (le_2m),
     .sync_word     (sync_word),
     .search_en     (search_en),
-    .restore_apply (restore_apply),
+    .restarting    (restarting),
     .freq_valid    (freq_valid),
     .freq_phase    (freq_phase),
     .freq_present  (freq_present),

@@ -2,8 +2,8 @@
 // The sample is first folded into the right half plane, then eight
 // micro-rotations, two per cycle, drive its imaginary part to zero while
 // the rotation angles add up to the phase. The phase is 12 bits, 2^-12
-// turn per LSB, and is registered at the end of cycle 7 with the magnitude
-// (1.647 * 127 / 4 per code) and a flag for a sample above about 6 codes.
+// turn per LSB, and is registered at the end of cycle 7 with a flag for a
+// sample above about 6 codes (the magnitude is 1.647 * 127 / 4 per code).
 module phase_extract (
   input  logic               clk,
   input  logic               rst_n,
@@ -12,7 +12,6 @@ module phase_extract (
   input  logic signed [13:0] in_q,
   output logic               phase_valid,
   output logic        [11:0] phase,
-  output logic        [11:0] magnitude,
   output logic               present
 );
 
@@ -84,7 +83,6 @@ module phase_extract (
 
   assign phase_valid = valid[3];
   assign phase       = stage[3].z;
-  assign magnitude   = stage[3].x[11:0];
   assign present     = stage[3].x >= PRESENT_LEVEL;
 
 endmodule

@@ -3,11 +3,11 @@
 // the frequency over the symbol) is compared with a threshold, the midpoint
 // of the running means of the ones and the zeros. The threshold takes out
 // what the frequency loop has not yet removed of the carrier offset.
-// DPSK: the centre phase is smoothed over its neighbours with weights 1, 2,
-// 1, which takes 40% off the phase noise. The change from one centre to the
-// next, less the same threshold (the residual offset over one symbol), is
-// mapped to bits, and the distance to the decided point refines the
-// threshold while the frequency loop holds.
+// DPSK: the centre phase is taken at the true centre, which lies a fraction
+// of a sample from the centre sample, by moving along the phase slope on
+// that side. The change from one centre to the next, less the same threshold
+// (the residual offset over one symbol), is mapped to bits, and the distance
+// to the decided point refines the threshold while the frequency loop holds.
 module symbol_decide (
   input  logic               clk,
   input  logic               rst_n,
@@ -27,7 +27,11 @@ module symbol_decide (
   output logic signed [12:0] offset,
   output logic               sym_valid,
   output logic               sym_bit,
-  output logic [2:0]         sym_dpsk
+  output logic [2:0]         sym_dpsk,
+  input  logic               stepped_later,
+  input  logic               stepped_earlier,
+  output logic               fraction_later,
+  output logic               fraction_earlier
 );
 
   logic dpsk;
@@ -49,62 +53,119 @@ module symbol_decide (
   logic               sum_ready;
   logic               step_ready;
   logic        [11:0] centre_sample;
-  logic signed [11:0] centre_freq;
-  logic signed [12:0] curvature;
-  logic        [11:0] smoothed;
-  logic               after_centre;
-  logic               curvature_ready;
-  logic               smoothed_ready;
+  logic signed [11:0] recent_freq [3];
+  logic        [2:0]  after_count;
+  logic signed [15:0] curvature;
+  logic signed [12:0] before_slope;
+  logic signed [12:0] after_slope;
+  logic signed [14:0] spread;
+  logic               fit_ready;
+  logic               mix_ready;
+  logic signed [14:0] slope_mix;
+  logic signed [14:0] slope_mix_q;
+  logic signed [20:0] centre_shift;
+  logic        [11:0] centred_phase;
+  logic               shift_ready;
+  logic               centred_ready;
+  logic signed [5:0]  fraction;
+
+  // Both slope sums are twice the slope. The side where the centre sample lies counts
+  // three times.
+  assign slope_mix = fraction[5] ? (15'(before_slope) <<< 1) + 15'(before_slope) + 15'(after_slope)
+                                 : (15'(after_slope) <<< 1) + 15'(after_slope) + 15'(before_slope);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      boundary_phase  <= '0;
-      centre_phase    <= '0;
-      symbol_sum      <= '0;
-      centre_step     <= '0;
-      sum_ready       <= 1'b0;
-      step_ready      <= 1'b0;
-      centre_sample   <= '0;
-      centre_freq     <= '0;
-      curvature       <= '0;
-      smoothed        <= '0;
-      after_centre    <= 1'b0;
-      curvature_ready <= 1'b0;
-      smoothed_ready  <= 1'b0;
+      boundary_phase <= '0;
+      centre_phase   <= '0;
+      symbol_sum     <= '0;
+      centre_step    <= '0;
+      sum_ready      <= 1'b0;
+      step_ready     <= 1'b0;
+      centre_sample  <= '0;
+      for (int k = 0; k < 3; k++) begin
+        recent_freq[k] <= '0;
+      end
+      after_count    <= '0;
+      curvature      <= '0;
+      before_slope   <= '0;
+      after_slope    <= '0;
+      spread         <= '0;
+      fit_ready      <= 1'b0;
+      mix_ready      <= 1'b0;
+      slope_mix_q    <= '0;
+      centre_shift   <= '0;
+      centred_phase  <= '0;
+      shift_ready    <= 1'b0;
+      centred_ready  <= 1'b0;
     end else if (sync_found) begin
-      boundary_phase  <= sync_phase;
-      sum_ready       <= 1'b0;
-      step_ready      <= 1'b0;
-      after_centre    <= 1'b0;
-      curvature_ready <= 1'b0;
-      smoothed_ready  <= 1'b0;
+      boundary_phase <= sync_phase;
+      sum_ready      <= 1'b0;
+      step_ready     <= 1'b0;
+      after_count    <= '0;
+      fit_ready      <= 1'b0;
+      mix_ready      <= 1'b0;
+      shift_ready    <= 1'b0;
+      centred_ready  <= 1'b0;
     end else begin
-      sum_ready       <= active && at_boundary;
-      curvature_ready <= after_centre && freq_valid;
-      smoothed_ready  <= curvature_ready;
-      step_ready      <= active && smoothed_ready;
+      sum_ready     <= active && at_boundary;
+      fit_ready     <= freq_valid && after_count == 3'd4;
+      mix_ready     <= fit_ready;
+      shift_ready   <= mix_ready;
+      centred_ready <= shift_ready;
+      step_ready    <= active && centred_ready;
       if (at_boundary) begin
         symbol_sum     <= $signed(freq_phase - boundary_phase);
         boundary_phase <= freq_phase;
       end
 
-      // centre, the sample after it, then the smoothed phase and its step
+      // Frequencies from three samples before the centre to four after it
+      if (freq_valid) begin
+        recent_freq[0] <= freq;
+        recent_freq[1] <= recent_freq[0];
+        recent_freq[2] <= recent_freq[1];
+      end
       if (at_centre) begin
         centre_sample <= freq_phase;
-        centre_freq   <= freq;
-        after_centre  <= 1'b1;
-      end else if (freq_valid) begin
-        after_centre <= 1'b0;
+        after_count   <= 3'd1;
+        curvature     <= 16'(recent_freq[1]) + 16'(recent_freq[2]) - (16'(freq) <<< 1);
+        before_slope  <= 13'(recent_freq[0]) + 13'(recent_freq[1]);
+        spread        <= 15'(recent_freq[0]) + (15'(freq) <<< 1);
+      end else if (freq_valid && after_count != 3'd0) begin
+        after_count <= after_count == 3'd4 ? 3'd0 : after_count + 3'd1;
+        case (after_count)
+          3'd1: begin
+            curvature <= curvature + (16'(freq) <<< 1);
+            spread    <= spread + (15'(freq) <<< 1);
+          end
+          3'd2: begin
+            after_slope <= 13'(freq);
+            spread      <= spread + 15'(freq);
+          end
+          3'd3: begin
+            curvature   <= curvature - 16'(freq);
+            after_slope <= after_slope + 13'(freq);
+          end
+          default: begin
+            curvature <= curvature - 16'(freq);
+          end
+        endcase
       end
-      if (after_centre && freq_valid) begin
-        curvature <= 13'(freq) - 13'(centre_freq);
+
+      // Phase at the true centre: the curvature term takes out what the two slopes
+      // leave at the centre sample, and the fraction moves it along them
+      if (fit_ready) begin
+        slope_mix_q <= slope_mix;
       end
-      if (curvature_ready) begin
-        smoothed <= centre_sample + 12'(curvature >>> 2);
+      if (mix_ready) begin
+        centre_shift <= 21'(fraction) * 21'(slope_mix_q);
       end
-      if (smoothed_ready) begin
-        centre_step  <= $signed(smoothed - centre_phase);
-        centre_phase <= smoothed;
+      if (shift_ready) begin
+        centred_phase <= centre_sample + 12'(curvature >>> 3) - 12'(centre_shift >>> 7);
+      end
+      if (centred_ready) begin
+        centre_step  <= $signed(centred_phase - centre_phase);
+        centre_phase <= centred_phase;
       end
     end
   end
@@ -150,6 +211,103 @@ module symbol_decide (
           sym_dpsk   <= {1'b0, rotation[11], rotation[11] ^ rotation[10]};
           dpsk_error <= $signed({~rotation[9], rotation[8:0]});
         end
+      end
+    end
+  end
+
+  // DPSK centre fraction. Where a symbol's step out is the exact opposite of its step in,
+  // the phase runs symmetric about the true centre for any symmetric pulse, so the phase
+  // change from the sample before the centre sample to the one after is zero when the
+  // centre sample sits on the true centre. Otherwise it is twice the slope times the
+  // offset, which gives the offset in sixteenths of a sample. Only steps of pi/2 and
+  // 3 pi/4 are used, because pi/4 gives too little slope against the noise. Nine of the
+  // ten EDR sync symbols qualify. The fraction is the centre sample's position less the
+  // true centre, and beyond half a sample the timing loop moves the centre sample.
+  logic        [2:0]  last_octant;
+  logic signed [12:0] last_spread;
+  logic signed [12:0] directed_spread;
+  logic               symmetric;
+  logic               measure_valid;
+  logic signed [5:0]  measured;
+  logic signed [12:0] scaled_spread;
+  logic signed [5:0]  fraction_next;
+  logic signed [5:0]  fraction_moved;
+
+  assign symmetric       = octant == 3'(-last_octant) && dpsk
+                         && (last_octant == 3'd2 || last_octant == 3'd3 || last_octant == 3'd5 || last_octant == 3'd6);
+  assign directed_spread = last_octant[2] ? last_spread : -last_spread;
+  assign scaled_spread   = (last_octant == 3'd3 || last_octant == 3'd5)
+                         ? directed_spread >>> 4
+                         : (directed_spread + (directed_spread <<< 1)) >>> 5;
+
+  // Only a step that the fraction asked for moves it. A GFSK step still pending
+  // when the DPSK part starts is taken by the timing loop after the fraction has
+  // been cleared, and must leave it alone.
+  logic asked_later;
+  logic asked_earlier;
+
+  always_comb begin
+    fraction_moved = fraction;
+    if (stepped_later && asked_later) begin
+      fraction_moved = fraction + 6'sd16;
+    end else if (stepped_earlier && asked_earlier) begin
+      fraction_moved = fraction - 6'sd16;
+    end
+    fraction_next = fraction_moved + 6'((7'(measured) - 7'(fraction_moved)) >>> 2);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_octant      <= '0;
+      last_spread      <= '0;
+      measure_valid    <= 1'b0;
+      measured         <= '0;
+      fraction         <= '0;
+      fraction_later   <= 1'b0;
+      fraction_earlier <= 1'b0;
+      asked_later      <= 1'b0;
+      asked_earlier    <= 1'b0;
+    end else if (sync_found) begin
+      last_octant      <= '0;
+      measure_valid    <= 1'b0;
+      fraction         <= '0;
+      fraction_later   <= 1'b0;
+      fraction_earlier <= 1'b0;
+      asked_later      <= 1'b0;
+      asked_earlier    <= 1'b0;
+    end else begin
+      measure_valid    <= step_ready && symmetric;
+      fraction_later   <= 1'b0;
+      fraction_earlier <= 1'b0;
+      if (fraction_later) begin
+        asked_later <= 1'b1;
+      end else if (stepped_later || stepped_earlier || !dpsk) begin
+        asked_later <= 1'b0;
+      end
+      if (fraction_earlier) begin
+        asked_earlier <= 1'b1;
+      end else if (stepped_later || stepped_earlier || !dpsk) begin
+        asked_earlier <= 1'b0;
+      end
+      if (step_ready) begin
+        last_octant <= dpsk ? octant : 3'd0;
+        last_spread <= 13'(spread >>> 1);
+        if (scaled_spread > 13'sd16) begin
+          measured <= 6'sd16;
+        end else if (scaled_spread < -13'sd16) begin
+          measured <= -6'sd16;
+        end else begin
+          measured <= 6'(scaled_spread);
+        end
+      end
+      if (!dpsk) begin
+        fraction <= '0;
+      end else if (measure_valid) begin
+        fraction         <= fraction_next;
+        fraction_later   <= fraction_next < -6'sd8;
+        fraction_earlier <= fraction_next > 6'sd8;
+      end else begin
+        fraction <= fraction_moved;
       end
     end
   end

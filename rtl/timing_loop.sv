@@ -4,12 +4,12 @@
 // The phase is set from the correlator at sync and then tracked. On GFSK,
 // at each bit transition the phase change across the symbol boundary (three
 // samples either side, one for LE 2M) shows whether the boundary sample is
-// early or late. On DPSK the magnitudes three samples either side of the
-// centre do, because the envelope peaks at the centre. When the summed
-// error reaches a step, the phase moves by one sample a quarter symbol
-// after the boundary, so that symbol and its centre interval are 11 or 13
-// samples. For 31 symbols after a sync the step is a third as large, to
-// pull in the up to 1.5 samples that the correlator leaves.
+// early or late. When the summed error reaches a step, the phase moves by
+// one sample a quarter symbol after the boundary, so that symbol and its
+// centre interval are 11 or 13 samples. For 31 symbols after a sync the
+// step is a third as large, to pull in the up to 1.5 samples that the
+// correlator leaves. On DPSK the decisions track the centre to a fraction of
+// a sample and ask for a step when it is more than half a sample away.
 module timing_loop (
   input  logic               clk,
   input  logic               rst_n,
@@ -22,10 +22,12 @@ module timing_loop (
   input  logic        [3:0]  sync_index,
   input  logic               track_enable,
   input  logic               dpsk_track,
-  input  logic               phase_valid,
-  input  logic        [11:0] magnitude,
   input  logic               gfsk_valid,
   input  logic               gfsk_bit,
+  input  logic               fraction_later,
+  input  logic               fraction_earlier,
+  output logic               stepped_later,
+  output logic               stepped_earlier,
   output logic        [3:0]  sample_index,
   output logic        [3:0]  timing_phase,
   output logic               at_boundary,
@@ -41,7 +43,6 @@ module timing_loop (
   logic [3:0] before_boundary;
   logic [3:0] after_boundary;
   logic [3:0] step_point;
-  logic [3:0] late_point;
 
   assign samples = le_2m ? 4'd6 : 4'd12;
   assign half    = le_2m ? 4'd3 : 4'd6;
@@ -62,7 +63,6 @@ module timing_loop (
   assign before_boundary = wrap(5'(timing_phase) + (le_2m ? 5'd5 : 5'd9), samples);
   assign after_boundary  = wrap(5'(timing_phase) + (le_2m ? 5'd1 : 5'd3), samples);
   assign step_point      = after_boundary;
-  assign late_point      = wrap(5'(timing_phase) + 5'd9, samples);
   assign at_boundary    = freq_valid && sample_index == timing_phase;
   assign at_centre      = freq_valid && sample_index == centre;
 
@@ -98,36 +98,12 @@ module timing_loop (
     end
   end
 
-  // Early-late magnitudes around a DPSK centre, taken as the phase leaves
-  // the CORDIC, one cycle before the sample's frequency
-  logic        [11:0] early_magnitude;
-  logic signed [12:0] envelope_slope;
-  logic               envelope_ready;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      early_magnitude <= '0;
-      envelope_slope  <= '0;
-      envelope_ready  <= 1'b0;
-    end else begin
-      envelope_ready <= phase_valid && dpsk_track && !le_2m && sample_index == late_point;
-      if (phase_valid && sample_index == step_point) begin
-        early_magnitude <= magnitude;
-      end
-      if (phase_valid && sample_index == late_point) begin
-        envelope_slope <= $signed({1'b0, magnitude}) - $signed({1'b0, early_magnitude});
-      end
-    end
-  end
-
   // Early-late error at each transition
   logic               last_bit;
   logic               bit_seen;
   logic signed [10:0] error_sum;
   logic signed [10:0] error_next;
   logic signed [8:0]  error;
-  logic signed [8:0]  dpsk_error;
-  logic signed [10:0] dpsk_next;
   logic               step_later;
   logic               step_earlier;
   logic        [4:0]  pull_count;
@@ -149,17 +125,6 @@ module timing_loop (
   end
 
   assign error_next = error_sum + 11'(error);
-  assign dpsk_next  = error_sum + 11'(dpsk_error);
-
-  always_comb begin
-    if (envelope_slope > 13'sd510) begin
-      dpsk_error = 9'sd255;
-    end else if (envelope_slope < -13'sd510) begin
-      dpsk_error = -9'sd255;
-    end else begin
-      dpsk_error = 9'(envelope_slope >>> 1);
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -171,7 +136,11 @@ module timing_loop (
       step_earlier <= 1'b0;
       pull_count   <= '0;
       timing_phase <= '0;
+      stepped_later   <= 1'b0;
+      stepped_earlier <= 1'b0;
     end else if (restore_apply || sync_found) begin
+      stepped_later   <= 1'b0;
+      stepped_earlier <= 1'b0;
       pull_count   <= sync_found ? 5'd31 : 5'd0;
       bit_seen     <= 1'b0;
       edge_seen    <= 1'b0;
@@ -180,6 +149,8 @@ module timing_loop (
       step_earlier <= 1'b0;
       timing_phase <= restore_apply ? wrap(5'(restore_phase), samples) : sync_index;
     end else begin
+      stepped_later   <= freq_valid && sample_index == step_point && step_later;
+      stepped_earlier <= freq_valid && sample_index == step_point && !step_later && step_earlier;
       if (freq_valid && sample_index == after_boundary) begin
         edge_seen <= bit_seen;
       end
@@ -201,16 +172,11 @@ module timing_loop (
           end
         end
       end
-      if (envelope_ready) begin
-        if (dpsk_next >= STEP_SUM) begin
-          step_later <= 1'b1;
-          error_sum  <= '0;
-        end else if (dpsk_next <= -STEP_SUM) begin
-          step_earlier <= 1'b1;
-          error_sum    <= '0;
-        end else begin
-          error_sum <= dpsk_next;
-        end
+      if (dpsk_track && fraction_later) begin
+        step_later <= 1'b1;
+      end
+      if (dpsk_track && fraction_earlier) begin
+        step_earlier <= 1'b1;
       end
       if (freq_valid && sample_index == step_point) begin
         step_later   <= 1'b0;

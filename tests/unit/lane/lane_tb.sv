@@ -647,7 +647,8 @@ module lane_tb;
     check_counters("disable");
     case_done("disable");
 
-    // The clock stops in the cycle of a packet end, which must count once
+    // Disabled in the cycle of a packet end: the end counts once, and the clock runs on
+    // for the drain, so that no sample is left halfway through the chain, then stops
     $display("case stop_at_end");
     write_reg(14, 32'h3);
     random_payload(payload, 12);
@@ -659,8 +660,11 @@ module lane_tb;
         wait (dut.pkt_end);
         @(negedge clk);
         lane_enable = 1'b0;
-        repeat (100) @(negedge clk);
-        check("stop_at_end clock stopped", dut.pkt_end, 1);
+        repeat (39) @(negedge clk);
+        check("stop_at_end clock runs on", dut.clock_on_q, 1);
+        repeat (2) @(negedge clk);
+        check("stop_at_end clock stopped", dut.clock_on_q, 0);
+        repeat (59) @(negedge clk);
         lane_enable = 1'b1;
       end
     join

@@ -17,6 +17,10 @@ module lane_demod_tb;
   int    lead       = 40;
   int    wrong_sync = 0;
   int    restore_offset = 100;
+  int    restores   = 0;
+  int    pulse      = 0;
+  real   shift      = 0.0;
+  int    silence    = 0;
 
   // Clock and core frame
   logic clk = 1'b0;
@@ -179,11 +183,28 @@ module lane_demod_tb;
       real phase;
       real magnitude;
       real noise;
-      tau       = (real'(sample_number) / samples_per_symbol) * (1.0 + ppm * 1.0e-6) - lead;
+      tau       = ((real'(sample_number) + shift) / samples_per_symbol) * (1.0 + ppm * 1.0e-6) - lead;
       magnitude = amplitude;
+      noise     = amplitude / $sqrt(2.0 * $pow(10.0, snr_db / 10.0));
       if (tau < 0.0) begin
         magnitude = 0.0;
         phase     = 0.0;
+      end else if (silence > 0 && dpsk_start == 0 && tau >= gfsk_bits.size() + 0.5) begin
+        // Idle radio: exact zero words
+        magnitude = 0.0;
+        phase     = 0.0;
+        noise     = 0.0;
+      end else if (dpsk_start > 0 && pulse == 1 && tau >= dpsk_start + 0.5) begin
+        // Constant envelope, phase linear from one centre to the next
+        int  k;
+        real a;
+        k = int'($floor(tau - 0.5));
+        a = tau - 0.5 - k;
+        if (k - dpsk_start + 1 >= dpsk_steps.size()) begin
+          k = dpsk_start + dpsk_steps.size() - 2;
+          a = 1.0;
+        end
+        phase = dpsk_angle(k) + a * (dpsk_angle(k + 1) - dpsk_angle(k));
       end else if (dpsk_start > 0 && tau >= dpsk_start + 0.5) begin
         int  k;
         real a;
@@ -203,7 +224,6 @@ module lane_demod_tb;
         phase = gfsk_phase(tau);
       end
       carrier_phase = carrier_phase + 2.0 * PI * offset_hz / 12.0e6;
-      noise = amplitude / $sqrt(2.0 * $pow(10.0, snr_db / 10.0));
       word_i <= quantize(magnitude * $cos(phase + carrier_phase) + noise * gaussian());
       word_q <= quantize(magnitude * $sin(phase + carrier_phase) + noise * gaussian());
       sample_number <= sample_number + 1;
@@ -271,12 +291,20 @@ module lane_demod_tb;
       for (int k = 0; k < 6; k++) dpsk_steps.push_back(0);
       for (int k = 0; k < 10; k++) dpsk_steps.push_back((k % 2 == 0) ? 3 : -3);
       for (int k = 0; k < payload; k++) begin
-        if (mode == 4) dpsk_steps.push_back(2 * $urandom_range(3) + 1);
-        else dpsk_steps.push_back($urandom_range(7));
+        int step;
+        if (mode == 4) step = 2 * $urandom_range(3) + 1;
+        else step = $urandom_range(7);
+        // The flat pulse turns the short way, from -3 pi/4 to pi
+        if (pulse == 1 && step > 4) step = step - 8;
+        dpsk_steps.push_back(step);
       end
       for (int k = 0; k < 4; k++) dpsk_steps.push_back(0);
     end else begin
       for (int k = 0; k < payload + 8; k++) gfsk_bits.push_back(1'($urandom_range(1)));
+      // The packet ends with the word's first half, which silence would complete
+      if (silence > 0) begin
+        for (int k = 0; k < word_bits / 2; k++) gfsk_bits[gfsk_bits.size() - word_bits / 2 + k] = word[k];
+      end
     end
     if (wrong_sync != 0) word = word ^ 64'h0000_0100_0010_0001;
   endtask
@@ -362,6 +390,10 @@ module lane_demod_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("wrong_sync=%d", wrong_sync));
     void'($value$plusargs("restore_offset=%d", restore_offset));
+    void'($value$plusargs("restores=%d", restores));
+    void'($value$plusargs("pulse=%d", pulse));
+    void'($value$plusargs("shift=%f", shift));
+    void'($value$plusargs("silence=%d", silence));
     void'($urandom(seed));
     if (errors < 0) errors = (mode == 1 || mode == 2) ? 2 : 4;
     modulation_index   = (mode == 1 || mode == 2) ? 0.5 : 0.32;
@@ -398,12 +430,29 @@ module lane_demod_tb;
     end
     search_en <= 1'b1;
 
+    // More restores while the lane searches noise, 37 samples apart, so that they meet
+    // every phase of the correlator's entries
+    fork
+      for (int k = 0; k < restores; k++) begin
+        @(posedge clk iff sample_number == 100 + 37 * k);
+        restore <= 1'b1;
+        @(posedge clk);
+        restore <= 1'b0;
+      end
+    join_none
+
     limit = (lead + gfsk_bits.size() + dpsk_steps.size() + 20) * samples_per_symbol * 10;
     fork
       wait (done);
       repeat (limit) @(posedge clk);
     join_any
     repeat (20) @(posedge clk);
+
+    // The search starts again after the packet, as the bit unit does, over the silence
+    if (silence > 0) begin
+      search_en <= 1'b1;
+      repeat ((silence + 8) * samples_per_symbol * 10) @(posedge clk);
+    end
 
     pass = done && syncs == 1 && gfsk_errors == 0 && dpsk_errors == 0 && dropped == 0;
     $display("syncs %0d, GFSK bits checked %0d, errors %0d, DPSK symbols checked %0d, errors %0d, dropped %0d",
