@@ -196,10 +196,11 @@ package baltrum_env_pkg;
       return t > p.sync_time && t < p.end_time;
     endfunction
 
-    task run_slots(int count);
+    // Slots first_slot + from to first_slot + count
+    task run_slots(int count, int from = 1);
       expected_frame_t frames[$];
       bit busy[4];
-      for (int k = 1; k <= count; k++) begin
+      for (int k = from; k <= count; k++) begin
         int unsigned slot = first_slot + k;
         int frames_mark;
         bit had_link[4];

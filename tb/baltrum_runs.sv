@@ -94,6 +94,7 @@ package baltrum_runs_pkg;
       air_packet long_packets[4];
       realtime peak_start = 0.0;
       realtime peak_end = 1.0e15;
+      realtime host_quiet_time;
       bring_up();
       for (int l = 0; l < 4; l++) setup_link(l, 5);
       for (int l = 8; l < 12; l++) setup_link(l, 3);
@@ -109,11 +110,25 @@ package baltrum_runs_pkg;
         plan_packet(5, long_packets[r]);
       end
       start_schedule(13000, 2000, 0, 1, 1);
+      host_quiet_time = slot_start(first_slot + 11) - cycles(12000);
 
       fork
         begin
-          run_slots(11);
+          // The host goes quiet 100 us before the boundary of slot 11, so
+          // that the stop lands between that boundary and the next fetch
+          // point, which the drain traffic would otherwise push past.
+          fork
+            run_slots(11);
+            begin
+              wait_until(host_quiet_time);
+              draining = 0;
+            end
+          join
           stop_schedule();
+          if ($realtime >= fetch_point(first_slot + 12))
+            bench_error($sformatf("bench plan: the schedule stop landed at %0.1f ns, after the fetch point of slot %0d",
+                                  $realtime, first_slot + 12));
+          draining = 1;
         end
         begin
           // The host starts draining once every lane is in its payload
@@ -130,6 +145,7 @@ package baltrum_runs_pkg;
             if (long_packets[r].end_time < peak_end) peak_end = long_packets[r].end_time;
           // Trailer and the last symbol are not payload
           peak_end -= cycles(400);
+          if (peak_end > host_quiet_time) peak_end = host_quiet_time;
           wait_until(peak_end);
           host_busy = 0;
         end
