@@ -574,8 +574,12 @@ module channel_quality (
               state <= SELECT_READ0;
             end else begin
               if (!held[radio]) begin
-                next_channel[7*radio +: 7] <= 7'd0;
-                next_seed[7*radio +: 7] <= 7'd0;
+                for (int r = 0; r < 4; r++) begin
+                  if (radio == 2'(r)) begin
+                    next_channel[7*r +: 7] <= 7'd0;
+                    next_seed[7*r +: 7] <= 7'd0;
+                  end
+                end
                 next_le[radio] <= 1'b0;
               end
               if (radio == 2'd3) begin
@@ -663,13 +667,16 @@ module channel_quality (
           end
           SELECT_WRITE: begin
             if (hm_grant) begin
-              next_channel[7*radio +: 7] <= chosen;
-              next_le[radio] <= link_le;
-              if (link_le) begin
-                next_seed[7*radio +: 7] <= {1'b1, chosen[5:0]};
-              end else begin
-                next_seed[7*radio +: 7] <= selection_seed_slot;
+              // Constant part-selects per radio: a part-select whose base
+              // multiplies a variable is read wrongly on the left-hand side
+              // by one of the SystemVerilog front ends we use.
+              for (int r = 0; r < 4; r++) begin
+                if (radio == 2'(r)) begin
+                  next_channel[7*r +: 7] <= chosen;
+                  next_seed[7*r +: 7] <= link_le ? {1'b1, chosen[5:0]} : selection_seed_slot;
+                end
               end
+              next_le[radio] <= link_le;
               if (radio == 2'd3) begin
                 state <= SELECT_DONE;
               end else begin
