@@ -161,9 +161,9 @@ After each entry the 64 (LE 32) entries one symbol apart that end with it are co
      - 96
    * - LE (32 terms)
      - 2, counting every term of weight 1 or more
-     - 32
+     - 64
 
-Isolated BR bits come out weak, so a Classic term of weight 1 is not counted. LE keeps the stricter count, because 32 terms leave little room. On noise a term is wrong with a probability of about 0.47, which gives about 6e-7 false matches per entry, or about 1.5e-3 per slot of search at ``CORR_PHASES`` = 4. Classic false matches are below 1e-9 per entry. A Classic match can come half a symbol early, when runs still agree and transitions read near zero. The correlator therefore keeps the best match (agreeing less disagreeing weight) over the following half symbol (one entry at LE 2M) and reports ``sync_found`` at the end of that window with the best entry's sample index and phase. The timing loop takes the index as its timing phase and the decisions take the phase as the last boundary, so the next ``sym_valid`` is the first symbol after the sync word or access address. A restore or a sync empties the history count, and a new match needs 64 (LE 32) symbols of new entries. From a restore until it is applied at the next sample strobe, the mode and sync word already belong to the new link while the NCO and the phases still belong to the old one. The correlator takes no entries then, and it drops an entry or a correlation in flight together with its ``busy`` flag.
+Isolated BR bits come out weak, so a Classic term of weight 1 is not counted. LE keeps the stricter count, because 32 terms leave little room. On noise a term is wrong with a probability of about 0.47, which gives about 6e-7 false matches per entry, or about 1.5e-3 per slot of search at ``CORR_PHASES`` = 4, counting the wrong signs alone. The LE weight of 64 (an average of 45 degrees per term) lowers this further, but the lower figure has not been estimated. A zero term costs nothing, so the weight is what stops a window of many zero terms, such as the preamble read half a symbol off, from matching on its runs. Classic false matches are below 1e-9 per entry. A Classic match can come half a symbol early, when runs still agree and transitions read near zero. The correlator therefore keeps the best match (agreeing less disagreeing weight) over the following half symbol (one entry at LE 2M) and reports ``sync_found`` at the end of that window with the best entry's sample index and phase. The timing loop takes the index as its timing phase and the decisions take the phase as the last boundary, so the next ``sym_valid`` is the first symbol after the sync word or access address. A restore or a sync empties the history count, and a new match needs 64 (LE 32) symbols of new entries. From a restore until it is applied at the next sample strobe, the mode and sync word already belong to the new link while the NCO and the phases still belong to the old one. The correlator takes no entries then, and it drops an entry or a correlation in flight together with its ``busy`` flag.
 
 A step taken while the sample was below the presence level is stored as an erasure (the soft value -8, so real values are limited to +-7). An erasure counts as a wrong sign and weighs nothing. The radios send zero words between packets, and as zero terms these never counted as wrong, so the last 16 symbols of an LE 2M packet followed by silence could match the access address on their own.
 
@@ -285,10 +285,15 @@ The unit testbench (``tests/unit/lane_demod``) holds its own GFSK and DPSK modul
      - 20
      - 200 bits, then 40 symbols of search
      - one sync
+   * - LE 2M after a far restored offset, grid shifted half a symbol (``le2m_late``)
+     - -35 kHz, +20 ppm, integrator restored at -92 kHz
+     - 20
+     - 40 bits
+     - no error
 
 The restores are 37 samples apart, so they meet every phase of the correlator's entries. The flat-envelope cases (``+pulse=1``) turn the phase linearly from one centre to the next at a constant amplitude, as the top-level testbench does, and ``+shift`` moves the symbol grid by a fraction of a sample. In the silence cases the radio sends exact zero words after the packet, and the packet's last 16 bits repeat the first half of the access address, so the silence would complete a match.
 
-All 36 runs (18 cases at both sizes) pass under Verilator. The first 20 passed under the simulator in four states before the fixes below; that run has not been repeated. Against the RTL as it was before the fixes, the restore cases stop on the correlator assertion, the flat 8DPSK cases have 143 to 260 symbol errors in 1,010 and the flat pi/4-DQPSK case 3, and the LE 2M silence case finds two syncs. The LE 1M silence case passes there too, so it does not show that fault.
+All 38 runs (19 cases at both sizes) pass under Verilator. The first 20 passed under the simulator in four states before the fixes below; that run has not been repeated. Against the RTL as it was before the fixes, the restore cases stop on the correlator assertion, the flat 8DPSK cases have 143 to 260 symbol errors in 1,010 and the flat pi/4-DQPSK case 3, and the LE 2M silence case finds two syncs. The LE 1M silence case passes there too, so it does not show that fault.
 
 The earlier results: all 20 runs passed under Verilator and under the simulator in four states, between 0.5 and 3 seconds each. With the NCO update moved one cycle later, or with the correlation held 20 cycles longer, the two assertions fail at once in both simulators. The eight modules are lint clean with ``verilator --lint-only -Wall`` at both sizes, with a behavioural stand-in for the kit's clock gate cell. The testbench itself still has style warnings (initialised variables, blocking assignments to reals), so the script builds it with those warnings off.
 
@@ -302,11 +307,12 @@ Known weaknesses
 * The testbench's DPSK pulses are a linear interpolation of I and Q, or of the phase at a flat envelope, not the root raised cosine of a real transmitter. The centre estimate is exact for the second and close for the first. How close it comes for a real pulse has not been measured.
 * The fraction starts at zero for every packet and is first measured on the second EDR sync symbol, so the first sync steps are decided with the GFSK timing alone. The bit unit skips them, but the unit testbench checks them.
 * LE false matches on noise are not measured, only estimated above.
+* An LE 1M packet at -75 kHz after an integrator restored at +92 kHz (``+restore_offset=8000``) misses its access address in 10 of 180 runs (amplitudes 12 and 31, grid shifts 0 to 3 samples, seeds 200 to 229), with the same number of failures before and after the LE weight change. The mirror case and LE 2M did not miss in those runs. The cause has not been looked for.
 
 Fixes after top-level integration
 ---------------------------------
 
-The top-level testbench, run on the whole chip, found four faults in the chain that the unit testbench had missed. Each is listed with the run that showed it. The runs are those of the top-level testbench at seed 1 unless noted, with assertions checked.
+The top-level testbench, run on the whole chip, found five faults in the chain that the unit testbench had missed. Each is listed with the run that showed it. The runs are those of the top-level testbench at seed 1 unless noted, with assertions checked.
 
 **Restore between an entry and its correlation.** A restore is applied at the next sample strobe, and at ``CORR_PHASES`` = 4 one strobe in three comes one cycle after an entry. The restore cleared the entry pipeline, so the history never shifted, the correlation never started and ``busy`` stayed set. The next entry, about 45 cycles after the swap, raised the correlator assertion and counted a ``DROPPED`` sample. Nine of the ten runs stopped on the assertion, and the drop counters grew with the number of swaps. The mode and the sync word also changed at the restore, one sample before the restore took effect, under a correlation in flight. Now the correlator takes no entries from the restore until it is applied, and drops the entry pipeline and a correlation in flight together with ``busy``. The restore cases of the unit testbench cover it.
 
@@ -353,10 +359,13 @@ The top-level testbench, run on the whole chip, found four faults in the chain t
      - correlator assertion at 409 us
      - pass
 
-At seeds 2 and 4 the same nine runs pass, at seed 3 all but ``modulations`` (below), and ``workload`` shows the same 16 mismatches at every seed. These are the hop-map selection state of links 0 to 3 and three interference counts on each. In ``workload`` the write that stops the schedule waits behind the host's drain traffic on the SPI port and reaches the chip about 500 us after the testbench has stopped its own model, so the chip runs four more slots. Its selections and no-sync counts in those slots are the ones the interface specification asks for. This question about the testbench is open.
+At seeds 2 and 4 the same nine runs pass, at seed 3 all but ``modulations`` (fixed below), and ``workload`` shows the same 16 mismatches at every seed. These are the hop-map selection state of links 0 to 3 and three interference counts on each. In ``workload`` the write that stops the schedule waits behind the host's drain traffic on the SPI port and reaches the chip about 500 us after the testbench has stopped its own model, so the chip runs four more slots. Its selections and no-sync counts in those slots are the ones the interface specification asks for. This question about the testbench is open.
+
+**False LE 2M match on the preamble.** At seed 3, ``modulations`` misread the PDU header of two LE 2M packets on lane 3 (HDR 0x63 for 0xc3, 0xd3 for 0x63), a third was not stored, and ``CRC_FAILS`` read 1. All three came from one false sync. The third packet on that lane (-35 kHz) matched 19.5 symbols before the end of its access address, with an agreeing weight of 41 and one wrong sign against the limits of 32 and 2. The true match would have scored 102 with no wrong sign, but the search had already stopped. The false window held the carrier before the preamble, the preamble and 12 access-address symbols, all on the entries half a symbol off the symbol grid. There every transition reads near zero, and zero terms never count as wrong, so only the runs were judged. That packet was stored with a bad CRC. The two HDR mismatches went away with the same change, so we take them to follow from the extra stored packet, but this was not traced packet by packet. The earlier reading of this fault, a late sync and a slow timing loop, does not fit these numbers. A variant with three entries per LE 2M symbol at ``CORR_PHASES`` = 4, which halves the timing left by the correlator, gave the same five mismatches.
+
+The LE agreeing weight is now 64 instead of 32. The false window above scores 41, while true matches in the same run score 61 to 102, and 32 terms at the two-error limit still reach 64 when the rest average 2.2 (50 degrees). The unit case ``le2m_late`` reproduces the fault: an LE 2M packet at -35 kHz after a restored integrator of -8000 (-92 kHz), with the grid shifted by half a symbol (``+shift=3``). Before the change it matches early with an agreeing weight of 32 and one wrong sign, and misreads 19 of its 40 bits at ``CORR_PHASES`` = 4. The same packet at seeds 31 to 140 failed at 3 seeds at ``CORR_PHASES`` = 4 and at 6 seeds at 6 before the change, and at none after it. With the change, every run of the top-level testbench passes at seeds 1 to 6, with assertions checked, and so do the unit testbenches of ``lane_demod`` (all cases at both sizes), ``lane`` and ``bit_unit``. The eight LE cases over seeds 11 to 42 (512 runs at both sizes) pass too, and so do 640 LE runs at amplitude 12 with the grid shifted by 0.75 to 4.5 samples (seeds 300 to 339). At 14 dB, 6 dB below the specified noise, those 640 runs fail 11 times with the change and 9 times without it, so the higher weight costs a little sensitivity there.
 
 Still open:
 
-* LE 2M at ``CORR_PHASES`` = 4 can take its sync half a symbol late. At seed 3, ``modulations`` misread the PDU header of two LE 2M packets on lane 3 (HDR 0x63 for 0xc3, 0xd3 for 0x63), and a third was not stored. There the entry on time had six wrong signs and missed the match, the entry half a symbol later matched, and the GFSK timing loop took about ten symbols to pull the three samples back, while the first header bits were decided. Seeds 1, 2 and 4 pass. The cause of the six wrong signs has not been found.
 * 8DPSK with the linear I and Q pulse of the unit testbench has more symbol errors than before (see Known weaknesses), about 1e-4 per symbol at 20 dB.
 

@@ -34,11 +34,14 @@ module access_correlator #(
   localparam int DEPTH       = 64 * CORR_PHASES;
   localparam int HALF_PHASES = CORR_PHASES / 2;
 
-  // Bit errors allowed, and least weight of the agreeing terms
+  // Bit errors allowed, and least weight of the agreeing terms. LE asks for
+  // two per term on average because zero terms cost nothing. Half a symbol
+  // off the grid the preamble and every transition read as zeros, and the
+  // runs alone could otherwise match.
   localparam logic [6:0] CLASSIC_ERRORS = 7'd4;
   localparam logic [9:0] CLASSIC_AGREE  = 10'd96;
   localparam logic [6:0] LE_ERRORS      = 7'd2;
-  localparam logic [9:0] LE_AGREE       = 10'd32;
+  localparam logic [9:0] LE_AGREE       = 10'd64;
 
   // Soft value of a step taken while the sample was below the presence level
   localparam logic signed [3:0] ERASED = -4'sd8;
