@@ -209,4 +209,8 @@ Results against the RTL as it stood when the bench was first run, seed 1, one ru
 
 All ten runs took 26 s one after another with assertions off, and the longest, ``whitening``, 6.8 s. With ``+seed=2``, ``errors``, ``spi_resets`` and ``bist`` pass and ``holds`` and ``hopmaps`` fail only on dropped samples, so the hold, skip and abort predictions of the ``holds`` run agree with the chip whenever its packets are decoded. With assertions on, every run but ``hopmaps`` stops about 45 cycles after a context swap, where an assertion of the access correlator reports an entry arriving before the previous correlation has finished. The simulator does not raise it in the two runs tried there (``spi_resets`` and ``contexts``), so it may be an ordering race at the swap. The workload printed ``cycles_per_sample 10.000``, ``samples_dropped 6``, ``peak_start_ns 810009`` and ``peak_end_ns 1348988``.
 
+After the lane fixes (described in the plan's lane and bit-unit sections), every run passes at seeds 1 to 6, and sign-off's bench check passes all ten runs with assertions on (its function check, output folder build/signoff/fn3). The workload then prints ``cycles_per_sample 10.000``, ``samples_dropped 0``, ``peak_start_ns 810009`` and ``peak_end_ns 1204410``.
+
+Two findings were the bench's own. The workload's write that stops the schedule queued behind the host's drain traffic and reached the chip four slots late, so the chip correctly ran slots that the model had not planned; the host now goes quiet 100 us before the last boundary, the peak window ends there, and a stop that lands after the next fetch point is reported as a bench-plan error. The other is a limit of the first results above: they were taken before the lane fixes and say nothing about the present RTL.
+
 Every packet that the chip missed or flagged was also decoded by an ideal discriminator from the very samples sent, with no access-code bit error, so the misses are the receiver's. The runs that fail stay listed in ``tb/pending`` until the RTL passes them. Coverage and mutants were not measured through sign-off, because its coverage check refuses to start while a run fails. A line-coverage build of the same ten runs (Verilator's ``--coverage-line``, assertions off) reached 98% of the RTL's 1,161 coverage points, with the channel-quality unit lowest at 92%.
