@@ -36,7 +36,7 @@ Bring-up
 1. Hold ``rst_n`` low for at least two ``clk`` cycles with ``clk`` running, and keep ``test_mode`` and ``scan_en`` low.
 2. Release ``rst_n`` and keep ``spi_cs_n`` high for at least 50 ns.
 3. Read ``ID`` (``0xBA170001``) to check the SPI link.
-4. With ``CTRL.soft_reset`` still set, run BIST if wanted (``BIST_CTRL.start``), and wait for ``STATUS.bist_done``.
+4. With ``CTRL.soft_reset`` still set, run BIST (``BIST_CTRL.start``) and wait for ``STATUS.bist_done``. BIST also clears the memories, whose contents are undefined after power-up; without it the host must write every statistics, hop-map and context word that it uses.
 5. Clear ``CTRL.soft_reset``, write the link contexts, hop maps and the schedule, set ``SLOT_LEN`` and ``RETUNE_LEAD``, enable the lanes and then ``CTRL.sched_enable``.
 
 Layout views

@@ -375,6 +375,8 @@ The counters are 32 bits and wrap, as do ``UNDERRUNS`` and ``SKIPS``.
 Memories
 ========
 
+No reset clears the memories, so their contents are undefined after power-up. BIST leaves all seven cleared, and otherwise the host writes every word it relies on (contexts, hop maps and the statistics of the links in use) before it enables the schedule.
+
 Link contexts
 -------------
 
