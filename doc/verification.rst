@@ -60,13 +60,13 @@ Each run is selected by ``+test=NAME`` and has a simulated-time watchdog. ``+see
      - Four 8DPSK links, one per lane, in slots of 13,000 cycles. A 3-DH1 (80 bytes) on every lane is left in the buffers, then a 3-DH5 (200 bytes) on every lane runs across six slot boundaries. Once all four lanes are in their payloads the host drains the first packets, streams reads of the halves being filled and requests rebuilds of four other links. The run prints ``cycles_per_sample`` (worst lane), ``samples_dropped`` (sum), ``peak_start_ns`` and ``peak_end_ns``. The figures are read after ``lane_enable`` has been cleared, so that the counters stand still while they are read.
      - throughput and the power window (R9, R10)
    * - ``modulations``
-     - BR GFSK (DH1), LE 1M, pi/4-DQPSK (2-DH1) and 8DPSK (3-DH1) with carrier offsets of +-75 kHz, symbol-rate offsets of +-50 ppm, modulation index and amplitude at both ends of their ranges, some with noise, then the same links on other lanes. Then six LE 2M packets per lane in one slot, one at each of the six sample offsets, on all four lanes. Every access address and sync word must be found and ``DROPPED`` must stay 0. Slots of 44,000 cycles.
+     - BR GFSK (DH1), LE 1M, pi/4-DQPSK (2-DH1) and 8DPSK (3-DH1) with carrier offsets of +-75 kHz, symbol-rate offsets of +-50 ppm, modulation index and amplitude at both ends of their ranges, some with noise, then the same links on other lanes. Then six LE 2M packets per lane in one slot, one at each of the six sample offsets, on all four lanes. Two more slots carry 3-DH1 and 2-DH1 packets at the weakest signal allowed (amplitude 12, noise 20 dB down, that is 0.85 codes rms in each of I and Q, with the largest carrier and rate offsets) on radios 3 and 0. Every access address and sync word must be found and ``DROPPED`` must stay 0. Slots of 44,000 cycles.
      - R4
    * - ``errors``
      - A CRC failure (BR and LE), a HEC failure, a length above the type's most and an unused type, each counted and each raising the failure count of its link and channel. With a failure threshold of 1 every failure rebuilds its link's map, and the staging words must hold the map that the rebuild rule gives for the statistics read back. Three packets into two halves on lane 3 (one dropped, counted, its IRQ bit set), a schedule underrun, a rebuild with too few channels (staging words untouched, ``REBUILD_FAILED``) and an LE rebuild with exactly two channels left. Slots of 30,000 cycles.
      - statistics, rebuild, overflow, underrun
    * - ``packet_types``
-     - Every Classic type that the first runs leave out: DM3, DH3, DM5 and DH5 on a BR link, DM1, 2-DH3 and 2-DH5 on a 2 Mb/s link, 3-DH3, 3-DH5 and DM1 on a 3 Mb/s link, then a CRC failure and a HEC failure on EDR links. The DM packets carry one bit error in every (15,10) block, two of them also a wrong copy of some header bits. A fourth link has one channel in its map and hears nothing, so its interference count reaches a threshold of 2 and rebuilds its map. Slots of 38,000 cycles.
+     - Every Classic type that the first runs leave out: DM3, DH3, DM5 and DH5 on a BR link, DM1, 2-DH3 and 2-DH5 on a 2 Mb/s link, 3-DH3, 3-DH5 and DM1 on a 3 Mb/s link, then a CRC failure and a HEC failure on EDR links. The DM packets carry one bit error in every (15,10) block, two of them also a wrong copy of some header bits. A fourth link has one channel in its map and hears nothing for three slots, so its interference count reaches a threshold of 2 and rebuilds its map. In the fourth slot it receives a DM3 of 17 bytes on radio 3, with one bit error in every block (parity bits included) and a short last block. Slots of 38,000 cycles.
      - FEC, interference rebuild
    * - ``holds``
      - Two links swapping between radios 1 and 2 every slot. A 3-DH5 on radio 0 with other links in the next four entries (four skips, no frame for radio 0, good CRC) and a 60-byte LE PDU on radio 3 over three boundaries. An LE packet that is in progress at the fetch point and ends between the frames and the boundary (held, skip counted), and one that starts after the frames (not held, cut at the boundary, counted in ``ABORTS``). ``LANE_STATE`` is read during the hold. Slots of 20,000 cycles with the fetch 8,000 cycles before the boundary.
@@ -84,13 +84,13 @@ Each run is selected by ``+test=NAME`` and has a simulated-time watchdog. ``+see
      - Single-word writes with ``spi_cs_n`` rising 2 ns and 20 ns after the last SCK rise, at each of the ten core-frame phases and ten sub-cycle offsets, read back. A word one bit short and a stream cut in its third word. Transfers begun too early after ``rst_n`` refused whole, the first transfer after ``rst_n`` reading ``ID``, ``rst_n`` pulsed during a write and during a read, reset values, refused accesses with their status words and ``STATUS`` bits. Soft reset with packets on the air and the host reading, then lane counters and scheduler registers back at reset values. A cut chip select followed by an exact transfer, and ``rst_n`` with packets on the air followed by the earliest transfer.
      - R1, R2, resets
    * - ``bist``
-     - BIST over SPI under soft reset (memories filled first, read back zero after), a memory read during it refused, a clean packet afterwards with a BIST start during it refused and counted, a pin-started BIST in test mode with ``invert_expect`` (fail bits of all seven memories, ``host_irq`` high in test mode) and a passing pin-started BIST. It ends with a short scan shift, whose chain contents are not judged, and a reset. The run is kept short for the netlist simulation.
+     - BIST over SPI under soft reset (memories filled first, read back zero after), a memory read during it refused, a clean packet afterwards with a BIST start during it refused and counted, a pin-started BIST in test mode with ``invert_expect`` (fail bits of all seven memories, ``host_irq`` high in test mode) and a passing pin-started BIST. After a short scan shift, whose chain contents are not judged, and a reset, two BIST runs over SPI follow back to back, and ``bist_done`` must be low 20 cycles after each start. With the done event enabled ``host_irq`` is high, and ``rst_n`` is then pulled low 0.3 of a cycle after a clock edge. Both ``host_irq`` and ``bist_done`` must be low 0.2 of a cycle later, before the next edge, because the reset asserts asynchronously. The run is kept short for the netlist simulation.
      - R7
 
 Checks seen to fail
 ===================
 
-Each kind of check was seen to fail once on a bad input. The phase-table checker and the control-bus timing checker failed on a stand-in design whose ``rf_iq`` was high one phase early and whose ``rctl_data`` changed at the rising edge. The register, SPI, status-word, interrupt and BIST checks failed on a register-file stand-in that knows nothing of soft reset or refusals. The modulator self-check failed when one 8DPSK phase change of the modulator was inverted, because it compares against its own copy of the table in the specification. The frame, descriptor, payload, counter, statistics and selection-state checks failed on the RTL, as the results below show.
+Each kind of check was seen to fail once on a bad input. The phase-table checker and the control-bus timing checker failed on a stand-in design whose ``rf_iq`` was high one phase early and whose ``rctl_data`` changed at the rising edge. The register, SPI, status-word, interrupt and BIST checks failed on a register-file stand-in that knows nothing of soft reset or refusals. The modulator self-check failed when one 8DPSK phase change of the modulator was inverted, because it compares against its own copy of the table in the specification. The frame, descriptor, payload, counter, statistics and selection-state checks failed on the RTL, as the results below show. The asynchronous-reset check of ``host_irq`` failed on sign-off's mutant 103 (``host_irq`` without reset), and the DM packet on radio 3 was lost on mutant 98 (the lane 3 FEC decoder never ends a block).
 
 Readings of the specification
 =============================
@@ -214,3 +214,67 @@ After the lane fixes (described in the plan's lane and bit-unit sections), every
 Two findings were the bench's own. The workload's write that stops the schedule queued behind the host's drain traffic and reached the chip four slots late, so the chip correctly ran slots that the model had not planned; the host now goes quiet 100 us before the last boundary, the peak window ends there, and a stop that lands after the next fetch point is reported as a bench-plan error. The other is a limit of the first results above: they were taken before the lane fixes and say nothing about the present RTL.
 
 Every packet that the chip missed or flagged was also decoded by an ideal discriminator from the very samples sent, with no access-code bit error, so the misses are the receiver's. The runs that fail stay listed in ``tb/pending`` until the RTL passes them. Coverage and mutants were not measured through sign-off, because its coverage check refuses to start while a run fails. A line-coverage build of the same ten runs (Verilator's ``--coverage-line``, assertions off) reached 98% of the RTL's 1,161 coverage points, with the channel-quality unit lowest at 92%.
+
+Surviving mutants
+=================
+
+Sign-off's mutant check (function check, output folder build/signoff/fn3) left 20 survivors, 9 of the 30 drawn over all modules and 11 of the 20 in control logic. The additions above catch two of them, measured with the same mutated design and the present bench at seed 1: mutant 103 fails the ``bist`` run and mutant 98 fails the ``packet_types`` run. The other 18 pass ``modulations``, ``packet_types`` and ``bist`` as they stand now, and the other seven runs are unchanged, so the count is 21 of 30 over all modules and 11 of 20 in control logic. Both are below the bars of 26 and 14, and the mutant check stays unmet. The reasons for the 18 that stay are below. They come from reading the RTL at the mutated line, and none was proved equivalent by a tool.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - place
+     - why no test from the pins catches it
+   * - 5
+     - lane 3 NCO, ``table_valid`` without reset
+     - it follows ``lookup`` in every cycle, and the two-stage release of ``rst_n`` and the soft reset give it many reset cycles to clear
+   * - 7
+     - lane 1 FEC decoder, syndrome bit 0 set at clear
+     - the four parity bits shift the cleared value out before the syndrome is used at the last bit of a block
+   * - 9
+     - scheduler, ``rem_bit[2]`` inverted
+     - the reset value is changed, but every division loads the counter before it is read
+   * - 11
+     - lane 3, ``restore_state[2]`` inverted
+     - the reset value is changed, but every restore loads the register before it is applied
+   * - 18
+     - radio controller, ``shift[14]`` inverted
+     - the reset value is changed, but every frame loads the shift register before its bits go out
+   * - 19
+     - ``rf3_d[0]`` stuck at 0
+     - half a code of offset on radio 3 stays far below the noise that the specification allows, and the weakest-signal EDR packets of ``modulations`` pass with it
+   * - 27
+     - statistics memory, ``A_MEN`` stuck at 1
+     - with write and read enables low the macro does nothing, so only power changes
+   * - 28, 29
+     - context and hop-map BIST collars, reads skipped in March elements 1 to 4
+     - good memories read the expected value in every element, the last element still reads every word, so the run length, the fail flags with ``invert_expect`` and the cleared contents are unchanged
+   * - 95
+     - lane 2 statistics event queue, tail entry
+     - the tail is used only while two events of one lane wait at once. The channel-quality unit takes an event within a few cycles, and a lane makes one event per packet end and one per slot, while a lane that is inside a packet at the boundary is held and makes no slot event, so the bench found no way to queue two
+   * - 96
+     - packet buffer 1 collar, functional enable not blocked during BIST
+     - BIST over SPI needs the soft reset and the SPI target refuses memory accesses during BIST, so no functional access is requested while the collar is busy. A pin-started BIST needs ``test_mode`` high, which is not an operating mode, and the outcome of lane traffic during it is not specified
+   * - 97
+     - lane 3 GFSK decision, mean update frozen
+     - the decision threshold then stays near its value at sync, and every packet on radio 3 in the ten runs still decodes, including the weakest-signal EDR packets, LE 2M at every sample offset and an LE 2M packet of 60 bytes at amplitude 12, noise 20 dB down and the largest offsets that was tried and left out again
+   * - 99
+     - packet buffer 1 collar, ``done`` not cleared at start
+     - the BIST controller also waits for every collar's busy, and the 512-word memories finish in the same cycle, so ``bist_done`` timing does not change
+   * - 101
+     - lane 3 bit unit, ``le_q`` without reset
+     - it is loaded at every sync before it is used, and the header fields that it selects are both zero after reset
+   * - 104
+     - lane 0 access correlator, ``step_negative`` during a restart
+     - it is written again with the next step before a centred step uses it
+   * - 105
+     - lane 0 DPSK centre fraction starts at 8/16 sample
+     - the fraction converges over the nine qualifying sync symbols, and the weakest-signal 3-DH1 on radio 0 still passes
+   * - 106
+     - lane 1 bit unit, ``word_q`` cleared in idle cycles instead of at the sync
+     - a sync needs a refilled correlator history, so every packet is preceded by idle cycles that clear the word
+   * - 108
+     - lane 3 access correlator, candidate kept through a restart
+     - it matters only when a sync word ends within one or two correlator entries of the swap, and the specification does not fix the sync latency closely enough for a bench to place a packet there and predict the result
+

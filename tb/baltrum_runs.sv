@@ -20,7 +20,10 @@ package baltrum_runs_pkg;
     // Runs
 
     // Reset, check the ID, release the datapath with every lane on
-    task bring_up();
+    // The memories are undefined after power-up (random in the gate-level
+    // runs), so bring-up clears them with a BIST under the reset-time soft
+    // reset, as the integration notes ask; the BIST run tests BIST itself.
+    task bring_up(bit clear_memories = 1);
       reference = new();
       scoreboard = new();
       plan.delete();
@@ -36,6 +39,18 @@ package baltrum_runs_pkg;
       irq_enable_shadow = 0;
       chip_reset();
       check_reg("ID after rst_n", ID, CHIP_ID);
+      if (clear_memories) begin
+        bit [31:0] status;
+        pins.bist_done_rule = 0;
+        write_reg(BIST_CTRL, 32'h1);
+        do begin
+          #(cycles(1000));
+          read_reg(STATUS, status);
+        end while (!status[10]);
+        check_reg("BIST_STATUS after the bring-up BIST", BIST_STATUS, 32'h2);
+        write_reg(IRQ_STATUS, 32'h800);
+        pins.bist_done_rule = 2;
+      end
       write_reg(CTRL, 32'h0F0);
       set_irq_enable(12'hFFF);
     endtask
@@ -217,15 +232,28 @@ package baltrum_runs_pkg;
           plan_packet(3, p);
         end
 
+      // Slots 4 and 5: EDR at the weakest signal allowed, amplitude 12 with
+      // noise 20 dB down, on radios 3 and 0
+      p = new_packet(3, 4'h8, 50, 1000);
+      p.carrier_offset_hz = 75000.0; p.rate_offset_ppm = 50.0; p.amplitude = 12.0; p.noise_rms = 0.85;
+      plan_packet(4, p);
+      p = new_packet(3, 4'h8, 50, 1000);
+      p.carrier_offset_hz = -75000.0; p.rate_offset_ppm = -50.0; p.amplitude = 12.0; p.noise_rms = 0.85;
+      plan_packet(5, p);
+      p = new_packet(2, 4'h4, 40, 1000);
+      p.carrier_offset_hz = 75000.0; p.rate_offset_ppm = -50.0; p.amplitude = 12.0; p.noise_rms = 0.85;
+      plan_packet(5, p);
+
       draining = 1;
       start_schedule(44000, 2000, 0, 3, 1);
-      run_slots(3);
+      run_slots(5);
       stop_schedule();
       wait_packets_done();
       final_drain();
       check_lane_counters();
       for (int l = 0; l < 4; l++)
-        expect_equal($sformatf("lane %0d access addresses and sync words found", l), scoreboard.syncs[l], 8);
+        expect_equal($sformatf("lane %0d access addresses and sync words found", l), scoreboard.syncs[l],
+                     (l == 0) ? 9 : (l == 3) ? 10 : 8);
       for (int l = 0; l < 8; l++) check_selection_state(l);
       report_throughput(0);
     endtask
@@ -419,6 +447,12 @@ package baltrum_runs_pkg;
       p.hec_error = 1;
       plan_packet(4, p);
 
+      // Radio 3 hears a DM3 in the last slot, long after its rebuild, with
+      // one bit error in every block and a short last block
+      p = new_packet(3, 4'hA, 17, 800);
+      p.fec_errors = 1;
+      plan_packet(4, p);
+
       draining = 1;
       start_schedule(38000, 2000, 0, 1, 1);
       run_slots(4);
@@ -432,6 +466,7 @@ package baltrum_runs_pkg;
       expect_equal("packets of the BR link", scoreboard.matched[0], 4);
       expect_equal("packets of the EDR 2 Mb/s link", scoreboard.matched[1], 4);
       expect_equal("packets of the EDR 3 Mb/s link", scoreboard.matched[2], 3);
+      expect_equal("packets of the DM link on radio 3", scoreboard.matched[3], 1);
       read_reg(REBUILD_READY, value);
       expect_equal("REBUILD_READY after interference", value[3:0], 4'b1000);
       check_staging(3, 0);
@@ -1044,7 +1079,7 @@ package baltrum_runs_pkg;
       bit [31:0] value;
       bit [31:0] state;
       realtime start;
-      bring_up();
+      bring_up(0);
 
       // Memories filled, then BIST over SPI under soft reset
       fill_memories();
@@ -1123,6 +1158,36 @@ package baltrum_runs_pkg;
       pins.test_mode = 0;
       chip_reset();
       check_reg("ID after scan shift and rst_n", ID, CHIP_ID);
+
+      // Two BIST runs over SPI back to back; bist_done falls at the second start
+      write_reg(CTRL, 32'h0F1);
+      pins.bist_done_rule = 0;
+      for (int run = 0; run < 2; run++) begin
+        write_reg(BIST_CTRL, 32'h1);
+        #(cycles(20));
+        if (chip_bist_done !== 1'b0) bench_error($sformatf("bist_done high just after SPI start %0d", run));
+        wait_bist_done();
+        if (chip_bist_done !== 1'b1) bench_error($sformatf("SPI BIST %0d did not end within 12,000 cycles", run));
+        check_reg($sformatf("BIST_STATUS after SPI run %0d", run), BIST_STATUS, 32'h2);
+      end
+      pins.bist_done_rule = 2;
+
+      // rst_n asserted between clock edges clears host_irq and bist_done before the next edge
+      set_irq_enable(12'h800);
+      #(cycles(4));
+      if (chip_host_irq !== 1'b1) bench_error("host_irq low with the BIST done event enabled");
+      wait_cycles(1);
+      #(period * 0.3);
+      pins.monitors_active = 0;
+      pins.bist_done_rule = 0;
+      pins.rst_n = 0;
+      #(period * 0.2);
+      checks++;
+      if (chip_host_irq !== 1'b0) bench_error("host_irq not cleared at once by rst_n");
+      if (chip_bist_done !== 1'b0) bench_error("bist_done not cleared at once by rst_n");
+      irq_enable_shadow = 0;
+      chip_reset();
+      check_reg("IRQ_ENABLE after the last rst_n", IRQ_ENABLE, 0);
     endtask
 
   endclass
