@@ -54,8 +54,15 @@ module clock_reset (
     .q     (rst_n_sync)
   );
 
-  // The bypass gives scan direct control of every asynchronous reset.
-  assign rst_n_core = test_mode ? rst_n : rst_n_sync;
+  // The bypass gives scan direct control of every asynchronous reset. It is a
+  // kit mux cell because synthesis would otherwise fold it into an AND with
+  // rst_n, which lets the raw pin reach every reset in functional mode.
+  clock_mux u_reset_bypass (
+    .clk0    (rst_n_sync),
+    .clk1    (rst_n),
+    .sel     (test_mode),
+    .clk_out (rst_n_core)
+  );
 
   // Datapath reset
   always_ff @(posedge clk or negedge rst_n_core) begin
@@ -66,7 +73,12 @@ module clock_reset (
     end
   end
 
-  assign dp_rst_n = test_mode ? rst_n : dp_rst_n_q;
+  clock_mux u_dp_reset_bypass (
+    .clk0    (dp_rst_n_q),
+    .clk1    (rst_n),
+    .sel     (test_mode),
+    .clk_out (dp_rst_n)
+  );
 
   // Core frame
   assign phase_next = (phase == 4'd9) ? 4'd0 : phase + 4'd1;
