@@ -89,18 +89,20 @@ place_io_terminals */pad
 remove_io_rows
 
 # Terminals move down to Metal5 over their bond pads, since no signal may
-# leave Metal1 to Metal5.
+# leave Metal1 to Metal5. The shapes over the bond pad and over the pad's own
+# pin go into one pin, because sign-off's router check refuses a terminal
+# with several (DRT-0302).
 set port_layer [[[ord::get_db] getTech] findLayer $signal_layer_top]
 foreach bterm [[block] getBTerms] {
     if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    set boxes {}
     foreach bpin [$bterm getBPins] {
-        set boxes {}
         foreach box [$bpin getBoxes] { lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
         odb::dbBPin_destroy $bpin
-        set bpin [odb::dbBPin_create $bterm]
-        foreach box $boxes { odb::dbBox_create $bpin $port_layer {*}$box }
-        $bpin setPlacementStatus FIRM
     }
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box $boxes { odb::dbBox_create $bpin $port_layer {*}$box }
+    $bpin setPlacementStatus FIRM
 }
 
 # SRAMs along the core edges

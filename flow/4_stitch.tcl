@@ -31,9 +31,10 @@ proc clock_origin {flop} {
     return [list deep $inverted]
 }
 
-# The main branch comes first, so every chain starts on a clk flop next to its
-# scan-in pad. Within a branch falling-edge flops lead, so that no chain goes
-# from a rising to a falling edge without a lockup latch between them.
+# The main branch comes first, so every chain starts on a clk flop; the heads
+# lie wherever the slices begin, and the hold stage gives their scan-in paths
+# delay of their own. Within a branch falling-edge flops lead, so that no chain
+# goes from a rising to a falling edge without a lockup latch between them.
 set groups [dict create]
 foreach inst [[block] getInsts] {
     if {[[$inst getMaster] getName] ni $scan_flops} continue

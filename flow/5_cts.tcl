@@ -15,7 +15,7 @@ set_propagated_clock [all_clocks]
 # Trunk: every net from the pad down the tree's buffers and inverters, up to
 # the first net that feeds two of them or a clock gate. A side load such as
 # the SPI clock mux does not end it.
-create_ndr -name clock_trunk -width {Metal4 *2 Metal5 *2} -spacing {Metal4 *2 Metal5 *2}
+create_ndr -name clock_trunk -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}
 set net [[[inst_by_name u_pad_clk] findITerm p2c] getNet]
 set trunk {}
 while {$net ne "NULL"} {
@@ -31,6 +31,71 @@ while {$net ne "NULL"} {
     set net [[$stage findITerm $output] getNet]
 }
 puts "cts: trunk of [llength $trunk] nets at twice width and spacing: $trunk"
+
+# Branches ahead of the tree
+# Arrivals at the register and SRAM clock pins of clk, by group, at the slow corner
+proc clk_arrivals {} {
+    set groups [dict create]
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match sg13g2_*lgcp* $master]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} continue
+        set name [get_full_name $pin]
+        if {[string match RM_IHPSG13_* $master]} {
+            dict lappend groups $name $arrival
+        } elseif {[string match *u_spi_target/* $name]} {
+            dict lappend groups spi $arrival
+        } else {
+            dict lappend groups registers $arrival
+        }
+    }
+    set means [dict create]
+    dict for {group arrivals} $groups {
+        dict set means $group [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    }
+    return $means
+}
+
+# Delay cells ahead of a load pin until its group comes within the tolerance
+# of the registers' mean arrival
+proc level_branch {group load_pin master} {
+    global branch_tolerance branch_delays
+    set means [clk_arrivals]
+    if {![dict exists $means $group]} { error "cts: no clk arrival for $group" }
+    set delays 0
+    while {[dict get $means registers] - [dict get $means $group] > $branch_tolerance && $delays < $branch_delays} {
+        set cell [insert_buffer -buffer_cell $master -load_pins [get_pins $load_pin] \
+            -buffer_name clock_level -net_name clock_level]
+        set_dont_touch $cell
+        incr delays
+        estimate_parasitics -placement
+        set means [clk_arrivals]
+    }
+    puts [format "cts: %s at %.3f ns against %.3f ns, %d delay cells" $group [dict get $means $group] \
+        [dict get $means registers] $delays]
+}
+
+# The tree clocks the SRAMs early by the insertion delay of their own clock
+# pins, but the skew target counts from the pins, so each gets buffers of its own.
+foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+    set pin [get_full_name $macro]/A_CLK
+    level_branch $pin $pin $sram_clock_delay_master
+}
+
+# In test mode the SPI registers take clk through the clock mux, which hangs on
+# the tree near its root. Delay cells ahead of the mux's clk input bring them
+# level if they come early; functional mode clocks them from spi_sck alone.
+set_case_analysis 1 [get_ports test_mode]
+estimate_parasitics -placement
+level_branch spi u_core/u_clock_reset/u_spi_clock_mux/u_cell/A1 $spi_branch_delay_master
+set_case_analysis 0 [get_ports test_mode]
+
+# Constraints again, now that the tree is built, so that port budgets and
+# generated clocks take its latency
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
 
 # Repair after the tree
 estimate_parasitics -placement

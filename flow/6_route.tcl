@@ -1,4 +1,4 @@
-# Global and detailed routing on Metal2 to Metal5
+# Global and detailed routing on Metal2 to Metal5; the ECO stage times the result
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 
 read_stage 5_hold {slow fast}
@@ -31,22 +31,3 @@ detailed_route -output_drc $build_dir/6_route.drc.rpt -droute_end_iter $route_it
 check_antennas
 write_stage 6_route
 
-# Routed timing, extracted, at the slow corner for setup and the fast for hold
-set_extraction_rules_file $rcx_rules
-extract_parasitics -for_timing -ext_model_file $rcx_rules
-write_spef $build_dir/6_route.spef
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/6_route.spef }
-
-# The routed design is the last of the flow for now, and the project's own
-# checks read it as 6_final.
-write_def $build_dir/6_final.def
-write_verilog -remove_cells [list $bondpad_master $pad_corner_master {*}$pad_filler_masters {*}$fill_masters] \
-    $build_dir/6_final.v
-file copy -force $build_dir/6_route.spef $build_dir/6_final.spef
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -max -digits 3
-report_tns -min -digits 3
-report_checks -path_delay max -group_path_count 5 -digits 3 > $build_dir/6_route.paths.rpt
-report_checks -path_delay min -group_path_count 5 -digits 3 > $build_dir/6_route.hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/6_route.drv.rpt

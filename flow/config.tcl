@@ -114,6 +114,9 @@ set stripe_pitch 75.6
 set stripe_offset 13.6
 set sram_strap_width 4.0
 set sram_strap_pitch 20.0
+# Straps from each supply pad's rails to the ring
+set pad_strap_width 12.0
+set pad_strap_clearance 3.5
 
 # Scan
 set scan_chains 6
@@ -149,9 +152,20 @@ set supply_layer_top TopMetal2
 set cts_cluster_size 8
 set cts_max_skew 0.4
 set hold_margin 0.15
+# Delay cells ahead of each SRAM clock pin and the SPI clock mux, until they
+# lie within this much of the registers' mean clk arrival
+set sram_clock_delay_master sg13g2_buf_2
+set spi_branch_delay_master sg13g2_dlygate4sd1_1
+set branch_tolerance 0.05
+set branch_delays 4
 # Shift takes the same margin: 0.35 ns, enough for the scan-in paths from the
 # rf0_d pads, put a buffer on nearly every chain link (15,205 of them).
 set scan_hold_margin 0.15
+# The scan-in paths alone get more: sign-off read -0.50 ns of hold at the
+# slow corner on one of them where the flow's estimate had met 0.15 ns.
+set scan_in_hold_margin 0.8
+set scan_in_delay_master sg13g2_dlygate4sd3_1
+set scan_in_delays 6
 
 # Routing
 set route_adjustment(Metal2) 0.65
@@ -160,3 +174,6 @@ set route_adjustment(upper) 0.15
 set route_iterations 64
 set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# Repair after routing
+set eco_hold_margin 0.1

@@ -17,7 +17,7 @@ FLOW_SCRIPTS := flow/common.tcl flow/config.tcl
 
 export FLOW_BUILD THREADS
 
-.PHONY: synth floorplan place cts route groute ci-flow eqcheck early signoff-early check-floorplan \
+.PHONY: synth floorplan place cts route eco gds views groute ci-flow eqcheck early signoff-early check-floorplan \
         check-floorplan-negative ci-flow-negative pictures flow-clean
 
 synth: $(FLOW_BUILD)/1_synth.v
@@ -25,6 +25,9 @@ floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/4_place.odb $(BUILD)/flow/FAILING_PATHS.txt
 cts: $(FLOW_BUILD)/5_hold.odb
 route: $(FLOW_BUILD)/6_route.odb
+eco: $(FLOW_BUILD)/7_eco.odb
+gds: $(FLOW_BUILD)/baltrum.gds
+views: $(FLOW_BUILD)/views/baltrum.lef
 
 # Global routing alone, for congestion
 groute: $(FLOW_BUILD)/5_hold.odb
@@ -73,6 +76,55 @@ $(eval $(call stage,4_place,$(FLOW_BUILD)/4_stitch.odb))
 $(eval $(call stage,5_cts,$(FLOW_BUILD)/4_place.odb))
 $(eval $(call stage,5_hold,$(FLOW_BUILD)/5_cts.odb))
 $(eval $(call stage,6_route,$(FLOW_BUILD)/5_hold.odb))
+$(eval $(call stage,7_eco,$(FLOW_BUILD)/6_route.odb))
+
+# GDS
+# The routed DEF with the layouts of the kit's cells, pads, bond pads and
+# SRAMs, then the kit's seal ring round the die, then fill inside it. The kit's
+# fill script does the metals; Activ and GatPoly have our own tiled fill,
+# since the kit's takes hours on a die of this size.
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_TECH) klayout -n sg13g2 -zz
+GDS_SRAMS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+kit_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2)) $(KIT_SRAM)/$(1)/$(2))
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+    $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(foreach macro,$(GDS_SRAMS),$(call kit_view,lef,$(macro).lef))
+GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+    $(foreach macro,$(GDS_SRAMS),$(call kit_view,gds,$(macro).gds))
+GDS_SCRIPTS := flow/8_gds_merge.py flow/8_gds_fill.py
+
+$(FLOW_BUILD)/baltrum.gds: $(FLOW_BUILD)/7_eco.odb $(GDS_SCRIPTS)
+	klayout -zz -r flow/8_gds_merge.py -rd def=$(FLOW_BUILD)/7_eco.def -rd lefs="$(GDS_LEFS)" \
+	    -rd gds_files="$(GDS_CELLS)" -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd output=$(FLOW_BUILD)/8_merged.gds \
+	    > $(FLOW_BUILD)/8_gds.log 2>&1 || { grep -v "No mapping" $(FLOW_BUILD)/8_gds.log | tail -20; exit 1; }
+	die=$$(awk '/^DIEAREA/ { print $$7 / 1000; exit }' $(FLOW_BUILD)/7_eco.def); \
+	$(KLAYOUT_KIT) -r $(KIT_TECH)/tech/scripts/sealring.py -rd input=$(FLOW_BUILD)/8_merged.gds \
+	    -rd width=$$die -rd height=$$die -rd output=$(FLOW_BUILD)/8_sealed.gds >> $(FLOW_BUILD)/8_gds.log 2>&1
+	$(KLAYOUT_KIT) -r $(KIT_TECH)/tech/scripts/filler.py -rd output_file=$(FLOW_BUILD)/8_metal_fill.gds -rd no_activ \
+	    $(FLOW_BUILD)/8_sealed.gds >> $(FLOW_BUILD)/8_gds.log 2>&1
+	$(KLAYOUT_KIT) -r flow/8_gds_fill.py -rd input=$(FLOW_BUILD)/8_metal_fill.gds -rd output=$@.new \
+	    >> $(FLOW_BUILD)/8_gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/8_gds.log; exit 1; }
+	mv $@.new $@
+	grep "^8_gds" $(FLOW_BUILD)/8_gds.log
+
+# Hand-off views: Liberty and SPEF for each corner, each in its own session,
+# SDC for each mode, LEF abstract and netlist
+VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift capture
+
+$(FLOW_BUILD)/views/baltrum.lef: $(FLOW_BUILD)/7_eco.odb flow/9_views.tcl
+	mkdir -p $(FLOW_BUILD)/views
+	for corner in $(VIEW_CORNERS); do \
+	    VIEW_CORNER=$$corner $(PNR) flow/9_views.tcl > $(FLOW_BUILD)/9_views_$$corner.log 2>&1 \
+	        || { tail -20 $(FLOW_BUILD)/9_views_$$corner.log; exit 1; }; \
+	done
+	for mode in $(VIEW_MODES); do \
+	    VIEW_MODE=$$mode $(PNR) flow/9_views.tcl > $(FLOW_BUILD)/9_views_$$mode.log 2>&1 \
+	        || { tail -20 $(FLOW_BUILD)/9_views_$$mode.log; exit 1; }; \
+	done
+	ls $(FLOW_BUILD)/views
 
 # Setup misses after placement, for the RTL owners: slack, logic depth, ends
 $(BUILD)/flow/FAILING_PATHS.txt: $(FLOW_BUILD)/4_place.odb

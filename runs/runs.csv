@@ -15,3 +15,9 @@ run,record,rtl,stage reached,cells,registers,core_um,utilization_pct,wns_ns,tns_
 14,07_signoff_timing.rst,e0c665d9827a,sign-off timing,69306,14062,1930.08,,,,-0.172,,,second run: 61 of 63 slack items
 15,07_signoff_timing.rst,e0c665d9827a,sign-off timing,69306,14062,1930.08,,+0.645,,-0.496,,,third run: 60 of 63 slack items; func hold +0.022; shift scan-in hold and one slew miss open
 16,03_early_signoff.rst,e0c665d9827a,early sign-off,,,,,,,,,,final constraints on the stitched DEF: sdc 30/30 constrained 26/26 exceptions 3/3
+17,08_clock_tree_and_scan_in.rst,d2bd1df522bc,ECO after routing,85896,14458,1961.28,56.0,+0.775,0.000,+0.142,9 gcell edges,0,flow extraction; SRAM clock pins levelled; skew 0.176 ns over clk registers and SRAM pins; scan-in delay cells; reset bypass as a kit mux
+18,09_pad_straps.rst,not kept,detailed route,,,1961.28,,,,,,900,first pad straps laid over the ring's own: TopVia2 cut shorts and spacing
+19,09_pad_straps.rst,d2bd1df522bc,ECO after routing,85896,14458,1961.28,56.0,+0.775,0.000,+0.142,9 gcell edges,0,straps only where the ring missed a rail and stopping at the rail's middle
+20,10_gds_and_fill.rst,d2bd1df522bc,GDS,,,1961.28,,,,,,,seal ring and fill: 40008 Activ and GatPoly tiles; views for three corners and three modes
+21,11_whole_signoff.rst,d2bd1df522bc,whole sign-off,85896,14458,1961.28,55.7,+0.781,0.000,+0.079,,715,SIGNOFF FAIL: 23 passed; mutants gatesim rtl crossings routing drc record failed; IR 0.233% at 64.3 mW; LVS clean; DRC 657 fill spacing markers and 58 metal density markers
+22,11_whole_signoff.rst,465fe3e415c1,partial sign-off on the rebuilt layout,,,1961.28,,+0.528,,+0.141,,0,one pin per terminal and crossing entries: routing 6 of 6 and crossings 13 of 13; flow extraction figures

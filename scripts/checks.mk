@@ -8,10 +8,10 @@ CHECKS_FLOW ?= $(BUILD)/baltrum
 CHECKS_CASES := tests/cases/own_checks
 SIGNOFF_OUT ?= $(BUILD)/signoff/baltrum
 
-# Final layout of the flow, and the placed design
-ROUTED_DEF ?= $(CHECKS_FLOW)/6_final.def
-FINAL_NETLIST ?= $(CHECKS_FLOW)/6_final.v
-FINAL_SPEF ?= $(CHECKS_FLOW)/6_final.spef
+# Final layout of the flow (the ECO stage), and the placed design
+ROUTED_DEF ?= $(CHECKS_FLOW)/7_eco.def
+FINAL_NETLIST ?= $(CHECKS_FLOW)/7_eco.v
+FINAL_SPEF ?= $(CHECKS_FLOW)/7_eco.spef
 PLACED_DEF ?= $(CHECKS_FLOW)/4_place.def
 SCAN_NETLIST ?= $(FINAL_NETLIST)
 SCAN_CHAINS ?= $(CHECKS_FLOW)/4_stitch.chains

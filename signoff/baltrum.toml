@@ -1,15 +1,20 @@
 # Sign-off of baltrum, the whole chip as one flat level
 include = "signoff/baltrum.limits.toml"
 design = "design.json"
+# A flat chip of some 80,000 cells on a 2.7 mm die: every tool gets three
+# times its usual time
+patience = 3
 
 [vars]
-# The layout stage that files.def names; the flow's last stage by default
-stage = "6_final"
+# The flow's build folder and the layout stage that files.def names; the
+# flow's last stage by default
+flow = "build/baltrum"
+stage = "7_eco"
 
 [files]
-synth = "build/baltrum/1_synth.v"
-def = "build/baltrum/$stage.def"
-gds = "build/baltrum/6_final.gds"
+synth = "$flow/1_synth.v"
+def = "$flow/$stage.def"
+gds = "$flow/baltrum.gds"
 
 # Pads' Liberty beside the kit's cells, for each locked corner
 [[corner]]
@@ -111,11 +116,24 @@ scheme = "static"
 from = ["test_mode", "scan_en"]
 reason = "mode pins, held by the tester for a whole test and fixed in functional operation"
 
-# SPI target: SCK side into clk
+# SPI target: SCK side into clk. In capture the SPI registers take clk and
+# the tester drives spi_cs_n within its budget against clk like every other
+# pin, so chip select is a crossing in functional mode only.
 [[crossing]]
 scheme = "synchroniser"
 from = ["spi_cs_n"]
+modes = ["func"]
 reason = "chip select, taken into clk through the two-flop synchronizer u_cs_sync"
+
+# The holding registers and request toggle are reset by the chip reset alone,
+# which reaches them from the clk-side synchronizer through the reset bypass.
+[[crossing]]
+scheme = "other"
+from = ["u_core/u_clock_reset/u_reset_sync/stage2_q"]
+to = ["u_core/u_spi_target/req_we", "u_core/u_spi_target/req_addr", "u_core/u_spi_target/req_wdata",
+      "u_core/u_spi_target/req_toggle"]
+modes = ["func"]
+reason = "the synchronized chip reset releases these SCK-side registers without an SCK synchronizer; they load only at the end of a command header or data word, never at the first SCK edge of a transfer, so an SCK edge at the release cannot change them"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -132,6 +150,28 @@ reason = "holding registers, written a full bit before the toggle and read in cl
 scheme = "other"
 from = ["u_core/u_host_regs/rsp_rdata", "u_core/u_spi_target/cs_wait"]
 reason = "read data settles during the dummy byte, 320 ns before SCK loads it; the reset flag changes only while chip select is high and SCK stands still"
+
+# Supply feeds for the IR analysis: one point on the strap over each rail of
+# the ten core supply pads (the flow's 3_pdn prints them as "pdn: feed"). They follow the die size, so they are written again whenever
+# the outline moves.
+[power]
+sources.VDD = [
+    ["TopMetal2", 1192.0, 2432.5], ["TopMetal2", 1306.0, 2432.5], ["TopMetal2", 640.0, 293.5],
+    ["TopMetal2", 820.0, 293.5], ["TopMetal2", 2080.0, 293.5], ["TopMetal2", 2260.0, 293.5],
+    ["TopMetal2", 2437.0, 1448.0], ["TopMetal2", 2432.5, 1586.0], ["TopMetal2", 293.5, 1270.0],
+    ["TopMetal2", 289.0, 1436.0],
+]
+sources.VSS = [
+    ["TopMetal1", 1201.0, 2412.5], ["TopMetal1", 1306.0, 2412.5], ["TopMetal1", 640.0, 313.5],
+    ["TopMetal1", 823.0, 313.5], ["TopMetal1", 2080.0, 313.5], ["TopMetal1", 2260.0, 313.5],
+    ["TopMetal2", 2417.0, 1474.7], ["TopMetal2", 2417.0, 1566.0], ["TopMetal2", 309.0, 1250.0],
+    ["TopMetal2", 309.0, 1462.7],
+]
+
+# The extra rules of the kit's deck are left out, as a release of this size
+# leaves them out; the main rules and density run in full.
+[decks]
+extra_rules = false
 
 # The chip's layout holds pads and bond pads, so their LEFs join the kit's
 # technology and cell views that a layout is read with.
