@@ -3,7 +3,7 @@ Own sign-off scripts
 
 The sign-off command judges function, timing, layout, power and the decks. A few targets of the specification lie outside what it measures, and our own scripts in ``scripts/`` cover them. ``make checks`` runs them on the final layout (``make signoff`` includes it), and ``make checks-negative`` shows each one failing on a bad input kept in ``tests/cases/own_checks/``. Every script exits non-zero on a miss, and also on a missing file, a line it cannot parse or an empty table, so a check that could not run never reads as a pass.
 
-The file names of the layout (``6_final.def``, ``6_final.v``, ``6_final.spef``, ``4_place.def`` and ``4_stitch.chains`` under ``build/baltrum``) are make variables in ``scripts/checks.mk`` and can be pointed at another stage.
+The file names of the layout (``7_eco.def``, ``7_eco.v``, ``7_eco.spef``, ``4_place.def`` and ``4_stitch.chains`` under ``build/baltrum``) are make variables in ``scripts/checks.mk`` and can be pointed at another stage.
 
 Where each script stands
 ------------------------

@@ -35,10 +35,22 @@ set_propagated_clock $clock
 set period [get_property $clock period]
 
 # Sinks
-# Clock gates pass the clock on and are not sinks.
+# Clock gates pass the clock on and are not sinks. Registers that the SPI
+# clock mux also feeds run on spi_sck in operation, so they are left out.
+set other_sinks {}
+foreach other [split [expr {[info exists ::env(CLOCK_OTHER)] ? $::env(CLOCK_OTHER) : ""}]] {
+    if {$other eq ""} continue
+    if {[llength [get_clocks -quiet $other]] == 0} { fail "no clock $other in $::env(CLOCK_SDC)" }
+    foreach pin [all_registers -clock $other -clock_pins] { dict set other_sinks [get_full_name $pin] 1 }
+}
 set sinks {}
 set macro_sinks 0
+set left_out 0
 foreach pin [all_registers -clock $clock_name -clock_pins] {
+    if {[dict exists $other_sinks [get_full_name $pin]]} {
+        incr left_out
+        continue
+    }
     set master [get_property [get_cells -of_objects $pin] ref_name]
     if {[string match sg13g2_*lgcp* $master]} continue
     if {[string match $macro_pattern $master]} { incr macro_sinks }
@@ -48,6 +60,16 @@ set macros [get_cells -quiet -hierarchical -filter "ref_name =~ $macro_pattern"]
 if {[llength $sinks] == 0} { fail "no register clock pin on $clock_name" }
 if {$macro_sinks != [llength $macros]} {
     fail "$macro_sinks of [llength $macros] macros have a clock pin on $clock_name"
+}
+
+# Insertion counts from the clock pad's outside pin, so the board's driver
+# into the pad, which the SDC models, is taken off every arrival.
+set origin 0.0
+if {[info exists ::env(CLOCK_PAD_PIN)] && $::env(CLOCK_PAD_PIN) ne ""} {
+    set pad_pin [get_pins -quiet $::env(CLOCK_PAD_PIN)]
+    if {[llength $pad_pin] == 0} { fail "no pad pin $::env(CLOCK_PAD_PIN)" }
+    set origin [get_property $pad_pin arrival_max_rise]
+    if {![string is double -strict $origin]} { fail "no clock arrival at $::env(CLOCK_PAD_PIN)" }
 }
 
 # Arrival of the clock's rising source edge at each sink. A sink behind an
@@ -62,9 +84,9 @@ foreach pin $sinks {
     }
     if {$fall < $rise} {
         incr inverted
-        lappend arrivals [list $fall [get_full_name $pin]]
+        lappend arrivals [list [expr {$fall - $origin}] [get_full_name $pin]]
     } else {
-        lappend arrivals [list $rise [get_full_name $pin]]
+        lappend arrivals [list [expr {$rise - $origin}] [get_full_name $pin]]
     }
 }
 set arrivals [lsort -real -index 0 $arrivals]
@@ -72,7 +94,7 @@ lassign [lindex $arrivals 0] earliest earliest_pin
 lassign [lindex $arrivals end] latest latest_pin
 set skew [expr {$latest - $earliest}]
 
-puts "clock-insertion: $clock_name, period $period, [llength $sinks] sinks ($macro_sinks macro clock pins, $inverted inverted), $wires"
+puts "clock-insertion: $clock_name, period $period, [llength $sinks] sinks ($macro_sinks macro clock pins, $inverted inverted, $left_out left out as clocked by [expr {[info exists ::env(CLOCK_OTHER)] ? $::env(CLOCK_OTHER) : "no other clock"}]), from [format %.3f $origin] ns at the pad, $wires"
 puts [format "clock-insertion: earliest %.3f ns at %s" $earliest $earliest_pin]
 puts [format "clock-insertion: latest   %.3f ns at %s" $latest $latest_pin]
 set failed 0

@@ -81,7 +81,7 @@ CLOCK_RUN = CLOCK_LIBS="$(SLOW_LIBS)" CLOCK_NETLIST=$(1) CLOCK_TOP=$(2) CLOCK_SD
     sta -no_init -no_splash -exit scripts/check_clock_insertion.tcl
 
 check-clock-insertion:
-	$(call CLOCK_RUN,$(FINAL_NETLIST),baltrum_chip,constraints/func.sdc,$(FINAL_SPEF))
+	CLOCK_PAD_PIN=u_pad_clk/pad CLOCK_OTHER=spi_sck $(call CLOCK_RUN,$(FINAL_NETLIST),baltrum_chip,constraints/func.sdc,$(FINAL_SPEF))
 
 check-clock-insertion-cases:
 	$(call CLOCK_RUN,$(CHECKS_CASES)/clock_balanced.v,clock_case,$(CHECKS_CASES)/clock_case.sdc,)

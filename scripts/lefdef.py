@@ -46,7 +46,7 @@ def read_lef(paths):
                 raise ReadError(f"{path}: macro {name} has no SIZE or CLASS")
             lef["macros"][name] = {"width": float(size.group(1)), "height": float(size.group(2)),
                                    "class": kind.group(1).split()}
-        for match in re.finditer(r"^\s*VIA\s+(\S+).*?\n(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+        for match in re.finditer(r"^\s*(?i:VIA)\s+(\S+).*?\n(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
             name, body = match.groups()
             layers, current = {}, None
             for words in statements(body):
