@@ -10,7 +10,7 @@ CONFIG := signoff/$(LEVEL).toml
 THREADS ?= 8
 
 # Sign-off's function checks that CI runs
-SIGNOFF_FUNCTION ?= lock,design,bench
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
 
 include tools/tools.mk
 include flow/flow.mk
