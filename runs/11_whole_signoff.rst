@@ -2,7 +2,7 @@ The first whole sign-off
 ========================
 
 ``make signoff`` ran once on the layout of records 08 to 10: synthesis of
-RTL commit ``42f5a03`` with the reset bypass of record 08 (the lanes' later
+RTL commit ``42f5a03`` with the reset bypass of record 08 (the later RTL
 fixes ``c6f7cae`` and ``147b73c`` came in while it ran), the flow through the
 ECO stage, the GDS with seal ring and fill, then ``signoff run`` with
 ``-j 8``. The run took 71 minutes and ended in ``SIGNOFF FAIL``: 23 checks
@@ -79,17 +79,19 @@ over the routed core. A denser fill of our own in the core is the next step.
 The 713 Pad.fR markers where the kit's bond pad meets its I/O cell are noted
 and not counted, as sign-off says.
 
-**Mutants and gate simulation.** These come from the RTL debug. With no
-mutant on, the workload failed on the RTL as Yosys reads it (a radio frame on
-channel 0 for 48). The lanes' fix ``c6f7cae``, committed four minutes after
-the run started, rewrites exactly those part-selects, which Yosys read as
-channel 0 for radios 1 to 3. Three runs failed on both netlists, in failure
-counts and hop-map state. The bench passed against the RTL with the lanes'
-later fixes, and the netlist predates them, as the rtl check below shows.
+**Mutants and gate simulation.** With no mutant on, the workload failed on
+the RTL as Yosys reads it (a radio frame on channel 0 for 48): Yosys's front
+end read ``next_channel[7*radio +: 7]`` on the left-hand side as a write to
+radio 0 only. ``c6f7cae`` writes those fields through constant part-selects.
+The three runs that failed on both netlists (statistics read back as 0x6 for
+0x0, hop-map state) failed because the bench took the memories as zero after
+power-up, while the gate-level runs fill them at random; the bench now clears
+them by BIST at bring-up (``3f96414``), as the integration notes ask of a
+host.
 
 **RTL against the final netlist.** 184 of 14,486 registers differ, 46 in
-each of the four lanes' access correlators. The lanes' owner raised the
-correlator's threshold (``147b73c``) while this run was going, after the
+each of the four lanes' access correlators. The correlator's threshold was
+raised (``147b73c``) while this run was going, after the
 layout had been synthesized, so the netlist is older than the RTL it was
 held to. The next layout has to be synthesized from that RTL.
 
@@ -114,9 +116,21 @@ reset-x             pass: 8 outputs known from reset to 400 cycles after
 utilization         pass: 54.07% of the core against 53% (band 50 to 58%)
 clock-trunk         pass: every piece of the trunk over 5 um at twice width
 scan-shift          pass: 6 chains flushed on the final netlist
-clock-insertion     fail as written: 4.331 ns insertion, 1.124 ns skew
+clock-insertion     fail as first written: 4.331 ns insertion, 1.124 ns skew
 supply-em           cannot judge: no definition of the via TopVia2EWNS
 ==================  =======================================================
+
+The clock-insertion script counted the board's driver into the ``clk`` pad
+(2.165 ns, from the SDC's driving cell) as insertion, and took the SPI shift
+registers, which run on ``spi_sck`` in operation, for ``clk`` sinks. It now
+counts from the pad's outside pin and leaves out the registers that
+``spi_sck`` also clocks (123). On this layout it reads 2.166 ns of insertion
+and 0.176 ns of skew over 14,343 register and SRAM clock pins: pass. The
+supply-EM script's LEF reader now takes the kit's mixed-case ``Via`` keyword;
+on this run's current tables every segment and via that it matches is at most
+0.19 of its DC limit at peak (Metal1 rails 0.189, TopVia2 0.120), against
+0.48, but 55,274 VDD and 55,828 VSS resistors, on the pad straps, match no
+wire or via of the DEF, so the check fails as unable to judge them.
 
 The clock-insertion script counts the board's ``sg13g2_buf_4`` driving the
 ``clk`` pad (2.165 ns) as insertion, and takes the SPI registers, which
