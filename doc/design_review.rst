@@ -22,89 +22,89 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - A synchronizer in the SCK domain releases only on the second SCK edge, so the first command after ``rst_n`` is misread
      - blocker
      - SCK-domain reset by ``spi_cs_n``, or by a ``clk``-side flag sampled into a sticky refuse bit; an early transfer is refused whole
-     - bench run ``spi_resets`` (first access reads ``ID``, ``rst_n`` mid-transfer, early transfer refused whole); recovery on ``spi_cs_n`` in sign-off timing, runs/07
+     - bench run ``spi_resets`` (first access reads ``ID``, ``rst_n`` mid-transfer, early transfer refused whole); recovery on ``spi_cs_n`` in sign-off timing, runs/11; all pass
    * - R3
      - A 3-DH5 lasts five slots; a swap at the first boundary cuts it
      - blocker
      - the lane is held while inside a packet; the scheduler skips and counts its entries, no retune is sent, only free lanes swap
-     - bench run ``holds`` (3-DH5 with four entries skipped, long LE PDU)
+     - bench run ``holds`` (3-DH5 with four entries skipped, long LE PDU); passes
    * - R4
      - At LE 2M four phases per symbol are 1.5 samples apart and the correlator falls behind
      - major
      - the history keeps every (12 / ``CORR_PHASES``)-th sample at both rates; only 4 and 6 serve LE 2M
-     - correlator assertion on every entry; bench run ``modulations`` (LE 2M at all six sample offsets on four lanes, ``DROPPED`` 0)
+     - correlator assertion on every entry; bench run ``modulations`` (LE 2M at all six sample offsets on four lanes, ``DROPPED`` 0); passes
    * - R5
      - A whitening seed stored per link is wrong in 63 of 64 Classic slots and on 36 of 37 LE channels
      - major
      - the channel-quality unit computes the seed with the next channel and passes it with the swap
-     - bench run ``whitening`` (all 64 Classic seeds, all 37 LE channels)
+     - bench run ``whitening`` (all 64 Classic seeds, from four links over 16 slots rather than one over 64, and all 37 LE channels); passes
    * - R6
      - A rebuilt map written over the one in use makes the chip hop differently from its peer until the instant
      - major
      - rebuilt maps wait in the link's staging words and are copied into the hop map at the committed instant
-     - bench run ``hopmaps`` (commit at the instant against a switching peer, round trip of every field)
+     - bench run ``hopmaps`` (commit at the instant against a switching peer, round trip of every field); passes
    * - R7
      - A BIST started during a packet clears the memories under a running lane
      - major
      - BIST starts only under soft reset (SPI) or in test mode (pin); quiet enables around ``A_BIST_EN``; host memory accesses refused until the cycle after BIST ends
-     - quiet-cycle assertion in ``bist_collar``; bench run ``bist`` (refused start during a packet, BIST under soft reset then a clean packet); the final netlist in sign-off's gate simulation (not run yet)
+     - quiet-cycle assertion in ``bist_collar``; bench run ``bist`` (refused start during a packet, BIST under soft reset then a clean packet); the bench run passes on the RTL; on the final netlist in sign-off's gate simulation it is open until the gate-level runs are repeated with the bench that clears the memories
    * - R8
      - The macro rows barely fit an outline taken from plain flip-flops
      - major
      - outline from the scan-inserted area; north row ``u_pbuf0`` and ``u_context``, east column ``u_pbuf1`` to ``u_pbuf3``, south row ``u_hopmap`` and ``u_stats``, with a fallback
-     - CI floorplan check (rows, channels, corridor, orientations), runs/06
+     - CI floorplan check (rows, channels, corridor, orientations), runs/06; passes
    * - R9
      - Power averaged over the whole workload hides the peak drop
      - major
      - the workload prints ``peak_start_ns`` and ``peak_end_ns``, and sign-off takes power over that window
-     - bench run ``workload`` prints the window; sign-off power over it (not run yet)
+     - bench run ``workload`` prints the window; sign-off power over it, 64.3 mW and 0.233% drop, runs/11; the comparison with the whole run's power is open
    * - R10
      - Cycles over all samples include reset and the first I/Q pair, so a correct design prints 10.002
      - minor
      - cycles from the first to the last accepted sample over one less than the count
-     - bench run ``workload`` prints ``cycles_per_sample`` 10.000
+     - bench run ``workload`` prints ``cycles_per_sample`` 10.000; passes
    * - R11
      - The cell ceiling is twice the estimate
      - none
      - no change: synthesis settings move the count by half; the size is held by the choice of ``CORR_PHASES``
-     - cell counts at ``CORR_PHASES`` 4 and 6, runs/01
+     - cell counts at ``CORR_PHASES`` 4 and 6, runs/01; 4 kept
    * - R12
      - The sign-off command's latency and skew figures leave out SRAM clock pins and the pad
      - none
      - no change: our own script measures insertion from the ``clk`` pad and skew over every register and SRAM clock pin
-     - own check ``check-clock-insertion`` (not run on the routed layout yet)
+     - own check ``check-clock-insertion``: 2.166 ns and 0.176 ns from the pad over every register and SRAM clock pin, runs/11
    * - R13
      - The 512x64's slow clock-to-output is 6.48 ns, not 6.45 ns
      - minor
      - read path 6.48 x 1.05 + 0.32 + 0.25 = 7.37 of 8.333 ns, so ``A_DOUT`` still goes straight into a register
-     - sign-off timing, every SRAM read path at the slow corner, runs/07
+     - sign-off timing, every SRAM read path at the slow corner, runs/11; setup passes
    * - C1
      - A second rebuild overwrites the staging words after the host has read and negotiated the first map, so the committed map differs from the peer's
      - major
      - a per-link lock: no rebuild writes a locked link's staging words until commit or cancel
-     - bench run ``hopmaps`` (second rebuild while locked); unit bench tests/unit/shared ``commit``
+     - bench run ``hopmaps`` (second rebuild while locked); unit bench tests/unit/shared ``commit``; both pass
    * - C2
      - DM1 packets use the (15,10) FEC; without a decoder their whitening is misaligned and the CRC fails
      - major
      - (15,10) decoding with single-error correction ahead of de-whitening and CRC, chosen by the packet type
-     - bench runs ``packet_types`` and ``whitening`` (DM packets with an error in every block); unit bench tests/unit/bit_unit
+     - bench runs ``packet_types`` and ``whitening`` (DM packets with an error in every block); unit bench tests/unit/bit_unit; all pass
    * - C3
      - A lane's hold changes between its retune frame and the boundary
      - major
      - one hold decision per lane, latched at the fetch point, used for the frame, the skip and the swap
-     - bench run ``holds`` (a packet ending between frame and boundary, one starting after the frame); unit bench tests/unit/shared ``held``
+     - bench run ``holds`` (a packet ending between frame and boundary, one starting after the frame); unit bench tests/unit/shared ``held``; both pass
    * - C4
      - A save at the next strobe overwrites the host fields that the host has just written for a loaded link
      - major
      - saves write only the loop-state bits through the bit mask, and a host write of word 0 of a loaded link cancels its next save
-     - bench run ``contexts``; unit bench tests/unit/shared ``cancel``
+     - bench run ``contexts``; unit bench tests/unit/shared ``cancel``; both pass
    * - C5
      - The SPI bit counter is still held by the reset flag at the first SCK edge, so the transfer shifts by one bit
      - blocker
      - the bit counter is reset by ``spi_cs_n`` alone; the flag is sampled at each SCK edge into a sticky refuse bit, so such a transfer is refused whole
-     - bench run ``spi_resets`` (early transfer refused whole); unit bench tests/unit/infra ``spi_tb``
+     - bench run ``spi_resets`` (early transfer refused whole); unit bench tests/unit/infra ``spi_tb``; both pass
    * - C6
      - Hold between SPI and core registers is never timed in scan capture
      - major
      - a third timing mode, capture (``test_mode`` high, ``scan_en`` low, ``clk`` at 50 ns), without the functional asynchronous exceptions, at every corner
-     - sign-off timing in mode ``capture``, runs/07
+     - sign-off timing in mode ``capture`` at every corner, runs/11; passes
