@@ -38,6 +38,8 @@ ci-own-checks: ci-flow
 test: signoff-function ci-flow eqcheck early check-floorplan ci-own-checks
 	@echo "make test: every step passed"
 
+# Our own checks run whatever the verdict, and the target fails if either does.
 signoff: gds
-	signoff run $(CONFIG) -j $(THREADS)
-	$(MAKE) --no-print-directory checks
+	verdict=0; signoff run $(CONFIG) -j $(THREADS) || verdict=$$?; \
+	$(MAKE) --no-print-directory -k checks || verdict=1; \
+	exit $$verdict
