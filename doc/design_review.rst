@@ -47,7 +47,7 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - A BIST started during a packet clears the memories under a running lane
      - major
      - BIST starts only under soft reset (SPI) or in test mode (pin); quiet enables around ``A_BIST_EN``; host memory accesses refused until the cycle after BIST ends
-     - quiet-cycle assertion in ``bist_collar``; bench run ``bist`` (refused start during a packet, BIST under soft reset then a clean packet); the bench run passes on the RTL; on the final netlist in sign-off's gate simulation it is open until the gate-level runs are repeated with the bench that clears the memories
+     - quiet-cycle assertion in ``bist_collar``; bench run ``bist`` (refused start during a packet, BIST under soft reset then a clean packet); the bench run passes on the RTL and, in sign-off's gate simulation, on the synthesized and final netlists from every start, runs/13
    * - R8
      - The macro rows barely fit an outline taken from plain flip-flops
      - major

@@ -22,6 +22,7 @@ Baltrum-MLR is a four-radio Bluetooth receiver baseband, the whole chip of an au
 | size | about 32,000 cells (estimate); ceiling 64,000 x 1.5 | 85,896 cells with scan and tree, 14,458 registers | runs/08 |
 | DRC on the filled GDS | clean | 715 markers: fill spacing at the seal ring and metal density (open) | runs/11, sign-off |
 | LVS | clean | 26 of 26 | runs/11, sign-off |
+| bench on the synthesized and final netlists, BIST included | every run from every start | 20 of 20 | runs/13, sign-off gatesim on the rebuilt layout |
 
 The signed-off layout was synthesized from RTL commit 42f5a03 with the reset bypass of 6517ca4; the figures above come from it and from this repository at commit bcaeb39 onwards. Each run record names the RTL it was built from.
 
@@ -36,7 +37,6 @@ Closed:
 
 Open (signoff/pending has each with its figure):
 - Mutants: 21 of 30 and 11 of 20 caught, against 26 and 14. The survivors and the reasons no test from the pins reaches them are in doc/verification.rst.
-- Gate-level runs on the netlists: three failed because the bench took the memories as zero after power-up; the bench now clears them by BIST at bring-up, and the run on a netlist is still to be repeated.
 - The rtl check: the signed-off layout is older than the last correlator change, so the next layout is synthesized from the present RTL.
 - DRC: fill spacing at the seal ring (fixed in the fill script, not yet checked by the deck) and metal density on Metal2 to Metal5.
 - Supply EM: the check cannot match the pad straps' resistors to the layout.
