@@ -81,8 +81,9 @@ $(eval $(call stage,7_eco,$(FLOW_BUILD)/6_route.odb))
 # GDS
 # The routed DEF with the layouts of the kit's cells, pads, bond pads and
 # SRAMs, then the kit's seal ring round the die, then fill inside it. The kit's
-# fill script does the metals; Activ and GatPoly have our own tiled fill,
-# since the kit's takes hours on a die of this size.
+# fill script does Metal1 and the top metals. Its Metal2 to Metal5 fill is too
+# sparse over the routed core, so ours replaces it, and Activ and GatPoly have
+# our own tiled fill, since the kit's takes hours on a die of this size.
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -93,7 +94,7 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdce
     $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(foreach macro,$(GDS_SRAMS),$(call kit_view,lef,$(macro).lef))
 GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
     $(foreach macro,$(GDS_SRAMS),$(call kit_view,gds,$(macro).gds))
-GDS_SCRIPTS := flow/8_gds_merge.py flow/8_gds_fill.py
+GDS_SCRIPTS := flow/8_gds_merge.py flow/8_gds_metal_fill.py flow/8_gds_fill.py
 
 $(FLOW_BUILD)/baltrum.gds: $(FLOW_BUILD)/7_eco.odb $(GDS_SCRIPTS)
 	klayout -zz -r flow/8_gds_merge.py -rd def=$(FLOW_BUILD)/7_eco.def -rd lefs="$(GDS_LEFS)" \
@@ -104,7 +105,9 @@ $(FLOW_BUILD)/baltrum.gds: $(FLOW_BUILD)/7_eco.odb $(GDS_SCRIPTS)
 	    -rd width=$$die -rd height=$$die -rd output=$(FLOW_BUILD)/8_sealed.gds >> $(FLOW_BUILD)/8_gds.log 2>&1
 	$(KLAYOUT_KIT) -r $(KIT_TECH)/tech/scripts/filler.py -rd output_file=$(FLOW_BUILD)/8_metal_fill.gds -rd no_activ \
 	    $(FLOW_BUILD)/8_sealed.gds >> $(FLOW_BUILD)/8_gds.log 2>&1
-	$(KLAYOUT_KIT) -r flow/8_gds_fill.py -rd input=$(FLOW_BUILD)/8_metal_fill.gds -rd output=$@.new \
+	$(KLAYOUT_KIT) -r flow/8_gds_metal_fill.py -rd input=$(FLOW_BUILD)/8_metal_fill.gds \
+	    -rd output=$(FLOW_BUILD)/8_metal_dense.gds >> $(FLOW_BUILD)/8_gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/8_gds.log; exit 1; }
+	$(KLAYOUT_KIT) -r flow/8_gds_fill.py -rd input=$(FLOW_BUILD)/8_metal_dense.gds -rd output=$@.new \
 	    >> $(FLOW_BUILD)/8_gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/8_gds.log; exit 1; }
 	mv $@.new $@
 	grep "^8_gds" $(FLOW_BUILD)/8_gds.log

@@ -20,7 +20,7 @@ Baltrum-MLR is a four-radio Bluetooth receiver baseband, the whole chip of an au
 | supply EM at 1.25 x peak current | <= 60% of the LEF DC limit, so 0.48 at peak | 0.19 where judged; 55,000 pad-strap resistors per rail not matched (open) | runs/11, own check |
 | utilization that sets the core | 53% | 54.1% placed, core 1,961 um, die 2,726 um | runs/08, own check |
 | size | about 32,000 cells (estimate); ceiling 64,000 x 1.5 | 85,896 cells with scan and tree, 14,458 registers | runs/08 |
-| DRC on the filled GDS | clean | 715 markers: fill spacing at the seal ring and metal density (open) | runs/11, sign-off |
+| DRC on the filled GDS | clean | 0 counted markers with our own Metal2 to Metal5 fill (715 in runs/11); 713 Pad.fR markers at the kit's bond pads noted and not counted by sign-off | runs/12, sign-off drc on the rebuilt layout |
 | LVS | clean | 26 of 26 | runs/11, sign-off |
 | bench on the synthesized and final netlists, BIST included | every run from every start | 20 of 20 | runs/13, sign-off gatesim on the rebuilt layout |
 
@@ -38,7 +38,7 @@ Closed:
 Open (signoff/pending has each with its figure):
 - Mutants: 21 of 30 and 11 of 20 caught, against 26 and 14. The survivors and the reasons no test from the pins reaches them are in doc/verification.rst.
 - The rtl check: the signed-off layout is older than the last correlator change, so the next layout is synthesized from the present RTL.
-- DRC: fill spacing at the seal ring (fixed in the fill script, not yet checked by the deck) and metal density on Metal2 to Metal5.
+- LVS has not been run on the GDS with the new metal fill, and the whole sign-off has not been repeated on the rebuilt layout.
 - Supply EM: the check cannot match the pad straps' resistors to the layout.
 - The sign-off record (runs/signoff.csv) and RTL freeze with the outline from the frozen design.
 - The design is about 2.7 times the estimated cell count, so the core and die are larger than the plan's first estimate.
