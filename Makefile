@@ -35,7 +35,7 @@ ci-own-checks: ci-flow
 	$(MAKE) --no-print-directory check-reset-x check-scan-shift checks-negative \
 	    SCAN_NETLIST=$(FLOW_BUILD)/$(CI_STAGE).v SCAN_CHAINS=$(FLOW_BUILD)/4_stitch.chains
 
-test: signoff-function ci-flow eqcheck early check-floorplan ci-own-checks
+test: signoff-function ci-flow equivalence early check-floorplan ci-own-checks
 	@echo "make test: every step passed"
 
 # Our own checks run whatever the verdict, and the target fails if either does.

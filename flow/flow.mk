@@ -17,7 +17,7 @@ FLOW_SCRIPTS := flow/common.tcl flow/config.tcl
 
 export FLOW_BUILD THREADS
 
-.PHONY: synth floorplan place cts route eco gds views groute ci-flow eqcheck early signoff-early check-floorplan \
+.PHONY: synth floorplan place cts route eco gds views groute ci-flow equivalence early signoff-early check-floorplan \
         check-floorplan-negative ci-flow-negative pictures flow-clean
 
 synth: $(FLOW_BUILD)/1_synth.v
@@ -146,8 +146,8 @@ ci-flow: $(FLOW_BUILD)/$(CI_STAGE).odb
 	done
 
 # The netlist that ci-flow wrote, proved equal to the RTL with scan held off
-eqcheck: ci-flow
-	EQUIV_NETLIST=$(FLOW_BUILD)/$(CI_STAGE).v EQUIV_DIR=$(BUILD)/flow_eqcheck \
+equivalence: ci-flow
+	EQUIV_NETLIST=$(FLOW_BUILD)/$(CI_STAGE).v EQUIV_DIR=$(BUILD)/flow_equivalence \
 	RTL_FILES="$(RTL_FILES)" $(EQUIV_JOB)
 
 # Sign-off's early checks on the DEF that CI placed
