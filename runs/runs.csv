@@ -21,3 +21,5 @@ run,record,rtl,stage reached,cells,registers,core_um,utilization_pct,wns_ns,tns_
 20,10_gds_and_fill.rst,d2bd1df522bc,GDS,,,1961.28,,,,,,,seal ring and fill: 40008 Activ and GatPoly tiles; views for three corners and three modes
 21,11_whole_signoff.rst,d2bd1df522bc,whole sign-off,85896,14458,1961.28,55.7,+0.781,0.000,+0.079,,715,SIGNOFF FAIL: 23 passed; mutants gatesim rtl crossings routing drc record failed; IR 0.233% at 64.3 mW; LVS clean; DRC 657 fill spacing markers and 58 metal density markers
 22,11_whole_signoff.rst,465fe3e415c1,partial sign-off on the rebuilt layout,,,1961.28,,+0.528,,+0.141,,0,one pin per terminal and crossing entries: routing 6 of 6 and crossings 13 of 13; flow extraction figures
+23,12_fill.rst,465fe3e415c1,DRC on the rebuilt layout,,,1961.28,,,,,,0,own tiled fill on Metal2 to Metal5 and seal-ring keep-out: 0 counted markers (713 Pad.fR noted)
+24,13_gate_simulation.rst,465fe3e415c1,gate simulation on the rebuilt layout,,,1961.28,,,,,,,bench with BIST at bring-up: 10 of 10 runs on both netlists from every start
