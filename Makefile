@@ -9,8 +9,10 @@ LEVEL := baltrum
 CONFIG := signoff/$(LEVEL).toml
 THREADS ?= 8
 
-# Sign-off's function checks that CI runs
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+# Sign-off's function checks that CI runs; coverage from RTL freeze on
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
+# Extra arguments of the whole run, such as --record
+SIGNOFF_ARGS ?=
 
 include tools/tools.mk
 include flow/flow.mk
@@ -40,6 +42,6 @@ test: signoff-function ci-flow equivalence early check-floorplan ci-own-checks
 
 # Our own checks run whatever the verdict, and the target fails if either does.
 signoff: gds
-	verdict=0; signoff run $(CONFIG) -j $(THREADS) || verdict=$$?; \
+	verdict=0; signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || verdict=$$?; \
 	$(MAKE) --no-print-directory -k checks || verdict=1; \
 	exit $$verdict

@@ -6,7 +6,7 @@ read_libraries slow
 read_verilog $build_dir/1_synth.v
 link_design $design_top
 
-# Core size from the scan-inserted area
+# Scan-inserted area against the frozen core
 set twin [dict create {*}$scan_masters]
 set cell_area 0.0
 set macro_area 0.0
@@ -24,9 +24,9 @@ foreach inst [[block] getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set side [expr {sqrt(($cell_area + $macro_area) / $core_utilization)}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
-# The south row and its corridor set the least width.
+# The frozen core must still hold the south row and its corridor.
 set row_width(north) 0.0
 set row_width(south) 0.0
 set row_count(north) 0
@@ -39,17 +39,14 @@ foreach entry $macro_plan {
     incr row_count($row)
 }
 set least_width [expr {$row_width(south) + ($row_count(south) - 1) * $macro_side_gap + $southwest_corridor}]
-if {$side < $least_width} {
-    puts "floorplan: core side $side um widened to $least_width um for the south row"
-    set side $least_width
+if {$core_width < $least_width} {
+    error "floorplan: the frozen core ($core_width um) is narrower than the south row and corridor ($least_width um)"
 }
-set core_width [expr {ceil($side / $site_width) * $site_width}]
-set core_height [expr {ceil($side / $row_height) * $row_height}]
 set core_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set core_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set die_side [expr {ceil(max($core_width + 2 * $core_x, $core_height + 2 * $core_y))}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.0f um" \
-          $cell_area $macro_area $core_width $core_height $die_side]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%.2f%%), die %.0f um" \
+          $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}] $die_side]
 
 initialize_floorplan -site $site_name \
     -die_area [list 0 0 $die_side $die_side] \

@@ -33,8 +33,12 @@ set all_lefs [concat [list $tech_lef] $cell_lefs [lmap master $sram_masters { se
 set rc_file $platform_dir/setRC.tcl
 
 # Floorplan: core
-# Cell area counts every flop as its scan twin, so the outline holds after the swap.
+# The outline is frozen with the RTL. It is 53% utilization of the frozen
+# netlist's cells, counted as their scan twins, and its SRAMs
+# (1,469,250 + 569,960 um2), rounded up to whole sites and rows.
 set core_utilization 0.53
+set core_width 1961.76
+set core_height 1961.82
 set core_margin 380.0
 set site_name CoreSite
 set site_width 0.48

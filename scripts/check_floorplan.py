@@ -189,6 +189,12 @@ def main():
         check.fail("die: %.2f x %.2f um is not square" % (die[2] - die[0], die[3] - die[1]))
     else:
         check.passed("die: %.0f um square, core %.2f x %.2f um" % (die[2] - die[0], core_width, core_height))
+    frozen = float(config["core_width"]), float(config["core_height"])
+    if max(abs(core_width - frozen[0]), abs(core_height - frozen[1])) > 0.01:
+        check.fail("core: %.2f x %.2f um, not the frozen outline of %.2f x %.2f um" % (
+            core_width, core_height, frozen[0], frozen[1]))
+    else:
+        check.passed("core: the frozen outline of %.2f x %.2f um" % frozen)
 
     # Macros
     macros = {}
