@@ -71,6 +71,8 @@ Every signal pin goes through a pad. Times are at the pins, at the slow corner.
 
 In scan shift (``test_mode`` and ``scan_en`` high) ``rf0_d[5:0]`` carry the six scan inputs, and ``rf_iq``, ``rctl_data``, ``rctl_le``, ``host_irq``, ``bist_done`` and ``spi_miso`` carry scan outputs 0 to 5.
 
+The die is 2,726 um square, seal ring included, with 58 pads of the kit's I/O library on 70 um bond pads: 18 on the north side, 19 on the east, 11 on the south and 10 on the west, with core supply pads (``vdd``, ``vss``) on every side and I/O supply pads (``iovdd``, ``iovss``) on every side. The core is 1,961.76 x 1,961.82 um, frozen with the RTL at 53% utilization (implementation plan, Frozen outline).
+
 Clocks and the core frame
 =========================
 

@@ -101,6 +101,31 @@ Sizes
 
 The outline is fixed at RTL freeze from the scan-inserted cell area, because plain flip-flops understate it by about 0.13 mm2. With the core ring, the 180 um pad cells, the bond pads and the seal ring the die comes to about 2.45 mm square. The figures measured so far are in runs/.
 
+Frozen outline
+--------------
+
+The RTL was frozen at commit ``93de003``, whose last RTL change is ``6517ca4``. Its synthesized netlist, with every flip-flop counted as the scan flip-flop that replaces it, sets the core at 53% utilization:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells, scan twins counted
+     - 1,469,250 um2
+   * - seven SRAMs
+     - 569,960 um2
+   * - core at 53%, (1,469,250 + 569,960) / 0.53
+     - 3,847,566 um2, 1,961.5 um square
+   * - core, rounded up to whole sites (0.48 um) and rows (3.78 um, 519 rows)
+     - 1,961.76 x 1,961.82 um
+   * - margin from die edge to core: seal ring 70, bond pad 70, pad cell 180, core ring and pad wiring 60
+     - 380 um, on the site and row grid 380.16 and 381.78 um
+   * - die
+     - 2,726 um square (7.43 mm2)
+
+The standard cells came out at 1.73 times the first estimate, so the core is 1,962 um and not 1,637 um, and the die 2.73 mm and not 2.45 mm. The south row (1,569 um plus the 40 um corridor) fits. The flow now takes the outline from its settings instead of sizing it from each synthesis, and the floorplan check holds the placed core to it. From freeze on an RTL change needs a reason from a report, a review or a failing test, and one that moves the cell area by more than a few percent reopens the outline.
+
 Floorplan
 =========
 
