@@ -81,7 +81,9 @@
       "+test=hopmaps",
       "+test=contexts",
       "+test=spi_resets",
-      "+test=bist"
+      "+test=bist",
+      "+test=patterns",
+      "+test=boundary_syncs"
     ]
   },
   "spec": "doc/interface.rst",

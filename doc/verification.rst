@@ -27,7 +27,7 @@ Structure
    * - ``tb/core_frame_checker.sv``
      - ``rf_clk``, ``rf_iq`` and ``rctl_clk`` against the core-frame phase table in every cycle after reset, ``host_irq`` low while no interrupt is enabled, ``bist_done`` low before the first BIST and high after it
    * - ``tb/air_packet.sv``
-     - one packet as the peer sends it, its faults and what the host should read of it
+     - one packet as the peer sends it, its faults and what the host should read of it. A run can give the payload as the bits wanted on the air, and the reference model then chooses the bytes that whiten to them
    * - ``tb/baltrum_reference.sv``
      - reference model: whitening, CRC-24, CRC-16, HEC, the (15,10) code, packet assembly, channel selection, whitening seeds, schedule fetch with holds, skips and underruns, statistics bytes and the rebuild rule
    * - ``tb/baltrum_modulator.sv``
@@ -86,11 +86,17 @@ Each run is selected by ``+test=NAME`` and has a simulated-time watchdog. ``+see
    * - ``bist``
      - BIST over SPI under soft reset (memories filled first, read back zero after), a memory read during it refused, a clean packet afterwards with a BIST start during it refused and counted, a pin-started BIST in test mode with ``invert_expect`` (fail bits of all seven memories, ``host_irq`` high in test mode) and a passing pin-started BIST. After a short scan shift, whose chain contents are not judged, and a reset, two BIST runs over SPI follow back to back, and ``bist_done`` must be low 20 cycles after each start. With the done event enabled ``host_irq`` is high, and ``rst_n`` is then pulled low 0.3 of a cycle after a clock edge. Both ``host_irq`` and ``bist_done`` must be low 0.2 of a cycle later, before the next edge, because the reset asserts asynchronously. The run is kept short for the netlist simulation.
      - R7
+   * - ``patterns``
+     - LE 1M packets of 9 bytes whose payload is chosen so that, after whitening, the air carries 40 bits of one value and then every fourth bit of the other value. Each radio gets four of them, ones and zeros at +75 kHz and -75 kHz, rate offsets of +-50 ppm, amplitudes 12, 20 and 31 and modulation index 0.45 and 0.55, then a BR DH1 with the same pattern at index 0.28 or 0.35. Such data leaves one cluster of the GFSK decision without samples for a long time, which is where a receiver that follows the carrier offset with the data can drift. Every packet must pass. Slots of 44,000 cycles.
+     - R4
+   * - ``boundary_syncs``
+     - LE 1M links change on every radio at every boundary, and in each slot the outgoing link's peer sends an access address that ends near the next boundary. Over 12 boundaries each radio steps that end from 200 cycles before the boundary to 75 cycles after it in steps of 25 cycles. A lane may find such an address before the swap and cut the packet, or miss it, so each lane's ``SYNCS`` must equal its ``ABORTS``, while ``PACKETS``, ``CRC_FAILS``, ``HEC_FAILS``, ``BUF_DROPS`` and ``DROPPED`` stay 0. No lane may be held, and the frames, ``SKIPS``, statistics and selection states are compared as in every run. Slots of 8,000 cycles.
+     - slot swap
 
 Checks seen to fail
 ===================
 
-Each kind of check was seen to fail once on a bad input. The phase-table checker and the control-bus timing checker failed on a stand-in design whose ``rf_iq`` was high one phase early and whose ``rctl_data`` changed at the rising edge. The register, SPI, status-word, interrupt and BIST checks failed on a register-file stand-in that knows nothing of soft reset or refusals. The modulator self-check failed when one 8DPSK phase change of the modulator was inverted, because it compares against its own copy of the table in the specification. The frame, descriptor, payload, counter, statistics and selection-state checks failed on the RTL, as the results below show. The asynchronous-reset check of ``host_irq`` failed on sign-off's mutant 103 (``host_irq`` without reset), and the DM packet on radio 3 was lost on mutant 98 (the lane 3 FEC decoder never ends a block).
+Each kind of check was seen to fail once on a bad input. The phase-table checker and the control-bus timing checker failed on a stand-in design whose ``rf_iq`` was high one phase early and whose ``rctl_data`` changed at the rising edge. The register, SPI, status-word, interrupt and BIST checks failed on a register-file stand-in that knows nothing of soft reset or refusals. The modulator self-check failed when one 8DPSK phase change of the modulator was inverted, because it compares against its own copy of the table in the specification. The frame, descriptor, payload, counter, statistics and selection-state checks failed on the RTL, as the results below show. The asynchronous-reset check of ``host_irq`` failed on sign-off's mutant 103 (``host_irq`` without reset), and the DM packet on radio 3 was lost on mutant 98 (the lane 3 FEC decoder never ends a block). The ``patterns`` run failed on mutant 97 (the lane 3 GFSK decision means never updated), where the zeros packet at -75 kHz and amplitude 12 on radio 3 ended with a bad CRC. The ``boundary_syncs`` run fails on the RTL itself at seed 1, as described under `Open misses`_.
 
 Readings of the specification
 =============================
@@ -106,6 +112,7 @@ Where the interface specification leaves a choice, the bench takes the reading b
 - Clearing ``lane_enable`` stops a lane's counters without counting drops. The workload freezes the counters this way before it reads them.
 - The earliest transfer after ``rst_n`` starts 12 core cycles after ``rst_n`` rises, and the too-early one 1 cycle after. The specification states the three cycles as seen by the core, not at the pins.
 - Radios send zero words while they have nothing to send.
+- An access address or sync word that ends within a few hundred cycles of a slot boundary may be found by the outgoing link before the swap, and is then cut and counted in ``ABORTS``, or it is missed. The specification does not fix the sync latency, so the ``boundary_syncs`` run accepts either. A radio retuned at the boundary hears nothing more of the old packet, so the bench stops its samples there.
 
 Where the chip holds a lane that the model thought free, or frees one that it thought held, the bench reports it once and then follows the chip, so that one fault is not reported again in every later slot.
 
@@ -130,7 +137,7 @@ The bench builds from the RTL files in ``design.json``, the kit's SRAM and pad m
         tb/rctl_monitor.sv tb/core_frame_checker.sv tb/baltrum_tb.sv -o sim
     obj_dir/sim +test=workload +period_ns=8.333
 
-The runs are ``+test=`` ``workload``, ``modulations``, ``errors``, ``packet_types``, ``holds``, ``whitening``, ``hopmaps``, ``contexts``, ``spi_resets`` and ``bist``. The simulator runs the same files unchanged.
+The runs are ``+test=`` ``workload``, ``modulations``, ``errors``, ``packet_types``, ``holds``, ``whitening``, ``hopmaps``, ``contexts``, ``spi_resets``, ``bist``, ``patterns`` and ``boundary_syncs``. The simulator runs the same files unchanged.
 
 Results
 =======
@@ -215,10 +222,27 @@ Two findings were the bench's own. The workload's write that stops the schedule 
 
 Every packet that the chip missed or flagged was also decoded by an ideal discriminator from the very samples sent, with no access-code bit error, so the misses are the receiver's. The runs that fail stay listed in ``tb/pending`` until the RTL passes them. Coverage and mutants were not measured through sign-off, because its coverage check refuses to start while a run fails. A line-coverage build of the same ten runs (Verilator's ``--coverage-line``, assertions off) reached 98% of the RTL's 1,161 coverage points, with the channel-quality unit lowest at 92%.
 
+With the ``patterns`` and ``boundary_syncs`` runs added, every run passes on the present RTL at seeds 1 to 3, except ``boundary_syncs`` at seed 1 (see `Open misses`_). At seed 1 the twelve runs took 37.6 s one after another (Verilator, the RTL files of ``design.json``, assertions on), of which the ten older runs took 32.3 s, ``patterns`` 2.9 s and ``boundary_syncs`` 2.5 s. The shared machine had a load average of about 13 at the time, and the ten older runs alone took 26.5 s at a quieter moment. The simulator built the same files and passed ``patterns`` at seed 1.
+
+Open misses
+===========
+
+The ``boundary_syncs`` run fails at seed 1, the default, and passes at seeds 2 and 3. On radio 3 the access address of link 3 ended 25 cycles before the start of slot 6. Lane 3 then started a packet for link 7, the link that it had just restored, decoded 45 bytes from what radio 3 received after the swap, and stored them under link 7 with a bad CRC. The lane was held for the next six slots, so radio 3 got no frame in slots 7 to 12. The specification lets a lane search only for its own link's access address, so the run stays as it is and the miss belongs to the RTL. The log of the run (seed 1, the RTL with Verilator) shows::
+
+    MISMATCH at 641375.5 ns: slot 7: no frame for radio 3, so the chip held lane 3
+    MISMATCH at 1004396.7 ns: lane 3 half 0: descriptor 0x8725482d matches no expected packet (expected:)
+    MISMATCH at 1162124.3 ns: lane 3 PACKETS: read 0x1, expected 0x0
+    MISMATCH at 1162124.3 ns: lane 3 ABORTS against SYNCS: read 0x4, expected 0x5
+    MISMATCH at 1405821.0 ns: link 7 channel 21 failure count: read 0x1, expected 0x0
+
+A reading of the RTL suggests a window of one cycle at the swap. The lane's link registers take the new link at the restore, but the demodulator sees the restore a cycle later, so a sync that the correlator reports in that cycle is taken for the new link. That is not proved. The other three lanes, and lane 3 at seeds 2 and 3, found 6 to 8 of their 12 addresses and cut every one of them.
+
 Surviving mutants
 =================
 
-Sign-off's mutant check (function check, output folder build/signoff/fn3) left 20 survivors, 9 of the 30 drawn over all modules and 11 of the 20 in control logic. The additions above catch two of them, measured with the same mutated design and the present bench at seed 1: mutant 103 fails the ``bist`` run and mutant 98 fails the ``packet_types`` run. The other 18 pass ``modulations``, ``packet_types`` and ``bist`` as they stand now, and the other seven runs are unchanged, so the count is 21 of 30 over all modules and 11 of 20 in control logic. Both are below the bars of 26 and 14, and the mutant check stays unmet. The reasons for the 18 that stay are below. They come from reading the RTL at the mutated line, and none was proved equivalent by a tool.
+Sign-off's mutant check (function check, output folder build/signoff/fn3) left 20 survivors, 9 of the 30 drawn over all modules and 11 of the 20 in control logic. The first additions catch two of them: mutant 103 fails the ``bist`` run and mutant 98 fails the ``packet_types`` run. The ``patterns`` run catches mutant 97 (the lane 3 GFSK decision means never updated), whose zeros packet at -75 kHz on radio 3 ends with a bad CRC. These were measured with the same mutated design and the present bench at seed 1. The ``patterns`` run was also run on the other 17 survivors at seed 1, and ``boundary_syncs`` on all 17 at seed 2, because it fails on the RTL at seed 1. Neither caught any of them. The count is therefore 21 of 30 over all modules and 12 of 20 in control logic, below the bars of 26 and 14, and the mutant check stays unmet.
+
+Eight of the nine survivors over all modules (all but 19) cannot change a pin by the reasons below, so no bench can lift that count on this draw. The reasons come from reading the RTL at the mutated line, and none was proved equivalent by a tool.
 
 .. list-table::
    :header-rows: 1
@@ -243,7 +267,7 @@ Sign-off's mutant check (function check, output folder build/signoff/fn3) left 2
      - the reset value is changed, but every frame loads the shift register before its bits go out
    * - 19
      - ``rf3_d[0]`` stuck at 0
-     - half a code of offset on radio 3 stays far below the noise that the specification allows, and the weakest-signal EDR packets of ``modulations`` pass with it
+     - half a code of offset on radio 3 stays far below the noise that the specification allows. The weakest-signal EDR packets of ``modulations`` and the amplitude-12 packets of ``patterns`` pass with it, and no register reports a signal level
    * - 27
      - statistics memory, ``A_MEN`` stuck at 1
      - with write and read enables low the macro does nothing, so only power changes
@@ -252,16 +276,13 @@ Sign-off's mutant check (function check, output folder build/signoff/fn3) left 2
      - good memories read the expected value in every element, the last element still reads every word, so the run length, the fail flags with ``invert_expect`` and the cleared contents are unchanged
    * - 95
      - lane 2 statistics event queue, tail entry
-     - the tail is used only while two events of one lane wait at once. The channel-quality unit takes an event within a few cycles, and a lane makes one event per packet end and one per slot, while a lane that is inside a packet at the boundary is held and makes no slot event, so the bench found no way to queue two
+     - the tail is used only while two events of one lane wait at once. The channel-quality unit takes an event within a few cycles, and a lane makes one event per packet end and one per slot, while a lane that is inside a packet at the boundary is held and makes no slot event, so the bench found no way to queue two. The selection at the fetch point does take priority over events for up to about 1,150 cycles, but it ends before the boundary because ``RETUNE_LEAD`` is at least 2,000
    * - 96
      - packet buffer 1 collar, functional enable not blocked during BIST
      - BIST over SPI needs the soft reset and the SPI target refuses memory accesses during BIST, so no functional access is requested while the collar is busy. A pin-started BIST needs ``test_mode`` high, which is not an operating mode, and the outcome of lane traffic during it is not specified
-   * - 97
-     - lane 3 GFSK decision, mean update frozen
-     - the decision threshold then stays near its value at sync, and every packet on radio 3 in the ten runs still decodes, including the weakest-signal EDR packets, LE 2M at every sample offset and an LE 2M packet of 60 bytes at amplitude 12, noise 20 dB down and the largest offsets that was tried and left out again
    * - 99
      - packet buffer 1 collar, ``done`` not cleared at start
-     - the BIST controller also waits for every collar's busy, and the 512-word memories finish in the same cycle, so ``bist_done`` timing does not change
+     - the BIST controller ends a run when every collar is idle and done. Packet buffers 0, 2 and 3 and the statistics memory also have 512 words, start in the same cycle and finish in the same cycle as buffer 1, so a done flag left over from the first run changes neither ``bist_done`` nor a status bit. The ``bist`` run, which starts BIST twice back to back, passes with the mutant
    * - 101
      - lane 3 bit unit, ``le_q`` without reset
      - it is loaded at every sync before it is used, and the header fields that it selects are both zero after reset
@@ -276,5 +297,5 @@ Sign-off's mutant check (function check, output folder build/signoff/fn3) left 2
      - a sync needs a refilled correlator history, so every packet is preceded by idle cycles that clear the word
    * - 108
      - lane 3 access correlator, candidate kept through a restart
-     - it matters only when a sync word ends within one or two correlator entries of the swap, and the specification does not fix the sync latency closely enough for a bench to place a packet there and predict the result
+     - it matters only when a sync word ends within one or two correlator entries of the swap. The ``boundary_syncs`` run steps an access address through the swap in steps of 25 cycles, shorter than one entry, and at seeds 2 and 3 the mutant gives the same counts as the RTL. Why the kept candidate is never reported was not found
 

@@ -30,6 +30,14 @@ package air_packet_pkg;
     byte unsigned payload[$];
     int unsigned length_field;
 
+    // Payload bits wanted on the air after whitening (GFSK types without FEC),
+    // in place of the payload bytes
+    bit          air_payload[$];
+
+    // Sync word timed so close to a slot boundary that the lane may find it
+    // just before the swap, and cut it, or miss it
+    bit          sync_at_boundary;
+
     // Faults put on the air
     int unsigned access_errors;
     bit          hec_error;

@@ -145,6 +145,7 @@ package baltrum_env_pkg;
     air_packet   plan[int unsigned][$];
     air_packet   lane_tx[4];
     bit          lane_sync_in_slot[4];
+    bit          lane_sync_open[4];
     bit          lane_held_into_slot[4];
     int unsigned packets_in_flight;
     int unsigned packets_launched;
@@ -224,7 +225,7 @@ package baltrum_env_pkg;
           old_channel[r] = reference.lane_channel[r];
           if (had_link[r])
             reference.count_slot(old_link[r], old_channel[r],
-                                 lane_sync_in_slot[r] ? 1 : (lane_held_into_slot[r] ? 2 : 0));
+                                 lane_sync_in_slot[r] ? 1 : ((lane_held_into_slot[r] || lane_sync_open[r]) ? 2 : 0));
         end
 
         // Free lanes cut what they are receiving
@@ -234,7 +235,7 @@ package baltrum_env_pkg;
           if ($realtime < p.end_time) begin
             p.cut = 1;
             air_samples[r].delete();
-            if (p.heard && $realtime > p.sync_time) scoreboard.packet_cut(p);
+            if (p.heard && $realtime > p.sync_time && !p.sync_at_boundary) scoreboard.packet_cut(p);
           end
         end
 
@@ -242,6 +243,7 @@ package baltrum_env_pkg;
         for (int r = 0; r < 4; r++) begin
           lane_held_into_slot[r] = reference.next_held[r];
           lane_sync_in_slot[r] = 0;
+          lane_sync_open[r] = 0;
         end
         for (int i = frames_mark; i < frames_seen.size(); i++) begin
           tuned_on[frames_seen[i].radio] = frames_seen[i].receive_on;
@@ -370,6 +372,15 @@ package baltrum_env_pkg;
         bench_error($sformatf("bench plan: radio %0d still sending when %s starts", p.lane, p.describe()));
       lane_tx[p.lane] = p;
       foreach (samples[i]) air_samples[p.lane].push_back(samples[i]);
+      if (p.sync_at_boundary) begin
+        $display("note: radio %0d access address ends %0.0f cycles from the start of slot %0d",
+                 p.lane, (p.sync_time - slot_start(p.first_slot + 1)) / period, p.first_slot + 1);
+        lane_sync_open[p.lane] = 1;
+        wait_until(p.end_time);
+        packets_in_flight--;
+        p.done = 1;
+        return;
+      end
 
       wait_until(p.sync_time + decision_latency);
       if (!p.cut && p.access_errors <= (p.is_le() ? 2 : 4)) begin

@@ -124,6 +124,27 @@ package baltrum_reference_pkg;
 
     // Packet assembly: fills the air bits and what the host should see
     static function automatic void build(air_packet p);
+      if (p.air_payload.size() != 0) choose_payload(p);
+      assemble(p);
+    endfunction
+
+    // Whitening is an XOR, so a packet built with a zero payload shows the
+    // whitening bits at the payload's place on the air
+    static function automatic void choose_payload(air_packet p);
+      int first;
+      p.payload.delete();
+      for (int i = 0; i < p.air_payload.size() / 8; i++) p.payload.push_back(8'h00);
+      assemble(p);
+      if (p.is_le()) first = ((p.mode == 2) ? 16 : 8) + 32 + 16;
+      else first = 72 + 54 + 8 * payload_header_bytes(p.mode, p.packet_type);
+      foreach (p.payload[i]) begin
+        bit [7:0] value;
+        for (int k = 0; k < 8; k++) value[k] = p.air_payload[8 * i + k] ^ p.gfsk_bits[first + 8 * i + k];
+        p.payload[i] = value;
+      end
+    endfunction
+
+    static function automatic void assemble(air_packet p);
       bit [6:0] w = p.whitening_seed;
       p.gfsk_bits.delete();
       p.dpsk_bits.delete();

@@ -30,6 +30,7 @@ package baltrum_runs_pkg;
       for (int r = 0; r < 4; r++) begin
         lane_tx[r] = null;
         lane_sync_in_slot[r] = 0;
+        lane_sync_open[r] = 0;
         lane_held_into_slot[r] = 0;
         tuned_on[r] = 0;
         air_samples[r].delete();
@@ -256,6 +257,121 @@ package baltrum_runs_pkg;
                      (l == 0) ? 9 : (l == 3) ? 10 : 8);
       for (int l = 0; l < 8; l++) check_selection_state(l);
       report_throughput(0);
+    endtask
+
+    //--------------------------------------------------------------------------
+    // GFSK payloads whose air bits start with a long run of one value, then
+    // single bits of the other value, at the carrier offset limits
+
+    function automatic void set_air_pattern(air_packet p, bit level, int run_bits, int groups);
+      p.air_payload.delete();
+      for (int i = 0; i < run_bits; i++) p.air_payload.push_back(level);
+      for (int g = 0; g < groups; g++) begin
+        repeat (3) p.air_payload.push_back(level);
+        p.air_payload.push_back(!level);
+      end
+    endfunction
+
+    task run_patterns();
+      air_packet p;
+      int variant;
+      real offsets[4] = '{75000.0, -75000.0, -75000.0, 75000.0};
+      real rates[4] = '{50.0, -50.0, 50.0, -50.0};
+      real amplitudes[4] = '{12.0, 12.0, 31.0, 20.0};
+      bring_up();
+      for (int l = 0; l < 4; l++) setup_link(l, 1);
+      for (int l = 4; l < 8; l++) setup_link(l, 3);
+      write_schedule_entry(1, 0, 1, 2, 3);
+      write_schedule_entry(2, 1, 2, 3, 0);
+      write_schedule_entry(0, 4, 5, 6, 7);
+
+      // Slots 1 and 2: two LE 1M packets per radio, every variant on every radio
+      for (int slot = 1; slot <= 2; slot++)
+        for (int r = 0; r < 4; r++)
+          for (int k = 0; k < 2; k++) begin
+            variant = (2 * (slot - 1) + k + r) % 4;
+            p = new_packet((r + slot - 1) % 4, 4'h2, 9, k ? 21000 : 1000);
+            set_air_pattern(p, !variant[0], 40, 8);
+            p.carrier_offset_hz = offsets[variant];
+            p.rate_offset_ppm = rates[variant];
+            p.amplitude = amplitudes[variant];
+            p.modulation_index = (variant < 2) ? 0.45 : 0.55;
+            plan_packet(slot, p);
+          end
+
+      // Slot 3: a DH1 per radio on BR links
+      for (int r = 0; r < 4; r++) begin
+        p = new_packet(4 + r, 4'h4, 9, 1000);
+        set_air_pattern(p, !r[0], 40, 8);
+        p.carrier_offset_hz = offsets[r];
+        p.rate_offset_ppm = rates[r];
+        p.amplitude = amplitudes[r];
+        p.modulation_index = (r < 2) ? 0.28 : 0.35;
+        plan_packet(3, p);
+      end
+
+      draining = 1;
+      start_schedule(44000, 2000, 0, 3, 1);
+      run_slots(3);
+      stop_schedule();
+      wait_packets_done();
+      final_drain();
+      check_lane_counters();
+      for (int l = 0; l < 4; l++)
+        expect_equal($sformatf("lane %0d access addresses and sync words found", l), scoreboard.syncs[l], 5);
+      for (int l = 0; l < 8; l++) check_selection_state(l);
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Access addresses that end around a slot boundary, where the next link
+    // is restored. A lane may find one just before the swap (counted in SYNCS
+    // and ABORTS) or miss it, but never finds a sync for the new link.
+
+    task run_boundary_syncs();
+      bit [31:0] counts[$];
+      bit [31:0] dropped;
+      int unsigned slot_length = 8000;
+      bring_up();
+      for (int l = 0; l < 8; l++) setup_link(l, 1);
+      write_schedule_entry(1, 0, 1, 2, 3);
+      write_schedule_entry(0, 4, 5, 6, 7);
+
+      // Every radio steps the end of its access address through the boundary
+      // in 25-cycle steps, from 200 cycles before to 75 after. The access
+      // address ends 5,280 cycles after the packet starts (the modulator's
+      // lead of four symbols and 40 bits).
+      for (int slot = 1; slot <= 12; slot++)
+        for (int r = 0; r < 4; r++) begin
+          air_packet p = new_packet((slot % 2) ? r : 4 + r, 4'h2, 0, 0);
+          int step = (slot - 1 + 5 * r) % 12;
+          p.start_offset = slot_length - 5280 - 200 + 25 * step;
+          p.sync_at_boundary = 1;
+          plan_packet(slot, p);
+        end
+
+      draining = 1;
+      start_schedule(slot_length, 2000, 0, 2, 1);
+      run_slots(13);
+      stop_schedule();
+      wait_packets_done();
+      final_drain();
+      for (int l = 0; l < 4; l++) begin
+        read_reg(LANE_BASE + 15'(16 * l + DROPPED), dropped);
+        expect_equal($sformatf("lane %0d DROPPED in operation", l), dropped, 0);
+        spi.read_words(LANE_BASE + 15'(16 * l + SYNCS), 6, counts);
+        expect_equal($sformatf("lane %0d PACKETS", l), counts[1], 0);
+        expect_equal($sformatf("lane %0d CRC_FAILS", l), counts[2], 0);
+        expect_equal($sformatf("lane %0d HEC_FAILS", l), counts[3], 0);
+        expect_equal($sformatf("lane %0d BUF_DROPS", l), counts[4], 0);
+        expect_equal($sformatf("lane %0d ABORTS against SYNCS", l), counts[5], counts[0]);
+        expect_range($sformatf("lane %0d SYNCS", l), counts[0], 0, 12);
+        $display("note: lane %0d found %0d of the 12 access addresses at a boundary", l, counts[0]);
+      end
+      check_schedule_counters();
+      for (int l = 0; l < 8; l++) begin
+        check_statistics(l);
+        check_selection_state(l);
+      end
     endtask
 
     //--------------------------------------------------------------------------

@@ -166,6 +166,8 @@ module baltrum_tb;
       "contexts":    bench.run_contexts();
       "spi_resets":  bench.run_spi_resets();
       "bist":        bench.run_bist();
+      "patterns":    bench.run_patterns();
+      "boundary_syncs": bench.run_boundary_syncs();
       default:       bench_error($sformatf("unknown run %s", test_name));
     endcase
 
