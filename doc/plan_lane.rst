@@ -365,6 +365,8 @@ At seeds 2 and 4 the same nine runs pass, at seed 3 all but ``modulations`` (fix
 
 The LE agreeing weight is now 64 instead of 32. The false window above scores 41, while true matches in the same run score 61 to 102, and 32 terms at the two-error limit still reach 64 when the rest average 2.2 (50 degrees). The unit case ``le2m_late`` reproduces the fault: an LE 2M packet at -35 kHz after a restored integrator of -8000 (-92 kHz), with the grid shifted by half a symbol (``+shift=3``). Before the change it matches early with an agreeing weight of 32 and one wrong sign, and misreads 19 of its 40 bits at ``CORR_PHASES`` = 4. The same packet at seeds 31 to 140 failed at 3 seeds at ``CORR_PHASES`` = 4 and at 6 seeds at 6 before the change, and at none after it. With the change, every run of the top-level testbench passes at seeds 1 to 6, with assertions checked, and so do the unit testbenches of ``lane_demod`` (all cases at both sizes), ``lane`` and ``bit_unit``. The eight LE cases over seeds 11 to 42 (512 runs at both sizes) pass too, and so do 640 LE runs at amplitude 12 with the grid shifted by 0.75 to 4.5 samples (seeds 300 to 339). At 14 dB, 6 dB below the specified noise, those 640 runs fail 11 times with the change and 9 times without it, so the higher weight costs a little sensitivity there.
 
+**Sync reported at a swap.** This fault sits in the lane, just outside the chain. The ``boundary_syncs`` run failed at seed 1. On radio 3 the access address of link 3 ended 25 cycles before slot 6, and the correlator reported it in the very cycle in which the lane restored link 7. The bit unit was still searching, so it took the sync, while at the same edge the link registers took link 7. A swap cuts only a packet that is already under way, so this one ran on under link 7, was stored with a bad CRC and held the lane for six slots. The cycle after the restore is open in the same way, because the chain sees the restore one cycle after the lane and a sync already in the correlator's output register still comes out. Seeds 8, 13, 17 and 23 of the same run hit that cycle instead. The lane now drops ``sync_found`` in the cycle of a restore or go-idle and in the cycle after a restore, so such a sync is missed and counts in neither ``SYNCS`` nor ``ABORTS``. A lane assertion checks that no packet starts in the two cycles after a swap, and it fired at seeds 1 and 8 on the lane without the fix. With the fix all twelve runs pass at seeds 1 to 3, and ``boundary_syncs`` passes at seeds 4 to 25, where it had failed at 9 of those 22 seeds. The ``lane`` unit testbench passes too.
+
 Still open:
 
 * 8DPSK with the linear I and Q pulse of the unit testbench has more symbol errors than before (see Known weaknesses), about 1e-4 per symbol at 20 dB.

@@ -96,7 +96,7 @@ Each run is selected by ``+test=NAME`` and has a simulated-time watchdog. ``+see
 Checks seen to fail
 ===================
 
-Each kind of check was seen to fail once on a bad input. The phase-table checker and the control-bus timing checker failed on a stand-in design whose ``rf_iq`` was high one phase early and whose ``rctl_data`` changed at the rising edge. The register, SPI, status-word, interrupt and BIST checks failed on a register-file stand-in that knows nothing of soft reset or refusals. The modulator self-check failed when one 8DPSK phase change of the modulator was inverted, because it compares against its own copy of the table in the specification. The frame, descriptor, payload, counter, statistics and selection-state checks failed on the RTL, as the results below show. The asynchronous-reset check of ``host_irq`` failed on sign-off's mutant 103 (``host_irq`` without reset), and the DM packet on radio 3 was lost on mutant 98 (the lane 3 FEC decoder never ends a block). The ``patterns`` run failed on mutant 97 (the lane 3 GFSK decision means never updated), where the zeros packet at -75 kHz and amplitude 12 on radio 3 ended with a bad CRC. The ``boundary_syncs`` run fails on the RTL itself at seed 1, as described under `Open misses`_.
+Each kind of check was seen to fail once on a bad input. The phase-table checker and the control-bus timing checker failed on a stand-in design whose ``rf_iq`` was high one phase early and whose ``rctl_data`` changed at the rising edge. The register, SPI, status-word, interrupt and BIST checks failed on a register-file stand-in that knows nothing of soft reset or refusals. The modulator self-check failed when one 8DPSK phase change of the modulator was inverted, because it compares against its own copy of the table in the specification. The frame, descriptor, payload, counter, statistics and selection-state checks failed on the RTL, as the results below show. The asynchronous-reset check of ``host_irq`` failed on sign-off's mutant 103 (``host_irq`` without reset), and the DM packet on radio 3 was lost on mutant 98 (the lane 3 FEC decoder never ends a block). The ``patterns`` run failed on mutant 97 (the lane 3 GFSK decision means never updated), where the zeros packet at -75 kHz and amplitude 12 on radio 3 ended with a bad CRC. The ``boundary_syncs`` run failed on the RTL itself at seed 1, as described under `Sync at a swap`_, until the lane was mended.
 
 Readings of the specification
 =============================
@@ -222,12 +222,12 @@ Two findings were the bench's own. The workload's write that stops the schedule 
 
 Every packet that the chip missed or flagged was also decoded by an ideal discriminator from the very samples sent, with no access-code bit error, so the misses are the receiver's. The runs that fail stay listed in ``tb/pending`` until the RTL passes them. Coverage and mutants were not measured through sign-off, because its coverage check refuses to start while a run fails. A line-coverage build of the same ten runs (Verilator's ``--coverage-line``, assertions off) reached 98% of the RTL's 1,161 coverage points, with the channel-quality unit lowest at 92%.
 
-With the ``patterns`` and ``boundary_syncs`` runs added, every run passes on the present RTL at seeds 1 to 3, except ``boundary_syncs`` at seed 1 (see `Open misses`_). At seed 1 the twelve runs took 37.6 s one after another (Verilator, the RTL files of ``design.json``, assertions on), of which the ten older runs took 32.3 s, ``patterns`` 2.9 s and ``boundary_syncs`` 2.5 s. The shared machine had a load average of about 13 at the time, and the ten older runs alone took 26.5 s at a quieter moment. The simulator built the same files and passed ``patterns`` at seed 1.
+With the ``patterns`` and ``boundary_syncs`` runs added, every run passed on the RTL of that time at seeds 1 to 3, except ``boundary_syncs`` at seed 1 (see `Sync at a swap`_). With the lane mended all twelve pass at seeds 1 to 3, in 38.9 to 39.6 s together on a machine with a load of about 10. At seed 1 the twelve runs took 37.6 s one after another (Verilator, the RTL files of ``design.json``, assertions on), of which the ten older runs took 32.3 s, ``patterns`` 2.9 s and ``boundary_syncs`` 2.5 s. The shared machine had a load average of about 13 at the time, and the ten older runs alone took 26.5 s at a quieter moment. The simulator built the same files and passed ``patterns`` at seed 1.
 
-Open misses
-===========
+Sync at a swap
+==============
 
-The ``boundary_syncs`` run fails at seed 1, the default, and passes at seeds 2 and 3. On radio 3 the access address of link 3 ended 25 cycles before the start of slot 6. Lane 3 then started a packet for link 7, the link that it had just restored, decoded 45 bytes from what radio 3 received after the swap, and stored them under link 7 with a bad CRC. The lane was held for the next six slots, so radio 3 got no frame in slots 7 to 12. The specification lets a lane search only for its own link's access address, so the run stays as it is and the miss belongs to the RTL. The log of the run (seed 1, the RTL with Verilator) shows::
+The ``boundary_syncs`` run failed at seed 1, the default, and passed at seeds 2 and 3. On radio 3 the access address of link 3 ended 25 cycles before the start of slot 6. Lane 3 then started a packet for link 7, the link that it had just restored, decoded 45 bytes from what radio 3 received after the swap, and stored them under link 7 with a bad CRC. The lane was held for the next six slots, so radio 3 got no frame in slots 7 to 12. The specification lets a lane search only for its own link's access address, so the run stayed as it was and the miss belonged to the RTL. The log of the run (seed 1, the RTL with Verilator) shows::
 
     MISMATCH at 641375.5 ns: slot 7: no frame for radio 3, so the chip held lane 3
     MISMATCH at 1004396.7 ns: lane 3 half 0: descriptor 0x8725482d matches no expected packet (expected:)
@@ -235,12 +235,12 @@ The ``boundary_syncs`` run fails at seed 1, the default, and passes at seeds 2 a
     MISMATCH at 1162124.3 ns: lane 3 ABORTS against SYNCS: read 0x4, expected 0x5
     MISMATCH at 1405821.0 ns: link 7 channel 21 failure count: read 0x1, expected 0x0
 
-A reading of the RTL suggests a window of one cycle at the swap. The lane's link registers take the new link at the restore, but the demodulator sees the restore a cycle later, so a sync that the correlator reports in that cycle is taken for the new link. That is not proved. The other three lanes, and lane 3 at seeds 2 and 3, found 6 to 8 of their 12 addresses and cut every one of them.
+The lane took a sync that the correlator reported in the cycle of the restore, or in the cycle after it, while the chain had not yet seen the restore. Both came from the outgoing link's history. The lane now drops such a sync, so that it counts as missed (Lane demodulation chain, Fixes after top-level integration), and an assertion checks that no packet starts in the two cycles after a swap. On the old lane ``boundary_syncs`` failed at 10 of seeds 1 to 25, and the assertion fired at seeds 1 and 8. With the fix the run passes at seeds 1 to 25, and the ``lane`` unit testbench passes.
 
 Surviving mutants
 =================
 
-Sign-off's mutant check (function check, output folder build/signoff/fn3) left 20 survivors, 9 of the 30 drawn over all modules and 11 of the 20 in control logic. The first additions catch two of them: mutant 103 fails the ``bist`` run and mutant 98 fails the ``packet_types`` run. The ``patterns`` run catches mutant 97 (the lane 3 GFSK decision means never updated), whose zeros packet at -75 kHz on radio 3 ends with a bad CRC. These were measured with the same mutated design and the present bench at seed 1. The ``patterns`` run was also run on the other 17 survivors at seed 1, and ``boundary_syncs`` on all 17 at seed 2, because it fails on the RTL at seed 1. Neither caught any of them. The count is therefore 21 of 30 over all modules and 12 of 20 in control logic, below the bars of 26 and 14, and the mutant check stays unmet.
+Sign-off's mutant check (function check, output folder build/signoff/fn3) left 20 survivors, 9 of the 30 drawn over all modules and 11 of the 20 in control logic. The first additions catch two of them: mutant 103 fails the ``bist`` run and mutant 98 fails the ``packet_types`` run. The ``patterns`` run catches mutant 97 (the lane 3 GFSK decision means never updated), whose zeros packet at -75 kHz on radio 3 ends with a bad CRC. These were measured with the same mutated design and the present bench at seed 1. The ``patterns`` run was also run on the other 17 survivors at seed 1, and ``boundary_syncs`` on all 17 at seed 2, because it failed on the RTL of that time at seed 1. Neither caught any of them. The count is therefore 21 of 30 over all modules and 12 of 20 in control logic, below the bars of 26 and 14, and the mutant check stays unmet.
 
 Eight of the nine survivors over all modules (all but 19) cannot change a pin by the reasons below, so no bench can lift that count on this draw. The reasons come from reading the RTL at the mutated line, and none was proved equivalent by a tool.
 

@@ -191,6 +191,12 @@ module lane #(
   assign abort_swap = (restore || go_idle) && bit_in_packet && !held;
   assign abort_packet = abort_swap || (bit_in_packet && !lane_enable);
 
+  // A sync reported in the swap cycle, or in the next one while the restore reaches the
+  // chain, was found with the outgoing link's address. It is dropped so that it never
+  // starts a packet under the incoming link, and the lane counts it as missed.
+  logic link_sync;
+  assign link_sync = sync_found && !restore && !go_idle && !demod_restore_q;
+
   bit_unit u_bit_unit (
     .clk          (gclk),
     .rst_n        (dp_rst_n),
@@ -202,7 +208,7 @@ module lane #(
     .search_en    (search_en),
     .loop_hold    (loop_hold),
     .decide_mode  (decide_mode),
-    .sync_found   (sync_found),
+    .sync_found   (link_sync),
     .sym_valid    (sym_valid),
     .sym_bit      (sym_bit),
     .sym_dpsk     (sym_dpsk),
@@ -508,5 +514,9 @@ module lane #(
 
   assert property (@(posedge clk) disable iff (!dp_rst_n) !((restore || go_idle) && held))
     else $error("lane: swap of a held lane");
+
+  assert property (@(posedge clk) disable iff (!dp_rst_n)
+    $past(restore || go_idle || demod_restore_q) |-> !start_evt)
+    else $error("lane: packet started from a sync reported at a swap");
 
 endmodule
