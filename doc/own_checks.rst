@@ -21,8 +21,8 @@ Where each script stands
      - ``rctl_le`` without its reset
    * - supply EM (``check-supply-em``)
      - 0.48 of the DC limit at peak
-     - no
-     - a constructed rail over its limit
+     - yes, record 14
+     - a constructed rail over its limit, a slanted resistor over its limit, a resistor outside every shape
    * - clock insertion and skew (``check-clock-insertion``)
      - 3.5 ns and 0.6 ns at the slow corner
      - no
@@ -39,6 +39,10 @@ Where each script stands
      - every chain shifts its pattern out
      - yes, an earlier stitched netlist
      - the same netlist with two scan inputs swapped
+   * - SRAM read paths (``report-sram-paths``)
+     - every read path meets setup at the slow corner
+     - yes, record 14
+     - a one-memory case clocked at 5 ns
 
 Four-state reset
 ----------------
@@ -54,7 +58,9 @@ Supply EM
 
 ``scripts/check_supply_em.py`` reads the current table that sign-off's IR step writes for each supply net (``ir/VDD.current.csv`` and ``ir/VSS.current.csv``, currents in amperes), the routed DEF and the technology LEF. The limit is 0.48 of the LEF's ``DCCURRENTDENSITY``, which is the specification's 60% at 1.25 times peak current, scaled to the peak that sign-off analyses.
 
-The table gives node pairs and currents but no widths. A resistor on one layer is matched to the widest special wire of that net that holds it along its centre line, and its current is divided by that width (mA per um). Where the solver puts nodes on an intermediate layer of a via stack, the cut array's extent across the segment is taken as the width, which understates the landing metal and so errs on the safe side. The resistors of one via array are summed and the sum is shared over its cuts (mA per cut). Resistors inside the pins of pads, bond pads and macros are counted and reported, but not judged, since those shapes belong to the cells. Any other resistor that matches no wire or via fails the check.
+The table gives node pairs and currents but no widths. A resistor on one layer is matched to the widest special wire of that net that holds it along its centre line, and its current is divided by that width (mA per um). Where the solver puts nodes on an intermediate layer of a via stack, the cut array's extent across the segment is taken as the width, which understates the landing metal and so errs on the safe side. The solver also joins nodes of two overlapping shapes, or of a shape and a cell's pin, and such resistors often run on a slant (a stripe meeting a pad strap, a rail meeting a cell). A resistor whose ends lie in two shapes of the net is judged at the narrower of the two, and one with one end in a shape and the other in a cell at that shape's width. A resistor that lies wholly inside a standard cell's supply pin is judged at the layer's least width, which the pin is never narrower than. The nodes of a via array sit on each layer's own grid and can lie a little outside the cuts, so a resistor between two layers is matched to the array that holds either node, or else to the one nearest its middle within half its length. The resistors of one via array are summed and the sum is shared over its cuts (mA per cut). Resistors inside the pins of pads, bond pads and macros are counted and reported, but not judged, since those shapes belong to the cells. Any other resistor that matches no wire or via fails the check.
+
+On the layout of the first clean ``make signoff`` (record 14) every resistor matched. The worst share was 0.339 of the limit, on Metal1 inside a standard cell's pin judged at 0.16 um, and 0.238 on the rings, straps, rails and vias (TopMetal1 next to the east supply pads, judged at a 0.9 um via landing).
 
 The constructed grid ``em_grid.def`` passes with ``em_peak_pass.csv``, whose worst rail sits at 0.455 of its limit, and fails with ``em_rail_over.csv``, where the same Metal1 rail carries 0.6 mA (1.36 of the 1 mA/um limit).
 

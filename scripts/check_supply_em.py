@@ -76,10 +76,91 @@ def index_vias(placed, definitions):
 
 
 def find_via(buckets, bottom, top, x, y, margin):
-    for number, kind, box in buckets.get((bottom, top, math.floor(x / 20), math.floor(y / 20)), []):
-        if box[0] - margin <= x <= box[2] + margin and box[1] - margin <= y <= box[3] + margin:
-            return number, kind
+    for column in range(math.floor((x - margin) / 20), math.floor((x + margin) / 20) + 1):
+        for row in range(math.floor((y - margin) / 20), math.floor((y + margin) / 20) + 1):
+            for number, kind, box in buckets.get((bottom, top, column, row), []):
+                if box[0] - margin <= x <= box[2] + margin and box[1] - margin <= y <= box[3] + margin:
+                    return number, kind
     return None
+
+
+def via_between(buckets, bottom, top, first, second):
+    """The via array that a resistor between two layers stands for.
+
+    The analysis puts a via's nodes on the grid of each layer's shapes, which
+    can lie a little outside the array's cuts, so the array is looked for at
+    either node and then at the middle, within half the resistor's length."""
+    for point in (first, second):
+        found = find_via(buckets, bottom, top, *point, TOLERANCE)
+        if found:
+            return found
+    middle = ((first[0] + second[0]) / 2, (first[1] + second[1]) / 2)
+    reach = math.hypot(first[0] - second[0], first[1] - second[1]) / 2
+    return find_via(buckets, bottom, top, *middle, reach + TOLERANCE)
+
+
+class Shapes:
+    """Rectangles of the net's wires and via landings, by layer, in buckets of 20 um."""
+
+    def __init__(self):
+        self.buckets = defaultdict(list)
+
+    def add(self, layer, box, width):
+        for column in range(math.floor(box[0] / 20), math.floor(box[2] / 20) + 1):
+            for row in range(math.floor(box[1] / 20), math.floor(box[3] / 20) + 1):
+                self.buckets[layer, column, row].append((box, width))
+
+    def widest(self, layer, point):
+        """Width of the widest shape of the layer that holds the point, or None."""
+        x, y = point
+        best = None
+        for box, width in self.buckets.get((layer, math.floor(x / 20), math.floor(y / 20)), []):
+            if box[0] - TOLERANCE <= x <= box[2] + TOLERANCE and box[1] - TOLERANCE <= y <= box[3] + TOLERANCE:
+                best = width if best is None else max(best, width)
+        return best
+
+
+def net_shapes(wires, placed, definitions):
+    shapes = Shapes()
+    for wire in wires:
+        (x0, y0), (x1, y1) = wire["start"], wire["end"]
+        half = wire["width"] / 2
+        shapes.add(wire["layer"], [min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half],
+                   wire["width"])
+    # A via's landing counts only as wide as its cuts reach.
+    for via in placed:
+        kind = definitions[via["name"]]
+        x, y = via["at"]
+        box = [x + kind["box"][0], y + kind["box"][1], x + kind["box"][2], y + kind["box"][3]]
+        width = min(box[2] - box[0], box[3] - box[1])
+        for layer in (kind["bottom"], kind["top"]):
+            shapes.add(layer, box, width)
+    return shapes
+
+
+class Cells:
+    """Placed cells of the given classes, by bucket of 20 um."""
+
+    def __init__(self, layout, lef, classes):
+        self.buckets = defaultdict(list)
+        for name, component in layout.components().items():
+            master = lef["macros"].get(component["master"])
+            if master is None or master["class"][0] not in classes or component["x"] is None:
+                continue
+            width, height = master["width"], master["height"]
+            if component["orient"] in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            box = (component["x"], component["y"], component["x"] + width, component["y"] + height, name)
+            for column in range(math.floor(box[0] / 20), math.floor(box[2] / 20) + 1):
+                for row in range(math.floor(box[1] / 20), math.floor(box[3] / 20) + 1):
+                    self.buckets[column, row].append(box)
+
+    def at(self, point):
+        x, y = point
+        for left, bottom, right, top, name in self.buckets.get((math.floor(x / 20), math.floor(y / 20)), []):
+            if left - TOLERANCE <= x <= right + TOLERANCE and bottom - TOLERANCE <= y <= top + TOLERANCE:
+                return name
+        return None
 
 
 def via_landing(buckets, layer, start, end):
@@ -99,29 +180,11 @@ def via_landing(buckets, layer, start, end):
     return found
 
 
-def cell_boxes(layout, lef, classes):
-    """Boxes of the placed pads and macros, whose own pins the table also holds."""
-    boxes = []
-    for name, component in layout.components().items():
-        master = lef["macros"].get(component["master"])
-        if master is None or master["class"][0] not in classes or component["x"] is None:
-            continue
-        width, height = master["width"], master["height"]
-        if component["orient"] in ("E", "W", "FE", "FW"):
-            width, height = height, width
-        boxes.append((component["x"], component["y"], component["x"] + width, component["y"] + height, name))
-    return boxes
-
-
-def in_cell(boxes, start, end):
+def in_cell(cells, start, end):
     """The cell that holds each end of a segment (two abutting pads may share one)."""
-    names = []
-    for x, y in (start, end):
-        hits = [name for left, bottom, right, top, name in boxes
-                if left - TOLERANCE <= x <= right + TOLERANCE and bottom - TOLERANCE <= y <= top + TOLERANCE]
-        if not hits:
-            return None
-        names.append(hits[0])
+    names = [cells.at(start), cells.at(end)]
+    if None in names:
+        return None
     return names[0] if names[0] == names[1] else f"{names[0]} and {names[1]}"
 
 
@@ -141,7 +204,11 @@ def check_net(net, csv_path, layout, lef, share_limit):
     via_kind = {}
     unmatched = []
     in_cells = []
-    cells = cell_boxes(layout, lef, ("PAD", "BLOCK", "COVER"))
+    cells = Cells(layout, lef, ("PAD", "BLOCK", "COVER"))
+    standard = Cells(layout, lef, ("CORE",))
+    shapes = net_shapes(wires, placed, layout.vias(lef))
+    across = 0
+    in_standard = 0
     rows = 0
 
     def judge(layer, share, text):
@@ -170,24 +237,46 @@ def check_net(net, csv_path, layout, lef, share_limit):
                 raise lefdef.ReadError(f"{csv_path}:{line}: layer {low} or {high} is no routing layer")
             if low == high:
                 width = segment_width(table, low, first, second) or via_landing(buckets, low, first, second)
-                if width is None or width <= 0:
+                where = ""
+                if not width:
+                    # The analysis also joins nodes of two overlapping shapes, or a
+                    # shape and a cell's pin, often on a slant. Such a resistor is
+                    # judged at the narrower shape that it touches.
+                    ends = [shapes.widest(low, first), shapes.widest(low, second)]
+                    touched = [value for value in ends if value]
+                    if len(touched) == 2:
+                        width, where = min(touched), " across shapes"
+                        across += 1
+                    elif touched and (cells.at(first if ends[0] is None else second) or
+                                      standard.at(first if ends[0] is None else second)):
+                        width, where = touched[0], " into a cell"
+                        across += 1
+                if not width:
                     cell = in_cell(cells, first, second)
                     if cell:
                         in_cells.append((amperes, f"{low} segment {first} to {second} in {cell}"))
-                    else:
+                        continue
+                    cell = in_cell(standard, first, second)
+                    if cell is None:
                         unmatched.append((amperes, f"{low} segment {first} to {second}"))
-                    continue
+                        continue
+                    # Inside a standard cell's supply pin, judged at the layer's least width
+                    width = lef["layers"][low]["width"]
+                    if not width:
+                        raise lefdef.ReadError(f"layer {low} has no WIDTH")
+                    where = f" in the pin of {cell}"
+                    in_standard += 1
                 limit = lef["layers"][low]["dc_limit"]
                 if limit is None:
                     raise lefdef.ReadError(f"layer {low} has no DCCURRENTDENSITY")
                 density = 1e3 * amperes / width
-                judge(low, density / limit, f"{density:.3f} mA/um in {width:g} um at {first} to {second}")
+                judge(low, density / limit, f"{density:.3f} mA/um in {width:g} um at {first} to {second}{where}")
                 continue
             if routing.index(low) > routing.index(high):
-                low, high, first = high, low, second
+                low, high, first, second = high, low, second, first
             if routing.index(high) - routing.index(low) != 1:
                 raise lefdef.ReadError(f"{csv_path}:{line}: via resistor from {low} to {high} skips a layer")
-            found = find_via(buckets, low, high, *first, TOLERANCE)
+            found = via_between(buckets, low, high, first, second)
             if found is None:
                 cell = in_cell(cells, first, first)
                 if cell:
@@ -209,7 +298,8 @@ def check_net(net, csv_path, layout, lef, share_limit):
         per_cut = 1e3 * amperes / kind["cuts"]
         judge(kind["cut"], per_cut / limit, f"{per_cut:.4f} mA per cut over {kind['cuts']} cuts near {at}")
 
-    print(f"supply-em: {net}: {rows} resistors from {csv_path}, {len(via_current)} via arrays")
+    print(f"supply-em: {net}: {rows} resistors from {csv_path}, {len(via_current)} via arrays; "
+          f"{across} joined two shapes or a shape and a cell, {in_standard} lie in standard cells' pins")
     print(f"{'layer':<10} {'share':>7}  worst")
     failed = False
     for layer in sorted(worst, key=lef["order"].index):

@@ -77,6 +77,10 @@ check-supply-em-cases:
 	$(SUPPLY_EM) --def $(CHECKS_CASES)/em_grid.def --current VDD=$(CHECKS_CASES)/em_peak_pass.csv
 	$(call expect_fail,supply_em_rail_over,$(SUPPLY_EM) --def $(CHECKS_CASES)/em_grid.def \
 	    --current VDD=$(CHECKS_CASES)/em_rail_over.csv,OVER)
+	$(call expect_fail,supply_em_slant_over,$(SUPPLY_EM) --def $(CHECKS_CASES)/em_grid.def \
+	    --current VDD=$(CHECKS_CASES)/em_slant_over.csv,across shapes  OVER)
+	$(call expect_fail,supply_em_unmatched,$(SUPPLY_EM) --def $(CHECKS_CASES)/em_grid.def \
+	    --current VDD=$(CHECKS_CASES)/em_unmatched.csv,match no wire or via)
 
 # Clock insertion and skew at the slow corner
 CLOCK_RUN = CLOCK_LIBS="$(SLOW_LIBS)" CLOCK_NETLIST=$(1) CLOCK_TOP=$(2) CLOCK_SDC=$(3) CLOCK_SPEF=$(4) \
