@@ -39,10 +39,10 @@ Where each script stands
      - every chain shifts its pattern out
      - yes, an earlier stitched netlist
      - the same netlist with two scan inputs swapped
-   * - SRAM read paths (``report-sram-paths``)
-     - every read path meets setup at the slow corner
+   * - review paths (``report-review-paths``)
+     - every SRAM read path meets setup, and ``spi_cs_n`` meets recovery and removal, at the slow corner
      - yes, record 14
-     - a one-memory case clocked at 5 ns
+     - a one-memory case clocked at 5 ns, and a chip select 39.9 ns after SCK
 
 Four-state reset
 ----------------
@@ -99,3 +99,8 @@ Scan shift
 It ran on ``4_stitch.v`` of an earlier run of the flow, which holds 13,386 scan flops. The current chain report belongs to a later stitch whose netlist had not been written, so the lengths were taken from the stitcher's rule of equal slices (2,231 flops in each chain). All six chains shifted their pattern out after 2,231 cycles. The same netlist with the scan inputs of two flops swapped (``swap_scan_inputs.py``) fails, with chain 0 cut short and chain 1 closed into a loop.
 
 At zero delay a flop behind a deeper clock branch can take new data in the same edge. The stitched netlist has no clock tree yet, so this has not been seen, but the final netlist may need delays on the flops' outputs. The run checks shift only. Capture, and the scan enable's own tree, are not covered.
+
+Review paths
+------------
+
+``scripts/report_review_paths.tcl`` loads the final netlist with sign-off's slow-corner parasitics and 5% variation in the timer and prints the paths that design review findings R13 and R2 ask to see. For each SRAM it gives the clock's arrival at ``A_CLK``, the clock-to-output to the worst ``A_DOUT`` bit and the setup slack of the worst path from it. For ``spi_cs_n`` it gives the number of registers that it resets and the worst recovery and removal slack against ``spi_sck``. Sign-off's slack check already covers all these paths. The script only makes them visible one by one, and it fails if one misses or if it finds no such path.

@@ -34,13 +34,13 @@ CHECK_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("de
 .PHONY: checks checks-negative check-reset-x check-supply-em check-clock-insertion check-clock-trunk \
         check-utilization check-scan-shift check-reset-x-negative check-supply-em-cases \
         check-clock-insertion-cases check-clock-trunk-cases check-utilization-negative check-scan-shift-negative \
-        report-sram-paths report-sram-paths-cases
+        report-review-paths report-review-paths-cases
 
 checks: check-reset-x check-supply-em check-clock-insertion check-clock-trunk check-utilization check-scan-shift \
-        report-sram-paths
+        report-review-paths
 
 checks-negative: check-reset-x-negative check-supply-em-cases check-clock-insertion-cases check-clock-trunk-cases \
-        check-utilization-negative check-scan-shift-negative report-sram-paths-cases
+        check-utilization-negative check-scan-shift-negative report-review-paths-cases
 
 # expect_fail,NAME,COMMAND,WORDS: COMMAND must fail, and its output must hold WORDS.
 define expect_fail
@@ -93,16 +93,17 @@ check-clock-insertion-cases:
 	$(call CLOCK_RUN,$(CHECKS_CASES)/clock_balanced.v,clock_case,$(CHECKS_CASES)/clock_case.sdc,)
 	$(call expect_fail,clock_late_branch,$(call CLOCK_RUN,$(CHECKS_CASES)/clock_late_branch.v,clock_case,$(CHECKS_CASES)/clock_case.sdc,),skew .* over 0.600 ns)
 
-# Read path out of every SRAM at the slow corner, with sign-off's parasitics
-SRAM_RUN = SRAM_LIBS="$(SLOW_LIBS)" SRAM_NETLIST=$(1) SRAM_TOP=$(2) SRAM_SDC=$(3) SRAM_SPEF=$(4) \
-    sta -no_init -no_splash -exit scripts/report_sram_paths.tcl
+# Read path out of every SRAM and recovery of spi_cs_n at the slow corner, with sign-off's parasitics
+SRAM_RUN = SRAM_LIBS="$(SLOW_LIBS)" SRAM_NETLIST=$(1) SRAM_TOP=$(2) SRAM_SDC=$(3) SRAM_SPEF=$(4) SRAM_ASYNC_INPUT=$(5) \
+    sta -no_init -no_splash -exit scripts/report_review_paths.tcl
 
-report-sram-paths:
-	$(call SRAM_RUN,$(FINAL_NETLIST),baltrum_chip,constraints/func.sdc,$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef)
+report-review-paths:
+	$(call SRAM_RUN,$(FINAL_NETLIST),baltrum_chip,constraints/func.sdc,$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef,spi_cs_n)
 
-report-sram-paths-cases:
-	$(call SRAM_RUN,$(CHECKS_CASES)/sram_path.v,sram_case,$(CHECKS_CASES)/clock_case.sdc,)
-	$(call expect_fail,sram_path_fast,$(call SRAM_RUN,$(CHECKS_CASES)/sram_path.v,sram_case,$(CHECKS_CASES)/sram_path_fast.sdc,),a read path misses setup)
+report-review-paths-cases:
+	$(call SRAM_RUN,$(CHECKS_CASES)/sram_path.v,sram_case,$(CHECKS_CASES)/sram_path.sdc,,cs_n)
+	$(call expect_fail,sram_path_fast,$(call SRAM_RUN,$(CHECKS_CASES)/sram_path.v,sram_case,$(CHECKS_CASES)/sram_path_fast.sdc,,),a read path misses setup)
+	$(call expect_fail,cs_n_late,$(call SRAM_RUN,$(CHECKS_CASES)/sram_path.v,sram_case,$(CHECKS_CASES)/sram_path_late_cs.sdc,,cs_n),worst -)
 
 # Trunk width
 CLOCK_TRUNK = $(PYTHON) scripts/check_clock_trunk.py --lef $(TECH_LEF) $(CELL_LEFS)

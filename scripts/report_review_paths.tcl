@@ -1,7 +1,9 @@
-# Worst setup path out of each SRAM's read data at the slow corner, in sta
+# Slow-corner paths that the design review asks to see: the worst setup path
+# out of each SRAM's read data, and the recovery and removal checks of an
+# asynchronous input such as spi_cs_n, in sta
 
 proc fail {message} {
-    puts "sram-paths: FAIL, cannot report: $message"
+    puts "review-paths: FAIL, cannot report: $message"
     exit 1
 }
 
@@ -57,5 +59,36 @@ foreach macro [lsort [lmap cell $macros { get_full_name $cell }]] {
               [expr {$dout_arrival - $clock_arrival}] $slack $endpoint]
     if {$slack < 0} { set failed 1 }
 }
-puts "sram-paths: [expr {$failed ? {FAIL, a read path misses setup} : {PASS, every read path meets setup}}], [llength $macros] memories, $wires"
+puts "review-paths: [expr {$failed ? {a read path misses setup} : {every read path meets setup}}], [llength $macros] memories, $wires"
+
+# Recovery and removal of the registers that an asynchronous input resets
+set reset_failed 0
+if {[info exists ::env(SRAM_ASYNC_INPUT)] && $::env(SRAM_ASYNC_INPUT) ne ""} {
+    set port [get_ports -quiet $::env(SRAM_ASYNC_INPUT)]
+    if {[llength $port] == 0} { fail "no port $::env(SRAM_ASYNC_INPUT)" }
+    set checked 0
+    foreach {kind delay} {recovery max removal min} {
+        set paths [find_timing_paths -from $port -path_delay $delay -group_path_count 1000 -endpoint_path_count 1]
+        set worst ""
+        set count 0
+        # Only the kit's asynchronous pins take recovery and removal checks.
+        foreach path $paths {
+            set endpoint [get_full_name [get_property $path endpoint]]
+            if {![regexp {/(RESET_B|SET_B)$} $endpoint]} continue
+            incr count
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < [lindex $worst 0]} {
+                set worst [list $slack $endpoint [get_full_name [get_property $path endpoint_clock]]]
+            }
+        }
+        if {$count == 0} { fail "no $kind check from $::env(SRAM_ASYNC_INPUT)" }
+        lassign $worst slack endpoint clock
+        puts [format "review-paths: %s from %s, %d endpoints, worst %+.3f ns at %s (%s)" $kind \
+                  $::env(SRAM_ASYNC_INPUT) $count $slack $endpoint $clock]
+        if {$slack < 0} { set reset_failed 1 }
+        incr checked $count
+    }
+}
+set failed [expr {$failed || $reset_failed}]
+puts "review-paths: [expr {$failed ? {FAIL} : {PASS}}]"
 exit $failed

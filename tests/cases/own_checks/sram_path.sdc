@@ -1,0 +1,6 @@
+create_clock -name clk -period 8.333 [get_ports clk]
+create_clock -name sck -period 40.0 [get_ports sck]
+set_input_transition 0.2 [get_ports {clk sck}]
+set_clock_groups -asynchronous -group clk -group sck
+set_input_delay -clock sck -max 30.0 [get_ports cs_n]
+set_input_delay -clock sck -min 2.0 [get_ports cs_n]
