@@ -18,7 +18,7 @@ FLOW_SCRIPTS := flow/common.tcl flow/config.tcl
 export FLOW_BUILD THREADS
 
 .PHONY: synth floorplan place cts route eco gds views groute ci-flow equivalence early signoff-early check-floorplan \
-        check-floorplan-negative ci-flow-negative pictures flow-clean
+        check-floorplan-negative ci-flow-negative pictures layout-picture flow-clean
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -183,6 +183,11 @@ pictures: $(FLOW_BUILD)/4_place.odb
 	test -e $(FLOW_BUILD)/6_route.congestion.rpt || { echo "no congestion report: run make groute first"; exit 1; }
 	$(PYTHON) scripts/congestion_map.py --report $(FLOW_BUILD)/6_route.congestion.rpt \
 	    --def $(FLOW_BUILD)/4_place.def --config flow/config.tcl --out $(FLOW_BUILD)/6_groute.congestion.png
+
+# The routed chip before fill, with seal ring and pads, as runs/layout.png shows it
+layout-picture: $(FLOW_BUILD)/baltrum.gds
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/gds_picture.py -rd gds_in=$(FLOW_BUILD)/8_sealed.gds \
+	    -rd lyp_in=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd png_out=$(FLOW_BUILD)/layout.png
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
