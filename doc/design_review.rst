@@ -22,7 +22,7 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - A synchronizer in the SCK domain releases only on the second SCK edge, so the first command after ``rst_n`` is misread
      - blocker
      - SCK-domain reset by ``spi_cs_n``, or by a ``clk``-side flag sampled into a sticky refuse bit; an early transfer is refused whole
-     - bench run ``spi_resets`` (first access reads ``ID``, ``rst_n`` mid-transfer, early transfer refused whole); recovery on ``spi_cs_n`` in sign-off timing, runs/11; all pass
+     - bench run ``spi_resets`` (first access reads ``ID``, ``rst_n`` mid-transfer, early transfer refused whole); recovery and removal of the 74 registers that ``spi_cs_n`` resets, slow corner, own report ``report-review-paths`` with sign-off's parasitics (+5.667 ns and +3.306 ns) and sign-off's slack check, runs/14; all pass
    * - R3
      - A 3-DH5 lasts five slots; a swap at the first boundary cuts it
      - blocker
@@ -47,7 +47,7 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - A BIST started during a packet clears the memories under a running lane
      - major
      - BIST starts only under soft reset (SPI) or in test mode (pin); quiet enables around ``A_BIST_EN``; host memory accesses refused until the cycle after BIST ends
-     - quiet-cycle assertion in ``bist_collar``; bench run ``bist`` (refused start during a packet, BIST under soft reset then a clean packet); the bench run passes on the RTL and, in sign-off's gate simulation, on the synthesized and final netlists from every start, runs/13
+     - quiet-cycle assertion in ``bist_collar``; bench run ``bist`` (refused start during a packet, BIST under soft reset then a clean packet); the bench run passes on the RTL and, in sign-off's gate simulation, on the synthesized and final netlists from every start, runs/13 and again in the whole run of runs/14 (24 of 24)
    * - R8
      - The macro rows barely fit an outline taken from plain flip-flops
      - major
@@ -57,7 +57,7 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - Power averaged over the whole workload hides the peak drop
      - major
      - the workload prints ``peak_start_ns`` and ``peak_end_ns``, and sign-off takes power over that window
-     - bench run ``workload`` prints the window; sign-off power over it, 64.3 mW and 0.233% drop, runs/11; the comparison with the whole run's power is open
+     - bench run ``workload`` prints the window; sign-off power over it, 64.67 mW and 0.232% drop, against 61.17 mW over the whole run (0.946 of the window) from the same layout, runs/14
    * - R10
      - Cycles over all samples include reset and the first I/Q pair, so a correct design prints 10.002
      - minor
@@ -72,12 +72,12 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - The sign-off command's latency and skew figures leave out SRAM clock pins and the pad
      - none
      - no change: our own script measures insertion from the ``clk`` pad and skew over every register and SRAM clock pin
-     - own check ``check-clock-insertion``: 2.166 ns and 0.176 ns from the pad over every register and SRAM clock pin, runs/11
+     - own check ``check-clock-insertion``: 2.073 ns and 0.271 ns from the pad over every register and SRAM clock pin, runs/14
    * - R13
      - The 512x64's slow clock-to-output is 6.48 ns, not 6.45 ns
      - minor
      - read path 6.48 x 1.05 + 0.32 + 0.25 = 7.37 of 8.333 ns, so ``A_DOUT`` still goes straight into a register
-     - sign-off timing, every SRAM read path at the slow corner, runs/11; setup passes
+     - every SRAM read path at the slow corner, own report ``report-review-paths`` (worst +0.675 ns, 512x64 clock-to-output 6.766 ns with 5% derate) and sign-off's slack check, runs/14; passes
    * - C1
      - A second rebuild overwrites the staging words after the host has read and negotiated the first map, so the committed map differs from the peer's
      - major
@@ -107,4 +107,4 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - Hold between SPI and core registers is never timed in scan capture
      - major
      - a third timing mode, capture (``test_mode`` high, ``scan_en`` low, ``clk`` at 50 ns), without the functional asynchronous exceptions, at every corner
-     - sign-off timing in mode ``capture`` at every corner, runs/11; passes
+     - sign-off timing in mode ``capture`` at every corner, runs/11 and runs/14; passes

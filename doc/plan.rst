@@ -1,6 +1,6 @@
-======================
+=======================
 Baltrum-MLR design plan
-======================
+=======================
 
 Baltrum-MLR is the whole chip of a cabin audio hub's Bluetooth receiver. Four external 2.4 GHz radios, retuned every slot, each deliver 6-bit I/Q samples at 12 MS/s. The chip demodulates the four streams in parallel, one lane per radio, writes each received packet into that radio's packet buffer, and hands it to a host over an SPI target port. A slot scheduler moves up to 32 LE Audio and Classic EDR links across the four radios from slot to slot, and a channel-quality unit keeps per-link channel statistics, rebuilds the adaptive hop maps and sends every radio its next channel over a serial control bus.
 
@@ -125,6 +125,8 @@ The RTL was frozen at commit ``93de003``, whose last RTL change is ``6517ca4``. 
      - 2,726 um square (7.43 mm2)
 
 The standard cells came out at 1.73 times the first estimate, so the core is 1,962 um and not 1,637 um, and the die 2.73 mm and not 2.45 mm. The south row (1,569 um plus the 40 um corridor) fits. The flow now takes the outline from its settings instead of sizing it from each synthesis, and the floorplan check holds the placed core to it. From freeze on an RTL change needs a reason from a report, a review or a failing test, and one that moves the cell area by more than a few percent reopens the outline.
+
+One change has been made since freeze: commit ``90de2d1`` drops a sync that is reported in the cycle of a swap, after the bench run ``boundary_syncs`` failed on it (Lane demodulation chain, Fixes after top-level integration). Its netlist has 73,768 cells against 74,029, well inside the frozen outline, and the whole sign-off of record 14 ran on it.
 
 Floorplan
 =========

@@ -39,6 +39,31 @@ A phase counter in ``clock_reset`` counts 0 to 9 on ``clk``. Every forwarded clo
 
 The radio words are therefore captured at the fourth ``clk`` edge after the ``rf_clk`` rise that requested them, which the constraints time as a multicycle path from ``rf_clk``. Assertions in ``clock_reset`` back each of these multicycle paths. They check on every cycle that ``i_capture`` is high exactly in phase 3 and ``q_capture`` exactly in phase 8, that each capture comes three cycles after an ``rf_clk`` rise with ``rf_iq`` high (I) or low (Q) at that rise, that ``rf_clk`` rises only entering phase 0 or 5, and that ``rctl_data`` and ``rctl_le`` from ``radio_ctrl`` change only at the edge entering phase 5. The last one is the control bus's launch assumption, so a fault in ``radio_ctrl`` fires it too. All of them are off while ``test_mode`` is high.
 
+Timing exceptions inside one clock
+==================================
+
+Sign-off asks for a proof or an assertion for each multicycle or false path that stays inside one clock (its exceptions check lists nine such lines). Each one, with what backs it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - backed by
+   * - radio words, multicycle 4 (setup) and 3 (hold) from ``rf_clk`` to ``clk``
+     - assertions in ``clock_reset``: captures only in phases 3 and 8, each three cycles after an ``rf_clk`` rise
+   * - ``rf_iq``, multicycle 3 and 2 from ``clk``
+     - ``rf_iq`` is decoded from the phase counter alone and changes only entering phases 2 and 7; the ``rf_clk`` assertion in ``clock_reset`` ties the rises to phases 0 and 5
+   * - ``rctl_data`` and ``rctl_le``, multicycle 5 and 4 from ``clk``
+     - assertions in ``clock_reset`` on ``rctl_fall`` and on every change of the two outputs, which may change only at the edge entering phase 5
+   * - ``spi_cs_n`` to the reset of the falling-edge MISO register, multicycle 2 and 1 on ``spi_sck``
+     - proof below, and the testbench's check that ``spi_miso`` is low during every command byte
+   * - capture mode, false path to every scan input (``SCD``)
+     - proof below
+
+The MISO register is released by ``spi_cs_n`` falling, which the specification allows up to 30 ns after an SCK rise. The falling SCK edge 20 ns after that rise may therefore see the register still in reset, or just released. Either way its output stays 0, because the register's reset value is 0 and its data input is 0 at that edge (the first bit of a transfer is a command bit, and ``spi_miso`` is low for the whole command byte). So only the next falling edge, 40 ns later, can take a value that differs from reset, and recovery and removal are checked against that edge. The testbench checks that ``spi_miso`` stays low through the command bytes of every read.
+
+In capture mode ``scan_en`` is held at 0 by case analysis, and the scan tree only buffers it, so every scan flip-flop's ``SCE`` pin is 0. The kit's scan flip-flop takes ``SCD`` only while ``SCE`` is 1, so nothing launched into ``SCD`` can be captured in that mode.
+
 Resets
 ======
 

@@ -23,3 +23,6 @@ run,record,rtl,stage reached,cells,registers,core_um,utilization_pct,wns_ns,tns_
 22,11_whole_signoff.rst,465fe3e415c1,partial sign-off on the rebuilt layout,,,1961.28,,+0.528,,+0.141,,0,one pin per terminal and crossing entries: routing 6 of 6 and crossings 13 of 13; flow extraction figures
 23,12_fill.rst,465fe3e415c1,DRC on the rebuilt layout,,,1961.28,,,,,,0,own tiled fill on Metal2 to Metal5 and seal-ring keep-out: 0 counted markers (713 Pad.fR noted)
 24,13_gate_simulation.rst,465fe3e415c1,gate simulation on the rebuilt layout,,,1961.28,,,,,,,bench with BIST at bring-up: 10 of 10 runs on both netlists from every start
+25,14_clean_signoff.rst,93de003,whole sign-off from a clean checkout,74029,14458,1961.76,55.8,+0.784,0.000,+0.116,,0,SIGNOFF OPEN: 28 passed; mutants open; frozen outline; LVS on the new fill; rtl check passes
+26,14_clean_signoff.rst,90de2d1,whole sign-off from a clean checkout,73768,14458,1961.76,55.4,+0.669,0.000,+0.087,,0,SIGNOFF OPEN: 28 passed; mutants open (21 of 30 and 12 of 20); lane sync fix; recorded in runs/signoff.csv; own checks of 0ed2bf3 all pass
+27,14_clean_signoff.rst,90de2d1,power over the whole workload,,,1961.76,,,,,,,61.17 mW against 64.67 mW over the peak window (0.946)

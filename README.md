@@ -4,51 +4,55 @@ Baltrum-MLR is a four-radio Bluetooth receiver baseband, the whole chip of an au
 
 <img src="runs/layout.png" width="360" alt="routed layout with pad ring">
 
-**Status: not signed off.** The chip has been taken to a filled GDS with seal ring, and the whole sign-off has run once on it (runs/11): 23 checks pass, among them timing in every mode and corner, LVS, power and IR drop. The misses stand in signoff/pending. RTL freeze is not declared.
+**Status: not signed off.** `make signoff` from a clean checkout of commit 90de2d1 ends in `SIGNOFF OPEN`: 28 checks pass, among them timing in every mode and corner, DRC, LVS, power, IR drop, gate-level simulation and the rtl check, and only the mutant check is open (runs/14). Our own checks all pass on that layout. Only `SIGNOFF PASS` counts as signed off.
+
+**RTL freeze** was declared at commit 93de003. The core outline is frozen at 1,961.76 x 1,961.82 um, which is 53% utilization of the frozen netlist's scan-inserted cells and SRAMs, and the die at 2,726 um square (doc/plan.rst, Frozen outline). Since then an RTL change needs a reason from a report, a review or a failing test. One such change has been made: 90de2d1, from the failing bench run `boundary_syncs` (a sync reported at a swap was taken for the incoming link).
 
 ## Targets against measured results
 
+Figures are from the whole run on commit 90de2d1 (runs/14, recorded in runs/signoff.csv). Our own checks and reports were run on that build with the scripts of commit 0ed2bf3, which changed only the supply EM matching and added the review-path report.
+
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| setup, 8.333 ns at the slow corner, 5% OCV, 250 ps uncertainty | >= 0 | +0.781 ns | runs/11, sign-off |
-| hold, every mode, slow and fast corners | >= 0 | +0.079 ns (shift, fast); func +0.117 ns | runs/11, sign-off |
-| throughput | 10 cycles a sample per lane, none dropped | cycles_per_sample 10, samples_dropped 0 | sign-off bench, workload run |
-| clock insertion from the pad | <= 3.5 ns | 2.166 ns | runs/11, own check on the signed-off layout |
-| clock skew over registers and SRAM clock pins | <= 0.6 ns | 0.176 ns | runs/11, own check |
-| clock trunk from the pad to the first branch buffers | >= 2 x minimum width | pass | runs/11, own check |
-| static IR drop at 1.25 x peak power | <= 2%, so 1.6% at peak | 0.233% (2.52 mV) at 64.3 mW over the peak window | runs/11, sign-off |
-| supply EM at 1.25 x peak current | <= 60% of the LEF DC limit, so 0.48 at peak | 0.19 where judged; 55,000 pad-strap resistors per rail not matched (open) | runs/11, own check |
-| utilization that sets the core | 53% | 54.1% placed, core 1,961 um, die 2,726 um | runs/08, own check |
-| size | about 32,000 cells (estimate); ceiling 64,000 x 1.5 | 85,896 cells with scan and tree, 14,458 registers | runs/08 |
-| DRC on the filled GDS | clean | 0 counted markers with our own Metal2 to Metal5 fill (715 in runs/11); 713 Pad.fR markers at the kit's bond pads noted and not counted by sign-off | runs/12, sign-off drc on the rebuilt layout |
-| LVS | clean | 26 of 26 | runs/11, sign-off |
-| bench on the synthesized and final netlists, BIST included | every run from every start | 20 of 20 | runs/13, sign-off gatesim on the rebuilt layout |
-
-The signed-off layout was synthesized from RTL commit 42f5a03 with the reset bypass of 6517ca4; the figures above come from it and from this repository at commit bcaeb39 onwards. Each run record names the RTL it was built from.
+| setup, 8.333 ns at the slow corner, 5% OCV, 250 ps uncertainty | >= 0 | +0.669 ns | runs/14, sign-off |
+| hold, every mode, slow and fast corners | >= 0 | +0.087 ns (shift and capture, fast); func +0.087 ns (fast) | runs/14, sign-off |
+| throughput | 10 cycles a sample per lane, none dropped | cycles_per_sample 10, samples_dropped 0 | runs/14, sign-off bench, workload run |
+| clock insertion from the pad | <= 3.5 ns | 2.073 ns | runs/14, own check |
+| clock skew over registers and SRAM clock pins | <= 0.6 ns | 0.271 ns | runs/14, own check |
+| clock trunk from the pad to the first branch buffers | >= 2 x minimum width | pass | runs/14, own check |
+| static IR drop at 1.25 x peak power | <= 2%, so 1.6% at peak | 0.232% at 64.67 mW over the peak window | runs/14, sign-off |
+| power over the peak window against the whole workload (R9) | compared | 64.67 mW against 61.17 mW | runs/14, sign-off power with and without the window |
+| supply EM at 1.25 x peak current | <= 60% of the LEF DC limit, so 0.48 at peak | 0.229 of the limit on rings, straps, rails and vias; 0.353 inside standard-cell pins | runs/14, own check |
+| every SRAM read path at the slow corner (R13) | >= 0 | +0.675 ns worst (packet buffer 2); 512x64 clock-to-output 6.766 ns with 5% derate | runs/14, own report |
+| spi_cs_n recovery and removal at the slow corner (R2) | >= 0 | recovery +5.667 ns, removal +3.306 ns | runs/14, own report |
+| utilization that sets the core | 53% | 52.99% of the frozen netlist; 53.92% placed with tree and repair | runs/14, floorplan and own check |
+| size | about 32,000 cells (estimate); ceiling 64,000 x 1.5 | 73,768 synthesized cells, 84,728 placed with scan and tree, 14,458 registers | runs/14, sign-off |
+| DRC on the filled GDS | clean | 0 | runs/14, sign-off |
+| LVS | clean | 26 of 26 | runs/14, sign-off |
+| bench on the synthesized and final netlists, BIST included | every run from every start | 24 of 24 | runs/14, sign-off gatesim |
+| coverage | 90% of lines and branches | 98.8% lines, 97.6% branches | runs/14, sign-off |
+| mutants | 26 of 30, and 14 of 20 in control logic | 21 of 30, 12 of 20 (open) | runs/14 and CI, sign-off |
 
 ## What is closed and what is open
 
 Closed:
-- Interface specification (doc/interface.rst), the plan (doc/plan.rst with the lane, bit-unit, shared-unit and infrastructure sections), integration notes and the design review table (doc/design_review.rst), with a test or run for every finding.
-- The whole RTL, hand-written SystemVerilog, with the frequency-loop (11 cycles), context-swap (22 cycles), correlator and multicycle-phase assertions.
-- The self-checking testbench and reference model, written from the specification: ten runs, all passing at seeds 1 to 6 and in sign-off's bench check.
-- Constraints for func, shift and capture; the Tcl flow from synthesis to GDS with seal ring and fill, and the hand-off views; CI's floorplan, equivalence and early sign-off checks.
-- Our own checks (reset X, supply EM, clock insertion and skew, trunk width, utilization, scan shift), each seen to fail on a bad input.
+- Interface specification (doc/interface.rst), the plan (doc/plan.rst with the lane, bit-unit, shared-unit and infrastructure sections and the frozen outline), integration notes and the design review table (doc/design_review.rst), with a test or run for every finding.
+- The whole RTL, hand-written SystemVerilog, with the frequency-loop (11 cycles), context-swap (22 cycles), correlator, multicycle-phase and swap-sync assertions; frozen.
+- The self-checking testbench and reference model, written from the specification: twelve runs, all passing at seeds 1 to 3 and in sign-off's bench and gate-level checks.
+- Constraints for func, shift and capture; the Tcl flow from synthesis to a filled, sealed GDS and the hand-off views; CI's floorplan, equivalence and early sign-off checks.
+- The whole sign-off from a clean checkout, recorded in runs/signoff.csv: every check but mutants passes.
+- Our own checks (reset X, supply EM, clock insertion and skew, trunk width, utilization, scan shift, review paths), each seen to fail on a bad input, all passing on the final layout.
 
 Open (signoff/pending has each with its figure):
-- Mutants: 21 of 30 and 11 of 20 caught, against 26 and 14. The survivors and the reasons no test from the pins reaches them are in doc/verification.rst.
-- The rtl check: the signed-off layout is older than the last correlator change, so the next layout is synthesized from the present RTL.
-- LVS has not been run on the GDS with the new metal fill, and the whole sign-off has not been repeated on the rebuilt layout.
-- Supply EM: the check cannot match the pad straps' resistors to the layout.
-- The sign-off record (runs/signoff.csv) and RTL freeze with the outline from the frozen design.
-- The design is about 2.7 times the estimated cell count, so the core and die are larger than the plan's first estimate.
+- Mutants: 21 of 30 and 12 of 20 caught, against 26 and 14. Eight of the nine survivors over all modules change no pin by our reading of the RTL, so no bench can reach the bar on this draw. The survivors and their reasons are in doc/verification.rst.
+- The design is about 2.3 times the estimated cell count (73,768 synthesized against 32,000), so the core and die are larger than the plan's first estimate (1,962 um and 2,726 um against 1,637 um and 2.45 mm).
 
 ## Using the repository
 
 Tools: the `signoff` command (the project's sign-off), and the synthesis, place-and-route, simulation and equivalence tools that tools/README.rst lists with their versions, plus OpenROAD, Verilator, Yosys and KLayout with the IHP SG13G2 kit in `$PDK_ROOT`.
 
-- `make test` is the test command that CI runs: sign-off's lock, design, bench and mutant checks, the flow through global placement and scan stitching with its constraint checks, equivalence of that netlist with the RTL, sign-off's early checks, the floorplan and scan checks, the four-state reset and scan shift simulations, and each own check failing on its bad input.
-- `make signoff` builds the layout from a clean checkout to GDS and runs the whole sign-off and our own checks; `make views` writes the hand-off views.
+- `make test` is the test command that CI runs: sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement and scan stitching with its constraint checks, equivalence of that netlist with the RTL, sign-off's early checks, the floorplan and scan checks, the four-state reset and scan shift simulations, and each own check failing on its bad input. It took 25 minutes on a clean clone.
+- `make signoff` builds the layout from a clean checkout to GDS and runs the whole sign-off and our own checks (about 2 hours 10 minutes on 8 threads); `make signoff SIGNOFF_ARGS=--record` also writes runs/signoff.csv. `make views` writes the hand-off views.
 - `make unit-tests` runs the units' own benches.
 
 build/ holds every result and is never committed.
