@@ -17,7 +17,7 @@ Where each script stands
      - seen failing on
    * - four-state reset (``check-reset-x``)
      - no control output unknown after reset
-     - yes, RTL
+     - yes, RTL of record 14
      - ``rctl_le`` without its reset
    * - supply EM (``check-supply-em``)
      - 0.48 of the DC limit at peak
@@ -25,19 +25,19 @@ Where each script stands
      - a constructed rail over its limit, a slanted resistor over its limit, a resistor outside every shape
    * - clock insertion and skew (``check-clock-insertion``)
      - 3.5 ns and 0.6 ns at the slow corner
-     - no
+     - yes, record 14
      - a constructed tree with a late branch
    * - trunk width (``check-clock-trunk``)
      - twice the minimum width
-     - no (tracing only)
+     - yes, record 14
      - a constructed branch net at minimum width
    * - utilization (``check-utilization``)
      - 53% target
-     - yes, placed design
+     - yes, record 14
      - a constructed core crowded by its macro
    * - scan shift (``check-scan-shift``)
      - every chain shifts its pattern out
-     - yes, an earlier stitched netlist
+     - yes, final netlist of record 14
      - the same netlist with two scan inputs swapped
    * - review paths (``report-review-paths``)
      - every SRAM read path meets setup, and ``spi_cs_n`` meets recovery and removal, at the slow corner
@@ -60,11 +60,11 @@ Supply EM
 
 The table gives node pairs and currents but no widths. A resistor on one layer is matched to the widest special wire of that net that holds it along its centre line, and its current is divided by that width (mA per um). Where the solver puts nodes on an intermediate layer of a via stack, the cut array's extent across the segment is taken as the width, which understates the landing metal and so errs on the safe side. The solver also joins nodes of two overlapping shapes, or of a shape and a cell's pin, and such resistors often run on a slant (a stripe meeting a pad strap, a rail meeting a cell). A resistor whose ends lie in two shapes of the net is judged at the narrower of the two, and one with one end in a shape and the other in a cell at that shape's width. A resistor that lies wholly inside a standard cell's supply pin is judged at the layer's least width, which the pin is never narrower than. The nodes of a via array sit on each layer's own grid and can lie a little outside the cuts, so a resistor between two layers is matched to the array that holds either node, or else to the one nearest its middle within half its length. The resistors of one via array are summed and the sum is shared over its cuts (mA per cut). Resistors inside the pins of pads, bond pads and macros are counted and reported, but not judged, since those shapes belong to the cells. Any other resistor that matches no wire or via fails the check.
 
-On the layout of the first clean ``make signoff`` (record 14) every resistor matched. The worst share was 0.339 of the limit, on Metal1 inside a standard cell's pin judged at 0.16 um, and 0.238 on the rings, straps, rails and vias (TopMetal1 next to the east supply pads, judged at a 0.9 um via landing).
+On both layouts of record 14 every resistor matched. On the signed-off one (run B) the worst share was 0.353 of the limit, on Metal1 inside a standard cell's pin judged at 0.16 um, and 0.229 on the rings, straps, rails and vias (TopMetal1 next to the east supply pads, judged at a 0.9 um via landing).
 
-The constructed grid ``em_grid.def`` passes with ``em_peak_pass.csv``, whose worst rail sits at 0.455 of its limit, and fails with ``em_rail_over.csv``, where the same Metal1 rail carries 0.6 mA (1.36 of the 1 mA/um limit).
+The constructed grid ``em_grid.def`` passes with ``em_peak_pass.csv``, whose worst rail sits at 0.455 of its limit, and fails with ``em_rail_over.csv``, where the same Metal1 rail carries 0.6 mA (1.36 of the 1 mA/um limit), with ``em_slant_over.csv``, where a slanted resistor inside the TopMetal1 strap carries 60 mA (0.667 of the limit), and with ``em_unmatched.csv``, whose extra resistor lies outside every shape.
 
-The script has not run on the chip, because no whole sign-off run has written the current tables yet. As a test of the reader only, a table written by the router's grid analysis from the placed design (its own default feed points and power, not sign-off's) was matched in full, every resistor to a wire, a via or a cell pin. That table is no EM result. The script does not judge the pads' or macros' own metal, signal wires, or AC and peak (RMS) limits.
+The script does not judge the pads' or macros' own metal, signal wires, or AC and peak (RMS) limits.
 
 Clock insertion and skew
 ------------------------
@@ -73,14 +73,14 @@ Clock insertion and skew
 
 On the constructed netlist ``clock_balanced.v`` (pad, root buffer, two branches, four flops and an SRAM) it passes, and on ``clock_late_branch.v``, with one flop behind four delay cells, it reports 2.229 ns of skew and fails. Neither case has wire parasitics.
 
-It has not run on the chip, because the flow has not yet written a routed netlist and SPEF. The script applies no OCV derate, and it measures the functional mode only (the ``shift`` clock at 50 ns is not checked).
+On the signed-off layout of record 14 (run B), with the flow's extracted SPEF, insertion was 2.073 ns and skew 0.271 ns over 14,343 sinks, 123 registers of the SPI target being left out as clocked by ``spi_sck``. The script applies no OCV derate, and it measures the functional mode only (the ``shift`` clock at 50 ns is not checked).
 
 Trunk width
 -----------
 
 ``scripts/check_clock_trunk.py`` traces the trunk in the routed DEF from ``u_pad_clk/p2c`` through single buffers, up to and including the first net that fans out. This is the rule that the clock tree step uses to assign the trunk's non-default rule. Every routed piece of those nets must be at least twice its layer's minimum ``WIDTH`` from the technology LEF. A piece takes the width of its net's non-default rule on that layer, and the layer's default width where the rule has none or the wire is tapered. Pieces up to 5 um long are exempt as pin access, but are listed. A trunk net without routing fails.
 
-``trunk_wide.def`` passes, and ``trunk_narrow_branch.def``, whose branch net has lost its rule, fails on 48 um to 200 um of Metal4 and Metal5 at 0.2 um. On the clock-tree stage of the chip (``5_cts.def``, not routed) the trace finds four nets from the pad to the first branch and fails for want of wires, as it should before routing.
+``trunk_wide.def`` passes, and ``trunk_narrow_branch.def``, whose branch net has lost its rule, fails on 48 um to 200 um of Metal4 and Metal5 at 0.2 um. On the clock-tree stage of the chip (``5_cts.def``, not routed) the trace finds four nets from the pad to the first branch and fails for want of wires, as it should before routing. On the routed layout of record 14 it passes.
 
 Patch metal (``RECT``) on a trunk net is skipped, and spacing is not judged.
 
@@ -89,16 +89,16 @@ Utilization
 
 ``scripts/check_utilization.py`` divides the area of the standard cells and macros by the core area. The core is the bounding box of the ``CoreSite`` rows, and fill and decap cells are listed but not counted. The target is 53%, which set the outline from the scan-inserted netlist. After placement the repair buffers add area, so the check accepts 50% to 58% and prints the figure for the run table.
 
-On the placed design of the flow's run with a 2,665 um die (``4_place.def``) it gave 54.53% (1.4222 mm2 of cells, 0.5700 mm2 of macros, 3.6531 mm2 of core). The constructed ``util_macro_crowds_core.def``, a 64x64 SRAM in a 0.06 mm2 core, fails at 83.58%.
+On the placed design of record 14 (run B, ``4_place.def``, the frozen 1,961.76 x 1,961.82 um core) it gave 53.92%. The constructed ``util_macro_crowds_core.def``, a 64x64 SRAM in a 0.06 mm2 core, fails at 83.58%.
 
 Scan shift
 ----------
 
 ``scripts/scan_shift_tb.sv`` runs the stitched netlist with the kit's cell models in the simulator, at zero delay and from X, in shift mode: ``test_mode`` and ``scan_en`` high, ``clk`` at 50 ns, ``rst_n`` high and ``spi_cs_n`` low. Note that ``spi_cs_n`` high clears the SPI frame registers directly, so the tester must hold it low during shift. A random bit goes into each of ``rf0_d[5:0]`` at every falling edge, and the six scan outputs (``rf_iq``, ``rctl_data``, ``rctl_le``, ``host_irq``, ``bist_done``, ``spi_miso``) are read just before it. ``scripts/check_scan_shift.py`` then requires, for every chain, that the output repeats the input exactly after as many cycles as the chain report of the stitching stage gives flops, with no unknown bit after the chain has filled, and at least 64 bits compared. The falling-edge flop at the head of chain 0 and the lockup latches add no cycle.
 
-It ran on ``4_stitch.v`` of an earlier run of the flow, which holds 13,386 scan flops. The current chain report belongs to a later stitch whose netlist had not been written, so the lengths were taken from the stitcher's rule of equal slices (2,231 flops in each chain). All six chains shifted their pattern out after 2,231 cycles. The same netlist with the scan inputs of two flops swapped (``swap_scan_inputs.py``) fails, with chain 0 cut short and chain 1 closed into a loop.
+On the final netlist of record 14 (run B), with its clock tree, all six chains (2,409 and 2,410 flops) shifted their pattern out after as many cycles as they hold flops. An earlier stitched netlist with the scan inputs of two flops swapped (``swap_scan_inputs.py``) fails, with chain 0 cut short and chain 1 closed into a loop.
 
-At zero delay a flop behind a deeper clock branch can take new data in the same edge. The stitched netlist has no clock tree yet, so this has not been seen, but the final netlist may need delays on the flops' outputs. The run checks shift only. Capture, and the scan enable's own tree, are not covered.
+At zero delay a flop behind a deeper clock branch could take new data in the same edge. The final netlist, clock tree included, shifted correctly, so this was not seen. The run checks shift only. Capture, and the scan enable's own tree, are not covered.
 
 Review paths
 ------------
