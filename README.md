@@ -51,7 +51,7 @@ Open (signoff/pending has each with its figure):
 
 Tools: the `signoff` command (the project's sign-off), and the synthesis, place-and-route, simulation and equivalence tools that tools/README.rst lists with their versions, plus OpenROAD, Verilator, Yosys and KLayout with the IHP SG13G2 kit in `$PDK_ROOT`.
 
-- `make test` is the test command that CI runs: sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement and scan stitching with its constraint checks, equivalence of that netlist with the RTL, sign-off's early checks, the floorplan and scan checks, the four-state reset and scan shift simulations, and each own check failing on its bad input. It took 25 minutes on a clean clone.
+- `make test` is the test command that CI runs: sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement and scan stitching with its constraint checks, equivalence of that netlist with the RTL, sign-off's early checks, the floorplan and scan checks, the four-state reset and scan shift simulations, and each own check failing on its bad input. It took 23 minutes on a clean clone of 1f72a0c.
 - `make signoff` builds the layout from a clean checkout to GDS and runs the whole sign-off and our own checks (about 2 hours 10 minutes on 8 threads); `make signoff SIGNOFF_ARGS=--record` also writes runs/signoff.csv. `make views` writes the hand-off views.
 - `make unit-tests` runs the units' own benches.
 
