@@ -150,3 +150,10 @@ max = 10.0
 [[goal]]
 figure = "bench_samples_dropped"
 max = 0
+
+# Outline frozen with the RTL: 53% utilization of the frozen netlist's
+# scan-inserted cells and SRAMs gives a 1,961.76 x 1,961.82 um core, and the
+# pad ring, bond pads and seal ring a 2,726 um square die.
+[[goal]]
+figure = "die_area_um2"
+max = 7431076
