@@ -24,6 +24,11 @@ if {[info exists ::env(SYNTH_PARAMETERS)]} {
 }
 read_slang -top $::env(TOP) {*}$parameters {*}$::env(RTL_FILES)
 
+# Units kept whole, for the size report by unit only; the flow's netlist is flat
+if {[info exists ::env(SYNTH_KEEP_UNITS)]} {
+    set_keep_hierarchy {*}$::env(SYNTH_KEEP_UNITS)
+}
+
 # Registers as written, for the register-by-register checks
 set_register_policy keep
 set_keep_registers
