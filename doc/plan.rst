@@ -4,7 +4,7 @@ Baltrum-MLR design plan
 
 Baltrum-MLR is the whole chip of a cabin audio hub's Bluetooth receiver. Four external 2.4 GHz radios, retuned every slot, each deliver 6-bit I/Q samples at 12 MS/s. The chip demodulates the four streams in parallel, one lane per radio, writes each received packet into that radio's packet buffer, and hands it to a host over an SPI target port. A slot scheduler moves up to 32 LE Audio and Classic EDR links across the four radios from slot to slot, and a channel-quality unit keeps per-link channel statistics, rebuilds the adaptive hop maps and sends every radio its next channel over a serial control bus.
 
-The chip is built in IHP SG13G2 at a 120 MHz core clock, about 32,000 standard cells and seven SRAMs, in a 58-pad ring. What the host and the radios see is specified in the interface specification (doc/interface.rst); this page explains how the chip is built to meet it.
+The chip is built in IHP SG13G2 at a 120 MHz core clock, with about 74,000 standard cells (first estimated at 32,000, see Sizes) and seven SRAMs, in a 58-pad ring. What the host and the radios see is specified in the interface specification (doc/interface.rst); this page explains how the chip is built to meet it.
 
 Data flow
 =========
@@ -83,6 +83,8 @@ Timing budgets
 Sizes
 =====
 
+The first estimate, made before the RTL, is below. The frozen netlist's size and the size of each unit follow under Frozen outline.
+
 .. list-table::
    :header-rows: 1
 
@@ -94,7 +96,7 @@ Sizes
      - 0.150 mm2
    * - hop maps and contexts, 64x64 (784.5 x 64.4 um each)
      - 0.101 mm2
-   * - standard cells, about 32,000 with some 9,000 scan registers (estimate)
+   * - standard cells, first estimate: about 32,000 with some 9,000 scan registers
      - 0.85 mm2
    * - core at 53% utilization, (0.85 + 0.57) / 0.53
      - 2.68 mm2, 1,637 um square
@@ -124,7 +126,14 @@ The RTL was frozen at commit ``93de003``, whose last RTL change is ``6517ca4``. 
    * - die
      - 2,726 um square (7.43 mm2)
 
-The standard cells came out at 1.73 times the first estimate, so the core is 1,962 um and not 1,637 um, and the die 2.73 mm and not 2.45 mm. The south row (1,569 um plus the 40 um corridor) fits. The flow now takes the outline from its settings instead of sizing it from each synthesis, and the floorplan check holds the placed core to it. From freeze on an RTL change needs a reason from a report, a review or a failing test, and one that moves the cell area by more than a few percent reopens the outline.
+The design came out larger than the first estimate: 73,793 cells in the flat synthesized netlist against about 32,000 (2.3 times by count, pads and SRAMs included), and 1,469,250 um2 of standard cells with scan counted against 0.85 mm2 (1.73 times by area, which is the ratio that sizes the core). The core is therefore 1,962 um and not 1,637 um, and the die 2.73 mm and not 2.45 mm. Sign-off's size check counts 70,423 cells without buffers and ties, against the 64,000 cells that the specification plans and its ceiling of 1.5 times that (record 14). The south row (1,569 um plus the 40 um corridor) fits. The flow now takes the outline from its settings instead of sizing it from each synthesis, and the floorplan check holds the placed core to it. From freeze on an RTL change needs a reason from a report, a review or a failing test, and one that moves the cell area by more than a few percent reopens the outline.
+
+Size by unit
+------------
+
+The table below comes from a second synthesis of the same RTL that keeps every unit whole (``make size-report``), since the flow's flat netlist no longer tells which unit a gate belongs to. The four lanes hold 83% of the cells and of the registers, and within a lane the access correlator, the lane's own control and the symbol decision are the largest parts.
+
+.. include:: size_by_unit.rst
 
 One change has been made since freeze: commit ``90de2d1`` drops a sync that is reported in the cycle of a swap, after the bench run ``boundary_syncs`` failed on it (Lane demodulation chain, Fixes after top-level integration). Its netlist has 73,768 cells against 74,029, well inside the frozen outline, and the whole sign-off of record 14 ran on it.
 

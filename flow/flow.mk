@@ -17,7 +17,7 @@ FLOW_SCRIPTS := flow/common.tcl flow/config.tcl
 
 export FLOW_BUILD THREADS
 
-.PHONY: synth floorplan place cts route eco gds views groute ci-flow equivalence early signoff-early check-floorplan \
+.PHONY: synth floorplan place cts route eco gds views groute ci-flow equivalence early signoff-early check-floorplan size-report \
         check-floorplan-negative ci-flow-negative pictures layout-picture flow-clean
 
 synth: $(FLOW_BUILD)/1_synth.v
@@ -57,6 +57,25 @@ $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth.inputs
 	    $(SYNTH) > $(FLOW_BUILD)/1_synth.log 2>&1 || { tail -20 $(FLOW_BUILD)/1_synth.log; exit 1; }
 	cp $(FLOW_BUILD)/1_synth/netlist.v $@
 	grep -E 'FLOW-040' $(FLOW_BUILD)/1_synth.log
+
+# Size by unit: a second synthesis that keeps the units whole, for the plan's
+# size table (doc/size_by_unit.rst) only; the flow's netlist stays flat
+SIZE_UNITS := baltrum_core lane lane_demod bit_unit fec_decoder access_correlator nco_derotator freq_loop \
+    timing_loop phase_extract symbol_decide rx_capture slot_scheduler channel_quality radio_ctrl context_manager \
+    host_regs spi_target mbist bist_collar clock_reset scan_tail
+SIZE_BUILD := $(BUILD)/size_units
+
+$(SIZE_BUILD)/stat.rpt: $(FLOW_BUILD)/1_synth.inputs
+	mkdir -p $(SIZE_BUILD)
+	SYNTH_OUT=$(SIZE_BUILD) TOP=baltrum_chip RTL_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
+	SYNTH_KEEP_UNITS="$(SIZE_UNITS)" $(SYNTH) > $(SIZE_BUILD).log 2>&1 || { tail -20 $(SIZE_BUILD).log; exit 1; }
+
+$(SIZE_BUILD)/size_by_unit.rst: $(SIZE_BUILD)/stat.rpt $(FLOW_BUILD)/1_synth.v scripts/size_by_unit.py
+	$(PYTHON) scripts/size_by_unit.py --stat $< --flat-netlist $(FLOW_BUILD)/1_synth.v --out $@
+
+# The committed table must equal a fresh one
+size-report: $(SIZE_BUILD)/size_by_unit.rst
+	cmp $< doc/size_by_unit.rst || { echo "doc/size_by_unit.rst differs from a fresh size report: copy $< there"; exit 1; }
 
 # Layout stages: name and upstream result
 define stage
