@@ -18,7 +18,7 @@ The scheduler counts down the cycles left in the slot. ``slot_strobe`` is assert
 
 The swap is started by the strobe in the last cycle of the slot before, so its last restore in cycle 14 comes 15 cycles after the strobe.
 
-From ``fetch`` the channel-quality unit needs at most about 1,150 cycles to ``sel_done`` (commits and four selections, see below), and the radio controller at most 706 cycles more until the radios have sampled the last bit of the fourth frame. ``RETUNE_LEAD`` must therefore be at least 1,860 cycles plus the radios' own tuning time, and we propose that the specification sets 2,000 cycles as its least value. The default of 6,000 leaves about 4,140 cycles (34 us) for the radios to settle. The worst case was measured as 1,087 cycles to ``sel_done`` and 1,790 cycles to the last frame (run ``tests/unit/shared/run.sh``, test ``worst``: 32 commits due at one instant and four remaps that end on channel 78).
+From ``fetch`` the channel-quality unit needs at most about 1,150 cycles to ``sel_done`` (commits and four selections, see below), and the radio controller at most 706 cycles more until the radios have sampled the last bit of the fourth frame. ``RETUNE_LEAD`` must therefore be at least 1,860 cycles plus the radios' own tuning time, and the interface specification (Slots and schedule) sets 2,000 cycles as its least value and states what a smaller one does, since the registers do not refuse it. The default of 6,000 leaves about 4,140 cycles (34 us) for the radios to settle. The worst case was measured as 1,087 cycles to ``sel_done`` and 1,790 cycles to the last frame (run ``tests/unit/shared/run.sh``, test ``worst``: 32 commits due at one instant and four remaps that end on channel 78).
 
 The timer takes ``SLOT_LEN`` and ``RETUNE_LEAD`` at each boundary and whenever ``sched_enable`` is low, so a write while the timer runs acts from the next slot. Some values are clamped to keep the hardware safe:
 
