@@ -468,7 +468,7 @@ When ``CTRL.sched_enable`` is set the slot timer runs. Each slot lasts ``SLOT_LE
 
 At the boundary the context manager saves the loop state of every free lane that had a link, then restores the next link of every free lane with a valid entry; a free lane with no valid entry goes idle. A packet that is still being received in a free lane at the boundary is cut and counted in ``ABORTS``. A schedule entry written in the same cycle as its fetch is fetched as it was before the write.
 
-``RETUNE_LEAD`` must be at least 2,000 cycles. From the fetch point the channel-quality unit needs up to about 1,150 cycles for the commits and the four selections, and the four control frames end up to about 1,860 cycles after the fetch point, before the radios' own settling time. The registers do not check the value, and a smaller one has this outcome. Below about 1,860 cycles a radio's control frame can be sent after the boundary, so the radio is still on its old channel at the start of the slot. Below about 1,150 cycles the swap can also come before a radio's selection has ended, and that radio's lane then restores the channel and whitening seed of the slot before, so its packets in the new slot fail their CRC and its statistics are counted against the old channel. The fetched entry and the links take effect at the boundary in either case. These outcomes come from the design of the scheduler, the channel-quality unit and the context manager, and are not checked by a bench run.
+``RETUNE_LEAD`` must be at least 2,000 cycles. From the fetch point the channel-quality unit needs up to about 1,150 cycles for the commits and the four selections, and the four control frames end up to about 1,860 cycles after the fetch point, before the radios' own settling time. The registers do not check the value, and a smaller one has this outcome. Below about 1,860 cycles a radio's control frame can be sent after the boundary, so the radio is still on its old channel at the start of the slot. Below about 1,150 cycles the swap can also come before a radio's selection has ended, and that radio's lane then restores the channel and whitening seed of the slot before, so its packets in the new slot fail their CRC and its statistics are counted against the old channel. The fetched entry and the links take effect at the boundary in either case. The shared units' own bench shows both at 500 cycles (test ``short_lead``); the top-level bench always runs at 2,000 cycles or more.
 
 A lane searches for its link's sync word or access address for the whole slot, and again after a packet has ended. A slot in which a lane with a link found no sync counts one interference on that link and channel.
 

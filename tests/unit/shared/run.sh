@@ -5,7 +5,7 @@ set -eu
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$root/build/unit_shared}
 model=${SRAM_MODEL:-$root/tests/unit/shared/tb_sram_model.sv}
-tests=${TESTS:-"move cancel held underrun collide remap stats commit worst reset"}
+tests=${TESTS:-"move cancel held underrun collide remap stats commit worst short_lead reset"}
 
 # Behavioural memories with the wrappers' read timing
 if [ ! -f "$model" ]; then

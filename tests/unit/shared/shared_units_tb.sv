@@ -814,6 +814,39 @@ module shared_units_tb;
     $display("FIGURE worst_fetch_to_last_frame_cycles %0d", last_frame_cycle - fetch_cycle);
   endtask
 
+  // A lead below the selection time: the swap restores radio 3's lane with
+  // the channel it had before, and the frames go out after the boundary.
+  task automatic test_short_lead();
+    logic [78:0] sparse;
+    int strobe_cycle;
+    sparse = '0;
+    sparse[0] = 1'b1;
+    sparse[78] = 1'b1;
+    setup_timer(4);
+    write32(SCHED, 17, 500);
+    for (int link = 0; link < 32; link++) begin
+      write64(STATS, link * 16 + 10, sparse[63:0]);
+      write64(STATS, link * 16 + 11, {49'd0, sparse[78:64]});
+      write64(HOP, 2 * link + 1, hop_word1(15'd0, 0, 1, 1'b0, 0));
+      write32(CQ_REG, 1, link);
+      write32(CQ_REG, 3, {16'd1, 16'(link)});
+    end
+    write32(SCHED, 1, entry(use_link(0), use_link(1), use_link(2), use_link(3)));
+    sched_enable = 1'b1;
+    wait_fetch();
+    wait_strobe();
+    strobe_cycle = int'(cycle);
+    wait_cycles(30);
+    check(lane_has_link[3] && lane_link[3] == 5'd3, "lane 3 has link 3 after the boundary");
+    check(lane_channel[3] != 7'd78, "lane 3 restored before its selection ended");
+    wait_sel_done();
+    check(int'(cycle) > strobe_cycle, "selection ends after the boundary");
+    check_equal(next_channel, {4{7'd78}}, "selection still remaps every radio to 78");
+    wait_cycles(900);
+    check_equal(frames.size(), 4, "four frames");
+    check(int'(last_frame_cycle) > strobe_cycle, "last frame after the boundary");
+  endtask
+
   // Run
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "move";
@@ -830,6 +863,7 @@ module shared_units_tb;
       "stats": test_stats();
       "commit": test_commit();
       "worst": test_worst();
+      "short_lead": test_short_lead();
       "reset": test_reset();
       default: begin
         $error("unknown test %s", test_name);
