@@ -187,6 +187,8 @@ The unit testbench (``tests/unit/shared``) runs the four units together with beh
      - refused commit, lock, a second rebuild held back, commit at the instant with the new map used from that slot, cancel
    * - worst
      - 32 commits at one instant and four long remaps; prints the cycle counts quoted above
+   * - short_lead
+     - the same load with ``RETUNE_LEAD`` at 500 cycles: radio 3's lane is restored with its old channel, and the selection and the last frame end after the boundary (fails at 2,500 cycles)
    * - reset
      - reset inside a selection, outputs quiet, registers at their reset values, an access in the first cycle after the reset
 
