@@ -43,6 +43,10 @@ Where each script stands
      - every SRAM read path meets setup, and ``spi_cs_n`` meets recovery and removal, at the slow corner
      - yes, record 14
      - a one-memory case clocked at 5 ns, and a chip select 39.9 ns after SCK
+   * - pad antenna (``check-pad-antenna``)
+     - 200 over the gate, or 20,000 with a pad diode, on the nets that sign-off leaves out
+     - yes, record 14
+     - a constructed ``c2p`` net routed 7.2 mm round
 
 Four-state reset
 ----------------
@@ -104,3 +108,116 @@ Review paths
 ------------
 
 ``scripts/report_review_paths.tcl`` loads the final netlist with sign-off's slow-corner parasitics and 5% variation in the timer and prints the paths that design review findings R13 and R2 ask to see. For each SRAM it gives the clock's arrival at ``A_CLK``, the clock-to-output to the worst ``A_DOUT`` bit and the setup slack of the worst path from it. For ``spi_cs_n`` it gives the number of registers that it resets and the worst recovery and removal slack against ``spi_sck``. Sign-off's slack check already covers all these paths. The script only makes them visible one by one, and it fails if one misses or if it finds no such path.
+
+Pad antenna
+-----------
+
+Sign-off's antenna check leaves out the nets on the ``c2p`` inputs of ``sg13g2_IOPadOut16mA`` and on the bond pads, because the kit's I/O LEF gives no ``ANTENNAGATEAREA`` for those pins. The layout is frozen for hand-off, so we bound each of these nets instead of changing it. ``scripts/check_pad_antenna.py`` reads the routed DEF as a stream, keeps only the nets on the ``c2p`` pin of every ``sg13g2_IOPadOut16mA`` and on the ``pad`` pin of every ``bondpad_70x70``, and judges each one against the kit's antenna rules.
+
+The limits come from the kit's layout rules (SG13G2 Layout Rules, section 7.1 Antenna Rules). The cumulative metal area over the connected gate area may reach 200 on a net without a protection diode (Ant.b) and 20,000 on a net with one (Ant.e). The kit's antenna deck treats any diffusion over 0.16 um2 on the net as a diode (Ant.g). The script reads these three values at run time from the rule values of the kit's KLayout decks. The cumulative ratio at TopMetal2 is the largest of Ant.b's steps, so we judge the total over all layers.
+
+Metal
+~~~~~
+
+The metal of a net is everything that the DEF and the LEF pins put on it:
+
+* every wire at its width (the net's non-default rule, or else the layer's LEF width), with half the width added at each end unless the DEF gives the end its own extension;
+* patch rectangles;
+* the metal of every via on both of its layers, from the LEF via or from the DEF via rule with its enclosures;
+* the LEF pin shapes of every cell pin on the net. These are the bond pad (70 x 70 um on Metal2 to TopMetal2, which matches the kit's GDS), the I/O cell's own pin, and the driver's output. A wildcard pin of a special net such as ``( * vdd )`` stands for that pin on every component that has it, which brings in the pad ring of every I/O cell and filler and the rails of the core cells and SRAMs.
+
+Overlaps are not removed, so the sum can only overstate the metal. The I/O cells' own wiring beyond their LEF pins is not counted (see below).
+
+Gates and diffusion
+~~~~~~~~~~~~~~~~~~~
+
+The gate area comes from the kit's I/O netlist (CDL), read at run time. The script flattens the I/O cell, follows the pin through the subcircuit hierarchy and through poly resistors (the kit's deck joins poly to poly), and sums w x l x m over every MOS gate it reaches. In the kit's netlist ``w`` is the total width over all fingers. ``c2p`` reaches the inputs of the two level shifters in ``sg13g2_GateLevelUpInv``, which gives 3.66 um2 (two 2.75 x 0.13 um and two 4.75 x 0.13 um low-voltage devices, two 1.9 x 0.45 um high-voltage ones). The bond pad of an ``sg13g2_IOPadIn`` reaches, through the resistor of the secondary protection, the high-voltage inverter of ``sg13g2_LevelDown`` (3.285 um2). The bond pad of an output pad reaches only drains and diodes.
+
+On the same trace the script collects the diffusion inside the I/O cells: the junction of every ``dantenna`` and ``dpantenna`` diode (its area parameter), the substrate taps, and every drain or source. A drain or source spans its finger and holds at least one contact, so it is taken as the finger width times the 0.16 um contact width, which is a lower bound. The driver's output diffusion (``ANTENNADIFFAREA`` in the cell LEF) is printed but not counted as protection. The driver joins the pad only once the highest layer of the route is made, so we judge ``c2p`` nets as if it were not there. The pad's diodes, on the other hand, sit on the pad net inside the cell, which runs on Metal1 and Metal2 below the bond pad's upper layers.
+
+A net passes when its ratio is 200 or less, or 20,000 or less with a diffusion over 0.16 um2 inside an I/O cell. A bond pad net with no gate in reach passes only if such a diffusion is on it. A ``c2p`` net with no gate fails. The script also fails on a pad pin that is on no net or on more than one, a ``c2p`` net without routing, a wiring word it cannot parse, a via defined nowhere, an I/O cell missing from the netlist, a device kind it does not know, and a missing rule value.
+
+Results
+~~~~~~~
+
+On the signed-off layout of record 14 (run B, commit ``90de2d1``), all 52 nets passed in 6 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - count
+     - worst ratio
+     - limit
+     - protection
+   * - ``c2p`` of ``sg13g2_IOPadOut16mA``
+     - 8
+     - 80.6 (``u_pad_host_irq``)
+     - 200
+     - none counted
+   * - bond pads of ``sg13g2_IOPadIn``
+     - 32
+     - 9,333 (30,660 um2 over 3.285 um2, the same on every one)
+     - 20,000
+     - the pad's diodes (35 um2 each)
+   * - bond pads of ``sg13g2_IOPadOut16mA``
+     - 8
+     - no gate
+     - none
+     - the pad's diodes
+   * - bond pads on ``IOVDD`` and ``VDD``
+     - 4 and 5
+     - 383.6 and 380.3 (gates of the supply pads' clamp)
+     - 20,000
+     - the clamp's drains and sources
+   * - bond pads on ``IOVSS`` and ``VSS``
+     - 4 and 5
+     - no gate
+     - none
+     - taps and diodes of the I/O cells
+
+The ``c2p`` nets, each over 3.66 um2 of gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pad
+     - metal (um2)
+     - ratio
+   * - ``u_pad_host_irq``
+     - 295.2
+     - 80.6
+   * - ``u_pad_bist_done``
+     - 286.0
+     - 78.2
+   * - ``u_pad_spi_miso``
+     - 234.6
+     - 64.1
+   * - ``u_pad_rf_clk``
+     - 180.1
+     - 49.2
+   * - ``u_pad_rctl_clk``
+     - 127.8
+     - 34.9
+   * - ``u_pad_rctl_le``
+     - 81.8
+     - 22.4
+   * - ``u_pad_rf_iq``
+     - 81.1
+     - 22.2
+   * - ``u_pad_rctl_data``
+     - 65.0
+     - 17.8
+
+About 49 um2 of each is the pad's own ``c2p`` pin. The rest is the route from the driver.
+
+The constructed case ``pad_antenna_short.def`` holds an output pad, an input pad and a supply pad under their bond pads, with the ``c2p`` net routed 83 um straight up to its driver. It passes at a ratio of 18.3. ``pad_antenna_long_c2p.def`` is the same case with the ``c2p`` net taken the long way round, about 7.2 mm on Metal3 and Metal4. It fails with 1,491 um2 over 3.66 um2 (407.4).
+
+Not covered
+~~~~~~~~~~~
+
+The I/O cells' own wiring beyond their LEF pins is not counted. We probed it once with KLayout's net extraction on the kit's I/O cell layout. Inside ``sg13g2_IOPadOut16mA`` the ``c2p`` net holds 60 um2 of metal, of which the LEF pin gives 49 um2. Inside ``sg13g2_IOPadIn`` the pad net holds 2,416 um2, of which the LEF pin gives 1,260 um2. With that metal the worst ratios would be about 83.6 and 9,685. This probe is not part of the check.
+
+On the supply nets only the gates inside the I/O cells are counted. The gates that the rails reach in the core (decaps and tie cells) would only lower the ratio, but the metal inside the SRAMs and standard cells beyond their LEF pins is missing too.
+
+The via rules (Ant.d and Ant.f) and the poly and contact rules (Ant.a and Ant.c) are not judged. The ratio takes the whole net at once, as the kit's deck does, and not layer by layer as the wafer is built.

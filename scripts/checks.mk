@@ -139,3 +139,19 @@ check-scan-shift-negative:
 	$(call SCAN_RUN,$(CHECKS_BUILD)/scan_shift_bad/netlist.v) > $(CHECKS_BUILD)/scan_shift_bad/run.log 2>&1 || true
 	$(call expect_fail,scan_shift_bad,$(PYTHON) scripts/check_scan_shift.py --log $(CHECKS_BUILD)/scan_shift_bad/run.log \
 	    --chains $(SCAN_CHAINS),scan-shift: FAIL)
+
+# Antenna ratio of the output pads' c2p nets and the bond pads' nets
+KIT_IO_CDL := $(KIT_REF)/sg13g2_io/cdl/sg13g2_io.cdl
+KIT_DRC_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+PAD_ANTENNA = $(PYTHON) scripts/check_pad_antenna.py --cdl $(KIT_IO_CDL) --rules $(KIT_DRC_RULES) --lef $(TECH_LEF) $(CELL_LEFS)
+
+.PHONY: check-pad-antenna check-pad-antenna-cases
+checks: check-pad-antenna
+checks-negative: check-pad-antenna-cases
+
+check-pad-antenna:
+	$(PAD_ANTENNA) --def $(ROUTED_DEF)
+
+check-pad-antenna-cases:
+	$(PAD_ANTENNA) --def $(CHECKS_CASES)/pad_antenna_short.def
+	$(call expect_fail,pad_antenna_long_c2p,$(PAD_ANTENNA) --def $(CHECKS_CASES)/pad_antenna_long_c2p.def,data FAIL)
