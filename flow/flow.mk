@@ -27,7 +27,7 @@ cts: $(FLOW_BUILD)/5_hold.odb
 route: $(FLOW_BUILD)/6_route.odb
 eco: $(FLOW_BUILD)/7_eco.odb
 gds: $(FLOW_BUILD)/baltrum.gds
-views: $(FLOW_BUILD)/views/baltrum.lef
+views: $(FLOW_BUILD)/views/MANIFEST.txt
 
 # Global routing alone, for congestion
 groute: $(FLOW_BUILD)/5_hold.odb
@@ -131,22 +131,56 @@ $(FLOW_BUILD)/baltrum.gds: $(FLOW_BUILD)/7_eco.odb $(GDS_SCRIPTS)
 	mv $@.new $@
 	grep "^8_gds" $(FLOW_BUILD)/8_gds.log
 
-# Hand-off views: Liberty and SPEF for each corner, each in its own session,
-# SDC for each mode, LEF abstract and netlist
+# Hand-off views
+# The GDS and the parasitics are those that sign-off judged: its report must
+# hold the hashes of this layout's DEF and GDS, or the views would mix two
+# layouts. Each corner's timing model is written in a session of its own.
+VIEW_SIGNOFF ?= $(BUILD)/signoff/baltrum
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift capture
+view_condition.slow := slow_1p08V_125C
+view_condition.typ := typ_1p20V_25C
+view_condition.fast := fast_1p32V_m40C
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_SIGNOFF)/parasitics/$(view_condition.$(corner)).spef)
 
-$(FLOW_BUILD)/views/baltrum.lef: $(FLOW_BUILD)/7_eco.odb flow/9_views.tcl
+view_about.baltrum.gds := layout with seal ring and fill, as signed off
+view_about.baltrum.lef := abstract of the die: outline, bond pads as pins, every layer blocked
+view_about.baltrum.v := final netlist with pads, without bond pads, pad fillers, corners and fill cells
+view_about.baltrum_slow.lib := timing model, functional mode, slow corner (1.08 V, I/O 3.0 V, 125 C)
+view_about.baltrum_typ.lib := timing model, functional mode, typical corner (1.20 V, I/O 3.3 V, 25 C)
+view_about.baltrum_fast.lib := timing model, functional mode, fast corner (1.32 V, I/O 3.6 V, -40 C)
+view_about.baltrum_slow.spef := parasitics of sign-off, slow corner
+view_about.baltrum_typ.spef := parasitics of sign-off, typical corner
+view_about.baltrum_fast.spef := parasitics of sign-off, fast corner
+view_about.baltrum_func.sdc := constraints, functional mode, clocks propagated
+view_about.baltrum_shift.sdc := constraints, scan shift, clocks propagated
+view_about.baltrum_capture.sdc := constraints, scan capture, clocks propagated
+VIEW_FILES := baltrum.gds baltrum.lef baltrum.v $(foreach corner,$(VIEW_CORNERS),baltrum_$(corner).lib baltrum_$(corner).spef) \
+    $(foreach mode,$(VIEW_MODES),baltrum_$(mode).sdc)
+
+$(VIEW_SIGNOFF)/parasitics/%.spef:
+	@echo "no $@: the views take sign-off's parasitics, so sign-off must have run on this layout"; exit 1
+
+$(FLOW_BUILD)/views/MANIFEST.txt: $(FLOW_BUILD)/7_eco.odb $(FLOW_BUILD)/baltrum.gds flow/9_views.tcl $(VIEW_SPEFS)
+	@for layout in $(FLOW_BUILD)/7_eco.def $(FLOW_BUILD)/baltrum.gds; do \
+	    grep -q "$$(sha256sum < $$layout | cut -c1-64)" $(VIEW_SIGNOFF)/report.json \
+	        || { echo "views: sign-off in $(VIEW_SIGNOFF) did not judge $$layout"; exit 1; }; \
+	done
+	rm -rf $(FLOW_BUILD)/views
 	mkdir -p $(FLOW_BUILD)/views
-	for corner in $(VIEW_CORNERS); do \
-	    VIEW_CORNER=$$corner $(PNR) flow/9_views.tcl > $(FLOW_BUILD)/9_views_$$corner.log 2>&1 \
-	        || { tail -20 $(FLOW_BUILD)/9_views_$$corner.log; exit 1; }; \
-	done
-	for mode in $(VIEW_MODES); do \
-	    VIEW_MODE=$$mode $(PNR) flow/9_views.tcl > $(FLOW_BUILD)/9_views_$$mode.log 2>&1 \
-	        || { tail -20 $(FLOW_BUILD)/9_views_$$mode.log; exit 1; }; \
-	done
-	ls $(FLOW_BUILD)/views
+	cp $(FLOW_BUILD)/baltrum.gds $(FLOW_BUILD)/views/baltrum.gds
+	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) \
+	    VIEW_SPEF=$(VIEW_SIGNOFF)/parasitics/$(view_condition.$(corner)).spef \
+	    $(PNR) flow/9_views.tcl > $(FLOW_BUILD)/9_views_$(corner).log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/9_views_$(corner).log; exit 1; };)
+	$(foreach mode,$(VIEW_MODES),VIEW_MODE=$(mode) $(PNR) flow/9_views.tcl > $(FLOW_BUILD)/9_views_$(mode).log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/9_views_$(mode).log; exit 1; };)
+	{ echo "Hand-off views of baltrum_chip: file, bytes, sha256, content"; \
+	  $(foreach file,$(VIEW_FILES),printf '%s %s %s %s\n' $(file) \
+	      $$(stat -c %s $(FLOW_BUILD)/views/$(file)) $$(sha256sum < $(FLOW_BUILD)/views/$(file) | cut -c1-64) \
+	      "$(view_about.$(file))";) } > $@.new
+	mv $@.new $@
+	cat $@
 
 # Setup misses after placement, for the RTL owners: slack, logic depth, ends
 $(BUILD)/flow/FAILING_PATHS.txt: $(FLOW_BUILD)/4_place.odb
