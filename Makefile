@@ -17,13 +17,15 @@ SIGNOFF_ARGS ?=
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
-.PHONY: help test signoff-function signoff unit-tests ci-own-checks
+.PHONY: help test signoff-function signoff handoff unit-tests ci-own-checks
 
 help:
 	@echo "make test          CI: sign-off's function checks, the flow through global placement,"
 	@echo "                   equivalence, early sign-off, floorplan checks and our checks' negative cases"
-	@echo "make signoff       the layout from a clean checkout to GDS, then the whole sign-off and our own checks"
+	@echo "make signoff       the layout from a clean checkout to GDS, then the whole sign-off, our own checks"
+	@echo "                   and the hand-off items (views, reports, pinout, picture)"
 	@echo "make unit-tests    the units' own benches"
 
 signoff-function:
@@ -32,16 +34,22 @@ signoff-function:
 unit-tests:
 	for bench in tests/unit/*/run.sh; do sh $$bench; done
 
-# Scan chains of the CI netlist shifted through, and each own check failing on its bad input
+# Scan chains of the CI netlist shifted through, the pinout of the placed pads, and each own check
+# failing on its bad input
 ci-own-checks: ci-flow
-	$(MAKE) --no-print-directory check-reset-x check-scan-shift checks-negative \
-	    SCAN_NETLIST=$(FLOW_BUILD)/$(CI_STAGE).v SCAN_CHAINS=$(FLOW_BUILD)/4_stitch.chains
+	$(MAKE) --no-print-directory check-reset-x check-scan-shift checks-negative pinout-check \
+	    SCAN_NETLIST=$(FLOW_BUILD)/$(CI_STAGE).v SCAN_CHAINS=$(FLOW_BUILD)/4_stitch.chains \
+	    ROUTED_DEF=$(FLOW_BUILD)/$(CI_STAGE).def
 
 test: signoff-function ci-flow equivalence early check-floorplan ci-own-checks
 	@echo "make test: every step passed"
 
-# Our own checks run whatever the verdict, and the target fails if either does.
+# Our own checks and the hand-off items run whatever the verdict, and the
+# target fails if any of them does.
 signoff: gds
 	verdict=0; signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || verdict=$$?; \
-	$(MAKE) --no-print-directory -k checks || verdict=1; \
+	$(MAKE) --no-print-directory -k checks handoff || verdict=1; \
 	exit $$verdict
+
+# Hand-off items from the signed-off layout and sign-off's own output
+handoff: views supply-reports pinout-check layout-picture

@@ -43,6 +43,14 @@ Where each script stands
      - every SRAM read path meets setup, and ``spi_cs_n`` meets recovery and removal, at the slow corner
      - yes, record 14
      - a one-memory case clocked at 5 ns, and a chip select 39.9 ns after SCK
+   * - supply reports (``supply-reports``)
+     - 2% IR drop per rail and 0.6 of the DC limit, both at 1.25 times peak
+     - yes, record 14 (run B)
+     - a drop of 1.7% at peak, a ring segment at 0.5 of its limit at peak, a workload log without its peak window
+   * - pinout (``pinout``, ``pinout-check``)
+     - the board's pad rules
+     - yes, record 14 (run B)
+     - the pad ring with ``clk`` and ``spi_sck`` swapped
    * - pad antenna (``check-pad-antenna``)
      - 200 over the gate, or 20,000 with a pad diode, on the nets that sign-off leaves out
      - yes, record 14
@@ -221,3 +229,37 @@ The I/O cells' own wiring beyond their LEF pins is not counted. We probed it onc
 On the supply nets only the gates inside the I/O cells are counted. The gates that the rails reach in the core (decaps and tie cells) would only lower the ratio, but the metal inside the SRAMs and standard cells beyond their LEF pins is missing too.
 
 The via rules (Ant.d and Ant.f) and the poly and contact rules (Ant.a and Ant.c) are not judged. The ratio takes the whole net at once, as the kit's deck does, and not layer by layer as the wafer is built.
+
+Hand-off reports
+----------------
+
+``make supply-reports`` writes the IR and EM reports at 1.25 times peak power to ``build/reports/`` (``supply_ir_1p25.rst`` and ``supply_em_1p25.rst``), from the sign-off output and the routed DEF that ``SIGNOFF_OUT`` and ``ROUTED_DEF`` name. ``scripts/report_supply.py`` runs no analysis of its own. It takes the static analysis of sign-off's ir check, which is loaded with the power over the peak window, and multiplies every drop and every current by 1.25. This is exact because the static grid is linear. The peak window is read from the ``FIGURE peak_start_ns`` and ``peak_end_ns`` lines of the bench's workload run, and the script fails unless the power check counted the same window. The supply level and the source points come from the sign-off run's own IR script and log. The worst drop in the voltage table must agree with the solver's log and with the sign-off report, and the routed DEF must carry the SHA-256 that the sign-off run recorded for it. A missing file, an unparsed row or a missing section fails the target, and so does a drop over 2% or a share over 0.6.
+
+The EM report judges each resistor as the supply EM check does (above), but at 1.25 times the current and against 0.6 of the limit, and it gives the worst share for each class. A class is one side of the core ring, the straps of one layer and width, the Metal1 rails, the Metal5 patches, the via landings of one layer, each via definition of the DEF, and the standard cells' supply pins.
+
+On the signed-off layout of record 14 (run B):
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst drop at peak
+     - at 1.25 x peak
+     - worst EM share at 1.25 x peak, rings, straps, rails and vias
+     - in standard cells' pins
+   * - VDD
+     - 2.505 mV (0.232%)
+     - 3.131 mV (0.290%)
+     - 0.286 (TopMetal1 via landing at the east supply pads)
+     - 0.441
+   * - VSS
+     - 2.378 mV (0.220%)
+     - 2.973 mV (0.275%)
+     - 0.237 (Metal1 rail)
+     - 0.288
+
+The worst ring segment is VDD's north side at 0.035 of its limit. The constructed inputs are in ``tests/cases/own_checks/``. ``supply_report_pass`` (a sign-off report, voltage table, log and source list of one rail) and ``supply_report_grid.def`` (a ring, a strap, a rail and three via definitions) with ``supply_report_em_pass.csv`` pass. ``supply_report_ir_over``, with a drop of 1.7% at peak (2.125% at 1.25 times), fails, and so does ``supply_report_em_over.csv``, whose north ring segment sits at 0.5 of its limit at peak and so at 0.625 at 1.25 times. A workload log without its window lines (``supply_report_no_window.log``) also fails. ``make supply-reports-cases`` runs them.
+
+Neither report covers dynamic drop, the I/O supplies, the pads' and macros' own metal or AC limits.
+
+``scripts/write_pinout.py`` reads the pads, bond pads and corners from the routed DEF and writes the pinout page. Every pad must have exactly one bond pad outside it, every port exactly one pad, and each pad's direction must match its cell. The script then checks the board's rules: ``clk`` in slot 1, next to the southwest corner, the radio ports on the north and east edges, the SPI and test pins on the south and west, and a ``sg13g2_IOPadVdd`` and a ``sg13g2_IOPadVss`` on every edge. ``make pinout`` writes ``build/reports/pinout.rst``, and ``make pinout-check`` fails when the committed page differs from it. The uses per mode are a table in the script, so a change to the pins or modes in the interface specification must be made there too. The pad ring of the routed chip (``pinout_ring.def``) passes, and the same ring with ``clk`` and ``spi_sck`` swapped (``pinout_clock_moved.def``) fails on the clock rule (``make pinout-cases``). The pads are fixed at the floorplan, so ``make pinout-check ROUTED_DEF=build/baltrum/2_floorplan.def`` gives the same page and could run in CI.

@@ -5,14 +5,60 @@ import argparse
 import bisect
 import csv
 import math
+import re
 import sys
 from collections import defaultdict
 
 import lefdef
 
+VIA_LANDING = "via landing"
+CELL_PIN = "standard-cell pin"
+SHAPE_CLASS = {"STRIPE": "strap", "FOLLOWPIN": "rail", "DRCFILL": "patch"}
+
 HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
           "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 TOLERANCE = 0.005
+
+
+def net_wiring(layout, entry):
+    """Wires and vias of a special net, each wire with its class: ring side, strap, rail or patch."""
+    die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", layout.text)
+    wires, vias = [], []
+    for part in re.split(r"\+\s*(?:ROUTED|FIXED|COVER|SHIELD\s+\S+|NOSHIELD)\s|\bNEW\s", entry)[1:]:
+        shape = re.search(r"\+\s*SHAPE\s+(\S+)", part)
+        shape = shape.group(1) if shape else ""
+        part_wires, part_vias = layout.wiring("+ ROUTED " + part)
+        for wire in part_wires:
+            if shape == "RING":
+                if not die:
+                    raise lefdef.ReadError(f"{layout.path}: no DIEAREA to tell the sides of the ring")
+                (x0, y0), (x1, y1) = wire["start"], wire["end"]
+                if y0 == y1:
+                    side = "north" if y0 > (layout.um(die.group(2)) + layout.um(die.group(4))) / 2 else "south"
+                else:
+                    side = "east" if x0 > (layout.um(die.group(1)) + layout.um(die.group(3))) / 2 else "west"
+                wire["kind"] = f"ring, {side}"
+            else:
+                wire["kind"] = SHAPE_CLASS.get(shape, shape.lower() or "wire")
+        wires += part_wires
+        vias += part_vias
+    return wires, vias
+
+
+class Tally:
+    """Worst share per class of supply metal and via, for a report. A class is keyed by group (metal, via or
+    pin), element (ring side, strap, rail, patch, via landing, via name or standard-cell pin), layer and size
+    (width in um, or cuts)."""
+
+    def __init__(self):
+        self.classes = {}
+        self.summary = {}
+
+    def add(self, key, share, text):
+        entry = self.classes.setdefault(key, {"share": share, "text": text, "count": 0})
+        entry["count"] += 1
+        if share > entry["share"]:
+            entry["share"], entry["text"] = share, text
 
 
 def index_wires(wires):
@@ -20,10 +66,11 @@ def index_wires(wires):
     index = defaultdict(list)
     for wire in wires:
         (x0, y0), (x1, y1) = wire["start"], wire["end"]
+        kind = wire.get("kind", "")
         if y0 == y1:
-            index[wire["layer"], "h"].append((y0, min(x0, x1), max(x0, x1), wire["width"]))
+            index[wire["layer"], "h"].append((y0, min(x0, x1), max(x0, x1), wire["width"], kind))
         elif x0 == x1:
-            index[wire["layer"], "v"].append((x0, min(y0, y1), max(y0, y1), wire["width"]))
+            index[wire["layer"], "v"].append((x0, min(y0, y1), max(y0, y1), wire["width"], kind))
         else:
             raise lefdef.ReadError(f"diagonal supply wire on {wire['layer']} at {wire['start']}")
     table = {}
@@ -33,8 +80,8 @@ def index_wires(wires):
     return table
 
 
-def segment_width(table, layer, start, end):
-    """Width of the widest wire that holds the whole segment, or None."""
+def segment_wire(table, layer, start, end):
+    """Width and class of the widest wire that holds the whole segment, or None."""
     (x0, y0), (x1, y1) = start, end
     if abs(y0 - y1) < TOLERANCE:
         key, fixed, low, high = (layer, "h"), y0, min(x0, x1), max(x0, x1)
@@ -48,10 +95,11 @@ def segment_width(table, layer, start, end):
     best = None
     first = bisect.bisect_left(keys, fixed - widest / 2 - TOLERANCE)
     last = bisect.bisect_right(keys, fixed + widest / 2 + TOLERANCE)
-    for centre, begin, finish, width in entries[first:last]:
+    for centre, begin, finish, width, kind in entries[first:last]:
         inside = abs(centre - fixed) <= width / 2 + TOLERANCE
         if inside and begin - width / 2 - TOLERANCE <= low and high <= finish + width / 2 + TOLERANCE:
-            best = width if best is None else max(best, width)
+            if best is None or width > best[0]:
+                best = (width, kind)
     return best
 
 
@@ -105,18 +153,19 @@ class Shapes:
     def __init__(self):
         self.buckets = defaultdict(list)
 
-    def add(self, layer, box, width):
+    def add(self, layer, box, width, kind=""):
         for column in range(math.floor(box[0] / 20), math.floor(box[2] / 20) + 1):
             for row in range(math.floor(box[1] / 20), math.floor(box[3] / 20) + 1):
-                self.buckets[layer, column, row].append((box, width))
+                self.buckets[layer, column, row].append((box, width, kind))
 
-    def widest(self, layer, point):
-        """Width of the widest shape of the layer that holds the point, or None."""
+    def widest_shape(self, layer, point):
+        """Width and class of the widest shape of the layer that holds the point, or None."""
         x, y = point
         best = None
-        for box, width in self.buckets.get((layer, math.floor(x / 20), math.floor(y / 20)), []):
+        for box, width, kind in self.buckets.get((layer, math.floor(x / 20), math.floor(y / 20)), []):
             if box[0] - TOLERANCE <= x <= box[2] + TOLERANCE and box[1] - TOLERANCE <= y <= box[3] + TOLERANCE:
-                best = width if best is None else max(best, width)
+                if best is None or width > best[0]:
+                    best = (width, kind)
         return best
 
 
@@ -126,7 +175,7 @@ def net_shapes(wires, placed, definitions):
         (x0, y0), (x1, y1) = wire["start"], wire["end"]
         half = wire["width"] / 2
         shapes.add(wire["layer"], [min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half],
-                   wire["width"])
+                   wire["width"], wire.get("kind", ""))
     # A via's landing counts only as wide as its cuts reach.
     for via in placed:
         kind = definitions[via["name"]]
@@ -134,7 +183,7 @@ def net_shapes(wires, placed, definitions):
         box = [x + kind["box"][0], y + kind["box"][1], x + kind["box"][2], y + kind["box"][3]]
         width = min(box[2] - box[0], box[3] - box[1])
         for layer in (kind["bottom"], kind["top"]):
-            shapes.add(layer, box, width)
+            shapes.add(layer, box, width, VIA_LANDING)
     return shapes
 
 
@@ -188,11 +237,11 @@ def in_cell(cells, start, end):
     return names[0] if names[0] == names[1] else f"{names[0]} and {names[1]}"
 
 
-def check_net(net, csv_path, layout, lef, share_limit):
+def check_net(net, csv_path, layout, lef, share_limit, scale=1.0, tally=None):
     entry = layout.net_entry("SPECIALNETS", net)
     if entry is None:
         raise lefdef.ReadError(f"{layout.path}: no special net {net}")
-    wires, placed = layout.wiring(entry)
+    wires, placed = net_wiring(layout, entry)
     if not wires:
         raise lefdef.ReadError(f"{layout.path}: special net {net} has no wires")
     table = index_wires(wires)
@@ -211,9 +260,11 @@ def check_net(net, csv_path, layout, lef, share_limit):
     in_standard = 0
     rows = 0
 
-    def judge(layer, share, text):
+    def judge(layer, share, text, key):
         if layer not in worst or share > worst[layer][0]:
             worst[layer] = (share, text)
+        if tally is not None:
+            tally.add(key, share, text)
 
     with open(csv_path, newline="") as stream:
         reader = csv.reader(stream)
@@ -226,7 +277,7 @@ def check_net(net, csv_path, layout, lef, share_limit):
             try:
                 first = (float(row[1]), float(row[2]))
                 second = (float(row[4]), float(row[5]))
-                amperes = abs(float(row[6]))
+                amperes = abs(float(row[6])) * scale
             except ValueError:
                 raise lefdef.ReadError(f"{csv_path}:{line}: unparsed number in {row}")
             if not math.isfinite(amperes):
@@ -236,20 +287,24 @@ def check_net(net, csv_path, layout, lef, share_limit):
             if low not in routing or high not in routing:
                 raise lefdef.ReadError(f"{csv_path}:{line}: layer {low} or {high} is no routing layer")
             if low == high:
-                width = segment_width(table, low, first, second) or via_landing(buckets, low, first, second)
+                found = segment_wire(table, low, first, second)
+                if found and found[0]:
+                    width, kind = found
+                else:
+                    width, kind = via_landing(buckets, low, first, second), VIA_LANDING
                 where = ""
                 if not width:
                     # The analysis also joins nodes of two overlapping shapes, or a
                     # shape and a cell's pin, often on a slant. Such a resistor is
                     # judged at the narrower shape that it touches.
-                    ends = [shapes.widest(low, first), shapes.widest(low, second)]
-                    touched = [value for value in ends if value]
+                    ends = [shapes.widest_shape(low, first), shapes.widest_shape(low, second)]
+                    touched = [value for value in ends if value and value[0]]
                     if len(touched) == 2:
-                        width, where = min(touched), " across shapes"
+                        (width, kind), where = min(touched, key=lambda value: value[0]), " across shapes"
                         across += 1
                     elif touched and (cells.at(first if ends[0] is None else second) or
                                       standard.at(first if ends[0] is None else second)):
-                        width, where = touched[0], " into a cell"
+                        (width, kind), where = touched[0], " into a cell"
                         across += 1
                 if not width:
                     cell = in_cell(cells, first, second)
@@ -265,12 +320,14 @@ def check_net(net, csv_path, layout, lef, share_limit):
                     if not width:
                         raise lefdef.ReadError(f"layer {low} has no WIDTH")
                     where = f" in the pin of {cell}"
+                    kind = CELL_PIN
                     in_standard += 1
                 limit = lef["layers"][low]["dc_limit"]
                 if limit is None:
                     raise lefdef.ReadError(f"layer {low} has no DCCURRENTDENSITY")
                 density = 1e3 * amperes / width
-                judge(low, density / limit, f"{density:.3f} mA/um in {width:g} um at {first} to {second}{where}")
+                key = ("pin" if kind == CELL_PIN else "metal", kind, low, None if kind in (VIA_LANDING, CELL_PIN) else width)
+                judge(low, density / limit, f"{density:.3f} mA/um in {width:g} um at {first} to {second}{where}", key)
                 continue
             if routing.index(low) > routing.index(high):
                 low, high, first, second = high, low, second, first
@@ -296,7 +353,8 @@ def check_net(net, csv_path, layout, lef, share_limit):
         if limit is None:
             raise lefdef.ReadError(f"cut layer {kind['cut']} has no DCCURRENTDENSITY")
         per_cut = 1e3 * amperes / kind["cuts"]
-        judge(kind["cut"], per_cut / limit, f"{per_cut:.4f} mA per cut over {kind['cuts']} cuts near {at}")
+        judge(kind["cut"], per_cut / limit, f"{per_cut:.4f} mA per cut over {kind['cuts']} cuts near {at}",
+              ("via", placed[number]["name"], kind["cut"], kind["cuts"]))
 
     print(f"supply-em: {net}: {rows} resistors from {csv_path}, {len(via_current)} via arrays; "
           f"{across} joined two shapes or a shape and a cell, {in_standard} lie in standard cells' pins")
@@ -317,6 +375,10 @@ def check_net(net, csv_path, layout, lef, share_limit):
         print(f"supply-em: {net}: {len(unmatched)} resistors match no wire or via of the DEF, "
               f"{len(carrying)} of them carrying current; largest {unmatched[0][0]:.3e} A on {unmatched[0][1]}")
         failed |= bool(carrying)
+    if tally is not None:
+        tally.summary = {"rows": rows, "via_arrays": len(via_current), "across": across, "in_standard": in_standard,
+                         "in_cells": sorted(in_cells, reverse=True), "unmatched": sorted(unmatched, reverse=True),
+                         "failed": failed}
     return failed
 
 
