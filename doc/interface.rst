@@ -653,6 +653,15 @@ Where requests meet
    * - every memory
      - BIST and host access
      - host accesses are refused until the cycle after BIST ends
+   * - packet buffer
+     - lane write and BIST
+     - a write that reaches the buffer before the cycle in which BIST ends is dropped, so the word reads 0 afterwards. From that cycle on writes are stored (`BIST beside lane traffic`_)
+   * - channel statistics, staging words
+     - statistics update or rebuild and BIST
+     - that link's counts, staging words, ``REBUILD_READY`` and ``REBUILD_FAILED`` bits are undefined
+   * - link contexts, hop maps
+     - swap or channel selection and BIST
+     - the links, channels and seeds given to the lanes and radios are undefined until the host rewrites both memories
    * - ``IRQ_STATUS``
      - an event and a W1C of the same bit in one cycle
      - the event wins and the bit stays set
@@ -660,7 +669,45 @@ Where requests meet
 Memory BIST
 ===========
 
-BIST runs March C- on all seven memories at once, about 5,200 cycles, and leaves every memory cleared. It starts on a rising edge of ``bist_start`` while ``test_mode`` is high, or on a write of ``BIST_CTRL.start`` while ``CTRL.soft_reset`` is set. Any other start is refused and counted in ``BIST_STATUS``. ``bist_done`` and ``STATUS.bist_done`` rise at the end, and ``BIST_STATUS`` holds the result. In test mode ``host_irq`` shows the fail flag.
+BIST runs March C- on all seven memories at once and leaves every memory cleared. It starts on a rising edge of ``bist_start`` while ``test_mode`` is high, or on a write of ``BIST_CTRL.start`` while ``CTRL.soft_reset`` is set. Any other start, including one while BIST runs, is refused and counted in ``BIST_STATUS``. A start clears ``bist_done`` (pin and ``STATUS``) and the fail flags. At the end ``bist_done`` and ``IRQ_STATUS`` bit 11 rise, and ``BIST_STATUS`` holds the result. From the pin, ``bist_done`` rises 5,130 cycles after the first rising edge of ``clk`` at which ``bist_start`` is high. The pin passes a two-stage synchronizer, so this can be one cycle more when it changes close to an edge. BIST ends in the cycle at whose end ``bist_done`` rises. Host memory accesses are refused from the start up to and including that cycle (`Refused accesses`_).
+
+BIST beside lane traffic
+------------------------
+
+A start over SPI needs ``CTRL.soft_reset``, which holds the lanes and slot units, so in operation only a start from the pin can meet lane traffic. In test mode the soft reset does not hold them (see `Test mode`_), and a start over SPI meets traffic in the same way.
+
+BIST stops nothing outside the memories. The lanes take a sample every ten cycles, find syncs and end packets, and the slot timer, the schedule and the radio control bus carry on. Every register works as in operation: the lane counters, ``DESC``, ``HDR`` and ``LANE_STATE`` change, packet-ready and packet-dropped events set their ``IRQ_STATUS`` bits, and ``STATUS`` and ``BIST_STATUS`` show the run. Only the memories differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - contents
+     - after the run
+   * - payload words stored before the run, and words that reach the buffer from the start up to the cycle before the one in which BIST ends
+     - 0, because the write is dropped and BIST leaves zeros
+   * - payload words that reach the buffer in the cycle in which BIST ends or later
+     - stored as usual
+   * - link contexts, hop maps, statistics and staging words
+     - 0
+   * - counts and staging words of a link whose statistics update or rebuild meets the run, and its ``REBUILD_READY`` and ``REBUILD_FAILED`` bits
+     - undefined
+   * - links, channels and whitening seeds that a swap or fetch point during the run hands to the lanes and radios
+     - undefined until the host rewrites contexts and hop maps
+
+A packet keeps its descriptor, so nothing in ``DESC`` shows that BIST cleared its payload. For example, take a 24-byte LE 2M packet whose fourth payload word reaches the buffer in the cycle before the one in which BIST ends. Words 0 to 3 read 0 and words 4 and 5 hold the payload, while ``DESC`` reports 24 bytes with a good CRC and the packet-ready event is set as usual. The host therefore discards every packet that was stored or being received when BIST ended. A packet whose sync comes during the run is stored whole when its first payload word is written after the end.
+
+To keep swaps and channel selection defined, the host clears ``CTRL.sched_enable`` before a start from the pin, or starts BIST after a slot boundary and stops the schedule before the next fetch point. After the run it rewrites contexts, hop maps and the statistics of the links in use before the schedule runs again, as after power-up. A lane keeps the link that it holds, so it can go on receiving that link's packets in the meantime.
+
+Test mode
+---------
+
+``test_mode`` high with ``scan_en`` low allows BIST from the pin, and it changes the chip in three more ways:
+
+- ``host_irq`` shows the BIST fail flag (``STATUS.bist_fail``), which a start clears. ``IRQ_STATUS`` keeps collecting events, so ``host_irq`` shows them again once ``test_mode`` is low.
+- The reset synchronizer and the soft reset are bypassed, and ``rst_n`` resets the core and the datapath directly. The lanes and slot units therefore run even while ``CTRL.soft_reset`` is set, although the SPI target still refuses their addresses with ``0xBAD00001``. Lowering ``test_mode`` with ``CTRL.soft_reset`` set puts them back in reset at once.
+- The SPI registers run on ``clk`` and ``spi_sck`` is not used. A transfer is then taken one bit per ``clk`` cycle, with ``spi_mosi`` sampled at the rising edge and ``spi_miso`` changing at the falling edge. At that rate reads of host and lane registers, and refused memory accesses, are answered in time. A memory read that is carried out is not, and it shifts out an earlier response in place of the word, so memories are read with ``test_mode`` low.
+
+``test_mode`` switches the SPI clock and both reset paths through muxes, so it changes only while ``clk`` is stopped and ``spi_cs_n`` is high. Note that ``spi_cs_n`` must also stay high in test mode unless transfers are clocked as above, because a transfer clocked by ``spi_sck`` would have its bits taken at the ``clk`` rate and could write any register.
 
 Throughput and its figures
 ==========================

@@ -38,6 +38,10 @@ Structure
      - register access, the slot engine, the host drain loop and the end-of-run comparisons
    * - ``tb/baltrum_runs.sv``
      - the runs
+   * - ``tb/baltrum_xtb.sv``
+     - extra bench ``baltrum_xtb``: the run ``bist_traffic`` (`BIST beside lane traffic`_)
+   * - ``tb/baltrum_lane_xtb.sv``
+     - extra bench ``baltrum_lane_xtb``: the run ``swap_phases`` (`Lane bench`_)
 
 The slot engine follows the schedule that a run writes. At each fetch point it asks the reference model for the next slot: underrun or entry, which lanes are held, the channel and whitening seed of every scheduled link, and the control frames in order. At the boundary it compares the frames seen on the bus, counts the statistics of the slot that ends, cuts what a free lane was receiving and hands each radio the tuning of its last frame. The peer of a link then transmits its planned packet on the channel that the reference model predicts, and the radio passes it on only if it is tuned to that channel, so a wrong channel shows up both as a frame mismatch and as a lost packet. The engine refuses a plan in which a fetch point falls within 500 cycles of a packet's sync or end, because the hold decision is then not defined by the air alone.
 
@@ -236,6 +240,97 @@ The ``boundary_syncs`` run failed at seed 1, the default, and passed at seeds 2 
     MISMATCH at 1405821.0 ns: link 7 channel 21 failure count: read 0x1, expected 0x0
 
 The lane took a sync that the correlator reported in the cycle of the restore, or in the cycle after it, while the chain had not yet seen the restore. Both came from the outgoing link's history. The lane now drops such a sync, so that it counts as missed (Lane demodulation chain, Fixes after top-level integration), and an assertion checks that no packet starts in the two cycles after a swap. On the old lane ``boundary_syncs`` failed at 10 of seeds 1 to 25, and the assertion fired at seeds 1 and 8. With the fix the run passes at seeds 1 to 25, and the ``lane`` unit testbench passes.
+
+Extra benches
+=============
+
+The main bench holds the twelve runs that sign-off allows. Further runs are in benches of their own, each a top module that drives the same chip through its pins. Sign-off takes them as extra benches (``[[extra_bench]]`` in ``signoff/baltrum.toml``), which its coverage and mutant checks run and its bench check and a release do not.
+
+BIST beside lane traffic
+------------------------
+
+The main bench holds the twelve runs that sign-off allows, so the run ``bist_traffic`` has a bench of its own. ``tb/baltrum_xtb.sv`` holds the top module ``baltrum_xtb``, with the same chip, radios, host and monitors as ``baltrum_tb`` and no reference into the chip, and a run class that extends the main bench's runs. Sign-off takes it as an extra bench (``+test=bist_traffic``), which counts for the coverage and mutant checks but not for the bench check of a release. It follows the specification's sections Memory BIST, BIST beside lane traffic and Test mode.
+
+The run brings the chip up, loads four LE 2M links and schedules them on the four radios in one slot of 42,000 cycles. Links 0 and 1 have the same context and hop map, and the bench sends their packets with the very same samples, so lanes 0 and 1 receive twins in the same cycles. In that slot:
+
+- every radio sends an 8-byte packet first. The host reads those of lanes 0, 1 and 3 and leaves the one of lane 2 in its buffer half;
+- lanes 0 and 1 receive a 24-byte twin pair whose payload words 0 to 2 are written before or during BIST and word 3 in the cycle before the one in which BIST ends;
+- ``test_mode`` rises (with ``clk`` stopped for four cycles, as the specification asks) and ``bist_start`` pulses for three cycles;
+- lane 3 finds the sync of a 12-byte packet during the run, and writes its payload after the end;
+- after BIST every radio sends another 8-byte packet.
+
+While BIST runs, the bench reads ``STATUS``, ``BIST_STATUS``, lane 1's ``ACCEPTED`` twice, 2,000 cycles apart (195 to 210 samples between them), and three memory words in test mode, one bit per ``clk`` cycle. It requires the memory words to be refused with ``0xBAD00002`` and ``host_irq`` (the fail flag) to stay low. ``bist_done`` must fall and rise 5,130 or 5,131 cycles after the first edge at which ``bist_start`` is high. After BIST, with ``test_mode`` low again, the bench stops the schedule before the next fetch point and checks ``BIST_STATUS``, ``STATUS``, the BIST done bit of ``IRQ_STATUS``, the selection state of the four links, the statistics of those links and of link 5 (written non-zero before BIST), and the contexts of links 0 and 1, all zero. It then drains every lane and compares every descriptor, header and payload with the reference model, and the lane counters at the end.
+
+The model follows the specification. A payload word reads 0 when the lane heard its last byte more than the decision latency (300 cycles) before BIST ended, and holds the payload when that byte was heard after the end. A word between the two may read either, but never anything else. The twins must have read the same value in every word. Word 3 of the twins lies in that window, so the comparison of the twins is the check that judges the last cycles of the run.
+
+The value that places word 3 in the cycle before the end (``aim_cycles``, 6,664 cycles from the twins' first sample to the edge before ``bist_start`` rises) was found from the buffer writes of the RTL at seed 1. With the simulator the random draws of the bench differ, and word 3 reaches the buffer 11 cycles before the end, so the run passes there but does not test the last cycles of the run. The checks hold for any value of ``+aim_cycles``.
+
+Results (seed 1, RTL of ``design.json``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - result
+     - time
+   * - Verilator, built as sign-off builds the bench
+     - BENCH PASS, 895 checks, 11 packets, 1,019 us simulated
+     - 1.5 s
+   * - the simulator, four-state, with the kit's models
+     - BENCH PASS, 895 checks, 1,024 us simulated
+     - 7 s
+   * - Verilator, against the mutated design, no mutant selected
+     - BENCH PASS
+     -
+
+Against the mutated design of the last mutant check, the run fails 21 of the 51 mutants. Twenty of them were already caught by the main bench. The new one is mutant 96 (the functional enable of packet buffer 1 not blocked while its collar is busy). The lane's write of word 3 then reaches the macro one cycle before the end, so lane 1 keeps the word while lane 0 loses it::
+
+    MISMATCH at 1019390.2 ns: word 3 of twin packets: lane 0 read 0x00000000, lane 1 read 0xf037be8b
+
+The run passes with every other survivor (5, 7, 9, 11, 18, 19, 27, 28, 29, 95, 99, 101, 104, 105, 106 and 108). Mutant 96 is caught with ``+aim_cycles`` 6,664 and 6,665 (word 3 one and two cycles before the end cycle) and passes with 6,663 and 6,666, as expected: the functional enable reaches the macro only in the two cycles before the one in which BIST ends (after ``A_BIST_EN`` has fallen), and in the cycle before the run, whose write BIST then overwrites.
+
+Each new check was seen to fail on a bad input. The twin comparison fails on mutant 96. The test-mode reads of ``STATUS`` and ``BIST_STATUS``, ``host_irq`` in test mode and ``BIST_STATUS`` after the run fail on mutant 0 (packet buffer 1's collar state decoded wrongly), and the ``ACCEPTED`` range fails on mutants 6 and 22. A copy of the bench that never raises ``bist_start`` fails the refusals, the run length, the BIST done bit, the cleared selection states, statistics and contexts, and the cleared payload words. A copy that takes BIST's end 4,000 cycles late fails the payload words written after BIST. ``+aim_cycles=2500`` fails the bench's plan checks (host still busy before the start, lane 3's sync not during BIST), and ``+aim_cycles=30000`` fails the check that the schedule stops before the next fetch point.
+
+Not covered by the run:
+
+- a statistics event, a rebuild, a context swap or a fetch point during BIST. The specification leaves their outcome undefined, and the run has none (every packet has a good CRC, and no boundary falls in the run);
+- a BIST started over SPI in test mode, and register writes in test mode;
+- packets other than LE 2M, since the model's word timing is written for LE packets;
+- memory reads in test mode that are carried out, which return an earlier response (seen in the copy without a start, where the reads were not refused).
+
+Note that the ``bist`` run of the main bench raises and lowers ``test_mode`` with ``clk`` running, which the specification now rules out. The functional outcome in simulation is the same.
+
+Commands (from the repository root; ``W`` is a build folder):
+
+.. code-block:: sh
+
+    # extra bench, built as sign-off builds a bench (kit SRAM models from the bench folder of the last sign-off)
+    verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+        -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $W/obj --cc --main --exe \
+        --prefix Vbench --top-module baltrum_xtb -o bench --x-initial unique --x-assign unique \
+        <models.sv> <design.json files> <bench files but tb/baltrum_tb.sv> tb/baltrum_xtb.sv
+    make -C $W/obj -f Vbench.mk -j 4
+    $W/obj/bench +verilator+seed+1 +test=bist_traffic +period_ns=8.333
+
+    # against the mutated design: rtl28.sv, nets.v and mutated.v in place of rtl/baltrum_chip.sv
+    $W/obj/bench +verilator+seed+1 +test=bist_traffic +period_ns=8.333 +signoff_mutant=96
+
+Lane bench
+----------
+
+A second top, ``baltrum_lane_xtb`` in ``tb/baltrum_lane_xtb.sv``, drives the same pins with the same environment, models and monitors as ``baltrum_tb`` and never looks inside the design. It holds runs that do not fit into the twelve of the main bench. Sign-off runs it in its coverage and mutant checks, but not in its bench check. Unlike the main bench, its run was designed with the RTL in view, because its slot length follows the correlator's entry of three samples.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - covers
+     - answers
+   * - ``swap_phases``
+     - LE 2M links change on every radio at every boundary, and in each slot the outgoing link's peer sends an empty PDU whose access address ends 25 cycles before the next boundary. The slots are 4,021 cycles long, one more than a multiple of 30, so the boundary moves by one cycle against the core frame from slot to slot and, over 30 boundaries, through every phase of a sample and of a correlator entry (three samples). The signal is clean (no carrier or rate offset, amplitude 20, index 0.5), so the sync report keeps its place against the last sample and only the boundary moves. Each lane's report then falls once on every cycle of a 30-cycle window that holds its context swap. As in ``boundary_syncs``, each lane's ``SYNCS`` must equal its ``ABORTS``, the other packet counters and ``DROPPED`` stay 0, and the frames, ``SKIPS``, statistics and selection states are compared. It simulates 1.56 ms.
+     - slot swap at every phase
+
+The run passes on the RTL at seeds 1 to 8 (Verilator as sign-off builds it, 2.2 to 3.0 s each) and in the simulator in four states at seed 1 (10.4 s). It was checked against sign-off's mutated design of the present RTL with the bench files as committed and as they stand with the pending edits to the environment, reference model and scoreboard, with the same results.
 
 Surviving mutants
 =================

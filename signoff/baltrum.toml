@@ -178,3 +178,27 @@ extra_rules = false
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
+# Extra benches: runs beyond the twelve that the main bench may hold. Each
+# drives the chip through its pins with the main bench's environment.
+# BIST from the pin with all four radios receiving
+[[extra_bench]]
+top = "baltrum_xtb"
+files = ["tb/baltrum_bench_pkg.sv", "tb/spi_bus.sv", "tb/bench_pins.sv", "tb/spi_host.sv",
+         "tb/air_packet.sv", "tb/baltrum_reference.sv", "tb/baltrum_modulator.sv",
+         "tb/baltrum_scoreboard.sv", "tb/baltrum_env.sv", "tb/baltrum_runs.sv",
+         "tb/radio_model.sv", "tb/rctl_monitor.sv", "tb/core_frame_checker.sv",
+         "tb/baltrum_xtb.sv"]
+plusargs = ["+test=bist_traffic"]
+timescale = "1ns/1ps"
+
+# Slot swaps at every phase of the core frame and of a correlator entry
+[[extra_bench]]
+top = "baltrum_lane_xtb"
+files = ["tb/baltrum_bench_pkg.sv", "tb/spi_bus.sv", "tb/bench_pins.sv", "tb/spi_host.sv",
+         "tb/air_packet.sv", "tb/baltrum_reference.sv", "tb/baltrum_modulator.sv",
+         "tb/baltrum_scoreboard.sv", "tb/baltrum_env.sv", "tb/baltrum_runs.sv",
+         "tb/radio_model.sv", "tb/rctl_monitor.sv", "tb/core_frame_checker.sv",
+         "tb/baltrum_lane_xtb.sv"]
+plusargs = ["+test=swap_phases"]
+timescale = "1ns/1ps"

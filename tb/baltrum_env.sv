@@ -353,7 +353,9 @@ package baltrum_env_pkg;
       bit [11:0] samples[$];
       realtime sample_period = cycles(10);
       baltrum_reference::build(p);
-      baltrum_modulator::modulate(p, samples);
+      if (!copied_samples(p, samples)) baltrum_modulator::modulate(p, samples);
+      foreach (sample_sources[i])
+        if (sample_sources[i] == p) source_samples[i] = samples;
       p.ideal_errors = baltrum_modulator::ideal_access_errors(p, samples);
       wait_until(start);
       // Radio output starts at the next I word
@@ -397,6 +399,33 @@ package baltrum_env_pkg;
       p.done = 1;
       packets_in_flight--;
     endtask
+
+    // A packet that repeats the very samples of an earlier one, on another
+    // radio and lane with the same link settings
+    air_packet sample_sources[$];
+    air_packet sample_copies[$];
+    bit [11:0] source_samples[16][$];
+
+    function automatic void repeat_samples(air_packet source, air_packet copy);
+      sample_sources.push_back(source);
+      sample_copies.push_back(copy);
+    endfunction
+
+    function automatic bit copied_samples(air_packet p, ref bit [11:0] samples[$]);
+      foreach (sample_copies[i])
+        if (sample_copies[i] == p) begin
+          air_packet source = sample_sources[i];
+          samples = source_samples[i];
+          p.first_bit_sample = source.first_bit_sample;
+          p.symbol_samples = source.symbol_samples;
+          p.first_dpsk_centre = source.first_dpsk_centre;
+          p.sync_sample = source.sync_sample;
+          p.payload_sample = source.payload_sample;
+          p.end_sample = source.end_sample;
+          return 1;
+        end
+      return 0;
+    endfunction
 
     function air_packet new_packet(int link, int packet_type, int length, int offset);
       air_packet p = new();

@@ -449,6 +449,41 @@ package baltrum_reference_pkg;
       end
     endfunction
 
+    // BIST clears every memory: contexts, hop maps with their selection state,
+    // statistics and staging words. Lanes keep the links that they hold.
+    function automatic void bist_clears_memories();
+      for (int link = 0; link < 32; link++) begin
+        context_word0[link] = 0;
+        context_word1[link] = 0;
+        hop_map[link] = 0;
+        last_unmapped[link] = 0;
+        hop_increment[link] = 0;
+        le_link[link] = 0;
+        clock_offset[link] = 0;
+        clear_statistics(link);
+      end
+    endfunction
+
+    // Payload words of an LE packet that BIST cleared. A word is written once its
+    // last byte has been received, within the decision latency. A word written
+    // before the cycle in which BIST ends reads 0, a later one keeps its data.
+    // Words whose write may fall on either side are returned between lost and
+    // kept.
+    static function automatic void bist_payload_words(air_packet p, realtime bist_end, realtime sample_period,
+                                                      realtime latency, output int lost, output int kept);
+      int count = (p.payload.size() + 3) / 4;
+      int first_payload_bit = p.gfsk_bits.size() - 24 - 8 * p.payload.size();
+      lost = 0;
+      kept = count;
+      for (int w = count - 1; w >= 0; w--) begin
+        int last_byte = (4 * w + 3 < p.payload.size()) ? 4 * w + 3 : p.payload.size() - 1;
+        realtime heard = p.start_time + sample_period *
+                         (p.first_bit_sample + real'(first_payload_bit + 8 * (last_byte + 1)) * p.symbol_samples);
+        if (heard > bist_end) kept = w;
+        if (heard + latency < bist_end && lost == 0) lost = w + 1;
+      end
+    endfunction
+
     // Rebuild rule applied to statistics bytes as read back
     static function automatic bit [78:0] rebuild_map(bit [7:0] bytes[79], bit [3:0] failure_threshold,
                                                      bit [3:0] interference_threshold, bit le, output bit failed);

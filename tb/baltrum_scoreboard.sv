@@ -18,6 +18,27 @@ package baltrum_scoreboard_pkg;
     int unsigned aborts[4];
     int unsigned matched[4];
 
+    // Packets whose payload a BIST cleared: words below lost_below read 0,
+    // words from kept_from on read the payload, and words between may read
+    // either. The words read are kept for comparing twin packets.
+    air_packet   cleared[$];
+    int          lost_below[$];
+    int          kept_from[$];
+    bit [31:0]   cleared_words[16][256];
+    bit          cleared_seen[16];
+
+    function automatic void payload_cleared(air_packet p, int lost, int kept);
+      cleared.push_back(p);
+      lost_below.push_back(lost);
+      kept_from.push_back(kept);
+    endfunction
+
+    function automatic int cleared_index(air_packet p);
+      foreach (cleared[i])
+        if (cleared[i] == p) return i;
+      return -1;
+    endfunction
+
     // Sync found: the lane takes a free half or will drop the packet
     function automatic void packet_found(air_packet p);
       syncs[p.lane]++;
@@ -96,6 +117,10 @@ package baltrum_scoreboard_pkg;
       free_half(lane);
       matched[lane]++;
       expect_equal($sformatf("lane %0d HDR[%0d] of %s", lane, half, p.describe()), header, p.header_word);
+      if (cleared_index(p) >= 0) begin
+        check_cleared_payload(lane, half, p, words);
+        return;
+      end
       for (int b = 0; b < p.payload.size(); b++) begin
         bit [7:0] seen = words[b / 4][8 * (b % 4) +: 8];
         if (seen != p.payload[b]) begin
@@ -104,6 +129,48 @@ package baltrum_scoreboard_pkg;
           break;
         end
       end
+    endfunction
+
+    function automatic void check_cleared_payload(int lane, int half, air_packet p, bit [31:0] words[$]);
+      int i = cleared_index(p);
+      int count = (p.payload.size() + 3) / 4;
+      cleared_seen[i] = 1;
+      for (int w = 0; w < count; w++) begin
+        bit [31:0] sent = 0;
+        bit [31:0] seen = (w < words.size()) ? words[w] : 32'h0;
+        bit [31:0] mask = 0;
+        for (int b = 4 * w; b < 4 * w + 4 && b < p.payload.size(); b++) begin
+          sent[8 * (b % 4) +: 8] = p.payload[b];
+          mask[8 * (b % 4) +: 8] = 8'hFF;
+        end
+        cleared_words[i][w] = seen & mask;
+        checks++;
+        if (w < lost_below[i] && (seen & mask) != 0)
+          bench_error($sformatf("lane %0d half %0d word %0d of %s: read 0x%08h, cleared by BIST",
+                                lane, half, w, p.describe(), seen));
+        else if (w >= kept_from[i] && (seen & mask) != sent)
+          bench_error($sformatf("lane %0d half %0d word %0d of %s: read 0x%08h, expected 0x%08h written after BIST",
+                                lane, half, w, p.describe(), seen, sent));
+        else if ((seen & mask) != 0 && (seen & mask) != sent)
+          bench_error($sformatf("lane %0d half %0d word %0d of %s: read 0x%08h, neither 0 nor 0x%08h",
+                                lane, half, w, p.describe(), seen, sent));
+      end
+    endfunction
+
+    // Two packets with the same samples, received in the same cycles, must
+    // have lost the same words
+    function automatic void compare_twins(air_packet a, air_packet b);
+      int i = cleared_index(a);
+      int j = cleared_index(b);
+      checks++;
+      if (i < 0 || j < 0 || !cleared_seen[i] || !cleared_seen[j]) begin
+        bench_error($sformatf("twin packets on lanes %0d and %0d were not both read back", a.lane, b.lane));
+        return;
+      end
+      for (int w = 0; w < (a.payload.size() + 3) / 4; w++)
+        if (cleared_words[i][w] != cleared_words[j][w])
+          bench_error($sformatf("word %0d of twin packets: lane %0d read 0x%08h, lane %0d read 0x%08h",
+                                w, a.lane, cleared_words[i][w], b.lane, cleared_words[j][w]));
     endfunction
 
     function automatic int outstanding(int lane);

@@ -1,0 +1,466 @@
+// Extra testbench of baltrum_chip: memory BIST from the pin beside lane traffic
+package baltrum_xruns_pkg;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import baltrum_bench_pkg::*;
+  import air_packet_pkg::*;
+  import baltrum_reference_pkg::*;
+  import spi_host_pkg::*;
+  import baltrum_runs_pkg::*;
+
+  // Edges of clk as the top module sees them. Delays in the simulators are
+  // rounded to the time precision, so after many cycles the edges drift away
+  // from multiples of the period, and the cycle-exact steps below follow the
+  // clock itself.
+  longint unsigned clock_count;
+  realtime         clock_rise_time;
+  realtime         clock_fall_time;
+
+  // Holds clk low while set, from its next falling edge
+  bit              clock_stopped;
+
+  class baltrum_xruns extends baltrum_runs;
+
+    function new(virtual bench_pins pins, spi_host spi, realtime period);
+      super.new(pins, spi, period);
+    endfunction
+
+    task next_fall();
+      realtime last = clock_fall_time;
+      while (clock_fall_time == last) #(period / 16.0);
+    endtask
+
+    // test_mode switches the SPI clock and the reset paths through muxes, so
+    // it changes only with clk stopped (and spi_cs_n high)
+    task set_test_mode(bit value);
+      clock_stopped = 1;
+      #(cycles(3));
+      pins.test_mode = value;
+      #(cycles(1));
+      clock_stopped = 0;
+      next_fall();
+    endtask
+
+    // Read in test mode, where the SPI registers run on clk: one bit per
+    // cycle, driven after the falling edge and read after the rising edge
+    task clocked_read(bit [14:0] address, int count, output bit [31:0] words[$]);
+      bit stream[$];
+      bit seen[$];
+      spi.port_lock.get(1);
+      for (int i = 7; i >= 0; i--) stream.push_back((i == 7) ? 1'b1 : address[8 + i]);
+      for (int i = 7; i >= 0; i--) stream.push_back(address[i]);
+      repeat (8 + 32 * count) stream.push_back(1'b0);
+      foreach (stream[b]) begin
+        next_fall();
+        wait_until(clock_fall_time + 0.1 * period);
+        spi.bus.cs_n = 0;
+        spi.bus.mosi = stream[b];
+        wait_until(clock_fall_time + 0.7 * period);
+        seen.push_back(spi.bus.miso);
+      end
+      next_fall();
+      wait_until(clock_fall_time + 0.1 * period);
+      spi.bus.cs_n = 1;
+      spi.bus.mosi = 0;
+      words.delete();
+      for (int w = 0; w < count; w++) begin
+        bit [31:0] value;
+        for (int i = 0; i < 32; i++) value[31 - i] = seen[24 + 32 * w + i];
+        words.push_back(value);
+      end
+      wait_until($realtime + cycles(10));
+      spi.port_lock.put(1);
+    endtask
+
+    task check_clocked(string name, bit [14:0] address, bit [31:0] wanted, bit [31:0] mask = 32'hFFFF_FFFF);
+      bit [31:0] words[$];
+      clocked_read(address, 1, words);
+      expect_equal(name, words[0] & mask, wanted & mask);
+    endtask
+
+    // A second link with the same context and hop map as the first, so that
+    // its lane selects the same channel and receives the same samples
+    task twin_link(int link, int twin);
+      bit [31:0] words[$];
+      reference.context_word0[twin] = reference.context_word0[link];
+      reference.context_word1[twin] = reference.context_word1[link];
+      reference.hop_map[twin] = reference.hop_map[link];
+      reference.le_link[twin] = reference.le_link[link];
+      reference.hop_increment[twin] = reference.hop_increment[link];
+      reference.last_unmapped[twin] = reference.last_unmapped[link];
+      reference.clock_offset[twin] = reference.clock_offset[link];
+      reference.commit_pending[twin] = 0;
+      words = {reference.context_word0[twin][31:0], reference.context_word0[twin][63:32],
+               reference.context_word1[twin][31:0], reference.context_word1[twin][63:32]};
+      spi.write_words(CONTEXT_BASE + 15'(4 * twin), words);
+      write_hop_map(twin);
+    endtask
+
+    function air_packet clean_packet(int link, int length, int offset);
+      air_packet p = new_packet(link, 4'h2, length, offset);
+      p.amplitude = 24.0;
+      p.carrier_offset_hz = 0.0;
+      p.rate_offset_ppm = 0.0;
+      p.modulation_index = 0.5;
+      return p;
+    endfunction
+
+    function air_packet twin_packet(air_packet p, int link);
+      air_packet t = clean_packet(link, 0, p.start_offset);
+      t.pdu_flags = p.pdu_flags;
+      t.payload = p.payload;
+      repeat_samples(p, t);
+      return t;
+    endfunction
+
+    //--------------------------------------------------------------------------
+    // Pin-started BIST in the middle of a slot with all four radios receiving.
+    // Lanes 0 and 1 receive twin packets across the end of BIST, lane 2 holds
+    // a packet that the host has not read, and lane 3 finds a sync during BIST.
+
+    // Cycles from the first sample of the twins to the clk edge before
+    // bist_start rises. This value puts the write of the twins' payload word 3
+    // into the cycle before the one in which BIST ends, so that a write let
+    // through in the last cycles of the run shows as a difference between the
+    // twins. It was
+    // found from the buffer writes of the RTL at seed 1. The checks hold for
+    // any value, but another one does not test that cycle.
+    int unsigned aim_cycles = 6664;
+
+    task run_bist_traffic();
+      localparam int SlotLength = 42000;
+      air_packet early[4];
+      air_packet twins[2];
+      air_packet late[4];
+      air_packet during;
+      realtime first_sample;
+      realtime start_edge;
+      realtime bist_end;
+      longint unsigned first_count;
+      bit [31:0] words[$];
+      bit [31:0] accepted_during;
+      bit [31:0] value;
+      int unsigned aim;
+
+      if ($value$plusargs("aim_cycles=%d", aim)) aim_cycles = aim;
+      bring_up();
+      setup_link(0, 2, 0, -1, 7, 3);
+      twin_link(0, 1);
+      setup_link(2, 2);
+      setup_link(3, 2);
+      write_schedule_entry(0, 0, 1, 2, 3);
+
+      // Counts of a link that is not scheduled, for BIST to clear
+      begin
+        bit [7:0] bytes[79];
+        foreach (bytes[c]) bytes[c] = 8'h21;
+        write_statistics(5, bytes);
+      end
+
+      // Before BIST: a short packet on every lane, the one on lane 2 left unread
+      for (int r = 0; r < 4; r++) begin
+        early[r] = (r == 1) ? twin_packet(early[0], 1) : clean_packet(r, 8, (r < 2) ? 800 : 800 + 100 * r);
+        plan_packet(1, early[r]);
+      end
+      twins[0] = clean_packet(0, 24, 11000);
+      twins[1] = twin_packet(twins[0], 1);
+      plan_packet(1, twins[0]);
+      plan_packet(1, twins[1]);
+      during = clean_packet(3, 12, 18500);
+      plan_packet(1, during);
+      for (int r = 0; r < 4; r++) begin
+        late[r] = clean_packet(r, 8, 31000 + 120 * r);
+        plan_packet(1, late[r]);
+      end
+      drain_mask = 4'b1011;
+      draining = 1;
+      start_schedule(SlotLength, 2000, 0, 1, 1);
+      run_slots(1);
+
+      // First sample of the twins: radio 1 takes it at a rising edge of clk
+      wait_until(slot_start(first_slot + 1) + cycles(twins[1].start_offset));
+      while (air_samples[1].size() == 0) #(period / 4.0);
+      begin
+        int queued = air_samples[1].size();
+        while (air_samples[1].size() == queued) #(period / 4.0);
+      end
+      first_sample = clock_rise_time;
+      first_count = clock_count;
+
+      // Test mode, then the start, 3 cycles wide, a quarter cycle after an edge
+      wait_until(first_sample + cycles(aim_cycles - 600));
+      stop_draining();
+      if (clock_count > first_count + aim_cycles - 200)
+        bench_error("bench plan: host still busy 200 cycles before the BIST start");
+      pins.irq_rule = 0;
+      set_test_mode(1);
+      while (clock_count < first_count + aim_cycles) #(period / 4.0);
+      start_edge = clock_rise_time;
+      wait_until(start_edge + 0.25 * period);
+      pins.bist_done_rule = 0;
+      pins.bist_start = 1;
+      #(cycles(3));
+      pins.bist_start = 0;
+
+      // While BIST runs: lanes keep counting, memories are refused
+      #(cycles(30));
+      checks++;
+      if (chip_bist_done !== 1'b0) bench_error("bist_done still high after a start from the pin");
+      check_clocked("STATUS during a pin BIST", STATUS, 32'h0000_0200, 32'h0000_0F00);
+      check_clocked("BIST_STATUS during a pin BIST", BIST_STATUS, 32'h0000_0001);
+      check_clocked("packet buffer 1 during a pin BIST", PBUF_BASE + 15'd512 + 15'd256, REFUSED_BIST);
+      check_clocked("statistics during a pin BIST", STATS_BASE, REFUSED_BIST);
+      clocked_read(LANE_BASE + 15'(16 + ACCEPTED), 1, words);
+      accepted_during = words[0];
+      #(cycles(2000));
+      clocked_read(LANE_BASE + 15'(16 + ACCEPTED), 1, words);
+      expect_range("lane 1 ACCEPTED over 2,000 cycles of BIST", words[0] - accepted_during, 195, 210);
+      check_clocked("packet buffer 0 late in a pin BIST", PBUF_BASE, REFUSED_BIST);
+      checks++;
+      if (chip_host_irq !== 1'b0) bench_error("host_irq (the BIST fail flag in test mode) high during a passing run");
+
+      while (chip_bist_done !== 1'b1 && clock_count < first_count + aim_cycles + 12000) #(period / 4.0);
+      bist_end = clock_rise_time;
+      checks++;
+      if (chip_bist_done !== 1'b1) bench_error("pin BIST did not end within 12,000 cycles");
+      $display("pin BIST ended %0d cycles after the start edge, %0d cycles after the twins' first sample",
+               clock_count - first_count - aim_cycles, clock_count - first_count);
+      expect_range("cycles from the first edge with bist_start high to bist_done",
+                   clock_count - first_count - aim_cycles - 1, 5130, 5131);
+      pins.bist_done_rule = 2;
+      reference.bist_clears_memories();
+      check_clocked("BIST_STATUS after a pin BIST in traffic", BIST_STATUS, 32'h0000_0002);
+      #(cycles(5));
+      checks++;
+      if (chip_host_irq !== 1'b0) bench_error("host_irq (the BIST fail flag in test mode) high after a passing run");
+      set_test_mode(0);
+      #(cycles(10));
+
+      // Payloads as BIST left them: the unread packet of lane 2 and the words
+      // of the twins and of the packet on lane 3 written before BIST ended
+      begin
+        int lost;
+        int kept;
+        air_packet held[4] = '{twins[0], twins[1], early[2], during};
+        foreach (held[i]) begin
+          baltrum_reference::bist_payload_words(held[i], bist_end, cycles(10), decision_latency, lost, kept);
+          $display("note: %s, words 0 to %0d cleared, from %0d kept", held[i].describe(), lost - 1, kept);
+          scoreboard.payload_cleared(held[i], lost, kept);
+        end
+        if (kept != 0) bench_error("bench plan: a payload word of the packet on lane 3 is written during BIST");
+      end
+
+      if (during.sync_time < start_edge || during.sync_time > bist_end)
+        bench_error("bench plan: the sync of the packet on lane 3 is not heard during BIST");
+
+      // After BIST: the schedule stops before the next fetch point, which
+      // would read the cleared contexts and hop maps. The done event, status
+      // and the cleared memories follow.
+      stop_schedule();
+      if ($realtime >= fetch_point(first_slot + 2))
+        bench_error($sformatf("bench plan: the schedule stop landed at %0.1f ns, after the fetch point of slot %0d",
+                              $realtime, first_slot + 2));
+      read_irq_status(value);
+      expect_equal("IRQ_STATUS BIST done after a pin BIST", value[11], 1);
+      write_reg(IRQ_STATUS, 32'h800);
+      check_reg("STATUS after a pin BIST in traffic", STATUS, 32'h0000_0400, 32'h0000_0F00);
+      check_reg("BIST_STATUS after test mode", BIST_STATUS, 32'h0000_0002);
+      for (int l = 0; l < 4; l++) check_selection_state(l);
+      for (int l = 0; l < 4; l++) check_statistics(l);
+      check_statistics(5);
+      spi.read_words(CONTEXT_BASE, 8, words);
+      foreach (words[w]) expect_equal($sformatf("context word 0x%0h after a pin BIST", CONTEXT_BASE + 15'(w)), words[w], 0);
+      drain_mask = 4'hF;
+      draining = 1;
+
+      // Packets after BIST, on lanes that keep their links
+      wait_packets_done();
+      final_drain();
+      check_lane_counters();
+      scoreboard.compare_twins(twins[0], twins[1]);
+      begin
+        int i = scoreboard.cleared_index(twins[0]);
+        int j = scoreboard.cleared_index(twins[1]);
+        for (int w = 0; w < 6; w++)
+          $display("note: twin payload word %0d read 0x%08h on lane 0 and 0x%08h on lane 1",
+                   w, scoreboard.cleared_words[i][w], scoreboard.cleared_words[j][w]);
+      end
+      for (int r = 0; r < 4; r++)
+        expect_equal($sformatf("lane %0d packets read back", r), scoreboard.matched[r], (r == 2) ? 2 : 3);
+    endtask
+
+  endclass
+
+endpackage
+
+module baltrum_xtb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import baltrum_bench_pkg::*;
+  import spi_host_pkg::*;
+  import baltrum_xruns_pkg::*;
+
+  // Pins
+  logic       clk;
+  logic       rst_n;
+  logic       test_mode;
+  logic       scan_en;
+  logic       bist_start;
+  logic       bist_done;
+  logic       host_irq;
+  logic       spi_sck;
+  logic       spi_cs_n;
+  logic       spi_mosi;
+  logic       spi_miso;
+  logic [5:0] rf0_d;
+  logic [5:0] rf1_d;
+  logic [5:0] rf2_d;
+  logic [5:0] rf3_d;
+  logic       rf_clk;
+  logic       rf_iq;
+  logic       rctl_clk;
+  logic       rctl_data;
+  logic       rctl_le;
+
+  baltrum_chip dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .bist_start (bist_start),
+    .bist_done  (bist_done),
+    .host_irq   (host_irq),
+    .spi_sck    (spi_sck),
+    .spi_cs_n   (spi_cs_n),
+    .spi_mosi   (spi_mosi),
+    .spi_miso   (spi_miso),
+    .rf0_d      (rf0_d),
+    .rf1_d      (rf1_d),
+    .rf2_d      (rf2_d),
+    .rf3_d      (rf3_d),
+    .rf_clk     (rf_clk),
+    .rf_iq      (rf_iq),
+    .rctl_clk   (rctl_clk),
+    .rctl_data  (rctl_data),
+    .rctl_le    (rctl_le)
+  );
+
+  // Host, radios and monitors
+  realtime radio_delay[4];
+  bench_pins pins ();
+  spi_bus host_bus ();
+
+  assign rst_n = pins.rst_n;
+  assign test_mode = pins.test_mode;
+  assign scan_en = pins.scan_en;
+  assign bist_start = pins.bist_start;
+  always @(host_irq) chip_host_irq = host_irq;
+  always @(bist_done) chip_bist_done = bist_done;
+  always @(posedge rctl_clk) phase0_time = $realtime;
+
+  always @(posedge clk) begin
+    clock_count++;
+    clock_rise_time = $realtime;
+  end
+
+  always @(negedge clk) clock_fall_time = $realtime;
+
+  assign spi_sck = host_bus.sck;
+  assign spi_cs_n = host_bus.cs_n;
+  assign spi_mosi = host_bus.mosi;
+  assign host_bus.miso = spi_miso;
+
+  radio_model radio0 (.rf_clk(rf_clk), .rf_iq(rf_iq), .radio_index(0), .output_delay(radio_delay[0]), .rf_d(rf0_d));
+  radio_model radio1 (.rf_clk(rf_clk), .rf_iq(rf_iq), .radio_index(1), .output_delay(radio_delay[1]), .rf_d(rf1_d));
+  radio_model radio2 (.rf_clk(rf_clk), .rf_iq(rf_iq), .radio_index(2), .output_delay(radio_delay[2]), .rf_d(rf2_d));
+  radio_model radio3 (.rf_clk(rf_clk), .rf_iq(rf_iq), .radio_index(3), .output_delay(radio_delay[3]), .rf_d(rf3_d));
+
+  rctl_monitor control_bus (
+    .clk       (clk),
+    .active    (pins.monitors_active),
+    .rctl_clk  (rctl_clk),
+    .rctl_data (rctl_data),
+    .rctl_le   (rctl_le)
+  );
+
+  core_frame_checker frame_checker (
+    .clk            (clk),
+    .rst_n          (rst_n && pins.monitors_active),
+    .scan_en        (scan_en),
+    .rf_clk         (rf_clk),
+    .rf_iq          (rf_iq),
+    .rctl_clk       (rctl_clk),
+    .host_irq       (host_irq),
+    .bist_done      (bist_done),
+    .irq_rule       (pins.irq_rule),
+    .bist_done_rule (pins.bist_done_rule)
+  );
+
+  // Clock
+  realtime period = 8.333;
+
+  initial begin
+    real value;
+    if ($value$plusargs("period_ns=%f", value)) period = value;
+    clk = 0;
+    forever begin
+      #(period / 2.0);
+      if (clk || !clock_stopped) clk = ~clk;
+      else #(period / 2.0);
+    end
+  end
+
+  // Test selection, watchdog and verdict
+  baltrum_xruns bench;
+
+  initial begin
+    string test_name;
+    int unsigned seed;
+    real value;
+    realtime clock_period;
+    spi_host host;
+    seed = 1;
+    clock_period = 8.333;
+    pins.rst_n = 0;
+    pins.test_mode = 0;
+    pins.scan_en = 0;
+    pins.bist_start = 0;
+    pins.monitors_active = 0;
+    pins.irq_rule = 0;
+    pins.bist_done_rule = 0;
+    if ($value$plusargs("period_ns=%f", value)) clock_period = value;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "bist_traffic";
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    else void'($urandom(1));
+    for (int r = 0; r < 4; r++) radio_delay[r] = 2.0 + 3.2 * real'(r) + real'($urandom_range(40)) / 100.0;
+    $display("baltrum_xtb: run %s, seed %0d, clk period %0.3f ns, radio delays %0.2f %0.2f %0.2f %0.2f ns",
+             test_name, seed, clock_period, radio_delay[0], radio_delay[1], radio_delay[2], radio_delay[3]);
+    host = new(host_bus);
+    bench = new(pins, host, clock_period);
+
+    // Simulated-time limit, about twice the run
+    fork
+      bench.drain_loop();
+      begin
+        #(2.5e6);
+        $display("BENCH FAIL watchdog: run %s still going at %0.1f ns", test_name, $realtime);
+        $finish;
+      end
+    join_none
+
+    bench.modulator_self_check();
+    case (test_name)
+      "bist_traffic": bench.run_bist_traffic();
+      default:        bench_error($sformatf("unknown run %s", test_name));
+    endcase
+
+    $display("baltrum_xtb: run %s ended at %0.1f us, %0d checks, %0d frames compared, %0d packets sent, %0d mismatches",
+             test_name, $realtime / 1000.0, checks, bench.frames_checked, bench.packets_launched, mismatches);
+    if (mismatches != 0) $display("BENCH FAIL %0d mismatches", mismatches);
+    else $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
