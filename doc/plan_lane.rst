@@ -161,9 +161,9 @@ After each entry the 64 (LE 32) entries one symbol apart that end with it are co
      - 96
    * - LE (32 terms)
      - 2, counting every term of weight 1 or more
-     - 64
+     - 54
 
-Isolated BR bits come out weak, so a Classic term of weight 1 is not counted. LE keeps the stricter count, because 32 terms leave little room. On noise a term is wrong with a probability of about 0.47, which gives about 6e-7 false matches per entry, or about 1.5e-3 per slot of search at ``CORR_PHASES`` = 4, counting the wrong signs alone. The LE weight of 64 (an average of 45 degrees per term) lowers this further, but the lower figure has not been estimated. A zero term costs nothing, so the weight is what stops a window of many zero terms, such as the preamble read half a symbol off, from matching on its runs. Classic false matches are below 1e-9 per entry. A Classic match can come half a symbol early, when runs still agree and transitions read near zero. The correlator therefore keeps the best match (agreeing less disagreeing weight) over the following half symbol (one entry at LE 2M) and reports ``sync_found`` at the end of that window with the best entry's sample index and phase. The timing loop takes the index as its timing phase and the decisions take the phase as the last boundary, so the next ``sym_valid`` is the first symbol after the sync word or access address. A restore or a sync empties the history count, and a new match needs 64 (LE 32) symbols of new entries. From a restore until it is applied at the next sample strobe, the mode and sync word already belong to the new link while the NCO and the phases still belong to the old one. The correlator takes no entries then, and it drops an entry or a correlation in flight together with its ``busy`` flag.
+Isolated BR bits come out weak, so a Classic term of weight 1 is not counted. LE keeps the stricter count, because 32 terms leave little room. On noise a term is wrong with a probability of about 0.47, which gives about 6e-7 false matches per entry, or about 1.5e-3 per slot of search at ``CORR_PHASES`` = 4, counting the wrong signs alone. The LE weight of 54 (an average of about 1.7, or 38 degrees, per term) lowers this further, but the lower figure has not been estimated. A zero term costs nothing, so the weight is what stops a window of many zero terms, such as the preamble read half a symbol off, from matching on its runs. It has to sit above such windows and below the true ones at h = 0.45. At ``CORR_PHASES`` = 4 it is 4 under the lowest true window and 3 over the highest false window that we have seen, which is a thin margin both ways. At 6 the two overlap (see the h = 0.45 fix below). Classic false matches are below 1e-9 per entry. A Classic match can come half a symbol early, when runs still agree and transitions read near zero. The correlator therefore keeps the best match (agreeing less disagreeing weight) over the following half symbol (one entry at LE 2M) and reports ``sync_found`` at the end of that window with the best entry's sample index and phase. The timing loop takes the index as its timing phase and the decisions take the phase as the last boundary, so the next ``sym_valid`` is the first symbol after the sync word or access address. A restore or a sync empties the history count, and a new match needs 64 (LE 32) symbols of new entries. From a restore until it is applied at the next sample strobe, the mode and sync word already belong to the new link while the NCO and the phases still belong to the old one. The correlator takes no entries then, and it drops an entry or a correlation in flight together with its ``busy`` flag.
 
 A step taken while the sample was below the presence level is stored as an erasure (the soft value -8, so real values are limited to +-7). An erasure counts as a wrong sign and weighs nothing. The radios send zero words between packets, and as zero terms these never counted as wrong, so the last 16 symbols of an LE 2M packet followed by silence could match the access address on their own.
 
@@ -230,7 +230,7 @@ The fixes after top-level integration (below) add to this. At ``CORR_PHASES`` = 
 Verification
 ------------
 
-The unit testbench (``tests/unit/lane_demod``) holds its own GFSK and DPSK modulator, written from the interface specification, section Air formats. GFSK is a Gaussian pulse (BT 0.5) at h = 0.32 for BR and h = 0.5 for LE. DPSK interpolates I and Q linearly between symbol centres, so the phase is exact at each centre. Each run adds a carrier offset, a symbol-rate offset, noise 20 dB below the signal and 6-bit quantisation with clipping. It starts with 40 symbols of noise, then the preamble, the sync word or access address with 4 (Classic) or 2 (LE) bits inverted, and then 3,000 GFSK bits, or 20 GFSK bits, the guard, the reference, the 10 DPSK sync symbols and 1,000 DPSK symbols. The testbench plays the bit unit (``search_en``, ``decide_mode``, ``loop_hold``), restores a loop state first and checks it at the next strobe, and compares every decision after the sync. ``tests/unit/lane_demod/run.sh`` builds it at both correlator sizes with Verilator and runs the cases of ``cases.txt``. It reads the kit's cell models, because ``clock_gate`` holds a kit cell.
+The unit testbench (``tests/unit/lane_demod``) holds its own GFSK and DPSK modulator, written from the interface specification, section Air formats. GFSK is a Gaussian pulse (BT 0.5) at h = 0.32 for BR and h = 0.5 for LE, or at the index that a case gives with ``+index``. DPSK interpolates I and Q linearly between symbol centres, so the phase is exact at each centre. Each run adds a carrier offset, a symbol-rate offset, noise 20 dB below the signal and 6-bit quantisation with clipping. It starts with 40 symbols of noise, then the preamble, the sync word or access address with 4 (Classic) or 2 (LE) bits inverted, and then 3,000 GFSK bits, or 20 GFSK bits, the guard, the reference, the 10 DPSK sync symbols and 1,000 DPSK symbols. The testbench plays the bit unit (``search_en``, ``decide_mode``, ``loop_hold``), restores a loop state first and checks it at the next strobe, and compares every decision after the sync. ``tests/unit/lane_demod/run.sh`` builds it at both correlator sizes with Verilator and runs the cases of ``cases.txt``. It reads the kit's cell models, because ``clock_gate`` holds a kit cell. Each run also prints the highest agreeing weight of the windows within the error limit that end within one symbol of the word's end (``word``) and of all other windows while the lane searches (``other windows``, -1 when there were none). These are margins only and are not checked.
 
 .. list-table::
    :header-rows: 1
@@ -290,10 +290,35 @@ The unit testbench (``tests/unit/lane_demod``) holds its own GFSK and DPSK modul
      - 20
      - 40 bits
      - no error
+   * - LE 1M and LE 2M at h = 0.45 and 0.55, grid shifted 1.5 to 6.5 samples
+     - +-75 kHz, +-50 ppm
+     - 12
+     - 1,000 bits
+     - no error
+   * - ``le2m_late`` at h = 0.45
+     - as ``le2m_late``
+     - 20
+     - 40 bits
+     - no error
+   * - LE 1M and LE 2M at h = 0.45 after an integrator restored at +75 kHz (``_far``)
+     - -75 kHz, -50 ppm
+     - 12
+     - 100 bits
+     - no error
+   * - ``le2m_late`` at h = 0.55, with false windows of 50 at 4 and 51 at 6 (``le2m_late_h55``)
+     - as ``le2m_late``
+     - 20
+     - 40 bits
+     - no error
+   * - ``le2m_late`` mirrored at h = 0.45 (``le2m_late_mirror``)
+     - +35 kHz, -20 ppm, integrator restored at +92 kHz
+     - 20
+     - 40 bits
+     - no error at 4, early sync and 18 bit errors at 6 (listed miss)
 
 The restores are 37 samples apart, so they meet every phase of the correlator's entries. The flat-envelope cases (``+pulse=1``) turn the phase linearly from one centre to the next at a constant amplitude, as the top-level testbench does, and ``+shift`` moves the symbol grid by a fraction of a sample. In the silence cases the radio sends exact zero words after the packet, and the packet's last 16 bits repeat the first half of the access address, so the silence would complete a match.
 
-All 38 runs (19 cases at both sizes) pass under Verilator. The first 20 passed under the simulator in four states before the fixes below; that run has not been repeated. Against the RTL as it was before the fixes, the restore cases stop on the correlator assertion, the flat 8DPSK cases have 143 to 260 symbol errors in 1,010 and the flat pi/4-DQPSK case 3, and the LE 2M silence case finds two syncs. The LE 1M silence case passes there too, so it does not show that fault.
+With the LE weight of 54, 57 of the 58 runs (29 cases at both sizes, ``run.sh`` at ``CORR_PHASES`` 4 and 6) pass under Verilator. The listed miss ``le2m_late_mirror`` fails at 6 as the table says, with a false window of 58 about 15 symbols before the end of the access address. Under the simulator in four states, where the cases are other packets (see Known weaknesses), 56 of the 58 runs pass. There ``8dpsk_flat_up`` fails at both sizes with 18 symbol errors in 1,010, all of them symbols expected as 010 and decided as 011, from symbol 6 on. That failure has not been looked into yet. Against the RTL as it was before the fixes, the restore cases stop on the correlator assertion, the flat 8DPSK cases have 143 to 260 symbol errors in 1,010 and the flat pi/4-DQPSK case 3, and the LE 2M silence case finds two syncs. The LE 1M silence case passes there too, so it does not show that fault.
 
 The earlier results: all 20 runs passed under Verilator and under the simulator in four states, between 0.5 and 3 seconds each. With the NCO update moved one cycle later, or with the correlation held 20 cycles longer, the two assertions fail at once in both simulators. The eight modules are lint clean with ``verilator --lint-only -Wall`` at both sizes, with a behavioural stand-in for the kit's clock gate cell. The testbench itself still has style warnings (initialised variables, blocking assignments to reals), so the script builds it with those warnings off.
 
@@ -307,7 +332,10 @@ Known weaknesses
 * The testbench's DPSK pulses are a linear interpolation of I and Q, or of the phase at a flat envelope, not the root raised cosine of a real transmitter. The centre estimate is exact for the second and close for the first. How close it comes for a real pulse has not been measured.
 * The fraction starts at zero for every packet and is first measured on the second EDR sync symbol, so the first sync steps are decided with the GFSK timing alone. The bit unit skips them, but the unit testbench checks them.
 * LE false matches on noise are not measured, only estimated above.
-* An LE 1M packet at -75 kHz after an integrator restored at +92 kHz (``+restore_offset=8000``) misses its access address in 10 of 180 runs (amplitudes 12 and 31, grid shifts 0 to 3 samples, seeds 200 to 229), with the same number of failures before and after the LE weight change. The mirror case and LE 2M did not miss in those runs. The cause has not been looked for.
+* The LE weight rests on the true and false windows seen in the runs of the h = 0.45 fix (Fixes after top-level integration), and its margins at ``CORR_PHASES`` = 4 are thin. A packet rarer than those runs can fall on the wrong side of it.
+* An LE 1M packet at -75 kHz after an integrator restored at +92 kHz (``+restore_offset=8000``) misses its access address in 10 of 180 runs (amplitudes 12 and 31, grid shifts 0 to 3 samples, seeds 200 to 229), with the same number of failures before and after the LE weight change. The mirror case and LE 2M did not miss in those runs. The cause has not been looked for. At h = 0.45 and amplitude 12, with the integrator restored at 75 kHz against the carrier (seeds 400 to 499, 400 runs), 3 runs miss by wrong signs with every LE weight tried (64, 48 and 54), and one LE 1M run (seed 481) finds its access address and then misreads one bit.
+* At h = 0.45 the unit testbench gives higher LE weights than the top level. Without a far restore its lowest is 68 at 20 dB (160 runs), against 58 at the top level on a packet without noise. Both modulators use a Gaussian pulse at BT 0.5, but they sample it differently, and at the top level the restored integrator belongs to the link's previous packet, whose offset was drawn anew. Which of these lowers the weight has not been traced.
+* The four-state simulator draws other random numbers than Verilator, so under it the cases of ``cases.txt`` are other packets with other noise. The ``_far`` cases, ``le2m_late_h55`` and ``le2m_late_mirror`` reach their low or false weights only under Verilator.
 
 Fixes after top-level integration
 ---------------------------------
@@ -363,11 +391,82 @@ At seeds 2 and 4 the same nine runs pass, at seed 3 all but ``modulations`` (fix
 
 **False LE 2M match on the preamble.** At seed 3, ``modulations`` misread the PDU header of two LE 2M packets on lane 3 (HDR 0x63 for 0xc3, 0xd3 for 0x63), a third was not stored, and ``CRC_FAILS`` read 1. All three came from one false sync. The third packet on that lane (-35 kHz) matched 19.5 symbols before the end of its access address, with an agreeing weight of 41 and one wrong sign against the limits of 32 and 2. The true match would have scored 102 with no wrong sign, but the search had already stopped. The false window held the carrier before the preamble, the preamble and 12 access-address symbols, all on the entries half a symbol off the symbol grid. There every transition reads near zero, and zero terms never count as wrong, so only the runs were judged. That packet was stored with a bad CRC. The two HDR mismatches went away with the same change, so we take them to follow from the extra stored packet, but this was not traced packet by packet. The earlier reading of this fault, a late sync and a slow timing loop, does not fit these numbers. A variant with three entries per LE 2M symbol at ``CORR_PHASES`` = 4, which halves the timing left by the correlator, gave the same five mismatches.
 
-The LE agreeing weight is now 64 instead of 32. The false window above scores 41, while true matches in the same run score 61 to 102, and 32 terms at the two-error limit still reach 64 when the rest average 2.2 (50 degrees). The unit case ``le2m_late`` reproduces the fault: an LE 2M packet at -35 kHz after a restored integrator of -8000 (-92 kHz), with the grid shifted by half a symbol (``+shift=3``). Before the change it matches early with an agreeing weight of 32 and one wrong sign, and misreads 19 of its 40 bits at ``CORR_PHASES`` = 4. The same packet at seeds 31 to 140 failed at 3 seeds at ``CORR_PHASES`` = 4 and at 6 seeds at 6 before the change, and at none after it. With the change, every run of the top-level testbench passes at seeds 1 to 6, with assertions checked, and so do the unit testbenches of ``lane_demod`` (all cases at both sizes), ``lane`` and ``bit_unit``. The eight LE cases over seeds 11 to 42 (512 runs at both sizes) pass too, and so do 640 LE runs at amplitude 12 with the grid shifted by 0.75 to 4.5 samples (seeds 300 to 339). At 14 dB, 6 dB below the specified noise, those 640 runs fail 11 times with the change and 9 times without it, so the higher weight costs a little sensitivity there.
+The LE agreeing weight went from 32 to 64 (it is 54 since the h = 0.45 fix below). The false window above scores 41, while true matches in the same run score 61 to 102, and 32 terms at the two-error limit still reach 64 when the rest average 2.2 (50 degrees). The unit case ``le2m_late`` reproduces the fault: an LE 2M packet at -35 kHz after a restored integrator of -8000 (-92 kHz), with the grid shifted by half a symbol (``+shift=3``). Before the change it matches early with an agreeing weight of 32 and one wrong sign, and misreads 19 of its 40 bits at ``CORR_PHASES`` = 4. The same packet at seeds 31 to 140 failed at 3 seeds at ``CORR_PHASES`` = 4 and at 6 seeds at 6 before the change, and at none after it. With the change, every run of the top-level testbench passes at seeds 1 to 6, with assertions checked, and so do the unit testbenches of ``lane_demod`` (all cases at both sizes), ``lane`` and ``bit_unit``. The eight LE cases over seeds 11 to 42 (512 runs at both sizes) pass too, and so do 640 LE runs at amplitude 12 with the grid shifted by 0.75 to 4.5 samples (seeds 300 to 339). At 14 dB, 6 dB below the specified noise, those 640 runs fail 11 times with the change and 9 times without it, so the higher weight costs a little sensitivity there.
 
 **Sync reported at a swap.** This fault sits in the lane, just outside the chain. The ``boundary_syncs`` run failed at seed 1. On radio 3 the access address of link 3 ended 25 cycles before slot 6, and the correlator reported it in the very cycle in which the lane restored link 7. The bit unit was still searching, so it took the sync, while at the same edge the link registers took link 7. A swap cuts only a packet that is already under way, so this one ran on under link 7, was stored with a bad CRC and held the lane for six slots. The cycle after the restore is open in the same way, because the chain sees the restore one cycle after the lane and a sync already in the correlator's output register still comes out. Seeds 8, 13, 17 and 23 of the same run hit that cycle instead. The lane now drops ``sync_found`` in the cycle of a restore or go-idle and in the cycle after a restore, so such a sync is missed and counts in neither ``SYNCS`` nor ``ABORTS``. A lane assertion checks that no packet starts in the two cycles after a swap, and it fired at seeds 1 and 8 on the lane without the fix. With the fix all twelve runs pass at seeds 1 to 3, and ``boundary_syncs`` passes at seeds 4 to 25, where it had failed at 9 of those 22 seeds. The ``lane`` unit testbench passes too.
+
+**LE access address missed at h = 0.45.** ``modulations`` failed at seeds 4 and 10 of the first twelve, and again at seed 26. Each time one clean LE 2M packet at h = 0.45 was never found, for example at seed 4:
+
+.. code-block:: text
+
+   MISMATCH at 2400602.8 ns: lane 2: 1 expected packets never appeared, first link 6 mode 2 type 0x3 len 1 ch 0 lane 2 slot 3 (58587 Hz, -36 ppm, h 0.45, amplitude 31, noise 0.0, ideal receiver 0 access-code errors)
+   MISMATCH at 2437644.7 ns: lane 2 SYNCS: read 0x7, expected 0x8
+
+A probe build of the top-level testbench that prints every LE correlation within the error limit showed that the best window of each of these access addresses had no wrong sign but an agreeing weight of 58 (seed 4), 63 (seed 10) and 61 (seed 26), under the limit of 64. In ``modulations`` at seeds 1 to 40 (1,040 LE packets, 480 of them LE 2M at h = 0.45) these three were the only ones under 64, and no window away from an access-address end scored more than 35. At h = 0.45 a symbol turns 81 degrees instead of 90, so the soft values come out about a tenth lower, and isolated bits lower still. The limit of 64 had been set from runs at h = 0.5, and the unit testbench modulated every LE packet at h = 0.5, so it never saw this.
+
+We first lowered the LE weight to 48, 10 under the lowest true window seen at the top level (58) and 7 over the false window that the previous fix was made for (41). The unit testbench now takes the modulation index as ``+index`` and has LE cases at h = 0.45 and 0.55 at amplitude 12. In the unit testbench a weight under 64 at h = 0.45 needs a restored integrator far from the carrier, as after a link whose last packet had the opposite offset. The two ``_far`` cases restore +75 kHz before a packet at -75 kHz. They score 59 and 60 at ``CORR_PHASES`` = 4 (63 and 60 at 6) and miss their access address with the weight of 64.
+
+The weight of 48 let false windows through again. We swept ``le2m_late`` and its mirror (+35 kHz after an integrator restored at +92 kHz) over seeds 31 to 430, with the grid 2.5 to 3.5 samples off. At ``CORR_PHASES`` = 4, the size of the chip, one access address (seed 375) has windows 1.6 and 4.6 symbols early that score 50 and 51 at h = 0.55. With 48 the lane took it and misread 18 and 21 of the 40 bits that follow. The highest false windows at h = 0.45 and 0.5 were 40 and 46. The case ``le2m_late_h55`` holds this packet and failed at both sizes with 48.
+
+The LE weight is now 54. True windows at ``CORR_PHASES`` = 4 scored 58 and over (58 at the top level, 59 in the unit testbench) and false ones 51 and under, so 54 leaves margins of 4 and 3. These margins are thin. Any weight from 52 to 58 would have separated the windows seen, and 54 sits near the middle. At ``CORR_PHASES`` = 6, which the chip does not use, true and false windows overlap, so no weight alone separates them there. Another access address (seed 129) has a window about 15 symbols early that scores 58 at h = 0.45 and 62 at h = 0.5, and a false window of 53 at h = 0.55, while true windows there go down to 60. The case ``le2m_late_mirror`` holds it at h = 0.45 and stays in the unit testbench as a listed miss at 6. A correlator that counts near-zero terms against a match would be needed to separate these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - weight 64
+     - weight 48 (trial)
+     - weight 54
+   * - top level, all twelve runs, seeds 1 to 12
+     - 142 of 144 pass (``modulations`` fails at seeds 4 and 10)
+     - 144 pass
+     - 144 pass
+   * - top level, ``modulations``, seeds 13 to 40
+     - fails at seed 26
+     - 28 pass
+     - 28 pass
+   * - extra benches (``bist_traffic``, ``swap_phases``), seeds 1 to 3
+     - not run
+     - 6 pass
+     - 6 pass
+   * - unit, ``run.sh``, ``cases.txt`` at ``CORR_PHASES`` 4 and 6 (58 runs)
+     - 54 pass, the four ``_far`` runs miss
+     - 55 pass, ``le2m_late_h55`` (4 and 6) and ``le2m_late_mirror`` (6) sync early
+     - 57 pass, ``le2m_late_mirror`` (6) syncs early
+   * - unit, LE at h = 0.45, 0.5 and 0.55, amplitude 12, 20 dB (480 runs)
+     - 480 pass
+     - 480 pass
+     - 480 pass
+   * - unit, the same at 14 dB (480 runs)
+     - 478 pass
+     - 478 pass
+     - 478 pass
+   * - unit, h = 0.45 after a far restore, 20 dB (400 runs)
+     - 390 pass, 7 misses by weight (59 to 63), 3 by wrong signs
+     - 396 pass, 3 misses by wrong signs, 1 bit error after the sync
+     - as with 48
+   * - unit, the same at 14 dB (400 runs)
+     - 375 pass, 4 misses by weight (60 to 63), 6 by wrong signs, 15 with bit errors
+     - 379 pass, 6 misses by wrong signs, 15 with bit errors
+     - as with 48
+   * - unit, ``le2m_late`` and mirror, h = 0.45, 0.5 and 0.55 (2,400 runs)
+     - not run
+     - 2,398 pass, 2 early syncs at h = 0.55
+     - 2,400 pass
+   * - unit, ``le2m_late`` and mirror, ``CORR_PHASES`` = 6, h = 0.45 (800 runs)
+     - 797 pass, 3 misses by weight (60 to 63)
+     - 799 pass, 1 early sync
+     - 799 pass, 1 early sync (seed 129)
+   * - unit, the same at h = 0.5 and 0.55, seeds 31 to 130 (400 runs)
+     - not run
+     - 398 pass, 2 early syncs
+     - 399 pass, 1 early sync at h = 0.5
+
+The top-level runs were built from the RTL of each weight with the Verilator options of the bench check of sign-off, and a run passes on its last ``BENCH`` line. The top-level figures for the weight of 64 come from earlier runs of the same testbench on the RTL before this change. The unit rows are ``CORR_PHASES`` = 4 unless they say otherwise. The unit sweeps use seeds 300 to 339 (the LE rows at 20 and 14 dB) and 400 to 499 (far restore), the grid shifted by 0 to 11 samples, both signs of offset and drift and two access-address errors. The runs at 14 dB are 6 dB below the specified noise. The sweeps of ``le2m_late`` use seeds 31 to 430 unless they say otherwise, with the grid 2.5 to 3.5 samples off.
 
 Still open:
 
 * 8DPSK with the linear I and Q pulse of the unit testbench has more symbol errors than before (see Known weaknesses), about 1e-4 per symbol at 20 dB.
+* ``8dpsk_flat_up`` fails under the simulator in four states at both sizes (18 symbol errors, see Verification).
+* At ``CORR_PHASES`` = 6 no LE weight separates true and false windows, and ``le2m_late_mirror`` syncs early there (listed miss).
 

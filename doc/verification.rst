@@ -220,7 +220,7 @@ Results against the RTL as it stood when the bench was first run, seed 1, one ru
 
 All ten runs took 26 s one after another with assertions off, and the longest, ``whitening``, 6.8 s. With ``+seed=2``, ``errors``, ``spi_resets`` and ``bist`` pass and ``holds`` and ``hopmaps`` fail only on dropped samples, so the hold, skip and abort predictions of the ``holds`` run agree with the chip whenever its packets are decoded. With assertions on, every run but ``hopmaps`` stops about 45 cycles after a context swap, where an assertion of the access correlator reports an entry arriving before the previous correlation has finished. The simulator does not raise it in the two runs tried there (``spi_resets`` and ``contexts``), so it may be an ordering race at the swap. The workload printed ``cycles_per_sample 10.000``, ``samples_dropped 6``, ``peak_start_ns 810009`` and ``peak_end_ns 1348988``.
 
-After the lane fixes (described in the plan's lane and bit-unit sections), every run passes at seeds 1 to 6, and sign-off's bench check passes all ten runs with assertions on (its function check, output folder build/signoff/fn3). The workload then prints ``cycles_per_sample 10.000``, ``samples_dropped 0``, ``peak_start_ns 810009`` and ``peak_end_ns 1204410``.
+After the lane fixes (described in the plan's lane and bit-unit sections), every run passed at seeds 1 to 6 at that time, and sign-off's bench check passes all ten runs with assertions on (its function check, output folder build/signoff/fn3). The workload then prints ``cycles_per_sample 10.000``, ``samples_dropped 0``, ``peak_start_ns 810009`` and ``peak_end_ns 1204410``.
 
 Two findings were the bench's own. The workload's write that stops the schedule queued behind the host's drain traffic and reached the chip four slots late, so the chip correctly ran slots that the model had not planned; the host now goes quiet 100 us before the last boundary, the peak window ends there, and a stop that lands after the next fetch point is reported as a bench-plan error. The other is a limit of the first results above: they were taken before the lane fixes and say nothing about the present RTL.
 
@@ -240,6 +240,13 @@ The ``boundary_syncs`` run failed at seed 1, the default, and passed at seeds 2 
     MISMATCH at 1405821.0 ns: link 7 channel 21 failure count: read 0x1, expected 0x0
 
 The lane took a sync that the correlator reported in the cycle of the restore, or in the cycle after it, while the chain had not yet seen the restore. Both came from the outgoing link's history. The lane now drops such a sync, so that it counts as missed (Lane demodulation chain, Fixes after top-level integration), and an assertion checks that no packet starts in the two cycles after a swap. On the old lane ``boundary_syncs`` failed at 10 of seeds 1 to 25, and the assertion fired at seeds 1 and 8. With the fix the run passes at seeds 1 to 25, and the ``lane`` unit testbench passes.
+
+LE 2M at h = 0.45
+=================
+
+A sweep of every run over seeds 1 to 12, and of ``modulations`` over seeds 13 to 40, found ``modulations`` failing at seeds 4, 10 and 26 on the RTL of record 14 (and on its final netlist). Each time one clean LE 2M packet at modulation index 0.45 was missed, at amplitudes 13 to 31 and with no noise: lane 2's link 6 in slot 3 at seed 4, and lane 0's link 4 at seeds 10 and 26. The specification allows the index from 0.45 to 0.55, and the ideal discriminator read the access address with no error, so the miss was the receiver's. The correlator scored the access address at an agreeing weight of 58 to 63 with no wrong sign, under the LE limit of 64. The limit is now 54, which the plan's lane section (Lane demodulation chain, Fixes after top-level integration) derives from the true and false windows seen. With it the twelve runs pass at seeds 1 to 12, ``modulations`` passes at seeds 13 to 40, and both extra benches pass at seeds 1 to 3 (Verilator, built as sign-off builds the bench).
+
+At seed 10 the bench reported the miss against the wrong packet: the scoreboard paired the next packet's descriptor with the missed one, so the log showed a header mismatch and a missing h = 0.55 packet. The verdict was right, but that diagnosis was misleading, and it is a weakness of the scoreboard that stays.
 
 Extra benches
 =============

@@ -35,13 +35,15 @@ module access_correlator #(
   localparam int HALF_PHASES = CORR_PHASES / 2;
 
   // Bit errors allowed, and least weight of the agreeing terms. LE asks for
-  // two per term on average because zero terms cost nothing. Half a symbol
-  // off the grid the preamble and every transition read as zeros, and the
-  // runs alone could otherwise match.
+  // about 1.7 per term on average because zero terms cost nothing. Half a
+  // symbol off the grid the preamble and every transition read as zeros, and
+  // the runs alone could otherwise match. At h = 0.45 a clean LE 2M access
+  // address scored 58, and false windows reached 51, so the weight sits
+  // between the two.
   localparam logic [6:0] CLASSIC_ERRORS = 7'd4;
   localparam logic [9:0] CLASSIC_AGREE  = 10'd96;
   localparam logic [6:0] LE_ERRORS      = 7'd2;
-  localparam logic [9:0] LE_AGREE       = 10'd64;
+  localparam logic [9:0] LE_AGREE       = 10'd54;
 
   // Soft value of a step taken while the sample was below the presence level
   localparam logic signed [3:0] ERASED = -4'sd8;

@@ -21,6 +21,7 @@ module lane_demod_tb;
   int    pulse      = 0;
   real   shift      = 0.0;
   int    silence    = 0;
+  real   given_index = 0.0;
 
   // Clock and core frame
   logic clk = 1'b0;
@@ -343,7 +344,7 @@ module lane_demod_tb;
       syncs     <= syncs + 1;
       search_en <= 1'b0;
       $display("sync found at sample %0d (word ends at sample %0.1f)", sample_number,
-               (lead + sync_end) * samples_per_symbol / (1.0 + ppm * 1.0e-6));
+               (lead + sync_end) * samples_per_symbol / (1.0 + ppm * 1.0e-6) - shift);
     end
     if (sym_valid && syncs == 1 && !done) begin
       if (decide_mode == 2'd0) begin
@@ -376,6 +377,28 @@ module lane_demod_tb;
     end
   end
 
+  // Highest agreeing weight within the error limit, on windows that end within one
+  // symbol of the word's end and on all others while the lane searches. The limits
+  // themselves are not checked here, only reported as the margin of a run.
+  int word_weight = -1;
+  int false_weight = -1;
+
+  always @(posedge clk) begin
+    if (dut.u_access_correlator.total_valid && search_en
+        && dut.u_access_correlator.filled >= dut.u_access_correlator.needed
+        && dut.u_access_correlator.wrong_total <= ((mode == 1 || mode == 2) ? 2 : 4)) begin
+      real word_end;
+      int  weight;
+      word_end = (lead + sync_end) * samples_per_symbol / (1.0 + ppm * 1.0e-6) - shift;
+      weight   = dut.u_access_correlator.agree_total;
+      if (sample_number > word_end - samples_per_symbol && sample_number < word_end + 2 * samples_per_symbol) begin
+        if (weight > word_weight) word_weight = weight;
+      end else if (weight > false_weight) begin
+        false_weight = weight;
+      end
+    end
+  end
+
   // Run
   initial begin
     int limit;
@@ -394,9 +417,11 @@ module lane_demod_tb;
     void'($value$plusargs("pulse=%d", pulse));
     void'($value$plusargs("shift=%f", shift));
     void'($value$plusargs("silence=%d", silence));
+    void'($value$plusargs("index=%f", given_index));
     void'($urandom(seed));
     if (errors < 0) errors = (mode == 1 || mode == 2) ? 2 : 4;
     modulation_index   = (mode == 1 || mode == 2) ? 0.5 : 0.32;
+    if (given_index > 0.0) modulation_index = given_index;
     samples_per_symbol = (mode == 2) ? 6 : 12;
     carrier_phase      = 2.0 * PI * ($urandom() / 4294967296.0);
     dpsk_start         = 0;
@@ -405,8 +430,8 @@ module lane_demod_tb;
     dpsk_base       = gfsk_phase(dpsk_start + 0.5);
     gfsk_after_sync = (mode == 1 || mode == 2) ? 0 : 4;
     if (mode >= 4) gfsk_after_sync = 24;
-    $display("mode %0d, CORR_PHASES %0d, offset %0.0f Hz, %0.0f ppm, %0d word errors, amplitude %0.0f, SNR %0.0f dB",
-             mode, CORR_PHASES, offset_hz, ppm, errors, amplitude, snr_db);
+    $display("mode %0d, CORR_PHASES %0d, h %0.2f, offset %0.0f Hz, %0.0f ppm, %0d word errors, amplitude %0.0f, SNR %0.0f dB",
+             mode, CORR_PHASES, modulation_index, offset_hz, ppm, errors, amplitude, snr_db);
 
     repeat (5) @(posedge clk);
     rst_n = 1'b1;
@@ -457,6 +482,7 @@ module lane_demod_tb;
     pass = done && syncs == 1 && gfsk_errors == 0 && dpsk_errors == 0 && dropped == 0;
     $display("syncs %0d, GFSK bits checked %0d, errors %0d, DPSK symbols checked %0d, errors %0d, dropped %0d",
              syncs, gfsk_checked, gfsk_errors, dpsk_checked, dpsk_errors, dropped);
+    $display("weights: word %0d, other windows %0d", word_weight, false_weight);
     $display("final integrator %0d (offset %0.0f Hz), timing phase %0d",
              $signed(loop_state_out[15:0]), $signed(loop_state_out[15:0]) * 12.0e6 / 1048576.0,
              loop_state_out[19:16]);

@@ -39,7 +39,8 @@ for phases in 4 6; do
         result=FAIL
         failed=1
       fi
-      printf '%-15s CORR_PHASES %s  %s  %s\n' "$run" "$phases" "$result" "$(grep -h '^syncs' "$log")"
+      printf '%-15s CORR_PHASES %s  %s  %s, %s\n' "$run" "$phases" "$result" "$(grep -h '^syncs' "$log")" \
+        "$(grep -h '^weights' "$log")"
     done
   done <"$root/tests/unit/lane_demod/cases.txt"
 done
