@@ -32,7 +32,7 @@ signoff-function:
 	signoff run $(CONFIG) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function -j $(THREADS)
 
 unit-tests:
-	for bench in tests/unit/*/run.sh; do sh $$bench; done
+	for bench in tests/unit/*/run.sh; do bash $$bench; done
 
 # Scan chains of the CI netlist shifted through, the pinout of the placed pads, and each own check
 # failing on its bad input
