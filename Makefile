@@ -18,6 +18,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+include scripts/bist_netlist.mk
 
 .PHONY: help test signoff-function signoff handoff unit-tests ci-own-checks
 
@@ -34,10 +35,10 @@ signoff-function:
 unit-tests:
 	for bench in tests/unit/*/run.sh; do bash $$bench; done
 
-# Scan chains of the CI netlist shifted through, the pinout of the placed pads, and each own check
-# failing on its bad input
+# Scan chains of the CI netlist shifted through, the pinout of the placed pads, BIST against faulty
+# memories on the RTL in four states, and each own check failing on its bad input
 ci-own-checks: ci-flow
-	$(MAKE) --no-print-directory check-reset-x check-scan-shift checks-negative pinout-check \
+	$(MAKE) --no-print-directory check-reset-x check-scan-shift checks-negative pinout-check bist-fourstate-sim \
 	    SCAN_NETLIST=$(FLOW_BUILD)/$(CI_STAGE).v SCAN_CHAINS=$(FLOW_BUILD)/4_stitch.chains \
 	    ROUTED_DEF=$(FLOW_BUILD)/$(CI_STAGE).def
 
@@ -52,4 +53,4 @@ signoff: gds
 	exit $$verdict
 
 # Hand-off items from the signed-off layout and sign-off's own output
-handoff: views supply-reports pinout-check layout-picture
+handoff: views supply-reports pinout-check bist-netlist-sim layout-picture

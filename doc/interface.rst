@@ -669,7 +669,7 @@ Where requests meet
 Memory BIST
 ===========
 
-BIST runs March C- on all seven memories at once and leaves every memory cleared. It starts on a rising edge of ``bist_start`` while ``test_mode`` is high, or on a write of ``BIST_CTRL.start`` while ``CTRL.soft_reset`` is set. Any other start, including one while BIST runs, is refused and counted in ``BIST_STATUS``. A start clears ``bist_done`` (pin and ``STATUS``) and the fail flags. At the end ``bist_done`` and ``IRQ_STATUS`` bit 11 rise, and ``BIST_STATUS`` holds the result. From the pin, ``bist_done`` rises 5,130 cycles after the first rising edge of ``clk`` at which ``bist_start`` is high. The pin passes a two-stage synchronizer, so this can be one cycle more when it changes close to an edge. BIST ends in the cycle at whose end ``bist_done`` rises. Host memory accesses are refused from the start up to and including that cycle (`Refused accesses`_).
+BIST runs March C- on all seven memories at once and leaves every memory cleared. It starts on a rising edge of ``bist_start`` while ``test_mode`` is high, or on a write of ``BIST_CTRL.start`` while ``CTRL.soft_reset`` is set. Any other start, including one while BIST runs, is refused and counted in ``BIST_STATUS``. A start clears ``bist_done`` (pin and ``STATUS``) and the fail flags. At the end ``bist_done`` and ``IRQ_STATUS`` bit 11 rise, and ``BIST_STATUS`` holds the result. From the pin, ``bist_done`` rises 5,130 cycles after the first rising edge of ``clk`` at which ``bist_start`` is high. The pin passes a two-stage synchronizer, so this can be one cycle more when it changes close to an edge. BIST ends in the cycle at whose end ``bist_done`` rises. Host memory accesses are refused from the start up to and including that cycle (`Refused accesses`_). While BIST runs, a memory's fail flag is set as soon as a read of that memory differs from the expected data, and it holds until the next start or ``rst_n``, so in test mode ``host_irq`` can rise before ``bist_done``. BIST writes zero into every word, and a faulty cell may keep another value.
 
 BIST beside lane traffic
 ------------------------

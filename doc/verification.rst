@@ -42,6 +42,10 @@ Structure
      - extra bench ``baltrum_xtb``: the run ``bist_traffic`` (`BIST beside lane traffic`_)
    * - ``tb/baltrum_lane_xtb.sv``
      - extra bench ``baltrum_lane_xtb``: the run ``swap_phases`` (`Lane bench`_)
+   * - ``tb/bist_faults_tb.sv``
+     - extra bench ``bist_faults_tb`` (`BIST against faulty memories`_): the design as ``dut``, BIST started from the pin and over SPI, the fault plan of each run and the checks of the result
+   * - ``tb/sram_fault_inject.sv``
+     - the fault plan (package ``sram_fault_pkg``) and the injector that is bound into every instance of the kit's SRAM model
 
 The slot engine follows the schedule that a run writes. At each fetch point it asks the reference model for the next slot: underrun or entry, which lanes are held, the channel and whitening seed of every scheduled link, and the control frames in order. At the boundary it compares the frames seen on the bus, counts the statistics of the slot that ends, cuts what a free lane was receiving and hands each radio the tuning of its last frame. The peer of a link then transmits its planned packet on the channel that the reference model predicts, and the radio passes it on only if it is tuned to that channel, so a wrong channel shows up both as a frame mismatch and as a lost packet. The engine refuses a plan in which a fetch point falls within 500 cycles of a packet's sync or end, because the hold decision is then not defined by the air alone.
 
@@ -337,14 +341,184 @@ A second top, ``baltrum_lane_xtb`` in ``tb/baltrum_lane_xtb.sv``, drives the sam
      - LE 2M links change on every radio at every boundary, and in each slot the outgoing link's peer sends an empty PDU whose access address ends 25 cycles before the next boundary. The slots are 4,021 cycles long, one more than a multiple of 30, so the boundary moves by one cycle against the core frame from slot to slot and, over 30 boundaries, through every phase of a sample and of a correlator entry (three samples). The signal is clean (no carrier or rate offset, amplitude 20, index 0.5), so the sync report keeps its place against the last sample and only the boundary moves. Each lane's report then falls once on every cycle of a 30-cycle window that holds its context swap. As in ``boundary_syncs``, each lane's ``SYNCS`` must equal its ``ABORTS``, the other packet counters and ``DROPPED`` stay 0, and the frames, ``SKIPS``, statistics and selection states are compared. It simulates 1.56 ms.
      - slot swap at every phase
 
-The run passes on the RTL at seeds 1 to 8 (Verilator as sign-off builds it, 2.2 to 3.0 s each) and in the simulator in four states at seed 1 (10.4 s). It was checked against sign-off's mutated design of the present RTL with the bench files as committed and as they stand with the pending edits to the environment, reference model and scoreboard, with the same results.
+The run passes on the RTL at seeds 1 to 8 (Verilator as sign-off builds it, 2.2 to 3.0 s each) and in the simulator in four states at seed 1 (10.4 s). It was checked against sign-off's mutated design of the present RTL with the bench files both before and after the changes to the environment, reference model and scoreboard for ``bist_traffic``, with the same results.
+
+BIST against faulty memories
+----------------------------
+
+The main bench runs BIST only on good memories, so it cannot tell a collar that checks every read from one that checks only a few. A second bench, with top ``bist_faults_tb``, puts faults into the SRAM models while BIST runs and checks what the chip then shows at its pins and in its registers. Apart from the faults it reaches the chip only through its pins. It reuses the register map and the SPI host of the main bench, and has no radios.
+
+The faults act inside the kit's behavioural SRAM model (``SRAM_1P_behavioral_bm_bist``). ``tb/sram_fault_inject.sv`` binds a small injector into every instance of that model. The injector works out which of the seven memories it sits in from its own instance path (``u_pbuf0`` to ``u_pbuf3``, ``u_stats``, ``u_hopmap`` or ``u_context``, followed by the macro), so the same files run unchanged on the RTL, on sign-off's flattened mutant netlist and on the final netlist, whose instance names all differ. It reads its memory's fault from a package that the run writes, watches the writes at the model's port, and changes the model's array at the falling clock edge, after the model's own write and before the next read can see the cell. The model itself is used as the kit installs it. At 1 ns each run checks that every memory has exactly one injector and that no injector was left without a memory.
+
+The collar runs March C- in six elements: w0 up, r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down and r0 up (elements 0 to 5). The faults and the elements that see them are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - what the cell or word does
+     - read as wrong in elements
+   * - stuck at 0, stuck at 1
+     - one bit always reads 0 (or 1)
+     - 2 and 4 (stuck at 0); 1, 3 and 5 (stuck at 1)
+   * - cannot rise
+     - a write of 1 leaves a 0 bit at 0
+     - 2 and 4
+   * - cannot fall
+     - a write of 0 leaves a 1 bit at 1
+     - 3 and 5, and 1 if the cell powered up at 1
+   * - coupling
+     - a write that takes an aggressor bit from 0 to 1 sets the same bit of a victim word above it
+     - 1 only
+   * - write alias
+     - a write of word A also writes word B (A above B)
+     - 3 and 4
+   * - shared word
+     - words A and B select the same cells
+     - 1 to 4
+
+Each BIST is checked as follows:
+
+- ``bist_done`` is low soon after the start (23 cycles after a pin start, after the status reads of an SPI start), having fallen once if it was high. It rises exactly once and stays high afterwards.
+- The run takes 5,120 to 5,300 cycles from the ``bist_start`` edge, or from the last SCK edge of the SPI start, to ``bist_done``. Each count is printed. With ``+pin_cycles=N`` a pin start must take exactly N cycles, which holds a netlist to the RTL's 5,131.
+- After a pin start ``host_irq`` is low 23 cycles into the run, before any read could have flagged a fault, and equals the fail flag at the end.
+- Just after an SPI start, ``BIST_STATUS`` shows running and not done, and no memory without a fault is flagged, so the flags of the last run are gone. ``STATUS`` shows running. With ``IRQ_ENABLE[11]`` set, ``host_irq`` stays low during the run, is high after it with ``IRQ_STATUS`` equal to ``0x800``, and falls when that bit is cleared.
+- At the end ``BIST_STATUS`` equals the refused starts, one fail bit for each memory that has a fault, the fail bit and done. ``STATUS[11:9]`` agree.
+- Every fault changed a cell at least once, so that a fault that the run never reached cannot pass unnoticed.
+- Where a run reads the memories back, three words of each read zero, except a faulty word, which holds what its fault leaves (the stuck or held bit).
+
+A pin start releases the soft reset first, because test mode takes the datapath reset from ``rst_n``, and the datapath would otherwise leave reset at the ``test_mode`` edge, at no set time against the clock. Pins change half a cycle after the clock edge, well clear of the edge that the clock tree of a netlist delivers to the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - BIST runs
+     - covers
+     - catches
+   * - ``good``
+     - pin, SPI
+     - ``BIST_STATUS`` and ``STATUS`` after ``rst_n``, good memories from each start, and every memory cleared afterwards
+     -
+   * - ``pin_faults``
+     - four from the pin
+     - packet buffer 0 bit stuck at 0, statistics bit stuck at 1 (read back afterwards), the hop-map coupling fault that only element 1 reads, context words 9 and 41 shared
+     - mutants 28 and 29
+   * - ``spi_faults``
+     - five over SPI
+     - packet buffer 1 cell that cannot rise, packet buffer 2 write alias (word 272 also writes word 16), packet buffer 3 cell that cannot fall (read back afterwards), hop-map bit stuck at 0, context write alias (word 50 also writes word 20)
+     - mutants 28 and 29
+   * - ``again``
+     - two over SPI, three from the pin
+     - a pin edge outside test mode refused and counted, then packet buffer 1 stuck at 1 and the same buffer repaired, every memory with its own fault at once, the context coupling fault that only element 1 reads, and good memories
+     - mutants 28 and 29
+
+Every memory is the only faulty one in at least one BIST, and every fault kind is met from at least one kind of start. In Verilator, built as sign-off builds a bench, the four runs took 1.0 s together on the RTL (0.16 to 0.33 s each) and 4.5 s on sign-off's mutant netlist with no mutant selected (0.78 to 1.45 s each).
+
+The bench is another bench of the same top for sign-off's coverage and mutant checks (``[[extra_bench]]`` in the sign-off configuration), so it does not count towards the twelve runs of the main bench, and sign-off's bench and gate-level checks do not run it. Sign-off's design and coverage checks pass with it, and in the coverage build its four runs pass in 1.8 s together. ``make bist-fourstate-sim`` runs it on the RTL in the simulator with the kit's models in their functional form.
+
+Against sign-off's mutant netlist of record 14 (run B), seed 1, the runs were repeated for the 17 survivors of the mutant check. Mutants 28 and 29 fail ``pin_faults``, ``spi_faults`` and ``again``, on the fail flags, ``STATUS`` and ``host_irq`` of the runs with a fault in the context or hop-map memory. The other 15 (5, 7, 9, 11, 18, 19, 27, 95, 96, 99, 101, 104, 105, 106 and 108) pass every run. With no mutant selected every run passes.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+``+hide_fault=M`` puts a stuck bit into memory M without telling the checks. With it, ``good`` fails on the fail flags, ``host_irq`` and ``STATUS``. The other checks were seen to fail on mutants of sign-off's mutant netlist and on changed copies of the RTL outside the repository, four-state, run ``good`` or ``again``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - checks that failed
+   * - mutant 4 (the BIST start register never written)
+     - ``bist_done`` not high in time, done never rose, ``BIST_STATUS`` and ``STATUS`` just after the start, ``IRQ_STATUS``, the read-back of a faulty word
+   * - mutant 0 (packet buffer 1 collar state)
+     - the run length (10,248 cycles), ``host_irq`` before any read, fail flags of memories without a fault, a fault that never changed a cell
+   * - mutants 25 and 107 (hop-map BIST enable, buffer 2 write data)
+     - ``BIST_STATUS`` and ``STATUS`` on good memories, ``host_irq`` after the end
+   * - mutants 21 and 109 (BIST start, soft reset decode)
+     - ``BIST_STATUS`` after ``rst_n`` and after a refused start, the read-back of cleared memories
+   * - ``done`` of the BIST controller not cleared at a start
+     - ``bist_done`` after the start, the fall of ``bist_done``, the run length
+   * - collar ``fail`` not cleared at a start
+     - the flags just after an SPI start, ``host_irq`` before any read of a pin run
+   * - ``BIST_STATUS[2]`` read as 0
+     - ``BIST_STATUS`` after a failing run
+   * - ``IRQ_STATUS[11]`` not cleared by its write
+     - ``host_irq`` after the clear, and during the next run
+   * - the bind left out, or the instance names not found
+     - the injector count of every memory
+   * - ``+pin_cycles=5130``
+     - the exact run length
+
+Not checked
+~~~~~~~~~~~
+
+- The runs start from zeros in Verilator, as sign-off runs them, and from X in the simulator. From random start values (``+verilator+rand+reset+2``) they fail at seeds 2, 3, 4 and 8 of 1 to 8 on the RTL, because a register with an asynchronous reset that sees no edge of its reset keeps its start value until a clock edge. At seed 3 the lane assertion "swap of a held lane" fires at the first clock edge, while ``rst_n`` is low, and at seeds 2, 4 and 8 the first SPI transfer reads garbage, because ``spi_cs_n`` has been high since time zero and the frame registers of the SPI clock have not been cleared. Neither is a fault of BIST.
+- The faults act on the model's array between a write and the next read. Faults in the read path, the sense amplifiers or the macro's own BIST multiplexer are not modelled, nor is a fault that needs two accesses in one cycle.
+- Mutant 96 (the packet buffer 1 collar lets a functional access through while busy) needs a lane write in one of the three cycles of a pin-started BIST in which ``A_BIST_EN`` is low. The bench has no radio traffic, so it was not attempted. Mutant 99 survives for the reason given under `Surviving mutants`_.
+
+BIST on the final netlist
+=========================
+
+``make bist-netlist-sim`` runs the four runs on the final netlist with the kit's cell and SRAM models: at zero delay, and with the layout's delays at the slow and fast corners. ``scripts/write_sdf.tcl`` writes each corner's SDF in sta from the final netlist, that corner's Liberty (cells, pads and SRAMs) and sign-off's extracted parasitics. It changes the SRAM entries in three ways to fit the kit's model. The Liberty times reads from ``A_CLK`` only, while BIST reads leave through ``A_BIST_CLK``, so each read arc is copied to that pin (320 arcs). The model conditions its checks on the clock edge only, and checks the mask pins on writes, so the SDF's conditions are written the same way (5,688 checks). Without these, BIST reads would take the model's 1 ns and those checks would keep its 1 ns placeholder limits. The run fails if the simulator reports an SDF entry that it could not apply, and if any timing violation after the first 50 ns (``rst_n`` is low and power-up X settles until then) lies outside the first stage of a synchronizer. The fast corner's SRAM Liberty is characterised at -55 C, the coldest the kit has. Sign-off's extraction leaves 42 nets without wires, the bond nets between the ports and the pads and the outputs of two buffers (``rebuffer13591``, ``rebuffer3876``), and these keep their pin loads only.
+
+Results of ``make bist-fourstate-sim bist-netlist-sim`` on the final netlist and parasitics of the whole sign-off of record 14 (run B, commit ``90de2d1``), four runs each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - runs passed
+     - pin start to ``bist_done``
+     - ``bist_done`` after the clock pad edge
+     - timing violations after 50 ns
+   * - RTL, four-state
+     - 4 of 4
+     - 5,131 cycles in every pin run
+     - 0 ns
+     - (none timed)
+   * - final netlist, zero delay
+     - 4 of 4
+     - 5,131
+     - 0 ns
+     - (none timed)
+   * - final netlist, slow corner SDF
+     - 4 of 4
+     - 5,131
+     - 6.36 ns
+     - 8, all at ``u_cs_sync`` or ``u_req_sync`` stage 1
+   * - final netlist, fast corner SDF
+     - 4 of 4
+     - 5,131
+     - 2.54 ns
+     - 1, at ``u_req_sync`` stage 1
+
+Each macro was flagged alone when it alone had a fault, and all seven together when each had one, on every model. The SPI starts took 5,131 or 5,132 cycles from the last SCK edge, depending on where that edge fell against ``clk``. The targets took 5.5 minutes with both SDF files already written, and each SDF takes about 45 s to write. To see that the delays act, ``good`` was also run at the slow corner with a 6 ns clock, below the 6.4 ns read delay of the SRAMs. BIST then flagged every memory except the hop map (``BIST_STATUS`` ``0x2FE``) and the simulator reported 2,169 setup violations, so the run failed. The first version of the pin runs changed ``test_mode`` with the soft reset set, and the slow run then showed recovery violations on datapath registers (lane 1 ``loop_init_q``, the context manager's ``restore_link``) at each ``test_mode`` edge, which is why a pin start now releases the soft reset first.
 
 Surviving mutants
 =================
 
-Sign-off's mutant check (function check, output folder build/signoff/fn3) left 20 survivors, 9 of the 30 drawn over all modules and 11 of the 20 in control logic. The first additions catch two of them: mutant 103 fails the ``bist`` run and mutant 98 fails the ``packet_types`` run. The ``patterns`` run catches mutant 97 (the lane 3 GFSK decision means never updated), whose zeros packet at -75 kHz on radio 3 ends with a bad CRC. These were measured with the same mutated design and the present bench at seed 1. The ``patterns`` run was also run on the other 17 survivors at seed 1, and ``boundary_syncs`` on all 17 at seed 2, because it failed on the RTL of that time at seed 1. Neither caught any of them. The count is therefore 21 of 30 over all modules and 12 of 20 in control logic, below the bars of 26 and 14, and the mutant check stays unmet.
+The first mutant check of the frozen RTL (function check, output folder build/signoff/fn3) left 20 survivors, 9 of the 30 drawn over all modules and 11 of the 20 in control logic. The first additions caught three of them: mutant 103 fails the ``bist`` run, mutant 98 the ``packet_types`` run and mutant 97 the ``patterns`` run (the lane 3 GFSK decision means never updated, whose zeros packet at -75 kHz on radio 3 ends with a bad CRC). That gave 21 of 30 and 12 of 20, the count of record 14.
 
-Eight of the nine survivors over all modules (all but 19) cannot change a pin by the reasons below, so no bench can lift that count on this draw. The reasons come from reading the RTL at the mutated line, and none was proved equivalent by a tool.
+Three further attempts followed, each with new tests and none with a change to the design or to the draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - tests added
+     - caught
+   * - 1. BIST finds a faulty memory
+     - extra bench ``bist_faults_tb`` (`BIST against faulty memories`_): stuck-at, transition, coupling, alias and shared-word faults in each of the seven memories, from the pin and over SPI
+     - 28 and 29 (context and hop-map collars skip reads in March elements 1 to 4)
+   * - 2. BIST beside traffic
+     - the behaviour settled in the interface specification (BIST beside lane traffic) and in the reference model, and the extra bench run ``bist_traffic``
+     - 96 (packet buffer 1's functional enable not blocked while its collar is busy)
+   * - 3. radio bit 0, and the two lane survivors whose cause was open
+     - the smallest signal of the specification on every radio (probe runs), the lane bench run ``swap_phases``, and a search for two queued statistics events
+     - 108 (lane 3 correlator keeps a candidate through a restart)
+
+Sign-off's mutant check with the three extra benches (own output folder, the RTL of record 14 and this draw) counted 23 of 30 over all modules and 14 of 20 in control logic: the control bar is met and the bar over all modules is not. The whole sign-off of the release gives the figures that count (README). Six of the seven survivors over all modules cannot change a pin by the reasons below, and the seventh (19) cannot be seen at the signal levels that the specification allows, so no bench reaches 26 on this draw. The table also gives the six survivors in control logic. The reasons come from reading the RTL at the mutated line and from probe runs, and none was proved equivalent by a tool.
 
 .. list-table::
    :header-rows: 1
@@ -369,22 +543,16 @@ Eight of the nine survivors over all modules (all but 19) cannot change a pin by
      - the reset value is changed, but every frame loads the shift register before its bits go out
    * - 19
      - ``rf3_d[0]`` stuck at 0
-     - half a code of offset on radio 3 stays far below the noise that the specification allows. The weakest-signal EDR packets of ``modulations`` and the amplitude-12 packets of ``patterns`` pass with it, and no register reports a signal level
+     - half a code of offset on radio 3 stays below the noise that the specification allows at its smallest signal (see below)
    * - 27
      - statistics memory, ``A_MEN`` stuck at 1
      - with write and read enables low the macro does nothing, so only power changes
-   * - 28, 29
-     - context and hop-map BIST collars, reads skipped in March elements 1 to 4
-     - good memories read the expected value in every element, the last element still reads every word, so the run length, the fail flags with ``invert_expect`` and the cleared contents are unchanged
    * - 95
      - lane 2 statistics event queue, tail entry
-     - the tail is used only while two events of one lane wait at once. The channel-quality unit takes an event within a few cycles, and a lane makes one event per packet end and one per slot, while a lane that is inside a packet at the boundary is held and makes no slot event, so the bench found no way to queue two. The selection at the fetch point does take priority over events for up to about 1,150 cycles, but it ends before the boundary because ``RETUNE_LEAD`` is at least 2,000
-   * - 96
-     - packet buffer 1 collar, functional enable not blocked during BIST
-     - BIST over SPI needs the soft reset and the SPI target refuses memory accesses during BIST, so no functional access is requested while the collar is busy. A pin-started BIST needs ``test_mode`` high, which is not an operating mode, and the outcome of lane traffic during it is not specified
+     - no input makes two events of one lane wait at once (see below)
    * - 99
-     - packet buffer 1 collar, ``done`` not cleared at start
-     - the BIST controller ends a run when every collar is idle and done. Packet buffers 0, 2 and 3 and the statistics memory also have 512 words, start in the same cycle and finish in the same cycle as buffer 1, so a done flag left over from the first run changes neither ``bist_done`` nor a status bit. The ``bist`` run, which starts BIST twice back to back, passes with the mutant
+     - packet buffer 1 collar, ``done`` cleared in idle cycles
+     - in the mutant netlist the collar's ``done`` falls in the first idle cycle after it rises. The BIST controller ends a run in exactly that cycle, because packet buffers 0 to 3 and the statistics memory have 512 words, start together and finish together, so neither ``bist_done`` nor a status bit changes. The ``bist`` run and the BIST fault bench, which start BIST again after passing and failing runs, pass with the mutant
    * - 101
      - lane 3 bit unit, ``le_q`` without reset
      - it is loaded at every sync before it is used, and the header fields that it selects are both zero after reset
@@ -397,7 +565,23 @@ Eight of the nine survivors over all modules (all but 19) cannot change a pin by
    * - 106
      - lane 1 bit unit, ``word_q`` cleared in idle cycles instead of at the sync
      - a sync needs a refilled correlator history, so every packet is preceded by idle cycles that clear the word
-   * - 108
-     - lane 3 access correlator, candidate kept through a restart
-     - it matters only when a sync word ends within one or two correlator entries of the swap. The ``boundary_syncs`` run steps an access address through the swap in steps of 25 cycles, shorter than one entry, and at seeds 2 and 3 the mutant gives the same counts as the RTL. Why the kept candidate is never reported was not found
 
+**Mutant 108** (lane 3 access correlator, ``restarting || !search_en`` stuck at 0 as the condition of ``candidate <= 1'b0``) is caught by ``swap_phases``. The mutation sits in the next-state logic of ``sync_found`` only, and the candidate register itself is still cleared by a restart. The mutant therefore differs from the RTL in one case, a correlation that ends (``total_valid``) with a pending candidate in the first cycle of a restart or of a falling ``search_en``. Here the RTL drops the candidate, while the mutant reports the sync one cycle later. A lane's chain restarts when the restore reaches it, one cycle after the lane's own restore, so in cycles 10, 12, 14 and 16 after the slot strobe for lanes 0 to 3. For lane 3 the report must thus fall exactly on cycle 16. The mutant's sync comes in cycle 17, where the lane no longer drops it, and a packet starts under the incoming link. With ``search_en`` falling (a go-idle, or the restore of a link whose mode is off) the bit unit is not searching and ignores the sync. The chain's tracking flag is still set then, and that path was not tested.
+
+``boundary_syncs`` could not reach cycle 16. Its slots are 8,000 cycles long, a multiple of ten, so the correlator results of a lane come at one fixed phase of the core frame against the strobe for the whole run. At seed 1 lane 3 had them 4 cycles after the strobe's phase, never 6. In ``swap_phases`` at seed 1 the mutant makes lane 3 start a packet for link 3, which it has just restored at the boundary of slot 3. The lane is then held at the next fetch, and the first mismatch is::
+
+    MISMATCH at 308718.7 ns: slot 4: no frame for radio 3, so the chip held lane 3
+
+The run fails on the mutant at seeds 1 to 16, every one tried. With random offsets and amplitudes it failed at only 3 to 6 of 8 seeds, depending on where the address ended, which is why the signal is clean. Against all 51 mutants at seed 1 the lane bench fails on mutants 0, 1, 2, 4, 16, 20, 21, 23, 25, 26, 107, 108 and 109, and only 108 among them had survived the main bench.
+
+**Mutant 95** (lane 2 statistics event queue, ``event_take`` stuck at 0 in the logic of ``event_tail_q``) leaves the tail entry at its reset value, so a second event that waits behind a first is lost. No input can make two events of one lane wait at once, by the reading below, and no bench can catch it.
+
+* A lane makes an event at a packet end with a failed CRC or HEC, and one at the slot strobe when it had a link, was not held in the ending slot and started no packet since the strobe or its restore. A packet end and a slot event in the same cycle form one entry.
+* Two events of one lane are at least 2,400 cycles apart. Slot events are a slot apart, 4,000 cycles or more. Packet ends are at least one packet apart, and the shortest packet after its sync is an empty LE 2M PDU (40 bits, 2,400 cycles). A packet that ends in a slot started in that slot, so the slot makes no slot event, or it crossed a boundary. A free lane's packet is cut at the swap and never ends, and a held slot makes no slot event. A sync found between the strobe and the lane's restore is cut by the restore.
+* Channel quality takes a waiting event within about 1,300 cycles: the fetch job (at most about 1,150 cycles, interface specification, Hop-map rebuild, lock and commit), a rebuild already under way (about 35 cycles), the events of lower-numbered lanes (about 11 cycles each) and one cycle for each host access to its memories.
+
+We tried the case in a probe run of the lane bench (not kept) in which lane 2 is held by an LE 1M packet with a bad CRC that ends from 40 cycles before to 40 cycles after the boundary, while the other three lanes make slot events there. The end at the boundary makes one event and no slot event, because the lane found a sync in that slot. With a probe on the queues, the twelve runs of the main bench at seed 1 and that run never had more than one event waiting in any lane, and the longest wait was 36 cycles. This rests on reading the RTL and on these probes. No formal proof was run.
+
+Reading the queue also showed a weakness of the RTL that no test reaches. Channel quality returns to idle in the cycle of its acknowledge, while the lane's count still shows the event, so it starts a second read-modify-write of the lane's head, which by then is the tail entry. The tail holds its reset value (link 0, channel 0, no flag), and that write puts the byte back unchanged. The probe counted exactly two statistics reads per event in every run. If two events ever waited, the second would be counted twice and then again after every later event of that lane. A test that queued two events would therefore fail on the RTL as well as on the mutant.
+
+**Mutant 19** (``rf3_d[0]`` stuck at 0) stays a survivor. The interface specification gives the smallest signal (Air formats, Signals received): an amplitude of 12 codes with noise 20 dB or more below it, which is 0.85 codes rms in each of I and Q. Bit 0 stuck at 0 shifts the words of radio 3 by half a code on average, less than the noise allowed, and no register reports a signal level or an offset. Nothing asks for a smaller signal, so the specification's level stands. With the mutant, ``modulations`` and ``patterns`` give the same verdicts as without it at seeds 1 to 8 (with the LE weight of 64, ``modulations`` failed at seed 4 on both, see `LE 2M at h = 0.45`_). A probe run of 16 EDR packets at amplitude 12 (3-DH1 and 2-DH1 at +-75 kHz and +-50 ppm, half without noise and half at 20 dB) on every radio passed at seeds 1 to 8 with and without the mutant. The reason is measured, not proved.

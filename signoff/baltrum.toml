@@ -202,3 +202,11 @@ files = ["tb/baltrum_bench_pkg.sv", "tb/spi_bus.sv", "tb/bench_pins.sv", "tb/spi
          "tb/baltrum_lane_xtb.sv"]
 plusargs = ["+test=swap_phases"]
 timescale = "1ns/1ps"
+
+# BIST against faulty memories, from the pin and over SPI. Its injector is
+# bound into the kit's SRAM model and finds its memory by instance name.
+[[extra_bench]]
+top = "bist_faults_tb"
+files = ["tb/baltrum_bench_pkg.sv", "tb/spi_bus.sv", "tb/spi_host.sv", "tb/sram_fault_inject.sv", "tb/bist_faults_tb.sv"]
+plusargs = ["+test=good", "+test=pin_faults", "+test=spi_faults", "+test=again"]
+timescale = "1ns/1ps"
