@@ -38,7 +38,7 @@ foreach inst [[block] getInsts] {
 # Fillers leave room for new cells; they are laid again after the route.
 remove_fillers
 global_route -start_incremental
-repair_design_free_modes 0
+repair_design_free_modes 0 -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -setup -hold -hold_margin $eco_hold_margin
 
 # Only new and resized cells move: the rest stay LOCKED through legalization.

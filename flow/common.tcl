@@ -45,10 +45,10 @@ proc time_placed_design {sdc} {
 # Slew, load and fanout repair with the mode pins free. Under case analysis
 # their nets carry no timing, so repair would leave them, and sizing may shrink
 # their drivers, though sign-off judges slew on them too.
-proc repair_design_free_modes {value} {
+proc repair_design_free_modes {value args} {
     set mode_pins [get_ports {test_mode scan_en}]
     unset_case_analysis $mode_pins
-    repair_design
+    repair_design {*}$args
     set_case_analysis $value $mode_pins
 }
 

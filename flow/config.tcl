@@ -166,8 +166,9 @@ set branch_delays 4
 # rf0_d pads, put a buffer on nearly every chain link (15,205 of them).
 set scan_hold_margin 0.15
 # The scan-in paths alone get more: sign-off read -0.50 ns of hold at the
-# slow corner on one of them where the flow's estimate had met 0.15 ns.
-set scan_in_hold_margin 0.8
+# slow corner on one of them where the flow's estimate had met 0.15 ns, and
+# later -0.008 ns at the fast corner on one whose estimate was 0.854 ns.
+set scan_in_hold_margin 1.2
 set scan_in_delay_master sg13g2_dlygate4sd3_1
 set scan_in_delays 6
 
@@ -181,3 +182,7 @@ set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_pa
 
 # Repair after routing
 set eco_hold_margin 0.1
+# Sign-off's extraction gives the routed nets more delay than ours (its vias
+# have ten times the resistance), and read a slew 6% over the limit on a net
+# that ours had within it, so the repair keeps 20% clear of slew and load limits.
+set eco_slew_margin 20
