@@ -26,3 +26,6 @@ run,record,rtl,stage reached,cells,registers,core_um,utilization_pct,wns_ns,tns_
 25,14_clean_signoff.rst,93de003,whole sign-off from a clean checkout,74029,14458,1961.76,55.8,+0.784,0.000,+0.116,,0,SIGNOFF OPEN: 28 passed; mutants open; frozen outline; LVS on the new fill; rtl check passes
 26,14_clean_signoff.rst,90de2d1,whole sign-off from a clean checkout,73768,14458,1961.76,55.4,+0.669,0.000,+0.087,,0,SIGNOFF OPEN: 28 passed; mutants open (21 of 30 and 12 of 20); lane sync fix; recorded in runs/signoff.csv; own checks of 0ed2bf3 all pass
 27,14_clean_signoff.rst,90de2d1,power over the whole workload,,,1961.76,,,,,,,61.17 mW against 64.67 mW over the peak window (0.946)
+28,15_release.rst,2161f08,sign-off slack and electrical on the new RTL,73921,14458,1961.76,,+0.802,0.000,-0.008,,,LE weight 54; shift hold at the fast corner on a scan-in head and 5 select pins over their slew limit
+29,15_release.rst,1fab253,sign-off slack and electrical,73921,14458,1961.76,,+0.788,0.000,+0.095,,,scan-in heads to a 1.2 ns estimate and 20% slew and load margin in the ECO: both pass
+30,15_release.rst,1fab253,whole sign-off from a clean checkout (release 1.0),73896,14458,1961.76,55.7,+0.788,0.000,+0.095,,0,SIGNOFF OPEN: 28 passed; mutants 23 of 30 open (control 14 of 20 met); own checks and hand-off items pass in the same run; recorded in runs/signoff.csv
