@@ -57,7 +57,7 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - Power averaged over the whole workload hides the peak drop
      - major
      - the workload prints ``peak_start_ns`` and ``peak_end_ns``, and sign-off takes power over that window
-     - bench run ``workload`` prints the window; sign-off power over it, 64.67 mW and 0.232% drop, against 61.17 mW over the whole run (0.946 of the window) from the same layout, runs/14
+     - bench run ``workload`` prints the window; sign-off power over it, 64.67 mW and 0.232% drop, against 61.17 mW over the whole run (0.946 of the window) from the same layout, runs/14; 65.06 mW and 0.264% over the window on the release, runs/15
    * - R10
      - Cycles over all samples include reset and the first I/Q pair, so a correct design prints 10.002
      - minor
@@ -72,12 +72,12 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - The sign-off command's latency and skew figures leave out SRAM clock pins and the pad
      - none
      - no change: our own script measures insertion from the ``clk`` pad and skew over every register and SRAM clock pin
-     - own check ``check-clock-insertion``: 2.073 ns and 0.271 ns from the pad over every register and SRAM clock pin, runs/14
+     - own check ``check-clock-insertion``: 2.052 ns and 0.217 ns from the pad over every register and SRAM clock pin, runs/15 (2.073 and 0.271 ns in runs/14)
    * - R13
      - The 512x64's slow clock-to-output is 6.48 ns, not 6.45 ns
      - minor
      - read path 6.48 x 1.05 + 0.32 + 0.25 = 7.37 of 8.333 ns, so ``A_DOUT`` still goes straight into a register
-     - every SRAM read path at the slow corner, own report ``report-review-paths`` (worst +0.675 ns, 512x64 clock-to-output 6.766 ns with 5% derate) and sign-off's slack check, runs/14; passes
+     - every SRAM read path at the slow corner, own report ``report-review-paths`` (worst +0.788 ns, 512x64 clock-to-output 6.764 ns with 5% derate) and sign-off's slack check, runs/15; passes
    * - C1
      - A second rebuild overwrites the staging words after the host has read and negotiated the first map, so the committed map differs from the peer's
      - major

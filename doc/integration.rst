@@ -30,9 +30,9 @@ Supplies and power
      - 3.0 to 3.6 V, 3.3 V typical
      - pad drivers and receivers only
 
-The peak load is all four lanes demodulating 8DPSK packets while the statistics unit updates and the host drains the buffers. The testbench's workload run reproduces it, and sign-off takes the power over the peak window that the run reports. At the slow corner this was 64.67 mW over the window and 61.17 mW over the whole run (record 14). Of the peak, the clock tree draws 17.25 mW, the registers 40.42 mW and the pads 5.26 mW.
+The peak load is all four lanes demodulating 8DPSK packets while the statistics unit updates and the host drains the buffers. The testbench's workload run reproduces it, and sign-off takes the power over the peak window that the run reports. At the slow corner this was 65.06 mW over the window on the release layout (record 15). Of the peak, the clock tree draws 17.62 mW, the registers 40.41 mW and the pads 5.27 mW. Over the whole run the power was 0.946 of the window's on the layout of record 14 (61.17 against 64.67 mW).
 
-The static IR drop and the supply current density are judged at 1.25 times that peak power. ``make supply-reports`` writes both reports into build/reports/, rail by rail, from the same sign-off run that the views come from. In record 14 the worst drop at peak was 0.232% of the supply (so 0.29% at 1.25 times, against 2%), and the worst current density on the rings, straps, rails and vias was 0.229 of the LEF's DC limit (so 0.29 at 1.25 times, against 0.6). Inside the standard cells' supply pins it reached 0.353 (0.44 at 1.25 times).
+The static IR drop and the supply current density are judged at 1.25 times that peak power. ``make supply-reports`` writes both reports into build/reports/, rail by rail, from the same sign-off run that the views come from. In record 15 the worst drop was 0.330% of the supply at 1.25 times peak (0.264% at peak), against 2%, and the worst current density on the rings, straps, rails and vias was 0.300 of the LEF's DC limit at 1.25 times peak, against 0.6. Inside the standard cells' supply pins it reached 0.494.
 
 Clocks
 ======
@@ -47,7 +47,7 @@ Clocks
    * - ``clk``
      - in
      - 120 MHz (8.333 ns); 20 MHz in scan shift and capture
-     - every core register and SRAM; 2.073 ns insertion from the pin and 0.271 ns skew at the slow corner (record 14)
+     - every core register and SRAM; 2.052 ns insertion from the pin and 0.217 ns skew at the slow corner (record 15)
    * - ``spi_sck``
      - in
      - up to 25 MHz
@@ -130,7 +130,7 @@ BIST runs March C- on all seven SRAMs at once, in about 5,200 ``clk`` cycles, an
 
 Any other start is refused and counted in ``BIST_STATUS[31:16]``. At the end ``bist_done`` (pin) and ``STATUS.bist_done`` rise, and ``BIST_STATUS`` holds the overall fail flag and one fail bit per memory (``pbuf0`` to ``pbuf3``, ``stats``, ``hopmap``, ``context``). In test mode ``host_irq`` shows the fail flag, so a tester needs no SPI access. ``BIST_CTRL.invert_expect`` makes a run fail on good memories, which checks the fail path.
 
-The testbench's ``bist`` run passed on the final netlist in sign-off's gate-level check (record 14), started both over SPI and from the pin.
+The testbench's ``bist`` run passed on the final netlist in sign-off's gate-level check (record 15), started both over SPI and from the pin. ``make bist-netlist-sim`` runs BIST on the final netlist with good and faulty memories, at zero delay and with the layout's delays at the slow and fast corners: each faulty memory was flagged alone, and a pin start took 5,131 cycles on every netlist (record 15).
 
 Layout views
 ============
@@ -145,7 +145,7 @@ Layout views
      - how it is made
    * - ``baltrum.gds``
      - the final layout with seal ring and fill
-     - a copy of the flow's GDS, which sign-off judged (DRC and LVS clean in record 14)
+     - a copy of the flow's GDS, which sign-off judged (DRC and LVS clean in record 15)
    * - ``baltrum.lef``
      - abstract of the die: outline, pins on the bond pads, every layer blocked
      - written from the routed database

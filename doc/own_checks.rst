@@ -17,44 +17,75 @@ Where each script stands
      - seen failing on
    * - four-state reset (``check-reset-x``)
      - no control output unknown after reset
-     - yes, RTL of record 14
+     - yes, RTL of record 15
      - ``rctl_le`` without its reset
    * - supply EM (``check-supply-em``)
      - 0.48 of the DC limit at peak
-     - yes, record 14
+     - yes, record 15
      - a constructed rail over its limit, a slanted resistor over its limit, a resistor outside every shape
    * - clock insertion and skew (``check-clock-insertion``)
      - 3.5 ns and 0.6 ns at the slow corner
-     - yes, record 14
+     - yes, record 15
      - a constructed tree with a late branch
    * - trunk width (``check-clock-trunk``)
      - twice the minimum width
-     - yes, record 14
+     - yes, record 15
      - a constructed branch net at minimum width
    * - utilization (``check-utilization``)
      - 53% target
-     - yes, record 14
+     - yes, record 15
      - a constructed core crowded by its macro
    * - scan shift (``check-scan-shift``)
      - every chain shifts its pattern out
-     - yes, final netlist of record 14
+     - yes, final netlist of record 15
      - the same netlist with two scan inputs swapped
    * - review paths (``report-review-paths``)
      - every SRAM read path meets setup, and ``spi_cs_n`` meets recovery and removal, at the slow corner
-     - yes, record 14
+     - yes, record 15
      - a one-memory case clocked at 5 ns, and a chip select 39.9 ns after SCK
    * - supply reports (``supply-reports``)
      - 2% IR drop per rail and 0.6 of the DC limit, both at 1.25 times peak
-     - yes, record 14 (run B)
+     - yes, record 15
      - a drop of 1.7% at peak, a ring segment at 0.5 of its limit at peak, a workload log without its peak window
    * - pinout (``pinout``, ``pinout-check``)
      - the board's pad rules
-     - yes, record 14 (run B)
+     - yes, record 15
      - the pad ring with ``clk`` and ``spi_sck`` swapped
    * - pad antenna (``check-pad-antenna``)
      - 200 over the gate, or 20,000 with a pad diode, on the nets that sign-off leaves out
-     - yes, record 14
+     - yes, record 15
      - a constructed ``c2p`` net routed 7.2 mm round
+
+Results on release 1.0
+----------------------
+
+``make signoff`` of release 1.0 (record 15, commit ``1fab253``) ran every script above on its own build after the sign-off, and all passed. The sections below describe each script with the figures of the layout it was first run on (record 14), and this table gives the release's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - release 1.0
+   * - four-state reset
+     - 8 outputs known from 4 cycles into reset to 400 cycles after release
+   * - supply EM
+     - 0.240 of the DC limit on rings, straps, rails and vias (VDD, TopMetal1), 0.396 inside a standard cell's pin, against 0.48
+   * - clock insertion and skew
+     - 2.052 ns and 0.217 ns over 14,343 sinks
+   * - trunk width
+     - every piece longer than 5 um at twice its layer's minimum width or more
+   * - utilization
+     - 54.06% placed
+   * - scan shift
+     - 6 chains of 2,409 and 2,410 flops
+   * - review paths
+     - worst SRAM read path +0.788 ns (``u_pbuf1``), ``spi_cs_n`` recovery +6.138 ns and removal +3.872 ns over 74 registers
+   * - supply reports
+     - 0.330% IR drop and 0.300 of the DC limit (0.494 in cell pins) at 1.25 times peak
+   * - pinout
+     - 58 pads, every board rule met, the committed page equal to a fresh one
+   * - pad antenna
+     - 78.8 on ``c2p`` nets, 9,333 on input bond pads, 383.6 on supply bond pads
 
 Four-state reset
 ----------------

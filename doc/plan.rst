@@ -126,7 +126,7 @@ The RTL was frozen at commit ``93de003``, whose last RTL change is ``6517ca4``. 
    * - die
      - 2,726 um square (7.43 mm2)
 
-The design came out larger than the first estimate: 73,921 cells in the flat synthesized netlist of the release against about 32,000 (2.3 times by count, pads and SRAMs included), and 1,469,250 um2 of standard cells with scan counted against 0.85 mm2 (1.73 times by area, which is the ratio that sizes the core). The core is therefore 1,962 um and not 1,637 um, and the die 2.73 mm and not 2.45 mm. Sign-off's size check counts 70,423 cells without buffers and ties, against the 64,000 cells that the specification plans and its ceiling of 1.5 times that (record 14). The south row (1,569 um plus the 40 um corridor) fits. The flow now takes the outline from its settings instead of sizing it from each synthesis, and the floorplan check holds the placed core to it. From freeze on an RTL change needs a reason from a report, a review or a failing test, and one that moves the cell area by more than a few percent reopens the outline.
+The design came out larger than the first estimate: 73,921 cells in the flat synthesized netlist of the release against about 32,000 (2.3 times by count, pads and SRAMs included), and 1,469,250 um2 of standard cells with scan counted against 0.85 mm2 (1.73 times by area, which is the ratio that sizes the core). The core is therefore 1,962 um and not 1,637 um, and the die 2.73 mm and not 2.45 mm. Sign-off's size check counts 70,385 cells without buffers and ties, against the 64,000 cells that the specification plans and its ceiling of 1.5 times that (record 15). The south row (1,569 um plus the 40 um corridor) fits. The flow now takes the outline from its settings instead of sizing it from each synthesis, and the floorplan check holds the placed core to it. From freeze on an RTL change needs a reason from a report, a review or a failing test, and one that moves the cell area by more than a few percent reopens the outline.
 
 Size by unit
 ------------

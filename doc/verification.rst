@@ -518,7 +518,7 @@ Three further attempts followed, each with new tests and none with a change to t
      - the smallest signal of the specification on every radio (probe runs), the lane bench run ``swap_phases``, and a search for two queued statistics events
      - 108 (lane 3 correlator keeps a candidate through a restart)
 
-Sign-off's mutant check with the three extra benches (own output folder, the RTL of record 14 and this draw) counted 23 of 30 over all modules and 14 of 20 in control logic: the control bar is met and the bar over all modules is not. The whole sign-off of the release gives the figures that count (README). Six of the seven survivors over all modules cannot change a pin by the reasons below, and the seventh (19) cannot be seen at the signal levels that the specification allows, so no bench reaches 26 on this draw. The table also gives the six survivors in control logic. The reasons come from reading the RTL at the mutated line and from probe runs, and none was proved equivalent by a tool.
+Sign-off's mutant check with the three extra benches counted 23 of 30 over all modules and 14 of 20 in control logic, first on the RTL of record 14 and then in the whole sign-off of release 1.0 (record 15), with the same draw: the control bar is met and the bar over all modules is not. On the main bench alone, which is what a release counts, the figures stay 21 of 30 and 12 of 20. Six of the seven survivors over all modules cannot change a pin by the reasons below, and the seventh (19) cannot be seen at the signal levels that the specification allows, so no bench reaches 26 on this draw. The table also gives the six survivors in control logic. The reasons come from reading the RTL at the mutated line and from probe runs, and none was proved equivalent by a tool.
 
 .. list-table::
    :header-rows: 1
