@@ -57,7 +57,7 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - Power averaged over the whole workload hides the peak drop
      - major
      - the workload prints ``peak_start_ns`` and ``peak_end_ns``, and sign-off takes power over that window
-     - bench run ``workload`` prints the window; sign-off power over it, 64.67 mW and 0.232% drop, against 61.17 mW over the whole run (0.946 of the window) from the same layout, runs/14; 65.06 mW and 0.264% over the window on the release, runs/15
+     - bench run ``workload`` prints the window; sign-off power over it, 64.67 mW and 0.232% drop, against 61.17 mW over the whole run (0.946 of the window) from the same layout, runs/14; on the release 65.06 mW and 0.264% over the window against 61.54 mW over the whole run, runs/15
    * - R10
      - Cycles over all samples include reset and the first I/Q pair, so a correct design prints 10.002
      - minor

@@ -30,7 +30,7 @@ Supplies and power
      - 3.0 to 3.6 V, 3.3 V typical
      - pad drivers and receivers only
 
-The peak load is all four lanes demodulating 8DPSK packets while the statistics unit updates and the host drains the buffers. The testbench's workload run reproduces it, and sign-off takes the power over the peak window that the run reports. At the slow corner this was 65.06 mW over the window on the release layout (record 15). Of the peak, the clock tree draws 17.62 mW, the registers 40.41 mW and the pads 5.27 mW. Over the whole run the power was 0.946 of the window's on the layout of record 14 (61.17 against 64.67 mW).
+The peak load is all four lanes demodulating 8DPSK packets while the statistics unit updates and the host drains the buffers. The testbench's workload run reproduces it, and sign-off takes the power over the peak window that the run reports. At the slow corner this was 65.06 mW over the window on the release layout (record 15). Of the peak, the clock tree draws 17.62 mW, the registers 40.41 mW and the pads 5.27 mW. Over the whole run it was 61.54 mW, 0.946 of the window's (record 15).
 
 The static IR drop and the supply current density are judged at 1.25 times that peak power. ``make supply-reports`` writes both reports into build/reports/, rail by rail, from the same sign-off run that the views come from. In record 15 the worst drop was 0.330% of the supply at 1.25 times peak (0.264% at peak), against 2%, and the worst current density on the rings, straps, rails and vias was 0.300 of the LEF's DC limit at 1.25 times peak, against 0.6. Inside the standard cells' supply pins it reached 0.494.
 

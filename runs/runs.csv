@@ -29,3 +29,4 @@ run,record,rtl,stage reached,cells,registers,core_um,utilization_pct,wns_ns,tns_
 28,15_release.rst,2161f08,sign-off slack and electrical on the new RTL,73921,14458,1961.76,,+0.802,0.000,-0.008,,,LE weight 54; shift hold at the fast corner on a scan-in head and 5 select pins over their slew limit
 29,15_release.rst,1fab253,sign-off slack and electrical,73921,14458,1961.76,,+0.788,0.000,+0.095,,,scan-in heads to a 1.2 ns estimate and 20% slew and load margin in the ECO: both pass
 30,15_release.rst,1fab253,whole sign-off from a clean checkout (release 1.0),73896,14458,1961.76,55.7,+0.788,0.000,+0.095,,0,SIGNOFF OPEN: 28 passed; mutants 23 of 30 open (control 14 of 20 met); own checks and hand-off items pass in the same run; recorded in runs/signoff.csv
+31,15_release.rst,1fab253,power over the whole workload,,,1961.76,,,,,,,61.54 mW against 65.06 mW over the peak window (0.946)

@@ -21,6 +21,7 @@ Baltrum-MLR is a four-radio Bluetooth receiver baseband, the whole chip of an au
 | clock skew over registers and SRAM clock pins | <= 0.6 ns | 0.217 ns | own check |
 | clock trunk from the pad to the first branch buffers | >= 2 x minimum width | pass | own check |
 | power over the peak window | reported | 65.06 mW at the slow corner (clock tree 17.62, registers 40.41, pads 5.27) | sign-off power |
+| power over the whole workload against the peak window (R9) | compared | 61.54 mW, 0.946 of the window | sign-off power without the window, on the same build |
 | static IR drop at 1.25 x peak power | <= 2% | 0.330% on VDD, 0.279% on VSS (0.264% and 0.223% at peak) | hand-off report from sign-off's ir check |
 | supply EM at 1.25 x peak current | <= 60% of the LEF DC limit | 0.300 of the limit on rings, straps, rails and vias, 0.494 inside standard-cell pins | hand-off report |
 | every SRAM read path at the slow corner (R13) | >= 0 | +0.788 ns worst (packet buffer 1) | own report |
@@ -60,7 +61,6 @@ Left out by sign-off, as its notes say, and what stands in:
 - The pads' own current in IR, and the I/O supplies IOVDD and IOVSS: not analysed.
 - The rtl check rests 112 of 45,130 compare points (the access correlators' agreement sums) on 20,000 random cycles, not on a full proof. The flow's own equivalence check in CI covers the placed netlist.
 - Spacing of the clock trunk's non-default rule: sign-off's routing check holds such nets to the LEF's spacing only.
-- Power over the whole workload against the peak window (R9) was compared on record 14's layout (61.17 against 64.67 mW) and not again on the release.
 - Also noted: the router's checker skips some LEF58_ENCLOSURE rules, crossings takes the listed schemes on trust, and exceptions inside one clock rest on the plan's proofs and the bench's assertions.
 
 Known misses and weaknesses:
