@@ -212,6 +212,22 @@ placer, and the 20 ps by which sign-off's functional setup slack at the fast
 corner exceeds the views' (3.977 against 3.957 ns).
 
 
+The release run
+---------------
+
+``signoff run signoff/baltrum.toml --release --out build/signoff/release
+-j 8`` then ran every check again on the same build (84 minutes). It ended
+in ``SIGNOFF FAIL`` with 29 checks passed, among them the record check,
+which held every figure within 2% of the ``runs/signoff.csv`` that the run
+above had written. A release takes no pending row and counts the main bench
+alone, so the mutant check failed on both bars::
+
+    FAIL  mutants      0 of 2 items passed, 4453 s
+            fail control: 60 % (at least 70), 12 of 20 caught (0 others proved equivalent)
+            fail all: 70 % (at least 85), 21 of 30 caught (1 others proved equivalent)
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL baltrum (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
 Not checked
 -----------
 

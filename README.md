@@ -8,7 +8,7 @@ Baltrum-MLR is a four-radio Bluetooth receiver baseband, the whole chip of an au
 
 **RTL freeze** was declared at 93de003 with the core outline frozen at 1,961.76 x 1,961.82 um and the die at 2,726 um square (doc/plan.rst, Frozen outline). Two RTL changes have been made since, each after a failing bench run (below).
 
-**Status: not signed off.** The run ends in `SIGNOFF OPEN`. 28 checks pass, among them timing in every mode and corner, DRC, LVS, power, IR drop, gate-level simulation, coverage and the rtl check. The one open check is mutants over all modules, which is on the pending list. `signoff run signoff/baltrum.toml --release` cannot pass while a pending row is open; its result on the same build is given under What is closed and what is open. Only `SIGNOFF PASS` counts as signed off.
+**Status: not signed off.** The run ends in `SIGNOFF OPEN`. 28 checks pass, among them timing in every mode and corner, DRC, LVS, power, IR drop, gate-level simulation, coverage and the rtl check. The one open check is mutants over all modules, which is on the pending list. `signoff run signoff/baltrum.toml --release` on the same build ends in `SIGNOFF FAIL` on the mutant check alone, since a release takes no pending row and counts the main bench only (below). Only `SIGNOFF PASS` counts as signed off.
 
 ## Targets against measured results
 
@@ -49,7 +49,7 @@ Closed:
 - Our own checks (reset X, supply EM, clock insertion and skew, trunk width, utilization, scan shift, review paths, antenna at the pads), each seen to fail on a bad input, all passing on the release layout in the same run.
 - The hand-off items, built by the same run: views, IR and EM reports at 1.25 times peak, pinout, and BIST on the final netlist with the layout's delays.
 
-The release run: `signoff run signoff/baltrum.toml --release` was started on the build of record 15 after it ended, and had not finished at this commit. A release counts the main bench alone, and with the pending row open it cannot end in `SIGNOFF PASS`.
+The release run: `signoff run signoff/baltrum.toml --release` on the build of record 15 ended in `SIGNOFF FAIL` (84 minutes): 29 checks passed, the record check among them (every figure within 2% of runs/signoff.csv), and the mutant check failed. A release counts the main bench alone and takes no pending row, so both bars fail there: 21 of 30 (26 needed) and 12 of 20 (14 needed). Release 1.0 is therefore handed off not signed off, with the mutant check as its one open item.
 
 Open, in signoff/pending:
 - Mutants over all modules: 23 of 30 caught against 26. Three attempts at better tests (a BIST fault bench, BIST beside traffic, a lane bench) caught mutants 28, 29, 96 and 108, and the control bar (14 of 20, 14 needed) is met. Of the seven survivors over all modules, six change no pin by our reading of the RTL and the seventh (`rf3_d[0]` stuck at 0) lies below the noise that the specification allows, so no bench reaches 26 on this draw (doc/verification.rst, Surviving mutants). None of these reasons was proved by a tool.
