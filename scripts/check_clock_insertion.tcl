@@ -90,6 +90,51 @@ foreach pin $sinks {
     }
 }
 set arrivals [lsort -real -index 0 $arrivals]
+
+# Sinks behind clock gates
+# Each sink is traced back through buffers, inverters and delay cells to the
+# nearest clock gate, so every gate's branch shows with its own spread.
+proc driver_cell {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0} { return "" }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        return [get_cells -of_objects $driver]
+    }
+    return ""
+}
+set behind [dict create]
+foreach entry $arrivals {
+    lassign $entry arrival name
+    set cell [driver_cell [get_pins $name]]
+    while {$cell ne ""} {
+        set master [get_property $cell ref_name]
+        if {[string match sg13g2_*lgcp* $master]} {
+            dict lappend behind [get_full_name $cell] $arrival
+            break
+        }
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} break
+        set cell [driver_cell [get_pins [get_full_name $cell]/A]]
+    }
+}
+set gates [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_*lgcp*"]
+set gated_sinks 0
+foreach gate $gates {
+    set name [get_full_name $gate]
+    if {![dict exists $behind $name]} {
+        if {[llength [get_nets -quiet -of_objects [get_pins $name/GCLK]]] == 0} continue
+        set downstream 0
+        foreach other $gates {
+            if {[driver_cell [get_pins [get_full_name $other]/CLK]] eq $gate} { set downstream 1 }
+        }
+        if {!$downstream} { fail "clock gate $name feeds no sink with a clock arrival" }
+        continue
+    }
+    set times [lsort -real [dict get $behind $name]]
+    incr gated_sinks [llength $times]
+    puts [format "clock-insertion: gate %s, %d sinks, %.3f to %.3f ns" $name [llength $times] \
+        [lindex $times 0] [lindex $times end]]
+}
+puts "clock-insertion: [llength $gates] clock gates, $gated_sinks of [llength $sinks] sinks behind one"
 lassign [lindex $arrivals 0] earliest earliest_pin
 lassign [lindex $arrivals end] latest latest_pin
 set skew [expr {$latest - $earliest}]

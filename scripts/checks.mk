@@ -92,6 +92,9 @@ check-clock-insertion:
 check-clock-insertion-cases:
 	$(call CLOCK_RUN,$(CHECKS_CASES)/clock_balanced.v,clock_case,$(CHECKS_CASES)/clock_case.sdc,)
 	$(call expect_fail,clock_late_branch,$(call CLOCK_RUN,$(CHECKS_CASES)/clock_late_branch.v,clock_case,$(CHECKS_CASES)/clock_case.sdc,),skew .* over 0.600 ns)
+	$(call CLOCK_RUN,$(CHECKS_CASES)/clock_gated.v,clock_case,$(CHECKS_CASES)/clock_case.sdc,) | tee $(CHECKS_BUILD)/clock_gated.log
+	grep -q "1 clock gates, 2 of 5 sinks behind one" $(CHECKS_BUILD)/clock_gated.log
+	$(call expect_fail,clock_gated_late,$(call CLOCK_RUN,$(CHECKS_CASES)/clock_gated_late.v,clock_case,$(CHECKS_CASES)/clock_case.sdc,),skew .* over 0.600 ns)
 
 # Read path out of every SRAM and recovery of spi_cs_n at the slow corner, with sign-off's parasitics
 SRAM_RUN = SRAM_LIBS="$(SLOW_LIBS)" SRAM_NETLIST=$(1) SRAM_TOP=$(2) SRAM_SDC=$(3) SRAM_SPEF=$(4) SRAM_ASYNC_INPUT=$(5) \
