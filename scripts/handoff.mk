@@ -51,3 +51,9 @@ pinout-check: pinout
 pinout-cases:
 	$(PINOUT) --def $(CHECKS_CASES)/pinout_ring.def
 	$(call expect_fail,pinout_clock_moved,$(PINOUT) --def $(CHECKS_CASES)/pinout_clock_moved.def,BROKEN core clock)
+
+# The kit's extra DRC rules on the final GDS, once a release (over an hour);
+# not part of make signoff
+.PHONY: extra-drc
+extra-drc:
+	signoff run signoff/baltrum_extra_drc.toml --only drc --out $(BUILD)/signoff/extra_drc -j $(THREADS)
