@@ -163,6 +163,34 @@ Power
 
 The core ring is on TopMetal1 and TopMetal2, fed from the ten core supply pads, at least one VDD and VSS pair on every side. The grid runs TopMetal1 vertically and TopMetal2 horizontally over the Metal1 rails, with Metal5 straps across each SRAM's Metal4 supply pins. Static drop is linear in current, so the specification's 2% at 1.25 times peak power is 1.6% at peak, and sign-off judges 1.6% over the peak-load window of the workload at the slow corner. By the same scaling, the supply current at peak may reach 0.48 of each LEF DC limit (60% at 1.25 times), which our own script checks on every ring segment, strap, rail and via from sign-off's current tables.
 
+Where the power goes
+--------------------
+
+At peak load (all four lanes in 8DPSK payloads while the statistics update and the host drains the buffers) release 1.0 draws 65.06 mW at the slow corner. These are the figures of sign-off's power check in record 15, on the layout of commit ``1fab253``: 17.62 mW in the clock tree, 40.41 mW in registers, 5.27 mW in pads and 1.77 mW in the rest. Nine tenths of the power goes into clocking.
+
+The table below shares that run's power out by unit (``scripts/power_by_unit.py``). Every instance keeps the power that sign-off gave it. Registers go by their RTL hierarchy, and the access correlator's history is the part behind its own gate. A clock-tree cell is split among the units it feeds by the number of clock pins behind it, and a logic cell goes with the unit whose registers its output reaches. The clock share of a register is the share of ``clk`` cycles in which its clock pin rises, and the data-change share is the share in which its output changes, both from the activity that sign-off annotated. That activity comes from a simulation without cell delays, so glitch power is left out here as it is in sign-off.
+
+.. include:: power_by_unit.rst
+
+Three things stand out. First, almost all register power is drawn at the clock pin. A scan flop whose data never changes still takes 34.2 fJ a cycle, about 4.1 uW at 120 MHz, and 39.72 of the 40.41 mW of register power is of this kind. Second, data changes rarely. Apart from the frame counter in clock and reset, a unit's registers change in 5% of cycles or less on average, and in most units in well under 1%. Third, every lane receives for the whole window, so the lane gates never close and 10,288 registers are clocked in every cycle. The review had counted 10,362 from the RTL. The largest single block is each lane's own control, event queue and counters, 684 registers on the free clock that take 3.9 mW a lane with their share of the tree and logic.
+
+The rest (1.77 mW, or 1.76 mW when taken from the rounded figures) is 1.756 mW of logic and 0.010 mW of SRAM macros. Of the logic, 1.06 mW is in logic gates, 0.63 mW in buffers and inverters outside the clock tree and 0.06 mW in hold delay cells, and two thirds of it is switching power. The macros are accessed rarely at peak, so most of their small share is leakage. Leakage of the whole chip is 0.094 mW. None of the rest falls with clock gating.
+
+No register is clocked by ``rf_clk`` or ``rctl_clk``. The radio controller's 27 registers are on the free ``clk`` with enables at the divider phase, and only the SPI target's shift logic (123 registers) runs on ``spi_sck``.
+
+Clock gating for release 1.1
+----------------------------
+
+A gate saves the power of the clock pins and clock-tree leaves behind it in the cycles in which it is closed. The trunk and branches (4.12 mW) keep running, and the logic is not affected. A gate must be open in every cycle in which one of its registers loads, which includes every cycle in which one of them changes. The last table uses that bound, so its savings are upper limits. They add up to 47.65 mW and would bring the chip to 17.4 mW, far under the target of 52.0 mW.
+
+The bound is loose, because the registers behind one gate change in different cycles. The sample pipeline is an example. Its stages load in cycles 0 to 7 of the ten-cycle frame (see the frequency correction under Timing budgets), so its gate will be open in about eight cycles of ten. It then saves about 1 mW of the 4.97 mW behind it, where the table allows 4.67 mW. Registers of the correlator outside the history change in up to 27% of cycles, so its gate may also save little.
+
+The target therefore rests on the groups whose enables are events. The cut needed is 13.06 mW, against 49.46 mW of clock power behind the 32 gates of the plan, each of which adds up to 5.2 uW of its own. The target is met if the gates are open in at most 73% of cycles on average. If the twelve datapath gates of the lanes (sample pipeline, decisions and loops, correlator outside the history) save nothing at all, the other 20 gates, with 30.13 mW behind them, must be open in at most 56% of cycles. Their enables are bit strobes, slot strobes, lane events, host accesses and BIST. The slot timer and the host's cycle counter load in every cycle and stay on the free clock, and the busiest of the remaining registers (a lane's sample counter and time stamp) change once in ten cycles. We therefore expect gating to reach the target, with most of the saving from lane control (14.5 mW at most), the bit units (6.1 mW) and the three shared units (7.1 mW). Lane control reaches that figure only if its sample counters and stamps stay on the free clock or get a gate of their own, because otherwise they hold its gate open in one cycle of ten.
+
+These open shares are bounds, not measurements. We have not simulated the enables, since they exist only in the 1.1 RTL, and the workload run on that RTL will give each gate's real open share. The estimate also assumes that the clock tree is rebuilt with each gate at the root of its group, so that the leaf power now counted for a unit ends up behind its gate. The figure that decides is sign-off's power check on the 1.1 layout.
+
+Two groups lie outside the plan's table. The 320 SRAM wrapper output registers load in every cycle, so the plan's rules keep them on the free clock, but their data changes in at most 0.1% of cycles. A gate in each wrapper, opened in the cycle after a read, would save up to 1.7 mW. The correlator history gates are already open in only 3.3% of cycles, and the history's registers and leaves draw 0.7 mW in all.
+
 Test
 ====
 

@@ -57,3 +57,11 @@ pinout-cases:
 .PHONY: extra-drc
 extra-drc:
 	signoff run signoff/baltrum_extra_drc.toml --only drc --out $(BUILD)/signoff/extra_drc -j $(THREADS)
+
+# Power by unit from sign-off's power check, and what gating can save
+POWER_LABEL ?= this build
+.PHONY: power-report
+power-report:
+	@mkdir -p $(REPORTS)
+	$(PYTHON) scripts/power_by_unit.py --run $(SIGNOFF_OUT) --label "$(POWER_LABEL)" --target-mw 52.0 \
+	    --out $(REPORTS)/power_by_unit.rst --figures $(REPORTS)/power_by_unit.json
