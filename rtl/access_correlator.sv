@@ -48,6 +48,11 @@ module access_correlator #(
   // Soft value of a step taken while the sample was below the presence level
   localparam logic signed [3:0] ERASED = -4'sd8;
 
+  // Gated clocks of the entry, level and correlation stages
+  logic entry_clk;
+  logic level_clk;
+  logic correlation_clk;
+
   // Entry every STRIDE samples
   logic [1:0] stride_count;
   logic       entry;
@@ -83,26 +88,30 @@ module access_correlator #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      step_valid <= 1'b0;
+    end else begin
+      step_valid <= entry;
+    end
+  end
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
+    if (!rst_n) begin
       for (int k = 0; k < CORR_PHASES; k++) begin
         entry_phases[k] <= '0;
       end
       symbol_step  <= '0;
       entry_index  <= '0;
       entry_phase  <= '0;
-      step_valid   <= 1'b0;
       step_present <= 1'b0;
-    end else begin
-      step_valid <= entry;
-      if (entry) begin
-        entry_phases[0] <= freq_phase;
-        for (int k = 1; k < CORR_PHASES; k++) begin
-          entry_phases[k] <= entry_phases[k - 1];
-        end
-        symbol_step  <= $signed(freq_phase - symbol_start);
-        entry_index  <= sample_index;
-        entry_phase  <= freq_phase;
-        step_present <= freq_present;
+    end else if (entry) begin
+      entry_phases[0] <= freq_phase;
+      for (int k = 1; k < CORR_PHASES; k++) begin
+        entry_phases[k] <= entry_phases[k - 1];
       end
+      symbol_step  <= $signed(freq_phase - symbol_start);
+      entry_index  <= sample_index;
+      entry_phase  <= freq_phase;
+      step_present <= freq_present;
     end
   end
 
@@ -131,22 +140,10 @@ module access_correlator #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      upper           <= '0;
-      lower           <= '0;
-      midpoint        <= '0;
-      centred         <= '0;
-      upper_distance  <= '0;
-      lower_distance  <= '0;
-      centred_valid   <= 1'b0;
-      centred_present <= 1'b0;
-      step_negative   <= 1'b0;
-      level_valid     <= 1'b0;
-      soft_value      <= '0;
-      shift_enable    <= 1'b0;
+      centred_valid <= 1'b0;
+      level_valid   <= 1'b0;
+      shift_enable  <= 1'b0;
     end else if (restarting) begin
-      upper         <= initial_level;
-      lower         <= -initial_level;
-      midpoint      <= '0;
       centred_valid <= 1'b0;
       level_valid   <= 1'b0;
       shift_enable  <= 1'b0;
@@ -154,6 +151,25 @@ module access_correlator #(
       centred_valid <= step_valid;
       shift_enable  <= centred_valid;
       level_valid   <= centred_valid;
+    end
+  end
+
+  always_ff @(posedge level_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upper           <= '0;
+      lower           <= '0;
+      midpoint        <= '0;
+      centred         <= '0;
+      upper_distance  <= '0;
+      lower_distance  <= '0;
+      centred_present <= 1'b0;
+      step_negative   <= 1'b0;
+      soft_value      <= '0;
+    end else if (restarting) begin
+      upper    <= initial_level;
+      lower    <= -initial_level;
+      midpoint <= '0;
+    end else begin
       if (step_valid) begin
         centred_present <= step_present;
         step_negative   <= symbol_step[11];
@@ -224,15 +240,11 @@ module access_correlator #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy          <= 1'b0;
-      reading       <= 1'b0;
-      group         <= '0;
       partial_valid <= 1'b0;
       partial_last  <= 1'b0;
       total_valid   <= 1'b0;
     end else if (restarting) begin
       busy          <= 1'b0;
-      reading       <= 1'b0;
-      group         <= '0;
       partial_valid <= 1'b0;
       partial_last  <= 1'b0;
       total_valid   <= 1'b0;
@@ -245,6 +257,17 @@ module access_correlator #(
       end else if (total_valid) begin
         busy <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge correlation_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reading <= 1'b0;
+      group   <= '0;
+    end else if (restarting) begin
+      reading <= 1'b0;
+      group   <= '0;
+    end else begin
       if (shift_enable) begin
         reading <= 1'b1;
         group   <= '0;
@@ -337,7 +360,7 @@ module access_correlator #(
   logic [9:0] disagree_total;
   logic [6:0] wrong_total;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge correlation_clk or negedge rst_n) begin
     if (!rst_n) begin
       agree_part     <= '0;
       disagree_part  <= '0;
@@ -385,30 +408,46 @@ module access_correlator #(
   assign score  = $signed({1'b0, agree_total}) - $signed({1'b0, disagree_total});
   assign better = match && score > candidate_score;
 
+  // The candidate flag clears in every cycle without a search, so it stays on the lane clock
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      filled          <= '0;
-      candidate       <= 1'b0;
-      remaining       <= '0;
-      candidate_score <= '0;
-      candidate_index <= '0;
-      candidate_phase <= '0;
-      sync_found      <= 1'b0;
-      sync_index      <= '0;
-      sync_phase      <= '0;
+      candidate  <= 1'b0;
+      sync_found <= 1'b0;
     end else begin
       sync_found <= 1'b0;
-      if (restarting || sync_found) begin
-        filled <= '0;
-      end else if (shift_enable && filled != 9'h1FF) begin
-        filled <= filled + 9'd1;
-      end
       if (restarting || !search_en) begin
         candidate <= 1'b0;
       end else if (total_valid) begin
         if (!candidate) begin
           if (match) begin
-            candidate       <= 1'b1;
+            candidate <= 1'b1;
+          end
+        end else if (remaining == 2'd1) begin
+          candidate  <= 1'b0;
+          sync_found <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge correlation_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filled          <= '0;
+      remaining       <= '0;
+      candidate_score <= '0;
+      candidate_index <= '0;
+      candidate_phase <= '0;
+      sync_index      <= '0;
+      sync_phase      <= '0;
+    end else begin
+      if (restarting || sync_found) begin
+        filled <= '0;
+      end else if (shift_enable && filled != 9'h1FF) begin
+        filled <= filled + 9'd1;
+      end
+      if (total_valid && search_en && !restarting) begin
+        if (!candidate) begin
+          if (match) begin
             remaining       <= le_2m ? 2'd1 : 2'(HALF_PHASES);
             candidate_score <= score;
             candidate_index <= entry_index;
@@ -421,8 +460,6 @@ module access_correlator #(
             candidate_phase <= entry_phase;
           end
           if (remaining == 2'd1) begin
-            candidate  <= 1'b0;
-            sync_found <= 1'b1;
             sync_index <= better ? entry_index : candidate_index;
             sync_phase <= better ? entry_phase : candidate_phase;
           end else begin
@@ -430,6 +467,50 @@ module access_correlator #(
           end
         end
       end
+    end
+  end
+
+  // Clock gates, opened by every load select of their registers
+  logic entry_en;
+  logic level_en;
+  logic correlation_en;
+
+  assign entry_en       = entry;
+  assign level_en       = restarting || step_valid || centred_valid || level_valid;
+  assign correlation_en = restarting || shift_enable || reading || partial_valid || total_valid || sync_found;
+
+  clock_gate u_entry_gate (
+    .clk     (clk),
+    .en      (entry_en),
+    .scan_en (scan_en),
+    .gclk    (entry_clk)
+  );
+
+  clock_gate u_level_gate (
+    .clk     (clk),
+    .en      (level_en),
+    .scan_en (scan_en),
+    .gclk    (level_clk)
+  );
+
+  clock_gate u_correlation_gate (
+    .clk     (clk),
+    .en      (correlation_en),
+    .scan_en (scan_en),
+    .gclk    (correlation_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!entry || entry_en)
+        else $error("access_correlator: an entry register loads with its gate closed");
+      assert (!(restarting || step_valid || (centred_valid && centred_present) || centred_valid || level_valid)
+              || level_en)
+        else $error("access_correlator: a level register loads with its gate closed");
+      assert (!(restarting || shift_enable || reading || partial_valid || sync_found
+                || (total_valid && search_en && !restarting))
+              || correlation_en)
+        else $error("access_correlator: a correlation register loads with its gate closed");
     end
   end
 

@@ -210,6 +210,7 @@ module baltrum_core #(
     .clk                (clk),
     .rst_n              (rst_n_core),
     .dp_rst_n           (dp_rst_n),
+    .scan_en            (scan_en),
     .req_valid          (req_valid),
     .req_we             (req_we),
     .req_addr           (req_addr),
@@ -260,6 +261,7 @@ module baltrum_core #(
   mbist u_mbist (
     .clk            (clk),
     .rst_n          (rst_n_core),
+    .scan_en        (scan_en),
     .test_mode      (test_mode),
     .bist_start_pin (bist_start),
     .spi_start      (bist_spi_start),
@@ -282,6 +284,7 @@ module baltrum_core #(
   slot_scheduler u_slot_scheduler (
     .clk              (clk),
     .rst_n            (dp_rst_n),
+    .scan_en          (scan_en),
     .hsel             (sched_sel),
     .hwe              (hwe),
     .haddr            (haddr[4:0]),
@@ -304,6 +307,7 @@ module baltrum_core #(
   channel_quality u_channel_quality (
     .clk                (clk),
     .rst_n              (dp_rst_n),
+    .scan_en            (scan_en),
     .hsel_reg           (cq_reg_sel),
     .hsel_stats         (cq_stats_sel),
     .hsel_hop           (cq_hop_sel),
@@ -349,6 +353,7 @@ module baltrum_core #(
   context_manager u_context_manager (
     .clk             (clk),
     .rst_n           (dp_rst_n),
+    .scan_en         (scan_en),
     .hsel            (cx_sel),
     .hwe             (hwe),
     .haddr           (haddr[6:0]),
@@ -594,6 +599,7 @@ module baltrum_core #(
   sram_512x32 u_pbuf0 (
     .clk         (clk),
     .rst_n       (rst_n_core),
+    .scan_en     (scan_en),
     .men         (pb_men[0]),
     .wen         (pb_wen[0]),
     .ren         (pb_ren[0]),
@@ -610,6 +616,7 @@ module baltrum_core #(
   sram_512x32 u_pbuf1 (
     .clk         (clk),
     .rst_n       (rst_n_core),
+    .scan_en     (scan_en),
     .men         (pb_men[1]),
     .wen         (pb_wen[1]),
     .ren         (pb_ren[1]),
@@ -626,6 +633,7 @@ module baltrum_core #(
   sram_512x32 u_pbuf2 (
     .clk         (clk),
     .rst_n       (rst_n_core),
+    .scan_en     (scan_en),
     .men         (pb_men[2]),
     .wen         (pb_wen[2]),
     .ren         (pb_ren[2]),
@@ -642,6 +650,7 @@ module baltrum_core #(
   sram_512x32 u_pbuf3 (
     .clk         (clk),
     .rst_n       (rst_n_core),
+    .scan_en     (scan_en),
     .men         (pb_men[3]),
     .wen         (pb_wen[3]),
     .ren         (pb_ren[3]),
@@ -658,6 +667,7 @@ module baltrum_core #(
   sram_512x64 u_stats (
     .clk         (clk),
     .rst_n       (rst_n_core),
+    .scan_en     (scan_en),
     .men         (st_men),
     .wen         (st_wen),
     .ren         (st_ren),
@@ -675,6 +685,7 @@ module baltrum_core #(
   sram_64x64 u_hopmap (
     .clk         (clk),
     .rst_n       (rst_n_core),
+    .scan_en     (scan_en),
     .men         (hm_men),
     .wen         (hm_wen),
     .ren         (hm_ren),
@@ -692,6 +703,7 @@ module baltrum_core #(
   sram_64x64 u_context (
     .clk         (clk),
     .rst_n       (rst_n_core),
+    .scan_en     (scan_en),
     .men         (cx_men),
     .wen         (cx_wen),
     .ren         (cx_ren),

@@ -10,6 +10,7 @@ module bist_collar #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  start,
   input  logic                  invert,
   output logic                  busy,
@@ -62,6 +63,9 @@ module bist_collar #(
   logic                  element_end;
   logic                  next_down;
   logic [DATA_WIDTH-1:0] expected;
+  logic                  access;
+  logic                  collar_en;
+  logic                  collar_clk;
 
   // Current march position
   assign down          = (element == 3'd3) || (element == 3'd4);
@@ -72,8 +76,18 @@ module bist_collar #(
   assign element_end   = down ? (address == '0) : (address == LastAddr);
   assign last_op       = (element == 3'd5) && element_end;
 
+  // Collar clock
+  assign collar_en = start || busy || check2;
+
+  clock_gate u_collar_gate (
+    .clk     (clk),
+    .en      (collar_en),
+    .scan_en (scan_en),
+    .gclk    (collar_clk)
+  );
+
   // Sequence
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= StateIdle;
       element     <= 3'd0;
@@ -82,17 +96,11 @@ module bist_collar #(
       drain_count <= 1'b0;
       invert_q    <= 1'b0;
       bist_en     <= 1'b0;
-      bist_men    <= 1'b0;
-      bist_wen    <= 1'b0;
-      bist_ren    <= 1'b0;
       bist_addr   <= '0;
       din_bit     <= 1'b0;
       expect_bit  <= 1'b0;
       done        <= 1'b0;
     end else begin
-      bist_men <= 1'b0;
-      bist_wen <= 1'b0;
-      bist_ren <= 1'b0;
       case (state)
         StateIdle: begin
           if (start) begin
@@ -113,9 +121,6 @@ module bist_collar #(
         end
         StateSettle, StateRun: begin
           state     <= last_op ? StateDrain : StateRun;
-          bist_men  <= 1'b1;
-          bist_wen  <= !op_read;
-          bist_ren  <= op_read;
           bist_addr <= address;
           din_bit    <= op_write_one;
           expect_bit <= op_expect_one;
@@ -152,6 +157,25 @@ module bist_collar #(
     end
   end
 
+  // Macro enables
+  assign access = (state == StateSettle) || (state == StateRun);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_men <= 1'b0;
+      bist_wen <= 1'b0;
+      bist_ren <= 1'b0;
+    end else begin
+      bist_men <= access;
+      bist_wen <= access && !op_read;
+      bist_ren <= access && op_read;
+
+      // Gated loads
+      assert (!(((state == StateIdle) && start) || (state != StateIdle) || (check2 && (dout != expected))) || collar_en)
+        else $error("bist_collar: a collar register loads with its gate closed");
+    end
+  end
+
   // Expected data follows each read by two cycles
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -169,7 +193,7 @@ module bist_collar #(
 
   assign expected = {DATA_WIDTH{expect2 ^ invert_q}};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= 1'b0;
     end else begin

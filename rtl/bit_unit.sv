@@ -7,6 +7,7 @@
 module bit_unit (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [2:0]  mode,
   input  logic [63:0] word0,
   input  logic [6:0]  seed,
@@ -266,6 +267,7 @@ module bit_unit (
   fec_decoder u_fec_decoder (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .clear       (fec_clear),
     .code_valid  (fec_valid),
     .code_bit    (sym_bit),
@@ -297,8 +299,34 @@ module bit_unit (
     end
   end
 
-  // Sequencer
+  // Sequencer clock
+  // DECIDE, FINISH and the unused state code load without a symbol.
+  logic sequencer_en;
+  logic sequencer_clk;
+  assign sequencer_en = abort || wr_ack || accept || (sym_valid && (state_q != IDLE)) || body_bit_valid
+                     || ((state_q == BODY) && block_valid)
+                     || !(state_q inside {IDLE, TRAILER, HEADER, EDR_SYNC, BODY});
+
+  clock_gate u_sequencer_gate (
+    .clk     (clk),
+    .en      (sequencer_en),
+    .scan_en (scan_en),
+    .gclk    (sequencer_clk)
+  );
+
+  // Packet strobes
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pkt_start_q <= 1'b0;
+      pkt_end_q <= 1'b0;
+    end else begin
+      pkt_start_q <= !abort && accept;
+      pkt_end_q <= !abort && (state_q == FINISH) && !wr_req_q;
+    end
+  end
+
+  // Sequencer
+  always_ff @(posedge sequencer_clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= IDLE;
       field_q <= FIELD_HEADER;
@@ -334,14 +362,9 @@ module bit_unit (
       wr_data_q <= '0;
       invalid_q <= 1'b0;
       hec_fail_q <= 1'b0;
-      pkt_start_q <= 1'b0;
-      pkt_end_q <= 1'b0;
       decide_mode_q <= DECIDE_GFSK;
       loop_hold_q <= 1'b0;
     end else begin
-      pkt_start_q <= 1'b0;
-      pkt_end_q <= 1'b0;
-
       if (wr_ack) begin
         wr_req_q <= 1'b0;
       end
@@ -369,7 +392,6 @@ module bit_unit (
         case (state_q)
           IDLE: begin
             if (accept) begin
-              pkt_start_q <= 1'b1;
               le_q <= mode_le;
               white_q <= seed;
               hec_q <= word0[44:37];
@@ -528,7 +550,6 @@ module bit_unit (
 
           FINISH: begin
             if (!wr_req_q) begin
-              pkt_end_q <= 1'b1;
               decide_mode_q <= DECIDE_GFSK;
               loop_hold_q <= 1'b0;
               shift_count_q <= '0;
@@ -559,6 +580,22 @@ module bit_unit (
   assign pkt_hdr = le_q ? {6'b000000, payload_header_q} : {header_q[9:7], header_q[2:0], payload_header_q};
 
   // Checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(wr_ack || load || body_bit_valid || data_valid || abort
+                || ((state_q == IDLE) && accept)
+                || ((state_q == TRAILER) && sym_valid)
+                || ((state_q == HEADER) && (sym_valid || header_bit_valid))
+                || (state_q == DECIDE)
+                || ((state_q == EDR_SYNC) && sym_valid)
+                || ((state_q == BODY) && data_valid)
+                || ((state_q == FINISH) && !wr_req_q)
+                || !(state_q inside {IDLE, TRAILER, HEADER, DECIDE, EDR_SYNC, BODY, FINISH}))
+              || sequencer_en)
+        else $error("bit_unit: a sequencer register loads with its gate closed");
+    end
+  end
+
   assert property (@(posedge clk) disable iff (!rst_n) !(load && (shift_count_q > 4'd1)))
     else $error("bit_unit: symbol bits overrun the shifter");
 

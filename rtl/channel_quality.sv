@@ -8,6 +8,7 @@
 module channel_quality (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        hsel_reg,
   input  logic        hsel_stats,
@@ -128,6 +129,10 @@ module channel_quality (
   logic [6:0]  chosen;
   logic [7:0]  new_byte;
 
+  // Unit clock
+  logic        quality_en;
+  logic        quality_clk;
+
   // Host access
   typedef enum logic [1:0] {
     HOST_IDLE,
@@ -161,15 +166,13 @@ module channel_quality (
   assign reg_write = host_simple && hsel_reg && hwe;
   assign commit_take = host_st_go && hsel_reg;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge quality_clk or negedge rst_n) begin
     if (!rst_n) begin
       host_state <= HOST_IDLE;
-      hack <= 1'b0;
       staged_low <= 32'd0;
       answer_memory <= 1'b0;
       answer_hop <= 1'b0;
     end else begin
-      hack <= 1'b0;
       case (host_state)
         HOST_IDLE: begin
           if (host_simple) begin
@@ -177,10 +180,8 @@ module channel_quality (
               staged_low <= hwdata;
             end
             answer_memory <= 1'b0;
-            hack <= 1'b1;
             host_state <= HOST_DONE;
           end else if ((host_st_go || host_hm_go) && hwe) begin
-            hack <= 1'b1;
             host_state <= HOST_DONE;
           end else if (host_st_go || host_hm_go) begin
             answer_memory <= 1'b1;
@@ -189,13 +190,22 @@ module channel_quality (
           end
         end
         HOST_DATA: begin
-          hack <= 1'b1;
           host_state <= HOST_DONE;
         end
         default: begin
           host_state <= HOST_IDLE;
         end
       endcase
+    end
+  end
+
+  // The answer goes up with every entry to HOST_DONE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hack <= 1'b0;
+    end else begin
+      hack <= (host_state == HOST_IDLE && (host_simple || ((host_st_go || host_hm_go) && hwe)))
+              || host_state == HOST_DATA;
     end
   end
 
@@ -450,7 +460,24 @@ module channel_quality (
   assign ready_set = (state == REBUILD_WRITE1) && st_grant;
   assign failed_set = (state == REBUILD_CHECK) && used_count < (link_le ? LE_MIN_USED : CLASSIC_MIN_USED);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Unit gate
+  // Every busy register is clear after reset, so the requests that start a
+  // job open the gate on their own: the fetch, a statistics event, a waiting
+  // rebuild and a host select. The pause, sel_done, stat_ack, hack and the
+  // event pulses load in every cycle and stay on clk. The gate is open in
+  // reset so that a two-state simulation, which sees no falling rst_n edge at
+  // time 0, still resets the registers behind it.
+  assign quality_en = !rst_n || fetch || fetch_pending || (state != IDLE) || (stat_valid != 4'd0) || rebuild_waiting
+                      || hsel_reg || hsel_stats || hsel_hop || (host_state != HOST_IDLE);
+
+  clock_gate u_quality_gate (
+    .clk     (clk),
+    .en      (quality_en),
+    .scan_en (scan_en),
+    .gclk    (quality_clk)
+  );
+
+  always_ff @(posedge quality_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_pending <= 1'b0;
     end else if (fetch) begin
@@ -462,11 +489,65 @@ module channel_quality (
     end
   end
 
-  // Sequencer
+  // Sequencer pulses
+  logic       pause_next;
+  logic       sel_done_next;
+  logic [3:0] stat_ack_next;
+
+  always_comb begin
+    pause_next = 1'b0;
+    sel_done_next = 1'b0;
+    stat_ack_next = 4'd0;
+    if (!pause) begin
+      case (state)
+        COMMIT_READ_INSTANT, COMMIT_READ0, COMMIT_READ1, REBUILD_READ: begin
+          pause_next = st_grant;
+        end
+        SELECT_READ0, SELECT_READ1, REBUILD_HOP: begin
+          pause_next = hm_grant;
+        end
+        SELECT_DONE: begin
+          sel_done_next = 1'b1;
+        end
+        UPDATE_READ: begin
+          if (lane_channel >= CLASSIC_CHANNELS) begin
+            stat_ack_next[lane] = 1'b1;
+          end else begin
+            pause_next = st_grant;
+          end
+        end
+        UPDATE_WRITE: begin
+          stat_ack_next[lane] = 1'b1;
+        end
+        default: ;
+      endcase
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= IDLE;
       pause <= 1'b0;
+      sel_done <= 1'b0;
+      stat_ack <= 4'd0;
+    end else begin
+      pause <= pause_next;
+      sel_done <= sel_done_next;
+      stat_ack <= stat_ack_next;
+
+      // Every load select opens the gate
+      assert (!(host_simple || host_st_go || host_hm_go || host_state != HOST_IDLE || fetch || state == SELECT_DONE
+                || (!pause && state != IDLE)
+                || (!pause && state == IDLE && (fetch_pending || stat_valid != 4'd0 || rebuild_waiting))
+                || commit_done || queue_take || reg_write || commit_take || queue_put || ready_set || failed_set
+                || (reg_write && haddr[3:0] == 4'd0)) || quality_en)
+        else $error("channel_quality: a unit register loads with its gate closed");
+    end
+  end
+
+  // Sequencer
+  always_ff @(posedge quality_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
       link <= 5'd0;
       radio <= 2'd0;
       lane <= 2'd0;
@@ -483,12 +564,7 @@ module channel_quality (
       next_channel <= 28'd0;
       next_seed <= 28'd0;
       next_le <= 4'd0;
-      sel_done <= 1'b0;
-      stat_ack <= 4'd0;
     end else begin
-      sel_done <= 1'b0;
-      stat_ack <= 4'd0;
-      pause <= 1'b0;
       if (!pause) begin
         case (state)
           IDLE: begin
@@ -517,7 +593,6 @@ module channel_quality (
           end
           COMMIT_READ_INSTANT: begin
             if (st_grant) begin
-              pause <= 1'b1;
               state <= COMMIT_GOT_INSTANT;
             end
           end
@@ -534,7 +609,6 @@ module channel_quality (
           end
           COMMIT_READ0: begin
             if (st_grant) begin
-              pause <= 1'b1;
               state <= COMMIT_GOT0;
             end
           end
@@ -544,7 +618,6 @@ module channel_quality (
           end
           COMMIT_READ1: begin
             if (st_grant) begin
-              pause <= 1'b1;
               state <= COMMIT_GOT1;
             end
           end
@@ -590,7 +663,6 @@ module channel_quality (
           end
           SELECT_READ0: begin
             if (hm_grant) begin
-              pause <= 1'b1;
               state <= SELECT_GOT0;
             end
           end
@@ -600,7 +672,6 @@ module channel_quality (
           end
           SELECT_READ1: begin
             if (hm_grant) begin
-              pause <= 1'b1;
               state <= SELECT_GOT1;
             end
           end
@@ -686,17 +757,14 @@ module channel_quality (
             end
           end
           SELECT_DONE: begin
-            sel_done <= 1'b1;
             state <= IDLE;
           end
 
           // Statistics read-modify-write
           UPDATE_READ: begin
             if (lane_channel >= CLASSIC_CHANNELS) begin
-              stat_ack[lane] <= 1'b1;
               state <= IDLE;
             end else if (st_grant) begin
-              pause <= 1'b1;
               state <= UPDATE_GOT;
             end
           end
@@ -705,14 +773,12 @@ module channel_quality (
             state <= UPDATE_WRITE;
           end
           UPDATE_WRITE: begin
-            stat_ack[lane] <= 1'b1;
             state <= IDLE;
           end
 
           // Rebuild
           REBUILD_HOP: begin
             if (hm_grant) begin
-              pause <= 1'b1;
               state <= REBUILD_HOP_GOT;
             end
           end
@@ -724,7 +790,6 @@ module channel_quality (
           end
           REBUILD_READ: begin
             if (st_grant) begin
-              pause <= 1'b1;
               state <= REBUILD_GOT;
             end
           end
@@ -817,7 +882,9 @@ module channel_quality (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The next values equal the registers unless one of the events above is
+  // up, and each event is in the gate's enable.
+  always_ff @(posedge quality_clk or negedge rst_n) begin
     if (!rst_n) begin
       crc_thresh <= 4'd4;
       sync_thresh <= 4'd4;
@@ -826,22 +893,28 @@ module channel_quality (
       rebuild_ready <= 32'd0;
       rebuild_failed <= 32'd0;
       rebuild_queue <= 32'd0;
-      rebuild_ready_evt <= 1'b0;
-      rebuild_failed_evt <= 1'b0;
-      commit_refused_evt <= 1'b0;
     end else begin
       lock <= lock_next;
       commit_pending <= pending_next;
       rebuild_ready <= ready_next;
       rebuild_failed <= failed_next;
       rebuild_queue <= queue_next;
-      rebuild_ready_evt <= ready_set;
-      rebuild_failed_evt <= failed_set;
-      commit_refused_evt <= reg_write && haddr[3:0] == 4'd3 && !lock[write_link];
       if (reg_write && haddr[3:0] == 4'd0) begin
         crc_thresh <= hwdata[3:0];
         sync_thresh <= hwdata[11:8];
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rebuild_ready_evt <= 1'b0;
+      rebuild_failed_evt <= 1'b0;
+      commit_refused_evt <= 1'b0;
+    end else begin
+      rebuild_ready_evt <= ready_set;
+      rebuild_failed_evt <= failed_set;
+      commit_refused_evt <= reg_write && haddr[3:0] == 4'd3 && !lock[write_link];
     end
   end
 

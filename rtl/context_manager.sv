@@ -7,6 +7,7 @@
 module context_manager (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        hsel,
   input  logic        hwe,
@@ -48,18 +49,6 @@ module context_manager (
 
   // Swap step, the cycle count since slot_strobe
   logic [3:0] step;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      step <= 4'd0;
-    end else if (slot_strobe && step == 4'd0) begin
-      step <= 4'd1;
-    end else if (step == 4'd15) begin
-      step <= 4'd0;
-    end else if (step != 4'd0) begin
-      step <= step + 4'd1;
-    end
-  end
 
   assign swap_busy = (step != 4'd0);
 
@@ -106,21 +95,49 @@ module context_manager (
   assign host_issue = (host_state == HOST_IDLE) && hsel && host_memory && !slot_strobe && !swap_busy;
   assign word0_write = host_issue && hwe && !haddr[1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Context gate
+  // The step is 0 after reset, so slot_strobe itself must open the gate or
+  // the swap never starts. The memory enables, restore and go_idle pulses,
+  // hack and the swap-bound registers load in every cycle and stay on clk.
+  // The gate is open in reset so that a two-state simulation, which sees no
+  // falling rst_n edge at time 0, still resets the registers behind it.
+  logic context_en;
+  logic context_clk;
+
+  assign context_en = !rst_n || slot_strobe || swap_busy || hsel || (host_state != HOST_IDLE);
+
+  clock_gate u_context_gate (
+    .clk     (clk),
+    .en      (context_en),
+    .scan_en (scan_en),
+    .gclk    (context_clk)
+  );
+
+  // Swap step
+  always_ff @(posedge context_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= 4'd0;
+    end else if (slot_strobe && step == 4'd0) begin
+      step <= 4'd1;
+    end else if (step == 4'd15) begin
+      step <= 4'd0;
+    end else if (step != 4'd0) begin
+      step <= step + 4'd1;
+    end
+  end
+
+  // Host handshake
+  always_ff @(posedge context_clk or negedge rst_n) begin
     if (!rst_n) begin
       host_state <= HOST_IDLE;
-      hack <= 1'b0;
       staged_low <= 32'd0;
     end else begin
-      hack <= 1'b0;
       case (host_state)
         HOST_IDLE: begin
           if (hsel && !host_memory) begin
             staged_low <= hwdata;
-            hack <= 1'b1;
             host_state <= HOST_DONE;
           end else if (host_issue && hwe) begin
-            hack <= 1'b1;
             host_state <= HOST_DONE;
           end else if (host_issue) begin
             host_state <= HOST_READ;
@@ -130,7 +147,6 @@ module context_manager (
           host_state <= HOST_DATA;
         end
         HOST_DATA: begin
-          hack <= 1'b1;
           host_state <= HOST_DONE;
         end
         default: begin
@@ -140,11 +156,21 @@ module context_manager (
     end
   end
 
+  // The answer goes up with every entry to HOST_DONE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hack <= 1'b0;
+    end else begin
+      hack <= (host_state == HOST_IDLE && ((hsel && !host_memory) || (host_issue && hwe)))
+              || host_state == HOST_DATA;
+    end
+  end
+
   assign hrdata = haddr[0] ? cx_dout[63:32] : cx_dout[31:0];
 
   // A lane's cancel is used up at its next save opportunity, that is, the next
   // boundary at which the lane is free.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge context_clk or negedge rst_n) begin
     if (!rst_n) begin
       cancel <= 4'd0;
     end else begin
@@ -167,32 +193,40 @@ module context_manager (
       cx_men <= 1'b0;
       cx_wen <= 1'b0;
       cx_ren <= 1'b0;
-      cx_addr <= 6'd0;
-      cx_din <= 64'd0;
-      cx_bm <= 64'd0;
     end else if (save_slot) begin
       cx_men <= save_enable;
       cx_wen <= save_enable;
       cx_ren <= 1'b0;
-      cx_addr <= {lane_link[5*save_lane +: 5], 1'b0};
-      cx_din <= {44'd0, lane_loop_state[20*save_lane +: 20]};
-      cx_bm <= {44'd0, 20'hFFFFF};
     end else if (read_slot) begin
       cx_men <= read_enable;
       cx_wen <= 1'b0;
       cx_ren <= read_enable;
-      cx_addr <= {next_link[5*read_lane +: 5], read_word};
     end else if (host_issue) begin
       cx_men <= 1'b1;
       cx_wen <= hwe;
       cx_ren <= !hwe;
-      cx_addr <= haddr[6:1];
-      cx_din <= {hwdata, staged_low};
-      cx_bm <= {64{1'b1}};
     end else begin
       cx_men <= 1'b0;
       cx_wen <= 1'b0;
       cx_ren <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge context_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cx_addr <= 6'd0;
+      cx_din <= 64'd0;
+      cx_bm <= 64'd0;
+    end else if (save_slot) begin
+      cx_addr <= {lane_link[5*save_lane +: 5], 1'b0};
+      cx_din <= {44'd0, lane_loop_state[20*save_lane +: 20]};
+      cx_bm <= {44'd0, 20'hFFFFF};
+    end else if (read_slot) begin
+      cx_addr <= {next_link[5*read_lane +: 5], read_word};
+    end else if (host_issue) begin
+      cx_addr <= haddr[6:1];
+      cx_din <= {hwdata, staged_low};
+      cx_bm <= {64{1'b1}};
     end
   end
 
@@ -209,7 +243,7 @@ module context_manager (
   assign data_word = !step[0];
   assign restore_step = data_step && data_word;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge context_clk or negedge rst_n) begin
     if (!rst_n) begin
       restore_word0 <= 64'd0;
       restore_word1 <= 64'd0;
@@ -224,22 +258,28 @@ module context_manager (
     if (!rst_n) begin
       restore <= 4'd0;
       go_idle <= 4'd0;
-      restore_link <= 5'd0;
-      restore_channel <= 7'd0;
-      restore_seed <= 7'd0;
     end else begin
       restore <= 4'd0;
       go_idle <= 4'd0;
       if (restore_step && !held[data_lane]) begin
         if (next_valid[data_lane]) begin
           restore[data_lane] <= 1'b1;
-          restore_link <= next_link[5*data_lane +: 5];
-          restore_channel <= next_channel[7*data_lane +: 7];
-          restore_seed <= next_seed[7*data_lane +: 7];
         end else begin
           go_idle[data_lane] <= 1'b1;
         end
       end
+    end
+  end
+
+  always_ff @(posedge context_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restore_link <= 5'd0;
+      restore_channel <= 7'd0;
+      restore_seed <= 7'd0;
+    end else if (restore_step && !held[data_lane] && next_valid[data_lane]) begin
+      restore_link <= next_link[5*data_lane +: 5];
+      restore_channel <= next_channel[7*data_lane +: 7];
+      restore_seed <= next_seed[7*data_lane +: 7];
     end
   end
 
@@ -271,6 +311,13 @@ module context_manager (
         assert (swap_age <= 5'(SWAP_LIMIT))
           else $error("context_manager: swap not done within %0d cycles of slot_strobe", SWAP_LIMIT);
       end
+
+      // Every load select opens the gate
+      assert (!((slot_strobe && step == 4'd0) || step == 4'd15 || step != 4'd0 || (hsel && !host_memory)
+                || host_issue || host_state != HOST_IDLE || (save_slot && !held[save_lane]) || word0_write
+                || save_slot || read_slot || data_step
+                || (restore_step && !held[data_lane] && next_valid[data_lane])) || context_en)
+        else $error("context_manager: a context register loads with its gate closed");
     end
   end
 

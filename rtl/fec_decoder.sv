@@ -2,6 +2,7 @@
 module fec_decoder (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       clear,
   input  logic       code_valid,
   input  logic       code_bit,
@@ -52,14 +53,25 @@ module fec_decoder (
     end
   end
 
+  // Counter, parity and syndrome stay on the incoming clock, because the clear loads them in
+  // every cycle outside a DM payload. The data bits load only on a code bit.
+  logic data_en;
+  logic data_clk;
+  assign data_en = code_valid;
+
+  clock_gate u_data_gate (
+    .clk     (clk),
+    .en      (data_en),
+    .scan_en (scan_en),
+    .gclk    (data_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count_q <= '0;
-      data_q <= '0;
       parity_q <= '0;
       syndrome_q <= '0;
       block_valid_q <= 1'b0;
-      block_data_q <= '0;
     end else begin
       block_valid_q <= 1'b0;
       if (clear) begin
@@ -68,7 +80,6 @@ module fec_decoder (
         syndrome_q <= '0;
       end else if (code_valid) begin
         if (in_data) begin
-          data_q[count_q] <= code_bit;
           parity_q <= parity_next;
         end else begin
           syndrome_q <= syndrome_full[3:0];
@@ -79,11 +90,31 @@ module fec_decoder (
           count_q <= '0;
           parity_q <= '0;
           block_valid_q <= 1'b1;
-          block_data_q <= data_q ^ flip;
         end else begin
           count_q <= count_q + 4'd1;
         end
       end
+    end
+  end
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_q <= '0;
+      block_data_q <= '0;
+    end else if (!clear && code_valid) begin
+      if (in_data) begin
+        data_q[count_q] <= code_bit;
+      end
+      if (last_bit) begin
+        block_data_q <= data_q ^ flip;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!((!clear && code_valid && in_data) || (!clear && code_valid && last_bit)) || data_en)
+        else $error("fec_decoder: a data register loads with its gate closed");
     end
   end
 

@@ -9,6 +9,7 @@
 module freq_loop (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               sample_strobe,
   input  logic               phase_valid,
   input  logic        [11:0] phase,
@@ -45,9 +46,30 @@ module freq_loop (
   assign search_correction = present && last_present ? 16'(step) : 16'sd0;
   assign freq_present      = last_present;
 
+  // Error gate. A symbol's offset can arrive in any frame cycle, not only
+  // with the phase, and opens the gate by itself.
+  logic error_en;
+  logic error_clk;
+
+  assign error_en = phase_valid || restore_apply || symbol_error_valid;
+
+  clock_gate u_error_gate (
+    .clk     (clk),
+    .en      (error_en),
+    .scan_en (scan_en),
+    .gclk    (error_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      freq_valid    <= 1'b0;
+      freq_valid <= 1'b0;
+    end else begin
+      freq_valid <= phase_valid;
+    end
+  end
+
+  always_ff @(posedge error_clk or negedge rst_n) begin
+    if (!rst_n) begin
       freq          <= '0;
       freq_phase    <= '0;
       last_phase    <= '0;
@@ -56,7 +78,6 @@ module freq_loop (
       pending_error <= '0;
       first         <= 1'b1;
     end else begin
-      freq_valid <= phase_valid;
       if (restore_apply) begin
         first <= 1'b1;
       end else if (phase_valid) begin
@@ -79,26 +100,50 @@ module freq_loop (
 
   // Integrator, cycle 9
   logic signed [16:0] sum;
+  logic               integrator_en;
+  logic               integrator_clk;
 
-  assign sum = 17'(integrator) + 17'(correction);
+  assign sum           = 17'(integrator) + 17'(correction);
+  assign integrator_en = restore_apply || (freq_valid && !loop_hold);
+
+  clock_gate u_integrator_gate (
+    .clk     (clk),
+    .en      (integrator_en),
+    .scan_en (scan_en),
+    .gclk    (integrator_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      integrator <= '0;
       nco_update <= 1'b0;
     end else begin
       nco_update <= freq_valid;
-      if (restore_apply) begin
-        integrator <= restore_value;
-      end else if (freq_valid && !loop_hold) begin
-        if (sum > LIMIT) begin
-          integrator <= LIMIT[15:0];
-        end else if (sum < -LIMIT) begin
-          integrator <= 16'(-LIMIT);
-        end else begin
-          integrator <= sum[15:0];
-        end
+    end
+  end
+
+  always_ff @(posedge integrator_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integrator <= '0;
+    end else if (restore_apply) begin
+      integrator <= restore_value;
+    end else if (freq_valid && !loop_hold) begin
+      if (sum > LIMIT) begin
+        integrator <= LIMIT[15:0];
+      end else if (sum < -LIMIT) begin
+        integrator <= 16'(-LIMIT);
+      end else begin
+        integrator <= sum[15:0];
       end
+    end
+  end
+
+  // Gate checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(restore_apply || phase_valid || symbol_error_valid) || error_en)
+        else $error("freq_loop: a frequency error register loads with its gate closed");
+      assert (!(restore_apply || (freq_valid && !loop_hold)) || integrator_en)
+        else $error("freq_loop: the integrator loads with its gate closed");
     end
   end
 

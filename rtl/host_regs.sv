@@ -7,6 +7,7 @@ module host_regs (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         dp_rst_n,
+  input  logic         scan_en,
 
   // SPI target
   input  logic         req_valid,
@@ -105,6 +106,8 @@ module host_regs (
   logic        refused_write;
   logic        refused_read;
   logic        commit_refused;
+  logic        access_en;
+  logic        access_clk;
 
   // Address decode
   always_comb begin
@@ -162,8 +165,18 @@ module host_regs (
   assign unit_access = req_valid && !refused && (target != TargetHost);
   assign host_write  = host_access && req_we;
 
+  // Register clock
+  assign access_en = req_valid || busy || commit_refused_evt;
+
+  clock_gate u_access_gate (
+    .clk     (clk),
+    .en      (access_en),
+    .scan_en (scan_en),
+    .gclk    (access_clk)
+  );
+
   // Unit access
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy        <= 1'b0;
       busy_target <= TargetHost;
@@ -227,7 +240,7 @@ module host_regs (
   end
 
   // Read data for the SCK side
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       rsp_rdata <= '0;
     end else begin
@@ -256,17 +269,27 @@ module host_regs (
   end
 
   // CTRL
+  // The soft reset stays on clk because a two-state simulator gives no reset
+  // edge at time zero, so behind a closed gate it would start at zero.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       soft_reset     <= 1'b1;
-      sched_enable   <= 1'b0;
-      sched_repeat   <= 1'b0;
-      lane_enable    <= 4'd0;
       clear_counters <= 1'b0;
     end else begin
       clear_counters <= host_write && (offset[2:0] == 3'd1) && req_wdata[8];
       if (host_write && (offset[2:0] == 3'd1)) begin
-        soft_reset   <= req_wdata[0];
+        soft_reset <= req_wdata[0];
+      end
+    end
+  end
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sched_enable <= 1'b0;
+      sched_repeat <= 1'b0;
+      lane_enable  <= 4'd0;
+    end else begin
+      if (host_write && (offset[2:0] == 3'd1)) begin
         sched_enable <= req_wdata[1];
         sched_repeat <= req_wdata[2];
         lane_enable  <= req_wdata[7:4];
@@ -275,7 +298,7 @@ module host_regs (
   end
 
   // STATUS flags, where an event beats a clearing write in the same cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       refused_write  <= 1'b0;
       refused_read   <= 1'b0;
@@ -306,17 +329,24 @@ module host_regs (
   assign irq_events = {bist_done_evt, underrun_evt, rebuild_failed_evt, rebuild_ready_evt, pkt_drop_evt, pkt_ready_evt};
   assign irq_clear  = (host_write && (offset[2:0] == 3'd3)) ? req_wdata[11:0] : 12'd0;
 
+  // Status and the pin stay on clk, since they load in every cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_status <= '0;
-      irq_enable <= '0;
       host_irq   <= 1'b0;
     end else begin
       irq_status <= (irq_status & ~irq_clear) | irq_events;
+      host_irq   <= |(irq_status & irq_enable);
+    end
+  end
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_enable <= '0;
+    end else begin
       if (host_write && (offset[2:0] == 3'd4)) begin
         irq_enable <= req_wdata[11:0];
       end
-      host_irq <= |(irq_status & irq_enable);
     end
   end
 
@@ -332,10 +362,28 @@ module host_regs (
   // BIST_CTRL
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_invert    <= 1'b0;
       bist_spi_start <= 1'b0;
     end else begin
       bist_spi_start <= host_write && (offset[2:0] == 3'd6) && req_wdata[0];
+
+      // Gated loads
+      assert (!(unit_access || unit_ack
+                || (req_valid && !req_we && refused) || (host_access && !req_we) || (unit_ack && !hwe)
+                || (host_write && (offset[2:0] == 3'd1))
+                || (host_write && (offset[2:0] == 3'd2) && req_wdata[0])
+                || (host_write && (offset[2:0] == 3'd2) && req_wdata[1])
+                || (host_write && (offset[2:0] == 3'd2) && req_wdata[2])
+                || (req_valid && refused && req_we) || (req_valid && refused && !req_we) || commit_refused_evt
+                || (host_write && (offset[2:0] == 3'd4))
+                || (host_write && (offset[2:0] == 3'd6))) || access_en)
+        else $error("host_regs: a host register loads with its gate closed");
+    end
+  end
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_invert <= 1'b0;
+    end else begin
       if (host_write && (offset[2:0] == 3'd6)) begin
         bist_invert <= req_wdata[1];
       end

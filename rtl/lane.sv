@@ -1,7 +1,8 @@
-// One demodulation lane: the DSP chain and bit unit behind their own clock gate, with the
-// link registers, lane counters, buffer descriptors and the packet-buffer port on the free
-// clock. The port takes a bit unit write before a host access in the same cycle, and the
-// statistics events wait in a two-entry queue until channel quality takes them.
+// One demodulation lane: the DSP chain and bit unit behind the lane gate, and the link
+// registers, lane counters, buffer descriptors, event queue and packet-buffer port each
+// behind a gate of their own that opens only in the cycles in which they load. The port
+// takes a bit unit write before a host access in the same cycle, and the statistics events
+// wait in a two-entry queue until channel quality takes them.
 module lane #(
   parameter int CORR_PHASES = 4
 ) (
@@ -61,8 +62,27 @@ module lane #(
   logic [6:0]  channel_q;
   logic [6:0]  seed_q;
   logic        demod_restore_q;
+  logic        link_en;
+  logic        link_clk;
+
+  assign link_en = restore || go_idle;
+
+  clock_gate u_link_gate (
+    .clk     (clk),
+    .en      (link_en),
+    .scan_en (scan_en),
+    .gclk    (link_clk)
+  );
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      demod_restore_q <= 1'b0;
+    end else begin
+      demod_restore_q <= restore;
+    end
+  end
+
+  always_ff @(posedge link_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       has_link_q <= 1'b0;
       link_q <= '0;
@@ -72,9 +92,7 @@ module lane #(
       sync_word_q <= '0;
       channel_q <= '0;
       seed_q <= '0;
-      demod_restore_q <= 1'b0;
     end else begin
-      demod_restore_q <= restore;
       if (restore) begin
         has_link_q <= 1'b1;
         link_q <= restore_link;
@@ -200,6 +218,7 @@ module lane #(
   bit_unit u_bit_unit (
     .clk          (gclk),
     .rst_n        (dp_rst_n),
+    .scan_en      (scan_en),
     .mode         (mode_q),
     .word0        ({mode_q, crc_init_q, 17'h00000, loop_init_q}),
     .seed         (seed_q),
@@ -255,8 +274,30 @@ module lane #(
   logic [21:0] hdr_q [2];
   logic        ready_evt_q;
   logic        drop_evt_q;
+  logic        descriptor_en;
+  logic        descriptor_clk;
 
+  assign descriptor_en = release_write || start_evt || end_evt || abort_packet;
+
+  clock_gate u_descriptor_gate (
+    .clk     (clk),
+    .en      (descriptor_en),
+    .scan_en (scan_en),
+    .gclk    (descriptor_clk)
+  );
+
+  // Host registers take these two as pulses
   always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      ready_evt_q <= 1'b0;
+      drop_evt_q <= 1'b0;
+    end else begin
+      ready_evt_q <= stored_end && filling_q;
+      drop_evt_q <= stored_end && !filling_q;
+    end
+  end
+
+  always_ff @(posedge descriptor_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       full_q <= '0;
       filling_q <= 1'b0;
@@ -265,12 +306,7 @@ module lane #(
       desc_q[1] <= '0;
       hdr_q[0] <= '0;
       hdr_q[1] <= '0;
-      ready_evt_q <= 1'b0;
-      drop_evt_q <= 1'b0;
     end else begin
-      ready_evt_q <= stored_end && filling_q;
-      drop_evt_q <= stored_end && !filling_q;
-
       // Release first, so that a descriptor written in the same cycle stays full
       if (release_write) begin
         full_q <= full_q & ~hwdata[1:0];
@@ -293,8 +329,46 @@ module lane #(
     end
   end
 
-  // Lane counters
-  localparam int ACCEPTED = 0;
+  // Sample counter and time stamps
+  // These load on every accepted sample and have a gate apart from the event counters.
+  logic [31:0] accepted_q;
+  logic [31:0] first_stamp_q;
+  logic [31:0] last_stamp_q;
+  logic        stamped_q;
+  logic        sample_en;
+  logic        sample_clk;
+
+  assign sample_en = clear_counters || accepted_evt;
+
+  clock_gate u_sample_gate (
+    .clk     (clk),
+    .en      (sample_en),
+    .scan_en (scan_en),
+    .gclk    (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      accepted_q <= '0;
+      first_stamp_q <= '0;
+      last_stamp_q <= '0;
+      stamped_q <= 1'b0;
+    end else if (clear_counters) begin
+      accepted_q <= '0;
+      first_stamp_q <= '0;
+      last_stamp_q <= '0;
+      stamped_q <= 1'b0;
+    end else if (accepted_evt) begin
+      accepted_q <= accepted_q + 32'd1;
+      last_stamp_q <= cycle_count;
+      stamped_q <= 1'b1;
+      if (!stamped_q) begin
+        first_stamp_q <= cycle_count;
+      end
+    end
+  end
+
+  // Event counters
   localparam int DROPPED = 1;
   localparam int SYNCS = 2;
   localparam int PACKETS = 3;
@@ -303,13 +377,11 @@ module lane #(
   localparam int BUF_DROPS = 6;
   localparam int ABORTS = 7;
 
-  logic [7:0]  bump;
-  logic [31:0] count_q [8];
-  logic [31:0] first_stamp_q;
-  logic [31:0] last_stamp_q;
-  logic        stamped_q;
+  logic [ABORTS:DROPPED] bump;
+  logic [31:0]           count_q [DROPPED:ABORTS];
+  logic                  count_en;
+  logic                  count_clk;
 
-  assign bump[ACCEPTED] = accepted_evt;
   assign bump[DROPPED] = dropped_evt;
   assign bump[SYNCS] = start_evt;
   assign bump[PACKETS] = stored_end && filling_q;
@@ -318,32 +390,28 @@ module lane #(
   assign bump[BUF_DROPS] = stored_end && !filling_q;
   assign bump[ABORTS] = abort_swap;
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  assign count_en = clear_counters || dropped_evt || start_evt || end_evt || abort_swap;
+
+  clock_gate u_count_gate (
+    .clk     (clk),
+    .en      (count_en),
+    .scan_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      for (int index = 0; index < 8; index++) begin
+      for (int index = DROPPED; index <= ABORTS; index++) begin
         count_q[index] <= '0;
       end
-      first_stamp_q <= '0;
-      last_stamp_q <= '0;
-      stamped_q <= 1'b0;
     end else if (clear_counters) begin
-      for (int index = 0; index < 8; index++) begin
+      for (int index = DROPPED; index <= ABORTS; index++) begin
         count_q[index] <= '0;
       end
-      first_stamp_q <= '0;
-      last_stamp_q <= '0;
-      stamped_q <= 1'b0;
     end else begin
-      for (int index = 0; index < 8; index++) begin
+      for (int index = DROPPED; index <= ABORTS; index++) begin
         if (bump[index]) begin
           count_q[index] <= count_q[index] + 32'd1;
-        end
-      end
-      if (accepted_evt) begin
-        last_stamp_q <= cycle_count;
-        stamped_q <= 1'b1;
-        if (!stamped_q) begin
-          first_stamp_q <= cycle_count;
         end
       end
     end
@@ -361,6 +429,8 @@ module lane #(
   logic [13:0] event_entry;
   logic [13:0] event_head_q;
   logic [13:0] event_tail_q;
+  logic       queue_en;
+  logic       queue_clk;
 
   assign crc_event = end_evt && !pkt_crc_ok;
   assign no_sync_event = slot_strobe && has_link_q && !held_slot_q && !sync_seen_q && !start_evt;
@@ -368,14 +438,30 @@ module lane #(
   assign event_pop = stat_ack && (event_count_q != 2'd0);
   assign event_take = event_push && ((event_count_q != 2'd2) || event_pop);
   assign event_entry = {link_q, channel_q, crc_event, no_sync_event};
+  assign queue_en = slot_strobe || restore || go_idle || start_evt || end_evt || stat_ack;
+
+  clock_gate u_queue_gate (
+    .clk     (clk),
+    .en      (queue_en),
+    .scan_en (scan_en),
+    .gclk    (queue_clk)
+  );
+
+  // The count is written in every cycle and stays on the free clock.
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      event_count_q <= '0;
+    end else begin
+      event_count_q <= event_count_q + {1'b0, event_take} - {1'b0, event_pop};
+    end
+  end
 
   // A third event while two wait is lost. Channel quality takes an event within a few
   // cycles, and a lane makes at most one per packet end and one per slot.
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  always_ff @(posedge queue_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       held_slot_q <= 1'b0;
       sync_seen_q <= 1'b0;
-      event_count_q <= '0;
       event_head_q <= '0;
       event_tail_q <= '0;
     end else begin
@@ -399,7 +485,6 @@ module lane #(
           event_tail_q <= event_entry;
         end
       end
-      event_count_q <= event_count_q + {1'b0, event_take} - {1'b0, event_pop};
     end
   end
 
@@ -422,15 +507,25 @@ module lane #(
   logic [8:0]  pb_addr_q;
   logic [31:0] pb_din_q;
   logic [31:0] reg_value;
+  logic        port_en;
+  logic        port_clk;
 
   assign host_busy = hack_q || (read_pipe_q != 3'b000);
   assign reg_start = reg_sel && !host_busy;
   assign buf_start = buf_sel && !host_busy && !lane_write;
   assign release_write = reg_start && hwe && (haddr[3:0] == 4'd14);
+  assign port_en = reg_sel || buf_sel || read_pipe_q[2] || write_pending;
+
+  clock_gate u_port_gate (
+    .clk     (clk),
+    .en      (port_en),
+    .scan_en (scan_en),
+    .gclk    (port_clk)
+  );
 
   always_comb begin
     case (haddr[3:0])
-      4'd0: reg_value = count_q[ACCEPTED];
+      4'd0: reg_value = accepted_q;
       4'd1: reg_value = count_q[DROPPED];
       4'd2: reg_value = first_stamp_q;
       4'd3: reg_value = last_stamp_q;
@@ -449,38 +544,39 @@ module lane #(
     endcase
   end
 
+  // Strobes
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       hack_q <= 1'b0;
-      hrdata_q <= '0;
       read_pipe_q <= '0;
       pb_men_q <= 1'b0;
       pb_wen_q <= 1'b0;
       pb_ren_q <= 1'b0;
+    end else begin
+      hack_q <= reg_start || (buf_start && hwe) || read_pipe_q[2];
+      read_pipe_q <= {read_pipe_q[1:0], buf_start && !hwe};
+      pb_men_q <= lane_write || buf_start;
+      pb_wen_q <= lane_write || (buf_start && hwe);
+      pb_ren_q <= buf_start && !hwe;
+    end
+  end
+
+  // Read data, address and write data
+  always_ff @(posedge port_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      hrdata_q <= '0;
       pb_addr_q <= '0;
       pb_din_q <= '0;
     end else begin
-      hack_q <= 1'b0;
-      read_pipe_q <= {read_pipe_q[1:0], buf_start && !hwe};
-
       if (reg_start) begin
-        hack_q <= 1'b1;
         hrdata_q <= hwe ? 32'h00000000 : reg_value;
-      end
-
-      if (buf_start && hwe) begin
-        hack_q <= 1'b1;
       end
 
       // Read data leaves the wrapper two edges after the request reaches the pins
       if (read_pipe_q[2]) begin
-        hack_q <= 1'b1;
         hrdata_q <= pb_dout;
       end
 
-      pb_men_q <= lane_write || buf_start;
-      pb_wen_q <= lane_write || (buf_start && hwe);
-      pb_ren_q <= buf_start && !hwe;
       if (lane_write) begin
         pb_addr_q <= {fill_half_q, wr_word};
         pb_din_q <= wr_data;
@@ -506,6 +602,25 @@ module lane #(
   assign pkt_drop_evt = drop_evt_q;
 
   // Checks
+  // Each gate's enable against the load selects of its registers
+  always_ff @(posedge clk) begin
+    if (dp_rst_n) begin
+      assert (!(restore || go_idle) || link_en)
+        else $error("lane: a link register loads with its gate closed");
+      assert (!(release_write || start_evt || (stored_end && filling_q) || end_evt || abort_packet)
+              || descriptor_en)
+        else $error("lane: a descriptor register loads with its gate closed");
+      assert (!(clear_counters || accepted_evt) || sample_en)
+        else $error("lane: the sample counter or a stamp loads with its gate closed");
+      assert (!(clear_counters || (|bump)) || count_en)
+        else $error("lane: an event counter loads with its gate closed");
+      assert (!(slot_strobe || restore || go_idle || start_evt || event_pop || event_take) || queue_en)
+        else $error("lane: an event queue register loads with its gate closed");
+      assert (!(reg_start || read_pipe_q[2] || lane_write || buf_start) || port_en)
+        else $error("lane: a port register loads with its gate closed");
+    end
+  end
+
   assert property (@(posedge clk) disable iff (!dp_rst_n) !(lane_write && full_q[fill_half_q]))
     else $error("lane: payload write into a full buffer half");
 

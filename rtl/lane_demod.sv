@@ -3,7 +3,9 @@
 // CORDIC and differentiated into a frequency, which closes the frequency
 // loop back to the NCO within ten cycles. The phase stream feeds the
 // access correlator, which finds the sync word and the symbol timing, and
-// the symbol decisions, whose GFSK bits also drive the timing loop.
+// the symbol decisions, whose GFSK bits also drive the timing loop. Each
+// stage and loop keeps its registers behind a clock gate of its own, open
+// only in the frame cycles in which they load.
 module lane_demod #(
   parameter int CORR_PHASES = 4
 ) (
@@ -51,12 +53,38 @@ module lane_demod #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       restore_pending <= 1'b0;
-      restore_state   <= '0;
     end else if (restore) begin
       restore_pending <= 1'b1;
-      restore_state   <= loop_state_in;
     end else if (sample_strobe) begin
       restore_pending <= 1'b0;
+    end
+  end
+
+  // Restored loop state
+  logic restore_en;
+  logic restore_clk;
+
+  assign restore_en = restore;
+
+  clock_gate u_restore_gate (
+    .clk     (clk),
+    .en      (restore_en),
+    .scan_en (scan_en),
+    .gclk    (restore_clk)
+  );
+
+  always_ff @(posedge restore_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restore_state <= '0;
+    end else if (restore) begin
+      restore_state <= loop_state_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!restore || restore_en)
+        else $error("lane_demod: the restored loop state loads with its gate closed");
     end
   end
 
@@ -99,6 +127,7 @@ module lane_demod #(
   rx_capture u_rx_capture (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .rf_d          (rf_d),
     .i_capture     (i_capture),
     .q_capture     (q_capture),
@@ -111,6 +140,7 @@ module lane_demod #(
   nco_derotator u_nco_derotator (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .sample_strobe (sample_strobe),
     .sample_i      (sample_i),
     .sample_q      (sample_q),
@@ -124,6 +154,7 @@ module lane_demod #(
   phase_extract u_phase_extract (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .in_valid    (derot_valid),
     .in_i        (derot_i),
     .in_q        (derot_q),
@@ -135,6 +166,7 @@ module lane_demod #(
   freq_loop u_freq_loop (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .sample_strobe      (sample_strobe),
     .phase_valid        (phase_valid),
     .phase              (phase),
@@ -173,6 +205,7 @@ module lane_demod #(
   timing_loop u_timing_loop (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .le_2m         (le_2m),
     .restore_apply (restore_apply),
     .restore_phase (restore_state[19:16]),
@@ -197,6 +230,7 @@ module lane_demod #(
   symbol_decide u_symbol_decide (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .active      (active),
     .freq_valid  (freq_valid),
     .freq        (freq),

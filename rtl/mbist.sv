@@ -6,6 +6,7 @@
 module mbist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        test_mode,
   input  logic        bist_start_pin,
   input  logic        spi_start,
@@ -35,6 +36,8 @@ module mbist (
   logic take;
   logic refuse;
   logic finish;
+  logic controller_en;
+  logic controller_clk;
 
   sync_2ff u_pin_sync (
     .clk   (clk),
@@ -63,14 +66,34 @@ module mbist (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      collar_start  <= 1'b0;
-      running       <= 1'b0;
-      done          <= 1'b0;
-      done_evt      <= 1'b0;
-      refused_count <= '0;
+      collar_start <= 1'b0;
+      done_evt     <= 1'b0;
     end else begin
       collar_start <= take;
       done_evt     <= finish;
+
+      // Gated loads
+      assert (!(take || finish || (refuse && (refused_count != 16'hFFFF))) || controller_en)
+        else $error("mbist: a controller register loads with its gate closed");
+    end
+  end
+
+  // Run state and refusals
+  assign controller_en = pin_edge || spi_start || running;
+
+  clock_gate u_controller_gate (
+    .clk     (clk),
+    .en      (controller_en),
+    .scan_en (scan_en),
+    .gclk    (controller_clk)
+  );
+
+  always_ff @(posedge controller_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running       <= 1'b0;
+      done          <= 1'b0;
+      refused_count <= '0;
+    end else begin
       if (take) begin
         running <= 1'b1;
         done    <= 1'b0;

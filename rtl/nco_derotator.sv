@@ -7,6 +7,7 @@
 module nco_derotator (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               sample_strobe,
   input  logic signed [5:0]  sample_i,
   input  logic signed [5:0]  sample_q,
@@ -40,12 +41,70 @@ module nco_derotator (
   logic signed [13:0] i_sin;
   logic signed [13:0] q_cos;
 
+  // Stage gates
+  logic phase_en;
+  logic table_en;
+  logic product_en;
+  logic sum_en;
+  logic phase_clk;
+  logic table_clk;
+  logic product_clk;
+  logic sum_clk;
+
+  assign phase_en   = nco_update;
+  assign table_en   = lookup;
+  assign product_en = table_valid;
+  assign sum_en     = product_valid;
+
+  clock_gate u_phase_gate (
+    .clk     (clk),
+    .en      (phase_en),
+    .scan_en (scan_en),
+    .gclk    (phase_clk)
+  );
+
+  clock_gate u_table_gate (
+    .clk     (clk),
+    .en      (table_en),
+    .scan_en (scan_en),
+    .gclk    (table_clk)
+  );
+
+  clock_gate u_product_gate (
+    .clk     (clk),
+    .en      (product_en),
+    .scan_en (scan_en),
+    .gclk    (product_clk)
+  );
+
+  clock_gate u_sum_gate (
+    .clk     (clk),
+    .en      (sum_en),
+    .scan_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
   // Phase accumulator, 2^-20 turn per LSB
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge phase_clk or negedge rst_n) begin
     if (!rst_n) begin
       nco_phase <= '0;
     end else if (nco_update) begin
       nco_phase <= nco_phase + {{4{nco_step[15]}}, nco_step};
+    end
+  end
+
+  // Valid pipeline
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup        <= 1'b0;
+      table_valid   <= 1'b0;
+      product_valid <= 1'b0;
+      derot_valid   <= 1'b0;
+    end else begin
+      lookup        <= sample_strobe;
+      table_valid   <= lookup;
+      product_valid <= table_valid;
+      derot_valid   <= product_valid;
     end
   end
 
@@ -60,69 +119,69 @@ module nco_derotator (
   assign rising   = QUARTER_SINE[offset];
   assign falling  = QUARTER_SINE[~offset];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
-      lookup      <= 1'b0;
-      table_valid <= 1'b0;
-      cosine      <= '0;
-      sine        <= '0;
-    end else begin
-      lookup      <= sample_strobe;
-      table_valid <= lookup;
-      if (lookup) begin
-        case (quadrant)
-          2'd0: begin
-            sine   <= $signed({1'b0, rising});
-            cosine <= $signed({1'b0, falling});
-          end
-          2'd1: begin
-            sine   <= $signed({1'b0, falling});
-            cosine <= -$signed({1'b0, rising});
-          end
-          2'd2: begin
-            sine   <= -$signed({1'b0, rising});
-            cosine <= -$signed({1'b0, falling});
-          end
-          default: begin
-            sine   <= -$signed({1'b0, falling});
-            cosine <= $signed({1'b0, rising});
-          end
-        endcase
-      end
+      cosine <= '0;
+      sine   <= '0;
+    end else if (lookup) begin
+      case (quadrant)
+        2'd0: begin
+          sine   <= $signed({1'b0, rising});
+          cosine <= $signed({1'b0, falling});
+        end
+        2'd1: begin
+          sine   <= $signed({1'b0, falling});
+          cosine <= -$signed({1'b0, rising});
+        end
+        2'd2: begin
+          sine   <= -$signed({1'b0, rising});
+          cosine <= -$signed({1'b0, falling});
+        end
+        default: begin
+          sine   <= -$signed({1'b0, falling});
+          cosine <= $signed({1'b0, rising});
+        end
+      endcase
     end
   end
 
   // Products, cycle 2
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_valid <= 1'b0;
-      i_cos         <= '0;
-      q_sin         <= '0;
-      i_sin         <= '0;
-      q_cos         <= '0;
-    end else begin
-      product_valid <= table_valid;
-      if (table_valid) begin
-        i_cos <= 14'(sample_i * cosine);
-        q_sin <= 14'(sample_q * sine);
-        i_sin <= 14'(sample_i * sine);
-        q_cos <= 14'(sample_q * cosine);
-      end
+      i_cos <= '0;
+      q_sin <= '0;
+      i_sin <= '0;
+      q_cos <= '0;
+    end else if (table_valid) begin
+      i_cos <= 14'(sample_i * cosine);
+      q_sin <= 14'(sample_q * sine);
+      i_sin <= 14'(sample_i * sine);
+      q_cos <= 14'(sample_q * cosine);
     end
   end
 
   // Derotated sample, cycle 3
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
-      derot_valid <= 1'b0;
-      derot_i     <= '0;
-      derot_q     <= '0;
-    end else begin
-      derot_valid <= product_valid;
-      if (product_valid) begin
-        derot_i <= i_cos + q_sin;
-        derot_q <= q_cos - i_sin;
-      end
+      derot_i <= '0;
+      derot_q <= '0;
+    end else if (product_valid) begin
+      derot_i <= i_cos + q_sin;
+      derot_q <= q_cos - i_sin;
+    end
+  end
+
+  // Gate checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!nco_update || phase_en)
+        else $error("nco_derotator: the phase accumulator loads with its gate closed");
+      assert (!lookup || table_en)
+        else $error("nco_derotator: the table outputs load with their gate closed");
+      assert (!table_valid || product_en)
+        else $error("nco_derotator: the products load with their gate closed");
+      assert (!product_valid || sum_en)
+        else $error("nco_derotator: the derotated sample loads with its gate closed");
     end
   end
 

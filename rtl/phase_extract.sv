@@ -7,6 +7,7 @@
 module phase_extract (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               in_valid,
   input  logic signed [13:0] in_i,
   input  logic signed [13:0] in_q,
@@ -61,23 +62,67 @@ module phase_extract (
   end
 
   // Two micro-rotations per cycle, cycles 4 to 7
+  vector_t    rotated [4];
+  logic [3:0] stage_load;
+  logic [3:0] stage_en;
+
+  assign rotated[0]    = rotate(rotate(folded, 0), 1);
+  assign stage_load[0] = in_valid;
+
+  for (genvar s = 1; s < 4; s++) begin : g_rotated
+    assign rotated[s]    = rotate(rotate(stage[s - 1], 2 * s), 2 * s + 1);
+    assign stage_load[s] = valid[s - 1];
+  end
+
+  assign stage_en = stage_load;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 4; s++) begin
-        stage[s] <= '0;
         valid[s] <= 1'b0;
       end
     end else begin
       valid[0] <= in_valid;
-      if (in_valid) begin
-        stage[0] <= rotate(rotate(folded, 0), 1);
-      end
       for (int s = 1; s < 4; s++) begin
         valid[s] <= valid[s - 1];
-        if (valid[s - 1]) begin
-          stage[s] <= rotate(rotate(stage[s - 1], 2 * s), 2 * s + 1);
-        end
       end
+    end
+  end
+
+  // One gate per stage, open in the cycle its valid bit loads it
+  for (genvar s = 0; s < 4; s++) begin : g_stage
+    logic    stage_clk;
+    vector_t value;
+
+    clock_gate u_stage_gate (
+      .clk     (clk),
+      .en      (stage_en[s]),
+      .scan_en (scan_en),
+      .gclk    (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else if (stage_load[s]) begin
+        value <= rotated[s];
+      end
+    end
+
+    assign stage[s] = value;
+  end
+
+  // Gate checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!in_valid || stage_en[0])
+        else $error("phase_extract: stage 0 loads with its gate closed");
+      assert (!valid[0] || stage_en[1])
+        else $error("phase_extract: stage 1 loads with its gate closed");
+      assert (!valid[1] || stage_en[2])
+        else $error("phase_extract: stage 2 loads with its gate closed");
+      assert (!valid[2] || stage_en[3])
+        else $error("phase_extract: stage 3 loads with its gate closed");
     end
   end
 

@@ -8,6 +8,7 @@
 module slot_scheduler (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        hsel,
   input  logic        hwe,
@@ -107,6 +108,24 @@ module slot_scheduler (
   assign boundary = sched_enable && (remaining == 18'd0);
   assign fetch_point = sched_enable && (remaining == fetch_remaining);
 
+  // Scheduler gate
+  // The timer, its strobes, rem_request and hack load in every cycle and stay
+  // on clk. The gate is also open in reset. Silicon needs no clock for that,
+  // but a two-state simulation that starts with rst_n low sees no falling
+  // edge and would leave the registers behind the gate at zero.
+  logic rem_request;
+  logic sched_en;
+  logic sched_clk;
+
+  assign sched_en = !rst_n || boundary || fetch_point || host_write || rem_request || rem_busy;
+
+  clock_gate u_sched_gate (
+    .clk     (clk),
+    .en      (sched_en),
+    .scan_en (scan_en),
+    .gclk    (sched_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       remaining <= 18'd74999;
@@ -130,7 +149,7 @@ module slot_scheduler (
   end
 
   // Slot number
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sched_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_number <= 16'd0;
     end else if (boundary) begin
@@ -146,7 +165,6 @@ module slot_scheduler (
   // SLOT_NUMBER and asks for a fresh start.
   logic [3:0] fetch_index;
   logic [3:0] entry_after;
-  logic       rem_request;
   logic [5:0] rem_trial;
   logic [3:0] rem_result;
   logic       rem_done;
@@ -165,7 +183,7 @@ module slot_scheduler (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sched_clk or negedge rst_n) begin
     if (!rst_n) begin
       rem_busy <= 1'b0;
       rem_bit <= 4'd0;
@@ -194,7 +212,7 @@ module slot_scheduler (
 
   // Until the remainder is done the old index and length stay in force, so a
   // fetch in those cycles uses them.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sched_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_now <= 4'd0;
       len_active <= 5'd16;
@@ -217,28 +235,32 @@ module slot_scheduler (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      underrun_evt <= 1'b0;
+    end else begin
+      underrun_evt <= fetch_point && !fetched_ready;
+    end
+  end
+
+  always_ff @(posedge sched_clk or negedge rst_n) begin
+    if (!rst_n) begin
       next_valid <= 4'd0;
       next_link <= 20'd0;
       held <= 4'd0;
       next_slot_number <= 16'd0;
-      underrun_evt <= 1'b0;
-    end else begin
-      underrun_evt <= fetch_point && !fetched_ready;
-      if (fetch_point) begin
-        held <= lane_in_packet;
-        next_slot_number <= slot_number + 16'd1;
-        next_link <= {fetched[22:18], fetched[16:12], fetched[10:6], fetched[4:0]};
-        if (fetched_ready) begin
-          next_valid <= fetched_valid;
-        end else begin
-          next_valid <= 4'd0;
-        end
+    end else if (fetch_point) begin
+      held <= lane_in_packet;
+      next_slot_number <= slot_number + 16'd1;
+      next_link <= {fetched[22:18], fetched[16:12], fetched[10:6], fetched[4:0]};
+      if (fetched_ready) begin
+        next_valid <= fetched_valid;
+      end else begin
+        next_valid <= 4'd0;
       end
     end
   end
 
   // Counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sched_clk or negedge rst_n) begin
     if (!rst_n) begin
       underruns <= 16'd0;
       skips <= 32'd0;
@@ -257,7 +279,7 @@ module slot_scheduler (
   // Schedule entries
   // A host write and the fetch of one entry in the same cycle: the fetch has
   // read the old entry, and the written one stays ready.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sched_clk or negedge rst_n) begin
     if (!rst_n) begin
       sched_ready <= 16'd0;
       for (int entry = 0; entry < 16; entry++) begin
@@ -275,7 +297,7 @@ module slot_scheduler (
   end
 
   // Timing registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sched_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_len <= 18'd75000;
       retune_lead <= 16'd6000;
@@ -296,6 +318,12 @@ module slot_scheduler (
       hack <= 1'b0;
     end else begin
       hack <= host_take;
+
+      // Every load select opens the gate
+      assert (!(boundary || (host_write && haddr == 5'd18 && !sched_enable) || rem_request || rem_busy
+                || rem_done || fetch_point || (fetch_point && fetched_ready && !sched_repeat) || entry_write
+                || host_write) || sched_en)
+        else $error("slot_scheduler: a scheduler register loads with its gate closed");
     end
   end
 

@@ -1,7 +1,11 @@
 // 512x32 single-port SRAM with its BIST collar and output register
 module sram_512x32 (
   input  logic        clk,
+  // The collar's assertions also read the reset as data
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic        scan_en,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -31,6 +35,7 @@ module sram_512x32 (
   ) u_collar (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .start     (bist_start),
     .invert    (bist_invert),
     .busy      (bist_busy),

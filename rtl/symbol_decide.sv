@@ -11,6 +11,7 @@
 module symbol_decide (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               active,
   input  logic               freq_valid,
   input  logic signed [11:0] freq,
@@ -39,6 +40,10 @@ module symbol_decide (
 
   assign dpsk  = decide_mode[1];
   assign eight = decide_mode == 2'd3;
+
+  // Gated clocks, per sample and per symbol
+  logic sample_clk;
+  logic symbol_clk;
 
   // Initial cluster means: 90 degrees per symbol for LE, 53 for BR
   logic signed [14:0] initial_mean;
@@ -74,14 +79,37 @@ module symbol_decide (
   assign slope_mix = fraction[5] ? (15'(before_slope) <<< 1) + 15'(before_slope) + 15'(after_slope)
                                  : (15'(after_slope) <<< 1) + 15'(after_slope) + 15'(before_slope);
 
+  // Strobes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sum_ready     <= 1'b0;
+      step_ready    <= 1'b0;
+      fit_ready     <= 1'b0;
+      mix_ready     <= 1'b0;
+      shift_ready   <= 1'b0;
+      centred_ready <= 1'b0;
+    end else if (sync_found) begin
+      sum_ready     <= 1'b0;
+      step_ready    <= 1'b0;
+      fit_ready     <= 1'b0;
+      mix_ready     <= 1'b0;
+      shift_ready   <= 1'b0;
+      centred_ready <= 1'b0;
+    end else begin
+      sum_ready     <= active && at_boundary;
+      fit_ready     <= freq_valid && after_count == 3'd4;
+      mix_ready     <= fit_ready;
+      shift_ready   <= mix_ready;
+      centred_ready <= shift_ready;
+      step_ready    <= active && centred_ready;
+    end
+  end
+
+  // Per-sample phases and frequencies
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
       boundary_phase <= '0;
-      centre_phase   <= '0;
       symbol_sum     <= '0;
-      centre_step    <= '0;
-      sum_ready      <= 1'b0;
-      step_ready     <= 1'b0;
       centre_sample  <= '0;
       for (int k = 0; k < 3; k++) begin
         recent_freq[k] <= '0;
@@ -91,29 +119,10 @@ module symbol_decide (
       before_slope   <= '0;
       after_slope    <= '0;
       spread         <= '0;
-      fit_ready      <= 1'b0;
-      mix_ready      <= 1'b0;
-      slope_mix_q    <= '0;
-      centre_shift   <= '0;
-      centred_phase  <= '0;
-      shift_ready    <= 1'b0;
-      centred_ready  <= 1'b0;
     end else if (sync_found) begin
       boundary_phase <= sync_phase;
-      sum_ready      <= 1'b0;
-      step_ready     <= 1'b0;
       after_count    <= '0;
-      fit_ready      <= 1'b0;
-      mix_ready      <= 1'b0;
-      shift_ready    <= 1'b0;
-      centred_ready  <= 1'b0;
     end else begin
-      sum_ready     <= active && at_boundary;
-      fit_ready     <= freq_valid && after_count == 3'd4;
-      mix_ready     <= fit_ready;
-      shift_ready   <= mix_ready;
-      centred_ready <= shift_ready;
-      step_ready    <= active && centred_ready;
       if (at_boundary) begin
         symbol_sum     <= $signed(freq_phase - boundary_phase);
         boundary_phase <= freq_phase;
@@ -151,9 +160,19 @@ module symbol_decide (
           end
         endcase
       end
+    end
+  end
 
-      // Phase at the true centre: the curvature term takes out what the two slopes
-      // leave at the centre sample, and the fraction moves it along them
+  // Phase at the true centre: the curvature term takes out what the two slopes
+  // leave at the centre sample, and the fraction moves it along them
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slope_mix_q   <= '0;
+      centre_shift  <= '0;
+      centred_phase <= '0;
+      centre_step   <= '0;
+      centre_phase  <= '0;
+    end else if (!sync_found) begin
       if (fit_ready) begin
         slope_mix_q <= slope_mix;
       end
@@ -185,19 +204,25 @@ module symbol_decide (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gfsk_valid  <= 1'b0;
-      gfsk_bit    <= 1'b0;
-      decided_sum <= '0;
-      sym_valid   <= 1'b0;
-      sym_bit     <= 1'b0;
-      sym_dpsk    <= '0;
-      dpsk_error  <= '0;
+      gfsk_valid <= 1'b0;
+      sym_valid  <= 1'b0;
     end else if (sync_found) begin
       gfsk_valid <= 1'b0;
       sym_valid  <= 1'b0;
     end else begin
       gfsk_valid <= sum_ready && !dpsk;
       sym_valid  <= dpsk ? step_ready : sum_ready;
+    end
+  end
+
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gfsk_bit    <= 1'b0;
+      decided_sum <= '0;
+      sym_bit     <= 1'b0;
+      sym_dpsk    <= '0;
+      dpsk_error  <= '0;
+    end else if (!sync_found) begin
       if (sum_ready) begin
         gfsk_bit    <= 13'(symbol_sum) > threshold;
         sym_bit     <= 13'(symbol_sum) > threshold;
@@ -256,19 +281,36 @@ module symbol_decide (
     fraction_next = fraction_moved + 6'((7'(measured) - 7'(fraction_moved)) >>> 2);
   end
 
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_octant <= '0;
+      last_spread <= '0;
+      measured    <= '0;
+    end else if (sync_found) begin
+      last_octant <= '0;
+    end else if (step_ready) begin
+      last_octant <= dpsk ? octant : 3'd0;
+      last_spread <= 13'(spread >>> 1);
+      if (scaled_spread > 13'sd16) begin
+        measured <= 6'sd16;
+      end else if (scaled_spread < -13'sd16) begin
+        measured <= -6'sd16;
+      end else begin
+        measured <= 6'(scaled_spread);
+      end
+    end
+  end
+
+  // The fraction and its step requests load in every cycle and stay on the lane clock
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_octant      <= '0;
-      last_spread      <= '0;
       measure_valid    <= 1'b0;
-      measured         <= '0;
       fraction         <= '0;
       fraction_later   <= 1'b0;
       fraction_earlier <= 1'b0;
       asked_later      <= 1'b0;
       asked_earlier    <= 1'b0;
     end else if (sync_found) begin
-      last_octant      <= '0;
       measure_valid    <= 1'b0;
       fraction         <= '0;
       fraction_later   <= 1'b0;
@@ -288,17 +330,6 @@ module symbol_decide (
         asked_earlier <= 1'b1;
       end else if (stepped_later || stepped_earlier || !dpsk) begin
         asked_earlier <= 1'b0;
-      end
-      if (step_ready) begin
-        last_octant <= dpsk ? octant : 3'd0;
-        last_spread <= 13'(spread >>> 1);
-        if (scaled_spread > 13'sd16) begin
-          measured <= 6'sd16;
-        end else if (scaled_spread < -13'sd16) begin
-          measured <= -6'sd16;
-        end else begin
-          measured <= 6'(scaled_spread);
-        end
       end
       if (!dpsk) begin
         fraction <= '0;
@@ -324,22 +355,13 @@ module symbol_decide (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ones_mean    <= '0;
-      zeros_mean   <= '0;
-      leaked       <= '0;
       update       <= 1'b0;
-      update_ones  <= 1'b0;
-      update_sum   <= '0;
       new_mean     <= 1'b0;
-      threshold    <= '0;
       offset_valid <= 1'b0;
       dpsk_update  <= 1'b0;
     end else if (sync_found) begin
-      ones_mean  <= initial_mean;
-      zeros_mean <= -initial_mean;
       update       <= 1'b0;
       new_mean     <= 1'b0;
-      threshold    <= '0;
       offset_valid <= 1'b0;
       dpsk_update  <= 1'b0;
     end else begin
@@ -347,6 +369,22 @@ module symbol_decide (
       new_mean     <= update;
       offset_valid <= new_mean;
       dpsk_update  <= sym_valid && dpsk;
+    end
+  end
+
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ones_mean   <= '0;
+      zeros_mean  <= '0;
+      leaked      <= '0;
+      update_ones <= 1'b0;
+      update_sum  <= '0;
+      threshold   <= '0;
+    end else if (sync_found) begin
+      ones_mean  <= initial_mean;
+      zeros_mean <= -initial_mean;
+      threshold  <= '0;
+    end else begin
       if (gfsk_valid) begin
         update_ones <= gfsk_bit;
         update_sum  <= decided_sum;
@@ -368,6 +406,40 @@ module symbol_decide (
       end else if (dpsk_update) begin
         threshold <= threshold + 13'(dpsk_error >>> 4);
       end
+    end
+  end
+
+  // Clock gates, opened by every load select of their registers
+  logic sample_en;
+  logic symbol_en;
+
+  assign sample_en = freq_valid || sync_found;
+  assign symbol_en = sync_found || sum_ready || fit_ready || mix_ready || shift_ready || centred_ready
+                  || step_ready || gfsk_valid || update || new_mean || dpsk_update;
+
+  clock_gate u_sample_gate (
+    .clk     (clk),
+    .en      (sample_en),
+    .scan_en (scan_en),
+    .gclk    (sample_clk)
+  );
+
+  clock_gate u_symbol_gate (
+    .clk     (clk),
+    .en      (symbol_en),
+    .scan_en (scan_en),
+    .gclk    (symbol_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(sync_found || at_boundary || freq_valid || at_centre || (freq_valid && after_count != 3'd0))
+              || sample_en)
+        else $error("symbol_decide: a per-sample register loads with its gate closed");
+      assert (!(sync_found || fit_ready || mix_ready || shift_ready || centred_ready || sum_ready || step_ready
+                || gfsk_valid || update || new_mean || dpsk_update)
+              || symbol_en)
+        else $error("symbol_decide: a per-symbol register loads with its gate closed");
     end
   end
 

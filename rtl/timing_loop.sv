@@ -13,6 +13,7 @@
 module timing_loop (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               le_2m,
   input  logic               restore_apply,
   input  logic        [3:0]  restore_phase,
@@ -66,8 +67,22 @@ module timing_loop (
   assign at_boundary    = freq_valid && sample_index == timing_phase;
   assign at_centre      = freq_valid && sample_index == centre;
 
+  // Loop gate
+  logic loop_en;
+  logic loop_clk;
+
+  assign loop_en = freq_valid || restore_apply || sync_found || gfsk_valid
+                || (dpsk_track && (fraction_later || fraction_earlier));
+
+  clock_gate u_loop_gate (
+    .clk     (clk),
+    .en      (loop_en),
+    .scan_en (scan_en),
+    .gclk    (loop_clk)
+  );
+
   // Sample index
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge loop_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_index <= '0;
     end else if (freq_valid) begin
@@ -84,7 +99,7 @@ module timing_loop (
   logic signed [11:0] edge_freq;
   logic               edge_seen;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge loop_clk or negedge rst_n) begin
     if (!rst_n) begin
       edge_start <= '0;
       edge_freq  <= '0;
@@ -126,7 +141,22 @@ module timing_loop (
 
   assign error_next = error_sum + 11'(error);
 
+  // Step pulses stay on the incoming clock, because the decisions take them
+  // as one-cycle pulses.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stepped_later   <= 1'b0;
+      stepped_earlier <= 1'b0;
+    end else if (restore_apply || sync_found) begin
+      stepped_later   <= 1'b0;
+      stepped_earlier <= 1'b0;
+    end else begin
+      stepped_later   <= freq_valid && sample_index == step_point && step_later;
+      stepped_earlier <= freq_valid && sample_index == step_point && !step_later && step_earlier;
+    end
+  end
+
+  always_ff @(posedge loop_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_bit     <= 1'b0;
       bit_seen     <= 1'b0;
@@ -136,11 +166,7 @@ module timing_loop (
       step_earlier <= 1'b0;
       pull_count   <= '0;
       timing_phase <= '0;
-      stepped_later   <= 1'b0;
-      stepped_earlier <= 1'b0;
     end else if (restore_apply || sync_found) begin
-      stepped_later   <= 1'b0;
-      stepped_earlier <= 1'b0;
       pull_count   <= sync_found ? 5'd31 : 5'd0;
       bit_seen     <= 1'b0;
       edge_seen    <= 1'b0;
@@ -149,8 +175,6 @@ module timing_loop (
       step_earlier <= 1'b0;
       timing_phase <= restore_apply ? wrap(5'(restore_phase), samples) : sync_index;
     end else begin
-      stepped_later   <= freq_valid && sample_index == step_point && step_later;
-      stepped_earlier <= freq_valid && sample_index == step_point && !step_later && step_earlier;
       if (freq_valid && sample_index == after_boundary) begin
         edge_seen <= bit_seen;
       end
@@ -187,6 +211,15 @@ module timing_loop (
           timing_phase <= (timing_phase == 4'd0) ? samples - 4'd1 : timing_phase - 4'd1;
         end
       end
+    end
+  end
+
+  // Gate check
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(freq_valid || restore_apply || sync_found || gfsk_valid
+                || (dpsk_track && fraction_later) || (dpsk_track && fraction_earlier)) || loop_en)
+        else $error("timing_loop: a loop register loads with its gate closed");
     end
   end
 

@@ -9,6 +9,7 @@ module bit_unit_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        scan_en = 1'b0;
   logic [2:0]  mode = 3'd0;
   logic [63:0] word0 = '0;
   logic [6:0]  seed = '0;

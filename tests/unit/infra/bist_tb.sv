@@ -62,6 +62,7 @@ module bist_tb;
   mbist u_mbist (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .test_mode      (test_mode),
     .bist_start_pin (bist_start_pin),
     .spi_start      (spi_start),
@@ -85,6 +86,7 @@ module bist_tb;
     sram_512x32 u_pbuf (
       .clk         (clk),
       .rst_n       (rst_n),
+      .scan_en     (1'b0),
       .men         (men),
       .wen         (wen),
       .ren         (ren),
@@ -102,6 +104,7 @@ module bist_tb;
   sram_512x64 u_stats (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .men         (men),
     .wen         (wen),
     .ren         (ren),
@@ -119,6 +122,7 @@ module bist_tb;
   sram_64x64 u_hopmap (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .men         (men),
     .wen         (wen),
     .ren         (ren),
@@ -136,6 +140,7 @@ module bist_tb;
   sram_64x64 u_context (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .men         (men),
     .wen         (wen),
     .ren         (ren),

@@ -51,6 +51,7 @@ module host_regs_tb;
     .clk                (clk),
     .rst_n              (rst_n),
     .dp_rst_n           (dp_rst_n),
+    .scan_en            (1'b0),
     .req_valid          (req_valid),
     .req_we             (req_we),
     .req_addr           (req_addr),

@@ -436,16 +436,19 @@ module lane_demod_tb;
     repeat (5) @(posedge clk);
     rst_n = 1'b1;
     repeat (3) @(posedge clk);
-    dut_mode  <= 3'(mode);
-    sync_word <= word;
-    enable    <= 1'b1;
+
+    // Inputs from this block change 1 ns after the edge. Verilator runs a nonblocking
+    // assignment in an initial block as a blocking one, which races the unit's gated clocks.
+    dut_mode  <= #1 3'(mode);
+    sync_word <= #1 word;
+    enable    <= #1 1'b1;
 
     // Restore a loop state and see it at the next strobe
     @(posedge clk);
-    loop_state_in <= {4'd3, 16'(restore_offset)};
-    restore       <= 1'b1;
+    loop_state_in <= #1 {4'd3, 16'(restore_offset)};
+    restore       <= #1 1'b1;
     @(posedge clk);
-    restore <= 1'b0;
+    restore <= #1 1'b0;
     @(posedge clk iff sample_strobe);
     @(posedge clk);
     if (loop_state_out != {4'd3, 16'(restore_offset)}) begin
@@ -453,16 +456,16 @@ module lane_demod_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    search_en <= 1'b1;
+    search_en <= #1 1'b1;
 
     // More restores while the lane searches noise, 37 samples apart, so that they meet
     // every phase of the correlator's entries
     fork
       for (int k = 0; k < restores; k++) begin
         @(posedge clk iff sample_number == 100 + 37 * k);
-        restore <= 1'b1;
+        restore <= #1 1'b1;
         @(posedge clk);
-        restore <= 1'b0;
+        restore <= #1 1'b0;
       end
     join_none
 
@@ -475,7 +478,7 @@ module lane_demod_tb;
 
     // The search starts again after the packet, as the bit unit does, over the silence
     if (silence > 0) begin
-      search_en <= 1'b1;
+      search_en <= #1 1'b1;
       repeat ((silence + 8) * samples_per_symbol * 10) @(posedge clk);
     end
 

@@ -5,7 +5,7 @@ set -eu
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$root/build/unit_shared}
 model=${SRAM_MODEL:-$root/tests/unit/shared/tb_sram_model.sv}
-tests=${TESTS:-"move cancel held underrun collide remap stats commit worst short_lead reset"}
+tests=${TESTS:-"move cancel held underrun collide remap stats commit worst short_lead reset quiet"}
 
 # Behavioural memories with the wrappers' read timing
 if [ ! -f "$model" ]; then
@@ -13,14 +13,18 @@ if [ ! -f "$model" ]; then
     exit 1
 fi
 
+# The lane bench's model of the kit's clock-gate cell
+gate_model=$root/tests/unit/lane/sg13g2_slgcp_1.sv
+
 mkdir -p "$out"
 for unit in slot_scheduler context_manager channel_quality radio_ctrl; do
-    verilator --lint-only -Wall "$root/tests/unit/shared/lint.vlt" "$root/rtl/$unit.sv"
+    verilator --lint-only -Wall --top-module $unit "$root/tests/unit/shared/lint.vlt" "$root/rtl/$unit.sv" \
+        "$root/rtl/clock_gate.sv" "$gate_model"
 done
 
 verilator --binary --timing -j 2 --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --top-module shared_units_tb -Mdir "$out/obj" -o shared_units_tb \
-    "$model" \
+    "$model" "$root/rtl/clock_gate.sv" "$gate_model" \
     "$root/rtl/slot_scheduler.sv" "$root/rtl/context_manager.sv" \
     "$root/rtl/channel_quality.sv" "$root/rtl/radio_ctrl.sv" \
     "$root/tests/unit/shared/shared_units_tb.sv" > "$out/build.log"

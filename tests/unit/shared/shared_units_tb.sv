@@ -9,6 +9,7 @@ module shared_units_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
   longint cycle = 0;
   int errors = 0;
   string test_name;
@@ -157,7 +158,7 @@ module shared_units_tb;
 
   // Units
   slot_scheduler u_slot_scheduler (
-    .clk, .rst_n,
+    .clk, .rst_n, .scan_en,
     .hsel(sc_hsel), .hwe, .haddr(haddr[4:0]), .hwdata, .hack(sc_hack), .hrdata(sc_hrdata),
     .sched_enable, .sched_repeat, .lane_in_packet,
     .fetch, .next_valid, .next_link, .held, .next_slot_number,
@@ -165,7 +166,7 @@ module shared_units_tb;
   );
 
   context_manager u_context_manager (
-    .clk, .rst_n,
+    .clk, .rst_n, .scan_en,
     .hsel(cm_hsel), .hwe, .haddr(haddr[6:0]), .hwdata, .hack(cm_hack), .hrdata(cm_hrdata),
     .slot_strobe, .next_valid, .next_link, .held, .next_channel, .next_seed,
     .lane_has_link, .lane_link(lane_link_bus), .lane_loop_state(lane_loop_bus),
@@ -175,7 +176,7 @@ module shared_units_tb;
   );
 
   channel_quality u_channel_quality (
-    .clk, .rst_n,
+    .clk, .rst_n, .scan_en,
     .hsel_reg(cq_hsel_reg), .hsel_stats(cq_hsel_stats), .hsel_hop(cq_hsel_hop), .hwe, .haddr,
     .hwdata, .hack(cq_hack), .hrdata(cq_hrdata),
     .fetch, .next_valid, .next_link, .held, .next_slot_number,
@@ -244,11 +245,15 @@ module shared_units_tb;
   int ready_events = 0;
   int failed_events = 0;
   int refused_events = 0;
+  int go_idle_events = 0;
+  int host_select_cycles = 0;
   longint fetch_cycle = 0;
   int worst_selection = 0;
 
   always @(posedge clk) begin
     if (underrun_evt) underrun_events++;
+    go_idle_events += $countones(go_idle);
+    if (sc_hsel || cm_hsel || cq_hsel_reg || cq_hsel_stats || cq_hsel_hop) host_select_cycles++;
     if (rebuild_ready_evt) ready_events++;
     if (rebuild_failed_evt) failed_events++;
     if (commit_refused_evt) refused_events++;
@@ -847,6 +852,79 @@ module shared_units_tb;
     check(int'(last_frame_cycle) > strobe_cycle, "last frame after the boundary");
   endtask
 
+  // Power-up with the schedule enabled and no host access for a whole slot:
+  // the timer, the fetch, the swap and a CRC failure reported while every
+  // unit is idle must all go through with the gates closed in between. Then
+  // one entry is written and the next slot restores it, again untouched.
+  task automatic test_quiet();
+    logic [63:0] word0;
+    logic [63:0] seen;
+    logic [31:0] value;
+    longint enable_cycle;
+    longint quiet_strobe;
+    int idle_before;
+    int waited;
+    word0 = 64'h1234_5678_9AB4_5678;
+    sched_enable = 1'b1;
+    enable_cycle = cycle;
+
+    wait_cycles(200);
+    check(!u_slot_scheduler.sched_en && !u_context_manager.context_en && !u_channel_quality.quality_en,
+          "every unit gate closed while idle");
+    @(negedge clk);
+    stat_valid[1] = 1'b1;
+    stat_link[9:5] = 5'd4;
+    stat_channel[13:7] = 7'd21;
+    stat_crc_fail[1] = 1'b1;
+    stat_no_sync[1] = 1'b0;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (!stat_ack[1] && waited < 20);
+    check(stat_ack[1], "CRC failure taken within 20 cycles while every unit was idle");
+    stat_valid[1] = 1'b0;
+    wait_cycles(20);
+    check(!u_channel_quality.quality_en, "channel-quality gate closed again after the event");
+
+    wait_fetch();
+    check_equal(next_valid, 4'd0, "nothing ready at the first fetch");
+    wait_sel_done();
+    idle_before = go_idle_events;
+    wait_strobe();
+    quiet_strobe = cycle;
+    check(quiet_strobe - enable_cycle >= 74990 && quiet_strobe - enable_cycle <= 75010,
+          "first slot_strobe one default slot after the enable");
+    @(negedge clk);
+    check(swap_busy, "swap started by the strobe");
+    wait_cycles(30);
+    check(!swap_busy, "swap over");
+    check_equal(go_idle_events - idle_before, 4, "go_idle for each of the four free lanes");
+    check(worst_swap <= 22, "swap within 22 cycles of slot_strobe");
+    check_equal(underrun_events, 1, "one underrun event");
+    check_equal(host_select_cycles, 0, "no host access up to the end of the swap");
+
+    read32(SCHED, 18, value);
+    check_equal(value, 32'd1, "SLOT_NUMBER after one slot");
+    read32(SCHED, 20, value);
+    check_equal(value, 32'd1, "UNDERRUNS");
+    read64(STATS, 4 * 16 + 2, seen);
+    check_equal(seen[47:40], 8'h10, "the CRC failure reported while idle was counted");
+
+    write64(CONTEXT, 6, word0);
+    write64(HOP, 6, {64{1'b1}});
+    write64(HOP, 7, hop_word1(15'h7FFF, 0, 7, 1'b0, 0));
+    write32(SCHED, 2, entry(use_link(3), 6'd0, 6'd0, 6'd0));
+    host_select_cycles = 0;
+    wait_strobe();
+    wait_cycles(30);
+    check_equal(host_select_cycles, 0, "no host access in the second slot");
+    check(lane_has_link[0] && lane_link[0] == 5'd3, "lane 0 has link 3 in slot 2");
+    check_equal(lane_word0[0], word0, "lane 0 restored word 0");
+    check_equal(lane_channel[0], 7'd7, "lane 0 got its channel");
+    check(worst_swap <= 22, "second swap within 22 cycles of slot_strobe");
+  endtask
+
   // Run
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "move";
@@ -865,6 +943,7 @@ module shared_units_tb;
       "worst": test_worst();
       "short_lead": test_short_lead();
       "reset": test_reset();
+      "quiet": test_quiet();
       default: begin
         $error("unknown test %s", test_name);
         errors++;
