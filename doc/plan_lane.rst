@@ -318,7 +318,18 @@ The unit testbench (``tests/unit/lane_demod``) holds its own GFSK and DPSK modul
 
 The restores are 37 samples apart, so they meet every phase of the correlator's entries. The flat-envelope cases (``+pulse=1``) turn the phase linearly from one centre to the next at a constant amplitude, as the top-level testbench does, and ``+shift`` moves the symbol grid by a fraction of a sample. In the silence cases the radio sends exact zero words after the packet, and the packet's last 16 bits repeat the first half of the access address, so the silence would complete a match.
 
-With the LE weight of 54, 57 of the 58 runs (29 cases at both sizes, ``run.sh`` at ``CORR_PHASES`` 4 and 6) pass under Verilator. The listed miss ``le2m_late_mirror`` fails at 6 as the table says, with a false window of 58 about 15 symbols before the end of the access address. Under the simulator in four states, where the cases are other packets (see Known weaknesses), 56 of the 58 runs pass. There ``8dpsk_flat_up`` fails at both sizes with 18 symbol errors in 1,010, all of them symbols expected as 010 and decided as 011, from symbol 6 on. That failure has not been looked into yet. Against the RTL as it was before the fixes, the restore cases stop on the correlator assertion, the flat 8DPSK cases have 143 to 260 symbol errors in 1,010 and the flat pi/4-DQPSK case 3, and the LE 2M silence case finds two syncs. The LE 1M silence case passes there too, so it does not show that fault.
+With the LE weight of 54, 57 of the 58 runs (29 cases at both sizes, ``run.sh`` at ``CORR_PHASES`` 4 and 6) pass under Verilator. The listed miss ``le2m_late_mirror`` fails at 6 as the table says, with a false window of 58 about 15 symbols before the end of the access address. Under the simulator in four states, where the cases are other packets (see Known weaknesses), 56 of the 58 runs pass. There ``8dpsk_flat_up`` failed at both sizes with 18 symbol errors in 1,010, all of them one octant low, from symbol 6 to symbol 84 (see The four-state 8DPSK failure below). Against the RTL as it was before the fixes, the restore cases stop on the correlator assertion, the flat 8DPSK cases have 143 to 260 symbol errors in 1,010 and the flat pi/4-DQPSK case 3, and the LE 2M silence case finds two syncs. The LE 1M silence case passes there too, so it does not show that fault.
+
+The four-state 8DPSK failure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two simulators draw different packets from the same seed, since each has its own generator behind ``$urandom``. For seed 13 the four-state simulator drew the sync word ``09cc9d7f85306a19`` and a carrier phase of 4.976 rad, and Verilator ``33424eb82b74120e`` and 6.216 rad. The unit testbench can now write every draw of a run to a file (``+record=NAME``) and read it back (``+replay=NAME``), and each run prints its word and carrier phase. A missing, short or mismatched replay file fails the run. Replayed in Verilator, the four-state packet gives the same 18 errors and the same final integrator at both sizes, and Verilator's packet passes in the four-state simulator, so the fault is in the RTL and not in either simulator.
+
+The packet starts half a sample off the grid (``+shift=0.5``). With that offset the GFSK timing loop gets about 30 LSB of early-late signal per transition against 65 to 80 LSB of noise, and in this packet the noise summed the wrong way, so the loop stepped later and left the centre sample 1.5 samples late. At the flat envelope the 3 pi/4 sync steps then measured about 1,250 to 1,390 LSB instead of 1,536 and rounded to octants 2 and 5. The fraction was measured only on pairs whose octants are exactly opposite, so it was never measured, the centre was never pulled back, and the decision threshold followed the wrong decisions from 66 to 211.
+
+The fix in ``symbol_decide`` counts a pair as opposite when its two rotations sum to less than pi/8 (256 LSB), since a timing error shrinks both steps of a pair alike. The nearest pairs that are not opposite sum to 512 LSB. With the fix the case has one symbol error at both sizes, on symbol 6, the first EDR sync symbol, which is decided before any fraction can be measured. The bit unit skips the guard and sync symbols, so packets are not harmed, but the unit testbench checks them, and the case stays a listed miss in four states. Under Verilator all 58 runs give the same output as before the fix. Over 600 runs of flat 8DPSK at amplitude 12 the errors fell from 37 in 5 runs to 8 in 5 runs, all but one on sync symbols, and the 100-seed sweeps of 8DPSK up and down and flat pi/4-DQPSK up and down gave 18, 5, 0, 0 and 2 errors against 19, 5, 0, 0 and 10 before, with the same failing seeds.
+
+The four-state simulator keeps one generator per process, and ``+seed`` seeds only the packet, so every case there gets the same noise. This was left as it is, because changing the seeding would also change every Verilator packet, including the chosen seeds.
 
 The earlier results: all 20 runs passed under Verilator and under the simulator in four states, between 0.5 and 3 seconds each. With the NCO update moved one cycle later, or with the correlation held 20 cycles longer, the two assertions fail at once in both simulators. The eight modules are lint clean with ``verilator --lint-only -Wall`` at both sizes, with a behavioural stand-in for the kit's clock gate cell. The testbench itself still has style warnings (initialised variables, blocking assignments to reals), so the script builds it with those warnings off.
 
@@ -467,6 +478,6 @@ The top-level runs were built from the RTL of each weight with the Verilator opt
 Still open:
 
 * 8DPSK with the linear I and Q pulse of the unit testbench has more symbol errors than before (see Known weaknesses), about 1e-4 per symbol at 20 dB.
-* ``8dpsk_flat_up`` fails under the simulator in four states at both sizes (18 symbol errors, see Verification).
+* ``8dpsk_flat_up`` has one symbol error under the simulator in four states at both sizes, on the first EDR sync symbol (see The four-state 8DPSK failure). The GFSK timing loop's pull-in can still step the wrong way at half a sample off the grid.
 * At ``CORR_PHASES`` = 6 no LE weight separates true and false windows, and ``le2m_late_mirror`` syncs early there (listed miss).
 

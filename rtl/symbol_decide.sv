@@ -248,7 +248,13 @@ module symbol_decide (
   // 3 pi/4 are used, because pi/4 gives too little slope against the noise. Nine of the
   // ten EDR sync symbols qualify. The fraction is the centre sample's position less the
   // true centre, and beyond half a sample the timing loop moves the centre sample.
+  // A pair counts as opposite when its two steps sum to less than pi/8, not when their
+  // octants are opposite. A centre sample more than a sample off shrinks both steps of
+  // a flat-envelope pair alike and can round them to octants 2 and 5, which would keep
+  // the fraction from ever being measured.
   logic        [2:0]  last_octant;
+  logic        [11:0] last_rotation;
+  logic signed [12:0] pair_sum;
   logic signed [12:0] last_spread;
   logic signed [12:0] directed_spread;
   logic               symmetric;
@@ -258,7 +264,8 @@ module symbol_decide (
   logic signed [5:0]  fraction_next;
   logic signed [5:0]  fraction_moved;
 
-  assign symmetric       = octant == 3'(-last_octant) && dpsk
+  assign pair_sum        = 13'($signed(rotation)) + 13'($signed(last_rotation));
+  assign symmetric       = pair_sum > -13'sd256 && pair_sum < 13'sd256 && dpsk
                          && (last_octant == 3'd2 || last_octant == 3'd3 || last_octant == 3'd5 || last_octant == 3'd6);
   assign directed_spread = last_octant[2] ? last_spread : -last_spread;
   assign scaled_spread   = (last_octant == 3'd3 || last_octant == 3'd5)
@@ -283,13 +290,15 @@ module symbol_decide (
 
   always_ff @(posedge symbol_clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_octant <= '0;
-      last_spread <= '0;
-      measured    <= '0;
+      last_octant   <= '0;
+      last_rotation <= '0;
+      last_spread   <= '0;
+      measured      <= '0;
     end else if (sync_found) begin
       last_octant <= '0;
     end else if (step_ready) begin
-      last_octant <= dpsk ? octant : 3'd0;
+      last_octant   <= dpsk ? octant : 3'd0;
+      last_rotation <= rotation;
       last_spread <= 13'(spread >>> 1);
       if (scaled_spread > 13'sd16) begin
         measured <= 6'sd16;

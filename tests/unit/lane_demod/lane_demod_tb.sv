@@ -22,6 +22,8 @@ module lane_demod_tb;
   real   shift      = 0.0;
   int    silence    = 0;
   real   given_index = 0.0;
+  string record_name = "";
+  string replay_name = "";
 
   // Clock and core frame
   logic clk = 1'b0;
@@ -155,12 +157,47 @@ module lane_demod_tb;
     return PI * modulation_index * sum;
   endfunction
 
+  // Random draws. Each simulator has its own generator behind $urandom, so one seed
+  // gives other packets in another simulator. The four-state simulator also keeps a
+  // generator per process, and there +seed does not reach the noise of the sample
+  // source. With +record=NAME every draw is written to NAME.packet and NAME.noise, and
+  // +replay=NAME reads them back, so a packet can be carried from one simulator to the other.
+  // A replay that does not fit goes on with fresh draws until the run is failed.
+  int packet_file = 0;
+  int noise_file  = 0;
+  bit replaying   = 0;
+  bit replay_bad  = 0;
+
+  function automatic int unsigned draw(int file, int unsigned range = 0);
+    int unsigned value;
+    if (replaying) begin
+      if (file != 0 && $fscanf(file, "%h", value) == 1 && (range == 0 || value <= range)) return value;
+      replay_bad = 1;
+    end
+    value = (range == 0) ? $urandom() : $urandom_range(range);
+    if (file != 0 && !replaying) $fdisplay(file, "%h", value);
+    return value;
+  endfunction
+
+  // The sync word is one draw of 64 bits. Verilator makes one 64-bit draw of this
+  // concatenation, so it is kept whole to leave that simulator's packets as they were.
+  function automatic logic [63:0] draw_word(int file);
+    logic [63:0] value;
+    if (replaying) begin
+      if (file != 0 && $fscanf(file, "%h", value) == 1) return value;
+      replay_bad = 1;
+    end
+    value = {$urandom(), $urandom()};
+    if (file != 0 && !replaying) $fdisplay(file, "%h", value);
+    return value;
+  endfunction
+
   // Noise
   function automatic real gaussian();
     real u1;
     real u2;
-    u1 = ($urandom() + 1.0) / 4294967297.0;
-    u2 = $urandom() / 4294967296.0;
+    u1 = (draw(noise_file) + 1.0) / 4294967297.0;
+    u2 = draw(noise_file) / 4294967296.0;
     return $sqrt(-2.0 * $ln(u1)) * $cos(2.0 * PI * u2);
   endfunction
 
@@ -228,6 +265,11 @@ module lane_demod_tb;
       word_i <= quantize(magnitude * $cos(phase + carrier_phase) + noise * gaussian());
       word_q <= quantize(magnitude * $sin(phase + carrier_phase) + noise * gaussian());
       sample_number <= sample_number + 1;
+      if (replay_bad) begin
+        $display("the recorded noise does not fit this run at sample %0d", sample_number);
+        $display("BENCH FAIL");
+        $finish;
+      end
     end
   end
 
@@ -256,7 +298,7 @@ module lane_demod_tb;
     int start;
     le        = mode == 1 || mode == 2;
     word_bits = le ? 32 : 64;
-    word      = {$urandom(), $urandom()};
+    word      = draw_word(packet_file);
     if (le) word[63:32] = '0;
     preamble  = mode == 2 ? 16 : le ? 8 : 4;
 
@@ -270,7 +312,7 @@ module lane_demod_tb;
     end
     while (flipped.size() < errors) begin
       int position;
-      position = $urandom_range(word_bits - 1);
+      position = draw(packet_file, word_bits - 1);
       if (!(position inside {flipped})) begin
         flipped.push_back(position);
         gfsk_bits[start + position] = !gfsk_bits[start + position];
@@ -287,21 +329,21 @@ module lane_demod_tb;
 
     if (mode >= 4) begin
       // Header bits, then guard, reference, synchronization and payload
-      for (int k = 0; k < 20; k++) gfsk_bits.push_back(1'($urandom_range(1)));
+      for (int k = 0; k < 20; k++) gfsk_bits.push_back(1'(draw(packet_file, 1)));
       dpsk_start = gfsk_bits.size();
       for (int k = 0; k < 6; k++) dpsk_steps.push_back(0);
       for (int k = 0; k < 10; k++) dpsk_steps.push_back((k % 2 == 0) ? 3 : -3);
       for (int k = 0; k < payload; k++) begin
         int step;
-        if (mode == 4) step = 2 * $urandom_range(3) + 1;
-        else step = $urandom_range(7);
+        if (mode == 4) step = 2 * draw(packet_file, 3) + 1;
+        else step = draw(packet_file, 7);
         // The flat pulse turns the short way, from -3 pi/4 to pi
         if (pulse == 1 && step > 4) step = step - 8;
         dpsk_steps.push_back(step);
       end
       for (int k = 0; k < 4; k++) dpsk_steps.push_back(0);
     end else begin
-      for (int k = 0; k < payload + 8; k++) gfsk_bits.push_back(1'($urandom_range(1)));
+      for (int k = 0; k < payload + 8; k++) gfsk_bits.push_back(1'(draw(packet_file, 1)));
       // The packet ends with the word's first half, which silence would complete
       if (silence > 0) begin
         for (int k = 0; k < word_bits / 2; k++) gfsk_bits[gfsk_bits.size() - word_bits / 2 + k] = word[k];
@@ -418,12 +460,34 @@ module lane_demod_tb;
     void'($value$plusargs("shift=%f", shift));
     void'($value$plusargs("silence=%d", silence));
     void'($value$plusargs("index=%f", given_index));
+    void'($value$plusargs("record=%s", record_name));
+    void'($value$plusargs("replay=%s", replay_name));
     void'($urandom(seed));
+
+    // Draws to or from files
+    if (replay_name != "") begin
+      replaying   = 1;
+      packet_file = $fopen({replay_name, ".packet"}, "r");
+      noise_file  = $fopen({replay_name, ".noise"}, "r");
+      if (packet_file == 0 || noise_file == 0) begin
+        $display("cannot read the replay files %s.packet and %s.noise", replay_name, replay_name);
+        replay_bad = 1;
+      end
+    end else if (record_name != "") begin
+      packet_file = $fopen({record_name, ".packet"}, "w");
+      noise_file  = $fopen({record_name, ".noise"}, "w");
+      if (packet_file == 0 || noise_file == 0) begin
+        $display("cannot write the record files %s.packet and %s.noise", record_name, record_name);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+
     if (errors < 0) errors = (mode == 1 || mode == 2) ? 2 : 4;
     modulation_index   = (mode == 1 || mode == 2) ? 0.5 : 0.32;
     if (given_index > 0.0) modulation_index = given_index;
     samples_per_symbol = (mode == 2) ? 6 : 12;
-    carrier_phase      = 2.0 * PI * ($urandom() / 4294967296.0);
+    carrier_phase      = 2.0 * PI * (draw(packet_file) / 4294967296.0);
     dpsk_start         = 0;
     build_pulse();
     build_packet();
@@ -432,6 +496,14 @@ module lane_demod_tb;
     if (mode >= 4) gfsk_after_sync = 24;
     $display("mode %0d, CORR_PHASES %0d, h %0.2f, offset %0.0f Hz, %0.0f ppm, %0d word errors, amplitude %0.0f, SNR %0.0f dB",
              mode, CORR_PHASES, modulation_index, offset_hz, ppm, errors, amplitude, snr_db);
+    $display("packet: seed %0d, word %h, carrier phase %0.6f rad, %0d GFSK bits, %0d DPSK steps%s",
+             seed, word, carrier_phase, gfsk_bits.size(), dpsk_steps.size(),
+             replaying ? {" replayed from ", replay_name} : "");
+    if (replay_bad) begin
+      $display("the recorded packet does not fit this run");
+      $display("BENCH FAIL");
+      $finish;
+    end
 
     repeat (5) @(posedge clk);
     rst_n = 1'b1;
@@ -482,6 +554,10 @@ module lane_demod_tb;
       repeat ((silence + 8) * samples_per_symbol * 10) @(posedge clk);
     end
 
+    if (!replaying && record_name != "") begin
+      $fclose(packet_file);
+      $fclose(noise_file);
+    end
     pass = done && syncs == 1 && gfsk_errors == 0 && dpsk_errors == 0 && dropped == 0;
     $display("syncs %0d, GFSK bits checked %0d, errors %0d, DPSK symbols checked %0d, errors %0d, dropped %0d",
              syncs, gfsk_checked, gfsk_errors, dpsk_checked, dpsk_errors, dropped);
