@@ -4,7 +4,7 @@ source [file join [file dirname [file normalize [info script]]] common.tcl]
 read_stage 6_route {slow fast}
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
-source $rc_file
+set_rc
 set_thread_count $threads
 set_routing_layers -signal Metal2-$signal_layer_top -clock Metal3-$signal_layer_top
 set_global_routing_layer_adjustment Metal2 $route_adjustment(Metal2)
@@ -12,8 +12,8 @@ set_global_routing_layer_adjustment Metal3 $route_adjustment(Metal3)
 set_global_routing_layer_adjustment Metal4-$signal_layer_top $route_adjustment(upper)
 
 proc time_routed_design {} {
-    global rcx_rules
-    extract_parasitics -for_timing -ext_model_file $rcx_rules
+    global build_dir
+    extract_routed_design {slow fast} $build_dir/7_eco_parasitics
 }
 
 proc report_stage {tag} {
@@ -24,7 +24,6 @@ proc report_stage {tag} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-set_extraction_rules_file $rcx_rules
 time_routed_design
 report_stage "routed"
 

@@ -34,12 +34,113 @@ proc write_stage {name} {
     write_def $build_dir/$name.def
 }
 
+# Wire and via values
+# The platform's RC script sets Via1 to Via4 at 2 ohm and the top vias at a
+# tenth of the LEF as well, and extraction takes its via resistance from these
+# layers, so the technology LEF's own RESISTANCE of each cut goes back on top.
+proc set_rc {} {
+    global rc_file tech_lef
+    source $rc_file
+    dict for {layer ohms} [lef_cut_resistances $tech_lef] {
+        set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
+}
+
+proc lef_cut_resistances {lef} {
+    set found [dict create]
+    set layer ""
+    set cut 0
+    set file [open $lef]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
+            set cut 0
+        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            dict set found $layer $ohms
+        }
+    }
+    close $file
+    if {![dict exists $found Via1]} { error "no via resistance in $lef" }
+    return $found
+}
+
 # Timing set-up at the slow corner, wires from placement
 proc time_placed_design {sdc} {
-    global rc_file
     read_sdc $sdc
-    source $rc_file
+    set_rc
     estimate_parasitics -placement
+}
+
+# Parasitics of the routed design, taken as sign-off takes them: one
+# extraction with the kit's nominal rules, whose capacitance each corner then
+# scales by its SPEF capacitance unit. The files stay in folder.
+proc extract_routed_design {corners folder} {
+    global rcx_rules rc_capacitance_scale
+    set_rc
+    set_extraction_rules_file $rcx_rules
+    # Options of the router's own extraction come from the tool set-up
+    if {![info exists ::env(PNR_EXTRACT_OPTIONS)]} { error "PNR_EXTRACT_OPTIONS is not set" }
+    extract_parasitics {*}$::env(PNR_EXTRACT_OPTIONS) -ext_model_file $rcx_rules
+    file mkdir $folder
+
+    # A net to a port is the pad's special wiring to its bond pad, whose metal
+    # our extraction counts as 1.6 pF. Sign-off's extraction leaves these nets
+    # out, so the board's load in the constraints is all that they carry, and
+    # here they are read back with no capacitance.
+    set inner {}
+    set ports {}
+    foreach net [[block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getBTerms]]} { lappend ports [$net getName] } else { lappend inner [$net getName] }
+    }
+    if {![llength $ports]} { error "no nets to ports" }
+    write_spef -nets $inner $folder/routed_nominal.spef
+    write_spef -nets $ports $folder/routed_ports.spef
+    set unloaded $folder/routed_ports_unloaded.spef
+    unload_spef $folder/routed_ports.spef $unloaded
+
+    foreach corner $corners {
+        set scaled $folder/routed_$corner.spef
+        scale_spef_capacitance $folder/routed_nominal.spef $scaled $rc_capacitance_scale($corner)
+        set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        read_spef {*}$option $scaled
+        read_spef {*}$option $unloaded
+        file delete $scaled
+    }
+}
+
+proc scale_spef_capacitance {from to scale} {
+    set in [open $from]
+    set out [open $to w]
+    set unit 0
+    while {!$unit && [gets $in line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value name]} {
+            set line "*C_UNIT [expr {$value * $scale}] $name"
+            set unit 1
+        }
+        puts $out $line
+    }
+    fcopy $in $out
+    close $in
+    close $out
+    if {!$unit} { error "no *C_UNIT line in $from" }
+}
+
+# Every capacitance of a SPEF set to zero
+proc unload_spef {from to} {
+    set in [open $from]
+    set out [open $to w]
+    set section ""
+    while {[gets $in line] >= 0} {
+        regexp {^\*(\w+)} $line -> section
+        if {$section eq "D_NET" || ($section eq "CAP" && [regexp {^\d} $line])} {
+            regsub {\S+\s*$} $line 0 line
+        }
+        puts $out $line
+    }
+    close $in
+    close $out
 }
 
 # Slew, load and fanout repair with the mode pins free. Under case analysis

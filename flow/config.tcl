@@ -168,6 +168,9 @@ set scan_hold_margin 0.15
 # The scan-in paths alone get more: sign-off read -0.50 ns of hold at the
 # slow corner on one of them where the flow's estimate had met 0.15 ns, and
 # later -0.008 ns at the fast corner on one whose estimate was 0.854 ns.
+# The gap is the placement estimate's, not extraction's: on the routed 1.0
+# layout our extraction reads these heads within 22 ps of sign-off, while
+# sign-off reads 0.42 ns where this stage had estimated 1.318 ns.
 set scan_in_hold_margin 1.2
 set scan_in_delay_master sg13g2_dlygate4sd3_1
 set scan_in_delays 6
@@ -179,10 +182,18 @@ set route_adjustment(upper) 0.15
 set route_iterations 64
 set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# These rules are nominal. The kit's max and min rule sets beside them hold
+# about 12% more and less ground capacitance, and sign-off scales the nominal
+# extraction's capacitance by that much at the slow and fast corners.
+set rc_capacitance_scale(slow) 1.12
+set rc_capacitance_scale(typ) 1.0
+set rc_capacitance_scale(fast) 0.88
 
 # Repair after routing
-set eco_hold_margin 0.1
-# Sign-off's extraction gives the routed nets more delay than ours (its vias
-# have ten times the resistance), and read a slew 6% over the limit on a net
-# that ours had within it, so the repair keeps 20% clear of slew and load limits.
-set eco_slew_margin 20
+# With the kit's via resistance and sign-off's corner scaling, our extraction
+# of the 1.0 layout reads no functional endpoint's hold more than 26 ps above
+# sign-off's at the fast corner. Slews over 30% of their limit read at most
+# 5.7% low, and loads of nets over 20 fF at most 6.1%. The margins cover that
+# with about as much again to spare.
+set eco_hold_margin 0.05
+set eco_slew_margin 10

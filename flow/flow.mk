@@ -182,6 +182,61 @@ $(FLOW_BUILD)/views/MANIFEST.txt: $(FLOW_BUILD)/7_eco.odb $(FLOW_BUILD)/baltrum.
 	mv $@.new $@
 	cat $@
 
+# Parasitics of the flow against sign-off's
+# The routed database is timed at the slow and fast corners in the functional
+# and shift modes, once on the flow's extraction and once on sign-off's SPEF
+# of the same layout, a session for each. The worst setup and hold slacks must
+# agree within COMPARE_SLACK ns and the worst slew within COMPARE_SLEW of
+# sign-off's. The database is not rebuilt here, since a rebuilt one would not
+# be the layout that sign-off judged.
+COMPARE_SIGNOFF ?= $(BUILD)/signoff/baltrum
+COMPARE_OUT ?= $(FLOW_BUILD)/compare_parasitics
+COMPARE_SLACK ?= 0.05
+COMPARE_SLEW ?= 0.05
+COMPARE_PAIRS := slow_func slow_shift fast_func fast_shift
+COMPARE_TABLES := $(foreach pair,$(COMPARE_PAIRS),$(COMPARE_OUT)/flow_$(pair).tsv $(COMPARE_OUT)/signoff_$(pair).tsv)
+compare_corner = $(word 1,$(subst _, ,$(1)))
+compare_mode = $(word 2,$(subst _, ,$(1)))
+
+.PHONY: compare-parasitics compare-parasitics-layout compare-parasitics-negative
+
+compare-parasitics: $(COMPARE_TABLES)
+	tclsh scripts/compare_parasitics.tcl $(COMPARE_OUT) $(COMPARE_SLACK) $(COMPARE_SLEW) \
+	    $(wildcard $(FLOW_BUILD)/4_stitch.chains) | tee $(COMPARE_OUT)/compare_parasitics.txt
+
+# A whole sign-off run records the DEF's hash. A run of some checks only
+# names the DEF that it read, which must not have changed since.
+compare-parasitics-layout:
+	@test -e $(FLOW_BUILD)/7_eco.odb || { echo "compare-parasitics: no $(FLOW_BUILD)/7_eco.odb"; exit 1; }
+	@grep -q "$$(sha256sum < $(FLOW_BUILD)/7_eco.def | cut -c1-64)" $(COMPARE_SIGNOFF)/report.json \
+	    || { grep -qF '"$(abspath $(FLOW_BUILD)/7_eco.def)"' $(COMPARE_SIGNOFF)/layout/export.tcl \
+	         && test $(COMPARE_SIGNOFF)/layout/final.odb -nt $(FLOW_BUILD)/7_eco.def; } \
+	    || { echo "compare-parasitics: sign-off in $(COMPARE_SIGNOFF) did not judge $(FLOW_BUILD)/7_eco.def"; exit 1; }
+
+$(COMPARE_OUT)/flow_%.tsv: compare-parasitics-layout FORCE
+	@mkdir -p $(COMPARE_OUT)
+	ROUTED_DB=$(FLOW_BUILD)/7_eco.odb ROUTED_CORNER=$(call compare_corner,$*) ROUTED_MODE=$(call compare_mode,$*) \
+	ROUTED_OUT=$@ $(PNR) scripts/time_routed.tcl > $(COMPARE_OUT)/flow_$*.log 2>&1 \
+	    || { tail -20 $(COMPARE_OUT)/flow_$*.log; exit 1; }
+
+$(COMPARE_OUT)/signoff_%.tsv: compare-parasitics-layout FORCE
+	@mkdir -p $(COMPARE_OUT)
+	ROUTED_DB=$(FLOW_BUILD)/7_eco.odb ROUTED_CORNER=$(call compare_corner,$*) ROUTED_MODE=$(call compare_mode,$*) \
+	ROUTED_SPEF=$(COMPARE_SIGNOFF)/parasitics/$(view_condition.$(call compare_corner,$*)).spef \
+	ROUTED_OUT=$@ $(PNR) scripts/time_routed.tcl > $(COMPARE_OUT)/signoff_$*.log 2>&1 \
+	    || { tail -20 $(COMPARE_OUT)/signoff_$*.log; exit 1; }
+
+# The comparison must fail on tables that are 60 ps and 8% apart.
+checks-negative: compare-parasitics-negative
+compare-parasitics-negative:
+	@mkdir -p $(BUILD)/checks
+	@if tclsh scripts/compare_parasitics.tcl tests/cases/parasitics > $(BUILD)/checks/compare_parasitics_bad.out 2>&1; then \
+	    cat $(BUILD)/checks/compare_parasitics_bad.out; echo "compare-parasitics-negative: the bad tables passed"; exit 1; fi
+	@grep "^compare-parasitics:" $(BUILD)/checks/compare_parasitics_bad.out
+	@grep -q "worst setup differs by +0.0600 ns" $(BUILD)/checks/compare_parasitics_bad.out \
+	    && grep -q "worst slew differs by +8.0%" $(BUILD)/checks/compare_parasitics_bad.out \
+	    && echo "compare-parasitics-negative: fails as it should"
+
 # Setup misses after placement, for the RTL owners: slack, logic depth, ends
 $(BUILD)/flow/FAILING_PATHS.txt: $(FLOW_BUILD)/4_place.odb
 	mkdir -p $(dir $@)
