@@ -299,3 +299,12 @@ layout-picture: $(FLOW_BUILD)/baltrum.gds
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+# Power of a placed stage with the workload's activity from a sign-off power
+# run (its activity/activity.tcl), before routing
+POWER_STAGE ?= 5_hold
+estimate-power:
+	POWER_STAGE=$(POWER_STAGE) POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_OUT=$(FLOW_BUILD)/$(POWER_STAGE).power.rpt \
+	    $(PNR) scripts/estimate_power.tcl > $(FLOW_BUILD)/$(POWER_STAGE).power.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/$(POWER_STAGE).power.log; exit 1; }
+	cat $(FLOW_BUILD)/$(POWER_STAGE).power.rpt
