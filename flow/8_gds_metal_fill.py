@@ -38,6 +38,7 @@ EDGE_SEAL = (39, 0)
 SQUARE = {2: 3.0, 3: 2.5, 4: 2.5, 5: 2.3}
 PITCH = 3.6
 MIN_WIDTH = 1.0
+FILL_SPACE = 0.42
 WIRE_SPACE = 0.42
 
 # The kit's metal fill goes; its cells are replaced by ours
@@ -99,6 +100,29 @@ for metal, gds_layer in METALS.items():
     # Drop slivers under the minimum width by opening
     half = um(MIN_WIDTH / 2)
     pieces = (pieces.sized(-half).sized(half) & pieces).merged()
+
+    # A square cut by a wire's keep-out leaves an L or U whose notch the kit's
+    # fill rules measure corner to corner, under the fill width or space. Each
+    # such piece gives way to the largest rectangle of its trapezoids that
+    # still has the minimum width.
+    rectangles = pieces.rectangles()
+    for polygon in pieces.non_rectangles().each():
+        parts = pya.Region(polygon).decompose_trapezoids_to_region(pya.Polygon.TD_simple).rectangles()
+        parts = [box for box in (part.bbox() for part in parts.each())
+                 if box.width() >= um(MIN_WIDTH) and box.height() >= um(MIN_WIDTH)]
+        if parts:
+            rectangles.insert(max(parts, key=lambda box: box.area()))
+    pieces = rectangles.merged()
+
+    # Rectangles on either side of a keep-out's bevelled corner can still
+    # face each other closer than the fill space; both of them go.
+    close = pieces.space_check(um(FILL_SPACE))
+    if close.count():
+        pieces = pieces.not_interacting(close.polygons(1))
+    narrow = pieces.width_check(um(MIN_WIDTH)).count()
+    close = pieces.space_check(um(FILL_SPACE)).count()
+    if narrow or close:
+        fail(f"Metal{metal} fill has {narrow} shapes under {MIN_WIDTH} um and {close} gaps under {FILL_SPACE} um")
 
     fill_layer = layout.layer(gds_layer, FILL_DATATYPE)
     fill_cell.shapes(fill_layer).insert(pieces)
