@@ -200,6 +200,9 @@ compare_mode = $(word 2,$(subst _, ,$(1)))
 
 .PHONY: compare-parasitics compare-parasitics-layout compare-parasitics-negative
 
+# Part of our own checks after a whole sign-off
+checks: compare-parasitics
+
 compare-parasitics: $(COMPARE_TABLES)
 	tclsh scripts/compare_parasitics.tcl $(COMPARE_OUT) $(COMPARE_SLACK) $(COMPARE_SLEW) \
 	    $(wildcard $(FLOW_BUILD)/4_stitch.chains) | tee $(COMPARE_OUT)/compare_parasitics.txt
