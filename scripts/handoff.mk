@@ -60,8 +60,10 @@ extra-drc:
 
 # Power by unit from sign-off's power check, and what gating can save
 POWER_LABEL ?= this build
+# --after for a layout with the unit gates: tables by unit only
+POWER_ARGS ?=
 .PHONY: power-report
 power-report:
 	@mkdir -p $(REPORTS)
-	$(PYTHON) scripts/power_by_unit.py --run $(SIGNOFF_OUT) --label "$(POWER_LABEL)" --target-mw 52.0 \
+	$(PYTHON) scripts/power_by_unit.py --run $(SIGNOFF_OUT) --label "$(POWER_LABEL)" --target-mw 52.0 $(POWER_ARGS) \
 	    --out $(REPORTS)/power_by_unit.rst --figures $(REPORTS)/power_by_unit.json

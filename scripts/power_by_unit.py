@@ -251,7 +251,7 @@ SHARED_UNITS = [
 UNITS = ([f"lane {lane} {label}" for lane in range(4) for label in LANE_PARTS.values()]
          + [label for _, label in SHARED_UNITS]
          + ["SRAM wrapper output registers", "scan tail", "pads", "SRAM macros"])
-CLOCKS = ["free clk", "lane gate", "history gate", "spi_sck", ""]
+CLOCKS = ["free clk", "lane gate", "history gate", "unit gates", "spi_sck", ""]
 
 # Gate groups of the plan: label, whether the enable follows the sample frame, and the gate a register goes behind
 PLAN_GROUPS = [
@@ -434,6 +434,8 @@ def analyse(args):
             return "history gate"
         if re.search(r"u_lane\d/u_clock_gate/", gate):
             return "lane gate"
+        if args.after:
+            return "unit gates"
         raise ReadError(f"clock gate {gate} is neither a lane gate nor a history gate")
 
     unit = {}
@@ -691,9 +693,9 @@ def write(args, result):
     if unknown:
         raise ReadError(f"rows outside the table: {unknown}")
 
-    # Gates
+    # Gates of the plan, for a layout without them
     groups = []
-    for label, framed, select in PLAN_GROUPS:
+    for label, framed, select in ([] if args.after else PLAN_GROUPS):
         sets = collections.defaultdict(list)
         for record in records:
             key = select(record["unit"], record["name"])
@@ -703,6 +705,9 @@ def write(args, result):
             raise ReadError(f"no registers for the gate group {label}")
         groups.append((label, framed, [gate_saving(members) for _, members in sorted(sets.items())]))
     gates = [gate for _, _, group_gates in groups for gate in group_gates]
+    if args.after:
+        write_tables(args, result, rows, figures, target_cut, None)
+        return
     if not result["gates_now"]:
         raise ReadError("the layout has no clock gate to take a gate's own power from")
     gate_cost = max(power for _, power in result["gates_now"])
@@ -713,6 +718,11 @@ def write(args, result):
     event_gated = sum(gate["pin"] + gate["leaf"] - gate["kept"] for gate in event_gates)
     event_break_even = 1 - (target_cut + len(event_gates) * gate_cost) / event_gated
 
+    plan = (groups, gates, gate_cost, saving, gated, break_even, event_gates, event_gated, event_break_even)
+    write_tables(args, result, rows, figures, target_cut, plan)
+
+
+def write_tables(args, result, rows, figures, target_cut, plan):
     # Rows by unit
     body = []
     totals = collections.Counter()
@@ -788,6 +798,13 @@ def write(args, result):
                   "sink behind it is in one row of the table above. Its power is shared out by sink count.\n\n")
         table(out, ["clock tree cells", "cells", "leaves (mW)", "trunk and branches (mW)"], body)
 
+        if plan is None:
+            print(f"power_by_unit: {sum(entry['registers'] for entry in rows.values()):,} registers, "
+                  f"{figures['power_mw']:.2f} mW against the target of {args.target_mw:.1f} mW; "
+                  f"written to {args.out}")
+            return
+        groups, gates, gate_cost, saving, gated, break_even, event_gates, event_gated, event_break_even = plan
+        records = result["records"]
         body = []
         for label, _, group_gates in groups:
             registers = sum(gate["registers"] for gate in group_gates)
@@ -844,6 +861,8 @@ def main():
     parser.add_argument("--target-mw", type=float, required=True)
     parser.add_argument("--out", required=True, help="tables to include in the plan (.rst)")
     parser.add_argument("--figures", help="figures for the text around the tables (.json)")
+    parser.add_argument("--after", action="store_true",
+                        help="a layout with the unit gates: the tables by unit only, without the plan's savings")
     args = parser.parse_args()
     write(args, analyse(args))
 
