@@ -18,7 +18,7 @@ set activity [dict create]
 set file [open $::env(POWER_ACTIVITY)]
 while {[gets $file line] >= 0} {
     if {[regexp {^set "::so::activity\(([^)]*)\)" \{(\S+) (\S+)\}} $line -> name density duty]} {
-        dict set activity $name [list $density $duty]
+        dict set activity [subst -nocommands -novariables $name] [list $density $duty]
     }
 }
 close $file
@@ -41,16 +41,23 @@ foreach pin [get_pins -hierarchical *] {
 # Pins that the activity did not reach keep the default activity, so count them
 set pins 0
 set missing 0
+set missing_by [dict create]
 foreach inst [get_cells -hierarchical *] {
     foreach pin [get_pins -quiet -of_objects $inst] {
         if {[get_property $pin direction] ni {input output}} continue
         incr pins
-        if {[lindex [get_property $pin activity] 2] ne "user"} { incr missing }
+        if {[lindex [get_property $pin activity] 2] ne "user"} {
+            incr missing
+            dict incr missing_by [regsub {_[0-9]+$} [get_property $inst ref_name] {}]
+        }
     }
 }
 set report [open $::env(POWER_OUT) w]
 puts $report "estimate-power: stage $::env(POWER_STAGE), placement wires, activity from $::env(POWER_ACTIVITY)"
 puts $report "estimate-power: $missing of $pins pins without annotated activity"
+foreach {master count} [lsort -stride 2 -index 1 -integer -decreasing $missing_by] {
+    puts $report "estimate-power:   $count on $master"
+}
 close $report
 report_power -digits 3 >> $::env(POWER_OUT)
 puts "estimate-power: $missing of $pins pins without annotated activity"
