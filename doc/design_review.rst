@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by reviewers who had no part in it, and again for a second set of cases. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. A row whose test does not exist or does not pass says open.
+The plan was reviewed against the requirements before design work, by reviewers who had no part in it, and again for a second set of cases. The rows P1 to P4 come from a review of the release 1.1 clock-gating plan. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. A row whose test does not exist or does not pass says open.
 
 .. list-table::
    :header-rows: 1
@@ -108,3 +108,23 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - major
      - a third timing mode, capture (``test_mode`` high, ``scan_en`` low, ``clk`` at 50 ns), without the functional asynchronous exceptions, at every corner
      - sign-off timing in mode ``capture`` at every corner, runs/11 and runs/14; passes
+   * - P1
+     - A unit's gate opened only by its own busy state never opens after reset, so the swap never starts, idle CRC-failure events are dropped and a pin-started BIST never ends
+     - serious
+     - each enable is the busy state ORed with every request that sets it; registers that load in every cycle stay on the free clock; one RTL assertion per gate
+     - the gate assertions in every run of the locked bench, its pin-started BIST run included (16 of 16 pass, record 18); shared unit bench ``quiet``, no host access for a whole slot after power-up; each assertion seen to fail with one term taken out (test plan, Clock gating); passes
+   * - P2
+     - Group enables leave out loads that 1.0 makes: the frequency error and integrator a sample late, a lane's descriptor and ``host_irq`` at a packet end, the collars' clock during a BIST under soft reset
+     - serious
+     - enables derived register by register from the load selects; SRAM clock pins stay ungated; interrupt status stays on the free clock
+     - the frequency-loop (11 cycles), swap (22 cycles) and gate assertions in every bench run; BIST over SPI and from the pin in the main bench and on the final netlist at zero delay and with the slow and fast corners' delays (``make bist-netlist-sim``, record 18); passes
+   * - P3
+     - The 1.0 power breakdown leaves 1.76 mW unnamed, so the cut is budgeted against the wrong base
+     - minor
+     - the rest is named and the cut is taken from the clock tree and registers
+     - power by unit of record 15 (plan, Where the power goes: the rest is 1.756 mW of logic and 0.010 mW of SRAM macros); sign-off's power check on 1.1 (record 18); passes
+   * - P4
+     - One gate for all BIST collars cannot sit beside sinks on three edges
+     - minor
+     - one gate per SRAM wrapper and one for the controller
+     - own check ``check-clock-insertion`` over every register and SRAM clock pin, listing every gate with its sinks (124 gates, 13,775 of 14,391 sinks behind one, 2.235 ns insertion and 0.238 ns skew, record 18); passes

@@ -23,7 +23,7 @@ Data flow
    spi_sck/cs_n/mosi --> spi_target <--> host_regs <--> every unit's registers and memories
                                             mbist --> the seven memories' BIST collars
 
-Every lane (``u_lane0`` to ``u_lane3``) is identical and has its own clock gate. The shared units sit between the lanes, as the floorplan below shows, because each of them talks to all four lanes and to one or two of the small memories.
+Every lane (``u_lane0`` to ``u_lane3``) is identical and has its own clock gate, with 26 more inside it from release 1.1 (Clock gating for release 1.1). The shared units sit between the lanes, as the floorplan below shows, because each of them talks to all four lanes and to one or two of the small memories.
 
 Clocking
 ========

@@ -1,7 +1,7 @@
 Bit unit and lane
 =================
 
-A lane is the DSP chain of one radio (``lane_demod``), the bit unit (``bit_unit``) that turns its symbols into packets, and the logic around them in ``lane``: the link registers, the lane counters and descriptors, the packet-buffer port and the statistics events. The DSP chain and the bit unit run on the lane's own gated clock. Everything that the host or the shared units reach runs on the free ``clk``, so the registers stay readable and a restore is taken while the lane is disabled.
+A lane is the DSP chain of one radio (``lane_demod``), the bit unit (``bit_unit``) that turns its symbols into packets, and the logic around them in ``lane``: the link registers, the lane counters and descriptors, the packet-buffer port and the statistics events. The DSP chain and the bit unit run on the lane's own gated clock. Everything that the host or the shared units reach hangs on the free ``clk``, so the registers stay readable and a restore is taken while the lane is disabled. From release 1.1 those registers sit behind gates of their own on ``clk`` (link, descriptor, sample counter, event counters, event queue and buffer port), each opened by the events that load it, and the bit unit's sequencer and the FEC decoder's data have gates behind the lane's.
 
 The bit unit
 ------------

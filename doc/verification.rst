@@ -495,6 +495,57 @@ Results of ``make bist-fourstate-sim bist-netlist-sim`` on the final netlist and
 
 Each macro was flagged alone when it alone had a fault, and all seven together when each had one, on every model. The SPI starts took 5,131 or 5,132 cycles from the last SCK edge, depending on where that edge fell against ``clk``. The targets took 5.5 minutes with both SDF files already written, and each SDF takes about 45 s to write. To see that the delays act, ``good`` was also run at the slow corner with a 6 ns clock, below the 6.4 ns read delay of the SRAMs. BIST then flagged every memory except the hop map (``BIST_STATUS`` ``0x2FE``) and the simulator reported 2,169 setup violations, so the run failed. The first version of the pin runs changed ``test_mode`` with the soft reset set, and the slow run then showed recovery violations on datapath registers (lane 1 ``loop_init_q``, the context manager's ``restore_link``) at each ``test_mode`` edge, which is why a pin start now releases the soft reset first.
 
+Clock gating
+============
+
+Release 1.1 adds 116 clock gates (commit ``3da3079``, plan, Clock gating for release 1.1). The testbench is locked for that release, so the bench that passed 1.0 checks 1.1 unchanged, and what it gains comes from assertions in the RTL.
+
+Every new gate has one immediate assertion, on the unit's ungated clock and outside reset, that names each load select of the gate's registers as the register code writes it and requires the enable whenever one of them is true. A missing term then stops the run with the unit's message, for example ``freq_loop: the integrator loads with its gate closed``. The assertions run in every run of the main bench and of the three extra benches, in Verilator as sign-off runs them and in the simulator in four states. The frequency-loop assertion (each correction reaches the NCO within 11 cycles of its strobe) and the swap assertion (22 cycles) are those of 1.0 and pass unchanged in every run.
+
+Each gate's assertion was seen to fail once, with one term taken out of its enable in a scratch copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - term taken out
+     - run that failed
+   * - lane 0 integrator
+     - ``restore_apply``
+     - every run of the main bench, on the integrator message
+   * - the 13 sample-pipeline, loop and restore gates
+     - one term each
+     - lane_demod unit bench, ``restores_br`` (``8dpsk_flat_up`` for the fraction term)
+   * - symbol decision by sample and by symbol
+     - ``sync_found``, ``dpsk_update``
+     - lane_demod unit bench, ``br_up`` and ``8dpsk_up``
+   * - correlator entry, levels, correlation
+     - ``entry``, ``centred_valid``, ``total_valid``
+     - lane_demod unit bench, ``br_up``; with ``sync_found`` taken out of the correlation gate, every run of the main bench
+   * - link, descriptor, sample, counters, queue, port
+     - ``go_idle``, ``end_evt``, ``accepted_evt``, ``start_evt``, ``stat_ack``, ``buf_sel``
+     - lane unit bench (``go_idle``, ``le_half0``, ``restore``, ``crc_half1``); ``end_evt`` also 11 runs of the main bench
+   * - bit-unit sequencer, FEC data
+     - ``wr_ack``, the last-bit load
+     - bit_unit unit bench (``le_good``, ``dm1_corrected``); 11 runs and ``packet_types`` of the main bench
+   * - scheduler, context manager, channel quality
+     - ``fetch_point``, ``slot_strobe``, ``stat_valid != 0``
+     - shared unit bench ``quiet`` and ``move``; all 12, all 12 and 6 runs of the main bench
+   * - host registers
+     - ``busy``; ``commit_refused_evt``
+     - every run of the main bench; the second only in the host-register unit bench, since channel quality raises that event while the host access is still busy
+   * - BIST controller, collars
+     - the synchronized pin edge, the collar start
+     - BIST fault bench in four states (pin runs); 11 runs of the main bench
+
+Design review P1 asks for a power-up with no host access for a whole slot. The main bench has none, so the shared unit bench has a case of its own, ``quiet``: after reset it enables the scheduler and then makes no access to any unit. All three shared gates stay closed while idle, a CRC failure that arrives meanwhile is acknowledged within 20 cycles and later reads back as a count of 1, the first slot strobe comes 75,000 cycles after the enable, the swap starts in the next cycle and ``go_idle`` reaches all four lanes within 22 cycles. With ``slot_strobe`` or ``stat_valid`` taken out of an enable and the assertions ignored, the case fails with seven errors of its own.
+
+Every gated register keeps its asynchronous reset, so it reaches its reset value with its gate closed. At a soft reset in mid-traffic the reset edge clears it at once, which the ``spi_resets`` run reads back register by register. At power-up the simulator in four states sees the reset's edge from X, and our reset check (``make check-reset-x``) finds every output known after reset. A two-state simulator sees no edge when the reset is low from time zero, so a register behind a closed gate keeps its start value there. Sign-off starts from zeros, which equals the reset value of every gated register except the scheduler's lengths and channel quality's thresholds. Those three units' gates are therefore also open while their reset is asserted, and ``spi_resets`` reads the reset values back (it failed with four mismatches, ``SLOT_LEN`` among them, before the term was added). The frequency loop's ``first`` (reset 1) sits behind the lane gate, which is closed during reset, as it was in 1.0.
+
+The eight gates of 1.0, the four lane gates and the four correlator history gates, have no assertion of their own. A history gate's enable is the only load select of the history, so its assertion would name the enable itself. The registers directly behind a lane gate load in every cycle while the lane runs, and the drain counter keeps that gate open for 40 cycles after the lane stops, as in 1.0.
+
+Equivalence with the gates taken as enables is checked by the flow's own check in CI (``make equivalence``, on the placed netlist) and by sign-off's rtl and equiv checks in the whole run (record 18).
+
 Surviving mutants
 =================
 
