@@ -636,3 +636,37 @@ We tried the case in a probe run of the lane bench (not kept) in which lane 2 is
 Reading the queue also showed a weakness of the RTL that no test reaches. Channel quality returns to idle in the cycle of its acknowledge, while the lane's count still shows the event, so it starts a second read-modify-write of the lane's head, which by then is the tail entry. The tail holds its reset value (link 0, channel 0, no flag), and that write puts the byte back unchanged. The probe counted exactly two statistics reads per event in every run. If two events ever waited, the second would be counted twice and then again after every later event of that lane. A test that queued two events would therefore fail on the RTL as well as on the mutant.
 
 **Mutant 19** (``rf3_d[0]`` stuck at 0) stays a survivor. The interface specification gives the smallest signal (Air formats, Signals received): an amplitude of 12 codes with noise 20 dB or more below it, which is 0.85 codes rms in each of I and Q. Bit 0 stuck at 0 shifts the words of radio 3 by half a code on average, less than the noise allowed, and no register reports a signal level or an offset. Nothing asks for a smaller signal, so the specification's level stands. With the mutant, ``modulations`` and ``patterns`` give the same verdicts as without it at seeds 1 to 8 (with the LE weight of 64, ``modulations`` failed at seed 4 on both, see `LE 2M at h = 0.45`_). A probe run of 16 EDR packets at amplitude 12 (3-DH1 and 2-DH1 at +-75 kHz and +-50 ppm, half without noise and half at 20 dB) on every radio passed at seeds 1 to 8 with and without the mutant. The reason is measured, not proved.
+
+Release 1.1
+-----------
+
+Sign-off's mutant check drew a new set on the RTL of release 1.1, because the draw follows the text of each expression and the clock gates moved many registers into new ``always_ff`` blocks. It caught 21 of 30 over all modules and 14 of 20 in control logic, in its own run (``--only mutants``) and in the whole sign-off of record 18, with the same draw. On the main bench alone the figures are 19 of 30 and 12 of 20. One mutant of the gating logic, 11 (a gate's ``scan_en`` stuck at 0), was proved equivalent by the tool. No mutant of the gating logic survives.
+
+The testbench is locked for this release, so no test was added, and the survivors are only explained. Ten of the fifteen are the same changes as survivors of 1.0, at new line numbers: 5, 7, 27, 95, 104, 105 and 106 under their old numbers, 16 (1.0's 18) and 18 (1.0's 19). Mutant 99 is the same change too, but its reason in 1.1 differs (below). Release 1.0's survivors 9, 11 and 101 are not in the new draw. The five new survivors are 10, 19, 20, 21 and 92, and none lies in the gating logic. To see whether the fall from 23 to 21 comes from the gates or from the draw, each of the five was applied by hand to one lane in the RTL of release 1.0 (``1fab253``) and of 1.1, and the main bench and the three extra benches were run on both in Verilator as sign-off runs them, from zeros at seed 1. Every one passed the twelve main runs and the extra benches on both releases, so each would survive in 1.0 as well. Without a mutation the two releases print the same bench output line for line in all 18 runs, apart from the simulator's own timing lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - place
+     - why no test from the pins catches it
+   * - 10
+     - lane 3 timing loop, ``sample_index`` without reset
+     - the simulation starts from zeros, the reset value, so the mutant differs only after a reset while lane 3 counts. Only ``bist`` and ``spi_resets`` reset in mid-run, and lane 3 finds no sync after either. The count is compared only with the correlator's index taken from the same count, so a later packet would probably not show it either (not run)
+   * - 19
+     - lane 3 capture, ``sample_i[0]`` stuck at 1
+     - every even I word of radio 3 rises by one code, a mean offset of half a code on I, which lies below the noise allowed at the smallest signal, as for survivor 18. Lane 3's smallest payload margins move from 295 to 305 codes for GFSK, 106 to 105 for 8DPSK and 361 to 307 for pi/4-DQPSK (of 4,096 a turn)
+   * - 20
+     - lane 2, ``tracking`` stuck at 0 in the GFSK timing loop's enable
+     - lane 2's GFSK timing loop never steps. The longest GFSK packet on lane 2 has 280 decisions after its sync, over which an offset of 50 ppm moves the sample point by 0.17 sample, so the steps only pull in the correlator's first error, which the decisions tolerate (smallest margin 274 codes with the mutant, 263 without). No run gives lane 2 a long GFSK packet at the rate-offset limit, which is a weakness of the bench
+   * - 21
+     - lane 2 frequency loop, ``freq_phase[5]`` stuck at 0
+     - the phase read by the decisions, the GFSK timing error and the correlator loses 1/128 turn on about half the samples. Lane 2's smallest payload margins fall from 263 to 248 codes (GFSK), 160 to 137 (8DPSK) and 420 to 401 (pi/4-DQPSK). The only visible effect is one or two more access addresses found at a swap (8 of 12 against 7 in ``boundary_syncs``), which the bench accepts, since the specification does not fix the sync latency at a boundary
+   * - 92
+     - lane 3 timing loop, ``last_bit`` without reset
+     - ``last_bit`` is read only under ``edge_seen``, which is set only in a cycle that also loads ``last_bit``, and a reset, sync or restore clears both flags, so the value kept through a reset is never read. Equivalent by this reading, which the tool's proof did not decide
+   * - 99
+     - packet buffer 1 collar, ``done`` cleared in idle cycles
+     - in 1.1 the collar's sequence registers sit behind its gate, whose enable (``start``, ``busy`` or the second check stage) falls before ``done`` rises. The mutated idle branch is then never clocked until the next start, so ``done`` equals the RTL's
+
+The reasons come from reading the RTL at each mutated line and from probe runs that recorded decision margins, timing steps, packet lengths and the registers at each reset edge (seed 1, not kept). None rests on a formal proof. Two weaknesses of the locked bench follow from 20 and 21: no run checks a boundary sync exactly, and none sends a long GFSK packet at the rate-offset limit or a long 8DPSK packet at the smallest signal.
