@@ -57,7 +57,7 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - Power averaged over the whole workload hides the peak drop
      - major
      - the workload prints ``peak_start_ns`` and ``peak_end_ns``, and sign-off takes power over that window
-     - bench run ``workload`` prints the window; sign-off power over it, 64.67 mW and 0.232% drop, against 61.17 mW over the whole run (0.946 of the window) from the same layout, runs/14; on the release 65.06 mW and 0.264% over the window against 61.54 mW over the whole run, runs/15
+     - bench run ``workload`` prints the window; sign-off power over it, 64.67 mW and 0.232% drop, against 61.17 mW over the whole run (0.946 of the window) from the same layout, runs/14; on the release 65.06 mW and 0.264% over the window against 61.54 mW over the whole run, runs/15; on release 1.1 19.95 mW and 0.078% over the window against 18.43 mW over the whole run (0.924 of the window), runs/18
    * - R10
      - Cycles over all samples include reset and the first I/Q pair, so a correct design prints 10.002
      - minor
@@ -72,12 +72,12 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - The sign-off command's latency and skew figures leave out SRAM clock pins and the pad
      - none
      - no change: our own script measures insertion from the ``clk`` pad and skew over every register and SRAM clock pin
-     - own check ``check-clock-insertion``: 2.052 ns and 0.217 ns from the pad over every register and SRAM clock pin, runs/15 (2.073 and 0.271 ns in runs/14)
+     - own check ``check-clock-insertion``: 2.052 ns and 0.217 ns from the pad over every register and SRAM clock pin, runs/15 (2.073 and 0.271 ns in runs/14); on release 1.1, with 124 gates, 2.235 ns and 0.238 ns, runs/18
    * - R13
      - The 512x64's slow clock-to-output is 6.48 ns, not 6.45 ns
      - minor
      - read path 6.48 x 1.05 + 0.32 + 0.25 = 7.37 of 8.333 ns, so ``A_DOUT`` still goes straight into a register
-     - every SRAM read path at the slow corner, own report ``report-review-paths`` (worst +0.788 ns, 512x64 clock-to-output 6.764 ns with 5% derate) and sign-off's slack check, runs/15; passes
+     - every SRAM read path at the slow corner, own report ``report-review-paths`` (worst +0.788 ns, 512x64 clock-to-output 6.764 ns with 5% derate) and sign-off's slack check, runs/15; +0.651 ns on release 1.1, runs/18; passes
    * - C1
      - A second rebuild overwrites the staging words after the host has read and negotiated the first map, so the committed map differs from the peer's
      - major
@@ -122,7 +122,7 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - The 1.0 power breakdown leaves 1.76 mW unnamed, so the cut is budgeted against the wrong base
      - minor
      - the rest is named and the cut is taken from the clock tree and registers
-     - power by unit of record 15 (plan, Where the power goes: the rest is 1.756 mW of logic and 0.010 mW of SRAM macros); sign-off's power check on 1.1 (record 18); passes
+     - power by unit of record 15 (plan, Where the power goes: the rest is 1.756 mW of logic and 0.010 mW of SRAM macros); sign-off's power check on 1.1, 19.95 mW against the target of 52.0 mW, with the table by unit before and after (record 18, power by unit of release 1.1); passes
    * - P4
      - One gate for all BIST collars cannot sit beside sinks on three edges
      - minor

@@ -30,3 +30,9 @@ run,record,rtl,stage reached,cells,registers,core_um,utilization_pct,wns_ns,tns_
 29,15_release.rst,1fab253,sign-off slack and electrical,73921,14458,1961.76,,+0.788,0.000,+0.095,,,scan-in heads to a 1.2 ns estimate and 20% slew and load margin in the ECO: both pass
 30,15_release.rst,1fab253,whole sign-off from a clean checkout (release 1.0),73896,14458,1961.76,55.7,+0.788,0.000,+0.095,,0,SIGNOFF OPEN: 28 passed; mutants 23 of 30 open (control 14 of 20 met); own checks and hand-off items pass in the same run; recorded in runs/signoff.csv
 31,15_release.rst,1fab253,power over the whole workload,,,1961.76,,,,,,,61.54 mW against 65.06 mW over the peak window (0.946)
+32,16_flow_parasitics.rst,1fab253,parasitics comparison on the 1.0 layout,,,1961.76,,,,,,,flow against sign-off: 8 of 12 figures apart with the 1.0 RC set-up; all 12 within 20 ps and 1.3% with via resistance from the LEF; capacitance scaled 1.12 and 0.88 by corner; port nets unloaded
+33,17_clock_gating.rst,3da3079,clock tree and hold (gating judged before routing),74407,14458,1961.76,,+0.326,,+0.150,,,124 clock gates; every gating check met (worst +1.225 setup and +0.786 hold); insertion 2.63 ns and skew 0.24 ns on placement wires; estimated power 17.34 mW
+34,17_clock_gating.rst,3da3079,routed and repaired (first 1.1 layout),,,1961.76,,+0.216,0.000,+0.092,,,sign-off slack; electrical; clocks; power and ir pass: 20.13 mW and 0.075% over the peak window
+35,17_clock_gating.rst,ec3b366,routed with the parasitics of record 16 (second 1.1 layout),,,1961.76,,,,,,,19.95 mW over the peak window; its DEF is the one of record 18
+36,18_release_1p1.rst,791fce7,whole sign-off from a clean checkout (release 1.1),75011,14506,1961.76,56.2,+0.548,0.000,+0.083,,0,SIGNOFF OPEN: 28 passed; mutants 21 of 30 open (control 14 of 20 met); 19.95 mW against the 52.0 mW goal; own checks and hand-off items pass except the parasitics comparison (slow func setup 86 ps apart); recorded in runs/signoff.csv
+37,18_release_1p1.rst,791fce7,power over the whole workload,,,1961.76,,,,,,,18.43 mW against 19.95 mW over the peak window (0.924)
