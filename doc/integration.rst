@@ -30,9 +30,9 @@ Supplies and power
      - 3.0 to 3.6 V, 3.3 V typical
      - pad drivers and receivers only
 
-The peak load is all four lanes demodulating 8DPSK packets while the statistics unit updates and the host drains the buffers. The testbench's workload run reproduces it, and sign-off takes the power over the peak window that the run reports. At the slow corner this was 65.06 mW over the window on the release layout (record 15). Of the peak, the clock tree draws 17.62 mW, the registers 40.41 mW and the pads 5.27 mW. Over the whole run it was 61.54 mW, 0.946 of the window's (record 15).
+The peak load is all four lanes demodulating 8DPSK packets while the statistics unit updates and the host drains the buffers. The testbench's workload run reproduces it, and sign-off takes the power over the peak window that the run reports. At the slow corner this is 19.95 mW over the window on the release 1.1 layout (record 18), against 65.06 mW in release 1.0 (record 15), because 124 clock gates now stop the clock of every register group that does not load. Of the peak, the clock tree draws 5.59 mW, the registers 7.33 mW, the logic 1.76 mW and the pads 5.27 mW. Over the whole run it is 18.43 mW, 0.924 of the window's (record 18).
 
-The static IR drop and the supply current density are judged at 1.25 times that peak power. ``make supply-reports`` writes both reports into build/reports/, rail by rail, from the same sign-off run that the views come from. In record 15 the worst drop was 0.330% of the supply at 1.25 times peak (0.264% at peak), against 2%, and the worst current density on the rings, straps, rails and vias was 0.300 of the LEF's DC limit at 1.25 times peak, against 0.6. Inside the standard cells' supply pins it reached 0.494.
+The static IR drop and the supply current density are judged at 1.25 times that peak power. ``make supply-reports`` writes both reports into build/reports/, rail by rail, from the same sign-off run that the views come from. In record 18 the worst drop was 0.098% of the supply at 1.25 times peak (0.078% at peak), against 2%, and the worst current density on the rings, straps, rails and vias was 0.087 of the LEF's DC limit at 1.25 times peak, against 0.6. Inside the standard cells' supply pins it reached 0.215. Release 1.0 read 0.330%, 0.300 and 0.494 (record 15).
 
 Clocks
 ======
@@ -47,7 +47,7 @@ Clocks
    * - ``clk``
      - in
      - 120 MHz (8.333 ns); 20 MHz in scan shift and capture
-     - every core register and SRAM; 2.052 ns insertion from the pin and 0.217 ns skew at the slow corner (record 15)
+     - every core register and SRAM, 13,775 of the 14,391 sinks behind one of 124 clock gates; 2.235 ns insertion from the pin and 0.238 ns skew at the slow corner (record 18)
    * - ``spi_sck``
      - in
      - up to 25 MHz
@@ -130,7 +130,7 @@ BIST runs March C- on all seven SRAMs at once, in about 5,200 ``clk`` cycles, an
 
 Any other start is refused and counted in ``BIST_STATUS[31:16]``. At the end ``bist_done`` (pin) and ``STATUS.bist_done`` rise, and ``BIST_STATUS`` holds the overall fail flag and one fail bit per memory (``pbuf0`` to ``pbuf3``, ``stats``, ``hopmap``, ``context``). In test mode ``host_irq`` shows the fail flag, so a tester needs no SPI access. ``BIST_CTRL.invert_expect`` makes a run fail on good memories, which checks the fail path.
 
-The testbench's ``bist`` run passed on the final netlist in sign-off's gate-level check (record 15), started both over SPI and from the pin. ``make bist-netlist-sim`` runs BIST on the final netlist with good and faulty memories, at zero delay and with the layout's delays at the slow and fast corners: each faulty memory was flagged alone, and a pin start took 5,131 cycles on every netlist (record 15).
+The testbench's ``bist`` run passed on the final netlist in sign-off's gate-level check (records 15 and 18), started both over SPI and from the pin. ``make bist-netlist-sim`` runs BIST on the final netlist with good and faulty memories, at zero delay and with the layout's delays at the slow and fast corners: each faulty memory was flagged alone, and a pin start took 5,131 cycles on every netlist (record 15).
 
 Layout views
 ============
@@ -145,7 +145,7 @@ Layout views
      - how it is made
    * - ``baltrum.gds``
      - the final layout with seal ring and fill
-     - a copy of the flow's GDS, which sign-off judged (DRC and LVS clean in record 15)
+     - a copy of the flow's GDS, which sign-off judged (DRC and LVS clean in record 18)
    * - ``baltrum.lef``
      - abstract of the die: outline, pins on the bond pads, every layer blocked
      - written from the routed database

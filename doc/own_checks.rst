@@ -17,75 +17,93 @@ Where each script stands
      - seen failing on
    * - four-state reset (``check-reset-x``)
      - no control output unknown after reset
-     - yes, RTL of record 15
+     - yes, RTL of records 15 and 18
      - ``rctl_le`` without its reset
    * - supply EM (``check-supply-em``)
      - 0.48 of the DC limit at peak
-     - yes, record 15
+     - yes, records 15 and 18
      - a constructed rail over its limit, a slanted resistor over its limit, a resistor outside every shape
    * - clock insertion and skew (``check-clock-insertion``)
      - 3.5 ns and 0.6 ns at the slow corner
-     - yes, record 15
+     - yes, records 15 and 18
      - a constructed tree with a late branch
    * - trunk width (``check-clock-trunk``)
      - twice the minimum width
-     - yes, record 15
+     - yes, records 15 and 18
      - a constructed branch net at minimum width
    * - utilization (``check-utilization``)
      - 53% target
-     - yes, record 15
+     - yes, records 15 and 18
      - a constructed core crowded by its macro
    * - scan shift (``check-scan-shift``)
      - every chain shifts its pattern out
-     - yes, final netlist of record 15
+     - yes, final netlists of records 15 and 18
      - the same netlist with two scan inputs swapped
    * - review paths (``report-review-paths``)
      - every SRAM read path meets setup, and ``spi_cs_n`` meets recovery and removal, at the slow corner
-     - yes, record 15
+     - yes, records 15 and 18
      - a one-memory case clocked at 5 ns, and a chip select 39.9 ns after SCK
    * - supply reports (``supply-reports``)
      - 2% IR drop per rail and 0.6 of the DC limit, both at 1.25 times peak
-     - yes, record 15
+     - yes, records 15 and 18
      - a drop of 1.7% at peak, a ring segment at 0.5 of its limit at peak, a workload log without its peak window
    * - pinout (``pinout``, ``pinout-check``)
      - the board's pad rules
-     - yes, record 15
+     - yes, records 15 and 18
      - the pad ring with ``clk`` and ``spi_sck`` swapped
    * - pad antenna (``check-pad-antenna``)
      - 200 over the gate, or 20,000 with a pad diode, on the nets that sign-off leaves out
-     - yes, record 15
+     - yes, records 15 and 18
      - a constructed ``c2p`` net routed 7.2 mm round
+   * - parasitics comparison (``compare-parasitics``)
+     - worst setup and hold within 50 ps of sign-off's, slew within 5%, at the slow and fast corners in func and shift
+     - yes, record 16 (1.0 layout) and record 18
+     - constructed tables 60 ps and 8% apart (``tests/cases/parasitics``)
 
-Results on release 1.0
-----------------------
+Results on the releases
+-----------------------
 
-``make signoff`` of release 1.0 (record 15, commit ``1fab253``) ran every script above on its own build after the sign-off, and all passed. The sections below describe each script with the figures of the layout it was first run on (record 14), and this table gives the release's.
+``make signoff`` of release 1.0 (record 15, commit ``1fab253``) and of release 1.1 (record 18, commit ``791fce7``) ran every script above on its own build after the sign-off. In 1.0 all passed. In 1.1 all passed except the parasitics comparison, which found the slow corner's functional setup 86 ps apart, on a reset recovery path through 48 buffers (record 18). The sections below describe each script with the figures of the layout it was first run on, and this table gives the releases'.
 
 .. list-table::
    :header-rows: 1
 
    * - script
      - release 1.0
+     - release 1.1
    * - four-state reset
      - 8 outputs known from 4 cycles into reset to 400 cycles after release
+     - the same
    * - supply EM
      - 0.240 of the DC limit on rings, straps, rails and vias (VDD, TopMetal1), 0.396 inside a standard cell's pin, against 0.48
+     - 0.070 on rings, straps, rails and vias (VDD, Metal1 rail), 0.172 inside a standard cell's pin
    * - clock insertion and skew
      - 2.052 ns and 0.217 ns over 14,343 sinks
+     - 2.235 ns and 0.238 ns over 14,391 sinks, 13,775 of them behind one of 124 gates
    * - trunk width
      - every piece longer than 5 um at twice its layer's minimum width or more
+     - the same
    * - utilization
      - 54.06% placed
+     - 54.39% placed
    * - scan shift
      - 6 chains of 2,409 and 2,410 flops
+     - 6 chains of 2,417 and 2,418 flops
    * - review paths
      - worst SRAM read path +0.788 ns (``u_pbuf1``), ``spi_cs_n`` recovery +6.138 ns and removal +3.872 ns over 74 registers
+     - +0.651 ns (``u_pbuf2``), recovery +5.126 ns and removal +4.764 ns over 74 registers
    * - supply reports
      - 0.330% IR drop and 0.300 of the DC limit (0.494 in cell pins) at 1.25 times peak
+     - 0.098% IR drop and 0.087 of the DC limit (0.215 in cell pins) at 1.25 times peak
    * - pinout
      - 58 pads, every board rule met, the committed page equal to a fresh one
+     - the same
    * - pad antenna
      - 78.8 on ``c2p`` nets, 9,333 on input bond pads, 383.6 on supply bond pads
+     - 79.9 on ``c2p`` nets, 9,333 on input bond pads, 383.6 on supply bond pads
+   * - parasitics comparison
+     - (not yet written; 1.0's layout in record 16: every figure within 20 ps and 1.3%)
+     - 11 of 12 figures within the limits; slow func setup 86 ps apart, FAIL
 
 Four-state reset
 ----------------
@@ -294,3 +312,10 @@ The worst ring segment is VDD's north side at 0.035 of its limit. The constructe
 Neither report covers dynamic drop, the I/O supplies, the pads' and macros' own metal or AC limits.
 
 ``scripts/write_pinout.py`` reads the pads, bond pads and corners from the routed DEF and writes the pinout page. Every pad must have exactly one bond pad outside it, every port exactly one pad, and each pad's direction must match its cell. The script then checks the board's rules: ``clk`` in slot 1, next to the southwest corner, the radio ports on the north and east edges, the SPI and test pins on the south and west, and a ``sg13g2_IOPadVdd`` and a ``sg13g2_IOPadVss`` on every edge. ``make pinout`` writes ``build/reports/pinout.rst``, and ``make pinout-check`` fails when the committed page differs from it. The uses per mode are a table in the script, so a change to the pins or modes in the interface specification must be made there too. The pad ring of the routed chip (``pinout_ring.def``) passes, and the same ring with ``clk`` and ``spi_sck`` swapped (``pinout_clock_moved.def``) fails on the clock rule (``make pinout-cases``). The pads are fixed at the floorplan, so ``make pinout-check ROUTED_DEF=build/baltrum/2_floorplan.def`` gives the same page and could run in CI.
+
+Parasitics comparison
+---------------------
+
+``make compare-parasitics`` times the routed database in the router's timer at the slow and fast corners, in func and shift, once on the flow's own extraction and once on sign-off's SPEF of the same layout, each corner and mode in a session of its own, set up as sign-off sets up its timing. ``scripts/compare_parasitics.tcl`` then lists sign-off's 20 worst setup and hold endpoints and slews beside the flow's, and the scan-in heads in shift mode, and fails when a worst setup or hold slack differs by more than 50 ps or a worst slew, as a share of its limit, by more than 5%. It refuses a sign-off folder that did not judge the build's DEF. The constructed tables in ``tests/cases/parasitics`` differ by 60 ps in setup and 8% in slew, and the check fails on them (``make compare-parasitics-negative``). Record 16 gives its figures on release 1.0's layout and record 18 on release 1.1's.
+
+The comparison only reports how far the flow's timing is from sign-off's. It judges no limit of the specification, and sign-off's slack check stays the one that counts.
