@@ -191,6 +191,8 @@ These open shares are bounds, not measurements. We have not simulated the enable
 
 Two groups lie outside the plan's table. The 320 SRAM wrapper output registers load in every cycle, so the plan's rules keep them on the free clock, but their data changes in at most 0.1% of cycles. A gate in each wrapper, opened in the cycle after a read, would save up to 1.7 mW. The correlator history gates are already open in only 3.3% of cycles, and the history's registers and leaves draw 0.7 mW in all.
 
+The result on the release 1.1 layout (record 18) is 19.95 mW over the peak window, against 65.06 mW in 1.0 and the target of 52.0 mW. The 116 new gates are 26 in each lane and twelve in the shared units, beyond the 32 of the plan's table, because each gate covers only registers whose load selects it names. The measured open shares are far under the bounds above. In lane 0, lane control's gates open in 1.5% of cycles, the bit unit's in 3.4%, the three shared units' in at most 0.5%, the sample pipeline's in 10.5% (one load a sample) and the correlator's outside the history in 18.3%. The clock tree fell from 17.62 to 5.59 mW and the registers from 40.41 to 7.33 mW, while logic (1.76 mW) and pads (5.27 mW) stayed as they were. The SRAM wrappers' output registers (2.19 mW) are now the largest single group, and a gate for them, as above, is the next step if more power is wanted. The same script writes the table by unit of release 1.1 with ``--after`` (power_by_unit_1p1.rst beside this plan), where the registers behind the unit gates get rows of their own.
+
 Test
 ====
 
