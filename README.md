@@ -72,12 +72,12 @@ Closed in release 1.1:
 
 Closed from release 1.0: the interface specification (doc/interface.rst), the plan with its unit sections, frozen outline and size by unit (doc/plan.rst), the pinout (doc/pinout.rst), the integration notes (doc/integration.rst), the design review table, the testbench and reference model (twelve runs in the main bench and three extra benches), constraints for func, shift and capture, the flow from synthesis to a filled, sealed GDS with an ECO stage, our own checks and the hand-off items.
 
-The release run: `signoff run signoff/baltrum.toml --release` on the build of record 18 RELEASE_RESULT
+The release run: `signoff run signoff/baltrum.toml --release` on the build of record 18 was started after the record run and had not ended when this README was written. For 1.0 it ended in `SIGNOFF FAIL` on the mutant check alone (84 minutes), and the same is expected here, since 1.1's main bench alone catches 19 of 30 and 12 of 20.
 
 Open:
 - Mutants over all modules (signoff/pending): 21 of 30 caught against 26 on the draw that sign-off makes from 1.1's RTL, where 1.0's draw gave 23. The fall is not in the gating logic: the one gating mutant drawn was proved equivalent by the tool, and the five new survivors, applied by hand to 1.0's RTL, pass 1.0's bench too. The testbench is locked for this release, so no test could be added, and each survivor is explained (doc/verification.rst, Surviving mutants). None of these reasons was proved by a tool. The control bar (14 of 20) is met.
 - The flow's parasitics on the 1.1 layout: 11 of 12 figures within the limits, and the slow corner's functional setup 86 ps apart (the flow reads less slack than sign-off). The worst path is a reset recovery through 48 buffers on short nets, where our extraction's extra 0.16 to 0.4 fF a net (record 16) adds 1.8 ps a stage. No setting from the kit's figures removes it, so the check's 50 ps limit stays and the miss is listed (record 18). The chain itself is a weakness of the flow's reset buffering.
-- EXTRA_DRC_RESULT
+- The kit's extra DRC rules on the 1.1 GDS (`signoff run signoff/baltrum_extra_drc.toml --only drc` in its own output folder): the extra decks 1 to 5 and the front, back and wells decks have ended with 0 counted markers (the back deck's 713 markers are those where a bond pad meets its I/O cell, inside black boxes, which sign-off does not count). Deck 0 (wells, active, gate and implant rules) had not ended after 2.5 hours, as on release 1.0, and is not judged.
 
 Left out by sign-off, as its notes say, and what stands in:
 - Antenna at the pads: sign-off does not check the inputs of `sg13g2_IOPadOut16mA` and of the bond pads, for want of ANTENNAGATEAREA in their LEF. Our own `check-pad-antenna` bounds each of those nets against the gate area that the kit's I/O netlist gives.
@@ -101,7 +101,7 @@ Known misses and weaknesses:
 - The BIST fault bench fails from random start values in Verilator (seeds 2, 3, 4 and 8 of 1 to 8), because registers whose asynchronous reset sees no edge keep their start value; sign-off runs it from zeros and the simulator from X, where it passes.
 - The hand-off timing model covers functional mode only, with single-cycle arcs where the constraints have exceptions (doc/integration.rst).
 - The unit benches (`make unit-tests`) are not part of CI, and `make unit-tests` stops at the lane_demod listed miss.
-- CI takes CI_MINUTES minutes against an aim of 20, since the gated RTL doubled the bench's run time in the mutant check.
+- CI takes 36 minutes against an aim of 20. The mutant check is 31 of them, since the gated RTL doubled the bench's run time.
 
 ## Hand-off
 
@@ -118,7 +118,7 @@ Excerpts of each are in runs/18_release_1p1.rst.
 
 Tools: the `signoff` command (the project's sign-off), and the synthesis, place-and-route, simulation and equivalence tools that tools/README.rst lists with their versions and the step each runs, plus OpenROAD, OpenSTA, Verilator, Yosys and KLayout with the IHP SG13G2 kit in `$PDK_ROOT`.
 
-- `make test` is the test command that CI runs: sign-off's lock, design, bench, coverage and mutant checks (with the three extra benches), the flow through global placement and scan stitching with its constraint checks, equivalence of that netlist with the RTL, sign-off's early checks, the floorplan, pinout and scan checks, the four-state reset and BIST fault simulations, and each own check failing on its bad input. It took CI_MINUTES minutes on a clean clone of CI_COMMIT.
+- `make test` is the test command that CI runs: sign-off's lock, design, bench, coverage and mutant checks (with the three extra benches), the flow through global placement and scan stitching with its constraint checks, equivalence of that netlist with the RTL, sign-off's early checks, the floorplan, pinout and scan checks, the four-state reset and BIST fault simulations, and each own check failing on its bad input. It took 36 minutes on a clean clone of b5c13ae with an empty HOME, beside other runs on the machine (`bash .ci/run`).
 - `make signoff` builds the layout from a clean checkout to GDS and runs the whole sign-off, our own checks (the parasitics comparison among them) and the hand-off items (about 2 hours 20 minutes on 8 threads). `make signoff SIGNOFF_ARGS=--record` also writes runs/signoff.csv, and a later plain run is compared with it.
 - `make power-report` writes the power table by unit from a sign-off run (`POWER_ARGS=--after` for a layout with the unit gates), and `make estimate-power` estimates power on a placed database with the activity of sign-off's power check.
 - `make compare-parasitics` times a routed build with the flow's parasitics and with sign-off's, side by side, and `make extra-drc` runs the kit's extra DRC rules on the GDS (over an hour).
