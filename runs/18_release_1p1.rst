@@ -229,6 +229,18 @@ What was not run or failed
   README.
 - The kit's extra DRC rules on this GDS: below.
 
+The kit's extra DRC rules ran on the release GDS from
+``signoff/baltrum_extra_drc.toml`` (``--only drc``, its own output folder,
+three threads), beside the release check. The decks that have ended::
+
+    extra1 to extra5    0 markers
+    front, wells        0 markers
+    back                713 markers, all where a bond pad meets its I/O cell
+                        (Pad.fR_*), inside black boxes, not counted
+
+Deck ``extra0`` (wells, active, gate and implant rules) had not ended after
+2.5 hours and is not judged. On release 1.0's GDS it had not ended either.
+
 Power over the whole workload (design review R9), from
 ``signoff run signoff/baltrum_whole_run.toml --only power`` on the same build
 in its own output folder, is 18.43 mW against 19.95 mW over the peak window
