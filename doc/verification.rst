@@ -500,7 +500,7 @@ Clock gating
 
 Release 1.1 adds 116 clock gates (commit ``3da3079``, plan, Clock gating for release 1.1). The testbench is locked for that release, so the bench that passed 1.0 checks 1.1 unchanged, and what it gains comes from assertions in the RTL.
 
-Every new gate has one immediate assertion, on the unit's ungated clock and outside reset, that names each load select of the gate's registers as the register code writes it and requires the enable whenever one of them is true. A missing term then stops the run with the unit's message, for example ``freq_loop: the integrator loads with its gate closed``. The assertions run in every run of the main bench and of the three extra benches, in Verilator as sign-off runs them and in the simulator in four states. The frequency-loop assertion (each correction reaches the NCO within 11 cycles of its strobe) and the swap assertion (22 cycles) are those of 1.0 and pass unchanged in every run.
+Every new gate has one immediate assertion, on the unit's ungated clock and outside reset, that names each load select of the gate's registers as the register code writes it and requires the enable whenever one of them is true. A missing term then stops the run with the unit's message, for example ``freq_loop: the integrator loads with its gate closed``. The assertions run in every run of the main bench and of the three extra benches, in Verilator as sign-off runs them and in the simulator in four states. The frequency-loop assertion (each correction reaches the NCO within 11 cycles of its strobe) and the swap assertion (22 cycles) are those of 1.0 and pass unchanged in every run. Run in Verilator from zeros at seed 1, the RTL of 1.0 and of 1.1 print the same bench output line for line in all twelve main runs and the six runs of the extra benches, apart from the simulator's own timing lines, so no load that reaches a pin moved by a cycle. That compares outputs only, and the gate assertions stand for the registers inside.
 
 Each gate's assertion was seen to fail once, with one term taken out of its enable in a scratch copy:
 
