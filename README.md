@@ -32,7 +32,7 @@ Baltrum-MLR is a four-radio Bluetooth receiver baseband, the whole chip of an au
 | die area (frozen outline) | <= 7,431,076 um2 | 7,431,076 um2 | 7,431,076 um2 | sign-off goal |
 | size | 64,000 planned, at most 1.5 times | 70,385 cells without buffers and ties (73,896 synthesized), 14,458 registers | 71,359 cells without buffers and ties (75,011 synthesized), 14,506 registers | sign-off size |
 | DRC on the filled GDS | clean | 0 | 0 | sign-off drc |
-| the kit's extra DRC rules | clean | 1,562 fill markers (found in 1.1's work, fixed in the fill) | see "What is closed and what is open" | sign-off drc with the extra rules, own output folder |
+| the kit's extra DRC rules | clean | 1,562 fill markers (found in 1.1's work, fixed in the fill) | 0 (pass) | sign-off drc with the extra rules, own output folder |
 | LVS | clean | 26 of 26 | 26 of 26 | sign-off lvs |
 | antenna at the pads (not checked by sign-off) | 200, or 20,000 with a pad diode | 78.8 on c2p nets, 9,333 on input bond pads | 79.9 on c2p nets, 9,333 on input bond pads | own check |
 | bench on the synthesized and final netlists | every run from every start | 24 of 24 | 24 of 24 | sign-off gatesim |
@@ -69,6 +69,7 @@ Closed in release 1.1:
 - The four-state 8DPSK failure: the cause was in the RTL (`symbol_decide` measured its timing fraction only on exactly opposite symbol pairs) and is fixed (plan, lane section, The four-state 8DPSK failure).
 - The kit's extra DRC rules on release 1.0's GDS found 1,562 fill markers, and the fill now keeps to the rules' width and space.
 - The whole sign-off of release 1.1 from a clean checkout, record 18, with our own checks and the hand-off items in the same run.
+- The kit's extra DRC rules, run once on the 1.1 GDS (`signoff run signoff/baltrum_extra_drc.toml --only drc` in its own output folder, 160 minutes): `PASS`, 0 counted markers in every deck. The 713 markers where a bond pad meets its I/O cell lie inside black boxes and are not counted, as in the whole run. Density is left to the whole run's deck.
 
 Closed from release 1.0: the interface specification (doc/interface.rst), the plan with its unit sections, frozen outline and size by unit (doc/plan.rst), the pinout (doc/pinout.rst), the integration notes (doc/integration.rst), the design review table, the testbench and reference model (twelve runs in the main bench and three extra benches), constraints for func, shift and capture, the flow from synthesis to a filled, sealed GDS with an ECO stage, our own checks and the hand-off items.
 
@@ -77,11 +78,10 @@ The release run: `signoff run signoff/baltrum.toml --release` on the build of re
 Open:
 - Mutants over all modules (signoff/pending): 21 of 30 caught against 26 on the draw that sign-off makes from 1.1's RTL, where 1.0's draw gave 23. The fall is not in the gating logic: the one gating mutant drawn was proved equivalent by the tool, and the five new survivors, applied by hand to 1.0's RTL, pass 1.0's bench too. The testbench is locked for this release, so no test could be added, and each survivor is explained (doc/verification.rst, Surviving mutants). None of these reasons was proved by a tool. The control bar (14 of 20) is met.
 - The flow's parasitics on the 1.1 layout: 11 of 12 figures within the limits, and the slow corner's functional setup 86 ps apart (the flow reads less slack than sign-off). The worst path is a reset recovery through 48 buffers on short nets, where our extraction's extra 0.16 to 0.4 fF a net (record 16) adds 1.8 ps a stage. No setting from the kit's figures removes it, so the check's 50 ps limit stays and the miss is listed (record 18). The chain itself is a weakness of the flow's reset buffering.
-- The kit's extra DRC rules on the 1.1 GDS (`signoff run signoff/baltrum_extra_drc.toml --only drc` in its own output folder): the extra decks 1 to 5 and the front, back and wells decks have ended with 0 counted markers (the back deck's 713 markers are those where a bond pad meets its I/O cell, inside black boxes, which sign-off does not count). Deck 0 (wells, active, gate and implant rules) had not ended after 2.5 hours, as on release 1.0, and is not judged.
 
 Left out by sign-off, as its notes say, and what stands in:
 - Antenna at the pads: sign-off does not check the inputs of `sg13g2_IOPadOut16mA` and of the bond pads, for want of ANTENNAGATEAREA in their LEF. Our own `check-pad-antenna` bounds each of those nets against the gate area that the kit's I/O netlist gives.
-- The kit's extra DRC rules (`decks.extra_rules = false` in the whole run): run once on each release's GDS from signoff/baltrum_extra_drc.toml (`make extra-drc`), in its own output folder.
+- The kit's extra DRC rules (`decks.extra_rules = false` in the whole run): run once on the release GDS from signoff/baltrum_extra_drc.toml (`make extra-drc`), in its own output folder, and passed on 1.1.
 - Glitch power: activity comes from a simulation without cell delays, so glitches are not in the power figure.
 - The pads' own current in IR, and the I/O supplies IOVDD and IOVSS: not analysed.
 - The rtl check rests 117 of 44,946 compare points (the access correlators' agreement sums) on 20,000 random cycles, not on a full proof. The flow's own equivalence check in CI covers the placed netlist.
