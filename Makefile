@@ -8,6 +8,8 @@ BUILD ?= build
 LEVEL := baltrum
 CONFIG := signoff/$(LEVEL).toml
 THREADS ?= 8
+# The function checks repeat at any thread count, so CI gives them every core
+FUNCTION_THREADS ?= $(THREADS)
 
 # Sign-off's function checks that CI runs; coverage from RTL freeze on
 SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
@@ -30,7 +32,7 @@ help:
 	@echo "make unit-tests    the units' own benches"
 
 signoff-function:
-	signoff run $(CONFIG) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function -j $(THREADS)
+	signoff run $(CONFIG) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function -j $(FUNCTION_THREADS)
 
 unit-tests:
 	for bench in tests/unit/*/run.sh; do bash $$bench; done
