@@ -6,7 +6,7 @@ Baltrum-MLR is a four-radio Bluetooth receiver baseband, the whole chip of an au
 
 **Release 1.1 is commit 791fce7.** It adds clock gating to release 1.0 and keeps its function, pinout, frozen outline, floorplan and locked testbench. Its RTL, constraints, flow and checks are those of this checkout; later commits change only the README, runs/ and doc/. Every 1.1 figure below comes from one `make signoff THREADS=8 SIGNOFF_ARGS=--record` of that commit from a clean checkout (record 18: runs/18_release_1p1.rst, runs/signoff.csv, runs/signoff_excerpt.txt), which also ran our own checks and built the hand-off items. The layout picture is that build's GDS.
 
-**Release 1.0 is commit 1fab253** (record 15, runs/15_release.rst). It stays buildable: `git checkout 1fab253 && make signoff THREADS=8` builds it from a clean checkout with the flow, constraints and checks of that commit, and `make test` there is its CI. Its figures stand in the 1.0 column below.
+**Release 1.0 is commit 1fab253** (record 15, runs/15_release.rst). It stays buildable: `git checkout 1fab253 && make signoff THREADS=8` builds it from a clean checkout with the flow, constraints and checks of that commit, and `make test` there is its CI. A fresh clone of 1fab253 was built to its GDS on this machine after 1.1's release run (`make gds THREADS=8`, 20 minutes, 73,921 cells and 14,458 registers from synthesis as in record 15), and sign-off's lock and design checks pass on it. Its figures stand in the 1.0 column below.
 
 **Status: not signed off.** The release run ends in `SIGNOFF OPEN`: 28 checks pass, among them timing in every mode and corner, DRC, LVS, power, IR drop, gate-level simulation, coverage, equivalence and the rtl check. The one open check is mutants over all modules, which is on the pending list. `signoff run signoff/baltrum.toml --release` on the same build ends in `SIGNOFF FAIL` on the mutant check alone, as for 1.0, since a release takes no pending row and counts the main bench only (below). One of our own checks, the comparison of the flow's parasitics with sign-off's, fails on the release layout by 36 ps beyond its limit (below), so the release's make call exited 1. Only `SIGNOFF PASS` counts as signed off.
 
