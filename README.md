@@ -101,7 +101,7 @@ Known misses and weaknesses:
 - The BIST fault bench fails from random start values in Verilator (seeds 2, 3, 4 and 8 of 1 to 8), because registers whose asynchronous reset sees no edge keep their start value; sign-off runs it from zeros and the simulator from X, where it passes.
 - The hand-off timing model covers functional mode only, with single-cycle arcs where the constraints have exceptions (doc/integration.rst).
 - The unit benches (`make unit-tests`) are not part of CI, and `make unit-tests` stops at the lane_demod listed miss.
-- CI takes 36 minutes against an aim of 20. The mutant check is 31 of them, since the gated RTL doubled the bench's run time.
+- CI takes 29 minutes against an aim of 20, on a machine shared with other runs. The mutant check is most of it (22 minutes on 15 threads, 31 on 8), since the gated RTL doubled the bench's run time.
 
 ## Hand-off
 
@@ -118,7 +118,7 @@ Excerpts of each are in runs/18_release_1p1.rst.
 
 Tools: the `signoff` command (the project's sign-off), and the synthesis, place-and-route, simulation and equivalence tools that tools/README.rst lists with their versions and the step each runs, plus OpenROAD, OpenSTA, Verilator, Yosys and KLayout with the IHP SG13G2 kit in `$PDK_ROOT`.
 
-- `make test` is the test command that CI runs: sign-off's lock, design, bench, coverage and mutant checks (with the three extra benches), the flow through global placement and scan stitching with its constraint checks, equivalence of that netlist with the RTL, sign-off's early checks, the floorplan, pinout and scan checks, the four-state reset and BIST fault simulations, and each own check failing on its bad input. It took 36 minutes on a clean clone of b5c13ae with an empty HOME, beside other runs on the machine (`bash .ci/run`).
+- `make test` is the test command that CI runs: sign-off's lock, design, bench, coverage and mutant checks (with the three extra benches), the flow through global placement and scan stitching with its constraint checks, equivalence of that netlist with the RTL, sign-off's early checks, the floorplan, pinout and scan checks, the four-state reset and BIST fault simulations, and each own check failing on its bad input. It took 29 minutes on a clean clone of 9a65dd1 with an empty HOME (`bash .ci/run`, sign-off's function checks on every core and the flow on 8 threads), beside other runs on the machine.
 - `make signoff` builds the layout from a clean checkout to GDS and runs the whole sign-off, our own checks (the parasitics comparison among them) and the hand-off items (about 2 hours 20 minutes on 8 threads). `make signoff SIGNOFF_ARGS=--record` also writes runs/signoff.csv, and a later plain run is compared with it.
 - `make power-report` writes the power table by unit from a sign-off run (`POWER_ARGS=--after` for a layout with the unit gates), and `make estimate-power` estimates power on a placed database with the activity of sign-off's power check.
 - `make compare-parasitics` times a routed build with the flow's parasitics and with sign-off's, side by side, and `make extra-drc` runs the kit's extra DRC rules on the GDS (over an hour).
