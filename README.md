@@ -101,7 +101,7 @@ Known misses and weaknesses:
 - The BIST fault bench fails from random start values in Verilator (seeds 2, 3, 4 and 8 of 1 to 8), because registers whose asynchronous reset sees no edge keep their start value; sign-off runs it from zeros and the simulator from X, where it passes.
 - The hand-off timing model covers functional mode only, with single-cycle arcs where the constraints have exceptions (doc/integration.rst).
 - The unit benches (`make unit-tests`) are not part of CI, and `make unit-tests` stops at the lane_demod listed miss.
-- CI takes 29 minutes against an aim of 20, on a machine shared with other runs. The mutant check is most of it (22 minutes on 15 threads, 31 on 8), since the gated RTL doubled the bench's run time.
+- CI takes 29 minutes against an aim of 20, on a machine shared with other runs. The mutant check is most of it (24 minutes on 15 threads beside the other runs, 31 on 8), since the gated RTL doubled the bench's run time.
 
 ## Hand-off
 
