@@ -73,7 +73,7 @@ Closed in release 1.1:
 
 Closed from release 1.0: the interface specification (doc/interface.rst), the plan with its unit sections, frozen outline and size by unit (doc/plan.rst), the pinout (doc/pinout.rst), the integration notes (doc/integration.rst), the design review table, the testbench and reference model (twelve runs in the main bench and three extra benches), constraints for func, shift and capture, the flow from synthesis to a filled, sealed GDS with an ECO stage, our own checks and the hand-off items.
 
-The release run: `signoff run signoff/baltrum.toml --release` on the build of record 18 was started after the record run and had not ended when this README was written. For 1.0 it ended in `SIGNOFF FAIL` on the mutant check alone (84 minutes), and the same is expected here, since 1.1's main bench alone catches 19 of 30 and 12 of 20.
+The release run: `signoff run signoff/baltrum.toml --release` on the build of record 18 (4 threads, its own output folder, beside other runs) had passed every check it had reached after 165 minutes, timing, DRC, LVS, power, IR, gatesim, coverage and rtl among them, and was still in its mutant check when this README was last written. Its verdict is therefore not known here. For 1.0 it ended in `SIGNOFF FAIL` on the mutant check alone, and 1.1's main bench alone catches 19 of 30 and 12 of 20 against 26 and 14, so the mutant check cannot pass here either.
 
 Open:
 - Mutants over all modules (signoff/pending): 21 of 30 caught against 26 on the draw that sign-off makes from 1.1's RTL, where 1.0's draw gave 23. The fall is not in the gating logic: the one gating mutant drawn was proved equivalent by the tool, and the five new survivors, applied by hand to 1.0's RTL, pass 1.0's bench too. The testbench is locked for this release, so no test could be added, and each survivor is explained (doc/verification.rst, Surviving mutants). None of these reasons was proved by a tool. The control bar (14 of 20) is met.
