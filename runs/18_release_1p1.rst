@@ -249,5 +249,13 @@ What was not run or failed
 
 - The parasitics comparison failed on one figure, as above.
 - The mutant bar over all modules is not met (pending list).
-- ``signoff run signoff/baltrum.toml --release`` on this build: see the
-  README.
+- ``signoff run signoff/baltrum.toml --release`` on this build, in its own
+  output folder on 4 threads, ended in ``SIGNOFF FAIL`` after 173 minutes:
+  29 checks passed, the record check among them (20 of 20 figures), and the
+  mutant check failed on the main bench alone::
+
+      FAIL  mutants      0 of 2 items passed, 10365 s
+              fail control: 60 % (at least 70), 12 of 20 caught (0 others proved equivalent)
+              fail all: 63.333 % (at least 85), 19 of 30 caught (1 others proved equivalent)
+      PASS  record       20 of 20 items passed, 0 s
+      SIGNOFF FAIL baltrum (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults

@@ -8,7 +8,7 @@ Baltrum-MLR is a four-radio Bluetooth receiver baseband, the whole chip of an au
 
 **Release 1.0 is commit 1fab253** (record 15, runs/15_release.rst). It stays buildable: `git checkout 1fab253 && make signoff THREADS=8` builds it from a clean checkout with the flow, constraints and checks of that commit, and `make test` there is its CI. A fresh clone of 1fab253 was built to its GDS on this machine after 1.1's release run (`make gds THREADS=8`, 20 minutes, 73,921 cells and 14,458 registers from synthesis as in record 15), and sign-off's lock and design checks pass on it. Its figures stand in the 1.0 column below.
 
-**Status: not signed off.** The release run ends in `SIGNOFF OPEN`: 28 checks pass, among them timing in every mode and corner, DRC, LVS, power, IR drop, gate-level simulation, coverage, equivalence and the rtl check. The one open check is mutants over all modules, which is on the pending list. `signoff run signoff/baltrum.toml --release` on the same build ends in `SIGNOFF FAIL` on the mutant check alone, as for 1.0, since a release takes no pending row and counts the main bench only (below). One of our own checks, the comparison of the flow's parasitics with sign-off's, fails on the release layout by 36 ps beyond its limit (below), so the release's make call exited 1. Only `SIGNOFF PASS` counts as signed off.
+**Status: not signed off.** The release run ends in `SIGNOFF OPEN`: 28 checks pass, among them timing in every mode and corner, DRC, LVS, power, IR drop, gate-level simulation, coverage, equivalence and the rtl check. The one open check is mutants over all modules, which is on the pending list. `signoff run signoff/baltrum.toml --release` on the same build ended in `SIGNOFF FAIL` on the mutant check alone, as for 1.0, since a release takes no pending row and counts the main bench only (below). One of our own checks, the comparison of the flow's parasitics with sign-off's, fails on the release layout by 36 ps beyond its limit (below), so the release's make call exited 1. Only `SIGNOFF PASS` counts as signed off.
 
 ## Targets against measured results
 
@@ -73,7 +73,7 @@ Closed in release 1.1:
 
 Closed from release 1.0: the interface specification (doc/interface.rst), the plan with its unit sections, frozen outline and size by unit (doc/plan.rst), the pinout (doc/pinout.rst), the integration notes (doc/integration.rst), the design review table, the testbench and reference model (twelve runs in the main bench and three extra benches), constraints for func, shift and capture, the flow from synthesis to a filled, sealed GDS with an ECO stage, our own checks and the hand-off items.
 
-The release run: `signoff run signoff/baltrum.toml --release` on the build of record 18 (4 threads, its own output folder, beside other runs) had passed every check it had reached after 165 minutes, timing, DRC, LVS, power, IR, gatesim, coverage and rtl among them, and was still in its mutant check when this README was last written. Its verdict is therefore not known here. For 1.0 it ended in `SIGNOFF FAIL` on the mutant check alone, and 1.1's main bench alone catches 19 of 30 and 12 of 20 against 26 and 14, so the mutant check cannot pass here either.
+The release run: `signoff run signoff/baltrum.toml --release` on the build of record 18 ended in `SIGNOFF FAIL` (173 minutes on 4 threads, beside other runs): 29 checks passed, the record check among them (20 of 20 figures within their tolerance of runs/signoff.csv), and the mutant check failed. A release counts the main bench alone and takes no pending row, so both bars fail there: 19 of 30 (26 needed) and 12 of 20 (14 needed), as 21 and 12 did for 1.0. Release 1.1 is therefore handed off not signed off, with the mutant check as its one open sign-off item.
 
 Open:
 - Mutants over all modules (signoff/pending): 21 of 30 caught against 26 on the draw that sign-off makes from 1.1's RTL, where 1.0's draw gave 23. The fall is not in the gating logic: the one gating mutant drawn was proved equivalent by the tool, and the five new survivors, applied by hand to 1.0's RTL, pass 1.0's bench too. The testbench is locked for this release, so no test could be added, and each survivor is explained (doc/verification.rst, Surviving mutants). None of these reasons was proved by a tool. The control bar (14 of 20) is met.
