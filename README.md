@@ -4,7 +4,7 @@ Baltrum-MLR is a four-radio Bluetooth receiver baseband, the whole chip of an au
 
 <img src="runs/layout.png" width="360" alt="the routed chip with its pad ring and seal ring">
 
-**Release 1.1 is commit 791fce7.** It adds clock gating to release 1.0 and keeps its function, pinout, frozen outline, floorplan and locked testbench. Its RTL, constraints, flow and checks are those of this checkout; later commits change only the README, runs/ and doc/. Every 1.1 figure below comes from one `make signoff THREADS=8 SIGNOFF_ARGS=--record` of that commit from a clean checkout (record 18: runs/18_release_1p1.rst, runs/signoff.csv, runs/signoff_excerpt.txt), which also ran our own checks and built the hand-off items. The layout picture is that build's GDS.
+**Release 1.1 is commit 791fce7.** It adds clock gating to release 1.0 and keeps its function, pinout, frozen outline, floorplan and locked testbench. Its RTL, constraints, flow and checks are those of this checkout; later commits change only the README, runs/, doc/ and the thread count that CI gives sign-off's function checks (Makefile, .ci/run). Every 1.1 figure below comes from one `make signoff THREADS=8 SIGNOFF_ARGS=--record` of that commit from a clean checkout (record 18: runs/18_release_1p1.rst, runs/signoff.csv, runs/signoff_excerpt.txt), which also ran our own checks and built the hand-off items. The layout picture is that build's GDS.
 
 **Release 1.0 is commit 1fab253** (record 15, runs/15_release.rst). It stays buildable: `git checkout 1fab253 && make signoff THREADS=8` builds it from a clean checkout with the flow, constraints and checks of that commit, and `make test` there is its CI. A fresh clone of 1fab253 was built to its GDS on this machine after 1.1's release run (`make gds THREADS=8`, 20 minutes, 73,921 cells and 14,458 registers from synthesis as in record 15), and sign-off's lock and design checks pass on it. Its figures stand in the 1.0 column below.
 
