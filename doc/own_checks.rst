@@ -59,6 +59,14 @@ Where each script stands
      - worst setup and hold within 50 ps of sign-off's, slew within 5%, at the slow and fast corners in func and shift
      - yes, record 16 (1.0 layout) and record 18
      - constructed tables 60 ps and 8% apart (``tests/cases/parasitics``)
+   * - reset insertion (``check-reset-insertion``)
+     - 3.5 ns from each reset source at the slow corner, recovery and removal met in every mode and corner
+     - 1.1 layout only, outside ``make signoff``; fails at 6.676 ns
+     - a reset through 40 buffers, the same at a 3 ns period, a held reset, no clock, a missing trunk SPEF, latches only, a broken table
+   * - clock gate enables (``check-gate-enables``)
+     - setup and hold of every gate's enable met in every mode at the slow and fast corners
+     - 1.1 layout only, outside ``make signoff``; passes
+     - an enable behind 20 delay cells, an enable from an unconstrained port, a netlist with another gate count
 
 Results on the releases
 -----------------------
@@ -278,6 +286,84 @@ The I/O cells' own wiring beyond their LEF pins is not counted. We probed it onc
 On the supply nets only the gates inside the I/O cells are counted. The gates that the rails reach in the core (decaps and tie cells) would only lower the ratio, but the metal inside the SRAMs and standard cells beyond their LEF pins is missing too.
 
 The via rules (Ant.d and Ant.f) and the poly and contact rules (Ant.a and Ant.c) are not judged. The ratio takes the whole net at once, as the kit's deck does, and not layer by layer as the wafer is built.
+
+Reset insertion
+---------------
+
+From release 1.2 the asynchronous reset nets are buffered like a clock, and their insertion is held to the clock's 3.5 ns at the slow corner. ``scripts/report_reset_nets.tcl`` runs in the router on the routed database with sign-off's SPEF, one corner and mode in each session, set up as sign-off times them (5% OCV, recovery and removal checks on). It finds every asynchronous pin from the Liberty timing arcs, as the pin that a set or clear arc starts from, so no cell or pin names are listed. Its release is the edge of the pin's recovery check. Each pin is traced back through buffers, inverters and delay cells to the first other cell's output or a port, which is the source of its tree. Pins held by a tie cell are counted apart.
+
+For every sink the table gives the buffer stages from the source, the arrival of the release edge minus the source pin's own arrival of the matching edge, and the recovery and removal slack. Each tree also gets its routed wire per layer from the database. In shift mode the script lifts the case analysis on ``scan_en`` once the reset figures are taken, and traces the ``scan_en`` tree forward from the port in the same way.
+
+``scripts/check_reset_insertion.tcl`` reads the nine tables (slow, typ and fast, each in func, shift and capture) and prints a table per tree. It fails when any sink's insertion at the slow corner in func mode is over 3.5 ns, when a recovery or removal slack is negative in any table, when a reset pin has neither check, when a sink has no arrival, and when a tree net has no parasitics. A missing or unreadable table, a table timed without parasitics, or no asynchronous pin at all fails as well. The ``scan_en`` tree is reported but not judged, because every mode holds ``scan_en`` by case analysis and sign-off does not time it.
+
+The cases are small netlists timed without wires. ``reset_tree.v`` (a two-flop synchronizer, a root buffer and two branch buffers to four flops) passes at 0.255 ns. ``reset_chain_late.v``, the same reset through 40 ``sg13g2_buf_1``, fails at 3.697 ns, and with ``reset_case_short_period.sdc`` (3 ns) it also misses recovery by 1.312 ns. ``reset_tree.v`` fails with the reset held by case analysis (no arrival), with no clock (no check), with ``reset_tree_no_trunk.spef``, which leaves out the trunk net, and when it was timed without the SPEF that the check requires. ``reset_none.v`` holds latches only and fails for want of reset pins, and a table with a line added or one missing fails too.
+
+On the release 1.1 layout (record 18's build, sign-off's SPEFs) the check fails, as the plan expects. The nine sessions took 31 s with four at a time on one thread each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - sinks
+     - stages (largest, smallest)
+     - insertion at slow func
+     - worst recovery, removal (slow func)
+     - worst removal (fast func)
+   * - ``u_dp_reset_bypass`` (``dp_rst_n``)
+     - 13,606
+     - 30, 2
+     - 5.832 to 0.429 ns
+     - +1.173, +0.923 ns
+     - +0.310 ns
+   * - ``u_reset_bypass`` (``rst_n_core``)
+     - 824
+     - 46, 2
+     - 6.676 to 0.358 ns
+     - +0.545, +0.914 ns
+     - +0.334 ns
+   * - ``u_pad_rst_n``
+     - 2
+     - 18, 16
+     - 4.439 to 4.002 ns
+     - +11.606, +1.587 ns
+     - +0.544 ns
+   * - ``u_pad_spi_cs_n``
+     - 74
+     - 12, 10
+     - 3.846 to 3.514 ns
+     - +5.126, +4.764 ns
+     - +3.113 ns
+
+The 14,507 asynchronous pins are the ``RESET_B`` pins of ``sg13g2_sdfrbpq_1`` and ``_2`` and one lockup latch ``sg13g2_dllrq_1``, whose reset is tied off. Note that most registers hang on ``dp_rst_n``, and ``rst_n_core`` reaches the control registers and the BIST collars. In func mode 49 registers of the SPI target that ``rst_n_core`` resets have no removal check, because the constraints take hold out between ``clk`` and ``spi_sck``. The ``scan_en`` tree reaches 14,506 scan enables, the ``SCE`` pins of the 124 clock gates and one ``nand2`` through up to 34 stages, with 8.087 ns of insertion at the slow corner.
+
+Clock gate enables
+------------------
+
+Each clock gate (``sg13g2_slgcp_1``) latches its enable on the low phase of its clock, and the cell's own setup and hold checks on ``GATE`` and ``SCE`` time that latch. ``scripts/report_gate_enables.tcl`` runs in the router on the routed database with sign-off's SPEF, one corner and mode in each session, set up as sign-off times them. It finds the gates by query, takes their enable pins from the Liberty setup and hold arcs, and writes the setup and hold slack of each pin, or the constant that case analysis holds it at.
+
+``scripts/check_gate_enables.tcl`` reads the six tables (slow and fast, each in func, shift and capture). It fails on a negative slack, on an enable pin with no check that no constant holds, on a net to a gate without parasitics, and when the gate count differs from the count of gate instances in the final netlist's text or is zero. ``SCE`` is held by ``scan_en`` in every mode, so it is reported as held and has nothing to time.
+
+``gate_enables.v`` has two gates, one enabled from a register and one from the ``en`` port, and passes. ``gate_enable_late.v`` puts 20 delay cells into the register's enable and fails setup by 4.675 ns at the slow corner. ``gate_enables.v`` with ``gate_case_no_input.sdc``, which gives ``en`` no input delay, fails on an unchecked ``GATE``, and judged against the one gate of ``clock_gated.v`` it fails on the count.
+
+On the release 1.1 layout (record 18's build, sign-off's SPEFs) the check passes over 124 gates in 16 s. The figures agree with an earlier probe, +1.352 ns setup at the slow corner and +0.317 ns hold at the fast one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - func setup, hold
+     - shift setup, hold
+     - capture setup, hold
+   * - slow
+     - +1.352, +0.847 ns
+     - +23.365, +0.847 ns
+     - +23.365, +0.847 ns
+   * - fast
+     - +5.633, +0.317 ns
+     - +27.317, +0.317 ns
+     - +27.317, +0.317 ns
+
+The worst setup is at ``u_lane2/u_clock_gate`` in func mode, and the worst hold at ``u_lane2/u_lane_demod/u_nco_derotator/u_table_gate`` in every mode.
 
 Hand-off reports
 ----------------

@@ -158,3 +158,82 @@ check-pad-antenna:
 check-pad-antenna-cases:
 	$(PAD_ANTENNA) --def $(CHECKS_CASES)/pad_antenna_short.def
 	$(call expect_fail,pad_antenna_long_c2p,$(PAD_ANTENNA) --def $(CHECKS_CASES)/pad_antenna_long_c2p.def,data FAIL)
+
+# Reset trees and clock gate enables, one router session for each corner and
+# mode, on the database and parasitics that sign-off judged
+RESET_LIMIT ?= 3.5
+ROUTED_ODB ?= $(CHECKS_FLOW)/7_eco.odb
+OWN_TIMING_PAIRS := slow_func slow_shift slow_capture fast_func fast_shift fast_capture typ_func typ_shift typ_capture
+GATE_PAIRS := slow_func slow_shift slow_capture fast_func fast_shift fast_capture
+RESET_TABLES := $(CHECKS_BUILD)/reset_nets
+GATE_TABLES := $(CHECKS_BUILD)/gate_enables
+RESET_CASES := $(CHECKS_BUILD)/reset_cases
+GATE_CASES := $(CHECKS_BUILD)/gate_cases
+pair_spef = $(SIGNOFF_OUT)/parasitics/$(view_condition.$(call compare_corner,$(1))).spef
+
+.PHONY: check-reset-insertion check-reset-insertion-cases check-gate-enables check-gate-enables-cases
+checks: check-reset-insertion check-gate-enables
+checks-negative: check-reset-insertion-cases check-gate-enables-cases
+
+$(RESET_TABLES)/%.tsv: compare-parasitics-layout FORCE
+	@mkdir -p $(RESET_TABLES)
+	RESET_DB=$(ROUTED_ODB) RESET_CORNER=$(call compare_corner,$*) RESET_MODE=$(call compare_mode,$*) \
+	RESET_SPEF=$(call pair_spef,$*) RESET_OUT=$@ $(PNR) scripts/report_reset_nets.tcl > $(RESET_TABLES)/$*.log 2>&1 \
+	    || { tail -20 $(RESET_TABLES)/$*.log; exit 1; }
+
+check-reset-insertion: $(foreach pair,$(OWN_TIMING_PAIRS),$(RESET_TABLES)/$(pair).tsv)
+	tclsh scripts/check_reset_insertion.tcl $(RESET_TABLES) $(RESET_LIMIT) required $(OWN_TIMING_PAIRS) \
+	    | tee $(RESET_TABLES)/check_reset_insertion.txt
+
+$(GATE_TABLES)/%.tsv: compare-parasitics-layout FORCE
+	@mkdir -p $(GATE_TABLES)
+	GATES_DB=$(ROUTED_ODB) GATES_CORNER=$(call compare_corner,$*) GATES_MODE=$(call compare_mode,$*) \
+	GATES_SPEF=$(call pair_spef,$*) GATES_OUT=$@ $(PNR) scripts/report_gate_enables.tcl > $(GATE_TABLES)/$*.log 2>&1 \
+	    || { tail -20 $(GATE_TABLES)/$*.log; exit 1; }
+
+check-gate-enables: $(foreach pair,$(GATE_PAIRS),$(GATE_TABLES)/$(pair).tsv)
+	tclsh scripts/check_gate_enables.tcl $(GATE_TABLES) $(FINAL_NETLIST) required $(GATE_PAIRS) \
+	    | tee $(GATE_TABLES)/check_gate_enables.txt
+
+# Small cases, timed without wires at the slow and fast corners as func.
+# case_tables,SCRIPT,PREFIX,FOLDER,NETLIST,TOP,SDC,SPEF
+define case_tables
+	@mkdir -p $(3)
+	@for corner in slow fast; do \
+	    $(2)_NETLIST=$(CHECKS_CASES)/$(4) $(2)_TOP=$(5) $(2)_CORNER=$$corner $(2)_MODE=func $(2)_SDC=$(CHECKS_CASES)/$(6) \
+	    $(2)_SPEF=$(7) $(2)_OUT=$(3)/$${corner}_func.tsv $(PNR) scripts/$(1) > $(3)/$$corner.log 2>&1 \
+	        || { tail -20 $(3)/$$corner.log; exit 1; }; \
+	done
+endef
+RESET_JUDGE = tclsh scripts/check_reset_insertion.tcl $(1) $(RESET_LIMIT) $(2) slow_func fast_func
+GATE_JUDGE = tclsh scripts/check_gate_enables.tcl $(1) $(CHECKS_CASES)/$(2) none slow_func fast_func
+
+check-reset-insertion-cases:
+	$(call case_tables,report_reset_nets.tcl,RESET,$(RESET_CASES)/tree,reset_tree.v,reset_case,reset_case.sdc,)
+	$(call RESET_JUDGE,$(RESET_CASES)/tree,none)
+	$(call case_tables,report_reset_nets.tcl,RESET,$(RESET_CASES)/chain,reset_chain_late.v,reset_case,reset_case.sdc,)
+	$(call expect_fail,reset_chain_late,$(call RESET_JUDGE,$(RESET_CASES)/chain,none),sg13g2_dfrbp_1 .* 40 .* OVER)
+	$(call case_tables,report_reset_nets.tcl,RESET,$(RESET_CASES)/short,reset_chain_late.v,reset_case,reset_case_short_period.sdc,)
+	$(call expect_fail,reset_recovery_missed,$(call RESET_JUDGE,$(RESET_CASES)/short,none),recovery -[0-9])
+	$(call case_tables,report_reset_nets.tcl,RESET,$(RESET_CASES)/held,reset_tree.v,reset_case,reset_case_held.sdc,)
+	$(call expect_fail,reset_no_arrival,$(call RESET_JUDGE,$(RESET_CASES)/held,none),2 sinks with no arrival)
+	$(call case_tables,report_reset_nets.tcl,RESET,$(RESET_CASES)/no_clock,reset_tree.v,reset_case,reset_case_no_clock.sdc,)
+	$(call expect_fail,reset_unchecked,$(call RESET_JUDGE,$(RESET_CASES)/no_clock,none),no check at all at 4)
+	$(call case_tables,report_reset_nets.tcl,RESET,$(RESET_CASES)/no_trunk,reset_tree.v,reset_case,reset_case.sdc,$(CHECKS_CASES)/reset_tree_no_trunk.spef)
+	$(call expect_fail,reset_unannotated,$(call RESET_JUDGE,$(RESET_CASES)/no_trunk,required),net trunk .* has no parasitics)
+	$(call expect_fail,reset_wires_missing,$(call RESET_JUDGE,$(RESET_CASES)/tree,required),timed without parasitics)
+	$(call case_tables,report_reset_nets.tcl,RESET,$(RESET_CASES)/none,reset_none.v,reset_case,reset_case.sdc,)
+	$(call expect_fail,reset_no_pins,$(call RESET_JUDGE,$(RESET_CASES)/none,none),finds no asynchronous reset or set pin)
+	@mkdir -p $(RESET_CASES)/unread
+	sed '/^tied/a extra\tline' $(RESET_CASES)/tree/slow_func.tsv > $(RESET_CASES)/unread/slow_func.tsv
+	$(call expect_fail,reset_unread_line,$(call RESET_JUDGE,$(RESET_CASES)/unread,none),unread line)
+	$(call expect_fail,reset_missing_table,tclsh scripts/check_reset_insertion.tcl $(RESET_CASES)/tree $(RESET_LIMIT) none slow_func typ_func,no table)
+
+check-gate-enables-cases:
+	$(call case_tables,report_gate_enables.tcl,GATES,$(GATE_CASES)/clean,gate_enables.v,gate_case,gate_case.sdc,)
+	$(call GATE_JUDGE,$(GATE_CASES)/clean,gate_enables.v)
+	$(call case_tables,report_gate_enables.tcl,GATES,$(GATE_CASES)/late,gate_enable_late.v,gate_case,gate_case.sdc,)
+	$(call expect_fail,gate_enable_late,$(call GATE_JUDGE,$(GATE_CASES)/late,gate_enable_late.v),setup -[0-9])
+	$(call case_tables,report_gate_enables.tcl,GATES,$(GATE_CASES)/free,gate_enables.v,gate_case,gate_case_no_input.sdc,)
+	$(call expect_fail,gate_enable_unconstrained,$(call GATE_JUDGE,$(GATE_CASES)/free,gate_enables.v),no check at u_gate_1/GATE)
+	$(call expect_fail,gate_count_differs,$(call GATE_JUDGE,$(GATE_CASES)/clean,clock_gated.v),the netlist lists 1)

@@ -1,0 +1,4 @@
+create_clock -name clk -period 8.333 [get_ports clk]
+set_input_transition 0.2 [get_ports {clk rst_n d}]
+set_input_delay -clock clk 0.0 [get_ports d]
+set_case_analysis 1 [get_ports rst_n]
