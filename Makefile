@@ -21,21 +21,20 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/bist_netlist.mk
+include scripts/unit_tests.mk
 
-.PHONY: help test signoff-function signoff handoff unit-tests ci-own-checks
+.PHONY: help test signoff-function signoff handoff ci-own-checks
 
 help:
 	@echo "make test          CI: sign-off's function checks, the flow through global placement,"
-	@echo "                   equivalence, early sign-off, floorplan checks and our checks' negative cases"
+	@echo "                   equivalence, early sign-off, floorplan checks, the unit benches"
+	@echo "                   and our checks' negative cases"
 	@echo "make signoff       the layout from a clean checkout to GDS, then the whole sign-off, our own checks"
 	@echo "                   and the hand-off items (views, reports, pinout, picture)"
-	@echo "make unit-tests    the units' own benches"
+	@echo "make unit-tests    the units' own benches, every case, against tests/unit/listed_misses.txt"
 
 signoff-function:
 	signoff run $(CONFIG) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function -j $(FUNCTION_THREADS)
-
-unit-tests:
-	for bench in tests/unit/*/run.sh; do bash $$bench; done
 
 # Scan chains of the CI netlist shifted through, the pinout of the placed pads, BIST against faulty
 # memories on the RTL in four states, and each own check failing on its bad input
@@ -44,7 +43,7 @@ ci-own-checks: ci-flow
 	    SCAN_NETLIST=$(FLOW_BUILD)/$(CI_STAGE).v SCAN_CHAINS=$(FLOW_BUILD)/4_stitch.chains \
 	    ROUTED_DEF=$(FLOW_BUILD)/$(CI_STAGE).def
 
-test: signoff-function ci-flow equivalence early check-floorplan ci-own-checks
+test: signoff-function ci-flow equivalence early check-floorplan ci-own-checks unit-tests unit-tests-negative
 	@echo "make test: every step passed"
 
 # Our own checks and the hand-off items run whatever the verdict, and the

@@ -8,7 +8,7 @@ module bit_unit_tb;
   localparam int SYMBOL_GAP = 120;
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        scan_en = 1'b0;
   logic [2:0]  mode = 3'd0;
   logic [63:0] word0 = '0;
@@ -35,6 +35,10 @@ module bit_unit_tb;
   logic [3:0]  pkt_type;
   logic [9:0]  pkt_len;
   logic [21:0] pkt_hdr;
+
+  // The reset starts inactive and is asserted at 1 ns, because a two-state simulator sees no
+  // edge on a reset that is low from time zero and would leave the registers at their start values.
+  initial #1ns rst_n = 1'b0;
 
   always #4.1665 clk = ~clk;
 

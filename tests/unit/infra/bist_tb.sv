@@ -4,12 +4,16 @@
 module bist_tb;
 
   logic         clk = 1'b0;
-  logic         rst_n = 1'b0;
+  logic         rst_n = 1'b1;
   logic         test_mode = 1'b0;
   logic         bist_start_pin = 1'b0;
   logic         spi_start = 1'b0;
   logic         soft_reset = 1'b1;
   logic         invert_expect = 1'b0;
+
+  // The reset starts inactive and is asserted at 1 ns, because a two-state simulator sees no
+  // edge on a reset that is low from time zero and would leave the registers at their start values.
+  initial #1ns rst_n = 1'b0;
 
   logic         collar_start;
   logic         collar_invert;

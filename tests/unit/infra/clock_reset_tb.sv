@@ -4,7 +4,7 @@
 module clock_reset_tb;
 
   logic       clk = 1'b0;
-  logic       rst_n = 1'b0;
+  logic       rst_n = 1'b1;
   logic       test_mode = 1'b0;
   logic       scan_en = 1'b0;
   logic       spi_sck = 1'b0;
@@ -15,6 +15,10 @@ module clock_reset_tb;
   logic       bist_done_func = 1'b1;
   logic       bist_fail = 1'b0;
   logic       spi_miso_func = 1'b1;
+
+  // The reset starts inactive and is asserted at 1 ns, because a two-state simulator sees no
+  // edge on a reset that is low from time zero and would leave the registers at their start values.
+  initial #1ns rst_n = 1'b0;
 
   logic       rst_n_core;
   logic       dp_rst_n;

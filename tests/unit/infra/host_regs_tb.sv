@@ -4,13 +4,20 @@
 module host_regs_tb;
 
   logic         clk = 1'b0;
-  logic         rst_n = 1'b0;
-  logic         dp_rst_n = 1'b0;
+  logic         rst_n = 1'b1;
+  logic         dp_rst_n = 1'b1;
   logic         req_valid = 1'b0;
   logic         req_we = 1'b0;
   logic [14:0]  req_addr = '0;
   logic [31:0]  req_wdata = '0;
   logic [31:0]  rsp_rdata;
+
+  // The reset starts inactive and is asserted at 1 ns, because a two-state simulator sees no
+  // edge on a reset that is low from time zero and would leave the registers at their start values.
+  initial #1ns begin
+    rst_n = 1'b0;
+    dp_rst_n = 1'b0;
+  end
 
   logic         hwe;
   logic [9:0]   haddr;

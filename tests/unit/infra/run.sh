@@ -1,6 +1,6 @@
 #!/bin/bash
 # Unit tests of the SPI target, host registers, BIST and clock_reset.
-# Usage: tests/unit/infra/run.sh [bench ...] [-- plusargs]
+# Usage: tests/unit/infra/run.sh [bench ...] [-- plusargs]; SIM_ARGS goes to every simulation
 set -u
 cd "$(dirname "$0")/../../.."
 out=${OUT:-build/unit_infra}
@@ -32,21 +32,21 @@ failed=0
 for bench in "${benches[@]}"; do
   dir=$out/$bench
   mkdir -p "$dir"
-  if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-      -j 3 --top-module "$bench" -Mdir "$dir" -o sim \
+  if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --x-initial unique \
+      -j "${VERILATOR_JOBS:-3}" --top-module "$bench" -Mdir "$dir" -o sim \
       ${sources[$bench]} tests/unit/infra/$bench.sv > "$dir/build.log" 2>&1; then
-    echo "$bench: BUILD FAILED (see $dir/build.log)"
-    failed=1
-    continue
+    echo "unfinished: $bench build failed (see $dir/build.log)"
+    exit 1
   fi
-  "$dir/sim" "${plusargs[@]}" > "$dir/run.log" 2>&1
+  "$dir/sim" ${SIM_ARGS:-} "${plusargs[@]}" > "$dir/run.log" 2>&1
   status=$?
   last=$(grep -E "BENCH (PASS|FAIL)" "$dir/run.log" | tail -1)
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "%Error\|Assertion failed" "$dir/run.log"; then
-    echo "$bench: PASS"
+    printf 'case %-20s pass\n' "$bench"
   else
-    echo "$bench: FAIL (see $dir/run.log)"
+    printf 'case %-20s FAIL (see %s)\n' "$bench" "$dir/run.log"
     failed=1
   fi
 done
+echo "end of bench"
 exit $failed

@@ -8,10 +8,10 @@ module spi_tb;
   localparam realtime SckHalf = 20ns;
 
   logic         clk = 1'b0;
-  logic         rst_n = 1'b0;
-  logic         dp_rst_n = 1'b0;
+  logic         rst_n = 1'b1;
+  logic         dp_rst_n = 1'b1;
   logic         spi_sck = 1'b0;
-  logic         spi_cs_n = 1'b1;
+  logic         spi_cs_n = 1'b0;
   logic         spi_mosi = 1'b0;
   logic         spi_miso;
 
@@ -239,6 +239,11 @@ module spi_tb;
       unit_mem[i] = 32'hC0DE_0000 + i;
     end
 
+    // Both resets start inactive and take their edge at 1 ns (spi_cs_n rises, rst_n falls), because
+    // a two-state simulator sees no edge on a reset that is asserted from time zero and would leave
+    // the registers at their start values.
+    #1ns;
+    spi_cs_n = 1'b1;
     chip_reset();
 
     // First access after reset reads ID exactly

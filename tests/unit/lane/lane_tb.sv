@@ -8,7 +8,7 @@ module lane_tb;
   localparam int SYMBOL_GAP = 120;
 
   logic        clk = 1'b0;
-  logic        dp_rst_n = 1'b0;
+  logic        dp_rst_n = 1'b1;
   logic        scan_en = 1'b0;
   logic [5:0]  rf_d = '0;
   logic        i_capture;
@@ -50,6 +50,10 @@ module lane_tb;
   logic        stat_ack;
   logic        pkt_ready_evt;
   logic        pkt_drop_evt;
+
+  // The reset starts inactive and is asserted at 1 ns, because a two-state simulator sees no
+  // edge on a reset that is low from time zero and would leave the registers at their start values.
+  initial #1ns dp_rst_n = 1'b0;
 
   always #4.1665 clk = ~clk;
 

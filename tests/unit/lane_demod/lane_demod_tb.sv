@@ -27,8 +27,12 @@ module lane_demod_tb;
 
   // Clock and core frame
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   int   frame_phase = 0;
+
+  // The reset starts inactive and is asserted at 1 ns, because a two-state simulator sees no
+  // edge on a reset that is low from time zero and would leave the registers at their start values.
+  initial #1ns rst_n = 1'b0;
 
   always #4.1665 clk = ~clk;
 

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Build and run the shared-unit tests; prints one line per test.
+# Build and run the shared-unit tests; prints one line per test, and SIM_ARGS goes to every simulation.
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -22,8 +22,8 @@ for unit in slot_scheduler context_manager channel_quality radio_ctrl; do
         "$root/rtl/clock_gate.sv" "$gate_model"
 done
 
-verilator --binary --timing -j 2 --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    --top-module shared_units_tb -Mdir "$out/obj" -o shared_units_tb \
+verilator --binary --timing -j "${VERILATOR_JOBS:-2}" --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --x-initial unique --top-module shared_units_tb -Mdir "$out/obj" -o shared_units_tb \
     "$model" "$root/rtl/clock_gate.sv" "$gate_model" \
     "$root/rtl/slot_scheduler.sv" "$root/rtl/context_manager.sv" \
     "$root/rtl/channel_quality.sv" "$root/rtl/radio_ctrl.sv" \
@@ -31,12 +31,13 @@ verilator --binary --timing -j 2 --assert --timescale 1ns/1ps -Wno-fatal -Wno-li
 
 status=0
 for test in $tests; do
-    "$out/obj/shared_units_tb" "+test=$test" > "$out/$test.log" 2>&1 || true
+    "$out/obj/shared_units_tb" ${SIM_ARGS:-} "+test=$test" > "$out/$test.log" 2>&1 || true
     if grep -q "^BENCH PASS" "$out/$test.log" && ! grep -q "%Error" "$out/$test.log"; then
-        echo "PASS $test"
+        printf 'case %-20s pass\n' "$test"
     else
-        echo "FAIL $test (see $out/$test.log)"
+        printf 'case %-20s FAIL (see %s)\n' "$test" "$out/$test.log"
         status=1
     fi
 done
+echo "end of bench"
 exit $status

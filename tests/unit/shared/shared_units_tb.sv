@@ -8,11 +8,15 @@ module shared_units_tb;
   localparam int LEAD = 2500;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic scan_en = 1'b0;
   longint cycle = 0;
   int errors = 0;
   string test_name;
+
+  // The reset starts inactive and is asserted at 1 ns, because a two-state simulator sees no
+  // edge on a reset that is low from time zero and would leave the registers at their start values.
+  initial #1ns rst_n = 1'b0;
 
   always #4.1665 clk = ~clk;
 

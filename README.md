@@ -4,7 +4,7 @@ Baltrum-MLR is a four-radio Bluetooth receiver baseband, the whole chip of an au
 
 <img src="runs/layout.png" width="360" alt="the routed chip with its pad ring and seal ring">
 
-**Release 1.1 is commit 791fce7.** It adds clock gating to release 1.0 and keeps its function, pinout, frozen outline, floorplan and locked testbench. Its RTL, constraints, flow and checks are those of this checkout; later commits change only the README, runs/, doc/ and the thread count that CI gives sign-off's function checks (Makefile, .ci/run). Every 1.1 figure below comes from one `make signoff THREADS=8 SIGNOFF_ARGS=--record` of that commit from a clean checkout (record 18: runs/18_release_1p1.rst, runs/signoff.csv, runs/signoff_excerpt.txt), which also ran our own checks and built the hand-off items. The layout picture is that build's GDS.
+**Release 1.1 is commit 791fce7.** It adds clock gating to release 1.0 and keeps its function, pinout, frozen outline, floorplan and locked testbench. Its RTL, constraints, flow and checks are those of this checkout; later commits change only the README, runs/, doc/, the thread count that CI gives sign-off's function checks (Makefile, .ci/run) and the unit benches with their make target, which CI now runs (tests/unit, scripts/unit_tests.mk). Every 1.1 figure below comes from one `make signoff THREADS=8 SIGNOFF_ARGS=--record` of that commit from a clean checkout (record 18: runs/18_release_1p1.rst, runs/signoff.csv, runs/signoff_excerpt.txt), which also ran our own checks and built the hand-off items. The layout picture is that build's GDS.
 
 **Release 1.0 is commit 1fab253** (record 15, runs/15_release.rst). It stays buildable: `git checkout 1fab253 && make signoff THREADS=8` builds it from a clean checkout with the flow, constraints and checks of that commit, and `make test` there is its CI. A fresh clone of 1fab253 was built to its GDS on this machine after 1.1's release run (`make gds THREADS=8`, 20 minutes, 73,921 cells and 14,458 registers from synthesis as in record 15), and sign-off's lock and design checks pass on it. Its figures stand in the 1.0 column below.
 
@@ -100,7 +100,7 @@ Known misses and weaknesses:
 - The main bench's `bist` run changes `test_mode` with `clk` running, which the specification now rules out.
 - The BIST fault bench fails from random start values in Verilator (seeds 2, 3, 4 and 8 of 1 to 8), because registers whose asynchronous reset sees no edge keep their start value; sign-off runs it from zeros and the simulator from X, where it passes.
 - The hand-off timing model covers functional mode only, with single-cycle arcs where the constraints have exceptions (doc/integration.rst).
-- The unit benches (`make unit-tests`) are not part of CI, and `make unit-tests` stops at the lane_demod listed miss.
+- CI runs the unit benches from zeros only. From all ones and from random start values (seeds 1 and 2) they were run once each, with the same result.
 - CI takes 29 minutes against an aim of 20, on a machine shared with other runs. The mutant check is most of it (24 minutes on 15 threads beside the other runs, 31 on 8), since the gated RTL doubled the bench's run time.
 
 ## Hand-off
@@ -118,11 +118,11 @@ Excerpts of each are in runs/18_release_1p1.rst.
 
 Tools: the `signoff` command (the project's sign-off), and the synthesis, place-and-route, simulation and equivalence tools that tools/README.rst lists with their versions and the step each runs, plus OpenROAD, OpenSTA, Verilator, Yosys and KLayout with the IHP SG13G2 kit in `$PDK_ROOT`.
 
-- `make test` is the test command that CI runs: sign-off's lock, design, bench, coverage and mutant checks (with the three extra benches), the flow through global placement and scan stitching with its constraint checks, equivalence of that netlist with the RTL, sign-off's early checks, the floorplan, pinout and scan checks, the four-state reset and BIST fault simulations, and each own check failing on its bad input. It took 29 minutes on a clean clone of 9a65dd1 with an empty HOME (`bash .ci/run`, sign-off's function checks on every core and the flow on 8 threads), beside other runs on the machine.
+- `make test` is the test command that CI runs: sign-off's lock, design, bench, coverage and mutant checks (with the three extra benches), the flow through global placement and scan stitching with its constraint checks, equivalence of that netlist with the RTL, sign-off's early checks, the floorplan, pinout and scan checks, the four-state reset and BIST fault simulations, the unit benches against their listed misses, and each own check failing on its bad input. It took 29 minutes on a clean clone of 9a65dd1 with an empty HOME (`bash .ci/run`, sign-off's function checks on every core and the flow on 8 threads), beside other runs on the machine, before the unit benches were added (2 to 3 minutes more on 4 threads).
 - `make signoff` builds the layout from a clean checkout to GDS and runs the whole sign-off, our own checks (the parasitics comparison among them) and the hand-off items (about 2 hours 20 minutes on 8 threads). `make signoff SIGNOFF_ARGS=--record` also writes runs/signoff.csv, and a later plain run is compared with it.
 - `make power-report` writes the power table by unit from a sign-off run (`POWER_ARGS=--after` for a layout with the unit gates), and `make estimate-power` estimates power on a placed database with the activity of sign-off's power check.
 - `make compare-parasitics` times a routed build with the flow's parasitics and with sign-off's, side by side, and `make extra-drc` runs the kit's extra DRC rules on the GDS (over an hour).
 - `make size-report` checks doc/size_by_unit.rst against a synthesis that keeps the units whole.
-- `make unit-tests` runs the units' own benches.
+- `make unit-tests` builds and runs every unit bench in Verilator, four at a time (`UNIT_JOBS`), and judges every case against tests/unit/listed_misses.txt. It fails on a case that fails and is not listed, on a listed miss that passes or does not run, and on a bench that stops before its end. `UNIT_SIM_ARGS=+verilator+rand+reset+1` starts every simulation from all ones, and `UNIT_SIM_ARGS="+verilator+rand+reset+2 +verilator+seed+N"` from random values. Each bench asserts its resets shortly after time zero, so that their edges reach the asynchronous resets whatever the start values.
 
 build/ holds every result and is never committed.
