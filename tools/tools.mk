@@ -17,5 +17,8 @@ PNR_LOG_CHECK := tools/check_pnr_log.sh
 # Equivalence of a flow netlist with the RTL
 EQUIV_JOB := tools/eqcheck.sh
 
+# Sequential equivalence of listed mutants with the RTL
+MUTANT_PROOFS := tools/mutant_proofs.sh
+
 # Simulator
 SIM := poppy
