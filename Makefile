@@ -23,7 +23,7 @@ include scripts/handoff.mk
 include scripts/bist_netlist.mk
 include scripts/unit_tests.mk
 
-.PHONY: help test signoff-function signoff handoff ci-own-checks
+.PHONY: help test signoff-function signoff handoff ci-own-checks mutant-proofs
 
 help:
 	@echo "make test          CI: sign-off's function checks, the flow through global placement,"
@@ -32,9 +32,14 @@ help:
 	@echo "make signoff       the layout from a clean checkout to GDS, then the whole sign-off, our own checks"
 	@echo "                   and the hand-off items (views, reports, pinout, picture)"
 	@echo "make unit-tests    the units' own benches, every case, against tests/unit/listed_misses.txt"
+	@echo "make mutant-proofs the survivors said to change no output, each against the RTL from reset"
 
 signoff-function:
 	signoff run $(CONFIG) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function -j $(FUNCTION_THREADS)
+
+# One line per mutant; fails unless every listed proof passes
+mutant-proofs:
+	MUTANT_PROOF_DIR=$(BUILD)/mutant-proofs THREADS=$(THREADS) bash $(MUTANT_PROOFS)
 
 # Scan chains of the CI netlist shifted through, the pinout of the placed pads, BIST against faulty
 # memories on the RTL in four states, and each own check failing on its bad input

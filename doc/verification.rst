@@ -542,7 +542,25 @@ Design review P1 asks for a power-up with no host access for a whole slot. The m
 
 Every gated register keeps its asynchronous reset, so it reaches its reset value with its gate closed. At a soft reset in mid-traffic the reset edge clears it at once, which the ``spi_resets`` run reads back register by register. At power-up the simulator in four states sees the reset's edge from X, and our reset check (``make check-reset-x``) finds every output known after reset. A two-state simulator sees no edge when the reset is low from time zero, so a register behind a closed gate keeps its start value there. Sign-off starts from zeros, which equals the reset value of every gated register except the scheduler's lengths and channel quality's thresholds. Those three units' gates are therefore also open while their reset is asserted, and ``spi_resets`` reads the reset values back (it failed with four mismatches, ``SLOT_LEN`` among them, before the term was added). The frequency loop's ``first`` (reset 1) sits behind the lane gate, which is closed during reset, as it was in 1.0.
 
-The eight gates of 1.0, the four lane gates and the four correlator history gates, have no assertion of their own. A history gate's enable is the only load select of the history, so its assertion would name the enable itself. The registers directly behind a lane gate load in every cycle while the lane runs, and the drain counter keeps that gate open for 40 cycles after the lane stops, as in 1.0.
+The eight gates of 1.0 now have assertions of the same kind, one in ``lane`` for the lane gate and one in ``access_correlator`` for the history gate, so each holds in all four lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - loads named by the assertion
+     - term taken out in a scratch copy
+     - run that failed
+   * - lane gate (``u_clock_gate``)
+     - ``lane_enable`` (the capture registers and the sample strobe), ``demod_restore_q`` (the chain's restore), ``abort_packet`` and ``wr_ack`` (the bit-unit sequencer), and a pulse of ``sample_strobe``, ``sync_found``, ``sym_valid``, ``pkt_start`` or ``pkt_end`` in the cycle after a delivered edge, which the next edge has to end
+     - ``lane_enable``
+     - ``workload`` and ``contexts`` of the main bench, lane 0 at 64,359 ns
+   * - history gate (``u_history_gate``)
+     - ``level_valid``, which marks the cycle after a soft value is written under ``centred_valid``, the cycle in which that value must enter the history
+     - ``shift_enable`` loaded only with ``centred_present``, so erased steps would not enter
+     - ``workload`` (281,293 ns) and ``contexts`` (219,038 ns) of the main bench, lane 0
+
+The messages are ``lane: the demodulator or the bit unit loads with the lane gate closed`` and ``access_correlator: a soft value enters the history with its gate closed``. The lane assertion is not the enable restated: of its terms only ``lane_enable`` and ``demod_restore_q`` are terms of the enable, and the rest hold only because a cut packet, a write acknowledge or a pulse of the chain cannot come while the lane is off and drained. The history assertion holds by construction today, because ``level_valid`` and ``shift_enable`` are loaded alike. It guards that pairing, and it cannot see a change made at the gate's own enable pin alone. With both assertions the twelve runs of the main bench pass at seed 1 (Verilator as sign-off builds the bench). The drain counter is not named, because the chain's pipeline stages are not visible at the lane's ports. With the drain term taken out instead, ``workload`` fails on the frequency loop's assertion of 1.0 (sample strobe before the previous sample reached the NCO, lane 0 at 1,941,326 ns) and not on the lane assertion, which is a weakness of the latter.
 
 Equivalence with the gates taken as enables is checked by the flow's own check in CI (``make equivalence``, on the placed netlist) and by sign-off's rtl and equiv checks in the whole run (record 18).
 
@@ -670,3 +688,62 @@ The testbench is locked for this release, so no test was added, and the survivor
      - in 1.1 the collar's sequence registers sit behind its gate, whose enable (``start``, ``busy`` or the second check stage) falls before ``done`` rises. The mutated idle branch is then never clocked until the next start, so ``done`` equals the RTL's
 
 The reasons come from reading the RTL at each mutated line and from probe runs that recorded decision margins, timing steps, packet lengths and the registers at each reset edge (seed 1, not kept). None rests on a formal proof. Two weaknesses of the locked bench follow from 20 and 21: no run checks a boundary sync exactly, and none sends a long GFSK packet at the rate-offset limit or a long 8DPSK packet at the smallest signal.
+
+Proofs of the survivors
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The survivors that the tables above take to change no output were then compared with the RTL by the equivalence tool, each at the smallest scope that contains its mutation (``make mutant-proofs``). Each mutant is a patch in ``tests/cases/mutants``, written by hand from the place and change in sign-off's table and checked against the mutated cell in sign-off's mutant netlist. A change at a register's output pin also changes the value that the register holds when it does not load, so mutants 7, 16 and 104 make that hold path explicit. Both sides are lowered to Yosys's gate cells and compared from reset, with the clock gates taken as enables. A reset that ends at a clock edge does not count at that edge, which the removal checks of the timing sign-off stand for. The scope's own reset comes from the chip's ``clock_reset`` in functional mode, because an asynchronous reset pulse between two edges, which the synchronizer never passes on, otherwise parts mutant 5 from the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - scope
+     - verdict
+     - what parts the designs, or what was tried
+   * - 5
+     - ``nco_derotator``
+     - undecided
+     - no relation found within 300 s, nor within 90 s
+   * - 7
+     - ``fec_decoder``
+     - refuted in the module
+     - code bits on consecutive cycles leave syndrome bit 0 inverted, and ``block_data`` differs at the end of the block. In the lane the bits come at multiples of 10 cycles, which would keep the parity of the inversion, but that scope was not run
+   * - 16
+     - ``radio_ctrl`` with ``clock_reset``
+     - proved, 3 s
+     - ``rctl_fall`` every 10 cycles undoes the inverted hold. With ``rctl_fall`` free the mutant differs
+   * - 18
+     - ``baltrum_chip``
+     - not run
+     - the mutation is a pad input, so no smaller scope contains it, and the set-up has no SRAM models for the chip
+   * - 27
+     - ``sram_512x64`` with a model of the macro's access
+     - refuted in the wrapper
+     - ``wen`` high with ``men`` low writes the macro. Whether channel quality ever drives that was not checked
+   * - 92
+     - ``timing_loop``
+     - proved once, 75 s
+     - with the present script and budgets of 90 s and 150 s it stays undecided, and the default of 300 s was not run again
+   * - 95
+     - ``lane``, demodulator and bit unit cut
+     - refuted in the lane
+     - two events wait when channel quality does not take the first. The chip rules that out by timing (see mutant 95 above), which no proof here covers
+   * - 99
+     - ``bist_collar``
+     - proved with ``scan_en`` held at 0, 3 s
+     - with ``scan_en`` free it is refuted, because ``scan_en`` opens the collar gate in idle cycles, the case that sign-off sets aside
+   * - 104
+     - ``access_correlator``
+     - undecided
+     - no relation found within 80 s
+   * - 105
+     - ``symbol_decide``
+     - refuted in the module
+     - ``sym_dpsk`` differs 17 cycles after reset, and needs a test
+   * - 106
+     - ``bit_unit``
+     - refuted in the module
+     - ``wr_data`` differs in cycle 118, and needs a test
+
+The negative case is mutant 94 (``in_data`` stuck at 1 in the lane 1 FEC decoder, caught by ``packet_types``), which the same set-up refutes at once. Only 16, 99 and 92 are proved, 92 not with the present script, so ``make mutant-proofs`` fails, and none of these survivors is replaced in sign-off's count.

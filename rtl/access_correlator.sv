@@ -511,6 +511,11 @@ module access_correlator #(
                 || (total_valid && search_en && !restarting))
               || correlation_en)
         else $error("access_correlator: a correlation register loads with its gate closed");
+
+      // The soft value written under centred_valid enters the history one cycle later,
+      // the cycle that level_valid marks
+      assert (!level_valid || shift_enable)
+        else $error("access_correlator: a soft value enters the history with its gate closed");
     end
   end
 

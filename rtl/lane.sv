@@ -618,6 +618,14 @@ module lane #(
         else $error("lane: an event queue register loads with its gate closed");
       assert (!(reg_start || read_pipe_q[2] || lane_write || buf_start) || port_en)
         else $error("lane: a port register loads with its gate closed");
+
+      // Lane gate: the chain and the bit unit load on a running lane, a restore that
+      // reaches the chain, a cut packet or a write acknowledge, and a pulse from a gated
+      // register must be ended by the next edge
+      assert (!(lane_enable || demod_restore_q || abort_packet || wr_ack
+                || (clock_on_q && (sample_strobe || sync_found || sym_valid || pkt_start || pkt_end)))
+              || clock_enable)
+        else $error("lane: the demodulator or the bit unit loads with the lane gate closed");
     end
   end
 
