@@ -68,7 +68,11 @@ module baltrum_tb;
   assign spi_sck = host_bus.sck;
   assign spi_cs_n = host_bus.cs_n;
   assign spi_mosi = host_bus.mosi;
-  assign host_bus.miso = spi_miso;
+  // Written only when it changes. As a continuous assignment it marks the
+  // interface member written at every time step, and the simulator then
+  // runs an extra evaluation pass each time.
+  always_comb
+    if (host_bus.miso !== spi_miso) host_bus.miso = spi_miso;
 
   radio_model radio0 (.rf_clk(rf_clk), .rf_iq(rf_iq), .radio_index(0), .output_delay(radio_delay[0]), .rf_d(rf0_d));
   radio_model radio1 (.rf_clk(rf_clk), .rf_iq(rf_iq), .radio_index(1), .output_delay(radio_delay[1]), .rf_d(rf1_d));
