@@ -48,6 +48,8 @@ package air_packet_pkg;
     // Signal
     int unsigned start_offset;
     int          sample_shift;
+    // Fraction of a sample added to the lead; negative draws it at random
+    real         sample_fraction;
     real         amplitude;
     real         carrier_offset_hz;
     real         rate_offset_ppm;
@@ -90,6 +92,7 @@ package air_packet_pkg;
       amplitude = 24.0;
       modulation_index = 0.0;
       noise_rms = 0.0;
+      sample_fraction = -1.0;
       start_offset = 800;
     endfunction
 

@@ -1,4 +1,4 @@
-// Extra testbench of baltrum_chip: memory BIST from the pin beside lane traffic
+// Extra testbench of baltrum_chip: BIST from the pin beside lane traffic, resets while lane 3 counts, and long packets at the signal limits
 package baltrum_xruns_pkg;
   timeunit 1ns;
   timeprecision 1ps;
@@ -19,6 +19,11 @@ package baltrum_xruns_pkg;
 
   // Holds clk low while set, from its next falling edge
   bit              clock_stopped;
+
+  // clk edges counted when rst_n last rose, and at the last edge entering
+  // phase 0 of the core frame
+  longint unsigned reset_release_count;
+  longint unsigned phase0_count;
 
   class baltrum_xruns extends baltrum_runs;
 
@@ -290,6 +295,257 @@ package baltrum_xruns_pkg;
         expect_equal($sformatf("lane %0d packets read back", r), scoreboard.matched[r], (r == 2) ? 2 : 3);
     endtask
 
+    //--------------------------------------------------------------------------
+    // Resets that fall while lane 3 counts its samples. After each one, links
+    // 2 and 3 are twins on lanes 2 and 3: they receive the same samples in the
+    // same cycles, so both lanes save the same loop state at the next swap.
+    // A lane whose sample count kept its value through the reset takes another
+    // timing phase from the sync, and saves it. That phase would be wrong on
+    // any other lane that restores the link later.
+
+    // clk edge at which CYCLE reads the given value; the count starts two
+    // edges after rst_n rises, behind the reset synchronizer
+    function longint unsigned chip_cycle_edge(longint unsigned chip_cycle);
+      return chip_cycle + reset_release_count + 2;
+    endfunction
+
+    // Middle of a cycle in which lane 3 has counted 12 m + index samples
+    // since its first one at first_stamp, at least 'earliest' edges ahead
+    function longint unsigned count_edge(longint unsigned first_stamp, int index, longint unsigned earliest);
+      longint unsigned edge_count = chip_cycle_edge(first_stamp) + 10 * index + 5;
+      while (edge_count < earliest) edge_count += 120;
+      return edge_count;
+    endfunction
+
+    task wait_edge(longint unsigned edge_count);
+      while (clock_count < edge_count) #(period / 4.0);
+    endtask
+
+    task read_first_stamp_lane(int lane, output longint unsigned first_stamp);
+      bit [31:0] value;
+      read_reg(LANE_BASE + 15'(16 * lane + FIRST_STAMP), value);
+      first_stamp = value;
+    endtask
+
+    task setup_twins(int packet_count);
+      setup_link(0, 1);
+      setup_link(1, 1);
+      setup_link(2, 1);
+      twin_link(2, 3);
+      write_schedule_entry(0, 0, 1, 2, 3);
+      for (int slot = 1; slot <= packet_count; slot++) begin
+        air_packet twin = new_packet(2, 4'h2, 0, 900);
+        for (int r = 0; r < 2; r++) plan_packet(slot, new_packet(r, 4'h2, 0, 700 + 300 * r));
+        plan_packet(slot, twin);
+        plan_packet(slot, twin_packet_of(twin, 3));
+      end
+    endtask
+
+    // Same signal as the source, for a twin link
+    function air_packet twin_packet_of(air_packet p, int link);
+      air_packet t = new_packet(link, 4'h2, 0, p.start_offset);
+      t.pdu_flags = p.pdu_flags;
+      t.payload = p.payload;
+      repeat_samples(p, t);
+      return t;
+    endfunction
+
+    task check_twin_state(string when);
+      bit [31:0] state[$];
+      bit [31:0] twin[$];
+      spi.read_words(CONTEXT_BASE + 15'd8, 1, state);
+      spi.read_words(CONTEXT_BASE + 15'd12, 1, twin);
+      $display("note: %s, loop state saved for link 2 0x%05h, for link 3 0x%05h", when, state[0][19:0], twin[0][19:0]);
+      expect_equal($sformatf("link 3 timing phase against its twin link 2, %s", when), twin[0][19:16], state[0][19:16]);
+      expect_equal($sformatf("link 3 integrator against its twin link 2, %s", when), twin[0][15:0], state[0][15:0]);
+    endtask
+
+    task fresh_model();
+      reference = new();
+      scoreboard = new();
+      plan.delete();
+      foreach (air_samples[r]) air_samples[r].delete();
+    endtask
+
+    task run_lane3_resets();
+      localparam int SlotLength = 14000;
+      longint unsigned first_stamp;
+      longint unsigned edge_count;
+      longint unsigned write_edges;
+      realtime write_start;
+
+      // Soft reset in mid-packet, landing after the sixth sample of a symbol
+      // period of lane 3's count, so that a count kept through it is 6
+      bring_up();
+      setup_twins(1);
+      read_first_stamp_lane(3, first_stamp);
+      draining = 1;
+      start_schedule(SlotLength, 2000, 0, 1, 1);
+      run_slots(1);
+      wait_until(slot_start(first_slot + 1) + cycles(7000));
+      stop_draining();
+      write_start = $realtime;
+      write_reg(STATUS, 32'h0);
+      write_edges = longint'((spi.last_rise_time - write_start) / period) + 4;
+      edge_count = count_edge(first_stamp, 6, clock_count + write_edges + 20);
+      wait_edge(edge_count - write_edges);
+      write_reg(CTRL, 32'h0F1);
+      $display("note: soft reset reached the core near clk edge %0d, lane 3 count aimed at 6 (edge %0d)",
+               clock_count - longint'(($realtime - spi.last_rise_time) / period) + 4, edge_count);
+      check_reg("lane 3 ACCEPTED in soft reset", LANE_BASE + 15'(48 + ACCEPTED), REFUSED_SOFT);
+      wait_packets_done();
+
+      // Twins after the soft reset, then rst_n in mid-packet in the next slot,
+      // three samples into a symbol period
+      fresh_model();
+      write_reg(STATUS, 32'h3);
+      write_reg(CTRL, 32'h0F0);
+      setup_twins(2);
+      read_first_stamp_lane(3, first_stamp);
+      draining = 1;
+      start_schedule(SlotLength, 2000, 0, 1, 1);
+      run_slots(2);
+      check_twin_state("after a soft reset in traffic");
+      wait_until(slot_start(first_slot + 2) + cycles(7000));
+      stop_draining();
+      for (int l = 0; l < 4; l++)
+        expect_equal($sformatf("lane %0d packets read back after a soft reset in traffic", l), scoreboard.matched[l], 1);
+      edge_count = count_edge(first_stamp, 3, clock_count + 20);
+      wait_edge(edge_count);
+      wait_until(clock_rise_time + 0.5 * period);
+      pins.monitors_active = 0;
+      pins.rst_n = 0;
+      #(cycles(5));
+      pins.rst_n = 1;
+      wait_packets_done();
+
+      // Twins after rst_n, with every packet and counter checked
+      bring_up();
+      setup_twins(1);
+      draining = 1;
+      start_schedule(SlotLength, 2000, 0, 1, 1);
+      run_slots(2);
+      stop_schedule();
+      wait_packets_done();
+      final_drain();
+      check_lane_counters();
+      for (int l = 0; l < 4; l++)
+        expect_equal($sformatf("lane %0d packets read back after rst_n in traffic", l), scoreboard.matched[l], 1);
+      check_twin_state("after rst_n in traffic");
+    endtask
+
+    // Slots from the first until every packet has ended, then the schedule stopped
+    task run_long_slots(air_packet packets[4]);
+      realtime last_end = 0.0;
+      int slot = 1;
+      run_slots(1);
+      foreach (packets[r]) wait_until(slot_start(first_slot + 1) + cycles(packets[r].start_offset + 10));
+      foreach (packets[r]) if (packets[r].end_time > last_end) last_end = packets[r].end_time;
+      while (fetch_point(first_slot + slot + 1) < last_end + hold_margin) begin
+        slot++;
+        run_slots(slot, slot);
+      end
+      stop_schedule();
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Long LE 2M packets at the symbol-rate offset limit on every lane, each
+    // with its symbol grid at a chosen place against the correlator's entries.
+    // Lane 1's grid lies half a sample off the samples and half way between
+    // two entries, where the pull-in has to choose a direction. Lane 2's lies
+    // 1.9 samples after an entry, where the correlator usually takes the
+    // earlier entry and leaves the timing 1.9 samples early. Its payload
+    // alternates on the air and its symbols are 50 ppm long, so that without
+    // the pull-in and the tracking steps its decisions fail.
+
+    // Lane sample, counted from 0 at the lane's first sample after its
+    // release, that holds the first word a radio sends after time t. The
+    // radio takes a new sample entering phase 0, and the lane takes its Q
+    // word and stamps it nine edges later, entering phase 9.
+    function longint lane_sample_after(realtime t, longint unsigned first_stamp);
+      longint unsigned edge_count = clock_count + longint'($ceil((t - clock_rise_time) / period));
+      longint unsigned first_edge = chip_cycle_edge(first_stamp) - 9;
+      while ((edge_count - phase0_count) % 10 != 0) edge_count++;
+      return longint'(edge_count - first_edge) / 10;
+    endfunction
+
+    // First symbol boundary of a packet 'offset' samples after a correlator
+    // entry of its lane. Entries come every third sample, from the lane's
+    // first sample after its release, and the modulator leads with four
+    // symbols of carrier.
+    function void place_grid(air_packet p, longint first_stamp, real offset);
+      longint first_word = lane_sample_after(slot_start(first_slot + 1) + cycles(p.start_offset), first_stamp);
+      longint lead = first_word + 4 * ((p.mode == 2) ? 6 : 12);
+      p.sample_shift = int'(((longint'($floor(offset)) - lead) % 3 + 3) % 3);
+      p.sample_fraction = offset - $floor(offset);
+    endfunction
+
+    task run_gfsk_drift();
+      localparam int SlotLength = 8000;
+      longint unsigned first_stamp;
+      air_packet packets[4];
+      real rates[4] = '{50.0, -50.0, 50.0, -50.0};
+      real carriers[4] = '{75000.0, -75000.0, -75000.0, 75000.0};
+      real amplitudes[4] = '{20.0, 12.0, 12.0, 31.0};
+      int lengths[4] = '{190, 220, 255, 180};
+      real offsets[4] = '{0.0, 1.5, 1.9, 1.0};
+      bring_up();
+      for (int l = 0; l < 4; l++) setup_link(l, 2);
+      write_schedule_entry(0, 0, 1, 2, 3);
+      for (int r = 0; r < 4; r++) begin
+        air_packet p = new_packet(r, 4'h2, lengths[r], 1000 + 100 * r);
+        p.rate_offset_ppm = rates[r];
+        p.carrier_offset_hz = carriers[r];
+        p.amplitude = amplitudes[r];
+        p.noise_rms = p.amplitude / 10.0;
+        p.modulation_index = 0.45;
+        if (r == 2)
+          for (int i = 0; i < 8 * lengths[r]; i++) p.air_payload.push_back(i[0]);
+        packets[r] = p;
+        plan_packet(1, p);
+      end
+      read_first_stamp_lane(0, first_stamp);
+      draining = 1;
+      start_schedule(SlotLength, 2000, 0, 1, 1);
+      foreach (packets[r]) place_grid(packets[r], first_stamp, offsets[r]);
+      run_long_slots(packets);
+      wait_packets_done();
+      final_drain();
+      check_lane_counters();
+      for (int l = 0; l < 4; l++) expect_equal($sformatf("lane %0d packets read back", l), scoreboard.matched[l], 1);
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Long 3-DH3 packets at the smallest signal on every lane, the longest on
+    // lane 2, at the carrier and symbol-rate offset limits
+
+    task run_dpsk_weak();
+      localparam int SlotLength = 12000;
+      air_packet packets[4];
+      real rates[4] = '{50.0, -50.0, 50.0, -50.0};
+      real carriers[4] = '{75000.0, -75000.0, -75000.0, 75000.0};
+      int lengths[4] = '{368, 460, 552, 276};
+      bring_up();
+      for (int l = 0; l < 4; l++) setup_link(l, 5);
+      write_schedule_entry(0, 0, 1, 2, 3);
+      for (int r = 0; r < 4; r++) begin
+        air_packet p = new_packet(r, 4'hB, lengths[r], 300 + 100 * r);
+        p.rate_offset_ppm = rates[r];
+        p.carrier_offset_hz = carriers[r];
+        p.amplitude = 12.0;
+        p.noise_rms = 0.85;
+        packets[r] = p;
+        plan_packet(1, p);
+      end
+      draining = 1;
+      start_schedule(SlotLength, 2000, 0, 1, 1);
+      run_long_slots(packets);
+      wait_packets_done();
+      final_drain();
+      check_lane_counters();
+      for (int l = 0; l < 4; l++) expect_equal($sformatf("lane %0d packets read back", l), scoreboard.matched[l], 1);
+    endtask
+
   endclass
 
 endpackage
@@ -358,7 +614,10 @@ module baltrum_xtb;
   assign bist_start = pins.bist_start;
   always @(host_irq) chip_host_irq = host_irq;
   always @(bist_done) chip_bist_done = bist_done;
-  always @(posedge rctl_clk) phase0_time = $realtime;
+  always @(posedge rctl_clk) begin
+    phase0_time = $realtime;
+    phase0_count = clock_count;
+  end
 
   always @(posedge clk) begin
     clock_count++;
@@ -366,6 +625,8 @@ module baltrum_xtb;
   end
 
   always @(negedge clk) clock_fall_time = $realtime;
+
+  always @(posedge rst_n) reset_release_count = clock_count;
 
   assign spi_sck = host_bus.sck;
   assign spi_cs_n = host_bus.cs_n;
@@ -420,6 +681,7 @@ module baltrum_xtb;
     int unsigned seed;
     real value;
     realtime clock_period;
+    realtime limit;
     spi_host host;
     seed = 1;
     clock_period = 8.333;
@@ -440,11 +702,16 @@ module baltrum_xtb;
     host = new(host_bus);
     bench = new(pins, host, clock_period);
 
-    // Simulated-time limit, about twice the run
+    // Simulated-time limit of each run, about twice its length
+    case (test_name)
+      "gfsk_drift": limit = 3.0e6;
+      "dpsk_weak":  limit = 4.5e6;
+      default:      limit = 2.5e6;
+    endcase
     fork
       bench.drain_loop();
       begin
-        #(2.5e6);
+        #(limit);
         $display("BENCH FAIL watchdog: run %s still going at %0.1f ns", test_name, $realtime);
         $finish;
       end
@@ -453,6 +720,9 @@ module baltrum_xtb;
     bench.modulator_self_check();
     case (test_name)
       "bist_traffic": bench.run_bist_traffic();
+      "lane3_resets": bench.run_lane3_resets();
+      "gfsk_drift":   bench.run_gfsk_drift();
+      "dpsk_weak":    bench.run_dpsk_weak();
       default:        bench_error($sformatf("unknown run %s", test_name));
     endcase
 
