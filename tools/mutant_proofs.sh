@@ -70,13 +70,19 @@ lower() {
     {
         echo "read_liberty -lib $lib"
         [ -n "$model" ] && echo "read_verilog -sv $project/$model"
-        echo "read_slang --top proof_top --ignore-assertions --ignore-timing -I $dir/$side/rtl ${files[*]} $dir/wrapper.sv"
+        # A cut module needs the hierarchy kept, and becomes a box before flatten.
+        # read_slang names each kept instance's module NAME$PATH.
+        echo "read_slang --top proof_top --ignore-assertions --ignore-timing ${cut:+--keep-hierarchy} -I $dir/$side/rtl ${files[*]} $dir/wrapper.sv"
         echo "hierarchy -top proof_top"
+        for box in ${cut//,/ }; do
+            echo "blackbox $box\$*"
+        done
         echo "proc"
         echo "flatten"
-        for box in ${cut//,/ } sram_access; do
-            echo "expose -evert proof_top/t:$box"
+        for box in ${cut//,/ }; do
+            echo "expose -evert proof_top/t:$box\$*"
         done
+        echo "expose -evert proof_top/t:sram_access"
         echo "opt_dff -nodffe -nosdff"
         echo "opt_expr -mux_undef -mux_bool"
         echo "opt_clean"
@@ -104,7 +110,7 @@ while read -r number top options; do
             expect=*) expect=${option#expect=} ;;
         esac
     done
-    dir=$work/$number
+    dir=$work/$number.$top
     rm -rf "$dir"
     mkdir -p "$dir/in" "$dir/golden" "$dir/mutant"
     cp -r rtl "$dir/golden/"
