@@ -454,7 +454,7 @@ Link *k* owns words 16 *k* to 16 *k* + 15. Words 0 to 9 hold one byte per channe
 Packet buffers
 --------------
 
-Each lane's buffer has two halves of 256 words: half 0 at words 0 to 255 and half 1 at 256 to 511. A packet's payload (without payload header and CRC) is stored from the half's first word, four bytes a word, the first received byte in bits [7:0].
+Each lane's buffer has two halves of 256 words: half 0 at words 0 to 255 and half 1 at 256 to 511. A packet's payload (without payload header and CRC) is stored from the half's first word, four bytes a word, the first received byte in bits [7:0]. Bytes of the last word beyond the payload read 0, whatever the lane received before. For example, a 1-byte payload 0x5A reads back as ``0x0000005A``.
 
 Slots and schedule
 ==================
@@ -659,6 +659,9 @@ Where requests meet
    * - channel statistics, staging words
      - statistics update or rebuild and BIST
      - that link's counts, staging words, ``REBUILD_READY`` and ``REBUILD_FAILED`` bits are undefined
+   * - channel statistics
+     - ``HOP_COMMIT`` and BIST
+     - the commit is taken and ``COMMIT_PENDING`` is set, but its instant reaches word 12 only if that write comes after the cycle in which BIST ends. Otherwise word 12 reads 0 until the host writes it again. In test mode the write comes five cycles after the ``clk`` edge that takes the commit's 32nd bit
    * - link contexts, hop maps
      - swap or channel selection and BIST
      - the links, channels and seeds given to the lanes and radios are undefined until the host rewrites both memories

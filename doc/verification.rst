@@ -13,7 +13,7 @@ Structure
    * - file
      - contents
    * - ``tb/baltrum_tb.sv``
-     - top module ``baltrum_tb``: clock, pins, the design as ``dut``, models and monitors, run selection, watchdog and verdict
+     - top module ``baltrum_tb``: clock with its stop, power-up edges, pins, the design as ``dut``, models and monitors, the test-mode check, run selection, watchdog and verdict
    * - ``tb/baltrum_bench_pkg.sv``
      - register map, mismatch log, the air samples of each radio and the decoded control frames
    * - ``tb/spi_bus.sv``, ``tb/spi_host.sv``
@@ -39,7 +39,7 @@ Structure
    * - ``tb/baltrum_runs.sv``
      - the runs
    * - ``tb/baltrum_xtb.sv``
-     - extra bench ``baltrum_xtb``: the run ``bist_traffic`` (`BIST beside lane traffic`_)
+     - extra bench ``baltrum_xtb``: the run ``bist_traffic`` (`BIST beside lane traffic`_), and ``tail_bytes`` and ``bist_commit`` for survivors of the mutant check (`Proofs of the survivors`_)
    * - ``tb/baltrum_lane_xtb.sv``
      - extra bench ``baltrum_lane_xtb``: the run ``swap_phases`` (`Lane bench`_)
    * - ``tb/bist_faults_tb.sv``
@@ -49,12 +49,16 @@ Structure
 
 The slot engine follows the schedule that a run writes. At each fetch point it asks the reference model for the next slot: underrun or entry, which lanes are held, the channel and whitening seed of every scheduled link, and the control frames in order. At the boundary it compares the frames seen on the bus, counts the statistics of the slot that ends, cuts what a free lane was receiving and hands each radio the tuning of its last frame. The peer of a link then transmits its planned packet on the channel that the reference model predicts, and the radio passes it on only if it is tuned to that channel, so a wrong channel shows up both as a frame mismatch and as a lost packet. The engine refuses a plan in which a fetch point falls within 500 cycles of a packet's sync or end, because the hold decision is then not defined by the air alone.
 
-While a run goes on, the host polls ``IRQ_STATUS``, clears what it saw, reads the descriptors of the lanes that raised a bit, reads header and payload of every full half and frees it. Each full half must match an expected packet exactly in descriptor, header and payload bytes. At the end every expected packet must have been read, the lane counters must equal the scoreboard's, and ``SKIPS``, ``UNDERRUNS``, the selection state of every link (hop-map word 1) and the statistics bytes of the links used must equal the reference model's. Each check prints a ``MISMATCH`` line, and the last line is ``BENCH PASS`` only with none.
+While a run goes on, the host polls ``IRQ_STATUS``, clears what it saw, reads the descriptors of the lanes that raised a bit, reads header and payload of every full half and frees it. Each full half must match an expected packet exactly in descriptor, header and payload bytes. Packets of one descriptor can follow each other on a lane, so a half is paired with the oldest expected packet of its lane that it matches in all three, or failing that with the oldest of its descriptor. An older expected packet that is not in the other half, read in the same drain, was never stored. It is reported at that drain with its send time, rather than paired with the half of a later packet. At the end every expected packet must have been read, the lane counters must equal the scoreboard's, and ``SKIPS``, ``UNDERRUNS``, the selection state of every link (hop-map word 1) and the statistics bytes of the links used must equal the reference model's. Each check prints a ``MISMATCH`` line, and the last line is ``BENCH PASS`` only with none.
 
 Before each run the modulator is checked against an ideal discriminator, and the access code of every packet sent is decoded again from its own samples, whose error count is printed beside any packet the chip misses. A fault of the bench's own signal then shows up as a bench fault rather than as a receiver fault.
 
 Runs
 ====
+
+Every bench begins with power-up edges. ``rst_n`` starts high and falls an eighth of a cycle after time zero, ``spi_cs_n`` starts low and rises at the same time, and ``test_mode`` is high until a quarter of a cycle, before the first clock edge. A two-state simulator sees no edge of a reset that is active from time zero, and the core and datapath resets come from registers whose own start values would decide whether they fall at all, so ``test_mode`` lets ``rst_n`` reach them directly while ``clk`` has not started. With these edges every run of the four benches passes in Verilator from zeros, from all ones (``+verilator+rand+reset+1``) and from random start values (``+verilator+rand+reset+2``, seeds 1 to 6). Without them 11 of the 12 main runs failed from all ones, because the SPI frame registers kept their start values while ``spi_cs_n`` stayed high, and the first transfer read 0.
+
+``test_mode`` changes only with ``clk`` stopped and ``spi_cs_n`` high (interface specification, Test mode). The clock generators of ``baltrum_tb`` and ``baltrum_xtb`` hold ``clk`` low while the bench asks for a stop, and both benches flag a change of ``test_mode`` within a period of a ``clk`` edge or with ``spi_cs_n`` low.
 
 Each run is selected by ``+test=NAME`` and has a simulated-time watchdog. ``+seed=N`` reseeds the random choices (links, access words, payloads, carrier and rate offsets, modulation index, amplitude, radio delays); the default is 1. Where a run needs many slots it shortens ``SLOT_LEN`` below 75,000 cycles and ``RETUNE_LEAD`` with it, as the table says, because a slot of 75,000 cycles costs about a second of simulation.
 
@@ -104,7 +108,7 @@ Each run is selected by ``+test=NAME`` and has a simulated-time watchdog. ``+see
 Checks seen to fail
 ===================
 
-Each kind of check was seen to fail once on a bad input. The phase-table checker and the control-bus timing checker failed on a stand-in design whose ``rf_iq`` was high one phase early and whose ``rctl_data`` changed at the rising edge. The register, SPI, status-word, interrupt and BIST checks failed on a register-file stand-in that knows nothing of soft reset or refusals. The modulator self-check failed when one 8DPSK phase change of the modulator was inverted, because it compares against its own copy of the table in the specification. The frame, descriptor, payload, counter, statistics and selection-state checks failed on the RTL, as the results below show. The asynchronous-reset check of ``host_irq`` failed on sign-off's mutant 103 (``host_irq`` without reset), and the DM packet on radio 3 was lost on mutant 98 (the lane 3 FEC decoder never ends a block). The ``patterns`` run failed on mutant 97 (the lane 3 GFSK decision means never updated), where the zeros packet at -75 kHz and amplitude 12 on radio 3 ended with a bad CRC. The ``boundary_syncs`` run failed on the RTL itself at seed 1, as described under `Sync at a swap`_, until the lane was mended.
+Each kind of check was seen to fail once on a bad input. The phase-table checker and the control-bus timing checker failed on a stand-in design whose ``rf_iq`` was high one phase early and whose ``rctl_data`` changed at the rising edge. The register, SPI, status-word, interrupt and BIST checks failed on a register-file stand-in that knows nothing of soft reset or refusals. The modulator self-check failed when one 8DPSK phase change of the modulator was inverted, because it compares against its own copy of the table in the specification. The frame, descriptor, payload, counter, statistics and selection-state checks failed on the RTL, as the results below show. The test-mode check failed six times on the earlier ``bist`` run, which changed ``test_mode`` with ``clk`` running. The check for a packet missing from the buffer failed on a copy of the bench in which radio 0 sent nothing for the second of the six LE 2M packets of ``modulations`` in slot 3. It named that packet, where the earlier pairing had compared each of the next three halves with the packet before it (three header mismatches) and reported the fifth packet as never read. The asynchronous-reset check of ``host_irq`` failed on sign-off's mutant 103 (``host_irq`` without reset), and the DM packet on radio 3 was lost on mutant 98 (the lane 3 FEC decoder never ends a block). The ``patterns`` run failed on mutant 97 (the lane 3 GFSK decision means never updated), where the zeros packet at -75 kHz and amplitude 12 on radio 3 ended with a bad CRC. The ``boundary_syncs`` run failed on the RTL itself at seed 1, as described under `Sync at a swap`_, until the lane was mended.
 
 Readings of the specification
 =============================
@@ -309,7 +313,7 @@ Not covered by the run:
 - packets other than LE 2M, since the model's word timing is written for LE packets;
 - memory reads in test mode that are carried out, which return an earlier response (seen in the copy without a start, where the reads were not refused).
 
-Note that the ``bist`` run of the main bench raises and lowers ``test_mode`` with ``clk`` running, which the specification now rules out. The functional outcome in simulation is the same.
+The ``bist`` run of the main bench also changes ``test_mode`` with ``clk`` stopped.
 
 Commands (from the repository root; ``W`` is a build folder):
 
@@ -453,7 +457,7 @@ Checks seen to fail
 Not checked
 ~~~~~~~~~~~
 
-- The runs start from zeros in Verilator, as sign-off runs them, and from X in the simulator. From random start values (``+verilator+rand+reset+2``) they fail at seeds 2, 3, 4 and 8 of 1 to 8 on the RTL, because a register with an asynchronous reset that sees no edge of its reset keeps its start value until a clock edge. At seed 3 the lane assertion "swap of a held lane" fires at the first clock edge, while ``rst_n`` is low, and at seeds 2, 4 and 8 the first SPI transfer reads garbage, because ``spi_cs_n`` has been high since time zero and the frame registers of the SPI clock have not been cleared. Neither is a fault of BIST.
+- The pin starts change ``test_mode`` with ``clk`` running, which the specification rules out (interface specification, Test mode). The bench has no clock stop yet.
 - The faults act on the model's array between a write and the next read. Faults in the read path, the sense amplifiers or the macro's own BIST multiplexer are not modelled, nor is a fault that needs two accesses in one cycle.
 - Mutant 96 (the packet buffer 1 collar lets a functional access through while busy) needs a lane write in one of the three cycles of a pin-started BIST in which ``A_BIST_EN`` is low. The bench has no radio traffic, so it was not attempted. Mutant 99 survives for the reason given under `Surviving mutants`_.
 
@@ -541,6 +545,8 @@ Each gate's assertion was seen to fail once, with one term taken out of its enab
 Design review P1 asks for a power-up with no host access for a whole slot. The main bench has none, so the shared unit bench has a case of its own, ``quiet``: after reset it enables the scheduler and then makes no access to any unit. All three shared gates stay closed while idle, a CRC failure that arrives meanwhile is acknowledged within 20 cycles and later reads back as a count of 1, the first slot strobe comes 75,000 cycles after the enable, the swap starts in the next cycle and ``go_idle`` reaches all four lanes within 22 cycles. With ``slot_strobe`` or ``stat_valid`` taken out of an enable and the assertions ignored, the case fails with seven errors of its own.
 
 Every gated register keeps its asynchronous reset, so it reaches its reset value with its gate closed. At a soft reset in mid-traffic the reset edge clears it at once, which the ``spi_resets`` run reads back register by register. At power-up the simulator in four states sees the reset's edge from X, and our reset check (``make check-reset-x``) finds every output known after reset. A two-state simulator sees no edge when the reset is low from time zero, so a register behind a closed gate keeps its start value there. Sign-off starts from zeros, which equals the reset value of every gated register except the scheduler's lengths and channel quality's thresholds. Those three units' gates are therefore also open while their reset is asserted, and ``spi_resets`` reads the reset values back (it failed with four mismatches, ``SLOT_LEN`` among them, before the term was added). The frequency loop's ``first`` (reset 1) sits behind the lane gate, which is closed during reset, as it was in 1.0.
+
+Since the benches begin with power-up edges (`Runs`_), simulation no longer needs that term. A copy of the RTL without it in the scheduler, channel quality and the context manager passed every run of the four benches in Verilator from zeros, all ones and random start values (seeds 1 to 6), with the same bench output from zeros as the RTL. A falling ``rst_n`` with ``test_mode`` low is not enough: the core reset then falls only where its synchronizer started at 1, and without the term ``spi_resets`` failed from zeros with the same four mismatches. The RTL of release 1.2 keeps the term: it costs nothing in operation, since the gates stay open only while reset is asserted, and taking it out would change three enables and the mutant draw at the release for no gain in silicon.
 
 The eight gates of 1.0 now have assertions of the same kind, one in ``lane`` for the lane gate and one in ``access_correlator`` for the history gate, so each holds in all four lanes.
 
@@ -692,7 +698,7 @@ The reasons come from reading the RTL at each mutated line and from probe runs t
 Proofs of the survivors
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The survivors that the tables above take to change no output were then compared with the RTL by the equivalence tool, each at the smallest scope that contains its mutation (``make mutant-proofs``). Each mutant is a patch in ``tests/cases/mutants``, written by hand from the place and change in sign-off's table and checked against the mutated cell in sign-off's mutant netlist. A change at a register's output pin also changes the value that the register holds when it does not load, so mutants 7, 16 and 104 make that hold path explicit. Both sides are lowered to Yosys's gate cells and compared from reset, with the clock gates taken as enables. A reset that ends at a clock edge does not count at that edge, which the removal checks of the timing sign-off stand for. The scope's own reset comes from the chip's ``clock_reset`` in functional mode, because an asynchronous reset pulse between two edges, which the synchronizer never passes on, otherwise parts mutant 5 from the RTL.
+The survivors that the tables above take to change no output were then compared with the RTL by the equivalence tool, each at the smallest scope that contains its mutation and, where that scope parts them, at the larger scope that holds the reason (``make mutant-proofs``). Each mutant is a patch in ``tests/cases/mutants``, written by hand from the place and change in sign-off's table and checked against the mutated cell in sign-off's mutant netlist. A change at a register's output pin also changes the value that the register holds when it does not load, so mutants 7, 16 and 104 make that hold path explicit. Both sides are lowered to Yosys's gate cells and compared from reset, with the clock gates taken as enables. A reset that ends at a clock edge does not count at that edge, which the removal checks of the timing sign-off stand for. The scope's own reset comes from the chip's ``clock_reset`` in functional mode, because an asynchronous reset pulse between two edges, which the synchronizer never passes on, otherwise parts mutant 5 from the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -704,11 +710,11 @@ The survivors that the tables above take to change no output were then compared 
    * - 5
      - ``nco_derotator``
      - undecided
-     - no relation found within 300 s, nor within 90 s
+     - no relation found within 600 s (two threads), nor within 300 s or 90 s
    * - 7
-     - ``fec_decoder``
-     - refuted in the module
-     - code bits on consecutive cycles leave syndrome bit 0 inverted, and ``block_data`` differs at the end of the block. In the lane the bits come at multiples of 10 cycles, which would keep the parity of the inversion, but that scope was not run
+     - ``fec_decoder``, then ``lane`` with the capture strobes from ``clock_reset``
+     - refuted in the module, undecided in the lane
+     - the mutant inverts syndrome bit 0 at every edge, also while the syndrome holds. Code bits on consecutive cycles leave it inverted, and ``block_data`` differs at the end of the block. In the lane the code bits of a DM payload come one symbol apart, a multiple of ten cycles (110 to 130), and a packet keeps the lane clock running, so the bit has been inverted an even number of times whenever it is shifted on or used, and by this reading no pin can show it. The lane proof found no relation within 600 s
    * - 16
      - ``radio_ctrl`` with ``clock_reset``
      - proved, 3 s
@@ -719,16 +725,16 @@ The survivors that the tables above take to change no output were then compared 
      - the mutation is a pad input, so no smaller scope contains it, and the set-up has no SRAM models for the chip
    * - 27
      - ``sram_512x64`` with a model of the macro's access
-     - refuted in the wrapper
-     - ``wen`` high with ``men`` low writes the macro. Whether channel quality ever drives that was not checked
+     - refuted in the wrapper, caught by ``bist_commit``
+     - the collar is busy with ``A_BIST_EN`` low for one cycle at the start of a run and two at its end, and the mutant lets a functional access through in them. BIST writes every word after the start, so only the end counts. There a statistics update or rebuild leaves its link's words undefined and host memory accesses are refused, which leaves the instant that a ``HOP_COMMIT`` writes into word 12
    * - 92
      - ``timing_loop``
-     - proved once, 75 s
-     - with the present script and budgets of 90 s and 150 s it stays undecided, and the default of 300 s was not run again
+     - proved, 42 s
+     - at the default budget of 300 s with two threads. Budgets of 90 s and 150 s had left it undecided
    * - 95
-     - ``lane``, demodulator and bit unit cut
-     - refuted in the lane
-     - two events wait when channel quality does not take the first. The chip rules that out by timing (see mutant 95 above), which no proof here covers
+     - ``lane`` with demodulator and bit unit cut, then ``baltrum_core`` with the SRAM wrappers cut
+     - refuted in the lane, undecided in the core
+     - in the lane two events wait when slot strobes and packet ends come closer together than the chip allows, or channel quality does not take the first. The core holds the timing that rules this out (see mutant 95 above), but its proof found no relation within 600 s
    * - 99
      - ``bist_collar``
      - proved with ``scan_en`` held at 0, 3 s
@@ -736,14 +742,28 @@ The survivors that the tables above take to change no output were then compared 
    * - 104
      - ``access_correlator``
      - undecided
-     - no relation found within 80 s
+     - no relation found within 600 s (two threads), nor within 80 s
    * - 105
-     - ``symbol_decide``
-     - refuted in the module
-     - ``sym_dpsk`` differs 17 cycles after reset, and needs a test
+     - ``symbol_decide``, then ``lane`` with the capture strobes from ``clock_reset``
+     - refuted in the module, undecided in the lane
+     - each DPSK part starts with the fraction at 8/16 sample instead of 0, and each qualifying symbol moves it a quarter of the way to the measured value, so the centre phase and the threshold still differ slightly when the payload starts. The lane proof found no relation within 600 s. What this does to the decisions is given below
    * - 106
      - ``bit_unit``
-     - refuted in the module
-     - ``wr_data`` differs in cycle 118, and needs a test
+     - refuted in the module, caught by ``tail_bytes``
+     - the word register is no longer cleared at a sync, so bytes that a cut packet left in it reach the next payload's last word when that word is also its first
 
-The negative case is mutant 94 (``in_data`` stuck at 1 in the lane 1 FEC decoder, caught by ``packet_types``), which the same set-up refutes at once. Only 16, 99 and 92 are proved, 92 not with the present script, so ``make mutant-proofs`` fails, and none of these survivors is replaced in sign-off's count.
+The case table's ``cut`` had no effect until now. read_slang flattens the design as it reads it, so ``expose`` found no instance of a cut module, and the earlier lane proof of mutant 95 held the demodulator and the bit unit. When a module is cut the script now reads the scope with its hierarchy kept and turns each cut module into a box before flattening. The lane proof of 95 is still refuted, in 2 s. Its core proof reads ``tests/cases/mutants/sram_boxes.sv``, empty boxes for the three SRAM macros. Each case also has a folder of its own (``NUMBER.SCOPE``), since two scopes of one mutant would otherwise share one.
+
+**Mutant 106** shows only in the bytes beyond a payload, which the interface specification did not fix. It now does (Packet buffers: they read 0), and the run ``tail_bytes`` of the extra bench ``baltrum_xtb`` checks it. Each lane gets an LE 2M link of its own, in slots of 8,000 cycles with the fetch 3,000 cycles before each boundary. On every lane a 24-byte packet finds its sync 2,310 cycles before the boundary of slot 2, after the fetch point, so the lane is free and the swap cuts the packet with two payload bytes in the word register. A 1-byte packet follows in slot 2. The run checks that bytes 1 to 3 of its only word read 0, and checks the cut, every payload byte, descriptor and lane counter as the other runs do. It takes 1.1 to 2.0 s in Verilator. With the patch applied to a copy of the RTL all four lanes read 0xA4 (the cut packet's second byte) in byte 1, and sign-off's mutated design with mutant 106 fails on lane 1::
+
+    MISMATCH at 374544.8 ns: lane 1 half 0: bytes 1 to 3 of the last payload word of link 1 mode 2 type 0x2 len 1 ch 27 lane 1 slot 2 (0 Hz, 0 ppm, h 0.50, amplitude 24, noise 0.0, ideal receiver 0 access-code errors): read 0xa4, expected 0x0
+
+**Mutant 27** needs a ``HOP_COMMIT`` at the end of a BIST run. A commit is a register write, which BIST does not refuse, and its instant goes to the statistics memory. In the RTL that write is dropped while the collar is busy, so the commit stays pending with word 12 at 0, and it would take effect at the fetch for slot 0 unless the host writes word 12 again, as it does after every BIST (BIST beside lane traffic). The specification gave no outcome for this, and now gives one under Where requests meet, with the test-mode timing that we read from the RTL at seed 1: the write comes five cycles after the ``clk`` edge that takes the commit's 32nd bit. The run ``bist_commit`` brings the chip up without the clearing BIST, leaves the lanes off and locks link 3. It then starts BIST twice from the pin in test mode, and in each run writes a ``HOP_COMMIT`` for link 3 one bit per ``clk`` cycle, with its 32nd bit taken 5 edges before ``bist_done`` rises (the instant meets the last cycle of the run) or 4 edges before (the cycle after). It checks both edge counts (``bist_done`` 5,130 edges after the first with ``bist_start`` high), word 12 (0, then the instant), ``COMMIT_PENDING`` and its clearing by ``HOP_CANCEL``. It takes 0.6 s in Verilator. With the patch applied to a copy of the RTL, and on sign-off's mutated design with mutant 27, the first commit keeps its instant::
+
+    MISMATCH at 57320.6 ns: link 3 statistics word 12 after a commit 5 edges before bist_done: read 0x100, expected 0x0
+
+Both runs pass on the RTL at seeds 1 to 8 and fail with their mutant, patched or in sign-off's mutated design, at seeds 1 to 4. They also pass on the mutated design with no mutant on and with mutants 7, 95 and 105 (seed 1). The design was built as sign-off builds a bench, with the kit's SRAM models from the bench folder of the release 1.1 mutant check. Sign-off's mutant check itself was not run again.
+
+**Mutant 105** stays a survivor. A probe with the lane_demod unit testbench (not kept) compared the RTL and the mutant in 96 runs of 300 DPSK symbols at amplitude 12 and 20 dB: pi/4-DQPSK and 8DPSK, sample shifts of 0 to 0.75, both pulse shapes, +-75 kHz and +-50 ppm, seeds 501 to 506. Every symbol was decided alike except one 8DPSK symbol in one run, which the mutant got wrong. The RTL itself made one 8DPSK symbol error in each of 7 of those runs, about 5e-4 per symbol at the smallest signal, against the 1e-4 at 20 dB that the plan's lane section gives (Lane demodulation chain, Fixes after top-level integration). So the mutant shows only where noise puts a symbol on a decision boundary, where the specification asks for no particular answer, and a test for it would rest on one noise draw.
+
+The negative case is mutant 94 (``in_data`` stuck at 1 in the lane 1 FEC decoder, caught by ``packet_types``), which the same set-up refutes at once. Mutants 16, 99 and 92 are proved, and 27 and 106 are caught by the extra bench. The case table expects a difference for those two and for 7, 95 and 105 at the smaller scopes. ``make mutant-proofs`` still fails, on 5 and 104, on the lane or core proofs of 7, 95 and 105 (all undecided) and on 18, whose set-up has no SRAM models. None of these survivors is replaced in sign-off's count, and the two caught ones count only once sign-off's mutant check runs with the new runs.

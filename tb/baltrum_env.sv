@@ -55,6 +55,19 @@ package baltrum_env_pkg;
       wait_cycles(8);
     endtask
 
+    // test_mode switches the SPI clock and the reset paths through muxes, so
+    // it changes only with clk stopped and spi_cs_n high. Holding the SPI
+    // port keeps every transfer out meanwhile.
+    task set_test_mode(bit value);
+      spi.port_lock.get(1);
+      pins.clock_stop = 1;
+      #(cycles(3));
+      pins.test_mode = value;
+      #(cycles(1));
+      pins.clock_stop = 0;
+      spi.port_lock.put(1);
+    endtask
+
     task write_reg(bit [14:0] address, bit [31:0] data);
       spi.write(address, data);
     endtask
@@ -479,6 +492,7 @@ package baltrum_env_pkg;
           write_reg(LANE_BASE + 15'(16 * lane + RELEASE), 32'(1 << h));
         end
       end
+      scoreboard.drain_end(lane);
     endtask
 
     bit drain_active;

@@ -142,7 +142,10 @@ module baltrum_lane_xtb;
   assign spi_sck = host_bus.sck;
   assign spi_cs_n = host_bus.cs_n;
   assign spi_mosi = host_bus.mosi;
-  assign host_bus.miso = spi_miso;
+  // Written only when it changes, which saves the simulator an evaluation
+  // pass at every time step
+  always_comb
+    if (host_bus.miso !== spi_miso) host_bus.miso = spi_miso;
 
   radio_model radio0 (.rf_clk(rf_clk), .rf_iq(rf_iq), .radio_index(0), .output_delay(radio_delay[0]), .rf_d(rf0_d));
   radio_model radio1 (.rf_clk(rf_clk), .rf_iq(rf_iq), .radio_index(1), .output_delay(radio_delay[1]), .rf_d(rf1_d));
@@ -195,8 +198,9 @@ module baltrum_lane_xtb;
     spi_host host;
     seed = 1;
     clock_period = 8.333;
-    pins.rst_n = 0;
-    pins.test_mode = 0;
+    pins.rst_n = 1;
+    pins.clock_stop = 0;
+    pins.test_mode = 1;
     pins.scan_en = 0;
     pins.bist_start = 0;
     pins.monitors_active = 0;
@@ -211,6 +215,14 @@ module baltrum_lane_xtb;
              test_name, seed, clock_period, radio_delay[0], radio_delay[1], radio_delay[2], radio_delay[3]);
     host = new(host_bus);
     bench = new(pins, host, clock_period);
+
+    // Power-up edges, as in the main bench
+    host_bus.cs_n = 0;
+    #(clock_period / 8.0);
+    pins.rst_n = 0;
+    host_bus.cs_n = 1;
+    #(clock_period / 8.0);
+    pins.test_mode = 0;
 
     // Simulated-time limit, about twice the run
     limit = 3.0e6;

@@ -1171,7 +1171,7 @@ package baltrum_runs_pkg;
     task pin_bist(bit expect_fail);
       realtime start;
       pins.irq_rule = 0;
-      pins.test_mode = 1;
+      set_test_mode(1);
       #(cycles(4));
       pins.bist_done_rule = 0;
       pins.bist_start = 1;
@@ -1187,7 +1187,7 @@ package baltrum_runs_pkg;
       #(cycles(5));
       if (chip_host_irq !== expect_fail)
         bench_error($sformatf("host_irq %b in test mode after BIST, fail flag %b expected", chip_host_irq, expect_fail));
-      pins.test_mode = 0;
+      set_test_mode(0);
       #(cycles(10));
     endtask
 
@@ -1266,12 +1266,12 @@ package baltrum_runs_pkg;
       pins.monitors_active = 0;
       pins.irq_rule = 0;
       pins.bist_done_rule = 0;
-      pins.test_mode = 1;
+      set_test_mode(1);
       pins.scan_en = 1;
       repeat (40) air_samples[0].push_back(12'($urandom));
       #(cycles(400));
       pins.scan_en = 0;
-      pins.test_mode = 0;
+      set_test_mode(0);
       chip_reset();
       check_reg("ID after scan shift and rst_n", ID, CHIP_ID);
 

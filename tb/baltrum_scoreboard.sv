@@ -83,17 +83,38 @@ package baltrum_scoreboard_pkg;
       end
     endfunction
 
-    // A full half as read by the host
+    // Expected packets that a half passed over in the current drain of its lane
+    air_packet   passed_over[4][$];
+
+    function automatic bit same_contents(air_packet p, bit [31:0] header, bit [31:0] words[$]);
+      if (header != p.header_word) return 0;
+      if (cleared_index(p) >= 0) return 1;
+      for (int b = 0; b < p.payload.size(); b++)
+        if (b / 4 >= words.size() || words[b / 4][8 * (b % 4) +: 8] != p.payload[b]) return 0;
+      return 1;
+    endfunction
+
+    // A full half as read by the host. Packets of one descriptor can follow
+    // each other on a lane, so the half pairs with the oldest expected packet
+    // that it matches in descriptor, header and payload, or failing that with
+    // the oldest of its descriptor. An older packet passed over must be in the
+    // other half, read in the same drain, or the lane never stored it.
     function automatic void check_half(int lane, int half, bit [31:0] descriptor, bit [31:0] header,
                                        bit [31:0] words[$]);
       int found = -1;
       air_packet p;
       checks++;
       for (int i = 0; i < stored[lane].size(); i++)
-        if (stored[lane][i].descriptor == descriptor) begin
+        if (stored[lane][i].descriptor == descriptor && same_contents(stored[lane][i], header, words)) begin
           found = i;
           break;
         end
+      if (found < 0)
+        for (int i = 0; i < stored[lane].size(); i++)
+          if (stored[lane][i].descriptor == descriptor) begin
+            found = i;
+            break;
+          end
       // The same packet with its CRC flagged bad is named as such
       if (found < 0)
         for (int i = 0; i < stored[lane].size(); i++)
@@ -112,6 +133,7 @@ package baltrum_scoreboard_pkg;
         free_half(lane);
         return;
       end
+      for (int i = 0; i < found; i++) passed_over[lane].push_back(stored[lane][i]);
       p = stored[lane][found];
       stored[lane].delete(found);
       free_half(lane);
@@ -129,6 +151,22 @@ package baltrum_scoreboard_pkg;
           break;
         end
       end
+    endfunction
+
+    // End of a drain: a packet passed over in it and still expected was
+    // never stored, although a later packet of its lane was
+    function automatic void drain_end(int lane);
+      for (int k = 0; k < passed_over[lane].size(); k++) begin
+        checks++;
+        for (int i = 0; i < stored[lane].size(); i++)
+          if (stored[lane][i] == passed_over[lane][k]) begin
+            bench_error($sformatf("lane %0d: %s, sent at %0.1f ns, is missing from the buffer, where a later packet was read",
+                                  lane, stored[lane][i].describe(), stored[lane][i].start_time));
+            stored[lane].delete(i);
+            break;
+          end
+      end
+      passed_over[lane].delete();
     endfunction
 
     function automatic void check_cleared_payload(int lane, int half, air_packet p, bit [31:0] words[$]);

@@ -109,9 +109,25 @@ module baltrum_tb;
     clk = 0;
     forever begin
       #(period / 2.0);
-      clk = ~clk;
+      if (clk || !pins.clock_stop) clk = ~clk;
+      else #(period / 2.0);
     end
   end
+
+  // test_mode changes only with clk stopped and spi_cs_n high. The clock
+  // counts as stopped after a whole period without an edge, or before its
+  // first edge.
+  realtime clock_edge_time = 0.0;
+
+  always @(posedge clk or negedge clk) clock_edge_time = $realtime;
+
+  always @(test_mode)
+    if ($realtime > 0.0) begin
+      checks++;
+      if (spi_cs_n !== 1'b1 || (clock_edge_time > 0.0 && $realtime - clock_edge_time < period))
+        bench_error($sformatf("test_mode changed to %b with spi_cs_n %b and the last clk edge %0.1f ns before",
+                              test_mode, spi_cs_n, $realtime - clock_edge_time));
+    end
 
   // Test selection, watchdog and verdict
   baltrum_runs bench;
@@ -125,8 +141,9 @@ module baltrum_tb;
     spi_host host;
     seed = 1;
     clock_period = 8.333;
-    pins.rst_n = 0;
-    pins.test_mode = 0;
+    pins.rst_n = 1;
+    pins.clock_stop = 0;
+    pins.test_mode = 1;
     pins.scan_en = 0;
     pins.bist_start = 0;
     pins.monitors_active = 0;
@@ -141,6 +158,19 @@ module baltrum_tb;
              test_name, seed, clock_period, radio_delay[0], radio_delay[1], radio_delay[2], radio_delay[3]);
     host = new(host_bus);
     bench = new(pins, host, clock_period);
+
+    // Power-up edges
+    // A two-state simulation sees no edge of a reset that is active from time
+    // zero. So rst_n falls and spi_cs_n rises before the first clock edge,
+    // with test_mode high so that rst_n also reaches the core and datapath
+    // resets, whose synchronizers would otherwise keep their start values.
+    // test_mode falls while clk has not started and spi_cs_n is high.
+    host_bus.cs_n = 0;
+    #(clock_period / 8.0);
+    pins.rst_n = 0;
+    host_bus.cs_n = 1;
+    #(clock_period / 8.0);
+    pins.test_mode = 0;
 
     // Simulated-time limit of each run, about twice its length
     case (test_name)

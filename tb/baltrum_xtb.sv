@@ -1,4 +1,5 @@
-// Extra testbench of baltrum_chip: BIST from the pin beside lane traffic, resets while lane 3 counts, and long packets at the signal limits
+// Extra testbench of baltrum_chip: BIST from the pin beside lane traffic, resets while lane 3 counts,
+// long packets at the signal limits, and runs for survivors of the mutant check
 package baltrum_xruns_pkg;
   timeunit 1ns;
   timeprecision 1ps;
@@ -17,8 +18,8 @@ package baltrum_xruns_pkg;
   realtime         clock_rise_time;
   realtime         clock_fall_time;
 
-  // Holds clk low while set, from its next falling edge
-  bit              clock_stopped;
+  // Edge count at the rise of bist_done
+  longint unsigned bist_done_count;
 
   // clk edges counted when rst_n last rose, and at the last edge entering
   // phase 0 of the core frame
@@ -36,14 +37,15 @@ package baltrum_xruns_pkg;
       while (clock_fall_time == last) #(period / 16.0);
     endtask
 
-    // test_mode switches the SPI clock and the reset paths through muxes, so
-    // it changes only with clk stopped (and spi_cs_n high)
+    // As in the environment, without the SPI port, which the run has stopped
+    // using, and ending at a falling edge of the clock itself for the
+    // cycle-exact steps below
     task set_test_mode(bit value);
-      clock_stopped = 1;
+      pins.clock_stop = 1;
       #(cycles(3));
       pins.test_mode = value;
       #(cycles(1));
-      clock_stopped = 0;
+      pins.clock_stop = 0;
       next_fall();
     endtask
 
@@ -546,6 +548,144 @@ package baltrum_xruns_pkg;
       for (int l = 0; l < 4; l++) expect_equal($sformatf("lane %0d packets read back", l), scoreboard.matched[l], 1);
     endtask
 
+    //--------------------------------------------------------------------------
+    // Survivors 106 and 27 of the mutant check: the last word of a payload,
+    // and a hop-map commit at the end of a pin BIST
+
+    // Write in test mode, one bit per clk cycle like clocked_read. Returns the
+    // clock count at the rising edge that takes the 32nd data bit.
+    task clocked_write(bit [14:0] address, bit [31:0] data, output longint unsigned last_edge);
+      bit stream[$];
+      spi.port_lock.get(1);
+      for (int i = 7; i >= 0; i--) stream.push_back((i == 7) ? 1'b0 : address[8 + i]);
+      for (int i = 7; i >= 0; i--) stream.push_back(address[i]);
+      for (int i = 31; i >= 0; i--) stream.push_back(data[i]);
+      foreach (stream[b]) begin
+        next_fall();
+        wait_until(clock_fall_time + 0.1 * period);
+        spi.bus.cs_n = 0;
+        spi.bus.mosi = stream[b];
+      end
+      last_edge = clock_count + 1;
+      next_fall();
+      wait_until(clock_fall_time + 0.1 * period);
+      spi.bus.cs_n = 1;
+      spi.bus.mosi = 0;
+      wait_until($realtime + cycles(10));
+      spi.port_lock.put(1);
+    endtask
+
+    // Bytes of the last payload word beyond the payload read 0, also after a
+    // packet of the same lane was cut in the middle of a word. Each lane has a
+    // link of its own. A 24-byte packet on each lane finds its sync after the
+    // fetch point of slot 2 and is cut at that boundary with two payload bytes
+    // received, and a 1-byte packet follows in slot 2.
+    task run_tail_bytes();
+      localparam int SlotLength = 8000;
+      localparam int Lead = 3000;
+      air_packet cut[4];
+      air_packet tail[4];
+      bring_up();
+      for (int l = 0; l < 4; l++) setup_link(l, 2);
+      write_schedule_entry(0, 0, 1, 2, 3);
+      for (int l = 0; l < 4; l++) begin
+        cut[l] = clean_packet(l, 24, 0);
+        foreach (cut[l].payload[b]) cut[l].payload[b] = 8'hA5 ^ 8'(b);
+        tail[l] = clean_packet(l, 1, 800 + 40 * l);
+        plan_packet(1, cut[l]);
+        plan_packet(2, tail[l]);
+      end
+
+      // Sync 2,310 cycles before the boundary on the air. The PDU header takes
+      // 960 cycles and each byte 480, so with the decisions' latency of up to
+      // 300 cycles exactly two bytes are in at the cut. The first sample of an
+      // LE 2M packet is 288 samples before its sync.
+      for (int l = 0; l < 4; l++) cut[l].start_offset = SlotLength - 2310 - 2880 + 40 * l;
+
+      drain_mask = 4'h0;
+      draining = 1;
+      start_schedule(SlotLength, Lead, 0, 1, 1);
+      run_slots(2);
+      stop_schedule();
+      wait_packets_done();
+      stop_draining();
+      for (int l = 0; l < 4; l++) begin
+        checks++;
+        if (!cut[l].cut) bench_error($sformatf("bench plan: %s was not cut at the boundary", cut[l].describe()));
+        check_tail_word(l, tail[l]);
+      end
+      drain_mask = 4'hF;
+      final_drain();
+      check_lane_counters();
+      for (int l = 0; l < 4; l++) expect_equal($sformatf("lane %0d packets read back", l), scoreboard.matched[l], 1);
+    endtask
+
+    task check_tail_word(int lane, air_packet p);
+      bit [31:0] descriptors[$];
+      bit [31:0] words[$];
+      int found = 0;
+      int count = (p.payload.size() + 3) / 4;
+      int used = p.payload.size() % 4;
+      spi.read_words(LANE_BASE + 15'(16 * lane + DESC0), 2, descriptors);
+      for (int h = 0; h < 2; h++)
+        if (descriptors[h][31] && descriptors[h][9:0] == 10'(p.payload.size())) begin
+          found++;
+          spi.read_words(PBUF_BASE + 15'(512 * lane + 256 * h), count, words);
+          expect_equal($sformatf("lane %0d half %0d: bytes %0d to 3 of the last payload word of %s", lane, h, used, p.describe()),
+                       words[count - 1] >> (8 * used), 0);
+        end
+      expect_equal($sformatf("lane %0d halves holding a %0d-byte packet", lane, p.payload.size()), found, 1);
+    endtask
+
+    // HOP_COMMIT at the end of a pin BIST. The instant of a commit goes to
+    // statistics word 12, and a write that meets the run up to and including
+    // the cycle in which it ends is lost, so word 12 reads 0. In test mode the
+    // write comes five cycles after the clk edge that takes the 32nd bit, and
+    // bist_done rises at the end of the cycle 5,130 edges after the first edge
+    // with bist_start high. Aims are edges before that rise.
+    int commit_aims[2] = '{5, 4};
+
+    task run_bist_commit();
+      bit [31:0] value;
+      bit [31:0] words[$];
+      bring_up(0);
+      write_reg(CTRL, 32'h000);
+      foreach (commit_aims[k]) begin
+        longint unsigned first_edge;
+        longint unsigned last_edge;
+        int unsigned instant = 16'h0100 + k;
+        bit lost = commit_aims[k] >= 5;
+        write_reg(HOP_LOCK, 3);
+        pins.irq_rule = 0;
+        set_test_mode(1);
+        first_edge = clock_count + 3;
+        while (clock_count < first_edge - 1) #(period / 4.0);
+        wait_until(clock_rise_time + 0.25 * period);
+        pins.bist_done_rule = 0;
+        pins.bist_start = 1;
+        #(cycles(3));
+        pins.bist_start = 0;
+
+        // 48 bits: command, address and data
+        while (clock_count < first_edge + 5130 - commit_aims[k] - 48) #(period / 4.0);
+        clocked_write(HOP_COMMIT, {16'(instant), 16'd3}, last_edge);
+        expect_equal("edges from the first with bist_start high to the commit's last bit", last_edge - first_edge,
+                     5130 - commit_aims[k]);
+        while (chip_bist_done !== 1'b1 && clock_count < first_edge + 6000) #(period / 4.0);
+        expect_equal("edges from the first with bist_start high to bist_done", bist_done_count - first_edge, 5130);
+        pins.bist_done_rule = 2;
+        set_test_mode(0);
+        #(cycles(10));
+        spi.read_words(STATS_BASE + 15'(2 * (16 * 3 + 12)), 2, words);
+        expect_equal($sformatf("link 3 statistics word 12 after a commit %0d edges before bist_done", commit_aims[k]),
+                     {words[1], words[0]}, lost ? 0 : instant);
+        check_reg("COMMIT_PENDING after a commit at the end of BIST", COMMIT_PENDING, 32'h8);
+        write_reg(HOP_CANCEL, 3);
+        check_reg("COMMIT_PENDING after cancel", COMMIT_PENDING, 0);
+        write_reg(IRQ_STATUS, 32'hFFF);
+      end
+    endtask
+
   endclass
 
 endpackage
@@ -627,11 +767,15 @@ module baltrum_xtb;
   always @(negedge clk) clock_fall_time = $realtime;
 
   always @(posedge rst_n) reset_release_count = clock_count;
+  always @(posedge bist_done) bist_done_count = clock_count;
 
   assign spi_sck = host_bus.sck;
   assign spi_cs_n = host_bus.cs_n;
   assign spi_mosi = host_bus.mosi;
-  assign host_bus.miso = spi_miso;
+  // Written only when it changes, which saves the simulator an evaluation
+  // pass at every time step
+  always_comb
+    if (host_bus.miso !== spi_miso) host_bus.miso = spi_miso;
 
   radio_model radio0 (.rf_clk(rf_clk), .rf_iq(rf_iq), .radio_index(0), .output_delay(radio_delay[0]), .rf_d(rf0_d));
   radio_model radio1 (.rf_clk(rf_clk), .rf_iq(rf_iq), .radio_index(1), .output_delay(radio_delay[1]), .rf_d(rf1_d));
@@ -668,10 +812,25 @@ module baltrum_xtb;
     clk = 0;
     forever begin
       #(period / 2.0);
-      if (clk || !clock_stopped) clk = ~clk;
+      if (clk || !pins.clock_stop) clk = ~clk;
       else #(period / 2.0);
     end
   end
+
+  // test_mode changes only with clk stopped and spi_cs_n high. The clock
+  // counts as stopped after a whole period without an edge, or before its
+  // first edge.
+  realtime clock_edge_time = 0.0;
+
+  always @(posedge clk or negedge clk) clock_edge_time = $realtime;
+
+  always @(test_mode)
+    if ($realtime > 0.0) begin
+      checks++;
+      if (spi_cs_n !== 1'b1 || (clock_edge_time > 0.0 && $realtime - clock_edge_time < period))
+        bench_error($sformatf("test_mode changed to %b with spi_cs_n %b and the last clk edge %0.1f ns before",
+                              test_mode, spi_cs_n, $realtime - clock_edge_time));
+    end
 
   // Test selection, watchdog and verdict
   baltrum_xruns bench;
@@ -685,8 +844,9 @@ module baltrum_xtb;
     spi_host host;
     seed = 1;
     clock_period = 8.333;
-    pins.rst_n = 0;
-    pins.test_mode = 0;
+    pins.rst_n = 1;
+    pins.clock_stop = 0;
+    pins.test_mode = 1;
     pins.scan_en = 0;
     pins.bist_start = 0;
     pins.monitors_active = 0;
@@ -701,6 +861,14 @@ module baltrum_xtb;
              test_name, seed, clock_period, radio_delay[0], radio_delay[1], radio_delay[2], radio_delay[3]);
     host = new(host_bus);
     bench = new(pins, host, clock_period);
+
+    // Power-up edges, as in the main bench
+    host_bus.cs_n = 0;
+    #(clock_period / 8.0);
+    pins.rst_n = 0;
+    host_bus.cs_n = 1;
+    #(clock_period / 8.0);
+    pins.test_mode = 0;
 
     // Simulated-time limit of each run, about twice its length
     case (test_name)
@@ -723,6 +891,8 @@ module baltrum_xtb;
       "lane3_resets": bench.run_lane3_resets();
       "gfsk_drift":   bench.run_gfsk_drift();
       "dpsk_weak":    bench.run_dpsk_weak();
+      "tail_bytes":   bench.run_tail_bytes();
+      "bist_commit":  bench.run_bist_commit();
       default:        bench_error($sformatf("unknown run %s", test_name));
     endcase
 

@@ -1,6 +1,7 @@
 // Pins and checker rules that the bench classes drive
 interface bench_pins;
   logic rst_n;
+  logic clock_stop;
   logic test_mode;
   logic scan_en;
   logic bist_start;

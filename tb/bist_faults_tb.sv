@@ -47,7 +47,10 @@ module bist_faults_tb;
     .rctl_le    (rctl_le)
   );
 
-  assign host_bus.miso = spi_miso;
+  // Written only when it changes, which saves the simulator an evaluation
+  // pass at every time step
+  always_comb
+    if (host_bus.miso !== spi_miso) host_bus.miso = spi_miso;
 
   // Clock
   realtime period = 8.333;
@@ -398,10 +401,13 @@ module bist_faults_tb;
     realtime limit;
     limit = 2.0e6;
 
-    // rst_n falls before the first clock edge, so that every register with
-    // an asynchronous reset sees the edge whatever its start value
+    // rst_n falls and spi_cs_n rises before the first clock edge, so that
+    // every register with an asynchronous reset sees the edge whatever its
+    // start value. test_mode is high meanwhile, so that rst_n reaches the
+    // core and datapath resets past their synchronizers, and it falls while
+    // clk has not started and spi_cs_n is high.
     rst_n = 1;
-    test_mode = 0;
+    test_mode = 1;
     scan_en = 0;
     bist_start = 0;
     clear_faults();
@@ -409,6 +415,7 @@ module bist_faults_tb;
     void'($value$plusargs("hide_fault=%d", hidden_macro));
     void'($value$plusargs("pin_cycles=%d", exact_pin_cycles));
     spi = new(host_bus);
+    host_bus.cs_n = 0;
     $display("bist_faults_tb: run %s", test_name);
 
     fork
@@ -419,7 +426,11 @@ module bist_faults_tb;
       end
     join_none
 
-    #(1.0);
+    #(period / 8.0);
+    rst_n = 0;
+    host_bus.cs_n = 1;
+    #(period / 8.0);
+    test_mode = 0;
     checks++;
     if (unplaced_injectors != 0) bench_error($sformatf("%0d fault injectors outside the seven macros", unplaced_injectors));
     foreach (injectors[m]) begin
