@@ -404,4 +404,6 @@ Parasitics comparison
 
 ``make compare-parasitics`` times the routed database in the router's timer at the slow and fast corners, in func and shift, once on the flow's own extraction and once on sign-off's SPEF of the same layout, each corner and mode in a session of its own, set up as sign-off sets up its timing. ``scripts/compare_parasitics.tcl`` then lists sign-off's 20 worst setup and hold endpoints and slews beside the flow's, and the scan-in heads in shift mode, and fails when a worst setup or hold slack differs by more than 50 ps or a worst slew, as a share of its limit, by more than 5%. It refuses a sign-off folder that did not judge the build's DEF. The constructed tables in ``tests/cases/parasitics`` differ by 60 ps in setup and 8% in slew, and the check fails on them (``make compare-parasitics-negative``). Record 16 gives its figures on release 1.0's layout and record 18 on release 1.1's.
 
+From release 1.2 the flow extracts routed layouts with OpenRCX in OpenROAD (``flow/extract_rcx.tcl``), the engine and rules that sign-off uses, and the router reads that SPEF back, scaled by corner as before. The router's own extraction put 0.2 to 0.4 fF more on each short net, about 2 to 8 ps a stage at the slow corner, so on the 1.2 layout it read a lane's 36-stage phase path 0.13 ns late and missed sign-off's worst setup by 88 ps (record 19). The comparison then checks the rest of the set-up, the corners' scaling, the constraints, variation and the ports, and it still fails if either side's parasitics are missing or read differently.
+
 The comparison only reports how far the flow's timing is from sign-off's. It judges no limit of the specification, and sign-off's slack check stays the one that counts.

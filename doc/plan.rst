@@ -55,6 +55,50 @@ Resets
 
 ``rst_n`` asserts asynchronously and is released through a two-stage synchronizer. A soft reset bit, written over SPI, holds the datapath (lanes, scheduler, context manager, channel quality) in reset while the SPI target, the host registers, the interrupt logic and the BIST stay up. SCK runs only during a transfer, so the SCK domain cannot release a reset through a synchronizer of its own: its bit counter and shift register are reset by ``spi_cs_n`` high, and a ``clk``-side flag, set by ``rst_n`` and cleared once a synchronized ``spi_cs_n`` has been seen high, is sampled at every SCK edge into a sticky refuse bit. A transfer that starts while the flag is set is therefore refused whole rather than taken with a bit missing. The request toggle and the holding registers are reset by ``rst_n`` alone, so a word whose last bit has been taken is written even when ``spi_cs_n`` rises 2 ns later.
 
+Reset distribution
+------------------
+
+After synthesis two nets carry almost every asynchronous reset. ``dp_rst_n`` leaves the datapath reset mux (``u_dp_reset_bypass``) and reaches 13,606 reset pins, every register of the lanes, the scheduler, the context manager and channel quality. ``rst_n_core`` leaves the chip reset mux (``u_reset_bypass``) and reaches the other 824: the SPI target's holding registers, the host registers, the BIST sequencer and collars, and clock and reset itself. Both muxes sit in ``clock_reset`` at the south-west corner of the core, next to the ``clk`` pad, while their loads are spread over the whole core. ``scan_en`` comes from its pad on the west side and reaches the 14,506 scan enables and the test enables of the 124 clock gates. Two small nets come straight from pads: ``rst_n`` to the two stages of its synchronizer, and ``spi_cs_n`` to the 74 registers of the SCK side.
+
+Release 1.1 left these nets to the flow's repair, which strings buffers along a net in the order it meets the loads. The reset nets of that layout (record 18, measured by ``make check-reset-insertion`` on sign-off's parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - reset pins
+     - buffer stages, largest and smallest
+     - insertion at the slow corner
+     - worst recovery (slow) and removal (fast), func
+   * - ``dp_rst_n``
+     - 13,606
+     - 30, 2
+     - 0.429 to 5.832 ns
+     - +1.173, +0.310 ns
+   * - ``rst_n_core``
+     - 824
+     - 46, 2
+     - 0.358 to 6.676 ns
+     - +0.545, +0.334 ns
+   * - ``scan_en``
+     - 14,506 scan enables, 124 gate test enables
+     - 34, 1
+     - 0.257 to 8.087 ns
+     - not timed (held in every mode)
+
+The 46 stages of ``rst_n_core`` end at ``u_mbist/collar_start``, which made that recovery check the worst setup-type path of the chip. The trees used Metal2 and Metal3 for nine tenths of their wire.
+
+From release 1.2 each net with 200 or more reset pins, and ``scan_en``, gets a tree built by ``flow/reset_tree.tcl`` in the placement stage, after the first legalization and before any repair. The script finds the sources from the pins: it traces every ``RESET_B`` and ``SET_B`` pin back through buffers and inverters to the first other driver and counts the pins behind each. It removes the buffers that synthesis left between a source and its loads and then builds the tree bottom-up:
+
+- Leaves. The loads are split in halves across the wider side of their box until each group has at most eight pins (the cells' fanout limit) and spans at most 150 um. Each group gets a ``sg13g2_buf_4`` at its centre.
+- Upper levels. The buffers of one level are grouped in the same way, with the allowed span doubled at each level, so that every level merges. The second level is ``sg13g2_buf_8`` and every level above it ``sg13g2_buf_16``. A group wider than 600 um takes at most four loads, which keeps the long nets near the root light.
+- Trunk. From the source to the root, which lands near the centre of the core, runs a trunk of ``sg13g2_buf_16`` repeaters at most 500 um apart, first along x and then along y.
+- Layers. The trunk and every tree net wider than 600 um are routed on Metal4 and Metal5, where they cross the core above the dense lower layers.
+
+Every tree cell and net is marked dont_touch, so the later repair steps (clock tree, hold, the routed ECO) neither resize nor rebuffer them, and the routed layout holds the tree as built. On the 1.2 layout the two reset trees have eight stages from source to pin (two trunk repeaters and six levels) and ``scan_en`` has eleven (four and seven). At the slow corner a stage takes 0.13 to 0.34 ns, so the budget is about 2 ns from the mux output to the farthest pin, against the cap of 3.5 ns that the clock also has. With the synchronizer's 0.35 ns clock-to-output and the mux's 0.25 ns, a released reset then reaches every pin about 2.6 ns after the clock edge, and about 5.5 ns of recovery slack remain. Removal at the fast corner only gains from the tree's delay. The skew between pins does not matter for an asynchronous assertion and is not a target.
+
+The two pad nets get trees of the same kind from their pads: ``rst_n`` to its synchronizer and to the test inputs of both reset muxes, and ``spi_cs_n`` to the SCK side, with an inverter at the root of the branch whose registers take the inverted level. Their leaf nets stay open to repair, because the removal checks against the clock tree need padding there. ``rst_n`` is taken against ``clk`` at its pin, so at the fast corner it must arrive about 1 ns after the pin to meet removal at registers that see the clock 1 ns late, and hold repair adds that delay at the leaves. Their insertion therefore includes the padding. A lone buffer above the leaves is passed up to the next level as it is, which keeps these sparse trees short.
+
 Timing budgets
 ==============
 

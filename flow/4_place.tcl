@@ -6,7 +6,37 @@ time_placed_design $sdc_func
 set_thread_count $threads
 set_routing_layers -signal Metal2-$signal_layer_top
 
+# Reset sources in the core's corner next to the rst_n pad, where the plan
+# puts clock and reset. Global placement pulls them towards their thousands of
+# loads, which leaves the pad's own reset a long way to the synchronizer.
+set core [[block] getCoreArea]
+set pad_box [[inst_by_name $reset_source_pad] getBBox]
+set source_x [expr {[$core xMin] + [dbu $reset_source_inset]}]
+set source_y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+set moved 0
+foreach inst [[block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $reset_source_cells {
+        if {[string match $pattern $name]} {
+            $inst setLocation $source_x $source_y
+            incr moved
+        }
+    }
+}
+if {$moved != [llength $reset_source_cells]} { error "place: $moved cells match the [llength $reset_source_cells] reset sources" }
+
 # Legal first, so that repair sees real wires
+detailed_placement
+
+# Reset and scan-enable trees, built before any repair can buffer these nets
+source $flow_dir/reset_tree.tcl
+build_reset_trees
+foreach {source tag} $reset_tree_extra_sources {
+    reset_tree_build $source $tag
+}
+foreach {source tag} $reset_tree_padded_sources {
+    reset_tree_build $source $tag 1
+}
 detailed_placement
 estimate_parasitics -placement
 

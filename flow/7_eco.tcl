@@ -85,7 +85,7 @@ write_stage 7_eco
 
 # Final views for sign-off and the project's own checks
 time_routed_design
-write_spef $build_dir/7_eco.spef
+file copy -force $build_dir/7_eco_parasitics/routed_extracted.spef $build_dir/7_eco.spef
 write_verilog -remove_cells [list $bondpad_master $pad_corner_master {*}$pad_filler_masters {*}$fill_masters] \
     $build_dir/7_eco.v
 report_stage "after the ECO"

@@ -73,39 +73,35 @@ proc time_placed_design {sdc} {
 }
 
 # Parasitics of the routed design, taken as sign-off takes them: one
-# extraction with the kit's nominal rules, whose capacitance each corner then
-# scales by its SPEF capacitance unit. The files stay in folder.
+# extraction with the kit's nominal rules in OpenROAD (flow/extract_rcx.tcl),
+# whose capacitance each corner then scales by its SPEF capacitance unit. The
+# files stay in folder.
 proc extract_routed_design {corners folder} {
-    global rcx_rules rc_capacitance_scale
+    global rc_capacitance_scale flow_dir
     set_rc
-    set_extraction_rules_file $rcx_rules
-    # Options of the router's own extraction come from the tool set-up
-    if {![info exists ::env(PNR_EXTRACT_OPTIONS)]} { error "PNR_EXTRACT_OPTIONS is not set" }
-    extract_parasitics {*}$::env(PNR_EXTRACT_OPTIONS) -ext_model_file $rcx_rules
     file mkdir $folder
-
-    # A net to a port is the pad's special wiring to its bond pad, whose metal
-    # our extraction counts as 1.6 pF. Sign-off's extraction leaves these nets
-    # out, so the board's load in the constraints is all that they carry, and
-    # here they are read back with no capacitance.
-    set inner {}
-    set ports {}
-    foreach net [[block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        if {[llength [$net getBTerms]]} { lappend ports [$net getName] } else { lappend inner [$net getName] }
+    write_def $folder/routed.def
+    set ::env(EXTRACT_DEF) $folder/routed.def
+    set ::env(EXTRACT_SPEF) $folder/routed_extracted.spef
+    if {[catch {exec openroad -no_init -no_splash -exit $flow_dir/extract_rcx.tcl > $folder/extract.log 2>@1}]} {
+        error "extraction failed, see $folder/extract.log"
     }
-    if {![llength $ports]} { error "no nets to ports" }
-    write_spef -nets $inner $folder/routed_nominal.spef
-    write_spef -nets $ports $folder/routed_ports.spef
-    set unloaded $folder/routed_ports_unloaded.spef
-    unload_spef $folder/routed_ports.spef $unloaded
+
+    # A net to a port is the pad's special wiring to its bond pad. OpenRCX
+    # leaves these nets out, as at sign-off, so the board's load in the
+    # constraints is all that they carry.
+    set nominal $folder/routed_extracted.spef
+    set file [open $nominal]
+    set nets 0
+    while {[gets $file line] >= 0} { if {[string match {\*D_NET *} $line]} { incr nets } }
+    close $file
+    if {$nets == 0} { error "no nets in $nominal" }
 
     foreach corner $corners {
         set scaled $folder/routed_$corner.spef
-        scale_spef_capacitance $folder/routed_nominal.spef $scaled $rc_capacitance_scale($corner)
+        scale_spef_capacitance $nominal $scaled $rc_capacitance_scale($corner)
         set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
         read_spef {*}$option $scaled
-        read_spef {*}$option $unloaded
         file delete $scaled
     }
 }
@@ -125,22 +121,6 @@ proc scale_spef_capacitance {from to scale} {
     close $in
     close $out
     if {!$unit} { error "no *C_UNIT line in $from" }
-}
-
-# Every capacitance of a SPEF set to zero
-proc unload_spef {from to} {
-    set in [open $from]
-    set out [open $to w]
-    set section ""
-    while {[gets $in line] >= 0} {
-        regexp {^\*(\w+)} $line -> section
-        if {$section eq "D_NET" || ($section eq "CAP" && [regexp {^\d} $line])} {
-            regsub {\S+\s*$} $line 0 line
-        }
-        puts $out $line
-    }
-    close $in
-    close $out
 }
 
 # Slew, load and fanout repair with the mode pins free. Under case analysis

@@ -197,3 +197,34 @@ set rc_capacitance_scale(fast) 0.88
 # with about as much again to spare.
 set eco_hold_margin 0.05
 set eco_slew_margin 10
+
+# Reset distribution
+# The synchronizer, the datapath reset register and both bypass muxes stand
+# this far inside the core from the rst_n pad.
+set reset_source_pad u_pad_rst_n
+set reset_source_inset 20.0
+set reset_source_cells {
+    u_core/u_clock_reset/u_reset_sync/stage1_q*
+    u_core/u_clock_reset/u_reset_sync/stage2_q*
+    u_core/u_clock_reset/dp_rst_n_q*
+    u_core/u_clock_reset/u_reset_bypass/u_cell
+    u_core/u_clock_reset/u_dp_reset_bypass/u_cell
+}
+# A tree for every net with this many asynchronous reset pins or more. Leaves
+# take eight pins, the cells' fanout limit, within 150 um; a group wider than
+# 600 um takes four. The trunk's repeaters stand 500 um apart on Metal4 and
+# Metal5, which also carry every tree net wider than the upper span.
+set reset_tree_min_pins 200
+set reset_tree_fanout 8
+set reset_tree_upper_fanout 4
+set reset_tree_span 150.0
+set reset_tree_upper_span 600.0
+set reset_tree_masters {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set reset_tree_trunk_master sg13g2_buf_16
+set reset_tree_trunk_step 500.0
+set reset_tree_upper_layers Metal4-Metal5
+# scan_en reaches every scan flop and clock gate, and gets a tree of the same kind
+set reset_tree_extra_sources {u_pad_scan_en/p2c scan_en}
+# The reset pins behind these pads need hold padding for their removal checks
+# against the clock tree, so their trees leave the leaf nets to hold repair.
+set reset_tree_padded_sources {u_pad_rst_n/p2c rst_n u_pad_spi_cs_n/p2c spi_cs_n}

@@ -13,7 +13,7 @@ PYTHON ?= python3
 # RTL from the design description, in its order
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
-FLOW_SCRIPTS := flow/common.tcl flow/config.tcl
+FLOW_SCRIPTS := flow/common.tcl flow/config.tcl flow/reset_tree.tcl flow/extract_rcx.tcl
 
 export FLOW_BUILD THREADS
 
