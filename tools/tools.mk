@@ -7,9 +7,6 @@ SYNTH = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 
 # Place and route, on OpenROAD's commands: runs one flow script and exits
 PNR := laypnr -exit
-# Its extraction's own option that lets the pads' special wiring to their bond
-# pads, which it sees as open nets, pass; flow/common.tcl adds it
-export PNR_EXTRACT_OPTIONS := -for_timing
 
 # Warnings of the router's timer that CI treats as errors
 PNR_LOG_CHECK := tools/check_pnr_log.sh
