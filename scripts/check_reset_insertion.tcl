@@ -14,6 +14,12 @@ if {![string is double -strict $limit]} { fail "no insertion limit" }
 if {$parasitics ni {required none}} { fail "parasitics must be required or none, not '$parasitics'" }
 if {"slow_func" ni $pairs} { fail "slow_func is not among the pairs" }
 
+# The cap holds for the distribution's trees, the sources with at least this
+# many pins; a smaller net is reported with its insertion and judged on
+# recovery and removal only.
+set cap_pins [expr {[info exists ::env(RESET_CAP_PINS)] ? $::env(RESET_CAP_PINS) : 1}]
+if {![string is integer -strict $cap_pins] || $cap_pins < 1} { fail "RESET_CAP_PINS must be a whole number from 1" }
+
 proc number {value} { expr {[string is double -strict $value] ? $value : ""} }
 
 proc load {path} {
@@ -84,7 +90,8 @@ foreach pair $pairs {
 }
 set async_count 0
 foreach entry [dict get $base async] { incr async_count [lindex $entry 3] }
-puts "reset-insertion: [dict get $base design], parasitics [file tail [dict get $base parasitics]], limit $limit ns at slow func"
+puts "reset-insertion: [dict get $base design], parasitics [file tail [dict get $base parasitics]], limit $limit ns at slow func\
+    on every source of $cap_pins pins or more"
 puts "reset-insertion: $async_count asynchronous pins ([join [lmap entry [dict get $base async] { format "%s/%s %d" {*}[lrange $entry 0 1] [lindex $entry 3] }] {, }]), [dict get $base tied] tied off"
 
 # Insertion and stages at the slow corner in functional mode
@@ -112,9 +119,13 @@ dict for {source sinks} [dict get $base sinks] {
         set worst_pin [lindex [lindex [lsort -real -decreasing -index 2 [lmap sink $sinks {
             expr {[lindex $sink 2] eq "" ? [list {*}[lrange $sink 0 1] -1] : $sink}
         }]] 0] 0]
-        if {$latest > $limit} {
+        if {$latest > $limit && [llength $sinks] >= $cap_pins} {
             set verdict [expr {$verdict eq "ok" ? "OVER" : "$verdict, OVER"}]
             set failed 1
+        } elseif {$latest > $limit} {
+            set verdict [expr {$verdict eq "ok" ? "over, not capped" : "$verdict, over, not capped"}]
+        } elseif {[llength $sinks] < $cap_pins} {
+            set verdict [expr {$verdict eq "ok" ? "ok, not capped" : "$verdict, not capped"}]
         }
         set times [lmap value [list $latest $earliest $spread] { format %.3f $value }]
     } else {
@@ -122,7 +133,7 @@ dict for {source sinks} [dict get $base sinks] {
     }
     puts [format "%-50s %-10s %-14s %6d %5d %5d %6d %8s %8s %8s  %s" $source $net $master [llength $sinks] \
               $most $least $stage_spread {*}$times $verdict]
-    if {$verdict ne "ok"} {
+    if {$verdict ni {ok "ok, not capped"}} {
         if {$worst_pin ne ""} { puts "    latest at $worst_pin" }
         foreach pin [lrange $missing 0 4] { puts "    no arrival at $pin" }
     }

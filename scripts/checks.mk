@@ -181,8 +181,12 @@ $(RESET_TABLES)/%.tsv: compare-parasitics-layout FORCE
 	RESET_SPEF=$(call pair_spef,$*) RESET_OUT=$@ $(PNR) scripts/report_reset_nets.tcl > $(RESET_TABLES)/$*.log 2>&1 \
 	    || { tail -20 $(RESET_TABLES)/$*.log; exit 1; }
 
+# The cap holds for the trees of the distribution, the flow's sources with
+# 200 pins or more (reset_tree_min_pins)
+RESET_CAP_PINS ?= 200
+
 check-reset-insertion: $(foreach pair,$(OWN_TIMING_PAIRS),$(RESET_TABLES)/$(pair).tsv)
-	tclsh scripts/check_reset_insertion.tcl $(RESET_TABLES) $(RESET_LIMIT) required $(OWN_TIMING_PAIRS) \
+	RESET_CAP_PINS=$(RESET_CAP_PINS) tclsh scripts/check_reset_insertion.tcl $(RESET_TABLES) $(RESET_LIMIT) required $(OWN_TIMING_PAIRS) \
 	    | tee $(RESET_TABLES)/check_reset_insertion.txt
 
 $(GATE_TABLES)/%.tsv: compare-parasitics-layout FORCE
@@ -213,6 +217,8 @@ check-reset-insertion-cases:
 	$(call RESET_JUDGE,$(RESET_CASES)/tree,none)
 	$(call case_tables,report_reset_nets.tcl,RESET,$(RESET_CASES)/chain,reset_chain_late.v,reset_case,reset_case.sdc,)
 	$(call expect_fail,reset_chain_late,$(call RESET_JUDGE,$(RESET_CASES)/chain,none),sg13g2_dfrbp_1 .* 40 .* OVER)
+	RESET_CAP_PINS=100 $(call RESET_JUDGE,$(RESET_CASES)/chain,none) | tee $(RESET_CASES)/chain_uncapped.txt
+	grep -q "over, not capped" $(RESET_CASES)/chain_uncapped.txt
 	$(call case_tables,report_reset_nets.tcl,RESET,$(RESET_CASES)/short,reset_chain_late.v,reset_case,reset_case_short_period.sdc,)
 	$(call expect_fail,reset_recovery_missed,$(call RESET_JUDGE,$(RESET_CASES)/short,none),recovery -[0-9])
 	$(call case_tables,report_reset_nets.tcl,RESET,$(RESET_CASES)/held,reset_tree.v,reset_case,reset_case_held.sdc,)

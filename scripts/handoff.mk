@@ -2,8 +2,9 @@
 # Uses the layout and sign-off folders of scripts/checks.mk (SIGNOFF_OUT, ROUTED_DEF).
 
 REPORTS ?= $(BUILD)/reports
-# The bench's workload run, whose FIGURE lines name the peak window
-WORKLOAD_LOG ?= $(SIGNOFF_OUT)/bench/run.test=workload.log
+# The power check's run of the workload on the final netlist, whose FIGURE
+# lines name the window that it counted
+WORKLOAD_LOG ?= $(SIGNOFF_OUT)/activity/run.log
 
 .PHONY: supply-reports supply-reports-cases pinout pinout-check pinout-cases
 
