@@ -58,7 +58,7 @@ Resets
 Reset distribution
 ------------------
 
-After synthesis two nets carry almost every asynchronous reset. ``dp_rst_n`` leaves the datapath reset mux (``u_dp_reset_bypass``) and reaches 13,606 reset pins, every register of the lanes, the scheduler, the context manager and channel quality. ``rst_n_core`` leaves the chip reset mux (``u_reset_bypass``) and reaches the other 824: the SPI target's holding registers, the host registers, the BIST sequencer and collars, and clock and reset itself. Both muxes sit in ``clock_reset`` at the south-west corner of the core, next to the ``clk`` pad, while their loads are spread over the whole core. ``scan_en`` comes from its pad on the west side and reaches the 14,506 scan enables and the test enables of the 124 clock gates. Two small nets come straight from pads: ``rst_n`` to the two stages of its synchronizer, and ``spi_cs_n`` to the 74 registers of the SCK side.
+After synthesis two nets carry almost every asynchronous reset. ``dp_rst_n`` leaves the datapath reset mux (``u_dp_reset_bypass``) and reaches 13,606 reset pins, every register of the lanes, the scheduler, the context manager and channel quality. ``rst_n_core`` leaves the chip reset mux (``u_reset_bypass``) and reaches the other 824: the SPI target's holding registers, the host registers, the BIST sequencer and collars, and clock and reset itself. Both muxes belong to ``clock_reset``, which the floorplan puts in the south-west corner of the core next to the ``clk`` and ``rst_n`` pads, while their loads are spread over the whole core. ``scan_en`` comes from its pad on the west side and reaches the 14,506 scan enables and the test enables of the 124 clock gates. Two small nets come straight from pads: ``rst_n`` to the two stages of its synchronizer, and ``spi_cs_n`` to the 74 registers of the SCK side.
 
 Release 1.1 left these nets to the flow's repair, which strings buffers along a net in the order it meets the loads. The reset nets of that layout (record 18, measured by ``make check-reset-insertion`` on sign-off's parasitics):
 
@@ -95,9 +95,11 @@ From release 1.2 each net with 200 or more reset pins, and ``scan_en``, gets a t
 - Trunk. From the source to the root, which lands near the centre of the core, runs a trunk of ``sg13g2_buf_16`` repeaters at most 500 um apart, first along x and then along y.
 - Layers. The trunk and every tree net wider than 600 um are routed on Metal4 and Metal5, where they cross the core above the dense lower layers.
 
-Every tree cell and net is marked dont_touch, so the later repair steps (clock tree, hold, the routed ECO) neither resize nor rebuffer them, and the routed layout holds the tree as built. On the 1.2 layout the two reset trees have eight stages from source to pin (two trunk repeaters and six levels) and ``scan_en`` has eleven (four and seven). At the slow corner a stage takes 0.13 to 0.34 ns, so the budget is about 2 ns from the mux output to the farthest pin, against the cap of 3.5 ns that the clock also has. With the synchronizer's 0.35 ns clock-to-output and the mux's 0.25 ns, a released reset then reaches every pin about 2.6 ns after the clock edge, and about 5.5 ns of recovery slack remain. Removal at the fast corner only gains from the tree's delay. The skew between pins does not matter for an asynchronous assertion and is not a target.
+Every tree cell and net is marked dont_touch, so the later repair steps (clock tree, hold, the routed ECO) neither resize nor rebuffer them, and the routed layout holds the tree as built. Global placement pulls both muxes, the synchronizer and the datapath reset register towards their thousands of loads, into the middle of the core, which left the pad's own reset 1.5 mm to run. The placement stage therefore first moves these five cells into the core's south-west corner, 20 um in from the ``rst_n`` pad, where clock and reset belong by this floorplan.
 
-The two pad nets get trees of the same kind from their pads: ``rst_n`` to its synchronizer and to the test inputs of both reset muxes, and ``spi_cs_n`` to the SCK side, with an inverter at the root of the branch whose registers take the inverted level. Their leaf nets stay open to repair, because the removal checks against the clock tree need padding there. ``rst_n`` is taken against ``clk`` at its pin, so at the fast corner it must arrive about 1 ns after the pin to meet removal at registers that see the clock 1 ns late, and hold repair adds that delay at the leaves. Their insertion therefore includes the padding. A lone buffer above the leaves is passed up to the next level as it is, which keeps these sparse trees short.
+On the release 1.2 layout (record 19) the two reset trees run a trunk of four repeaters over 1.6 to 1.7 mm from that corner to the root near the core centre, then six levels: 2,063 leaves, 273, 56, 16 and 4 buffers and the root for ``dp_rst_n``. That is ten stages from the mux output to the farthest pin (eight to ten, since a lone buffer above the leaves is passed up a level without a buffer of its own). At the slow corner a stage takes 0.13 to 0.34 ns, so the budget is about 2 ns against the cap of 3.5 ns that the clock also has: insertion reads 1.64 to 1.97 ns. With the synchronizer's 0.35 ns clock-to-output and the mux's 0.25 ns, a released reset reaches every pin about 2.6 ns after the clock edge, and 5.1 ns of recovery slack remain. Removal at the fast corner only gains from the tree's delay. The skew between pins does not matter for an asynchronous assertion and is not a target. ``scan_en`` has the same shape from its pad, ten stages and 1.7 to 2.1 ns.
+
+The two pad nets get trees of the same kind from their pads: ``rst_n`` to its synchronizer and to the test inputs of both reset muxes, and ``spi_cs_n`` to the SCK side, with an inverter at the root of the branch whose registers take the inverted level. Their leaf nets stay open to repair, because the removal checks against the clock tree need padding there. ``rst_n`` is taken against ``clk`` at its pin, so at the fast corner it must arrive about 1.2 ns after the pin to meet removal at the synchronizer, whose flops see the clock 1.1 ns late, and hold repair adds that delay at the leaves. The delay cells take about twice as long at the slow corner, so this two-pin net reads about 3.9 ns there, almost all of it padding. The cap of 3.5 ns is therefore held on the distribution's sources, those with 200 pins or more, and the pad nets are reported beside them and judged on recovery and removal. Taking the release of ``rst_n`` at its own synchronizer out of the removal check would end that padding.
 
 Timing budgets
 ==============

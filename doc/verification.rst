@@ -39,7 +39,7 @@ Structure
    * - ``tb/baltrum_runs.sv``
      - the runs
    * - ``tb/baltrum_xtb.sv``
-     - extra bench ``baltrum_xtb``: the run ``bist_traffic`` (`BIST beside lane traffic`_), and ``tail_bytes`` and ``bist_commit`` for survivors of the mutant check (`Proofs of the survivors`_)
+     - extra bench ``baltrum_xtb``: the run ``bist_traffic`` (`BIST beside lane traffic`_), ``lane3_resets``, ``gfsk_drift`` and ``dpsk_weak`` (`Release 1.2`_), and ``tail_bytes`` and ``bist_commit`` for survivors of the mutant check (`Proofs of the survivors`_)
    * - ``tb/baltrum_lane_xtb.sv``
      - extra bench ``baltrum_lane_xtb``: the run ``swap_phases`` (`Lane bench`_)
    * - ``tb/bist_faults_tb.sv``
@@ -767,3 +767,45 @@ Both runs pass on the RTL at seeds 1 to 8 and fail with their mutant, patched or
 **Mutant 105** stays a survivor. A probe with the lane_demod unit testbench (not kept) compared the RTL and the mutant in 96 runs of 300 DPSK symbols at amplitude 12 and 20 dB: pi/4-DQPSK and 8DPSK, sample shifts of 0 to 0.75, both pulse shapes, +-75 kHz and +-50 ppm, seeds 501 to 506. Every symbol was decided alike except one 8DPSK symbol in one run, which the mutant got wrong. The RTL itself made one 8DPSK symbol error in each of 7 of those runs, about 5e-4 per symbol at the smallest signal, against the 1e-4 at 20 dB that the plan's lane section gives (Lane demodulation chain, Fixes after top-level integration). So the mutant shows only where noise puts a symbol on a decision boundary, where the specification asks for no particular answer, and a test for it would rest on one noise draw.
 
 The negative case is mutant 94 (``in_data`` stuck at 1 in the lane 1 FEC decoder, caught by ``packet_types``), which the same set-up refutes at once. Mutants 16, 99 and 92 are proved, and 27 and 106 are caught by the extra bench. The case table expects a difference for those two and for 7, 95 and 105 at the smaller scopes. ``make mutant-proofs`` still fails, on 5 and 104, on the lane or core proofs of 7, 95 and 105 (all undecided) and on 18, whose set-up has no SRAM models. None of these survivors is replaced in sign-off's count, and the two caught ones count only once sign-off's mutant check runs with the new runs.
+
+Release 1.2
+-----------
+
+The bench is no longer locked, so each survivor of 1.1 that a test can reach got one, as runs of the extra bench ``baltrum_xtb``. Each drives the chip only through its pins and has its own watchdog.
+
+**Mutant 10** (lane 3 timing loop, ``sample_index`` without reset) shows only after a reset while lane 3 counts, and packets received after such a reset do not show it, because the count is compared only with the correlator's index taken from the same count. The run ``lane3_resets`` gives lanes 2 and 3 twin links (the same context and hop map), so both lanes receive the same samples in the same cycles. A soft reset lands in mid-packet when lane 3's count is 6, timed from lane 3's ``FIRST_STAMP``, the release of ``rst_n`` and the measured length of an SPI write, and after the twins' next slot ``rst_n`` itself falls when the count is 3. Every packet after each reset must be read back, and bits 19 to 0 of context word 0 of link 3 (the timing phase and integrator) must equal link 2's after the swap that saves them, since two lanes fed alike from the same reset save the same loop state. The saved phase is the one place where the count reaches a pin. It takes about 4.2 s in Verilator. The mutant fails at seeds 1 to 5, at the offsets aimed at::
+
+    MISMATCH at 660017.6 ns: link 3 timing phase against its twin link 2, after a soft reset in traffic: read 0x6, expected 0x0
+
+**Mutant 20** (lane 2, ``tracking`` stuck at 0 in the GFSK timing loop's enable) needs a long GFSK packet at the rate-offset limit. The run ``gfsk_drift`` sends LE 2M packets of 190, 220, 255 and 180 bytes on lanes 0 to 3 at h = 0.45, +-50 ppm, +-75 kHz and 20 dB, with lanes 1 and 2 at amplitude 12. Each packet's symbol grid is placed against its lane's correlator entries. Lane 1 starts half a sample off the grid, between two entries, which is the GFSK pull-in case that release 1.1 listed as a weakness. It passed at every seed. Lane 2 starts 1.9 samples after an entry, where the correlator usually takes the earlier entry, so the timing starts almost two samples early and drifts to 2.5 by the end when the loop cannot step. It takes about 5.5 s. The mutant fails at 7 of 8 seeds, seed 1 among them, and passes at seed 7 and in the simulator in four states, whose random stream differs, since which entry the correlator takes depends on the noise::
+
+    MISMATCH at 1364770.4 ns: lane 2 half 0: CRC flagged bad on link 2 mode 2 type 0x2 len 255 ch 18 lane 2 slot 1 (-75000 Hz, 50 ppm, h 0.45, amplitude 12, noise 1.2, ...), sent with a good CRC
+
+**Mutant 21** (lane 2 frequency loop, ``freq_phase[5]`` stuck at 0) is not caught. The run ``dpsk_weak`` sends 3-DH3 packets of 368, 460, 552 and 276 bytes (552, the type's longest, on lane 2) at amplitude 12 with 0.85 rms noise, +-75 kHz and +-50 ppm, and passes on the RTL and on the mutant at every seed tried. The mutant moves each decision by at most 32 codes of the 4,096 in a turn, against an 8DPSK decision margin of 256. In a probe of lane 2's decisions (not kept) the largest error was 207 codes on the RTL and 203 on the mutant at seed 1, and 231 and 228 at seed 2. No input within the specification turns that into a certain failure, so 21 stays a survivor with this measured reason. The same probe found other lanes' largest 8DPSK errors at 246 to 255 codes, 1 to 10 codes from a wrong decision, in 1,000 to 1,500 symbols, which with the 5e-4 symbol error rate under mutant 105 above is a weakness of the demodulator at the smallest signal.
+
+All three runs pass on the RTL in Verilator (seeds 1 to 8 for ``gfsk_drift`` and ``dpsk_weak``, 1 to 5 for ``lane3_resets``) and in the simulator in four states at seed 1. The mutations were applied by hand to one lane in a copy of the RTL.
+
+
+The whole sign-off of release 1.2 (record 19) drew the same 50 mutants as 1.1, since the RTL changed only by two assertions, which the draw leaves out. With the extra benches it caught 27 of 30 over all modules and 15 of 20 in control logic, against 26 and 14, so the mutant check passes and its pending row is gone. ``lane3_resets`` caught 10 as aimed, and its comparison of the loop state that two twin lanes save also caught 18, 19, 20 and 21, each of which makes lane 2 or lane 3 differ from its twin. ``bist_commit`` caught 27 and ``tail_bytes`` 106. On the main bench alone, which is what a release counts, the figures stay 19 of 30 and 12 of 20 (``signoff run --only mutants`` without the extra benches, on the release RTL), because the new runs are in the extra bench. Each remaining survivor has its proof or its reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - proof or reason
+   * - 5 (``table_valid`` never reset)
+     - reason in the first table of `Surviving mutants`_; proof undecided at 600 s
+   * - 7 (syndrome bit 0)
+     - reason in `Proofs of the survivors`_; refuted in the module, undecided in the lane
+   * - 16 (``shift[14]`` inverted)
+     - proved to change no output
+   * - 92 (``last_bit`` never reset)
+     - proved to change no output
+   * - 95 (tail entry never loads)
+     - reason in the first table of `Surviving mutants`_ (two events never wait); refuted in the lane, undecided in the core
+   * - 99 (collar ``done``)
+     - proved with ``scan_en`` held at 0; with ``scan_en`` free it shows only when a gate's test pin rises
+   * - 104 (step sign outside a restart)
+     - reason in the first table of `Surviving mutants`_; proof undecided at 600 s
+   * - 105 (fraction held at 8)
+     - measured reason in `Proofs of the survivors`_; refuted in the module, undecided in the lane
