@@ -36,3 +36,9 @@ run,record,rtl,stage reached,cells,registers,core_um,utilization_pct,wns_ns,tns_
 35,17_clock_gating.rst,ec3b366,routed with the parasitics of record 16 (second 1.1 layout),,,1961.76,,,,,,,19.95 mW over the peak window; its DEF is the one of record 18
 36,18_release_1p1.rst,791fce7,whole sign-off from a clean checkout (release 1.1),75011,14506,1961.76,56.2,+0.548,0.000,+0.083,,0,SIGNOFF OPEN: 28 passed; mutants 21 of 30 open (control 14 of 20 met); 19.95 mW against the 52.0 mW goal; own checks and hand-off items pass except the parasitics comparison (slow func setup 86 ps apart); recorded in runs/signoff.csv
 37,18_release_1p1.rst,791fce7,power over the whole workload,,,1961.76,,,,,,,18.43 mW against 19.95 mW over the peak window (0.924)
+38,19_release_1p2.rst,791fce7,first layout with reset trees (working build),,,1961.76,,+0.541,0.000,+0.089,,0,trees for dp_rst_n and rst_n_core and scan_en: 8 stages and 1.63 to 1.70 ns of insertion on placement wires; sign-off parasitics failed on 5110 tree nets named like their driver cells
+39,19_release_1p2.rst,791fce7,tree nets renamed (working build),,,1961.76,,+0.628,0.000,+0.081,,0,sign-off slack: setup +0.628; reset insertion 1.631 and 1.556 ns (8 stages); rst_n pad 4.643 ns; parasitics comparison slow func setup 88 ps apart on a 36-stage lane path
+40,19_release_1p2.rst,deef6e5,OpenRCX for the routed stages; pad trees (working build),,,1961.76,,+0.625,0.000,+0.111,,0,parasitics comparison passes all 12 figures; spi_cs_n pad 2.787 ns; rst_n pad 3.631 ns with its synchronizer mid-core
+41,19_release_1p2.rst,deef6e5,lone buffers passed up a level (working build),,,1961.76,,+0.766,0.000,+0.104,,0,rst_n pad 3.609 ns over a 1520 um trunk; reset trees 1.658 and 1.546 ns
+42,19_release_1p2.rst,232dbb0,whole sign-off from a clean checkout,75011,14506,1961.76,57.5,+0.669,0.000,+0.099,,0,SIGNOFF FAIL on the stale mutant pending row alone (mutants 27 of 30 and 15 of 20 passed); reset sources moved to the rst_n pad: trees 1.965 and 1.951 ns; rst_n pad 3.895 ns (removal padding); supply report failed on the netlist's peak window; make exit status 2
+43,19_release_1p2.rst,3989608,whole sign-off from a clean checkout (release 1.2),75011,14506,1961.76,57.5,+0.669,0.000,+0.099,,0,SIGNOFF PASS: 29 passed; mutants 27 of 30 and 15 of 20; 20.37 mW against the 52.0 mW goal; reset trees 1.965 and 1.951 ns; parasitics comparison 12 of 12; recorded in runs/signoff.csv
