@@ -56,7 +56,7 @@ Closed in release 1.2:
 - The parasitics comparison passes all 12 figures on the 1.2 layout with its limits unchanged: the routed stages now extract with OpenRCX, the engine and rules that sign-off runs (`flow/extract_rcx.tcl`), since the router's own extraction read a 36-stage lane path 0.13 ns late.
 - The testbench's weaknesses (test plan, Runs and Surviving mutants): every bench starts with power-up edges and passes from zeros, all ones and random starts (all 144 runs at seeds 1 to 6); the all-ones failure was traced to the SPI frame registers, which `spi_cs_n` high clears and which never saw an edge; the `bist` run changes `test_mode` with the clock stopped, checked on every change; the scoreboard pairs each buffer half with its own packet and names a missed one; the eight gates of 1.0 have assertions, each seen to fail; the unit benches run in CI against their listed misses.
 - Mutant survivors: new runs catch 10, 20, 27 and 106 as aimed, and `lane3_resets` also catches 18, 19 and 21; 16, 92 and 99 are proved to change no output (`make mutant-proofs`); 5, 7, 95, 104 and 105 keep their reasons, their proofs undecided (test plan, Surviving mutants). With the extra benches the mutant check passes both bars, so its pending row is gone.
-- The bench of release 1.1 (tb/, design.json's bench and the extra benches at 791fce7) passes on 1.2's RTL: `signoff run signoff/baltrum.toml --only bench,coverage` in a worktree of the release RTL with those files, bench 16 of 16 and coverage 98.8% and 97.3% (build/signoff/bench11 of that worktree).
+- The bench of release 1.1 (tb/, design.json's bench and the extra benches at 791fce7) passes on 1.2's RTL: `signoff run signoff/baltrum.toml --only bench,coverage` in a worktree of the release RTL with those files, bench 16 of 16 and coverage passing, 98.8% of lines and 97.3% of branches on the main bench alone (build/signoff/bench11 of that worktree).
 - The whole sign-off of release 1.2 from a clean checkout, record 19, with our own checks and the hand-off items in the same run.
 
 Open:
