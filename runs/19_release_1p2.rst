@@ -319,7 +319,17 @@ at a synchronizer's first stage) passed as in 1.1.
 What was not run or not met
 ---------------------------
 
-- ``signoff run signoff/baltrum.toml --release`` was started on this build after the record run, in its own output folder (build/signoff/release), and its result is not in this record.
+- ``signoff run signoff/baltrum.toml --release`` on this build, in its own
+  output folder (build/signoff/release, 62 minutes on 14 threads), ended in
+  ``SIGNOFF FAIL`` with exit status 1 on the mutant check alone. 29 checks
+  passed, the record check with 20 of 20 figures among them. A release counts
+  the main bench alone::
+
+      FAIL  mutants      0 of 2 items passed, 2598 s
+              fail all: 63.333 % (at least 85), 19 of 30 caught (1 others proved equivalent)
+              fail control: 60 % (at least 70), 12 of 20 caught (0 others proved equivalent)
+      PASS  record       20 of 20 items passed, 0 s
+      SIGNOFF FAIL baltrum (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
 - The kit's extra DRC rules were not run on the 1.2 GDS.
 - The main bench's runs take 73 s against sign-off's guidance of 40 s. The
   cause is the 124 gated clocks in Verilator's scheduler (README), and the

@@ -8,7 +8,7 @@ Baltrum-MLR is a four-radio Bluetooth receiver baseband, the whole chip of an au
 
 **Earlier releases stay buildable from their commits**, each with the flow, constraints and checks of its own commit: release 1.1 is commit 791fce7 (record 18, `git checkout 791fce7 && make signoff THREADS=8`), and release 1.0 is commit 1fab253 (record 15, `git checkout 1fab253 && make signoff THREADS=8`). In each, `make test` is that release's CI. A fresh clone of 1fab253 was built to its GDS on this machine after 1.1's release run, and sign-off's lock and design checks passed on it.
 
-**Status.** One `make signoff THREADS=8 SIGNOFF_ARGS=--record` of commit 3989608 from a clean checkout (record 19) ended in `SIGNOFF PASS`: 29 checks passed, and frozen, rebuilt, levels, faults and record had nothing to judge (a recording run does not judge the record). Our own checks and the hand-off items passed in the same make call, which exited with status 0. Release 1.2 is therefore signed off by the whole run. `signoff run signoff/baltrum.toml --release` on the same build was started after it, in its own output folder, and its result is not yet in this README (Open). The release bars count the main bench alone, where the mutant figures are 19 of 30 and 12 of 20 (below).
+**Status.** One `make signoff THREADS=8 SIGNOFF_ARGS=--record` of commit 3989608 from a clean checkout (record 19) ended in `SIGNOFF PASS`: 29 checks passed, and frozen, rebuilt, levels, faults and record had nothing to judge (a recording run does not judge the record). Our own checks and the hand-off items passed in the same make call, which exited with status 0. Release 1.2 is therefore signed off by the whole run. `signoff run signoff/baltrum.toml --release` on the same build, in its own output folder, ended in `SIGNOFF FAIL` on the mutant check alone (exit status 1, 62 minutes on 14 threads): 29 checks passed, the record check among them (20 of 20 figures within their tolerance of runs/signoff.csv), and a release counts the main bench alone, where the mutant figures are 19 of 30 and 12 of 20 (Open).
 
 A correction to the README of release 1.1: it said that 1.1's release make call "exited 1". The recipe of the `signoff` target exited 1, which make printed as `Error 1`, and make itself then exits with status 2, as a clean-checkout run of d8a824a returned. The exit statuses below are those that the shell measured.
 
@@ -60,7 +60,7 @@ Closed in release 1.2:
 - The whole sign-off of release 1.2 from a clean checkout, record 19, with our own checks and the hand-off items in the same run.
 
 Open:
-- `signoff run signoff/baltrum.toml --release`: started on the release build after the record run, in its own output folder; its result is not yet in. A release counts the main bench alone, which holds the twelve runs that sign-off allows, and there the bars are 19 of 30 and 12 of 20, as for 1.0 and 1.1 (`--only mutants` without the extra benches, on the release RTL). The runs that catch the rest are extra-bench runs: `lane3_resets` (10, 18, 19, 20, 21), `bist_commit` (27), the BIST fault bench (28, 29), `tail_bytes` (106), `bist_traffic` (96) and `swap_phases` (108). Folding them into main runs would reach 25 of 30 and 15 of 20 without the BIST fault bench, which binds its fault injector into the SRAM models and cannot join the main bench.
+- `signoff run signoff/baltrum.toml --release` on the release build: `SIGNOFF FAIL` on the mutant check alone, 29 checks passed (record 20 of 20). A release counts the main bench alone, which holds the twelve runs that sign-off allows, and there the bars are 19 of 30 and 12 of 20, as for 1.0 and 1.1 (`--only mutants` without the extra benches, on the release RTL). The runs that catch the rest are extra-bench runs: `lane3_resets` (10, 18, 19, 20, 21), `bist_commit` (27), the BIST fault bench (28, 29), `tail_bytes` (106), `bist_traffic` (96) and `swap_phases` (108). Folding them into main runs would reach 25 of 30 and 15 of 20 without the BIST fault bench, which binds its fault injector into the SRAM models and cannot join the main bench.
 - The main bench's twelve runs take 73 s in Verilator against sign-off's guidance of 40 s, about twice release 1.0's time. The cause is the 124 gate outputs, each a clock of its own to Verilator's scheduler: a profile of the `contexts` run shows the same 244,341 time steps as in 1.0 at 2.3 times the instructions each, four fifths of the increase in computing triggers and testing each domain's guard in every pass, and the rest in the gate cell's table model that sign-off generates from Liberty. Copying `spi_miso` only on a change saves 6%. Getting under 40 s needs far fewer gated clocks, which the release keeps.
 - CI is over its aim of 20 minutes, for the same reason: the mutant check reruns the benches for every mutant, and the main bench alone takes 73 s. The last landing's CI, on d8a824a, took 1,400 s (23 minutes). This release adds the unit benches (3 minutes on 4 threads, measured alone) and five extra-bench runs, which the mutant check repeats for each mutant that the main bench leaves, so CI will take longer. It was not timed on a clean clone before landing; its parts were run on the release commit's sources and passed.
 
