@@ -62,7 +62,7 @@ Closed in release 1.2:
 Open:
 - `signoff run signoff/baltrum.toml --release` on the release build: `SIGNOFF FAIL` on the mutant check alone, 29 checks passed (record 20 of 20). A release counts the main bench alone, which holds the twelve runs that sign-off allows, and there the bars are 19 of 30 and 12 of 20, as for 1.0 and 1.1 (`--only mutants` without the extra benches, on the release RTL). The runs that catch the rest are extra-bench runs: `lane3_resets` (10, 18, 19, 20, 21), `bist_commit` (27), the BIST fault bench (28, 29), `tail_bytes` (106), `bist_traffic` (96) and `swap_phases` (108). Folding them into main runs would reach 25 of 30 and 15 of 20 without the BIST fault bench, which binds its fault injector into the SRAM models and cannot join the main bench.
 - The main bench's twelve runs take 73 s in Verilator against sign-off's guidance of 40 s, about twice release 1.0's time. The cause is the 124 gate outputs, each a clock of its own to Verilator's scheduler: a profile of the `contexts` run shows the same 244,341 time steps as in 1.0 at 2.3 times the instructions each, four fifths of the increase in computing triggers and testing each domain's guard in every pass, and the rest in the gate cell's table model that sign-off generates from Liberty. Copying `spi_miso` only on a change saves 6%. Getting under 40 s needs far fewer gated clocks, which the release keeps.
-- CI is over its aim of 20 minutes, for the same reason: the mutant check reruns the benches for every mutant, and the main bench alone takes 73 s. The last landing's CI, on d8a824a, took 1,400 s (23 minutes). This release adds the unit benches (3 minutes on 4 threads, measured alone) and five extra-bench runs, which the mutant check repeats for each mutant that the main bench leaves, so CI will take longer. It was not timed on a clean clone before landing; its parts were run on the release commit's sources and passed.
+- CI is just over its aim of 20 minutes: `bash .ci/run` passed on a clean clone of c45047a with an empty HOME in 21 minutes 8 seconds, on this machine with nothing else running. The mutant check is 15.6 minutes of it (938 s on 15 threads), because it reruns the benches for every mutant and the main bench alone takes about 75 s; the unit benches add about 2 minutes.
 
 Left out by sign-off, as its notes say, and what stands in:
 - Antenna at the pads: sign-off does not check the inputs of `sg13g2_IOPadOut16mA` and of the bond pads, for want of ANTENNAGATEAREA in their LEF. Our own `check-pad-antenna` bounds each of those nets against the gate area that the kit's I/O netlist gives.
@@ -101,7 +101,7 @@ Excerpts of each are in runs/19_release_1p2.rst.
 
 Tools: the `signoff` command (the project's sign-off), and the synthesis, place-and-route, simulation and equivalence tools that tools/README.rst lists with their versions and the step each runs, plus OpenROAD, OpenSTA, Verilator, Yosys and KLayout with the IHP SG13G2 kit in `$PDK_ROOT`.
 
-- `make test` is the test command that CI runs: sign-off's lock, design, bench, coverage and mutant checks (with the three extra benches), the flow through global placement and scan stitching with its constraint checks, equivalence of that netlist with the RTL, sign-off's early checks, the floorplan, pinout and scan checks, the four-state reset and BIST fault simulations, each own check failing on its bad input, and the unit benches against their listed misses with the negative cases of that judgement. The last landing's CI took 23 minutes; see Open for this release's.
+- `make test` is the test command that CI runs: sign-off's lock, design, bench, coverage and mutant checks (with the three extra benches), the flow through global placement and scan stitching with its constraint checks, equivalence of that netlist with the RTL, sign-off's early checks, the floorplan, pinout and scan checks, the four-state reset and BIST fault simulations, each own check failing on its bad input, and the unit benches against their listed misses with the negative cases of that judgement. It passed in 21 minutes on a clean clone of c45047a (Open).
 - `make signoff` builds the layout from a clean checkout to GDS and runs the whole sign-off, our own checks (the parasitics comparison, reset insertion and gate enables among them) and the hand-off items (120 minutes on 8 threads for record 19). `make signoff SIGNOFF_ARGS=--record` also writes runs/signoff.csv, and a later plain run is compared with it.
 - `make power-report` writes the power table by unit from a sign-off run (`POWER_ARGS=--after` for a layout with the unit gates), and `make estimate-power` estimates power on a placed database with the activity of sign-off's power check.
 - `make compare-parasitics` times a routed build with the flow's parasitics and with sign-off's, side by side, and `make extra-drc` runs the kit's extra DRC rules on the GDS (over an hour).
