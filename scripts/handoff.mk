@@ -29,6 +29,9 @@ supply-reports-cases:
 	$(call expect_fail,supply_report_ir_over,$(call SUPPLY_REPORT,$(CHECKS_CASES)/supply_report_ir_over/report.json,\
 	    $(CHECKS_CASES)/supply_report_workload.log) --out $(CHECKS_BUILD)/supply_ir_over.rst \
 	    ir --ir-dir $(CHECKS_CASES)/supply_report_ir_over --nets VDD,supply-ir: FAIL)
+	$(call expect_fail,supply_report_shifted,$(call SUPPLY_REPORT,$(CHECKS_CASES)/supply_report_shifted/report.json,\
+	    $(CHECKS_CASES)/supply_report_workload.log) --out $(CHECKS_BUILD)/supply_ir_shifted.rst \
+	    ir --ir-dir $(CHECKS_CASES)/supply_report_pass --nets VDD,is not the RTL bench's)
 	$(call expect_fail,supply_report_em_over,$(call SUPPLY_REPORT,$(CHECKS_CASES)/supply_report_pass/report.json,\
 	    $(CHECKS_CASES)/supply_report_workload.log) --out $(CHECKS_BUILD)/supply_em_over.rst \
 	    $(SUPPLY_EM_REPORT) --def $(CHECKS_CASES)/supply_report_grid.def \

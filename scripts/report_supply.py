@@ -100,16 +100,16 @@ def signoff_run(report_path, workload_log):
     if not run["start_ns"] < run["end_ns"]:
         raise ReportError(f"{workload_log}: the peak window ends before it starts")
     # The log is the power check's own run of the workload on the final
-    # netlist, whose window must be the one counted. The bench's run on the
-    # RTL gives the report's figures, and its window is shown beside it.
-    run["rtl_window"] = []
+    # netlist, whose window must be the one counted. The radio models draw
+    # from random streams of their own, so the RTL bench's window is the same.
     for name, value, counted_value in (("start", run["start_ns"], start), ("end", run["end_ns"], end)):
         if not same(value, float(counted_value), 6):
             raise ReportError(f"the workload run's peak_{name}_ns {value:g} is not the power check's {counted_value}")
         figure = figures.get(f"bench_peak_{name}_ns")
         if not isinstance(figure, (int, float)):
             raise ReportError(f"{report_path}: no figure bench_peak_{name}_ns")
-        run["rtl_window"].append(float(figure))
+        if not same(value, float(figure), 6):
+            raise ReportError(f"the netlist's peak_{name}_ns {value:g} is not the RTL bench's {figure:g}")
     if not re.search(r"^BENCH PASS\s*$", text, re.M):
         raise ReportError(f"{workload_log}: the workload run did not pass")
     return run
@@ -159,10 +159,7 @@ def run_rows(run, layout):
                             f"sign-off version {run['version']}"],
         ["layout", f"``{layout[0]}``, SHA-256 ``{layout[1][:16]}``" if layout[1] else f"``{layout[0]}``"],
         ["peak window", f"{run['start_ns']:.0f} ns to {run['end_ns']:.0f} ns of the {run['run_ns'] / 1e3:.1f} us "
-                        f"run ``{run['workload']}`` (its FIGURE lines ``peak_start_ns`` and ``peak_end_ns``)"],
-        ["peak window of the RTL bench", f"{run['rtl_window'][0]:.0f} ns to {run['rtl_window'][1]:.0f} ns "
-                                         f"({run['start_ns'] - run['rtl_window'][0]:+.0f} ns and "
-                                         f"{run['end_ns'] - run['rtl_window'][1]:+.0f} ns from the netlist's)"],
+                        f"run ``{run['workload']}`` (its FIGURE lines ``peak_start_ns`` and ``peak_end_ns``, as on the RTL)"],
         ["power over the window", f"{run['power_mw']:.2f} mW, mode {run['mode']}, corner {run['corner']}"],
     ]
 
