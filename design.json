@@ -62,6 +62,7 @@
       "tb/baltrum_scoreboard.sv",
       "tb/baltrum_env.sv",
       "tb/baltrum_runs.sv",
+      "tb/baltrum_corner_runs.sv",
       "tb/radio_model.sv",
       "tb/rctl_monitor.sv",
       "tb/core_frame_checker.sv",

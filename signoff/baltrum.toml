@@ -185,34 +185,18 @@ extra_rules = false
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 
-# Extra benches: runs beyond the twelve that the main bench may hold. Each
-# drives the chip through its pins with the main bench's environment.
-# BIST from the pin with all four radios receiving, resets while lane 3
-# counts its samples, long LE 2M packets at the symbol-rate offset limit,
-# long 3-DH3 packets at the smallest signal, and runs for survivors of the
-# mutant check
+# Extra bench: runs beyond the twelve that the main bench may hold, on the
+# main bench's environment. Long LE 2M packets at the symbol-rate offset
+# limit and long 3-DH3 packets at the smallest signal catch no mutant that
+# the main runs miss, and would add some 3.6 ms of simulated time to them.
 [[extra_bench]]
 top = "baltrum_xtb"
 files = ["tb/baltrum_bench_pkg.sv", "tb/spi_bus.sv", "tb/bench_pins.sv", "tb/spi_host.sv",
          "tb/air_packet.sv", "tb/baltrum_reference.sv", "tb/baltrum_modulator.sv",
-         "tb/baltrum_scoreboard.sv", "tb/baltrum_env.sv", "tb/baltrum_runs.sv",
+         "tb/baltrum_scoreboard.sv", "tb/baltrum_env.sv", "tb/baltrum_runs.sv", "tb/baltrum_corner_runs.sv",
          "tb/radio_model.sv", "tb/rctl_monitor.sv", "tb/core_frame_checker.sv",
          "tb/baltrum_xtb.sv"]
-plusargs = ["+test=bist_traffic", "+test=lane3_resets", "+test=gfsk_drift", "+test=dpsk_weak",
-            # Survivors 106 and 27 of release 1.1: the last payload word after
-            # a cut packet, and a hop-map commit at the end of a pin BIST
-            "+test=tail_bytes", "+test=bist_commit"]
-timescale = "1ns/1ps"
-
-# Slot swaps at every phase of the core frame and of a correlator entry
-[[extra_bench]]
-top = "baltrum_lane_xtb"
-files = ["tb/baltrum_bench_pkg.sv", "tb/spi_bus.sv", "tb/bench_pins.sv", "tb/spi_host.sv",
-         "tb/air_packet.sv", "tb/baltrum_reference.sv", "tb/baltrum_modulator.sv",
-         "tb/baltrum_scoreboard.sv", "tb/baltrum_env.sv", "tb/baltrum_runs.sv",
-         "tb/radio_model.sv", "tb/rctl_monitor.sv", "tb/core_frame_checker.sv",
-         "tb/baltrum_lane_xtb.sv"]
-plusargs = ["+test=swap_phases"]
+plusargs = ["+test=gfsk_drift", "+test=dpsk_weak"]
 timescale = "1ns/1ps"
 
 # BIST against faulty memories, from the pin and over SPI. Its injector is

@@ -5,7 +5,7 @@ module baltrum_tb;
 
   import baltrum_bench_pkg::*;
   import spi_host_pkg::*;
-  import baltrum_runs_pkg::*;
+  import baltrum_corner_runs_pkg::*;
 
   // Pins
   logic       clk;
@@ -63,7 +63,20 @@ module baltrum_tb;
   assign bist_start = pins.bist_start;
   always @(host_irq) chip_host_irq = host_irq;
   always @(bist_done) chip_bist_done = bist_done;
-  always @(posedge rctl_clk) phase0_time = $realtime;
+  always @(posedge rctl_clk) begin
+    phase0_time = $realtime;
+    phase0_count = clock_count;
+  end
+
+  always @(posedge clk) begin
+    clock_count++;
+    clock_rise_time = $realtime;
+  end
+
+  always @(negedge clk) clock_fall_time = $realtime;
+
+  always @(posedge rst_n) reset_release_count = clock_count;
+  always @(posedge bist_done) bist_done_count = clock_count;
 
   assign spi_sck = host_bus.sck;
   assign spi_cs_n = host_bus.cs_n;
@@ -74,10 +87,10 @@ module baltrum_tb;
   always_comb
     if (host_bus.miso !== spi_miso) host_bus.miso = spi_miso;
 
-  radio_model radio0 (.rf_clk(rf_clk), .rf_iq(rf_iq), .radio_index(0), .output_delay(radio_delay[0]), .rf_d(rf0_d));
-  radio_model radio1 (.rf_clk(rf_clk), .rf_iq(rf_iq), .radio_index(1), .output_delay(radio_delay[1]), .rf_d(rf1_d));
-  radio_model radio2 (.rf_clk(rf_clk), .rf_iq(rf_iq), .radio_index(2), .output_delay(radio_delay[2]), .rf_d(rf2_d));
-  radio_model radio3 (.rf_clk(rf_clk), .rf_iq(rf_iq), .radio_index(3), .output_delay(radio_delay[3]), .rf_d(rf3_d));
+  radio_model radio0 (.rf_clk(rf_clk), .rf_iq(rf_iq), .clk(clk), .radio_index(0), .output_delay(radio_delay[0]), .rf_d(rf0_d));
+  radio_model radio1 (.rf_clk(rf_clk), .rf_iq(rf_iq), .clk(clk), .radio_index(1), .output_delay(radio_delay[1]), .rf_d(rf1_d));
+  radio_model radio2 (.rf_clk(rf_clk), .rf_iq(rf_iq), .clk(clk), .radio_index(2), .output_delay(radio_delay[2]), .rf_d(rf2_d));
+  radio_model radio3 (.rf_clk(rf_clk), .rf_iq(rf_iq), .clk(clk), .radio_index(3), .output_delay(radio_delay[3]), .rf_d(rf3_d));
 
   rctl_monitor control_bus (
     .clk       (clk),
@@ -130,7 +143,7 @@ module baltrum_tb;
     end
 
   // Test selection, watchdog and verdict
-  baltrum_runs bench;
+  baltrum_corner_runs bench;
 
   initial begin
     string test_name;
@@ -175,8 +188,8 @@ module baltrum_tb;
     // Simulated-time limit of each run, about twice its length
     case (test_name)
       "whitening":  limit = 30.0e6;
-      "spi_resets": limit = 4.0e6;
-      "bist":       limit = 3.0e6;
+      "spi_resets": limit = 6.0e6;
+      "bist":       limit = 6.0e6;
       default:      limit = 12.0e6;
     endcase
     fork
@@ -193,15 +206,33 @@ module baltrum_tb;
       "workload":    bench.run_workload();
       "modulations": bench.run_modulations();
       "errors":      bench.run_errors();
-      "packet_types": bench.run_packet_types();
+      "packet_types": begin
+        bench.run_packet_types();
+        bench.next_scenario();
+        bench.run_tail_bytes();
+      end
       "holds":       bench.run_holds();
       "whitening":   bench.run_whitening();
       "hopmaps":     bench.run_hopmaps();
       "contexts":    bench.run_contexts();
-      "spi_resets":  bench.run_spi_resets();
-      "bist":        bench.run_bist();
+      "spi_resets": begin
+        bench.run_spi_resets();
+        bench.next_scenario();
+        bench.run_lane3_resets();
+      end
+      "bist": begin
+        bench.run_bist();
+        bench.next_scenario();
+        bench.run_bist_commit();
+        bench.next_scenario();
+        bench.run_bist_traffic();
+      end
       "patterns":    bench.run_patterns();
-      "boundary_syncs": bench.run_boundary_syncs();
+      "boundary_syncs": begin
+        bench.run_boundary_syncs();
+        bench.next_scenario();
+        bench.run_swap_phases();
+      end
       default:       bench_error($sformatf("unknown run %s", test_name));
     endcase
 
