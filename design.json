@@ -82,7 +82,7 @@
       "+test=hopmaps",
       "+test=contexts",
       "+test=spi_resets",
-      "+test=bist",
+      "+test=bist +sram_fault0=pbuf0:shared:64:0:320:925:973 +sram_fault1=hopmap:stuck0:63:63:0:978:1039 +sram_fault2=context:coupling:30:50:62:1044:1092 +sram_fault3=pbuf1:norise:511:31:0:1097:1158 +sram_fault4=stats:stuck1:300:45:0:1163:1211 +sram_fault5=pbuf2:alias:272:0:16:1216:1277 +sram_fault6=pbuf3:nofall:0:0:0:1282:1330",
       "+test=patterns",
       "+test=boundary_syncs"
     ]

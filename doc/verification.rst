@@ -46,6 +46,8 @@ Structure
      - extra bench ``bist_faults_tb`` (`BIST against faulty memories`_): the design as ``dut``, BIST started from the pin and over SPI, the fault plan of each run and the checks of the result
    * - ``tb/sram_fault_inject.sv``
      - the fault plan (package ``sram_fault_pkg``) and the injector that is bound into every instance of the kit's SRAM model
+   * - ``tb/sram_models.sv``
+     - the project's own simulation models of the three SRAM macros, which take memory faults from plusargs (`Faulty memories in the main bench`_); sign-off uses them in place of the kit's
 
 The slot engine follows the schedule that a run writes. At each fetch point it asks the reference model for the next slot: underrun or entry, which lanes are held, the channel and whitening seed of every scheduled link, and the control frames in order. At the boundary it compares the frames seen on the bus, counts the statistics of the slot that ends, cuts what a free lane was receiving and hands each radio the tuning of its last frame. The peer of a link then transmits its planned packet on the channel that the reference model predicts, and the radio passes it on only if it is tuned to that channel, so a wrong channel shows up both as a frame mismatch and as a lost packet. The engine refuses a plan in which a fetch point falls within 500 cycles of a packet's sync or end, because the hold decision is then not defined by the air alone.
 
@@ -96,7 +98,7 @@ Each run is selected by ``+test=NAME`` and has a simulated-time watchdog. ``+see
      - Single-word writes with ``spi_cs_n`` rising 2 ns and 20 ns after the last SCK rise, at each of the ten core-frame phases and ten sub-cycle offsets, read back. A word one bit short and a stream cut in its third word. Transfers begun too early after ``rst_n`` refused whole, the first transfer after ``rst_n`` reading ``ID``, ``rst_n`` pulsed during a write and during a read, reset values, refused accesses with their status words and ``STATUS`` bits. Soft reset with packets on the air and the host reading, then lane counters and scheduler registers back at reset values. A cut chip select followed by an exact transfer, and ``rst_n`` with packets on the air followed by the earliest transfer.
      - R1, R2, resets
    * - ``bist``
-     - BIST over SPI under soft reset (memories filled first, read back zero after), a memory read during it refused, a clean packet afterwards with a BIST start during it refused and counted, a pin-started BIST in test mode with ``invert_expect`` (fail bits of all seven memories, ``host_irq`` high in test mode) and a passing pin-started BIST. After a short scan shift, whose chain contents are not judged, and a reset, two BIST runs over SPI follow back to back, and ``bist_done`` must be low 20 cycles after each start. With the done event enabled ``host_irq`` is high, and ``rst_n`` is then pulled low 0.3 of a cycle after a clock edge. Both ``host_irq`` and ``bist_done`` must be low 0.2 of a cycle later, before the next edge, because the reset asserts asynchronously. The run is kept short for the netlist simulation.
+     - BIST over SPI under soft reset (memories filled first, read back zero after), a memory read during it refused, a clean packet afterwards with a BIST start during it refused and counted, a pin-started BIST in test mode with ``invert_expect`` (fail bits of all seven memories, ``host_irq`` high in test mode) and a passing pin-started BIST. After a short scan shift, whose chain contents are not judged, and a reset, two BIST runs over SPI follow back to back, and ``bist_done`` must be low 20 cycles after each start. With the done event enabled ``host_irq`` is high, and ``rst_n`` is then pulled low 0.3 of a cycle after a clock edge. Both ``host_irq`` and ``bist_done`` must be low 0.2 of a cycle later, before the next edge, because the reset asserts asynchronously. Seven BIST runs against faulty memories and a passing one follow (`Faulty memories in the main bench`_). The run is kept short for the netlist simulation.
      - R7
    * - ``patterns``
      - LE 1M packets of 9 bytes whose payload is chosen so that, after whitening, the air carries 40 bits of one value and then every fourth bit of the other value. Each radio gets four of them, ones and zeros at +75 kHz and -75 kHz, rate offsets of +-50 ppm, amplitudes 12, 20 and 31 and modulation index 0.45 and 0.55, then a BR DH1 with the same pattern at index 0.28 or 0.35. Such data leaves one cluster of the GFSK decision without samples for a long time, which is where a receiver that follows the carrier offset with the data can drift. Every packet must pass. Slots of 44,000 cycles.
@@ -422,6 +424,59 @@ Every memory is the only faulty one in at least one BIST, and every fault kind i
 The bench is another bench of the same top for sign-off's coverage and mutant checks (``[[extra_bench]]`` in the sign-off configuration), so it does not count towards the twelve runs of the main bench, and sign-off's bench and gate-level checks do not run it. Sign-off's design and coverage checks pass with it, and in the coverage build its four runs pass in 1.8 s together. ``make bist-fourstate-sim`` runs it on the RTL in the simulator with the kit's models in their functional form.
 
 Against sign-off's mutant netlist of record 14 (run B), seed 1, the runs were repeated for the 17 survivors of the mutant check. Mutants 28 and 29 fail ``pin_faults``, ``spi_faults`` and ``again``, on the fail flags, ``STATUS`` and ``host_irq`` of the runs with a fault in the context or hop-map memory. The other 15 (5, 7, 9, 11, 18, 19, 27, 95, 96, 99, 101, 104, 105, 106 and 108) pass every run. With no mutant selected every run passes.
+
+Faulty memories in the main bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's release check counts only the main bench, which may not reach inside the design, so the faults move into the SRAM models themselves. ``tb/sram_models.sv`` holds our own models of the three macros, with the kit's module names and ports, and sign-off names them as the model of each macro. They find their memory from their own instance path as the injector does, and take their faults from plusargs:
+
+.. code-block:: text
+
+   +sram_faultN=MEMORY:KIND:WORD:BIT:OTHER:FROM_US:TO_US
+
+``N`` runs from 0 to 15. ``MEMORY`` is ``pbuf0`` to ``pbuf3``, ``stats``, ``hopmap`` or ``context``, and ``KIND`` is ``stuck0``, ``stuck1``, ``norise``, ``nofall``, ``coupling``, ``alias`` or ``shared``, with the meanings of the table above (``OTHER`` is the victim or second word). A fault acts only from ``FROM_US`` up to ``TO_US`` of simulated time, in microseconds. We chose a window in simulated time because the plusargs hold for the whole ``bist`` run, which also needs good memories before and after, and because the bench's timing in simulated time is the same on the RTL and on both netlists, whatever their start values. Counting BIST runs inside the model would depend on ``A_BIST_EN`` from a random start instead. A window shorter than a run allows one fault after another in one run. Each fault is printed at time 0, and a fault that changed neither a cell nor a read in its window is an ``$error``.
+
+The bench reads the same plusargs, so the plan is written once, in the ``+test=bist`` entry of the design's bench. ``run_bist_faults`` starts one BIST inside each window, from the pin and over SPI in turn, with the checks of ``pin_faults`` and ``spi_faults``. It requires ``BIST_STATUS`` to show exactly the memories of that window, with the fail bit and done, and ``STATUS[11:9]`` to agree. A pin start must leave ``host_irq`` high in test mode. An SPI start must show running without a stale flag, and give ``host_irq`` with ``IRQ_STATUS`` equal to ``0x800``. A BIST that starts after its window has opened, or ends after it has closed, is an error. After the last window a pin-started BIST must pass. Without these plusargs the task prints a line and does nothing, which is how the bench runs on the kit's models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window (us)
+     - start
+     - fault
+     - read as wrong in elements
+   * - 925 to 973
+     - pin
+     - packet buffer 0, words 64 and 320 shared
+     - 1 to 4
+   * - 978 to 1,039
+     - SPI
+     - hop map word 63 bit 63 stuck at 0
+     - 2 and 4
+   * - 1,044 to 1,092
+     - pin
+     - context word 30 bit 50 rising sets word 62 bit 50
+     - 1 only
+   * - 1,097 to 1,158
+     - SPI
+     - packet buffer 1 word 511 bit 31 cannot rise
+     - 2 and 4
+   * - 1,163 to 1,211
+     - pin
+     - statistics word 300 bit 45 stuck at 1
+     - 1, 3 and 5
+   * - 1,216 to 1,277
+     - SPI
+     - packet buffer 2, a write of word 272 also writes word 16
+     - 3 and 4
+   * - 1,282 to 1,330
+     - pin
+     - packet buffer 3 word 0 bit 0 cannot fall
+     - 3 and 5
+
+The windows follow the run before them, which ends at 921 us, with about 3 us to spare at each end. The part before them must therefore keep its length, or the windows move with it. The scenario adds 458 us to the ``bist`` run (1,379.5 us in all) and about 1.2 s of Verilator time. The hop-map and context faults are seen only by reads before element 5, which catches mutants 28 and 29 of the release check (op_read of the context and hop-map collars reduced to element 5). Each was applied by hand to a copy of the collar that mutated only that instance, and the ``bist`` run failed on the flags, ``STATUS`` and, for the pin start, ``host_irq``.
+
+With no fault plusarg the models must behave as the kit's at every pin that the design uses. ``tests/unit/sram_model`` drives each of our three models and the kit's behavioural model with the same random pins for 100,000 cycles, with the BIST port taking over now and then, and compares ``A_DOUT`` after every edge. Its two negative cases must differ: a stuck bit given by plusarg, and a copy of our model whose write ORs the data into the old word. In four states an unknown control or address makes our read unknown and the cells that a write may reach unknown, where the kit's model ignores the access. That behaviour was not yet run in the four-state simulator. Sign-off's bench check passes on the main bench with our models and with the kit's (without the fault plusargs). The ``bist`` run with the faults also passes on the synthesized netlist of release 1.2, whose RTL is unchanged since, flattened as sign-off's netlist simulation flattens it, from a random start (seed 1) and from all ones, in 22 to 25 s of Verilator time each. The final netlist was not run. The extra bench ``bist_faults_tb`` binds its injector into the kit's model, so it finds no injector when sign-off builds it with our models.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~

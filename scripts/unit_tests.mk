@@ -8,7 +8,7 @@ UNIT_SIM_ARGS ?=
 
 # One run per bench, or per part of a bench (a correlator size, an infra bench), longest first
 UNIT_RUNS := shared lane_demod.4 lane_demod.6 lane bit_unit infra.spi_tb infra.host_regs_tb infra.bist_tb \
-    infra.clock_reset_tb
+    infra.clock_reset_tb sram_model
 UNIT_LOGS := $(UNIT_RUNS:%=$(UNIT_BUILD)/%.log)
 UNIT_RESULTS = $(PYTHON) scripts/check_unit_results.py --misses $(1) $(UNIT_LOGS)
 

@@ -37,12 +37,15 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = "tb/sram_models.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = "tb/sram_models.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = "tb/sram_models.sv"
 
 [[mode]]
 name = "func"
@@ -197,12 +200,4 @@ files = ["tb/baltrum_bench_pkg.sv", "tb/spi_bus.sv", "tb/bench_pins.sv", "tb/spi
          "tb/radio_model.sv", "tb/rctl_monitor.sv", "tb/core_frame_checker.sv",
          "tb/baltrum_xtb.sv"]
 plusargs = ["+test=gfsk_drift", "+test=dpsk_weak"]
-timescale = "1ns/1ps"
-
-# BIST against faulty memories, from the pin and over SPI. Its injector is
-# bound into the kit's SRAM model and finds its memory by instance name.
-[[extra_bench]]
-top = "bist_faults_tb"
-files = ["tb/baltrum_bench_pkg.sv", "tb/spi_bus.sv", "tb/spi_host.sv", "tb/sram_fault_inject.sv", "tb/bist_faults_tb.sv"]
-plusargs = ["+test=good", "+test=pin_faults", "+test=spi_faults", "+test=again"]
 timescale = "1ns/1ps"

@@ -1304,6 +1304,114 @@ package baltrum_runs_pkg;
       irq_enable_shadow = 0;
       chip_reset();
       check_reg("IRQ_ENABLE after the last rst_n", IRQ_ENABLE, 0);
+      run_bist_faults();
+    endtask
+
+    // BIST against faulty memories. The SRAM models take their faults from
+    // +sram_faultN=MEMORY:KIND:WORD:BIT:OTHER:FROM_US:TO_US, and the bench
+    // reads the same plusargs to start one BIST inside each fault window,
+    // from the pin and over SPI in turn, and to know which memories must fail.
+    task run_bist_faults();
+      string     names[7] = '{"pbuf0", "pbuf1", "pbuf2", "pbuf3", "stats", "hopmap", "context"};
+      realtime   window_from[$];
+      realtime   window_to[$];
+      bit [6:0]  window_memories[$];
+      realtime   last_end = 0.0;
+      bit [31:0] value;
+
+      // Fault windows, one BIST each; faults with the same window share it
+      for (int n = 0; n < 16; n++) begin
+        string   text;
+        string   fields[$];
+        int      start = 0;
+        int      memory = -1;
+        int      found = -1;
+        realtime from_ns;
+        realtime to_ns;
+        if (!$value$plusargs($sformatf("sram_fault%0d=%%s", n), text)) continue;
+        for (int i = 0; i <= text.len(); i++)
+          if (i == text.len() || text[i] == ":") begin
+            fields.push_back(i > start ? text.substr(start, i - 1) : "");
+            start = i + 1;
+          end
+        if (fields.size() == 7)
+          foreach (names[m])
+            if (fields[0] == names[m]) memory = m;
+        if (memory < 0) begin
+          bench_error($sformatf("sram_fault%0d=%s names no memory or lacks a field", n, text));
+          continue;
+        end
+        from_ns = 1000.0 * fields[5].atoreal();
+        to_ns = 1000.0 * fields[6].atoreal();
+        foreach (window_from[w])
+          if (window_from[w] == from_ns && window_to[w] == to_ns) found = w;
+        if (found >= 0) begin
+          window_memories[found] = window_memories[found] | (7'd1 << memory);
+        end else begin
+          int place = 0;
+          while (place < window_from.size() && window_from[place] < from_ns) place++;
+          window_from.insert(place, from_ns);
+          window_to.insert(place, to_ns);
+          window_memories.insert(place, 7'd1 << memory);
+        end
+      end
+      if (window_from.size() == 0) begin
+        $display("run_bist_faults: no +sram_faultN plusargs, so no BIST against faulty memories");
+        return;
+      end
+
+      foreach (window_from[w]) begin
+        bit [6:0] memories = window_memories[w];
+        bit       pin_start = (w % 2 == 0);
+        string    what = pin_start ? "BIST from the pin" : "BIST over SPI";
+        what = {what, $sformatf(", window %0.1f to %0.1f us, faults in", window_from[w] / 1000.0, window_to[w] / 1000.0)};
+        foreach (names[m])
+          if (memories[m]) what = {what, " ", names[m]};
+        checks++;
+        if ($realtime > window_from[w] || window_from[w] < last_end)
+          bench_error($sformatf("%s: the window opened before its BIST could start (at %0.1f us)", what, $realtime / 1000.0));
+        wait_until(window_from[w]);
+        write_reg(CTRL, 32'h0F1);
+        if (pin_start) begin
+          pin_bist(1);
+        end else begin
+          write_reg(IRQ_STATUS, 32'h800);
+          set_irq_enable(12'h800);
+          pins.bist_done_rule = 0;
+          write_reg(BIST_CTRL, 32'h1);
+          read_reg(BIST_STATUS, value);
+          expect_equal({what, ": BIST_STATUS running and done just after the start"}, value[1:0], 2'b01);
+          expect_equal({what, ": fail flags of good memories just after the start"}, value[9:3] & ~memories, 0);
+          checks++;
+          if (chip_host_irq !== 1'b0) bench_error({what, ": host_irq high while BIST runs"});
+          wait_bist_done();
+          if (chip_bist_done !== 1'b1) bench_error({what, ": no bist_done within 12,000 cycles"});
+          pins.bist_done_rule = 2;
+          #(cycles(5));
+          checks++;
+          if (chip_host_irq !== 1'b1) bench_error({what, ": host_irq low with the BIST done event enabled"});
+          read_irq_status(value);
+          expect_equal({what, ": IRQ_STATUS"}, value, 32'h800);
+          write_reg(IRQ_STATUS, 32'h800);
+          #(cycles(5));
+          checks++;
+          if (chip_host_irq !== 1'b0) bench_error({what, ": host_irq high after IRQ_STATUS was cleared"});
+          set_irq_enable(12'h0);
+        end
+        checks++;
+        if ($realtime >= window_to[w])
+          bench_error($sformatf("%s: BIST ended after its window closed (at %0.1f us)", what, $realtime / 1000.0));
+        $display("%s: ended at %0.1f us", what, $realtime / 1000.0);
+        last_end = window_to[w];
+        check_reg({what, ": BIST_STATUS"}, BIST_STATUS, {16'd0, 6'd0, memories, 1'b1, 2'b10});
+        check_reg({what, ": STATUS"}, STATUS, 32'hC00, 32'hE00);
+      end
+
+      // Good memories again once the last window has closed
+      wait_until(last_end);
+      pin_bist(0);
+      check_reg("BIST after the fault windows: BIST_STATUS", BIST_STATUS, 32'h2);
+      check_reg("BIST after the fault windows: STATUS", STATUS, 32'h400, 32'hE00);
     endtask
 
   endclass
