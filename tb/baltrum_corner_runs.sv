@@ -139,10 +139,13 @@ package baltrum_corner_runs_pkg;
     // bist_start rises. This value puts the write of the twins' payload word 3
     // into the cycle before the one in which BIST ends, so that a write let
     // through in the last cycles of the run shows as a difference between the
-    // twins. It was
-    // found from the buffer writes of the RTL at seed 1. The checks hold for
-    // any value, but another one does not test that cycle.
-    int unsigned aim_cycles = 6664;
+    // twins. It was found at seed 1 by stepping the value with that write let
+    // through (mutant 96 of the mutant check): 6654 and 6655 catch it. The
+    // random payloads and addresses decide the cycle, so the value moves when
+    // the bench's random stream does (it was 6664 while the radio models drew
+    // from that stream). The checks hold for any value, but another one does
+    // not test that cycle.
+    int unsigned aim_cycles = 6654;
 
     task run_bist_traffic();
       localparam int SlotLength = 42000;
