@@ -133,6 +133,12 @@ set_input_delay -clock clk 0.0 [get_ports {rst_n bist_start}]
 set_max_delay 8.333 -ignore_clock_latency -from [get_ports bist_start]
 set_max_delay 16.666 -ignore_clock_latency -from [get_ports rst_n]
 
+# Removal of rst_n is not checked at the synchronizer's own two flops. The
+# second stage's D is low throughout reset, because the first stage's Q is 0,
+# so a release that misses an edge at either stage delays the synchronized
+# release by one clk cycle at most. Recovery keeps the bound above.
+set_false_path -hold -from [get_ports rst_n] -to [get_pins u_core/u_clock_reset/u_reset_sync/stage*_q*/RESET_B]
+
 # Level outputs
 # host_irq and bist_done are levels that the host reads without a clock of
 # its own. They are taken against clk, and bounded to two clk periods from

@@ -314,9 +314,9 @@ From release 1.2 the asynchronous reset nets are buffered like a clock, and thei
 
 For every sink the table gives the buffer stages from the source, the arrival of the release edge minus the source pin's own arrival of the matching edge, and the recovery and removal slack. Each tree also gets its routed wire per layer from the database. In shift mode the script lifts the case analysis on ``scan_en`` once the reset figures are taken, and traces the ``scan_en`` tree forward from the port in the same way.
 
-``scripts/check_reset_insertion.tcl`` reads the nine tables (slow, typ and fast, each in func, shift and capture) and prints a table per tree. It fails when any sink of a source with 200 reset pins or more (``RESET_CAP_PINS``, the flow's threshold for a tree of the distribution) has an insertion over 3.5 ns at the slow corner in func mode, when a recovery or removal slack is negative in any table, when a reset pin has neither check, when a sink has no arrival, and when a tree net has no parasitics. A missing or unreadable table, a table timed without parasitics, or no asynchronous pin at all fails as well. The ``scan_en`` tree is reported but not judged, because every mode holds ``scan_en`` by case analysis and sign-off does not time it. A smaller net, such as the ``rst_n`` pad's own net to its synchronizer, is printed with its insertion and marked as not capped, and is judged on recovery and removal like the rest.
+``scripts/check_reset_insertion.tcl`` reads the nine tables (slow, typ and fast, each in func, shift and capture) and prints a table per tree. It fails when any sink of a source with 200 reset pins or more (``RESET_CAP_PINS``, the flow's threshold for a tree of the distribution), or of a source named in ``RESET_CAP_SOURCES`` (the ``rst_n`` pad, ``u_pad_rst_n/p2c``), has an insertion over 3.5 ns at the slow corner in func mode, when a recovery or removal slack is negative in any table, when a reset pin has neither check, when a sink has no arrival, and when a tree net has no parasitics. A missing or unreadable table, a table timed without parasitics, a named source that drives no reset pin, or no asynchronous pin at all fails as well. The ``scan_en`` tree is reported but not judged, because every mode holds ``scan_en`` by case analysis and sign-off does not time it. Any other smaller net, such as the ``spi_cs_n`` pad's net to the SCK side, is printed with its insertion and marked as not capped, and is judged on recovery and removal like the rest.
 
-The cases are small netlists timed without wires. ``reset_tree.v`` (a two-flop synchronizer, a root buffer and two branch buffers to four flops) passes at 0.255 ns. ``reset_chain_late.v``, the same reset through 40 ``sg13g2_buf_1``, fails at 3.697 ns (and passes as not capped when the threshold is set to 100 pins), and with ``reset_case_short_period.sdc`` (3 ns) it also misses recovery by 1.312 ns. ``reset_tree.v`` fails with the reset held by case analysis (no arrival), with no clock (no check), with ``reset_tree_no_trunk.spef``, which leaves out the trunk net, and when it was timed without the SPEF that the check requires. ``reset_none.v`` holds latches only and fails for want of reset pins, and a table with a line added or one missing fails too.
+The cases are small netlists timed without wires. ``reset_tree.v`` (a two-flop synchronizer, a root buffer and two branch buffers to four flops) passes at 0.255 ns. ``reset_chain_late.v``, the same reset through 40 ``sg13g2_buf_1``, fails at 3.697 ns (and passes as not capped when the threshold is set to 100 pins), and with ``reset_case_short_period.sdc`` (3 ns) it also misses recovery by 1.312 ns. ``reset_pad_padded.v`` puts eight ``sg13g2_dlygate4sd3_1`` between ``rst_n`` and the two synchronizer flops, as hold repair had padded the pad net, and fails at 4.815 ns with the threshold at 200 pins and ``rst_n`` named, while ``reset_tree.v`` passes so. Naming a source that drives no reset pin fails. ``reset_tree.v`` fails with the reset held by case analysis (no arrival), with no clock (no check), with ``reset_tree_no_trunk.spef``, which leaves out the trunk net, and when it was timed without the SPEF that the check requires. ``reset_none.v`` holds latches only and fails for want of reset pins, and a table with a line added or one missing fails too.
 
 On the release 1.1 layout (record 18's build, sign-off's SPEFs) the check fails, as the plan expects. The nine sessions took 31 s with four at a time on one thread each.
 

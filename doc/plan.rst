@@ -55,6 +55,10 @@ Resets
 
 ``rst_n`` asserts asynchronously and is released through a two-stage synchronizer. A soft reset bit, written over SPI, holds the datapath (lanes, scheduler, context manager, channel quality) in reset while the SPI target, the host registers, the interrupt logic and the BIST stay up. SCK runs only during a transfer, so the SCK domain cannot release a reset through a synchronizer of its own: its bit counter and shift register are reset by ``spi_cs_n`` high, and a ``clk``-side flag, set by ``rst_n`` and cleared once a synchronized ``spi_cs_n`` has been seen high, is sampled at every SCK edge into a sticky refuse bit. A transfer that starts while the flag is set is therefore refused whole rather than taken with a bit missing. The request toggle and the holding registers are reset by ``rst_n`` alone, so a word whose last bit has been taken is written even when ``spi_cs_n`` rises 2 ns later.
 
+The release takes three rising edges of ``clk``. The first two carry it through the two synchronizer stages, and at the third the frame counter leaves its reset value for phase 0, so ``rf_clk`` and ``rctl_clk`` rise first at the third rising edge after ``rst_n`` rises. A release close to an edge may be taken by the first stage one edge later, which makes it the fourth. The second stage's D is still low while the first stage is in reset, so a late release at either stage costs one cycle at most, and the spread over every phase of ``rst_n`` against ``clk`` is one cycle. The datapath reset register follows ``rst_n_core`` one edge later still, but ``CTRL.soft_reset`` reads 1 after ``rst_n``, so the datapath waits for the host. The testbench releases ``rst_n`` at eight phases of the period, each at least a sixteenth of a period from an edge, and counts the ``clk`` rises up to the first ``rctl_clk`` rise.
+
+For the same reason the functional constraints take the release of ``rst_n`` at the synchronizer's own two flops out of the removal check. Recovery there is replaced by the two-period bound that every path from ``rst_n`` has. In shift and capture ``rst_n`` is a tester input, and its removal check at these flops stays.
+
 Reset distribution
 ------------------
 
@@ -99,7 +103,7 @@ Every tree cell and net is marked dont_touch, so the later repair steps (clock t
 
 On the release 1.2 layout (record 19) the two reset trees run a trunk of four repeaters over 1.6 to 1.7 mm from that corner to the root near the core centre, then six levels: 2,063 leaves, 273, 56, 16 and 4 buffers and the root for ``dp_rst_n``. That is ten stages from the mux output to the farthest pin (eight to ten, since a lone buffer above the leaves is passed up a level without a buffer of its own). At the slow corner a stage takes 0.13 to 0.34 ns, so the budget is about 2 ns against the cap of 3.5 ns that the clock also has: insertion reads 1.64 to 1.97 ns. With the synchronizer's 0.35 ns clock-to-output and the mux's 0.25 ns, a released reset reaches every pin about 2.6 ns after the clock edge, and 5.1 ns of recovery slack remain. Removal at the fast corner only gains from the tree's delay. The skew between pins does not matter for an asynchronous assertion and is not a target. ``scan_en`` has the same shape from its pad, ten stages and 1.7 to 2.1 ns.
 
-The two pad nets get trees of the same kind from their pads: ``rst_n`` to its synchronizer and to the test inputs of both reset muxes, and ``spi_cs_n`` to the SCK side, with an inverter at the root of the branch whose registers take the inverted level. Their leaf nets stay open to repair, because the removal checks against the clock tree need padding there. ``rst_n`` is taken against ``clk`` at its pin, so at the fast corner it must arrive about 1.2 ns after the pin to meet removal at the synchronizer, whose flops see the clock 1.1 ns late, and hold repair adds that delay at the leaves. The delay cells take about twice as long at the slow corner, so this two-pin net reads about 3.9 ns there, almost all of it padding. The cap of 3.5 ns is therefore held on the distribution's sources, those with 200 pins or more, and the pad nets are reported beside them and judged on recovery and removal. Taking the release of ``rst_n`` at its own synchronizer out of the removal check would end that padding.
+The two pad nets are handled apart. ``spi_cs_n`` gets a tree of the same kind from its pad to the SCK side, with an inverter at the root of the branch whose registers take the inverted level, and its leaf nets stay open to repair, because the removal checks against the clock tree need padding there. ``rst_n`` reaches only the two synchronizer flops and the test inputs of both reset muxes, and gets no tree. Its release at the synchronizer is not checked for removal in functional mode (see `Resets`_), so functional hold repair leaves this net alone. In shift and capture, however, ``rst_n`` is a tester input taken against ``clk`` at its pin, so at the fast corner it must still arrive about 1.1 ns after the pin to meet removal at the synchronizer, whose flops see the clock that late, and a delay cell takes about 2.5 times as long at the slow corner as at the fast one. On release 1.2's layout (record 19) hold repair padded the net to 3.9 ns at the slow corner, and with only the functional check removed it still padded it to 3.73 ns with six delay cells and a buffer, because shift repair then added them. The flow therefore puts a fixed chain of five ``sg13g2_dlygate4sd3_1`` cells next to the synchronizer in the placement stage, between the pad and the two flops' reset pins. The chain and its nets are dont_touch, so repair adds nothing there. The other loads of the pad, the test inputs of both reset muxes, hang below a buffer of their own, so that the shift repair pads their branch and not the net that the chain starts from. On the release 1.3 layout the net reads 3.05 ns at the slow corner through its five stages, and removal at the two flops is met by +0.24 ns in shift and capture at the fast corner. The cap of 3.5 ns is held on this net as well as on the distribution's sources (those with 200 pins or more), and ``spi_cs_n`` is reported beside them and judged on recovery and removal.
 
 Timing budgets
 ==============

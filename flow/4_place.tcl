@@ -37,6 +37,7 @@ foreach {source tag} $reset_tree_extra_sources {
 foreach {source tag} $reset_tree_padded_sources {
     reset_tree_build $source $tag 1
 }
+reset_delay_chain $reset_sync_chain_source $reset_sync_chain_pins $reset_sync_chain_master $reset_sync_chain_cells rst_n_sync
 detailed_placement
 estimate_parasitics -placement
 

@@ -225,6 +225,17 @@ set reset_tree_trunk_step 500.0
 set reset_tree_upper_layers Metal4-Metal5
 # scan_en reaches every scan flop and clock gate, and gets a tree of the same kind
 set reset_tree_extra_sources {u_pad_scan_en/p2c scan_en}
-# The reset pins behind these pads need hold padding for their removal checks
-# against the clock tree, so their trees leave the leaf nets to hold repair.
-set reset_tree_padded_sources {u_pad_rst_n/p2c rst_n u_pad_spi_cs_n/p2c spi_cs_n}
+# The reset pins behind spi_cs_n need hold padding for their removal checks
+# against the clock tree, so its tree leaves the leaf nets to hold repair. The
+# rst_n pad reaches only the synchronizer and both reset muxes, and gets no tree.
+set reset_tree_padded_sources {u_pad_spi_cs_n/p2c spi_cs_n}
+# In shift and capture the tester's rst_n counts from clk at its pin with no
+# minimum delay, so removal at the synchronizer's two flops needs the release
+# about 1.1 ns after the pin at the fast corner, where their clock arrives.
+# Left to hold repair, that net was padded to 3.73 ns at the slow corner, over
+# the 3.5 ns reset cap. Five delay cells of about 0.23 ns (fast) and 0.59 ns
+# (slow) each gave +0.24 ns of removal at the fast corner and 3.05 ns.
+set reset_sync_chain_source u_pad_rst_n/p2c
+set reset_sync_chain_pins {u_core/u_clock_reset/u_reset_sync/stage1_q$_DFF_PN0_/RESET_B u_core/u_clock_reset/u_reset_sync/stage2_q$_DFF_PN0_/RESET_B}
+set reset_sync_chain_master sg13g2_dlygate4sd3_1
+set reset_sync_chain_cells 5

@@ -282,3 +282,87 @@ proc build_reset_trees {} {
     }
     if {$built == 0} { error "reset tree: no source drives $reset_tree_min_pins reset pins" }
 }
+
+# A fixed chain of delay cells from a pad pin to some of its reset pins. The
+# chain, its nets and the source net are dont_touch, so hold repair adds
+# nothing on that branch.
+proc reset_delay_chain {source pins master count tag} {
+    regexp {^(.*)/([^/]+)$} $source -> inst_name pin_name
+    set source_net [[[inst_by_name $inst_name] findITerm $pin_name] getNet]
+
+    # Synthesis buffers out, every load straight on the source net
+    set loads {}
+    set repeaters {}
+    reset_tree_walk $source_net 0
+    foreach load $loads {
+        lassign $load iterm inverted
+        if {$inverted} { error "reset chain $tag: [[$iterm getInst] getName] takes $source inverted" }
+        if {[$iterm getNet] ne $source_net} {
+            $iterm disconnect
+            $iterm connect $source_net
+        }
+    }
+    foreach inst $repeaters {
+        set net [[reset_tree_output $inst] getNet]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+    }
+
+    set loads {}
+    set x 0
+    set y 0
+    foreach pin $pins {
+        regexp {^(.*)/([^/]+)$} $pin -> load_name load_pin
+        set iterm [[inst_by_name $load_name] findITerm $load_pin]
+        if {$iterm eq "NULL" || [$iterm getNet] ne $source_net} { error "reset chain $tag: $pin is not on the net of $source" }
+        lassign [reset_tree_point $iterm] load_x load_y
+        set x [expr {$x + $load_x / [llength $pins]}]
+        set y [expr {$y + $load_y / [llength $pins]}]
+        lappend loads $iterm
+    }
+    set net $source_net
+    set chain {}
+    for {set index 0} {$index < $count} {incr index} {
+        set inst [reset_tree_cell $master reset_chain_${tag}_$index [expr {int($x)}] [expr {int($y)}]]
+        [$inst findITerm A] connect $net
+        set net [odb::dbNet_create [block] reset_chain_net_${tag}_$index]
+        [reset_tree_output $inst] connect $net
+        lappend chain $inst $net
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+
+    # The source's other loads hang below a buffer of their own, so that hold
+    # repair pads their branch and never the net that the chain starts from
+    set others {}
+    foreach iterm [$source_net getITerms] {
+        if {![$iterm isOutputSignal] && [$iterm getInst] ne [lindex $chain 0]} { lappend others $iterm }
+    }
+    if {[llength $others]} {
+        set x 0
+        set y 0
+        foreach iterm $others {
+            lassign [reset_tree_point $iterm] load_x load_y
+            set x [expr {$x + $load_x / [llength $others]}]
+            set y [expr {$y + $load_y / [llength $others]}]
+        }
+        set branch [reset_tree_cell sg13g2_buf_4 reset_chain_${tag}_branch [expr {int($x)}] [expr {int($y)}]]
+        set branch_net [odb::dbNet_create [block] reset_chain_net_${tag}_branch]
+        [reset_tree_output $branch] connect $branch_net
+        foreach iterm $others {
+            $iterm disconnect
+            $iterm connect $branch_net
+        }
+        [$branch findITerm A] connect $source_net
+        $branch setDoNotTouch 1
+    }
+    $source_net setDoNotTouch 1
+    foreach {inst net} $chain {
+        $inst setDoNotTouch 1
+        $net setDoNotTouch 1
+    }
+    puts "reset chain $tag: [llength $repeaters] old repeaters removed, $count $master from $source to [llength $loads] pins,\
+        [llength $others] other loads behind a buffer"
+}

@@ -15,10 +15,12 @@ if {$parasitics ni {required none}} { fail "parasitics must be required or none,
 if {"slow_func" ni $pairs} { fail "slow_func is not among the pairs" }
 
 # The cap holds for the distribution's trees, the sources with at least this
-# many pins; a smaller net is reported with its insertion and judged on
-# recovery and removal only.
+# many pins, and for the sources named in RESET_CAP_SOURCES whatever their
+# size. Any other net is reported with its insertion and judged on recovery
+# and removal only.
 set cap_pins [expr {[info exists ::env(RESET_CAP_PINS)] ? $::env(RESET_CAP_PINS) : 1}]
 if {![string is integer -strict $cap_pins] || $cap_pins < 1} { fail "RESET_CAP_PINS must be a whole number from 1" }
+set cap_sources [expr {[info exists ::env(RESET_CAP_SOURCES)] ? $::env(RESET_CAP_SOURCES) : {}}]
 
 proc number {value} { expr {[string is double -strict $value] ? $value : ""} }
 
@@ -71,6 +73,9 @@ set tables [dict create]
 foreach pair $pairs { dict set tables $pair [load $folder/$pair.tsv] }
 set failed 0
 set base [dict get $tables slow_func]
+foreach source $cap_sources {
+    if {![dict exists $base sinks $source]} { fail "no reset pin has $source as its source at slow func" }
+}
 
 # Inputs
 foreach pair $pairs {
@@ -91,7 +96,7 @@ foreach pair $pairs {
 set async_count 0
 foreach entry [dict get $base async] { incr async_count [lindex $entry 3] }
 puts "reset-insertion: [dict get $base design], parasitics [file tail [dict get $base parasitics]], limit $limit ns at slow func\
-    on every source of $cap_pins pins or more"
+    on every source of $cap_pins pins or more[expr {[llength $cap_sources] ? " and on [join $cap_sources {, }]" : ""}]"
 puts "reset-insertion: $async_count asynchronous pins ([join [lmap entry [dict get $base async] { format "%s/%s %d" {*}[lrange $entry 0 1] [lindex $entry 3] }] {, }]), [dict get $base tied] tied off"
 
 # Insertion and stages at the slow corner in functional mode
@@ -108,6 +113,7 @@ dict for {source sinks} [dict get $base sinks] {
         if {$insertion eq ""} { lappend missing [lindex $sink 0] } else { lappend insertions $insertion }
     }
     lassign [range $stages] most least stage_spread
+    set capped [expr {[llength $sinks] >= $cap_pins || $source in $cap_sources}]
     set verdict ok
     if {[llength $missing]} {
         set verdict "[llength $missing] sinks with no arrival"
@@ -119,12 +125,12 @@ dict for {source sinks} [dict get $base sinks] {
         set worst_pin [lindex [lindex [lsort -real -decreasing -index 2 [lmap sink $sinks {
             expr {[lindex $sink 2] eq "" ? [list {*}[lrange $sink 0 1] -1] : $sink}
         }]] 0] 0]
-        if {$latest > $limit && [llength $sinks] >= $cap_pins} {
+        if {$latest > $limit && $capped} {
             set verdict [expr {$verdict eq "ok" ? "OVER" : "$verdict, OVER"}]
             set failed 1
         } elseif {$latest > $limit} {
             set verdict [expr {$verdict eq "ok" ? "over, not capped" : "$verdict, over, not capped"}]
-        } elseif {[llength $sinks] < $cap_pins} {
+        } elseif {!$capped} {
             set verdict [expr {$verdict eq "ok" ? "ok, not capped" : "$verdict, not capped"}]
         }
         set times [lmap value [list $latest $earliest $spread] { format %.3f $value }]

@@ -182,11 +182,13 @@ $(RESET_TABLES)/%.tsv: compare-parasitics-layout FORCE
 	    || { tail -20 $(RESET_TABLES)/$*.log; exit 1; }
 
 # The cap holds for the trees of the distribution, the flow's sources with
-# 200 pins or more (reset_tree_min_pins)
+# 200 pins or more (reset_tree_min_pins), and for the rst_n pad's own net to
+# the synchronizer
 RESET_CAP_PINS ?= 200
+RESET_CAP_SOURCES ?= u_pad_rst_n/p2c
 
 check-reset-insertion: $(foreach pair,$(OWN_TIMING_PAIRS),$(RESET_TABLES)/$(pair).tsv)
-	RESET_CAP_PINS=$(RESET_CAP_PINS) tclsh scripts/check_reset_insertion.tcl $(RESET_TABLES) $(RESET_LIMIT) required $(OWN_TIMING_PAIRS) \
+	RESET_CAP_PINS=$(RESET_CAP_PINS) RESET_CAP_SOURCES="$(RESET_CAP_SOURCES)" tclsh scripts/check_reset_insertion.tcl $(RESET_TABLES) $(RESET_LIMIT) required $(OWN_TIMING_PAIRS) \
 	    | tee $(RESET_TABLES)/check_reset_insertion.txt
 
 $(GATE_TABLES)/%.tsv: compare-parasitics-layout FORCE
@@ -219,6 +221,10 @@ check-reset-insertion-cases:
 	$(call expect_fail,reset_chain_late,$(call RESET_JUDGE,$(RESET_CASES)/chain,none),sg13g2_dfrbp_1 .* 40 .* OVER)
 	RESET_CAP_PINS=100 $(call RESET_JUDGE,$(RESET_CASES)/chain,none) | tee $(RESET_CASES)/chain_uncapped.txt
 	grep -q "over, not capped" $(RESET_CASES)/chain_uncapped.txt
+	RESET_CAP_PINS=200 RESET_CAP_SOURCES=rst_n $(call RESET_JUDGE,$(RESET_CASES)/tree,none)
+	$(call case_tables,report_reset_nets.tcl,RESET,$(RESET_CASES)/padded,reset_pad_padded.v,reset_case,reset_case.sdc,)
+	$(call expect_fail,reset_pad_net_late,RESET_CAP_PINS=200 RESET_CAP_SOURCES=rst_n $(call RESET_JUDGE,$(RESET_CASES)/padded,none),^rst_n .* 2 .* OVER)
+	$(call expect_fail,reset_cap_source_missing,RESET_CAP_PINS=200 RESET_CAP_SOURCES=u_no_such_pad/p2c $(call RESET_JUDGE,$(RESET_CASES)/tree,none),no reset pin has u_no_such_pad/p2c)
 	$(call case_tables,report_reset_nets.tcl,RESET,$(RESET_CASES)/short,reset_chain_late.v,reset_case,reset_case_short_period.sdc,)
 	$(call expect_fail,reset_recovery_missed,$(call RESET_JUDGE,$(RESET_CASES)/short,none),recovery -[0-9])
 	$(call case_tables,report_reset_nets.tcl,RESET,$(RESET_CASES)/held,reset_tree.v,reset_case,reset_case_held.sdc,)

@@ -915,12 +915,55 @@ package baltrum_runs_pkg;
       spi.transfer(0, address, 1, words, unused, 0, hold, target - $realtime - 1900.0);
     endtask
 
+    // rst_n released at eight phases of clk, none within a sixteenth of a
+    // period of an edge. The release passes both synchronizer stages at the
+    // first two clk rises, and at the third the frame enters phase 0 and
+    // rctl_clk rises. A release that the first stage takes one edge late
+    // adds a cycle, so each count is 3 or 4 and the counts differ by one at most.
+    task check_reset_release_phases();
+      int count;
+      int fewest;
+      int most;
+      realtime frame_start;
+      realtime release_time;
+
+      // A first release, so that rctl_clk marks a clk rise
+      pins.monitors_active = 0;
+      pins.rst_n = 0;
+      wait_cycles(4);
+      #(period * 0.5);
+      pins.rst_n = 1;
+      pins.monitors_active = 1;
+      #(cycles(8));
+
+      for (int p = 0; p < 8; p++) begin
+        frame_start = phase0_time;
+        pins.monitors_active = 0;
+        pins.rst_n = 0;
+        release_time = frame_start + period * (8.0 + real'(2 * p + 1) / 16.0);
+        wait_until(release_time);
+        pins.rst_n = 1;
+        pins.monitors_active = 1;
+        wait_until(release_time + cycles(8));
+        count = (phase0_time > release_time) ? $rtoi($floor((phase0_time - frame_start) / period + 0.5)) - 8 : -1;
+        expect_range($sformatf("clk rises from rst_n to rctl_clk, released %0d/16 period after a rise", 2 * p + 1),
+                     count, 3, 4);
+        fewest = (p == 0 || count < fewest) ? count : fewest;
+        most = (p == 0 || count > most) ? count : most;
+      end
+      expect_range("spread of the release over eight phases, cycles", most - fewest, 0, 1);
+      pins.irq_rule = 1;
+      pins.bist_done_rule = 1;
+    endtask
+
     task run_spi_resets();
       bit [31:0] value;
       bit [31:0] words[$];
       bit [31:0] back[$];
       bit [31:0] unused[$];
       bit [31:0] previous;
+
+      check_reset_release_phases();
 
       // A transfer begun one cycle after rst_n rises is refused whole
       pins.monitors_active = 0;
