@@ -21,7 +21,7 @@ Structure
    * - ``tb/bench_pins.sv``
      - the reset, test and level pins that the bench classes drive and watch
    * - ``tb/radio_model.sv``
-     - one radio: takes ``rf_iq`` at each ``rf_clk`` rise and drives the I or Q word after its own delay of 2 to 12 ns, with random data between the 2 ns hold and that delay
+     - one radio: takes ``rf_iq`` at each ``rf_clk`` rise and drives the I or Q word after its own delay of 2 to 12 ns, with random data from a stream of its own between the hold and that delay. Both changes fall on falling edges of ``clk`` (`Bench time`_)
    * - ``tb/rctl_monitor.sv``
      - decodes control frames and checks that ``rctl_data`` and ``rctl_le`` change only where ``rctl_clk`` falls, frames of exactly 16 bits, two idle periods between frames and bits [4:0] zero
    * - ``tb/core_frame_checker.sv``
@@ -38,12 +38,12 @@ Structure
      - register access, the slot engine, the host drain loop and the end-of-run comparisons
    * - ``tb/baltrum_runs.sv``
      - the runs
+   * - ``tb/baltrum_corner_runs.sv``
+     - scenarios that step the chip cycle by cycle, run inside the main runs: ``bist_traffic`` (`BIST beside lane traffic`_), ``lane3_resets``, ``tail_bytes``, ``bist_commit`` and ``swap_phases`` (`Lane bench`_)
    * - ``tb/baltrum_xtb.sv``
-     - extra bench ``baltrum_xtb``: the run ``bist_traffic`` (`BIST beside lane traffic`_), ``lane3_resets``, ``gfsk_drift`` and ``dpsk_weak`` (`Release 1.2`_), and ``tail_bytes`` and ``bist_commit`` for survivors of the mutant check (`Proofs of the survivors`_)
-   * - ``tb/baltrum_lane_xtb.sv``
-     - extra bench ``baltrum_lane_xtb``: the run ``swap_phases`` (`Lane bench`_)
+     - extra bench ``baltrum_xtb``: ``gfsk_drift`` and ``dpsk_weak`` (`Release 1.2`_)
    * - ``tb/bist_faults_tb.sv``
-     - extra bench ``bist_faults_tb`` (`BIST against faulty memories`_): the design as ``dut``, BIST started from the pin and over SPI, the fault plan of each run and the checks of the result
+     - bench ``bist_faults_tb`` (`BIST against faulty memories`_), now used only by the BIST simulations of our own checks: the design as ``dut``, BIST started from the pin and over SPI, the fault plan of each run and the checks of the result
    * - ``tb/sram_fault_inject.sv``
      - the fault plan (package ``sram_fault_pkg``) and the injector that is bound into every instance of the kit's SRAM model
    * - ``tb/sram_models.sv``
@@ -80,8 +80,8 @@ Each run is selected by ``+test=NAME`` and has a simulated-time watchdog. ``+see
      - A CRC failure (BR and LE), a HEC failure, a length above the type's most and an unused type, each counted and each raising the failure count of its link and channel. With a failure threshold of 1 every failure rebuilds its link's map, and the staging words must hold the map that the rebuild rule gives for the statistics read back. Three packets into two halves on lane 3 (one dropped, counted, its IRQ bit set), a schedule underrun, a rebuild with too few channels (staging words untouched, ``REBUILD_FAILED``) and an LE rebuild with exactly two channels left. Slots of 30,000 cycles.
      - statistics, rebuild, overflow, underrun
    * - ``packet_types``
-     - Every Classic type that the first runs leave out: DM3, DH3, DM5 and DH5 on a BR link, DM1, 2-DH3 and 2-DH5 on a 2 Mb/s link, 3-DH3, 3-DH5 and DM1 on a 3 Mb/s link, then a CRC failure and a HEC failure on EDR links. The DM packets carry one bit error in every (15,10) block, two of them also a wrong copy of some header bits. A fourth link has one channel in its map and hears nothing for three slots, so its interference count reaches a threshold of 2 and rebuilds its map. In the fourth slot it receives a DM3 of 17 bytes on radio 3, with one bit error in every block (parity bits included) and a short last block. Slots of 38,000 cycles.
-     - FEC, interference rebuild
+     - Every Classic type that the first runs leave out: DM3, DH3, DM5 and DH5 on a BR link, DM1, 2-DH3 and 2-DH5 on a 2 Mb/s link, 3-DH3, 3-DH5 and DM1 on a 3 Mb/s link, then a CRC failure and a HEC failure on EDR links. The DM packets carry one bit error in every (15,10) block, two of them also a wrong copy of some header bits. A fourth link has one channel in its map and hears nothing for three slots, so its interference count reaches a threshold of 2 and rebuilds its map. In the fourth slot it receives a DM3 of 17 bytes on radio 3, with one bit error in every block (parity bits included) and a short last block. Slots of 38,000 cycles. The run then goes on with ``tail_bytes`` (`Proofs of the survivors`_).
+     - FEC, interference rebuild, the last payload word
    * - ``holds``
      - Two links swapping between radios 1 and 2 every slot. A 3-DH5 on radio 0 with other links in the next four entries (four skips, no frame for radio 0, good CRC) and a 60-byte LE PDU on radio 3 over three boundaries. An LE packet that is in progress at the fetch point and ends between the frames and the boundary (held, skip counted), and one that starts after the frames (not held, cut at the boundary, counted in ``ABORTS``). ``LANE_STATE`` is read during the hold. Slots of 20,000 cycles with the fetch 8,000 cycles before the boundary.
      - R3
@@ -95,16 +95,16 @@ Each run is selected by ``+test=NAME`` and has a simulated-time watchdog. ``+see
      - A host write of word 0 of a link loaded in lane 0 (mode LE 2M to LE 1M, a new CRC init and loop state). The next slot must use it (the packet with the new CRC init passes and ``LANE_STATE`` shows the new mode), and word 0 must read back as written, because the save was cancelled. A context read meets the swap at a boundary. Slots of 14,000 cycles.
      - context save and cancel
    * - ``spi_resets``
-     - Single-word writes with ``spi_cs_n`` rising 2 ns and 20 ns after the last SCK rise, at each of the ten core-frame phases and ten sub-cycle offsets, read back. A word one bit short and a stream cut in its third word. Transfers begun too early after ``rst_n`` refused whole, the first transfer after ``rst_n`` reading ``ID``, ``rst_n`` pulsed during a write and during a read, reset values, refused accesses with their status words and ``STATUS`` bits. Soft reset with packets on the air and the host reading, then lane counters and scheduler registers back at reset values. A cut chip select followed by an exact transfer, and ``rst_n`` with packets on the air followed by the earliest transfer.
+     - Single-word writes with ``spi_cs_n`` rising 2 ns and 20 ns after the last SCK rise, at each of the ten core-frame phases and ten sub-cycle offsets, read back. A word one bit short and a stream cut in its third word. Transfers begun too early after ``rst_n`` refused whole, the first transfer after ``rst_n`` reading ``ID``, ``rst_n`` pulsed during a write and during a read, reset values, refused accesses with their status words and ``STATUS`` bits. Soft reset with packets on the air and the host reading, then lane counters and scheduler registers back at reset values. A cut chip select followed by an exact transfer, and ``rst_n`` with packets on the air followed by the earliest transfer. The run starts with ``rst_n`` released at eight phases of ``clk``, each followed by a count of the ``clk`` rises to the first ``rctl_clk`` rise (3 or 4, spread at most 1, as the plan's Resets section states), and ends with ``lane3_resets``.
      - R1, R2, resets
    * - ``bist``
-     - BIST over SPI under soft reset (memories filled first, read back zero after), a memory read during it refused, a clean packet afterwards with a BIST start during it refused and counted, a pin-started BIST in test mode with ``invert_expect`` (fail bits of all seven memories, ``host_irq`` high in test mode) and a passing pin-started BIST. After a short scan shift, whose chain contents are not judged, and a reset, two BIST runs over SPI follow back to back, and ``bist_done`` must be low 20 cycles after each start. With the done event enabled ``host_irq`` is high, and ``rst_n`` is then pulled low 0.3 of a cycle after a clock edge. Both ``host_irq`` and ``bist_done`` must be low 0.2 of a cycle later, before the next edge, because the reset asserts asynchronously. Seven BIST runs against faulty memories and a passing one follow (`Faulty memories in the main bench`_). The run is kept short for the netlist simulation.
+     - BIST over SPI under soft reset (memories filled first, read back zero after), a memory read during it refused, a clean packet afterwards with a BIST start during it refused and counted, a pin-started BIST in test mode with ``invert_expect`` (fail bits of all seven memories, ``host_irq`` high in test mode) and a passing pin-started BIST. After a short scan shift, whose chain contents are not judged, and a reset, two BIST runs over SPI follow back to back, and ``bist_done`` must be low 20 cycles after each start. With the done event enabled ``host_irq`` is high, and ``rst_n`` is then pulled low 0.3 of a cycle after a clock edge. Both ``host_irq`` and ``bist_done`` must be low 0.2 of a cycle later, before the next edge, because the reset asserts asynchronously. Seven BIST runs against faulty memories and a passing one follow (`Faulty memories in the main bench`_), then ``bist_commit`` and ``bist_traffic``.
      - R7
    * - ``patterns``
      - LE 1M packets of 9 bytes whose payload is chosen so that, after whitening, the air carries 40 bits of one value and then every fourth bit of the other value. Each radio gets four of them, ones and zeros at +75 kHz and -75 kHz, rate offsets of +-50 ppm, amplitudes 12, 20 and 31 and modulation index 0.45 and 0.55, then a BR DH1 with the same pattern at index 0.28 or 0.35. Such data leaves one cluster of the GFSK decision without samples for a long time, which is where a receiver that follows the carrier offset with the data can drift. Every packet must pass. Slots of 44,000 cycles.
      - R4
    * - ``boundary_syncs``
-     - LE 1M links change on every radio at every boundary, and in each slot the outgoing link's peer sends an access address that ends near the next boundary. Over 12 boundaries each radio steps that end from 200 cycles before the boundary to 75 cycles after it in steps of 25 cycles. A lane may find such an address before the swap and cut the packet, or miss it, so each lane's ``SYNCS`` must equal its ``ABORTS``, while ``PACKETS``, ``CRC_FAILS``, ``HEC_FAILS``, ``BUF_DROPS`` and ``DROPPED`` stay 0. No lane may be held, and the frames, ``SKIPS``, statistics and selection states are compared as in every run. Slots of 8,000 cycles.
+     - LE 1M links change on every radio at every boundary, and in each slot the outgoing link's peer sends an access address that ends near the next boundary. Over 12 boundaries each radio steps that end from 200 cycles before the boundary to 75 cycles after it in steps of 25 cycles. A lane may find such an address before the swap and cut the packet, or miss it, so each lane's ``SYNCS`` must equal its ``ABORTS``, while ``PACKETS``, ``CRC_FAILS``, ``HEC_FAILS``, ``BUF_DROPS`` and ``DROPPED`` stay 0. No lane may be held, and the frames, ``SKIPS``, statistics and selection states are compared as in every run. Slots of 8,000 cycles. The run then goes on with ``swap_phases``.
      - slot swap
 
 Checks seen to fail
@@ -258,10 +258,23 @@ A sweep of every run over seeds 1 to 12, and of ``modulations`` over seeds 13 to
 
 At seed 10 the bench reported the miss against the wrong packet: the scoreboard paired the next packet's descriptor with the missed one, so the log showed a header mismatch and a missing h = 0.55 packet. The verdict was right, but that diagnosis was misleading, and it is a weakness of the scoreboard that stays.
 
+Bench time
+==========
+
+Sign-off asks for the main bench's runs to take under 40 s together, because gatesim and the mutant check repeat them many times. Release 1.2's twelve runs took 73 s, and release 1.3 adds 4.8 ms of simulated time to them for the scenarios that moved in, and about 0.5 ms for the faulty memories and the reset-release phases.
+
+A profile of the ``contexts`` run (``valgrind --tool=callgrind``, which counts instructions and so does not depend on the machine's load) shows where the time goes. Of 5.77 G instructions, 99% are the design's own evaluation, three quarters of it in the simulator's active region, where the 124 gate outputs are computed as clocks before any register moves. The bench's own processes take 4%. The run had 244,000 time steps for 157,000 ``clk`` edges. The extra steps were the radio models': each radio changed its word 2 ns after every ``rf_clk`` rise and again at its own output delay, five steps a word in all, and each step costs about 45% of a ``clk`` edge, because the simulator evaluates its triggers at every step.
+
+The radio models now change ``rf_d`` only at falling edges of ``clk``, which are time steps anyway. The word goes undefined at the first falling edge after the ``rf_clk`` rise and becomes valid at the first falling edge at or after the radio's output delay. The chip samples ``rf_d`` only at rising edges, and at each of them every radio shows what it showed before, except radio 1, which is now undefined at the edge 8.3 ns after the rise instead of valid, and the chip does not sample there. This took the run to 4.61 G instructions (-20%). Each radio also draws its undefined words from an xorshift stream of its own, seeded from ``+seed`` and its index, so that ``rf_clk`` rises before reset in a netlist run no longer shift the bench's shared stream and with it every later stimulus (`Release 1.2`_), and with it the peak window of the power check.
+
+Nothing else in the bench is worth as much. The remaining cost is about 58,000 instructions a ``clk`` cycle in the design itself, fixed by the RTL and its gated clocks, and the simulated time is what the runs test: slots hold their packets with the retune lead and the hold margins, and every bring-up clears the memories by BIST, which the netlist runs need. The polling loops of the cycle-stepping scenarios add a few hundred thousand time steps in all, under 1% of the bench.
+
 Extra benches
 =============
 
-The main bench holds the twelve runs that sign-off allows. Further runs are in benches of their own, each a top module that drives the same chip through its pins. Sign-off takes them as extra benches (``[[extra_bench]]`` in ``signoff/baltrum.toml``), which its coverage and mutant checks run and its bench check and a release do not.
+A release counts the main bench alone, so every scenario that catches a mutant the other runs miss is a scenario inside one of the twelve main runs. A run that holds several goes from one to the next through ``next_scenario``, which stops the host's drain, and each scenario starts from its own bring-up with ``rst_n``, as a run of its own would. ``bist_traffic``, ``lane3_resets``, ``tail_bytes`` and ``bist_commit`` came from ``baltrum_xtb`` and ``swap_phases`` from ``baltrum_lane_xtb``, and their tasks are now in ``tb/baltrum_corner_runs.sv``, whose class extends the main runs. Memory faults come from the SRAM models (`Faulty memories in the main bench`_).
+
+Only ``gfsk_drift`` and ``dpsk_weak`` stay in an extra bench (``baltrum_xtb``, ``[[extra_bench]]`` in ``signoff/baltrum.toml``), which sign-off's coverage and mutant checks run and its bench check and a release do not. Neither catches a mutant that the main runs miss, and together they simulate 3.6 ms, which the main bench cannot afford (`Bench time`_). The sections below describe the scenarios where they were first written, as runs of their own.
 
 BIST beside lane traffic
 ------------------------
