@@ -42,3 +42,4 @@ run,record,rtl,stage reached,cells,registers,core_um,utilization_pct,wns_ns,tns_
 41,19_release_1p2.rst,deef6e5,lone buffers passed up a level (working build),,,1961.76,,+0.766,0.000,+0.104,,0,rst_n pad 3.609 ns over a 1520 um trunk; reset trees 1.658 and 1.546 ns
 42,19_release_1p2.rst,232dbb0,whole sign-off from a clean checkout,75011,14506,1961.76,57.5,+0.669,0.000,+0.099,,0,SIGNOFF FAIL on the stale mutant pending row alone (mutants 27 of 30 and 15 of 20 passed); reset sources moved to the rst_n pad: trees 1.965 and 1.951 ns; rst_n pad 3.895 ns (removal padding); supply report failed on the netlist's peak window; make exit status 2
 43,19_release_1p2.rst,3989608,whole sign-off from a clean checkout (release 1.2),75011,14506,1961.76,57.5,+0.669,0.000,+0.099,,0,SIGNOFF PASS: 29 passed; mutants 27 of 30 and 15 of 20; 20.37 mW against the 52.0 mW goal; reset trees 1.965 and 1.951 ns; parasitics comparison 12 of 12; recorded in runs/signoff.csv
+44,20_release_1p3.rst,7d0ef54,whole sign-off from a clean checkout (release 1.3),75011,14506,1961.76,55.7,+0.665,0.000,+0.090,,0,SIGNOFF PASS: 29 passed; main bench alone catches 27 of 30 and 15 of 20 mutants; bench 70 s; 20.07 mW; rst_n pad net 3.049 ns; parasitics comparison 12 of 12; make exit 0; build lost with the machine before the release check ran

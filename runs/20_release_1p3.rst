@@ -1,0 +1,98 @@
+Release 1.3: the release bars on the main bench, the rst_n pad net without padding
+==================================================================================
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran in a fresh clone of
+commit ``7d0ef54`` with an empty build folder (record 20). It built the
+layout to a filled, sealed GDS in 15 minutes after synthesis, ran the whole
+sign-off in about 101 minutes and then our own checks and the hand-off items
+in about 17, all in one make call: 2 hours 14 minutes of wall time, at most
+10.9 GB resident. The sign-off ended in ``SIGNOFF PASS``: 29 checks passed,
+and frozen, rebuilt, levels, faults and record had nothing to judge (a
+recording run does not judge the record). Our own checks and the hand-off
+items all passed, and make exited with status 0. ``runs/signoff.csv`` holds
+the run's figures and ``signoff_excerpt.txt`` its report lines;
+``runs/layout.png`` is the picture of its GDS.
+
+The machine that held this build was replaced before
+``signoff run signoff/baltrum.toml --release`` had finished on it, so that
+run left no result.
+
+What the release changes
+------------------------
+
+The RTL, pinout, frozen outline, floorplan and the 124 clock gates are those
+of release 1.2. The changes are in the bench, the constraints and the
+placement stage:
+
+- The main bench holds every scenario that caught a mutant only in an extra
+  bench: ``packet_types`` with ``tail_bytes``, ``spi_resets`` with
+  ``lane3_resets``, ``bist`` with ``bist_commit`` and ``bist_traffic``, and
+  ``boundary_syncs`` with ``swap_phases``, each after a scenario change that
+  stops the host's drain. Only ``gfsk_drift`` and ``dpsk_weak`` stay in the
+  extra bench (test plan, Extra benches).
+- The bench's own SRAM models, named by each ``[[macro]]``, take timed faults
+  from plusargs and behave like the kit's models without them (unit bench
+  ``sram_model``: 100,000 random cycles, 0 differences). The main ``bist``
+  run ends with seven BIST runs against seven faulty memories, each required
+  to flag that memory alone (test plan, Faulty memories in the main bench).
+- The radio models change their words at falling edges of ``clk`` and draw
+  from random streams of their own, so the workload's peak window no longer
+  depends on the start values; the supply reports again require the RTL
+  bench's window, with a shifted-window case that fails.
+- ``constraints/func.sdc`` takes the release of ``rst_n`` at its two
+  synchronizer flops out of the functional removal check (a late release
+  there costs one cycle at most). The placement stage builds a fixed chain
+  of five delay cells from the pad to those flops in place of the repair
+  padding, for the removal that shift and capture still time, and
+  ``make check-reset-insertion`` holds the 3.5 ns cap on the ``rst_n`` pad
+  net as well. ``spi_resets`` releases ``rst_n`` at eight phases of ``clk``
+  and requires 3 or 4 ``clk`` rises to the first ``rctl_clk`` rise.
+
+Sign-off (record 20)
+--------------------
+
+=====================  ==========================  ==========================
+figure                 release 1.2, record 19      release 1.3, record 20
+=====================  ==========================  ==========================
+setup slack            +0.669 ns                   +0.665 ns
+hold slack             +0.099 ns                   +0.090 ns
+power, peak window     20.37 mW                    20.07 mW (-1.5%)
+peak window            RTL bench's                 869,950 to 1,264,350 ns, the RTL bench's
+wire length            (runs/19)                   4,650,840 um
+exceptions             23                          24 (15,139 endpoints)
+bench                  12 runs, 73 s               12 runs, 70 s
+coverage, main bench   98.8% lines, 97.3% branch   98.9% lines, 97.5% branches
+mutants, main bench    19 of 30, 12 of 20          27 of 30, 15 of 20
+gatesim                24 of 24                    24 of 24
+LVS                    26 of 26                    26 of 26
+DRC                    0                           0 (extra rules not run here)
+rtl                    117 of 45,198 points        110 of 44,628 points on 20,000
+                       on random cycles            random cycles
+=====================  ==========================  ==========================
+
+The mutant survivors on the main bench alone are 5, 7 and 16 over all
+modules and 92, 95, 99, 104 and 105 in control logic (test plan, Surviving
+mutants).
+
+Own checks and hand-off (record 20)
+-----------------------------------
+
+- Parasitics comparison: 12 of 12 figures within 0.05 ns and 5%.
+- Reset insertion: ``dp_rst_n`` 1.941 ns (9 to 10 stages), ``rst_n_core``
+  1.949 ns (8 to 10), ``rst_n`` pad net 3.049 ns (5 stages), all under the
+  3.5 ns cap; ``spi_cs_n`` 2.889 ns (not capped, under 200 pins). Worst
+  reset recovery +5.166 ns (slow, func), removal +0.564 ns (fast, shift);
+  ``rst_n`` at its synchronizer +0.237 ns (fast) and +0.685 ns (slow) in
+  shift and capture; ``spi_cs_n`` recovery +6.080 ns and removal +4.033 ns
+  (slow, func).
+- Gate enables: +2.272 ns setup (slow, func), +0.311 ns hold (fast).
+- Clock insertion 2.310 ns, skew 0.253 ns, trunk width passes.
+- Utilization 55.68%, scan shift on 6 chains, review paths, pad antenna and
+  reset-x pass.
+- Supply: static IR at 1.25 times peak 0.082% of VDD against 2%; EM at 1.25
+  times peak 0.097 of the DC limit against 0.6; EM at peak passes against
+  0.48.
+- Pinout: 58 pads, equal to doc/pinout.rst.
+- BIST on the final netlist: 4 of 4 runs at zero delay and at the slow and
+  fast corners.
+- Views built (build/baltrum/views).
