@@ -269,6 +269,8 @@ The radio models now change ``rf_d`` only at falling edges of ``clk``, which are
 
 Nothing else in the bench is worth as much. The remaining cost is about 58,000 instructions a ``clk`` cycle in the design itself, fixed by the RTL and its gated clocks, and the simulated time is what the runs test: slots hold their packets with the retune lead and the hold margins, and every bring-up clears the memories by BIST, which the netlist runs need. The polling loops of the cycle-stepping scenarios add a few hundred thousand time steps in all, under 1% of the bench.
 
+In the whole sign-off of release 1.3 (record 20, commit ``7d0ef54``) the twelve runs took 70 s together by sign-off's bench note, against 73 s for release 1.2's shorter runs, and 45 s in that run's repeat on a machine with less else running (the note is wall time). The aim of 40 s is missed, and the cause is the design's cost a cycle above.
+
 Extra benches
 =============
 

@@ -15,7 +15,15 @@ the run's figures and ``signoff_excerpt.txt`` its report lines;
 
 The machine that held this build was replaced before
 ``signoff run signoff/baltrum.toml --release`` had finished on it, so that
-run left no result.
+run left no result. The same make call was therefore repeated on the new
+machine, again in a fresh clone of ``7d0ef54`` with an empty build folder:
+it ended in ``SIGNOFF PASS`` with the same 29 checks, our own checks and the
+hand-off items all passed, and make exited with status 0, in 1 hour
+11 minutes of wall time (sign-off 55 minutes; at most 11.0 GB resident)
+with nothing else but the kit's extra DRC rules running. Its
+``runs/signoff.csv`` is byte for byte the one of the first run, and its
+layout picture is the same file, so every figure below holds for both. The
+release check and the extra DRC rules ran on the repeat's build.
 
 What the release changes
 ------------------------
@@ -60,7 +68,7 @@ power, peak window     20.37 mW                    20.07 mW (-1.5%)
 peak window            RTL bench's                 869,950 to 1,264,350 ns, the RTL bench's
 wire length            (runs/19)                   4,650,840 um
 exceptions             23                          24 (15,139 endpoints)
-bench                  12 runs, 73 s               12 runs, 70 s
+bench                  12 runs, 73 s               12 runs, 70 s (45 s in the repeat)
 coverage, main bench   98.8% lines, 97.3% branch   98.9% lines, 97.5% branches
 mutants, main bench    19 of 30, 12 of 20          27 of 30, 15 of 20
 gatesim                24 of 24                    24 of 24
@@ -69,6 +77,11 @@ DRC                    0                           0 (extra rules not run here)
 rtl                    117 of 45,198 points        110 of 44,628 points on 20,000
                        on random cycles            random cycles
 =====================  ==========================  ==========================
+
+The bench note gives the wall time of the twelve runs, so it depends on
+what else the machine runs: 70 s in the first run, which shared the machine
+with other runs, and 45 s in the repeat, beside the extra DRC rules on two
+threads. Both miss sign-off's guidance of 40 s.
 
 The mutant survivors on the main bench alone are 5, 7 and 16 over all
 modules and 92, 95, 99, 104 and 105 in control logic (test plan, Surviving
@@ -89,9 +102,12 @@ Own checks and hand-off (record 20)
 - Clock insertion 2.310 ns, skew 0.253 ns, trunk width passes.
 - Utilization 55.68%, scan shift on 6 chains, review paths, pad antenna and
   reset-x pass.
-- Supply: static IR at 1.25 times peak 0.082% of VDD against 2%; EM at 1.25
-  times peak 0.097 of the DC limit against 0.6; EM at peak passes against
-  0.48.
+- Supply: static IR at peak 0.065% on VDD and VSS, at 1.25 times peak
+  0.082% on VDD and 0.081% on VSS against 2%; EM at 1.25 times peak 0.092
+  (VDD) and 0.097 (VSS) of the DC limit on rings, straps, rails and vias and
+  0.228 and 0.158 in standard cells' pins, against 0.6; EM at peak worst
+  0.183 (VDD) and 0.127 (VSS), both on Metal1 inside a cell's pin, against
+  0.48. Figures from the repeat run's reports.
 - Pinout: 58 pads, equal to doc/pinout.rst.
 - BIST on the final netlist: 4 of 4 runs at zero delay and at the slow and
   fast corners.
