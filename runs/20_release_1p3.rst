@@ -112,3 +112,14 @@ Own checks and hand-off (record 20)
 - BIST on the final netlist: 4 of 4 runs at zero delay and at the slow and
   fast corners.
 - Views built (build/baltrum/views).
+
+The kit's extra DRC rules
+-------------------------
+
+``signoff run signoff/baltrum_extra_drc.toml --only drc --out
+build/signoff/extra_drc -j 2`` (what ``make extra-drc`` runs) on the repeat's
+GDS passed in 148 minutes: 863 KLayout rules, 0 counted markers, the GDS
+equal to the routed database in wires and cells. As in the whole run, the
+713 markers where a bond pad meets its I/O cell lie inside the kit's black
+boxes and are not counted. This run did not check density, which the whole
+run's drc check judges.
