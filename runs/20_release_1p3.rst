@@ -81,7 +81,7 @@ rtl                    117 of 45,198 points        110 of 44,628 points on 20,00
 The bench note gives the wall time of the twelve runs, so it depends on
 what else the machine runs: 70 s in the first run, which shared the machine
 with other runs, and 45 s in the repeat, beside the extra DRC rules on two
-threads. Both miss sign-off's guidance of 40 s.
+threads, and 51 s in the release check below. All miss sign-off's guidance of 40 s.
 
 The mutant survivors on the main bench alone are 5, 7 and 16 over all
 modules and 92, 95, 99, 104 and 105 in control logic (test plan, Surviving
@@ -123,3 +123,52 @@ equal to the routed database in wires and cells. As in the whole run, the
 713 markers where a bond pad meets its I/O cell lie inside the kit's black
 boxes and are not counted. This run did not check density, which the whole
 run's drc check judges.
+
+The release check
+-----------------
+
+``signoff run signoff/baltrum.toml --release --out build/signoff/release
+-j 12`` on the repeat's build ended in ``SIGNOFF PASS`` in 45 minutes
+(exit status 0). A release counts the main bench alone: the mutant check
+caught 27 of 30 (at least 85% asked) and 15 of 20 in control logic (at
+least 70% asked) on the default draw, with the main bench's coverage at
+98.9% of lines and 97.5% of branches, and the record check found all 20
+figures within their tolerance of runs/signoff.csv. Its report lines:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 16 s
+    PASS  placement    3 of 3 items passed, 36 s
+    PASS  bench        16 of 16 items passed, 51 s
+    PASS  structure    7 of 7 items passed, 66 s
+    PASS  grid         11 of 11 items passed, 90 s
+    PASS  antenna      1 of 1 items passed, 90 s
+    PASS  crossings    13 of 13 items passed, 170 s
+    PASS  macros       15 of 15 items passed, 185 s
+    PASS  parasitics   3 of 3 items passed, 187 s
+    PASS  electrical   28 of 28 items passed, 189 s
+    PASS  corners      15 of 15 items passed, 192 s
+    PASS  equiv        6 of 6 items passed, 194 s
+    PASS  slack        63 of 63 items passed, 196 s
+    PASS  coverage     3 of 3 items passed, 209 s
+    PASS  exceptions   3 of 3 items passed, 362 s
+    PASS  constrained  26 of 26 items passed, 363 s
+    PASS  clocks       18 of 18 items passed, 363 s
+    PASS  sdc          30 of 30 items passed, 364 s
+    PASS  routing      6 of 6 items passed, 1029 s
+    PASS  drc          3 of 3 items passed, 1664 s
+    PASS  power        4 of 4 items passed, 1854 s
+    PASS  ir           2 of 2 items passed, 2062 s
+    PASS  gatesim      24 of 24 items passed, 2085 s
+    PASS  mutants      2 of 2 items passed, 2338 s
+    PASS  lvs          26 of 26 items passed, 2704 s
+    PASS  rtl          7 of 7 items passed, 2719 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS baltrum: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -43,3 +43,4 @@ run,record,rtl,stage reached,cells,registers,core_um,utilization_pct,wns_ns,tns_
 42,19_release_1p2.rst,232dbb0,whole sign-off from a clean checkout,75011,14506,1961.76,57.5,+0.669,0.000,+0.099,,0,SIGNOFF FAIL on the stale mutant pending row alone (mutants 27 of 30 and 15 of 20 passed); reset sources moved to the rst_n pad: trees 1.965 and 1.951 ns; rst_n pad 3.895 ns (removal padding); supply report failed on the netlist's peak window; make exit status 2
 43,19_release_1p2.rst,3989608,whole sign-off from a clean checkout (release 1.2),75011,14506,1961.76,57.5,+0.669,0.000,+0.099,,0,SIGNOFF PASS: 29 passed; mutants 27 of 30 and 15 of 20; 20.37 mW against the 52.0 mW goal; reset trees 1.965 and 1.951 ns; parasitics comparison 12 of 12; recorded in runs/signoff.csv
 44,20_release_1p3.rst,7d0ef54,whole sign-off from a clean checkout (release 1.3),75011,14506,1961.76,55.7,+0.665,0.000,+0.090,,0,SIGNOFF PASS: 29 passed; main bench alone catches 27 of 30 and 15 of 20 mutants; bench 70 s; 20.07 mW; rst_n pad net 3.049 ns; parasitics comparison 12 of 12; make exit 0; build lost with the machine before the release check ran
+45,20_release_1p3.rst,7d0ef54,whole sign-off from a clean checkout repeated on a new machine (release 1.3),75011,14506,1961.76,55.7,+0.665,0.000,+0.090,,0,SIGNOFF PASS with the same runs/signoff.csv and picture; own checks passed; make exit 0 in 1 h 11 min; --release SIGNOFF PASS (30 passed; mutants 27 of 30 and 15 of 20 on the main bench; record 20 of 20); extra DRC rules 0 counted markers
