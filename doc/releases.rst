@@ -26,6 +26,16 @@ Each release is a commit whose RTL, constraints, flow, benches and checks were s
      - 19 (runs/19_release_1p2.rst)
      - SIGNOFF PASS, own checks passed
      - SIGNOFF FAIL on mutants (main bench 19 of 30, 12 of 20)
+   * - 1.3
+     - ``7d0ef54``
+     - 20 (runs/20_release_1p3.rst)
+     - SIGNOFF PASS, own checks passed
+     - SIGNOFF PASS (main bench 27 of 30, 15 of 20)
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 7d0ef54. Its RTL, pinout, frozen outline, floorplan and 124 clock gates are those of 1.2. The main bench holds every scenario that caught a mutant only in an extra bench, the bench's own SRAM models take faults from plusargs so that BIST against faulty memories runs in the main ``bist`` run, each radio model draws from a random stream of its own at falling ``clk`` edges, and the release of ``rst_n`` at its own synchronizer leaves the functional removal check, so that a fixed five-cell chain replaces the repair padding on the pad net. The README gives its targets against release 1.2's, and runs/20_release_1p3.rst the run: one ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean checkout, run twice with the same figures because the first build was lost with its machine, ``SIGNOFF PASS`` with every own check passing and make exiting 0. ``signoff run signoff/baltrum.toml --release`` on the repeat's build ended in ``SIGNOFF PASS``: 30 checks passed, the mutant check 27 of 30 and 15 of 20 on the main bench alone, the record check 20 of 20. The kit's extra DRC rules passed on its GDS with 0 counted markers. Missed aims: the bench's twelve runs take 45 to 70 s of wall time against sign-off's guidance of 40 s, and CI's time is in the README.
 
 Release 1.2
 -----------
