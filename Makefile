@@ -22,6 +22,7 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/bist_netlist.mk
 include scripts/unit_tests.mk
+include eco/eco.mk
 
 .PHONY: help test signoff-function signoff handoff ci-own-checks mutant-proofs
 
