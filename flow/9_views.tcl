@@ -3,11 +3,12 @@ source [file join [file dirname [file normalize [info script]]] common.tcl]
 
 set views_dir $build_dir/views
 file mkdir $views_dir
+set stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "7_eco"}]
 
 # Constraints of a mode, as the final netlist reads them
 if {[info exists ::env(VIEW_MODE)]} {
     set mode $::env(VIEW_MODE)
-    read_stage 7_eco slow
+    read_stage $stage slow
     read_sdc $project_dir/constraints/$mode.sdc
     set_propagated_clock [all_clocks]
     write_sdc -no_timestamp $views_dir/baltrum_$mode.sdc
@@ -15,7 +16,7 @@ if {[info exists ::env(VIEW_MODE)]} {
 }
 
 set corner $::env(VIEW_CORNER)
-read_stage 7_eco $corner
+read_stage $stage $corner
 
 # Functional constraints without the board's driver, or every arc of the
 # timing model carries its delay

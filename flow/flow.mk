@@ -27,7 +27,7 @@ cts: $(FLOW_BUILD)/5_hold.odb
 route: $(FLOW_BUILD)/6_route.odb
 eco: $(FLOW_BUILD)/7_eco.odb
 gds: $(FLOW_BUILD)/baltrum.gds
-views: $(FLOW_BUILD)/views/MANIFEST.txt
+views: $(FINAL_BUILD)/views/MANIFEST.txt
 
 # Global routing alone, for congestion
 groute: $(FLOW_BUILD)/5_hold.odb
@@ -131,6 +131,11 @@ $(FLOW_BUILD)/baltrum.gds: $(FLOW_BUILD)/7_eco.odb $(GDS_SCRIPTS)
 	mv $@.new $@
 	grep "^8_gds" $(FLOW_BUILD)/8_gds.log
 
+# The final layout that the hand-off items and the parasitics comparison
+# read: the flow's last stage, or a later one on top of it (release 1.4's ECO)
+FINAL_BUILD ?= $(FLOW_BUILD)
+FINAL_STAGE ?= 7_eco
+
 # Hand-off views
 # The GDS and the parasitics are those that sign-off judged: its report must
 # hold the hashes of this layout's DEF and GDS, or the views would mix two
@@ -161,23 +166,24 @@ VIEW_FILES := baltrum.gds baltrum.lef baltrum.v $(foreach corner,$(VIEW_CORNERS)
 $(VIEW_SIGNOFF)/parasitics/%.spef:
 	@echo "no $@: the views take sign-off's parasitics, so sign-off must have run on this layout"; exit 1
 
-$(FLOW_BUILD)/views/MANIFEST.txt: $(FLOW_BUILD)/7_eco.odb $(FLOW_BUILD)/baltrum.gds flow/9_views.tcl $(VIEW_SPEFS)
-	@for layout in $(FLOW_BUILD)/7_eco.def $(FLOW_BUILD)/baltrum.gds; do \
+$(FINAL_BUILD)/views/MANIFEST.txt: $(FINAL_BUILD)/$(FINAL_STAGE).odb $(FINAL_BUILD)/baltrum.gds flow/9_views.tcl $(VIEW_SPEFS)
+	@for layout in $(FINAL_BUILD)/$(FINAL_STAGE).def $(FINAL_BUILD)/baltrum.gds; do \
 	    grep -q "$$(sha256sum < $$layout | cut -c1-64)" $(VIEW_SIGNOFF)/report.json \
 	        || { echo "views: sign-off in $(VIEW_SIGNOFF) did not judge $$layout"; exit 1; }; \
 	done
-	rm -rf $(FLOW_BUILD)/views
-	mkdir -p $(FLOW_BUILD)/views
-	cp $(FLOW_BUILD)/baltrum.gds $(FLOW_BUILD)/views/baltrum.gds
-	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) \
+	rm -rf $(FINAL_BUILD)/views
+	mkdir -p $(FINAL_BUILD)/views
+	cp $(FINAL_BUILD)/baltrum.gds $(FINAL_BUILD)/views/baltrum.gds
+	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) FLOW_BUILD=$(FINAL_BUILD) FINAL_STAGE=$(FINAL_STAGE) \
 	    VIEW_SPEF=$(VIEW_SIGNOFF)/parasitics/$(view_condition.$(corner)).spef \
-	    $(PNR) flow/9_views.tcl > $(FLOW_BUILD)/9_views_$(corner).log 2>&1 \
-	    || { tail -20 $(FLOW_BUILD)/9_views_$(corner).log; exit 1; };)
-	$(foreach mode,$(VIEW_MODES),VIEW_MODE=$(mode) $(PNR) flow/9_views.tcl > $(FLOW_BUILD)/9_views_$(mode).log 2>&1 \
-	    || { tail -20 $(FLOW_BUILD)/9_views_$(mode).log; exit 1; };)
+	    $(PNR) flow/9_views.tcl > $(FINAL_BUILD)/9_views_$(corner).log 2>&1 \
+	    || { tail -20 $(FINAL_BUILD)/9_views_$(corner).log; exit 1; };)
+	$(foreach mode,$(VIEW_MODES),VIEW_MODE=$(mode) FLOW_BUILD=$(FINAL_BUILD) FINAL_STAGE=$(FINAL_STAGE) \
+	    $(PNR) flow/9_views.tcl > $(FINAL_BUILD)/9_views_$(mode).log 2>&1 \
+	    || { tail -20 $(FINAL_BUILD)/9_views_$(mode).log; exit 1; };)
 	{ echo "Hand-off views of baltrum_chip: file, bytes, sha256, content"; \
 	  $(foreach file,$(VIEW_FILES),printf '%s %s %s %s\n' $(file) \
-	      $$(stat -c %s $(FLOW_BUILD)/views/$(file)) $$(sha256sum < $(FLOW_BUILD)/views/$(file) | cut -c1-64) \
+	      $$(stat -c %s $(FINAL_BUILD)/views/$(file)) $$(sha256sum < $(FINAL_BUILD)/views/$(file) | cut -c1-64) \
 	      "$(view_about.$(file))";) } > $@.new
 	mv $@.new $@
 	cat $@
@@ -190,7 +196,8 @@ $(FLOW_BUILD)/views/MANIFEST.txt: $(FLOW_BUILD)/7_eco.odb $(FLOW_BUILD)/baltrum.
 # sign-off's. The database is not rebuilt here, since a rebuilt one would not
 # be the layout that sign-off judged.
 COMPARE_SIGNOFF ?= $(BUILD)/signoff/baltrum
-COMPARE_OUT ?= $(FLOW_BUILD)/compare_parasitics
+COMPARE_OUT ?= $(FINAL_BUILD)/compare_parasitics
+COMPARE_CHAINS ?= $(wildcard $(FLOW_BUILD)/4_stitch.chains)
 COMPARE_SLACK ?= 0.05
 COMPARE_SLEW ?= 0.05
 COMPARE_PAIRS := slow_func slow_shift fast_func fast_shift
@@ -205,26 +212,26 @@ checks: compare-parasitics
 
 compare-parasitics: $(COMPARE_TABLES)
 	tclsh scripts/compare_parasitics.tcl $(COMPARE_OUT) $(COMPARE_SLACK) $(COMPARE_SLEW) \
-	    $(wildcard $(FLOW_BUILD)/4_stitch.chains) | tee $(COMPARE_OUT)/compare_parasitics.txt
+	    $(COMPARE_CHAINS) | tee $(COMPARE_OUT)/compare_parasitics.txt
 
 # A whole sign-off run records the DEF's hash. A run of some checks only
 # names the DEF that it read, which must not have changed since.
 compare-parasitics-layout:
-	@test -e $(FLOW_BUILD)/7_eco.odb || { echo "compare-parasitics: no $(FLOW_BUILD)/7_eco.odb"; exit 1; }
-	@grep -q "$$(sha256sum < $(FLOW_BUILD)/7_eco.def | cut -c1-64)" $(COMPARE_SIGNOFF)/report.json \
-	    || { grep -qF '"$(abspath $(FLOW_BUILD)/7_eco.def)"' $(COMPARE_SIGNOFF)/layout/export.tcl \
-	         && test $(COMPARE_SIGNOFF)/layout/final.odb -nt $(FLOW_BUILD)/7_eco.def; } \
-	    || { echo "compare-parasitics: sign-off in $(COMPARE_SIGNOFF) did not judge $(FLOW_BUILD)/7_eco.def"; exit 1; }
+	@test -e $(FINAL_BUILD)/$(FINAL_STAGE).odb || { echo "compare-parasitics: no $(FINAL_BUILD)/$(FINAL_STAGE).odb"; exit 1; }
+	@grep -q "$$(sha256sum < $(FINAL_BUILD)/$(FINAL_STAGE).def | cut -c1-64)" $(COMPARE_SIGNOFF)/report.json \
+	    || { grep -qF '"$(abspath $(FINAL_BUILD)/$(FINAL_STAGE).def)"' $(COMPARE_SIGNOFF)/layout/export.tcl \
+	         && test $(COMPARE_SIGNOFF)/layout/final.odb -nt $(FINAL_BUILD)/$(FINAL_STAGE).def; } \
+	    || { echo "compare-parasitics: sign-off in $(COMPARE_SIGNOFF) did not judge $(FINAL_BUILD)/$(FINAL_STAGE).def"; exit 1; }
 
 $(COMPARE_OUT)/flow_%.tsv: compare-parasitics-layout FORCE
 	@mkdir -p $(COMPARE_OUT)
-	ROUTED_DB=$(FLOW_BUILD)/7_eco.odb ROUTED_CORNER=$(call compare_corner,$*) ROUTED_MODE=$(call compare_mode,$*) \
+	ROUTED_DB=$(FINAL_BUILD)/$(FINAL_STAGE).odb ROUTED_CORNER=$(call compare_corner,$*) ROUTED_MODE=$(call compare_mode,$*) \
 	ROUTED_OUT=$@ $(PNR) scripts/time_routed.tcl > $(COMPARE_OUT)/flow_$*.log 2>&1 \
 	    || { tail -20 $(COMPARE_OUT)/flow_$*.log; exit 1; }
 
 $(COMPARE_OUT)/signoff_%.tsv: compare-parasitics-layout FORCE
 	@mkdir -p $(COMPARE_OUT)
-	ROUTED_DB=$(FLOW_BUILD)/7_eco.odb ROUTED_CORNER=$(call compare_corner,$*) ROUTED_MODE=$(call compare_mode,$*) \
+	ROUTED_DB=$(FINAL_BUILD)/$(FINAL_STAGE).odb ROUTED_CORNER=$(call compare_corner,$*) ROUTED_MODE=$(call compare_mode,$*) \
 	ROUTED_SPEF=$(COMPARE_SIGNOFF)/parasitics/$(view_condition.$(call compare_corner,$*)).spef \
 	ROUTED_OUT=$@ $(PNR) scripts/time_routed.tcl > $(COMPARE_OUT)/signoff_$*.log 2>&1 \
 	    || { tail -20 $(COMPARE_OUT)/signoff_$*.log; exit 1; }
@@ -296,9 +303,9 @@ pictures: $(FLOW_BUILD)/4_place.odb
 	    --def $(FLOW_BUILD)/4_place.def --config flow/config.tcl --out $(FLOW_BUILD)/6_groute.congestion.png
 
 # The routed chip before fill, with seal ring and pads, as runs/layout.png shows it
-layout-picture: $(FLOW_BUILD)/baltrum.gds
-	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/gds_picture.py -rd gds_in=$(FLOW_BUILD)/8_sealed.gds \
-	    -rd lyp_in=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd png_out=$(FLOW_BUILD)/layout.png
+layout-picture: $(FINAL_BUILD)/baltrum.gds
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/gds_picture.py -rd gds_in=$(FINAL_BUILD)/8_sealed.gds \
+	    -rd lyp_in=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd png_out=$(FINAL_BUILD)/layout.png
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
