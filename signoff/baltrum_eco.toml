@@ -1,12 +1,15 @@
 # Sign-off of release 1.4, the ECO on the 1.3 routed database
 include = "signoff/baltrum_eco.limits.toml"
-design = "build/eco/design.json"
+design = "$eco/design.json"
 # A flat chip of some 80,000 cells on a 2.7 mm die: every tool gets three
 # times its usual time
 patience = 3
 
 [vars]
-# The ECO's build folder and its final stage
+# The patched sources and the ECO's layout folder with its final stage. The
+# 1.3 bench runs on the same RTL and layout with eco = build/eco13, whose copy
+# of tb/ is unpatched.
+eco = "build/eco"
 flow = "build/eco/baltrum"
 stage = "10_eco"
 
@@ -36,15 +39,15 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-model = "build/eco/tb/sram_models.sv"
+model = "$eco/tb/sram_models.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = "build/eco/tb/sram_models.sv"
+model = "$eco/tb/sram_models.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-model = "build/eco/tb/sram_models.sv"
+model = "$eco/tb/sram_models.sv"
 
 [[mode]]
 name = "func"
@@ -193,10 +196,10 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platfo
 # the main runs miss, and would add some 3.6 ms of simulated time to them.
 [[extra_bench]]
 top = "baltrum_xtb"
-files = ["build/eco/tb/baltrum_bench_pkg.sv", "build/eco/tb/spi_bus.sv", "build/eco/tb/bench_pins.sv", "build/eco/tb/spi_host.sv",
-         "build/eco/tb/air_packet.sv", "build/eco/tb/baltrum_reference.sv", "build/eco/tb/baltrum_modulator.sv",
-         "build/eco/tb/baltrum_scoreboard.sv", "build/eco/tb/baltrum_env.sv", "build/eco/tb/baltrum_runs.sv", "build/eco/tb/baltrum_corner_runs.sv",
-         "build/eco/tb/radio_model.sv", "build/eco/tb/rctl_monitor.sv", "build/eco/tb/core_frame_checker.sv",
-         "build/eco/tb/baltrum_xtb.sv"]
+files = ["$eco/tb/baltrum_bench_pkg.sv", "$eco/tb/spi_bus.sv", "$eco/tb/bench_pins.sv", "$eco/tb/spi_host.sv",
+         "$eco/tb/air_packet.sv", "$eco/tb/baltrum_reference.sv", "$eco/tb/baltrum_modulator.sv",
+         "$eco/tb/baltrum_scoreboard.sv", "$eco/tb/baltrum_env.sv", "$eco/tb/baltrum_runs.sv", "$eco/tb/baltrum_corner_runs.sv",
+         "$eco/tb/radio_model.sv", "$eco/tb/rctl_monitor.sv", "$eco/tb/core_frame_checker.sv",
+         "$eco/tb/baltrum_xtb.sv"]
 plusargs = ["+test=gfsk_drift", "+test=dpsk_weak"]
 timescale = "1ns/1ps"
