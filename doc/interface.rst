@@ -244,8 +244,38 @@ Unlisted bits read 0 and ignore writes. W1C bits clear where a 1 is written.
      - ``BIST_STATUS``
      - read only: [0] running, [1] done, [2] fail, [9:3] fail per memory (pbuf0 to pbuf3, stats, hopmap, context), [31:16] refused starts
      - 0
+   * - ``0x08``
+     - ``SYNC_LE``
+     - [9:0] ``weight``, [22:16] ``error_limit``: sync thresholds of LE 1M and LE 2M links
+     - ``0x00020036``
+   * - ``0x09``
+     - ``SYNC_CLASSIC``
+     - [9:0] ``weight``, [22:16] ``error_limit``: sync thresholds of BR and EDR links
+     - ``0x00040060``
 
 ``host_irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``. ``CTRL.clear_counters`` clears every lane counter (accepted, dropped, time stamps, packet counts). ``BIST_CTRL.invert_expect`` inverts the data that the BIST comparators expect, so that a run fails on good memories; it checks the fail path end to end.
+
+The other host addresses, ``0x0A`` to ``0x1F``, are unmapped (`Refused accesses`_).
+
+Sync thresholds
+---------------
+
+Every lane looks for its link's sync word or access address by judging each window of the last 64 (Classic) or 32 (LE) symbols against it. The thresholds come from the register of the link's mode, ``SYNC_LE`` for LE 1M and LE 2M and ``SYNC_CLASSIC`` for BR and both EDR modes. Each symbol of a window gives a soft value from -7 to +7, the phase change over the symbol in steps of 22.5 degrees (LE) or 11.25 degrees (Classic) with the offset removed, or an erasure when the sample was below the presence level. A term agrees when its sign is that of the expected bit, and the agreeing weight of a window is the sum of the magnitudes of its agreeing terms. A wrong sign is an erasure, or a term of the opposite sign whose magnitude is 1 or more (LE) or 2 or more (Classic). A window matches when it has at most ``error_limit`` wrong signs and an agreeing weight of at least ``weight``. An erasure adds nothing to the weight, so the largest agreeing weight of a window is 7 per term, 224 for LE and 448 for Classic.
+
+The reset values are the thresholds that release 1.3 had as constants: at most two wrong signs and a weight of 54 for LE, at most four and 96 for Classic. With them a lane finds the signals of `Signals received`_. As an example, writing ``0x00010040`` to ``SYNC_LE`` asks every LE window for at most one wrong sign and an agreeing weight of at least 64.
+
+One write sets both thresholds of one mode, so a comparison never pairs a new weight with an old error limit. A write applies to every comparison made after the ``clk`` cycle in which it is carried out, and a comparison in that cycle may use the old or the new pair. A write while a lane searches, or while the lanes swap links, changes only the comparisons that follow it. A match that a lane has already made stands and is reported, and a packet under way is received to its end. After a swap the lane compares with the register of its new link's mode.
+
+Only the chip reset (``rst_n``) returns the two registers to their reset values. A soft reset leaves them as written, and they are read and written during a soft reset like every other host register (`Resets`_).
+
+Both ends of the range are legal, and the outcome follows from the rules of the lanes:
+
+- A weight above the largest agreeing weight (225 or more for LE, 449 or more for Classic) finds nothing. A lane with a link of that mode finds no sync in any slot, so ``SYNCS`` stays as it is and nothing is stored. As in any slot without a sync, each slot in which the lane had the link and was not held counts one interference for that link and channel in the channel statistics (`Slots and schedule`_), and a count that reaches its ``CQ_THRESH`` threshold queues a rebuild of the link's hop map.
+- A weight of 0 with an error limit of at least the number of terms (32 for LE, 64 for Classic) lets every window match, noise included. A lane with a link of that mode syncs on noise as soon as its history has refilled, 32 (LE) or 64 (Classic) symbols after a restore or after its previous packet ended. Each such sync counts in ``SYNCS``, and the packet read from noise ends as a false sync did in release 1.3 (`Lane registers`_, `Packets in the buffer`_). An LE packet fails its CRC and is stored with the CRC-good bit of ``DESC`` clear and its packet-ready event, or is dropped and counted in ``BUF_DROPS`` when both halves are full, and ``CRC_FAILS`` counts it in either case. A Classic packet fails its HEC in about 255 of 256 cases, counts in ``HEC_FAILS`` and stores nothing, and one that passes the HEC ends as a CRC failure. Every one of these packet ends counts one CRC failure for the link and channel in the channel statistics. A lane that is inside such a packet at the fetch point is held, so its schedule entry is skipped and counted in ``SKIPS``, and a packet that a swap cuts counts in ``ABORTS``.
+
+Writing the reset values back ends the false syncs. The lane finishes the packet that it is in and then searches with the new pair.
+
+Release 1.3 had no register at ``0x08`` or ``0x09``. A read of either returned ``0xBAD00003`` and set ``STATUS.refused_read``, and a write changed nothing and set ``STATUS.refused_write``. Now both are read and written as above and set no ``STATUS`` bit. With the reset values every other address, every pin and every lane behaves exactly as in release 1.3.
 
 Slot and channel-quality registers
 ----------------------------------
@@ -610,7 +640,7 @@ EDR packets (types other than 0x3 on an EDR link) switch after the header to DPS
 Signals received
 ----------------
 
-The lanes decode GFSK with modulation index 0.28 to 0.35 (BR) and 0.45 to 0.55 (LE) and BT 0.5, and DPSK whose phase at each symbol centre is the ideal one, at amplitudes of 12 to 31 codes, with a carrier offset of up to +-75 kHz, a symbol-rate offset of up to +-50 ppm, and noise 20 dB or more below the signal. A sync word or access address is found with up to four (Classic) or two (LE) bit errors.
+The lanes decode GFSK with modulation index 0.28 to 0.35 (BR) and 0.45 to 0.55 (LE) and BT 0.5, and DPSK whose phase at each symbol centre is the ideal one, at amplitudes of 12 to 31 codes, with a carrier offset of up to +-75 kHz, a symbol-rate offset of up to +-50 ppm, and noise 20 dB or more below the signal. With the reset values of ``SYNC_LE`` and ``SYNC_CLASSIC``, a sync word or access address is found with up to four (Classic) or two (LE) bit errors.
 
 Packets in the buffer
 =====================
@@ -665,6 +695,9 @@ Where requests meet
    * - link contexts, hop maps
      - swap or channel selection and BIST
      - the links, channels and seeds given to the lanes and radios are undefined until the host rewrites both memories
+   * - ``SYNC_LE``, ``SYNC_CLASSIC``
+     - host write and a lane's comparison in one cycle
+     - the comparison uses the old or the new pair, the order is free; it never mixes the two
    * - ``IRQ_STATUS``
      - an event and a W1C of the same bit in one cycle
      - the event wins and the bit stays set
