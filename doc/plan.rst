@@ -247,3 +247,90 @@ Test
 ====
 
 Every register is a muxed scan flop, in six chains balanced within 5%, with scan inputs on ``rf0_d[5:0]`` and scan outputs on ``rf_iq``, ``rctl_data``, ``rctl_le``, ``host_irq``, ``bist_done`` and ``spi_miso``. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with the test enable driven by ``scan_en``. Lockup latches go where a chain crosses between clock-tree branches that can be skewed against each other. Memory BIST runs March C- on all seven macros at once through their BIST ports, from a central sequencer and a collar in each SRAM wrapper.
+
+Release 1.4 ECO
+===============
+
+Release 1.4 makes the correlator's sync thresholds host registers. In release 1.3 every lane compared against four constants, at most 2 wrong signs and an agreeing weight of at least 54 for LE and at most 4 and 96 for Classic. The LE weight sits 4 under the lowest true window and 3 over the highest false window that we have seen in simulation, and the lane plan lists LE packets that miss their access address after a far restore (Lane demodulation chain, Known weaknesses). If the radios' real signal moves either edge, a part in the field can only be helped by a new threshold, so the host must be able to write one. The registers, their reset values and every outcome are specified in the interface specification (Host registers, Sync thresholds).
+
+Release 1.3 is frozen, so the change is made as a functional ECO on its routed database. ``rtl/`` and ``constraints/`` stay as 1.3 left them, and make still rebuilds the 1.3 database from the unchanged scripts. That database is where the ECO starts. The RTL change is a patch in ``eco/`` that make applies to a copy of ``rtl/``, and the ECO's bench change is a patch to a copy of the testbench in the same way.
+
+The logic
+---------
+
+Each mode needs a weight and an error limit. The weight is compared with the correlator's agreeing total, which is 10 bits wide (the largest agreeing weight is 7 per term, 448 for 64 Classic terms), and the error limit with the count of wrong signs, which is 7 bits wide (up to 64). Both thresholds of both modes come to 10 + 10 + 7 + 7 = 34 bits, which do not fit one 32-bit host word. If the two weights shared one word and the two error limits another, a lane would compare a new weight with an old error limit between the two writes. We therefore use one register per mode, ``SYNC_LE`` at ``0x08`` and ``SYNC_CLASSIC`` at ``0x09``, with the weight in bits [9:0] and the error limit in [22:16], so that one write sets a whole pair. Both addresses were unmapped in 1.3 and are never accessed by the 1.3 bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - added
+     - removed
+   * - ``host_regs``
+     - 34 scan flip-flops (17 per register) behind the access clock gate and reset by ``rst_n``, the decode of ``0x08`` and ``0x09``, and two more inputs to the read multiplexer
+     - the refusal of ``0x08`` and ``0x09``
+   * - each lane's ``access_correlator``
+     - a 17-bit select of the mode's pair, and a 10-bit greater-or-equal and a 7-bit less-or-equal comparison against the selected register values
+     - the same two comparisons against the constants 54 or 96 and 2 or 4
+
+Everything else in the correlator, its totals included, stays as it is. The registers load only on a host write, but their paths to the lanes are timed as ordinary single-cycle paths with no exception, so that a comparison always sees one whole pair, old or new.
+
+``host_regs`` sits on the west side of the core, and the lanes lie up to about 2 mm away. At about 0.15 fF/um such a net is about 300 fF, which a size-1 scan flip-flop drives with a 2 to 3 ns transition at the slow corner, beyond the slew and capacitance limits. The threshold nets must therefore be buffered by repair. Buffered, a path from a register to a lane's candidate register takes about 4 ns, against the 8.08 ns that the 8.333 ns period leaves after the 0.25 ns setup uncertainty.
+
+The ECO flow
+------------
+
+The ECO works on the 1.3 routed database and changes only what the patch changes:
+
+1. The patched RTL is synthesized with 1.3's settings, and that netlist is proved equal to the patched RTL.
+2. An equivalence run of the new netlist against the 1.3 netlist lists the endpoints whose function differs. We take the changed logic from this list and not from a hand-written one, so that any endpoint that the old comparisons or the old decode fed is included.
+3. The fan-in cone of every differing endpoint is copied from the new netlist into the routed database. Every copied cell and net gets a prefix of the ECO's own, because synthesis names generated objects afresh in each run and a copy that connected by name could join unrelated 1.3 logic. Copies connect by name only at boundary registers. The 1.3 gates that then drive nothing are swept.
+4. The 34 new flip-flops are scan flip-flops. Each clock pin goes to the nearest leaf net under ``host_regs``' clock gate, a few pins per leaf buffer, never to the gate's output, because 34 more pins there (100 to 150 fF) would delay every register behind the gate by several hundred picoseconds. Each reset pin goes to the nearest regional buffer of the ``rst_n_core`` tree and each scan-enable pin to the nearest ``scan_en`` leaf, and the flip-flops are stitched into the nearest chain just before its scan-out.
+5. The new cells are placed with every 1.3 cell locked. Fillers are removed only where new cells go. Design repair, and then setup and hold repair, run on the new cells and nets alone.
+6. Clock insertion and skew and the reset insertion are checked before routing.
+7. Incremental global and detailed routing, antenna repair, fill, the GDS and the hand-off views follow.
+
+The chains held 2,417 and 2,418 flops in 1.3. With all 34 new flip-flops on one chain it grows to 2,452 flops, 1.4% longer than the shortest, inside the 5% to which the chains are balanced, and a scan shift takes 34 cycles more.
+
+The expected endpoints can be counted from the patch. In each lane the match now depends on the registers, and so does the next state of every register that the match decides: the candidate flag (1 bit), the remaining window count (2), the candidate score (11), index (4) and phase (12), and the reported sync index (4) and phase (12). That is 46 register pins per lane and 184 for the four lanes. In ``host_regs`` a read of ``0x08`` or ``0x09`` now loads register data instead of the refusal word ``0xBAD00003``, which changes the read data register in the 23 bits where the two can differ (bits [31], [29:27], [25] and [23] are 1 in the refusal word and 0 in the data, and bits [22:16] and [9:0] carry the thresholds), and no longer sets ``STATUS.refused_read`` or ``refused_write``. That makes 25 pins in ``host_regs`` and 209 in all, besides the 34 new flip-flops. A trial synthesis and equivalence of the patched RTL (not kept in runs/) gave 75,170 cells against 75,036 for the 1.3 RTL in the same run, and 184 differing register pins plus the 34 new registers. That is the count of the lanes alone, so the ECO run must show where the 25 ``host_regs`` endpoints went before its list is trusted.
+
+Cells and nets of the ECO
+-------------------------
+
+The ECO's sign-off configuration holds the 1.3 database as its start and allows only the differences below, each kind with its reason. Its goals on the frozen figures (cells added, removed and moved, nets rerouted) are taken from this table. The rows marked "from the ECO run" are filled in from the ECO run and are not estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - count
+     - where it comes from
+   * - new flip-flops
+     - 34
+     - ``SYNC_LE`` and ``SYNC_CLASSIC``, 17 bits each
+   * - copied cone cells
+     - from the ECO run
+     - the fan-in cones of the differing endpoints, under the ECO's prefix
+   * - swept gates
+     - from the ECO run
+     - 1.3 gates that drive nothing once the cones are connected, among them the comparisons against the constants
+   * - repair buffers
+     - from the ECO run
+     - design repair and setup and hold repair on the new nets
+   * - antenna diodes
+     - from the ECO run
+     - antenna repair of the rerouted nets
+   * - fillers removed
+     - from the ECO run
+     - where the new cells are placed
+   * - fillers added
+     - from the ECO run
+     - gaps left after placement and repair
+   * - 1.3 cells moved
+     - 0
+     - every start cell is locked
+   * - nets rerouted
+     - from the ECO run
+     - the copied cones, the boundary registers' nets, the stitched chain and the new clock, reset and scan-enable connections
+
+Every 1.3 figure that sign-off measures must hold on the ECO'd database, the same limits apply, and the ECO's netlist must be equal to the resynthesized patched RTL. Every own check (scan shift through every chain, four-state reset, BIST on the final netlist, reset insertion, clock insertion and skew, gate enables, parasitics comparison, supply reports, pinout) runs on the ECO'd database. The 1.3 bench runs unchanged on the ECO's RTL and final netlist, and the ECO's bench adds the cases of the test plan for the two registers (``sync_registers``, ``sync_le_weight``, ``sync_classic_errors``, ``sync_mid_traffic``, ``sync_noise``, ``sync_resets``). None of these has run on the ECO'd database yet.
