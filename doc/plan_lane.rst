@@ -148,14 +148,14 @@ Every 12/``CORR_PHASES`` samples the correlator takes the phase change over the 
 
 The offset is removed with the same idea as in the GFSK threshold: a running mean (factor 1/8) of the positive and one of the negative symbol phase changes, whose midpoint is subtracted. This follows the loop during acquisition and is not moved by runs of equal bits. A step goes to a mean by its own sign and not by its side of the midpoint. Strong noise before a packet can leave a mean far outside the signal, and with a split at the midpoint that mean would then never be updated again. The sign is safe as long as the offset left over one symbol stays below the weakest bit, about 35 degrees for BR. The means hold over samples below about 6 codes.
 
-After each entry the 64 (LE 32) entries one symbol apart that end with it are compared with the sync word, eight terms per cycle. A term agrees when its sign matches the expected bit, and the correlator sums the weights of agreeing and disagreeing terms and counts the wrong signs. A zero term is never counted as wrong. A match needs:
+After each entry the 64 (LE 32) entries one symbol apart that end with it are compared with the sync word, eight terms per cycle. A term agrees when its sign matches the expected bit, and the correlator sums the weights of agreeing and disagreeing terms and counts the wrong signs. A zero term is never counted as wrong. A match needs at most a number of wrong signs and at least an agreeing weight, which were constants up to release 1.3. From release 1.4 they come from the host registers ``SYNC_LE`` and ``SYNC_CLASSIC`` (interface specification, Host registers, Sync thresholds, and the plan, Release 1.4 ECO), whose reset values are the old constants:
 
 .. list-table::
    :header-rows: 1
 
    * - 
-     - wrong signs at most
-     - agreeing weight at least
+     - wrong signs at most (reset value)
+     - agreeing weight at least (reset value)
    * - Classic (64 terms)
      - 4, counting only terms of weight 2 or more
      - 96
@@ -163,7 +163,7 @@ After each entry the 64 (LE 32) entries one symbol apart that end with it are co
      - 2, counting every term of weight 1 or more
      - 54
 
-Isolated BR bits come out weak, so a Classic term of weight 1 is not counted. LE keeps the stricter count, because 32 terms leave little room. On noise a term is wrong with a probability of about 0.47, which gives about 6e-7 false matches per entry, or about 1.5e-3 per slot of search at ``CORR_PHASES`` = 4, counting the wrong signs alone. The LE weight of 54 (an average of about 1.7, or 38 degrees, per term) lowers this further, but the lower figure has not been estimated. A zero term costs nothing, so the weight is what stops a window of many zero terms, such as the preamble read half a symbol off, from matching on its runs. It has to sit above such windows and below the true ones at h = 0.45. At ``CORR_PHASES`` = 4 it is 4 under the lowest true window and 3 over the highest false window that we have seen, which is a thin margin both ways. At 6 the two overlap (see the h = 0.45 fix below). Classic false matches are below 1e-9 per entry. A Classic match can come half a symbol early, when runs still agree and transitions read near zero. The correlator therefore keeps the best match (agreeing less disagreeing weight) over the following half symbol (one entry at LE 2M) and reports ``sync_found`` at the end of that window with the best entry's sample index and phase. The timing loop takes the index as its timing phase and the decisions take the phase as the last boundary, so the next ``sym_valid`` is the first symbol after the sync word or access address. A restore or a sync empties the history count, and a new match needs 64 (LE 32) symbols of new entries. From a restore until it is applied at the next sample strobe, the mode and sync word already belong to the new link while the NCO and the phases still belong to the old one. The correlator takes no entries then, and it drops an entry or a correlation in flight together with its ``busy`` flag.
+Isolated BR bits come out weak, so a Classic term of weight 1 is not counted. LE keeps the stricter count, because 32 terms leave little room. On noise a term is wrong with a probability of about 0.47, which gives about 6e-7 false matches per entry, or about 1.5e-3 per slot of search at ``CORR_PHASES`` = 4, counting the wrong signs alone. The LE weight of 54 (an average of about 1.7, or 38 degrees, per term) lowers this further, but the lower figure has not been estimated. A zero term costs nothing, so the weight is what stops a window of many zero terms, such as the preamble read half a symbol off, from matching on its runs. It has to sit above such windows and below the true ones at h = 0.45. At ``CORR_PHASES`` = 4 it is 4 under the lowest true window and 3 over the highest false window that we have seen, which is a thin margin both ways. From release 1.4 the host can move it if the real signal needs another value. At 6 the two overlap (see the h = 0.45 fix below). Classic false matches are below 1e-9 per entry. A Classic match can come half a symbol early, when runs still agree and transitions read near zero. The correlator therefore keeps the best match (agreeing less disagreeing weight) over the following half symbol (one entry at LE 2M) and reports ``sync_found`` at the end of that window with the best entry's sample index and phase. The timing loop takes the index as its timing phase and the decisions take the phase as the last boundary, so the next ``sym_valid`` is the first symbol after the sync word or access address. A restore or a sync empties the history count, and a new match needs 64 (LE 32) symbols of new entries. From a restore until it is applied at the next sample strobe, the mode and sync word already belong to the new link while the NCO and the phases still belong to the old one. The correlator takes no entries then, and it drops an entry or a correlation in flight together with its ``busy`` flag.
 
 A step taken while the sample was below the presence level is stored as an erasure (the soft value -8, so real values are limited to +-7). An erasure counts as a wrong sign and weighs nothing. The radios send zero words between packets, and as zero terms these never counted as wrong, so the last 16 symbols of an LE 2M packet followed by silence could match the access address on their own.
 
@@ -343,7 +343,7 @@ Known weaknesses
 * The testbench's DPSK pulses are a linear interpolation of I and Q, or of the phase at a flat envelope, not the root raised cosine of a real transmitter. The centre estimate is exact for the second and close for the first. How close it comes for a real pulse has not been measured.
 * The fraction starts at zero for every packet and is first measured on the second EDR sync symbol, so the first sync steps are decided with the GFSK timing alone. The bit unit skips them, but the unit testbench checks them.
 * LE false matches on noise are not measured, only estimated above.
-* The LE weight rests on the true and false windows seen in the runs of the h = 0.45 fix (Fixes after top-level integration), and its margins at ``CORR_PHASES`` = 4 are thin. A packet rarer than those runs can fall on the wrong side of it.
+* The LE weight rests on the true and false windows seen in the runs of the h = 0.45 fix (Fixes after top-level integration), and its margins at ``CORR_PHASES`` = 4 are thin. A packet rarer than those runs can fall on the wrong side of it. From release 1.4 the weight and the error limit of each mode are host registers, so a part in the field can be retuned if the radios' real signal moves either edge. The margins of the reset value are still 4 and 3, and no other value has been qualified by a sweep.
 * An LE 1M packet at -75 kHz after an integrator restored at +92 kHz (``+restore_offset=8000``) misses its access address in 10 of 180 runs (amplitudes 12 and 31, grid shifts 0 to 3 samples, seeds 200 to 229), with the same number of failures before and after the LE weight change. The mirror case and LE 2M did not miss in those runs. The cause has not been looked for. At h = 0.45 and amplitude 12, with the integrator restored at 75 kHz against the carrier (seeds 400 to 499, 400 runs), 3 runs miss by wrong signs with every LE weight tried (64, 48 and 54), and one LE 1M run (seed 481) finds its access address and then misreads one bit.
 * At h = 0.45 the unit testbench gives higher LE weights than the top level. Without a far restore its lowest is 68 at 20 dB (160 runs), against 58 at the top level on a packet without noise. Both modulators use a Gaussian pulse at BT 0.5, but they sample it differently, and at the top level the restored integrator belongs to the link's previous packet, whose offset was drawn anew. Which of these lowers the weight has not been traced.
 * The four-state simulator draws other random numbers than Verilator, so under it the cases of ``cases.txt`` are other packets with other noise. The ``_far`` cases, ``le2m_late_h55`` and ``le2m_late_mirror`` reach their low or false weights only under Verilator.
@@ -419,7 +419,7 @@ We first lowered the LE weight to 48, 10 under the lowest true window seen at th
 
 The weight of 48 let false windows through again. We swept ``le2m_late`` and its mirror (+35 kHz after an integrator restored at +92 kHz) over seeds 31 to 430, with the grid 2.5 to 3.5 samples off. At ``CORR_PHASES`` = 4, the size of the chip, one access address (seed 375) has windows 1.6 and 4.6 symbols early that score 50 and 51 at h = 0.55. With 48 the lane took it and misread 18 and 21 of the 40 bits that follow. The highest false windows at h = 0.45 and 0.5 were 40 and 46. The case ``le2m_late_h55`` holds this packet and failed at both sizes with 48.
 
-The LE weight is now 54. True windows at ``CORR_PHASES`` = 4 scored 58 and over (58 at the top level, 59 in the unit testbench) and false ones 51 and under, so 54 leaves margins of 4 and 3. These margins are thin. Any weight from 52 to 58 would have separated the windows seen, and 54 sits near the middle. At ``CORR_PHASES`` = 6, which the chip does not use, true and false windows overlap, so no weight alone separates them there. Another access address (seed 129) has a window about 15 symbols early that scores 58 at h = 0.45 and 62 at h = 0.5, and a false window of 53 at h = 0.55, while true windows there go down to 60. The case ``le2m_late_mirror`` holds it at h = 0.45 and stays in the unit testbench as a listed miss at 6. A correlator that counts near-zero terms against a match would be needed to separate these.
+The LE weight is now 54, and from release 1.4 it is the reset value of ``SYNC_LE``. True windows at ``CORR_PHASES`` = 4 scored 58 and over (58 at the top level, 59 in the unit testbench) and false ones 51 and under, so 54 leaves margins of 4 and 3. These margins are thin. Any weight from 52 to 58 would have separated the windows seen, and 54 sits near the middle. At ``CORR_PHASES`` = 6, which the chip does not use, true and false windows overlap, so no weight alone separates them there. Another access address (seed 129) has a window about 15 symbols early that scores 58 at h = 0.45 and 62 at h = 0.5, and a false window of 53 at h = 0.55, while true windows there go down to 60. The case ``le2m_late_mirror`` holds it at h = 0.45 and stays in the unit testbench as a listed miss at 6. A correlator that counts near-zero terms against a match would be needed to separate these.
 
 .. list-table::
    :header-rows: 1
