@@ -40,7 +40,7 @@ run,record,rtl,stage reached,cells,registers,core_um,utilization_pct,wns_ns,tns_
 39,19_release_1p2.rst,791fce7,tree nets renamed (working build),,,1961.76,,+0.628,0.000,+0.081,,0,sign-off slack: setup +0.628; reset insertion 1.631 and 1.556 ns (8 stages); rst_n pad 4.643 ns; parasitics comparison slow func setup 88 ps apart on a 36-stage lane path
 40,19_release_1p2.rst,deef6e5,OpenRCX for the routed stages; pad trees (working build),,,1961.76,,+0.625,0.000,+0.111,,0,parasitics comparison passes all 12 figures; spi_cs_n pad 2.787 ns; rst_n pad 3.631 ns with its synchronizer mid-core
 41,19_release_1p2.rst,deef6e5,lone buffers passed up a level (working build),,,1961.76,,+0.766,0.000,+0.104,,0,rst_n pad 3.609 ns over a 1520 um trunk; reset trees 1.658 and 1.546 ns
-42,19_release_1p2.rst,232dbb0,whole sign-off from a clean checkout,75011,14506,1961.76,57.5,+0.669,0.000,+0.099,,0,SIGNOFF FAIL on the stale mutant pending row alone (mutants 27 of 30 and 15 of 20 passed); reset sources moved to the rst_n pad: trees 1.965 and 1.951 ns; rst_n pad 3.895 ns (removal padding); supply report failed on the netlist's peak window; make exit status 2
-43,19_release_1p2.rst,3989608,whole sign-off from a clean checkout (release 1.2),75011,14506,1961.76,57.5,+0.669,0.000,+0.099,,0,SIGNOFF PASS: 29 passed; mutants 27 of 30 and 15 of 20; 20.37 mW against the 52.0 mW goal; reset trees 1.965 and 1.951 ns; parasitics comparison 12 of 12; recorded in runs/signoff.csv
-44,20_release_1p3.rst,7d0ef54,whole sign-off from a clean checkout (release 1.3),75011,14506,1961.76,55.7,+0.665,0.000,+0.090,,0,SIGNOFF PASS: 29 passed; main bench alone catches 27 of 30 and 15 of 20 mutants; bench 70 s; 20.07 mW; rst_n pad net 3.049 ns; parasitics comparison 12 of 12; make exit 0; build lost with the machine before the release check ran
-45,20_release_1p3.rst,7d0ef54,whole sign-off from a clean checkout repeated on a new machine (release 1.3),75011,14506,1961.76,55.7,+0.665,0.000,+0.090,,0,SIGNOFF PASS with the same runs/signoff.csv and picture; own checks passed; make exit 0 in 1 h 11 min; --release SIGNOFF PASS (30 passed; mutants 27 of 30 and 15 of 20 on the main bench; record 20 of 20); extra DRC rules 0 counted markers
+42,19_release_1p2.rst,232dbb0,whole sign-off from a clean checkout,75011,14506,1961.76,57.5,+0.669,0.000,+0.099,,0,SIGNOFF FAIL on the stale mutant pending row alone (mutants 27 of 30 and 15 of 20 passed); reset sources moved to the rst_n pad: trees 1.965 and 1.951 ns; rst_n pad 3.895 ns (removal padding); supply report failed on the netlist's peak window; make exit status 2; utilization is the routed layout's from sign-off's figures (cell area 1.643 mm2 plus the seven SRAMs' 0.570 mm2 over the 3.849 mm2 core) as in the earlier whole sign-off rows; the own check reads the placed design and gave 55.68%
+43,19_release_1p2.rst,3989608,whole sign-off from a clean checkout (release 1.2),75011,14506,1961.76,57.5,+0.669,0.000,+0.099,,0,SIGNOFF PASS: 29 passed; mutants 27 of 30 and 15 of 20; 20.37 mW against the 52.0 mW goal; reset trees 1.965 and 1.951 ns; parasitics comparison 12 of 12; recorded in runs/signoff.csv; utilization is the routed layout's from sign-off's figures (cell area 1.643 mm2 plus the seven SRAMs' 0.570 mm2 over the 3.849 mm2 core) as in the earlier whole sign-off rows; the own check reads the placed design and gave 55.68%
+44,20_release_1p3.rst,7d0ef54,whole sign-off from a clean checkout (release 1.3),75011,14506,1961.76,57.5,+0.665,0.000,+0.090,,0,SIGNOFF PASS: 29 passed; main bench alone catches 27 of 30 and 15 of 20 mutants; bench 70 s; 20.07 mW; rst_n pad net 3.049 ns; parasitics comparison 12 of 12; make exit 0; build lost with the machine before the release check ran; utilization corrected from 55.7: that was the own check on the placed design (55.68%) while the column holds the routed layout's figure (sign-off cell area 1.644 mm2 plus the SRAMs over the core; 57.52% by the utilization script on the rebuilt final DEF); of the 1.84 points between them the clock-tree stage adds 1.69 and hold repair and the routed ECO 0.15
+45,20_release_1p3.rst,7d0ef54,whole sign-off from a clean checkout repeated on a new machine (release 1.3),75011,14506,1961.76,57.5,+0.665,0.000,+0.090,,0,SIGNOFF PASS with the same runs/signoff.csv and picture; own checks passed; make exit 0 in 1 h 11 min; --release SIGNOFF PASS (30 passed; mutants 27 of 30 and 15 of 20 on the main bench; record 20 of 20); extra DRC rules 0 counted markers; utilization corrected from 55.7: that was the own check on the placed design (55.68%) while the column holds the routed layout's figure (sign-off cell area 1.644 mm2 plus the SRAMs over the core; 57.52% by the utilization script on the rebuilt final DEF); of the 1.84 points between them the clock-tree stage adds 1.69 and hold repair and the routed ECO 0.15
