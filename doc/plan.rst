@@ -258,7 +258,7 @@ Release 1.3 is frozen, so the change is made as a functional ECO on its routed d
 The logic
 ---------
 
-Each mode needs a weight and an error limit. The weight is compared with the correlator's agreeing total, which is 10 bits wide (the largest agreeing weight is 7 per term, 448 for 64 Classic terms), and the error limit with the count of wrong signs, which is 7 bits wide (up to 64). Both thresholds of both modes come to 10 + 10 + 7 + 7 = 34 bits, which do not fit one 32-bit host word. If the two weights shared one word and the two error limits another, a lane would compare a new weight with an old error limit between the two writes. We therefore use one register per mode, ``SYNC_LE`` at ``0x08`` and ``SYNC_CLASSIC`` at ``0x09``, with the weight in bits [9:0] and the error limit in [22:16], so that one write sets a whole pair. Both addresses were unmapped in 1.3 and are never accessed by the 1.3 bench.
+Each mode needs a weight and an error limit. The weight is compared with the correlator's agreeing total, which is 10 bits wide (the largest agreeing weight is 7 per term, 448 for 64 Classic terms), and the error limit with the count of wrong signs, which is 7 bits wide (up to 64). Both thresholds of both modes come to 10 + 10 + 7 + 7 = 34 bits, which do not fit one 32-bit host word. If the two weights shared one word and the two error limits another, a lane would compare a new weight with an old error limit between the two writes. We therefore use one register per mode, ``SYNC_LE`` at ``0x08`` and ``SYNC_CLASSIC`` at ``0x09``, with the weight in bits [9:0] and the error limit in [22:16], so that one write sets a whole pair. Both addresses were unmapped in 1.3. The 1.3 bench is not meant to access them, and its unchanged run on the ECO's RTL and final netlist checks that (design review, E4).
 
 .. list-table::
    :header-rows: 1
