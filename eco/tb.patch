@@ -543,7 +543,7 @@ diff -ruN a/tb/baltrum_env.sv b/tb/baltrum_env.sv
          // Fetch point
          wait_until(fetch_point(slot));
 -        for (int r = 0; r < 4; r++) busy[r] = lane_busy(r, $realtime);
-+        // A lane syncing on noise is inside a packet whenever the plan says so
++        // A lane that syncs on noise is planned to be inside a packet here
 +        for (int r = 0; r < 4; r++) busy[r] = lane_noise[r] || lane_busy(r, $realtime);
          frames_mark = frames_seen.size();
          reference.fetch(slot, busy, frames);
