@@ -137,9 +137,9 @@ diff -ruN a/rtl/host_regs.sv b/rtl/host_regs.sv
      if (req_addr[14:3] == 12'd0) begin
        target = TargetHost;
        offset = {7'd0, req_addr[2:0]};
-+    end else if (req_addr[14:1] == 14'd4) begin
++    end else if (req_addr[14:1] == 14'd8) begin
 +      target = TargetHost;
-+      offset = {6'd0, req_addr[3:0]};
++      offset = {6'd0, 3'b100, req_addr[0]};
      end else if ((req_addr >= 15'h0020) && (req_addr <= 15'h0035)) begin
        target = TargetSched;
        offset = {5'd0, req_addr[4:0]};

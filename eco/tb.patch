@@ -19,8 +19,8 @@ diff -ruN a/tb/baltrum_bench_pkg.sv b/tb/baltrum_bench_pkg.sv
    localparam bit [14:0] CYCLE          = 15'h0005;
    localparam bit [14:0] BIST_CTRL      = 15'h0006;
    localparam bit [14:0] BIST_STATUS    = 15'h0007;
-+  localparam bit [14:0] SYNC_LE        = 15'h0008;
-+  localparam bit [14:0] SYNC_CLASSIC   = 15'h0009;
++  localparam bit [14:0] SYNC_LE        = 15'h0010;
++  localparam bit [14:0] SYNC_CLASSIC   = 15'h0011;
    localparam bit [14:0] SCHED          = 15'h0020;
    localparam bit [14:0] SLOT_LEN       = 15'h0030;
    localparam bit [14:0] RETUNE_LEAD    = 15'h0031;
@@ -94,23 +94,23 @@ diff -ruN a/tb/baltrum_corner_runs.sv b/tb/baltrum_corner_runs.sv
 +      check_reg("STATUS.refused_write after writes of SYNC_LE and SYNC_CLASSIC", STATUS, 32'h100, 32'h101);
 +
 +      // A one-word read also fetches the two words after it, so reads of
-+      // BIST_CTRL and BIST_STATUS reach both registers, and nothing is refused
++      // BIST_CTRL and BIST_STATUS reach 0x08 and 0x09, which stay unmapped as in 1.3
 +      write_reg(STATUS, 32'h3);
 +      check_reg("BIST_CTRL", BIST_CTRL, 0);
 +      check_reg("BIST_STATUS", BIST_STATUS, 0);
-+      check_reg("STATUS after reads whose fetches reach SYNC_LE and SYNC_CLASSIC", STATUS, 32'h100);
++      check_reg("STATUS after reads whose fetches reach 0x08 and 0x09", STATUS, 32'h102);
 +
-+      // Unmapped words beside them, two with their low address bits
-+      spi.read_words(15'h000A, 6, words);
-+      foreach (words[i]) expect_equal($sformatf("unmapped address 0x%0h", 10 + i), words[i], REFUSED_MAP);
-+      spi.read_words(15'h0018, 2, words);
-+      foreach (words[i]) expect_equal($sformatf("unmapped address 0x%0h", 24 + i), words[i], REFUSED_MAP);
++      // Unmapped words beside them, two with the offsets that the registers decode to
++      spi.read_words(15'h0008, 8, words);
++      foreach (words[i]) expect_equal($sformatf("unmapped address 0x%0h", 8 + i), words[i], REFUSED_MAP);
++      spi.read_words(15'h0012, 2, words);
++      foreach (words[i]) expect_equal($sformatf("unmapped address 0x%0h", 18 + i), words[i], REFUSED_MAP);
 +      write_reg(STATUS, 32'h3);
-+      spi.write_words(15'h0018, {32'h0001_0001, 32'h0001_0001});
-+      check_reg("STATUS after writes of 0x18 and 0x19", STATUS, 32'h101, 32'h101);
++      spi.write_words(15'h0008, {32'h0001_0001, 32'h0001_0001});
++      check_reg("STATUS after writes of 0x08 and 0x09", STATUS, 32'h101, 32'h101);
 +      spi.read_words(SYNC_LE, 2, words);
-+      expect_equal("SYNC_LE after refused writes of 0x18 and 0x19", words[0], 32'h3A5C_9C63 & SYNC_FIELDS);
-+      expect_equal("SYNC_CLASSIC after refused writes of 0x18 and 0x19", words[1], 32'hC5A3_63C9 & SYNC_FIELDS);
++      expect_equal("SYNC_LE after refused writes of 0x08 and 0x09", words[0], 32'h3A5C_9C63 & SYNC_FIELDS);
++      expect_equal("SYNC_CLASSIC after refused writes of 0x08 and 0x09", words[1], 32'hC5A3_63C9 & SYNC_FIELDS);
 +      write_reg(STATUS, 32'h3);
 +
 +      // Out of soft reset
