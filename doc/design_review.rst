@@ -161,8 +161,8 @@ The plan for release 1.4, which turns the correlator's four sync constants into 
    * - E4
      - The 1.3 bench may read or write one of the new addresses and expect the unmapped response, which would now be a register
      - minor
-     - addresses that the 1.3 bench never accesses (``0x08`` and ``0x09``); the change at them stated in the interface specification (Host registers, Sync thresholds)
-     - the 1.3 bench, unchanged, on the ECO's RTL and on its final netlist; open
+     - addresses that the 1.3 bench never accesses (``0x10`` and ``0x11``; the first free words, ``0x08`` and ``0x09``, are reached by the read prefetch after ``0x06`` and ``0x07``); the change at them stated in the interface specification (Host registers, Sync thresholds)
+     - the 1.3 bench, unchanged, on the ECO's RTL and on its final netlist, and the address probe (``make eco-address-probe``); open
    * - E5
      - A hand-written list of cones names the correlators and the registers but leaves out an endpoint that they feed, such as the ``host_regs`` gate enable, so a write never clocks the new flip-flops
      - minor

@@ -150,7 +150,7 @@ Writes need no acknowledge: the core completes each write within 1.28 us, before
 Refused accesses
 ----------------
 
-A refused read returns the status word below in place of data. A refused write changes nothing, and sets ``STATUS.refused_write``.
+A refused read returns the status word below in place of data and sets ``STATUS.refused_read``. This includes the words that a read fetches ahead of the host, so a read of ``BIST_STATUS`` (``0x07``) sets it. A refused write changes nothing, and sets ``STATUS.refused_write``.
 
 .. list-table::
    :header-rows: 1
@@ -244,23 +244,23 @@ Unlisted bits read 0 and ignore writes. W1C bits clear where a 1 is written.
      - ``BIST_STATUS``
      - read only: [0] running, [1] done, [2] fail, [9:3] fail per memory (pbuf0 to pbuf3, stats, hopmap, context), [31:16] refused starts
      - 0
-   * - ``0x08``
+   * - ``0x10``
      - ``SYNC_LE``
      - [9:0] ``weight``, [22:16] ``error_limit``: sync thresholds of LE 1M and LE 2M links
      - ``0x00020036``
-   * - ``0x09``
+   * - ``0x11``
      - ``SYNC_CLASSIC``
      - [9:0] ``weight``, [22:16] ``error_limit``: sync thresholds of BR and EDR links
      - ``0x00040060``
 
 ``host_irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``. ``CTRL.clear_counters`` clears every lane counter (accepted, dropped, time stamps, packet counts). ``BIST_CTRL.invert_expect`` inverts the data that the BIST comparators expect, so that a run fails on good memories; it checks the fail path end to end.
 
-The other host addresses, ``0x0A`` to ``0x1F``, are unmapped (`Refused accesses`_).
+The other host addresses, ``0x08`` to ``0x0F`` and ``0x12`` to ``0x1F``, are unmapped (`Refused accesses`_).
 
 Sync thresholds
 ---------------
 
-Every lane looks for its link's sync word or access address by judging each window of the last 64 (Classic) or 32 (LE) symbols against it. The thresholds come from the register of the link's mode, ``SYNC_LE`` for LE 1M and LE 2M and ``SYNC_CLASSIC`` for BR and both EDR modes. Each symbol of a window gives a soft value from -7 to +7, the phase change over the symbol in steps of 22.5 degrees (LE) or 11.25 degrees (Classic) with the offset removed, or an erasure when the sample was below the presence level. A term agrees when its sign is that of the expected bit, and the agreeing weight of a window is the sum of the magnitudes of its agreeing terms. A wrong sign is an erasure, or a term of the opposite sign whose magnitude is 1 or more (LE) or 2 or more (Classic). A window matches when it has at most ``error_limit`` wrong signs and an agreeing weight of at least ``weight``. An erasure adds nothing to the weight, so the largest agreeing weight of a window is 7 per term, 224 for LE and 448 for Classic.
+Every lane looks for its link's sync word or access address by judging each window of the last 64 (Classic) or 32 (LE) symbols against it. The thresholds come from the register of the link's mode, ``SYNC_LE`` for LE 1M and LE 2M and ``SYNC_CLASSIC`` for BR and both EDR modes. Each symbol of a window gives a soft value from -7 to +7, the phase change over the symbol in steps of 22.5 degrees (LE) or 11.25 degrees (Classic) with the offset removed, or an erasure when the sample was below the presence level. A term agrees when its sign is that of the expected bit, and the agreeing weight of a window is the sum of the magnitudes of its agreeing terms. A wrong sign is an erasure, or a term of the opposite sign whose magnitude is 1 or more (LE) or 2 or more (Classic). A window matches when it has at most ``error_limit`` wrong signs and an agreeing weight of at least ``weight``. Note that the limit counts wrong signs, not bit errors: a Classic bit error between two opposite bits can give a term of magnitude 1, which is not counted. An erasure adds nothing to the weight, so the largest agreeing weight of a window is 7 per term, 224 for LE and 448 for Classic.
 
 The reset values are the thresholds that release 1.3 had as constants: at most two wrong signs and a weight of 54 for LE, at most four and 96 for Classic. With them a lane finds the signals of `Signals received`_. As an example, writing ``0x00010040`` to ``SYNC_LE`` asks every LE window for at most one wrong sign and an agreeing weight of at least 64.
 
@@ -275,7 +275,7 @@ Both ends of the range are legal, and the outcome follows from the rules of the 
 
 Writing the reset values back ends the false syncs. The lane finishes the packet that it is in and then searches with the new pair.
 
-Release 1.3 had no register at ``0x08`` or ``0x09``. A read of either returned ``0xBAD00003`` and set ``STATUS.refused_read``, and a write changed nothing and set ``STATUS.refused_write``. Now both are read and written as above and set no ``STATUS`` bit. With the reset values every other address, every pin and every lane behaves exactly as in release 1.3.
+Release 1.3 had no register at ``0x10`` or ``0x11``. A read of either returned ``0xBAD00003`` and set ``STATUS.refused_read``, and a write changed nothing and set ``STATUS.refused_write``. Now both are read and written as above and set no ``STATUS`` bit. With the reset values every other address, every pin and every lane behaves exactly as in release 1.3. The first free words, ``0x08`` and ``0x09``, were not taken because a read of ``BIST_CTRL`` or ``BIST_STATUS`` fetches them ahead, so software written for 1.3 sees ``STATUS.refused_read`` set after such a read and would see it clear if they were registers.
 
 Slot and channel-quality registers
 ----------------------------------

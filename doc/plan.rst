@@ -258,7 +258,7 @@ Release 1.3 is frozen, so the change is made as a functional ECO on its routed d
 The logic
 ---------
 
-Each mode needs a weight and an error limit. The weight is compared with the correlator's agreeing total, which is 10 bits wide (the largest agreeing weight is 7 per term, 448 for 64 Classic terms), and the error limit with the count of wrong signs, which is 7 bits wide (up to 64). Both thresholds of both modes come to 10 + 10 + 7 + 7 = 34 bits, which do not fit one 32-bit host word. If the two weights shared one word and the two error limits another, a lane would compare a new weight with an old error limit between the two writes. We therefore use one register per mode, ``SYNC_LE`` at ``0x08`` and ``SYNC_CLASSIC`` at ``0x09``, with the weight in bits [9:0] and the error limit in [22:16], so that one write sets a whole pair. Both addresses were unmapped in 1.3. The 1.3 bench is not meant to access them, and its unchanged run on the ECO's RTL and final netlist checks that (design review, E4).
+Each mode needs a weight and an error limit. The weight is compared with the correlator's agreeing total, which is 10 bits wide (the largest agreeing weight is 7 per term, 448 for 64 Classic terms), and the error limit with the count of wrong signs, which is 7 bits wide (up to 64). Both thresholds of both modes come to 10 + 10 + 7 + 7 = 34 bits, which do not fit one 32-bit host word. If the two weights shared one word and the two error limits another, a lane would compare a new weight with an old error limit between the two writes. We therefore use one register per mode, ``SYNC_LE`` at ``0x10`` and ``SYNC_CLASSIC`` at ``0x11``, with the weight in bits [9:0] and the error limit in [22:16], so that one write sets a whole pair. Both addresses were unmapped in 1.3. We first took ``0x08`` and ``0x09``, the first free words, but a read fetches the two words after its address, so the 1.3 bench's reads of ``BIST_CTRL`` and ``BIST_STATUS`` reach them in every run, and their refusal sets ``STATUS.refused_read``. A probe in ``host_regs`` (``make eco-address-probe``) finds no 1.3 access to ``0x10`` or ``0x11`` in any of the bench's runs, and fails when it watches ``0x08`` instead. The unchanged 1.3 bench on the ECO's RTL and final netlist checks the rest (design review, E4).
 
 .. list-table::
    :header-rows: 1
@@ -267,8 +267,8 @@ Each mode needs a weight and an error limit. The weight is compared with the cor
      - added
      - removed
    * - ``host_regs``
-     - 34 scan flip-flops (17 per register) behind the access clock gate and reset by ``rst_n``, the decode of ``0x08`` and ``0x09``, and two more inputs to the read multiplexer
-     - the refusal of ``0x08`` and ``0x09``
+     - 34 scan flip-flops (17 per register) behind the access clock gate and reset by ``rst_n``, the decode of ``0x10`` and ``0x11``, and two more inputs to the read multiplexer
+     - the refusal of ``0x10`` and ``0x11``
    * - each lane's ``access_correlator``
      - a 17-bit select of the mode's pair, and a 10-bit greater-or-equal and a 7-bit less-or-equal comparison against the selected register values
      - the same two comparisons against the constants 54 or 96 and 2 or 4
@@ -292,7 +292,7 @@ The ECO works on the 1.3 routed database and changes only what the patch changes
 
 The chains held 2,417 and 2,418 flops in 1.3. With all 34 new flip-flops on one chain it grows to 2,452 flops, 1.4% longer than the shortest, inside the 5% to which the chains are balanced, and a scan shift takes 34 cycles more.
 
-The expected endpoints can be counted from the patch. In each lane the match now depends on the registers, and so does the next state of every register that the match decides: the candidate flag (1 bit), the remaining window count (2), the candidate score (11), index (4) and phase (12), and the reported sync index (4) and phase (12). That is 46 register pins per lane and 184 for the four lanes. In ``host_regs`` a read of ``0x08`` or ``0x09`` now loads register data instead of the refusal word ``0xBAD00003``, which changes the read data register in the 23 bits where the two can differ (bits [31], [29:27], [25] and [23] are 1 in the refusal word and 0 in the data, and bits [22:16] and [9:0] carry the thresholds), and no longer sets ``STATUS.refused_read`` or ``refused_write``. That makes 25 pins in ``host_regs`` and 209 in all, besides the 34 new flip-flops. A trial synthesis and equivalence of the patched RTL (not kept in runs/) gave 75,170 cells against 75,036 for the 1.3 RTL in the same run, and 184 differing register pins plus the 34 new registers. That is the count of the lanes alone, so the ECO run must show where the 25 ``host_regs`` endpoints went before its list is trusted.
+The expected endpoints can be counted from the patch. In each lane the match now depends on the registers, and so does the next state of every register that the match decides: the candidate flag (1 bit), the remaining window count (2), the candidate score (11), index (4) and phase (12), and the reported sync index (4) and phase (12). That is 46 register pins per lane and 184 for the four lanes. In ``host_regs`` a read of ``0x10`` or ``0x11`` now loads register data instead of the refusal word ``0xBAD00003``, which changes the read data register in the 23 bits where the two can differ (bits [31], [29:27], [25] and [23] are 1 in the refusal word and 0 in the data, and bits [22:16] and [9:0] carry the thresholds), and no longer sets ``STATUS.refused_read`` or ``refused_write``. That makes 25 pins in ``host_regs`` and 209 in all, besides the 34 new flip-flops. A trial synthesis and equivalence of the patched RTL (not kept in runs/) gave 75,170 cells against 75,036 for the 1.3 RTL in the same run, and 184 differing register pins plus the 34 new registers. That is the count of the lanes alone, so the ECO run must show where the 25 ``host_regs`` endpoints went before its list is trusted.
 
 Cells and nets of the ECO
 -------------------------

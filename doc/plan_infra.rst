@@ -169,7 +169,7 @@ Host registers and the host bus
      - ``cx_sel``
      - address - 0x1480
 
-Words 0x08 to 0x1F of the host register range hold no register, so we treat them as unmapped. When more than one refusal applies, the first in this order is returned: unmapped (``0xBAD00003``), a memory address while BIST holds the lock (``0xBAD00002``), a unit in soft reset (``0xBAD00001``). A memory access during a BIST started over SPI is therefore reported as a BIST refusal, although the datapath is also in soft reset. Soft reset counts from ``CTRL.soft_reset`` itself until ``dp_rst_n`` has released, so no unit is selected in the cycle in which it enters or leaves reset. ``STATUS.soft_reset_active`` shows the same condition.
+Words 0x08 to 0x1F of the host register range held no register in release 1.3, so we treat them as unmapped; release 1.4 puts the sync thresholds at 0x10 and 0x11 (interface specification, Sync thresholds). When more than one refusal applies, the first in this order is returned: unmapped (``0xBAD00003``), a memory address while BIST holds the lock (``0xBAD00002``), a unit in soft reset (``0xBAD00001``). A memory access during a BIST started over SPI is therefore reported as a BIST refusal, although the datapath is also in soft reset. Soft reset counts from ``CTRL.soft_reset`` itself until ``dp_rst_n`` has released, so no unit is selected in the cycle in which it enters or leaves reset. ``STATUS.soft_reset_active`` shows the same condition.
 
 ``IRQ_STATUS`` is updated as ``(status & ~cleared) | events``, so an event in the cycle of a W1C of the same bit leaves the bit set. ``host_irq`` is the registered OR of ``IRQ_STATUS & IRQ_ENABLE`` and follows a change one cycle later. ``STATUS`` flags work the same way.
 
