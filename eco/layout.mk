@@ -19,9 +19,11 @@ ECO_PREFIX ?= eco14_
 # that covers their gap to the routed extraction on the host register paths
 ECO_PARASITICS ?= placement
 ECO_SETUP_MARGIN ?= 0.5
-# The second repair, on the routed and extracted design, keeps this much
-# against the gap to sign-off's parasitics
-ECO_ROUTED_SETUP_MARGIN ?= 0.1
+# The second repair, on the routed and extracted design, aims at this much
+# setup slack: the new loads on the boundary nets cost a start path
+# (haddr[3] to the stats SRAM) about 0.55 ns, which a margin of 0.1 left at
+# +0.11 ns and 0.6 brings back to +0.375 ns (1.3: +0.664 ns)
+ECO_ROUTED_SETUP_MARGIN ?= 0.6
 ECO_ENDPOINTS_JOB := tools/eco_endpoints.sh
 ECO_SCRIPTS := eco/10_eco.tcl $(FLOW_SCRIPTS) constraints/func.sdc constraints/shift.sdc
 # The checker refuses paths through a link, and build/ may be one: the RTL goes
