@@ -18,11 +18,12 @@ synth = "$flow/1_synth.v"
 def = "$flow/$stage.def"
 gds = "$flow/baltrum.gds"
 
-# Release 1.1: clock gating brings power over the peak window at the slow
-# corner to 52.0 mW, 20% under release 1.0's 65.06 mW
+# The ECO keeps power over the peak window at the slow corner within 5% of
+# release 1.3's signed-off 20.07 mW: 34 flip-flops behind a closed gate and
+# some 1,450 net added cells, against some 75,000, add well under 1%.
 [[goal]]
 figure = "power_mw"
-max = 52.0
+max = 21.07
 
 # Pads' Liberty beside the kit's cells, for each locked corner
 [[corner]]
