@@ -433,8 +433,8 @@ except = [
 ]
 
 # Figures of the frozen check, from the measured run of the ECO on the 1.3
-# database (3,046 cells added, 1,596 removed, 0 moved, 7,291 nets rerouted;
-# sign-off so_4) with a margin of 10%, rounded up to the next 100 (removed: the
+# database (3,046 cells added, 1,596 removed, 0 moved, 7,291 nets rerouted
+# in the frozen check of the first ECO run) with a margin of 10%, rounded up to the next 100 (removed: the
 # next 10): room for a rerun whose repair or antenna step adds a little more,
 # while a cone copied twice or a sweep gone wrong would exceed them. No start
 # cell may move.
