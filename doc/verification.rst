@@ -271,6 +271,53 @@ Nothing else in the bench is worth as much. The remaining cost is about 58,000 i
 
 In the whole sign-off of release 1.3 (record 20, commit ``7d0ef54``) the twelve runs took 70 s together by sign-off's bench note, against 73 s for release 1.2's shorter runs, and 45 s in that run's repeat on a machine with less else running (the note is wall time). The aim of 40 s is missed, and the cause is the design's cost a cycle above.
 
+Release 1.4: sync thresholds
+============================
+
+Release 1.4 adds the host registers ``SYNC_LE`` (``0x10``) and ``SYNC_CLASSIC`` (``0x11``), whose reset values are 1.3's correlator constants (interface specification, Sync thresholds). The RTL and the bench change only as patches: make applies ``eco/rtl.patch`` and ``eco/tb.patch`` to copies in ``build/eco``, and ``tb/`` stays the 1.3 bench. The reference model holds both registers, reset by ``rst_n`` alone, and predicts each sync from them, so every scenario below is checked against the model like any other traffic.
+
+The twelve runs stay twelve. The six scenarios join two runs that already bring the chip up with links on all four radios:
+
+.. list-table::
+   :header-rows: 1
+
+   * - scenario
+     - run
+     - what it checks
+   * - ``sync_registers``
+     - ``spi_resets``
+     - reset values, field masks with the other register unchanged, streamed access, the unmapped words ``0x08`` to ``0x0F`` and ``0x12``/``0x13`` beside them (refused, and writes to ``0x08``/``0x09``, which share the registers' low offset bits, change nothing), ``STATUS.refused_read`` after reads of ``BIST_CTRL`` and ``BIST_STATUS`` as in 1.3, access in and out of soft reset
+   * - ``sync_resets``
+     - ``spi_resets``
+     - a soft reset in traffic keeps the written values and the lanes keep using them; a word cut by ``spi_cs_n`` writes nothing; ``rst_n`` in traffic restores the reset values; the earliest access after each reset
+   * - ``sync_le_weight``
+     - ``contexts``
+     - an LE weight of 225 (lanes 0 and 1) and 1023 (lanes 2 and 3) finds no access address, ``SYNCS`` stays, nothing is stored; with the reset value back the next packet (two bit errors) is found
+   * - ``sync_classic_errors``
+     - ``contexts``
+     - a Classic error limit of 0 misses a sync word with one wrong sign; with the limit back at 4 a sync word with one and one with four are found
+   * - ``sync_mid_traffic``
+     - ``contexts``
+     - ``SYNC_LE`` set to ``{0, 1023}`` inside an LE packet: that packet is stored whole, ``SYNC_CLASSIC`` reads unchanged and the BR sync after it is found, and the next LE packets are missed
+   * - ``sync_noise``
+     - ``contexts``
+     - weight 0 and error limit 127: every lane syncs on noise and is held (no frame, ``SKIPS`` exact, syncs less failures less aborts 0 or 1); with the reset values back and the lanes cut by ``lane_enable``, packets are found again
+
+The four ``contexts`` scenarios share one bring-up (178 us) and one set of end checks. Together the scenarios add about 1.1 ms of simulated time (``contexts`` from 656 to 1,438 us, ``spi_resets`` from 1,930 to 2,251 us), more than we aimed at, mostly in BR sync words of 72 us and slots of 117 us. On a quiet machine the bench's CPU time went from 31.0 s to 32.6 s (+5%).
+
+The 1.3 bench, unchanged, passes on the patched RTL (``make eco-bench13``) and on the ECO's final netlist (``make eco-gatesim13``, sign-off's netlist simulation with the 1.3 bench). A one-word read fetches the two words after its address, so the 1.3 bench's reads of ``BIST_CTRL`` and ``BIST_STATUS`` reach ``0x08`` and ``0x09`` in every run, which is why the registers are at ``0x10`` and ``0x11``. ``make eco-address-probe`` runs the 1.3 bench on a copy of the patched ``host_regs`` that stops at any request to ``0x10`` or ``0x11``. It passes, and the same probe moved to ``0x08`` fails every run.
+
+Checks seen to fail: on the 1.3 RTL the new scenarios report 25 mismatches in ``spi_resets`` and 32 in ``contexts``. Nine faults made by hand in copies of the new logic were each caught: in the correlator, the weight comparison ignored, ``<=`` turned into ``<``, the Classic weight taken from ``SYNC_LE``, the mode select of the error limit swapped and an LE limit bit stuck; in ``host_regs``, a reset value off by one, the decode aliasing ``0x18``, the ``SYNC_CLASSIC`` read multiplexer and a write-mask bit. Sign-off's own mutant draw on the patched design gave 27 of 30 and 15 of 20, the 1.3 bench's counts and survivors, and drew no mutant in the new logic.
+
+Readings of the specification:
+
+- A Classic bit error between two opposite bits can come out as a term of magnitude 1, which is not a wrong sign, so an error limit of 0 need not miss it. The bench puts its bit errors inside runs of equal bits, where they give strong wrong terms.
+- On noise an LE packet is usually still being received when ``lane_enable`` cuts it, so an LE CRC failure on noise was seen at only 1 of 24 lane and seed pairs; BR lanes show a HEC failure at every seed. The bench checks the identity above rather than a count of each kind.
+- The first ``clk`` cycle after a reset cannot be reached from the pins. After the soft reset's release the earliest read had its address 89 cycles after the release's last bit, and after ``rst_n`` the earliest transfer starts 12 cycles after the release, as in 1.3.
+- Only link 2's channel statistics are compared, and failure counts on the noise channels are accepted as a range.
+
+The BIST fault bench (``bist_faults_tb``) now changes ``test_mode`` only with ``clk`` stopped, and flags a change within a period of a ``clk`` edge or with ``spi_cs_n`` low, as the main benches do. With its clock stop disabled the check fails in three of its four runs. The ECO level's four-state and netlist BIST runs use the patched copy.
+
 Extra benches
 =============
 
@@ -527,7 +574,7 @@ Checks seen to fail
 Not checked
 ~~~~~~~~~~~
 
-- The pin starts change ``test_mode`` with ``clk`` running, which the specification rules out (interface specification, Test mode). The bench has no clock stop yet.
+- In release 1.3 the pin starts changed ``test_mode`` with ``clk`` running, which the specification rules out (interface specification, Test mode). Release 1.4's patched bench stops ``clk`` around every change (`Release 1.4: sync thresholds`_).
 - The faults act on the model's array between a write and the next read. Faults in the read path, the sense amplifiers or the macro's own BIST multiplexer are not modelled, nor is a fault that needs two accesses in one cycle.
 - Mutant 96 (the packet buffer 1 collar lets a functional access through while busy) needs a lane write in one of the three cycles of a pin-started BIST in which ``A_BIST_EN`` is low. The bench has no radio traffic, so it was not attempted. Mutant 99 survives for the reason given under `Surviving mutants`_.
 
