@@ -62,7 +62,8 @@ test: eco-signoff-function eco-equivalence signoff-1p3-function ci-flow equivale
 # Release 1.4: the 1.3 database from the unchanged flow, the ECO on it, then
 # the ECO level's sign-off. Our own checks and the hand-off items run on the
 # ECO's layout whatever the verdict, and the target fails if any of them does.
-signoff: $(ECO_FLOW)/baltrum.gds $(ECO_BUILD)/design.json
+signoff: gds
+	$(MAKE) --no-print-directory $(ECO_FLOW)/baltrum.gds $(ECO_FLOW)/10_eco.summary.txt $(ECO_BUILD)/design.json
 	verdict=0; signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || verdict=$$?; \
 	$(MAKE) --no-print-directory eco-checks || verdict=1; \
 	exit $$verdict
