@@ -55,7 +55,7 @@ ci-own-checks: ci-flow
 # Release 1.4: the function checks of the ECO level, the patched netlist proved
 # equal to the patched RTL, and the 1.3 level's lock, design and bench; then
 # the 1.3 flow's checks as before
-test: eco-signoff-function eco-equivalence signoff-1p3-function ci-flow equivalence early check-floorplan \
+test: eco-signoff-function eco-equivalence eco-bist-fourstate signoff-1p3-function ci-flow equivalence early check-floorplan \
       ci-own-checks unit-tests unit-tests-negative
 	@echo "make test: every step passed"
 

@@ -85,3 +85,9 @@ eco-address-probe: $(ECO13_BUILD)/design.json
 	$(call PROBE_RUN,eco_probe)
 	sed -i "s/15'h0010, 15'h0011/15'h0008, 15'h0009/" $(ECO_PROBE)/rtl/host_regs.sv
 	$(call expect_fail,eco_address_probe_0x08,$(call PROBE_RUN,eco_probe_bad),address probe: the 1.3 bench reaches 0x8)
+
+# The patched BIST fault bench on the patched RTL in four states
+.PHONY: eco-bist-fourstate
+eco-bist-fourstate: $(ECO_BUILD)/design.json
+	$(MAKE) --no-print-directory bist-fourstate-sim CHECK_RTL="$(ECO_RTL_FILES)" \
+	    BIST_BENCH="$(addprefix $(ECO_BUILD)/,$(BIST_BENCH))" BIST_BUILD=$(ECO_BUILD)/bist
