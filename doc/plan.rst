@@ -292,12 +292,12 @@ The ECO works on the 1.3 routed database and changes only what the patch changes
 
 The chains held 2,417 and 2,418 flops in 1.3. With all 34 new flip-flops on one chain it grows to 2,452 flops, 1.4% longer than the shortest, inside the 5% to which the chains are balanced, and a scan shift takes 34 cycles more.
 
-The expected endpoints can be counted from the patch. In each lane the match now depends on the registers, and so does the next state of every register that the match decides: the candidate flag (1 bit), the remaining window count (2), the candidate score (11), index (4) and phase (12), and the reported sync index (4) and phase (12). That is 46 register pins per lane and 184 for the four lanes. In ``host_regs`` a read of ``0x10`` or ``0x11`` now loads register data instead of the refusal word ``0xBAD00003``, which changes the read data register in the 23 bits where the two can differ (bits [31], [29:27], [25] and [23] are 1 in the refusal word and 0 in the data, and bits [22:16] and [9:0] carry the thresholds), and no longer sets ``STATUS.refused_read`` or ``refused_write``. That makes 25 pins in ``host_regs`` and 209 in all, besides the 34 new flip-flops. A trial synthesis and equivalence of the patched RTL (not kept in runs/) gave 75,170 cells against 75,036 for the 1.3 RTL in the same run, and 184 differing register pins plus the 34 new registers. That is the count of the lanes alone, so the ECO run must show where the 25 ``host_regs`` endpoints went before its list is trusted.
+The expected endpoints can be counted from the patch. In each lane the match now depends on the registers, and so does the next state of every register that the match decides: the candidate flag (1 bit), the remaining window count (2), the candidate score (11), index (4) and phase (12), and the reported sync index (4) and phase (12). That is 46 register pins per lane and 184 for the four lanes. In ``host_regs`` a read of ``0x10`` or ``0x11`` now loads register data instead of the refusal word ``0xBAD00003``, which changes the read data register in the 23 bits where the two can differ (bits [31], [29:27], [25] and [23] are 1 in the refusal word and 0 in the data, and bits [22:16] and [9:0] carry the thresholds), and no longer sets ``STATUS.refused_read`` or ``refused_write``. That makes 25 pins in ``host_regs`` and 209 in all, besides the 34 new flip-flops. The ECO run of record 21 finds exactly these. The equivalence run of the new netlist against the 1.3 netlist lists 8 differing pins (read data bits [31], [29:27], [25], [23] and the two refusal flags) and the 34 new registers, and counts 201 more points that rest on the new registers and so cannot be compared in full: the 184 of the lanes and the 17 read data bits that carry the thresholds. The ECO's cone script finds those 201 in the new netlist and stops unless its count equals the checker's, so 209 endpoint pins are moved onto copied cones.
 
 Cells and nets of the ECO
 -------------------------
 
-The ECO's sign-off configuration holds the 1.3 database as its start and allows only the differences below, each kind with its reason. Its goals on the frozen figures (cells added, removed and moved, nets rerouted) are taken from this table. The rows marked "from the ECO run" are filled in from the ECO run and are not estimates.
+The ECO's sign-off configuration holds the 1.3 database as its start and allows only the differences below, each kind with its reason. Its goals on the frozen figures (cells added, removed and moved, nets rerouted) are taken from this table. Before any layout step, the edit list that the cone script writes from the new netlist copies 2,555 cone cells and 34 flip-flops and moves 209 endpoint pins. The layout then sweeps the 1.3 gates left without a load, and the repair rebuilds part of the copies into its own buffers and gates. The counts below are those of the ECO run in record 21; the goals allow 10% more.
 
 .. list-table::
    :header-rows: 1
@@ -309,28 +309,28 @@ The ECO's sign-off configuration holds the 1.3 database as its start and allows 
      - 34
      - ``SYNC_LE`` and ``SYNC_CLASSIC``, 17 bits each
    * - copied cone cells
-     - from the ECO run
+     - 2,300
      - the fan-in cones of the differing endpoints, under the ECO's prefix
    * - swept gates
-     - from the ECO run
+     - 1,596
      - 1.3 gates that drive nothing once the cones are connected, among them the comparisons against the constants
    * - repair buffers
-     - from the ECO run
+     - 711
      - design repair and setup and hold repair on the new nets
    * - antenna diodes
-     - from the ECO run
+     - 0
      - antenna repair of the rerouted nets
    * - fillers removed
-     - from the ECO run
+     - 14,536
      - where the new cells are placed
    * - fillers added
-     - from the ECO run
+     - 14,406
      - gaps left after placement and repair
    * - 1.3 cells moved
      - 0
      - every start cell is locked
    * - nets rerouted
-     - from the ECO run
+     - 7,291 (4,853 routed again by the ECO stage)
      - the copied cones, the boundary registers' nets, the stitched chain and the new clock, reset and scan-enable connections
 
-Every 1.3 figure that sign-off measures must hold on the ECO'd database, the same limits apply, and the ECO's netlist must be equal to the resynthesized patched RTL. Every own check (scan shift through every chain, four-state reset, BIST on the final netlist, reset insertion, clock insertion and skew, gate enables, parasitics comparison, supply reports, pinout) runs on the ECO'd database. The 1.3 bench runs unchanged on the ECO's RTL and final netlist, and the ECO's bench adds the cases of the test plan for the two registers (``sync_registers``, ``sync_le_weight``, ``sync_classic_errors``, ``sync_mid_traffic``, ``sync_noise``, ``sync_resets``). None of these has run on the ECO'd database yet.
+Every 1.3 figure that sign-off measures must hold on the ECO'd database, the same limits apply, and the ECO's netlist must be equal to the resynthesized patched RTL. Every own check (scan shift through every chain, four-state reset, BIST on the final netlist, reset insertion, clock insertion and skew, gate enables, parasitics comparison, supply reports, pinout) runs on the ECO'd database. The 1.3 bench runs unchanged on the ECO's RTL and final netlist, and the ECO's bench adds the cases of the test plan for the two registers (``sync_registers``, ``sync_le_weight``, ``sync_classic_errors``, ``sync_mid_traffic``, ``sync_noise``, ``sync_resets``). Record 21 gives the results.
