@@ -105,7 +105,12 @@ $(ECO_FLOW)/10_eco.odb: $(ECO_FLOW)/10_eco.inputs
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_ROUTED_SETUP_MARGIN=$(ECO_ROUTED_SETUP_MARGIN) THREADS=$(THREADS) \
 	    $(PNR) eco/10_eco.tcl > $(ECO_FLOW)/10_eco.log 2>&1 || { tail -20 $(ECO_FLOW)/10_eco.log; exit 1; }
 
-# GDS of the ECO'd database, as the flow's GDS rule makes 1.3's
+# GDS of the ECO'd database, as the flow's GDS rule makes 1.3's. With 1.3's
+# 3.0 um Metal2 fill squares the window (800, 800) to (1600, 1600) held
+# 24.60% Metal2 against the rule's 25% (1.3: 25.24%), because the ECO's new
+# Metal2 wires cut back the fill there. Squares of 3.18 um, the largest that
+# leave the 0.42 um fill space on the 3.6 um grid, bring it to 25.21%.
+ECO_METAL2_SQUARE := 3.18
 $(ECO_FLOW)/baltrum.gds: $(ECO_FLOW)/10_eco.odb $(GDS_SCRIPTS)
 	klayout -zz -r flow/8_gds_merge.py -rd def=$(ECO_FLOW)/10_eco.def -rd lefs="$(GDS_LEFS)" \
 	    -rd gds_files="$(GDS_CELLS)" -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd output=$(ECO_FLOW)/8_merged.gds \
@@ -115,7 +120,7 @@ $(ECO_FLOW)/baltrum.gds: $(ECO_FLOW)/10_eco.odb $(GDS_SCRIPTS)
 	    -rd width=$$die -rd height=$$die -rd output=$(ECO_FLOW)/8_sealed.gds >> $(ECO_FLOW)/8_gds.log 2>&1
 	$(KLAYOUT_KIT) -r $(KIT_TECH)/tech/scripts/filler.py -rd output_file=$(ECO_FLOW)/8_metal_fill.gds -rd no_activ \
 	    $(ECO_FLOW)/8_sealed.gds >> $(ECO_FLOW)/8_gds.log 2>&1
-	$(KLAYOUT_KIT) -r flow/8_gds_metal_fill.py -rd input=$(ECO_FLOW)/8_metal_fill.gds \
+	$(KLAYOUT_KIT) -r flow/8_gds_metal_fill.py -rd input=$(ECO_FLOW)/8_metal_fill.gds -rd metal2_square=$(ECO_METAL2_SQUARE) \
 	    -rd output=$(ECO_FLOW)/8_metal_dense.gds >> $(ECO_FLOW)/8_gds.log 2>&1 || { tail -20 $(ECO_FLOW)/8_gds.log; exit 1; }
 	$(KLAYOUT_KIT) -r flow/8_gds_fill.py -rd input=$(ECO_FLOW)/8_metal_dense.gds -rd output=$@.new \
 	    >> $(ECO_FLOW)/8_gds.log 2>&1 || { tail -20 $(ECO_FLOW)/8_gds.log; exit 1; }

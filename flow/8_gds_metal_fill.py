@@ -36,6 +36,10 @@ EDGE_SEAL = (39, 0)
 # brings its global density to about 48%, between the 35% and 60% of the
 # rules, and keeps empty areas under the 75% that a window may hold.
 SQUARE = {2: 3.0, 3: 2.5, 4: 2.5, 5: 2.3}
+# A layout whose Metal2 runs short in some window may ask for a larger
+# Metal2 square (-rd metal2_square=UM); the default is what release 1.3 used.
+if "metal2_square" in globals() and not callable(globals()["metal2_square"]):
+    SQUARE[2] = float(globals()["metal2_square"])
 PITCH = 3.6
 MIN_WIDTH = 1.0
 FILL_SPACE = 0.42
