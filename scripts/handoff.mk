@@ -16,7 +16,7 @@ SUPPLY_EM_REPORT = em --lef $(TECH_LEF) $(CELL_LEFS)
 
 supply-reports:
 	$(call SUPPLY_REPORT,$(SIGNOFF_OUT)/report.json,$(WORKLOAD_LOG)) --out $(REPORTS)/supply_ir_1p25.rst \
-	    ir --ir-dir $(SIGNOFF_OUT)/ir --nets VDD VSS --ground VSS
+	    ir --ir-dir $(SIGNOFF_OUT)/ir --nets VDD VSS --ground VSS --def $(ROUTED_DEF)
 	$(call SUPPLY_REPORT,$(SIGNOFF_OUT)/report.json,$(WORKLOAD_LOG)) --out $(REPORTS)/supply_em_1p25.rst \
 	    $(SUPPLY_EM_REPORT) --def $(ROUTED_DEF) --current VDD=$(SIGNOFF_OUT)/ir/VDD.current.csv VSS=$(SIGNOFF_OUT)/ir/VSS.current.csv
 

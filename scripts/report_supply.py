@@ -237,10 +237,15 @@ def ir_analysis(net, folder):
 
 def report_ir(args):
     run = signoff_run(args.report_json, args.workload_log)
-    layouts = [key for key in run["inputs"] if key.endswith(".def")]
-    if len(layouts) != 1:
-        raise ReportError(f"{args.report_json}: the sign-off run lists no single DEF among its inputs")
-    layout = (layouts[0], run["inputs"][layouts[0]])
+    # An ECO's sign-off also reads the start layout of its frozen check, so the
+    # routed DEF is then named and matched by its hash
+    if args.def_path:
+        layout = layout_input(run, args.def_path)
+    else:
+        layouts = [key for key in run["inputs"] if key.endswith(".def")]
+        if len(layouts) != 1:
+            raise ReportError(f"{args.report_json}: the sign-off run lists no single DEF among its inputs")
+        layout = (layouts[0], run["inputs"][layouts[0]])
     signed = {}
     for item in run["ir"].get("items", []):
         if item.get("name", "").startswith("drop/"):
@@ -413,6 +418,7 @@ def main():
     ir.add_argument("--nets", nargs="+", required=True)
     ir.add_argument("--ground", nargs="*", default=[], help="nets among --nets held at 0 V")
     ir.add_argument("--limit-pct", type=float, default=2.0, help="largest drop, % of the supply")
+    ir.add_argument("--def", dest="def_path", help="routed DEF that the sign-off run read, where it read several")
     em = commands.add_parser("em", help="supply current density per class of metal and via")
     em.add_argument("--def", dest="def_path", required=True, help="routed DEF that the sign-off run read")
     em.add_argument("--lef", required=True, nargs="+", help="technology LEF, then the cells' LEFs")
