@@ -17,3 +17,21 @@ baltrum,setup_slack_ns,0.665167
 baltrum,synth_cells,75011
 baltrum,timed_endpoints,119411
 baltrum,wire_length_um,4.65084e+06
+baltrum_eco,bench_cycles_per_sample,10
+baltrum_eco,bench_peak_end_ns,1.26435e+06
+baltrum_eco,bench_peak_start_ns,869950
+baltrum_eco,bench_samples_dropped,0
+baltrum_eco,cell_area_um2,1.65721e+06
+baltrum_eco,core_area_um2,3.84862e+06
+baltrum_eco,die_area_um2,7.43108e+06
+baltrum_eco,excepted_endpoints,15241
+baltrum_eco,exceptions,24
+baltrum_eco,hold_slack_ns,0.08999
+baltrum_eco,max_delays_ns,63.332
+baltrum_eco,multicycles,24
+baltrum_eco,period_ns,8.333
+baltrum_eco,power_mw,20.1791
+baltrum_eco,setup_slack_ns,0.375797
+baltrum_eco,synth_cells,75236
+baltrum_eco,timed_endpoints,119683
+baltrum_eco,wire_length_um,4.90994e+06
