@@ -132,7 +132,7 @@ The plan was reviewed against the requirements before design work, by reviewers 
 Release 1.4 ECO plan
 ====================
 
-The plan for release 1.4, which turns the correlator's four sync constants into two host registers as an ECO on the 1.3 routed database, was reviewed in the same way by one reviewer who had only the requirements and that plan. The rows below were fixed in the plan before the ECO was written. The tests and runs named here belong to the ECO's bench and sign-off, which have not yet run on the ECO'd database, so every row is open until they pass.
+The plan for release 1.4, which turns the correlator's four sync constants into two host registers as an ECO on the 1.3 routed database, was reviewed in the same way by one reviewer who had only the requirements and that plan. The rows below were fixed in the plan before the ECO was written. The tests and runs named here belong to the ECO's bench and sign-off, and record 21 (the release 1.4 run) gives their results.
 
 .. list-table::
    :header-rows: 1
@@ -147,39 +147,39 @@ The plan for release 1.4, which turns the correlator's four sync constants into 
      - Two weights of 10 bits and two error limits of 7 bits (34 bits) do not fit one 32-bit host word; with the weights in one word and the limits in another, a lane compares a new weight with an old error limit between the two writes
      - serious
      - one register per mode, ``SYNC_LE`` and ``SYNC_CLASSIC``, each holding that mode's weight and error limit, so one write sets a whole pair; 34 flip-flops
-     - bench runs ``sync_registers`` (reset values read back, both registers written and read back) and ``sync_mid_traffic`` (one pair written in mid-traffic); open
+     - bench runs ``sync_registers`` (reset values read back, both registers written and read back) and ``sync_mid_traffic`` (one pair written in mid-traffic); both pass in record 21
    * - E2
      - The threshold nets run about 2 mm from ``host_regs`` on the west side to the four lanes (about 300 fF), which a size-1 scan flip-flop drives with a 2 to 3 ns transition at the slow corner; with no repair step in the ECO, slew and capacitance fail, and the copied cones get no hold repair at the fast corner
      - serious
      - design repair and then setup and hold repair on the new cells and nets alone, after their placement, with every start cell locked
-     - sign-off's electrical and slack checks on the ECO'd layout, and the frozen placement check (no start cell moved); open
+     - sign-off's electrical and slack checks on the ECO'd layout, and the frozen placement check (no start cell moved); pass in record 21 (setup +0.376 ns, hold +0.090 ns, 0 start cells moved)
    * - E3
      - New flip-flops connected by name land on the roots of the clock, reset and ``scan_en`` trees; 34 clock pins on the output of ``host_regs``' ``sg13g2_slgcp_1`` add 100 to 150 fF and several hundred picoseconds behind that gate, against the 0.6 ns skew budget and the group's hold margin
      - serious
      - clock pins to the nearest leaves under the gate, reset pins to the nearest regional buffers of their reset tree, scan-enable pins to the nearest ``scan_en`` leaves; insertion and skew checked before routing
-     - own checks of clock insertion and skew and of reset insertion on the ECO'd database, and the ECO stage's own check before routing; open
+     - own checks of clock insertion and skew and of reset insertion on the ECO'd database, and the ECO stage's own check before routing; pass in record 21 (the new clock pins 2.549 to 2.691 ns on the gate's leaves, skew 0.244 ns over the chip)
    * - E4
      - The 1.3 bench may read or write one of the new addresses and expect the unmapped response, which would now be a register
      - minor
      - addresses that the 1.3 bench never accesses (``0x10`` and ``0x11``; the first free words, ``0x08`` and ``0x09``, are reached by the read prefetch after ``0x06`` and ``0x07``); the change at them stated in the interface specification (Host registers, Sync thresholds)
-     - the 1.3 bench, unchanged, on the ECO's RTL and on its final netlist, and the address probe (``make eco-address-probe``); open
+     - the 1.3 bench, unchanged, on the ECO's RTL and on its final netlist, and the address probe (``make eco-address-probe``); pass in record 21. The first choice, ``0x08`` and ``0x09``, failed this row: the 1.3 bench's prefetch reaches them in every run
    * - E5
      - A hand-written list of cones names the correlators and the registers but leaves out an endpoint that they feed, such as the ``host_regs`` gate enable, so a write never clocks the new flip-flops
      - minor
      - the changed endpoints are taken from an equivalence run of the new netlist against the 1.3 netlist
-     - equivalence of the ECO'd netlist against the resynthesized patched RTL, and bench run ``sync_registers``; open
+     - equivalence of the ECO'd netlist against the resynthesized patched RTL, and bench run ``sync_registers``; pass in record 21 (14,540 registers proved; the endpoint list holds 8 failing pins, 34 new registers and 201 points resting on them, 209 as counted from the patch)
    * - E6
      - Names that synthesis generates are reassigned in every run, so a copied cone that connects by name can join unrelated 1.3 logic
      - minor
      - a prefix of the ECO's own on every copied cell and net; connections by name only at boundary registers
-     - equivalence of the ECO'd netlist; open
+     - equivalence of the ECO'd netlist; passes in record 21
    * - E7
      - The [frozen] table of the ECO's sign-off configuration leaves out expected differences (copied cones, repair buffers, antenna diodes, fillers, changed nets), so the first run fails on them
      - minor
      - every kind of added or removed cell and changed net is listed with its reason
-     - the frozen check of the ECO configuration, with its figures bounded by the ECO's goals; open
+     - the frozen check of the ECO configuration, with its figures bounded by the ECO's goals; passes in record 21 (3,046 added, 1,596 removed, 0 moved, 7,291 nets rerouted). The kept items report only the new flip-flops and clock leaf (clock tree) and the swept gates (placement), so only those stand under ``except``; the copied cones, repair cells, fillers and changed nets fall under the logic and netlist items, which the ECO does not keep, and an entry that matches nothing fails the check
    * - E8
      - A weight of 0 with a high error limit matches noise on every lane, and no outcome is stated
      - minor
      - the outcome is stated in the interface specification (Host registers, Sync thresholds) as the 1.3 rules for a false sync
-     - bench run ``sync_noise`` (counters with that setting, and recovery once the reset values are written back); open
+     - bench run ``sync_noise`` (counters with that setting, and recovery once the reset values are written back); passes in record 21

@@ -31,6 +31,16 @@ Each release is a commit whose RTL, constraints, flow, benches and checks were s
      - 20 (runs/20_release_1p3.rst)
      - SIGNOFF PASS, own checks passed
      - SIGNOFF PASS (main bench 27 of 30, 15 of 20)
+   * - 1.4 (ECO on 1.3)
+     - ``07e95c0``
+     - 21 (runs/21_release_1p4.rst)
+     - SIGNOFF PASS of the ECO level, own checks passed
+     - running at the time of writing
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 07e95c0, a functional ECO on the routed database of release 1.3. It makes the correlator's four sync constants two host registers, ``SYNC_LE`` (``0x10``) and ``SYNC_CLASSIC`` (``0x11``), reset to the 1.3 values. ``rtl/``, ``constraints/`` and the rules that build the 1.3 database are those of 7d0ef54, and ``make signoff`` rebuilds that database, applies ``eco/rtl.patch`` and ``eco/tb.patch`` to copies, runs the ECO stage on the database and signs off the ECO level (``signoff/baltrum_eco.toml``, with a [frozen] table against the 1.3 routed DEF). The README gives its targets against 1.3's, and runs/21_release_1p4.rst the run: ``SIGNOFF PASS`` with 30 checks, every own check and hand-off item passing on the ECO'd layout. The ECO added 3,046 cells, removed 1,596, moved none and rerouted 7,291 nets. Missed: setup is +0.376 ns against 1.3's +0.665 ns, met but not held. ``make signoff-1p3`` keeps the 1.3 level's own sign-off.
 
 Release 1.3
 -----------
