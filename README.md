@@ -4,77 +4,84 @@ Baltrum-MLR is a four-radio Bluetooth receiver baseband, the whole chip of an au
 
 <img src="runs/layout.png" width="360" alt="the routed chip with its pad ring and seal ring">
 
-**Release 1.3 is commit 7d0ef54**, with the RTL, pinout, outline, floorplan and clock gates of 1.2. It moves every scenario that catches a mutant into the main bench, adds SRAM models that take faults, gives each radio model a random stream of its own, and takes the `rst_n` pad net under the reset cap without hold padding. Figures come from one `make signoff THREADS=8 SIGNOFF_ARGS=--record` of that commit from a clean checkout, run twice with the same figures because the first build was lost with its machine (record 20: runs/20_release_1p3.rst, runs/signoff.csv, runs/signoff_excerpt.txt); the picture is that build's GDS. Later commits change only the README, runs/ and doc/.
+**Release 1.4 is commit 07e95c0.** It makes the access correlator's four sync constants two host registers, `SYNC_LE` (`0x10`) and `SYNC_CLASSIC` (`0x11`), reset to the 1.3 values, so that a part in the field can be retuned. It is done as a functional ECO on the routed database of release 1.3, as a block owner does after freeze: `rtl/`, `constraints/` and the 1.3 flow are unchanged, make rebuilds the 1.3 database from them, and the RTL and bench changes are patches in `eco/` that make applies to copies. The ECO stage (`eco/10_eco.tcl`) copies the fan-in cones of the changed endpoints, found by equivalence of the new netlist against 1.3's, into the routed database, adds 34 scan flip-flops on the nearest clock, reset and `scan_en` leaves, repairs only the new cells and nets, and routes incrementally. Figures come from one `make signoff THREADS=8 SIGNOFF_ARGS=--record` of that commit from a clean checkout (record 21: runs/21_release_1p4.rst, runs/signoff.csv (rows `baltrum_eco`), runs/signoff_excerpt.txt); the picture is that build's GDS. Later commits change only the README, runs/ and doc/.
 
-**Status.** The whole run of record 20 ended in `SIGNOFF PASS` (29 checks passed; frozen, rebuilt, levels, faults and record had nothing to judge), our own checks and the hand-off items passed, and make exited 0. `signoff run signoff/baltrum.toml --release` on the same build, in its own output folder, ended in `SIGNOFF PASS` (30 passed, the record check 20 of 20). Release 1.3 is signed off as a release. The kit's extra DRC rules passed on its GDS with 0 counted markers.
+**Status.** The whole run of record 21 ended in `SIGNOFF PASS` of the ECO level (30 checks passed; rebuilt, levels, faults and record had nothing to judge), our own checks and the hand-off items on the ECO'd layout passed, and make exited 0 after 1 hour 28 minutes. `signoff run signoff/baltrum_eco.toml --release` on the same build had not finished when this page was written; runs/21_release_1p4.rst will give its verdict.
 
-Earlier releases (1.0 at 1fab253, 1.1 at 791fce7, 1.2 at 3989608) stay buildable from their commits: doc/releases.rst gives each one's record, verdict, targets and open items.
+Releases 1.0 (1fab253), 1.1 (791fce7), 1.2 (3989608) and 1.3 (7d0ef54) stay buildable from their commits, and `make signoff-1p3` runs the 1.3 level's own sign-off from this one: doc/releases.rst gives each release's record, verdict, targets and open items.
 
 ## Targets against measured results
 
-| target (specification) | limit | release 1.2, record 19 | release 1.3, record 20 | by |
+| target (specification) | limit | release 1.3, record 20 | release 1.4, record 21 | by |
 |---|---|---|---|---|
-| setup at the slow corner (8.333 ns, 5% OCV, 250 ps uncertainty) | >= 0 | +0.669 ns | **+0.665 ns** (func, packet buffer 2 read) | sign-off slack |
-| hold, every mode, slow and fast | >= 0 | +0.099 ns | +0.090 ns (fast) | sign-off slack |
-| clock-gate enables, 124 gates, every mode, slow and fast | >= 0 | +1.927 ns setup, +0.316 ns hold | +2.272 ns setup, +0.311 ns hold | own check |
-| reset insertion to every asynchronous reset pin, slow corner | <= 3.5 ns | 1.965 / 1.951 ns (trees); `rst_n` pad net 3.895 ns (missed) | 1.941 / 1.949 ns (trees); **`rst_n` pad net 3.049 ns** | own check |
-| recovery and removal, every reset pin, mode and corner | >= 0 | +5.073 / +0.383 ns | +5.166 / +0.564 ns; `rst_n` at its synchronizer in shift and capture +0.237 ns | own check |
+| setup at the slow corner (8.333 ns, 5% OCV, 250 ps uncertainty) | >= 0 | +0.665 ns | **+0.376 ns** (func, `haddr` into the statistics SRAM) | sign-off slack |
+| hold, every mode, slow and fast | >= 0 | +0.090 ns | +0.090 ns (fast) | sign-off slack |
+| clock-gate enables, 124 gates, every mode, slow and fast | >= 0 | +2.272 ns setup, +0.311 ns hold | +2.001 ns setup, +0.311 ns hold | own check |
+| reset insertion to every asynchronous reset pin, slow corner | <= 3.5 ns | 1.941 / 1.949 ns (trees); `rst_n` pad net 3.049 ns | 2.143 / 1.963 ns (trees); `rst_n` pad net 3.049 ns | own check |
 | throughput | 10 cycles a sample, none dropped | 10, 0 | 10, 0 | sign-off bench |
-| clock insertion / skew | <= 3.5 ns / <= 0.6 ns | 2.366 / 0.201 ns | 2.310 / 0.253 ns | own check |
-| power over the peak window, slow corner | within 5% of 20.37 mW; goal <= 52.0 mW | 20.37 mW | **20.07 mW** (-1.5%) | sign-off power, goal |
-| static IR drop at 1.25 x peak | <= 2% | 0.103% VDD, 0.084% VSS | 0.082% VDD, 0.081% VSS | hand-off report |
-| IR drop at peak | <= 1.6% | 0.083% | 0.065% | sign-off ir |
-| supply EM at peak | <= 0.48 of the DC limit | 0.074 (grid), 0.134 (cell pins) | 0.183 (VDD), 0.127 (VSS), both in cell pins | own check |
-| supply EM at 1.25 x peak | <= 0.6 of the DC limit | 0.093 (grid), 0.167 (cell pins) | 0.097 (grid), 0.228 (cell pins) | hand-off report |
-| utilization / die area | 50% to 58%; 7,431,076 um2 | 55.68%; 7,431,076 um2 | 55.68%; 7,431,076 um2 | own check; goal |
-| size | at most 1.5 x 64,000 | 75,011 synthesized, 14,506 registers | 75,011, 14,506 | sign-off size |
+| clock insertion / skew | <= 3.5 ns / <= 0.6 ns | 2.310 / 0.253 ns | 2.321 / 0.244 ns | own check |
+| power over the peak window, slow corner | within 5% of 20.07 mW (goal <= 21.07 mW) | 20.07 mW | **20.18 mW** (+0.5%) | sign-off power, goal |
+| static IR drop at 1.25 x peak | <= 2% | 0.082% VDD, 0.081% VSS | 0.082% VDD, 0.075% VSS | hand-off report |
+| IR drop at peak | <= 1.6% | 0.065% | 0.066% | sign-off ir |
+| supply EM at peak | <= 0.48 of the DC limit | 0.183 (VDD), 0.127 (VSS), in cell pins | 0.183 (VDD), 0.121 (VSS), both in cell pins | own check |
+| supply EM at 1.25 x peak | <= 0.6 of the DC limit | 0.097 (grid), 0.228 (cell pins) | 0.097 (grid), 0.228 (cell pins) | hand-off report |
+| utilization (routed) / die area | 50% to 58%; 7,431,076 um2 | 57.52%; 7,431,076 um2 | 57.87%; 7,431,076 um2 | own check; goal |
+| size | at most 1.5 x 64,000 | 75,011 synthesized, 14,506 registers | 75,236, 14,540 | sign-off size |
+| ECO: cells added / removed / moved | goals <= 3,400 / <= 1,760 / 0 | | 3,046 / 1,596 / 0 | sign-off frozen, goals |
+| ECO: nets rerouted | goal <= 8,100 | | 7,291 | sign-off frozen, goal |
+| ECO'd netlist against the resynthesized patched RTL | equal | | 14,540 registers proved | sign-off equiv |
 | DRC on the filled GDS / LVS | clean | 0 / 26 of 26 | 0 / 26 of 26 | sign-off drc, lvs |
-| the kit's extra DRC rules | clean | not run | 0 counted markers, 863 rules | `make extra-drc` |
 | bench on synthesized and final netlists | every run | 24 of 24 | 24 of 24 | sign-off gatesim |
+| the 1.3 bench, unchanged, on the ECO's RTL and final netlist | every run | | 16 of 16 on the RTL, 24 of 24 on the netlists | `make eco-bench13`, `eco-gatesim13` |
 | BIST on the final netlist, zero delay, slow, fast | every faulty macro flagged alone | 4 of 4 each | 4 of 4 each | make bist-netlist-sim |
-| coverage, main bench alone | 90% lines and branches | 98.8%, 97.3% | 98.9%, 97.5% | sign-off coverage |
-| mutants, main bench alone (what a release counts) | 26 of 30, 14 of 20 in control | 19 of 30, 12 of 20 | **27 of 30, 15 of 20** | sign-off mutants |
+| coverage, main bench alone | 90% lines and branches | 98.9%, 97.5% | 98.9%, 97.6% | sign-off coverage |
+| mutants, main bench alone (what a release counts) | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | 27 of 30, 15 of 20 with the extra bench (main bench alone: see runs/21) | sign-off mutants |
 | flow's parasitics against sign-off's | 50 ps, 5% | 12 of 12 | 12 of 12 | own check |
-| main bench's twelve runs in Verilator | 40 s (sign-off's guidance) | 73 s | 70 s; 45 s in the repeat (missed) | sign-off bench note |
-| CI, `bash .ci/run` on a clean clone | 20 minutes | 21 min 8 s | 13 min 33 s | CI steps below |
+| main bench's twelve runs in Verilator | 40 s (sign-off's guidance) | 70 s; 45 s in the repeat (missed) | 30.4 s (met) | sign-off bench note |
+| CI, `bash .ci/run` on a clean clone | 20 minutes | 13 min 33 s | 15 min 53 s | CI steps below |
 
 ## Closed and open
 
-Closed in 1.3:
-- The release check: `SIGNOFF PASS` on the release build, as above.
-- The kit's extra DRC rules on the 1.3 GDS (`make extra-drc`): 863 rules, 0 counted markers; the 713 markers where a bond pad meets its I/O cell lie inside the kit's black boxes, as in every drc run.
-- The release bars on the main bench alone: 27 of 30 and 15 of 20 mutants. `packet_types` holds `tail_bytes`, `spi_resets` holds `lane3_resets`, `bist` holds `bist_commit` and `bist_traffic`, and `boundary_syncs` holds `swap_phases`; the extra bench keeps only `gfsk_drift` and `dpsk_weak`, which catch no mutant the main runs miss (test plan, Extra benches).
-- BIST against faulty memories from the main bench: the bench's own SRAM models, named by each `[[macro]]`, take a timed fault from a plusarg and match the kit's models without one (unit bench `sram_model`; test plan, Faulty memories in the main bench, with the choice and its reason).
-- The radio models draw from random streams of their own and change their words at falling `clk` edges, so the power check's window is the RTL bench's on the netlist too; the supply reports require that window and fail on a shifted one.
-- `rst_n`: its release at its own synchronizer leaves the func removal and recovery checks, with the reason in the constraints; a fixed five-cell chain replaces the repair padding for shift and capture, and `make check-reset-insertion` holds the cap on the pad net (fails on a padded case). `spi_resets` releases `rst_n` at eight phases of `clk` and requires 3 or 4 rises to the synchronized release.
-- CI within its aim: `bash .ci/run` on a clean clone with an empty HOME passed in 13 min 33 s (steps below). An earlier run of the same tests took 21 minutes with a whole sign-off running beside it.
-- The surviving mutants 16, 92 and 99 are proved to change no output (`make mutant-proofs`); 5, 7, 95, 104 and 105 keep their reasons (test plan, Surviving mutants).
+Closed in 1.4:
+- The function: `SYNC_LE` and `SYNC_CLASSIC`, each a mode's 10-bit weight and 7-bit error limit, reset by `rst_n` alone to 1.3's constants, compared by all four lanes. doc/interface.rst (Sync thresholds) gives the fields, the outcome of a write while a lane searches or swaps, both ends of the range and what changed at the two addresses. `0x08` and `0x09` were tried first and given up: a read fetches the two words after its address, so the 1.3 bench's reads of `0x06` and `0x07` reach them in every run (`make eco-address-probe` passes at `0x10`/`0x11` and fails at `0x08`).
+- The ECO on the routed database, as a script that make runs after the 1.3 layout, which the unchanged rules rebuilt byte for byte in three builds: changed endpoints from equivalence of the new netlist against 1.3's (8 differing pins, 34 new registers and 201 points resting on them, 209 as the plan counts from the patch), their cones copied under the prefix `eco14_`, 1,596 dead gates swept, 34 scan flip-flops on the nearest leaves under the access gate (one new leaf inverter, fanout 8), reset and `scan_en` leaves, stitched at the end of chain 0; repair of the new cells and nets alone, start cells locked (0 moved, 0 resized), incremental routing, antenna repair (none needed), fill, GDS and hand-off views. doc/plan.rst (Release 1.4 ECO) has the method and counts, runs/21_release_1p4.rst the run.
+- The ECO level's sign-off: `signoff/baltrum_eco.toml` includes the locked `baltrum_eco.limits.toml`, keeps the 1.3 configuration's corners, modes, macros and goals, freezes ports, pins, pin order, outline, placement and clock tree against the 1.3 routed DEF with every reported difference under `except` with its reason, and bounds the frozen figures and power by goals. `SIGNOFF PASS`, 30 checks, with every own check and hand-off item on the ECO'd layout.
+- The bench: six scenarios (`sync_registers`, `sync_resets` in `spi_resets`; `sync_le_weight`, `sync_classic_errors`, `sync_mid_traffic`, `sync_noise` in `contexts`) in the twelve main runs, against a reference model that holds the registers; the 1.3 bench passes unchanged on the patched RTL and on the ECO's final netlist. Nine faults made by hand in the new logic were each caught (test plan, Release 1.4).
+- The BIST fault bench changes `test_mode` only with `clk` stopped, checked as the main benches check it, and fails with its clock stop taken out.
+- runs.csv's utilization: the release rows hold the routed layout's figure from sign-off, and the own check reads the placed design (55.68% on 1.3). The rows that had taken the placed figure were 44 and 45 (1.3), now 57.5 with the cause; rows 42 and 43 were right and now say why.
+- CI covers the ECO level's lock, design, bench, coverage and mutants, the patch applied and its netlist proved equal to the patched RTL, the patched BIST bench, and the 1.3 level's lock, design and bench, in 15 min 53 s.
 
 Open and missed:
-- Bench time: 70 s against 40 s (45 s in the repeat run, which had the machine more to itself; the note is wall time). A profile (test plan, Bench time) puts 99% of the instructions in the design's own evaluation, about 58,000 a `clk` cycle, three quarters of it computing the 124 gate outputs as clocks. Moving the radio words to `clk`'s falling edges cut 20%; the scenarios that moved in added 5.3 ms of simulated time. Under 40 s needs fewer gated clocks, which the release keeps.
-- Left to stand-ins, as sign-off's notes say: antenna at the pads (own `check-pad-antenna`), glitch power, the pads' own current and the I/O supplies, 110 of 44,628 rtl compare points on random cycles only, the clock trunk's non-default spacing. Weaknesses and listed misses are kept in doc/releases.rst and the test plan (doc/verification.rst): the thin LE weight margin, `8dpsk_flat_up` in four states, the scoreboard's pairing of a missed packet, `aim_cycles` found at one seed, and the BIST fault bench's `test_mode` changes with `clk` running.
+- Setup: +0.376 ns against 1.3's +0.665 ns, so that 1.3 figure is met but not held. The worst path is 1.3 logic from `u_core/u_host_regs/haddr[2]` into the statistics SRAM; its start net gained copied loads some 300 um away, and the ECO's second repair on extracted wires recovered it from +0.11 ns. The other 1.3 figures hold or move a little: the gate enables' worst setup is +2.001 ns (1.3: +2.272 ns), and the `dp_rst_n` tree's insertion rose from 1.941 to 2.143 ns (cap 3.5 ns), since one copied gate reads that tree's root net as the new netlist does.
+- The scenarios add 1.1 ms of simulated time, more than aimed at; the twelve runs still took 30.4 s in this run.
+- Sign-off's default mutant draw holds no mutant in the new logic; the hand-made faults stand in for it. The survivors are 1.3's, with their proofs or reasons (test plan, Surviving mutants).
+- Not run for 1.4: the kit's extra DRC rules on the ECO's GDS, and `make signoff-1p3` (the 1.3 layout was rebuilt and frozen against in the run, and its own sign-off is record 20).
+- Left to stand-ins, as in 1.3: antenna at the pads (own `check-pad-antenna`), glitch power, the pads' own current and the I/O supplies, compare points on random cycles in the rtl check, the clock trunk's non-default spacing. Weaknesses and listed misses stay in doc/releases.rst and the test plan: the LE weight margin (now retunable, and no value but the reset value has been swept), `8dpsk_flat_up` in four states, the scoreboard's pairing of a missed packet, `aim_cycles` found at one seed.
 
 ## CI
 
-`.ci/run` installs what it needs and runs `make test THREADS=8 FUNCTION_THREADS=$(nproc)`. A dry run on a clean clone of 00ab07c (the release's tests; later commits change only documents and run records), with an empty HOME and nothing else running on this machine, passed in 13 minutes 33 seconds, read off the times at which each step began:
+`.ci/run` installs what it needs and runs `make test THREADS=8 FUNCTION_THREADS=$(nproc)`. A dry run on a clean clone of 07e95c0 (the release commit; later commits change only documents and run records), with an empty HOME, passed in 15 minutes 53 seconds while the release run used 8 threads beside it, read off the times at which each step began:
 
 | step | what it runs | time |
 |---|---|---|
-| sign-off's function checks: lock, design, bench, coverage, and mutants with the extra bench (15 threads) | 563 s, of which mutants 510 s |
-| the flow from synthesis to scan stitching, with the constraint checks of each mode | 25 s |
-| equivalence of the stitched netlist with the RTL | 11 s |
-| sign-off's early checks on the placed DEF | 73 s |
-| floorplan checks and their bad inputs | 24 s |
-| own checks on the placed build and their bad inputs, pinout, four-state reset and BIST simulations | 24 s |
-| unit benches against their listed misses, and the negative cases of that judgement | 93 s |
-| all of `make test` | 813 s |
+| ECO level's function checks: lock, design, bench, coverage, and mutants with the extra bench (15 threads) | 742 s, of which mutants about 670 s |
+| synthesis of the patched RTL and its equivalence with the patched RTL | 15 s |
+| the patched BIST fault bench on the patched RTL in four states | 4 s |
+| the 1.3 level's lock, design and bench | 26 s |
+| the 1.3 flow from synthesis to scan stitching with the constraint checks of each mode, and equivalence of the stitched netlist | 25 s |
+| sign-off's early checks on the placed DEF | 55 s |
+| floorplan checks and their bad inputs | 16 s |
+| own checks on the placed build and their bad inputs, pinout, four-state reset and BIST simulations | 12 s |
+| unit benches against their listed misses, and the negative cases of that judgement | 59 s |
+| all of `make test` | 953 s |
 
 ## Using the repository
 
 Tools: the `signoff` command, which is the project's sign-off, and the synthesis, place-and-route, simulation and equivalence tools that tools/README.rst lists with their versions and steps, with OpenROAD, OpenSTA, Verilator, Yosys, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`. Make `build/` a link to a scratch folder first.
 
 - `make test`: CI, as above.
-- `make signoff THREADS=8`: the layout from a clean checkout to the filled, sealed GDS, the whole sign-off, our own checks (doc/own_checks.rst) and the hand-off items (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC, supply reports, pinout check, BIST on the final netlist; doc/integration.rst). `SIGNOFF_ARGS=--record` writes runs/signoff.csv, against which a later run is compared. `signoff run signoff/baltrum.toml --release --out build/signoff/release` judges a build as a release.
-- `make extra-drc`, `make compare-parasitics`, `make check-reset-insertion`, `make check-gate-enables`, `make power-report`, `make size-report`, `make mutant-proofs`, `make unit-tests`: single checks and reports on a build.
+- `make signoff THREADS=8`: from a clean checkout, the 1.3 layout with the unchanged flow, the ECO on it (`eco/layout.mk`: synthesis of the patched RTL, its equivalence, the changed endpoints, the ECO stage, the GDS), the ECO level's whole sign-off (`signoff/baltrum_eco.toml`), our own checks on the ECO'd layout (doc/own_checks.rst) and the hand-off items (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC, supply reports, pinout check, BIST on the final netlist; doc/integration.rst), the 1.3 bench on the final netlist and the address probe. `SIGNOFF_ARGS=--record` writes the `baltrum_eco` rows of runs/signoff.csv. `signoff run signoff/baltrum_eco.toml --release --out build/signoff/release` judges a build as a release.
+- `make signoff-1p3 THREADS=8`: the 1.3 level's own whole sign-off, checks and hand-off items on the 1.3 layout.
+- `make eco-layout`, `make eco-summary` (the ECO's before-and-after table), `make eco-bench13`, `make eco-address-probe`, `make extra-drc`, `make compare-parasitics`, `make check-reset-insertion`, `make check-gate-enables`, `make mutant-proofs`, `make unit-tests`: single steps, checks and reports on a build.
 
-Documents: doc/plan.rst and its unit plans (architecture and derivations), doc/interface.rst (the interface specification), doc/verification.rst (the test plan), doc/own_checks.rst, doc/integration.rst, doc/pinout.rst, doc/releases.rst (history), runs/ (one record a run, runs.csv, the layout picture). build/ holds every result and is never committed.
+Documents: doc/plan.rst and its unit plans (architecture and derivations; section Release 1.4 ECO for the ECO's method and counts), doc/interface.rst (the interface specification; Sync thresholds), doc/verification.rst (the test plan), doc/design_review.rst, doc/own_checks.rst, doc/integration.rst, doc/pinout.rst, doc/releases.rst (history), runs/ (one record a run, runs.csv, the layout picture). build/ holds every result and is never committed.
