@@ -35,7 +35,7 @@ Each release is a commit whose RTL, constraints, flow, benches and checks were s
      - ``07e95c0``
      - 21 (runs/21_release_1p4.rst)
      - SIGNOFF PASS of the ECO level, own checks passed
-     - running at the time of writing
+     - SIGNOFF PASS (main bench 27 of 30, 15 of 20; record 20 of 20)
 
 Release 1.4
 -----------

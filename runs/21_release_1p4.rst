@@ -156,7 +156,18 @@ The ECO stage's summary (``make eco-summary``, the flow's own extraction)::
     reset: reset arrival at the new flops 4.776 to 4.946 ns, at the other pins of their leaves 4.775 to 4.945 ns
     copied pins on held (dont_touch) start nets: 1
 
-The release check (``signoff run signoff/baltrum_eco.toml --release``) on this build had not finished when this record was written.
+``signoff run signoff/baltrum_eco.toml --release --out build/signoff/release``
+on the same build ended in ``SIGNOFF PASS`` after 48 minutes::
+
+    PASS  mutants      2 of 2 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS baltrum_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The mutant check counts the main bench alone at a release: 27 of 30 and 15
+of 20 (bars 26 and 14), survivors 4, 6 and 16 over all modules and 92, 95,
+99, 104 and 105 in control, each with its proof or reason in the test plan.
+The draw holds no mutant in the new logic; nine faults made by hand there
+were each caught (test plan, Release 1.4).
 
 Not run: the kit's extra DRC rules on the 1.4 GDS, and the 1.3 level's own
 whole sign-off (``make signoff-1p3``), whose layout this run rebuilt and

@@ -6,7 +6,7 @@ Baltrum-MLR is a four-radio Bluetooth receiver baseband, the whole chip of an au
 
 **Release 1.4 is commit 07e95c0.** It makes the access correlator's four sync constants two host registers, `SYNC_LE` (`0x10`) and `SYNC_CLASSIC` (`0x11`), reset to the 1.3 values, so that a part in the field can be retuned. It is done as a functional ECO on the routed database of release 1.3, as a block owner does after freeze: `rtl/`, `constraints/` and the 1.3 flow are unchanged, make rebuilds the 1.3 database from them, and the RTL and bench changes are patches in `eco/` that make applies to copies. The ECO stage (`eco/10_eco.tcl`) copies the fan-in cones of the changed endpoints, found by equivalence of the new netlist against 1.3's, into the routed database, adds 34 scan flip-flops on the nearest clock, reset and `scan_en` leaves, repairs only the new cells and nets, and routes incrementally. Figures come from one `make signoff THREADS=8 SIGNOFF_ARGS=--record` of that commit from a clean checkout (record 21: runs/21_release_1p4.rst, runs/signoff.csv (rows `baltrum_eco`), runs/signoff_excerpt.txt); the picture is that build's GDS. Later commits change only the README, runs/ and doc/.
 
-**Status.** The whole run of record 21 ended in `SIGNOFF PASS` of the ECO level (30 checks passed; rebuilt, levels, faults and record had nothing to judge), our own checks and the hand-off items on the ECO'd layout passed, and make exited 0 after 1 hour 28 minutes. `signoff run signoff/baltrum_eco.toml --release` on the same build had not finished when this page was written; runs/21_release_1p4.rst will give its verdict.
+**Status.** The whole run of record 21 ended in `SIGNOFF PASS` of the ECO level (30 checks passed; rebuilt, levels, faults and record had nothing to judge), our own checks and the hand-off items on the ECO'd layout passed, and make exited 0 after 1 hour 28 minutes. `signoff run signoff/baltrum_eco.toml --release` on the same build, in its own output folder, ended in `SIGNOFF PASS` (31 passed in 48 minutes, the record check 20 of 20). Release 1.4 is signed off as a release.
 
 Releases 1.0 (1fab253), 1.1 (791fce7), 1.2 (3989608) and 1.3 (7d0ef54) stay buildable from their commits, and `make signoff-1p3` runs the 1.3 level's own sign-off from this one: doc/releases.rst gives each release's record, verdict, targets and open items.
 
@@ -35,7 +35,7 @@ Releases 1.0 (1fab253), 1.1 (791fce7), 1.2 (3989608) and 1.3 (7d0ef54) stay buil
 | the 1.3 bench, unchanged, on the ECO's RTL and final netlist | every run | | 16 of 16 on the RTL, 24 of 24 on the netlists | `make eco-bench13`, `eco-gatesim13` |
 | BIST on the final netlist, zero delay, slow, fast | every faulty macro flagged alone | 4 of 4 each | 4 of 4 each | make bist-netlist-sim |
 | coverage, main bench alone | 90% lines and branches | 98.9%, 97.5% | 98.9%, 97.6% | sign-off coverage |
-| mutants, main bench alone (what a release counts) | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | 27 of 30, 15 of 20 with the extra bench (main bench alone: see runs/21) | sign-off mutants |
+| mutants, main bench alone (what a release counts) | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | **27 of 30, 15 of 20** | sign-off mutants |
 | flow's parasitics against sign-off's | 50 ps, 5% | 12 of 12 | 12 of 12 | own check |
 | main bench's twelve runs in Verilator | 40 s (sign-off's guidance) | 70 s; 45 s in the repeat (missed) | 30.4 s (met) | sign-off bench note |
 | CI, `bash .ci/run` on a clean clone | 20 minutes | 13 min 33 s | 15 min 53 s | CI steps below |
