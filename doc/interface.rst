@@ -138,19 +138,19 @@ The target uses SPI mode 0: ``spi_mosi`` is sampled at the rising edge of ``spi_
      - address bits 7 to 0
    * - 2
      - data word, 32 bits
-     - dummy byte, ``spi_miso`` low
+     - dummy byte, ``spi_miso`` low (``spi_mosi`` is ignored from here on)
    * - then
      - further data words
      - data words, 32 bits each
 
-Addresses count 32-bit words. After each word the address increments by one, so a long transfer streams consecutive words. A read prefetches the next word while the current one is shifted out. A write is carried out once its 32nd bit has been taken, even if ``spi_cs_n`` rises 2 ns after that edge. A word that was cut short by ``spi_cs_n`` is discarded and writes nothing. During the command, address and dummy bytes ``spi_miso`` is low.
+Addresses count 32-bit words. After each word the address increments by one, so a long transfer streams consecutive words. A read fetches ahead of the host. While a word is shifted out the next word is read, and at its last bit the word after that, so a read of *n* words also reads the two words that follow them. A refusal of either sets ``STATUS.refused_read``. A write is carried out once its 32nd bit has been taken, even if ``spi_cs_n`` rises 2 ns after that edge. A word that was cut short by ``spi_cs_n`` is discarded and writes nothing. During the command, address and dummy bytes ``spi_miso`` is low.
 
-Writes need no acknowledge: the core completes each write within 1.28 us, before the next word can arrive. A read's access is complete before the dummy byte ends.
+Writes need no acknowledge: the core completes each write within 1.28 us, before the next word can arrive. A read's access is complete before the dummy byte ends. The core carries out accesses one at a time in the order of their transfers, so a read sees every write of an earlier transfer.
 
 Refused accesses
 ----------------
 
-A refused read returns the status word below in place of data and sets ``STATUS.refused_read``. This includes the words that a read fetches ahead of the host, so a read of ``BIST_STATUS`` (``0x07``) sets it. A refused write changes nothing, and sets ``STATUS.refused_write``.
+A refused read returns the status word below in place of data and sets ``STATUS.refused_read``. A single read of ``BIST_STATUS`` (``0x07``) therefore sets it, because the read also fetches ``0x08`` and ``0x09``. A refused write changes nothing, and sets ``STATUS.refused_write``.
 
 .. list-table::
    :header-rows: 1
@@ -163,6 +163,8 @@ A refused read returns the status word below in place of data and sets ``STATUS.
      - a memory address while BIST runs, up to and including the cycle in which BIST ends
    * - ``0xBAD00003``
      - an unmapped address
+
+When more than one cause applies, an unmapped address comes first, then BIST, then soft reset. A memory access during a BIST started over SPI therefore returns ``0xBAD00002``.
 
 Address map
 ===========
@@ -253,7 +255,7 @@ Unlisted bits read 0 and ignore writes. W1C bits clear where a 1 is written.
      - [9:0] ``weight``, [22:16] ``error_limit``: sync thresholds of BR and EDR links
      - ``0x00040060``
 
-``host_irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``. ``CTRL.clear_counters`` clears every lane counter (accepted, dropped, time stamps, packet counts). ``BIST_CTRL.invert_expect`` inverts the data that the BIST comparators expect, so that a run fails on good memories; it checks the fail path end to end.
+``host_irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``. ``CTRL.clear_counters`` clears every lane counter (accepted, dropped, time stamps, packet counts). A lane whose ``lane_enable`` bit is clear takes no samples and finds no sync, and each slot of a link scheduled on it counts as one without a sync (`Slots and schedule`_). ``BIST_CTRL.invert_expect`` inverts the data that the BIST comparators expect, so that a run fails on good memories; it checks the fail path end to end.
 
 The other host addresses, ``0x08`` to ``0x0F`` and ``0x12`` to ``0x1F``, are unmapped (`Refused accesses`_).
 
@@ -305,7 +307,7 @@ Slot and channel-quality registers
      - 0
    * - ``0x33``
      - ``SCHED_LEN``
-     - [4:0] entries in use, 1 to 16 (0 acts as 1, more as 16)
+     - [4:0] entries in use, 1 to 16 (0 acts as 1, more as 16); a fetch within 18 cycles after a write still uses the old length
      - 16
    * - ``0x34``
      - ``UNDERRUNS``
@@ -347,6 +349,10 @@ Slot and channel-quality registers
      - ``COMMIT_PENDING``
      - read only, bit per link
      - 0
+   * - ``0x3E``, ``0x3F``
+     - 
+     - unused, read 0 and ignore writes (refused in soft reset like the rest of the block)
+     - 
 
 Lane registers
 --------------
@@ -407,7 +413,7 @@ The counters are 32 bits and wrap, as do ``UNDERRUNS`` and ``SKIPS``.
 Memories
 ========
 
-No reset clears the memories, so their contents are undefined after power-up. BIST leaves all seven cleared, and otherwise the host writes every word it relies on (contexts, hop maps and the statistics of the links in use) before it enables the schedule.
+No reset clears the memories, so their contents are undefined after power-up. A soft reset leaves every word as it was, except the words of a statistics update, rebuild, commit copy or channel selection that it cuts, which are undefined until the host writes them. BIST leaves all seven cleared, and otherwise the host writes every word it relies on (contexts, hop maps and the statistics of the links in use) before it enables the schedule.
 
 Link contexts
 -------------
@@ -489,18 +495,18 @@ Each lane's buffer has two halves of 256 words: half 0 at words 0 to 255 and hal
 Slots and schedule
 ==================
 
-When ``CTRL.sched_enable`` is set the slot timer runs. Each slot lasts ``SLOT_LEN`` cycles, and ``SLOT_NUMBER`` increments at each boundary. ``RETUNE_LEAD`` cycles before a boundary (the fetch point) the scheduler fetches entry ``(SLOT_NUMBER + 1) mod SCHED_LEN``:
+When ``CTRL.sched_enable`` is set the slot timer runs. Each slot lasts ``SLOT_LEN`` cycles, and ``SLOT_NUMBER`` increments at each boundary. ``RETUNE_LEAD`` cycles before a boundary (the fetch point) the scheduler fetches entry ``(SLOT_NUMBER + 1) mod SCHED_LEN``, with ``SLOT_NUMBER + 1`` taken in 16 bits. Slot *n* thus uses entry *n* mod ``SCHED_LEN``, and after slot 0xFFFF the next slot is 0 and takes entry 0. At the fetch point:
 
 1. If the entry is not ready, the next slot is an underrun: every radio goes idle, ``UNDERRUNS`` counts it and ``IRQ_STATUS`` bit 10 is set. Otherwise the entry is consumed, and its ready bit is cleared unless ``CTRL.sched_repeat`` is set.
 2. Each lane's hold decision for the next slot is latched now: a lane that is inside a packet (sync found, packet not ended) is held. A held lane's radio entry is skipped and counted in ``SKIPS``, no control frame is sent for it, and its lane keeps its link at the boundary.
-3. For each radio with a valid entry and a free lane, the channel-quality unit first applies a committed hop map whose instant is the next slot, then selects the link's next channel and whitening seed.
+3. The channel-quality unit first applies every committed hop map whose instant is the next slot, whether or not its link is in the entry. It then selects the next channel and whitening seed for each radio with a valid entry and a free lane.
 4. The radio controller sends one control frame per radio that is not held, radio 0 first.
 
 At the boundary the context manager saves the loop state of every free lane that had a link, then restores the next link of every free lane with a valid entry; a free lane with no valid entry goes idle. A packet that is still being received in a free lane at the boundary is cut and counted in ``ABORTS``. A schedule entry written in the same cycle as its fetch is fetched as it was before the write.
 
-``RETUNE_LEAD`` must be at least 2,000 cycles. From the fetch point the channel-quality unit needs up to about 1,150 cycles for the commits and the four selections, and the four control frames end up to about 1,860 cycles after the fetch point, before the radios' own settling time. The registers do not check the value, and a smaller one has this outcome. Below about 1,860 cycles a radio's control frame can be sent after the boundary, so the radio is still on its old channel at the start of the slot. Below about 1,150 cycles the swap can also come before a radio's selection has ended, and that radio's lane then restores the channel and whitening seed of the slot before, so its packets in the new slot fail their CRC and its statistics are counted against the old channel. The fetched entry and the links take effect at the boundary in either case. The shared units' own bench shows both at 500 cycles (test ``short_lead``); the top-level bench always runs at 2,000 cycles or more.
+``RETUNE_LEAD`` must be at least 2,000 cycles. From the fetch point the channel-quality unit needs up to about 1,150 cycles for the commits and the four selections, and the four control frames end up to about 1,860 cycles after the fetch point, before the radios' own settling time. The registers do not check the value, and a smaller one has this outcome. Below about 1,860 cycles a radio's control frame can be sent after the boundary, so the radio is still on its old channel at the start of the slot. Below about 1,150 cycles the swap can also come before a radio's selection has ended. That radio's lane then restores a channel and whitening seed selected for an earlier slot, and which earlier slot is free, so its packets in the new slot fail their CRC and its statistics are counted against that channel. The fetched entry and the links take effect at the boundary in either case. The shared units' own bench shows both at 500 cycles (test ``short_lead``); the top-level bench always runs at 2,000 cycles or more.
 
-A lane searches for its link's sync word or access address for the whole slot, and again after a packet has ended. A slot in which a lane with a link found no sync counts one interference on that link and channel.
+A lane searches for its link's sync word or access address for the whole slot, and again after a packet has ended. A slot in which a lane with a link found no sync counts one interference on that link and channel. A link of mode off (0, 6 or 7) finds nothing, so each of its slots counts as one without a sync.
 
 Radio control frames
 --------------------
@@ -510,7 +516,7 @@ A frame is 16 bits, most significant first: [15:14] radio, [13] receive on, [12]
 Channel selection
 -----------------
 
-For a link with *N* channels (79, or 37 for an LE link) and *U* used channels in its map, the next channel is found from the selection state: the unmapped channel is (last unmapped + hop increment) mod *N*, and it is stored back as the new last unmapped channel. If the map marks it used, it is the channel. Otherwise the channel is entry (unmapped mod *U*) of the list of used channels in ascending order. This is the LE channel selection algorithm 1, applied to Classic links as well in place of the Classic hop kernel.
+For a link with *N* channels (79, or 37 for an LE link) and *U* used channels in its map, the next channel is found from the selection state: the unmapped channel is (last unmapped + hop increment) mod *N*, and it is stored back as the new last unmapped channel. If the map marks it used, it is the channel. Otherwise the channel is entry (unmapped mod *U*) of the list of used channels in ascending order. A map with no used channel gives the unmapped channel. This is the LE channel selection algorithm 1, applied to Classic links as well in place of the Classic hop kernel.
 
 Whitening seeds
 ---------------
@@ -645,7 +651,7 @@ The lanes decode GFSK with modulation index 0.28 to 0.35 (BR) and 0.45 to 0.55 (
 Packets in the buffer
 =====================
 
-When a lane finds its link's sync word or access address it takes a free buffer half, lower half first. If both halves are full the packet is received but not stored, ``BUF_DROPS`` counts it and ``IRQ_STATUS`` bit 4 + lane is set. At the end of a stored packet the half's ``DESC`` and ``HDR`` are written, ``DESC.full`` is set and ``IRQ_STATUS`` bit lane is set. A Classic packet whose HEC fails stores nothing. The host reads the payload and frees the half through ``RELEASE``.
+When a lane finds its link's sync word or access address it takes a free buffer half, lower half first. If both halves are full the packet is received but not stored, ``BUF_DROPS`` counts it and ``IRQ_STATUS`` bit 4 + lane is set. At the end of a stored packet the half's ``DESC`` and ``HDR`` are written, ``DESC.full`` is set and ``IRQ_STATUS`` bit lane is set. A Classic packet whose HEC fails stores nothing. How long after its last bit on air a payload word is written is free, so the host reads a half only after the packet-ready event of its packet, by which every payload word has been written. The host then reads the payload and frees the half through ``RELEASE``.
 
 Where requests meet
 ===================
@@ -698,9 +704,15 @@ Where requests meet
    * - ``SYNC_LE``, ``SYNC_CLASSIC``
      - host write and a lane's comparison in one cycle
      - the comparison uses the old or the new pair, the order is free; it never mixes the two
-   * - ``IRQ_STATUS``
+   * - ``STATUS``, ``IRQ_STATUS``, ``REBUILD_READY``, ``REBUILD_FAILED``
      - an event and a W1C of the same bit in one cycle
      - the event wins and the bit stays set
+   * - lane counters
+     - ``CTRL.clear_counters`` and a counter event in one cycle
+     - the clear wins, and the event is not counted
+   * - buffer half
+     - ``RELEASE`` of the half in the cycle of its descriptor write
+     - the half stays full
 
 Memory BIST
 ===========

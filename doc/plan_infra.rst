@@ -103,7 +103,7 @@ Transfers
 
 The SCK side counts bits in three stages: command and address (16 bits), the dummy byte (8 bits, reads only) and data words (32 bits, repeating). At the 16th rising edge the address is loaded into the holding register ``req_addr``. For a write, each 32nd data bit is taken straight from ``spi_mosi`` into ``req_wdata`` at the same edge, and the request toggle flips. Each word after the first increments the address in that same edge. Since the toggle and holding registers are not reset by ``spi_cs_n``, a word whose last bit has been taken is carried out even when ``spi_cs_n`` rises 2 ns later, and a word cut short never toggles the request.
 
-A read toggles the request at the 16th edge to fetch the first word. At the last dummy-byte edge (edge 24) the output shift register loads the host registers' read data register, the address increments, and a new request fetches the next word. MISO is a falling-edge register that shows the top bit of the output shift register during data words of a read, and is low otherwise. From then on, every 32nd edge loads the prefetched word and requests the next, so the core has a whole word time (1.28 us at 25 MHz) for every later access. Note that the prefetch reads one word past the end of every read transfer. No register has a read side effect, but a prefetch into a refused region sets ``STATUS.refused_read``.
+A read toggles the request at the 16th edge to fetch the first word. At the last dummy-byte edge (edge 24) the output shift register loads the host registers' read data register, the address increments, and a new request fetches the next word. MISO is a falling-edge register that shows the top bit of the output shift register during data words of a read, and is low otherwise. From then on, every 32nd edge loads the prefetched word and requests the next, so the core has a whole word time (1.28 us at 25 MHz) for every later access. Note that the prefetch reads two words past the end of every read transfer. No register has a read side effect, but a prefetch into a refused region sets ``STATUS.refused_read``.
 
 On the ``clk`` side the toggle passes through ``sync_2ff``, and an edge detector gives ``host_regs`` a one-cycle request. The address, direction and write data come straight from the SCK holding registers. They changed with the toggle, at least two ``clk`` edges before the request is seen, and do not change again until the next toggle.
 
