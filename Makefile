@@ -16,25 +16,27 @@ SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
 # Extra arguments of the whole run, such as --record
 SIGNOFF_ARGS ?=
 
+# Release 1.5's sources, patched copies of rtl/ and tb/ (repair/repair.mk)
+SRC ?= $(BUILD)/repair
+RTL_FILES := $(addprefix $(SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/bist_netlist.mk
 include scripts/unit_tests.mk
-include eco/eco.mk
-include eco/layout.mk
+include repair/repair.mk
 
-.PHONY: help test signoff-function signoff signoff-1p3 handoff ci-own-checks mutant-proofs
+.PHONY: help test signoff-function signoff handoff ci-own-checks mutant-proofs
 
 help:
-	@echo "make test          CI: sign-off's function checks of the ECO level (release 1.4), the patched"
-	@echo "                   netlist against the patched RTL, lock, design and bench of the 1.3 level,"
-	@echo "                   the 1.3 flow through global placement, equivalence, early sign-off,"
-	@echo "                   floorplan checks, the unit benches and our checks' negative cases"
-	@echo "make signoff       from a clean checkout: the 1.3 layout, the ECO on it, the ECO level's whole"
-	@echo "                   sign-off, our own checks and the hand-off items on the ECO's layout"
-	@echo "make signoff-1p3   the 1.3 level's own whole sign-off, checks and hand-off items"
+	@echo "make test          CI: sign-off's function checks of release 1.5, the new tests failing on"
+	@echo "                   release 1.4's RTL, the flow through global placement with the constraint"
+	@echo "                   checks, equivalence, early sign-off, floorplan checks, the unit benches"
+	@echo "                   and our checks' negative cases"
+	@echo "make signoff       from a clean checkout: the layout, the whole sign-off, our own checks and"
+	@echo "                   the hand-off items"
 	@echo "make unit-tests    the units' own benches, every case, against tests/unit/listed_misses.txt"
 	@echo "make mutant-proofs the survivors said to change no output, each against the RTL from reset"
 
@@ -52,24 +54,13 @@ ci-own-checks: ci-flow
 	    SCAN_NETLIST=$(FLOW_BUILD)/$(CI_STAGE).v SCAN_CHAINS=$(FLOW_BUILD)/4_stitch.chains \
 	    ROUTED_DEF=$(FLOW_BUILD)/$(CI_STAGE).def
 
-# Release 1.4: the function checks of the ECO level, the patched netlist proved
-# equal to the patched RTL, and the 1.3 level's lock, design and bench; then
-# the 1.3 flow's checks as before
-test: eco-signoff-function eco-equivalence eco-bist-fourstate signoff-1p3-function ci-flow equivalence early check-floorplan \
-      ci-own-checks unit-tests unit-tests-negative
+test: signoff-function repair-bench-1p4 ci-flow equivalence early check-floorplan ci-own-checks unit-tests \
+      unit-tests-negative
 	@echo "make test: every step passed"
 
-# Release 1.4: the 1.3 database from the unchanged flow, the ECO on it, then
-# the ECO level's sign-off. Our own checks and the hand-off items run on the
-# ECO's layout whatever the verdict, and the target fails if any of them does.
+# The whole sign-off of the layout. Our own checks and the hand-off items run
+# whatever the verdict, and the target fails if any of them does.
 signoff: gds
-	$(MAKE) --no-print-directory $(ECO_FLOW)/baltrum.gds $(ECO_FLOW)/10_eco.summary.txt $(ECO_BUILD)/design.json
-	verdict=0; signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || verdict=$$?; \
-	$(MAKE) --no-print-directory eco-checks || verdict=1; \
-	exit $$verdict
-
-# The 1.3 level's own sign-off, on its own layout
-signoff-1p3: gds
 	verdict=0; signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || verdict=$$?; \
 	$(MAKE) --no-print-directory -k checks handoff || verdict=1; \
 	exit $$verdict

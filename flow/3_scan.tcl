@@ -4,11 +4,13 @@ source [file join [file dirname [file normalize [info script]]] common.tcl]
 read_stage 2_floorplan
 
 set twin [dict create {*}$scan_masters]
-set scan_enable [[[inst_by_name $scan_enable_pad] findITerm p2c] getNet]
-if {$scan_enable eq "NULL"} { error "scan_en pad drives no net" }
+lassign $scan_enable_driver scan_enable_cell scan_enable_pin
+set scan_enable [[[inst_by_name $scan_enable_cell] findITerm $scan_enable_pin] getNet]
+if {$scan_enable eq "NULL"} { error "$scan_enable_cell drives no net" }
 
 # Each flop is rebuilt under its own name with the scan master. SCE takes
-# scan_en and SCD its own Q until the chains are stitched after placement.
+# the qualified scan enable and SCD its own Q until the chains are stitched
+# after placement.
 set swapped 0
 foreach inst [[block] getInsts] {
     set master_name [[$inst getMaster] getName]

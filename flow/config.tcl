@@ -131,7 +131,8 @@ set scan_masters {
     sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
     sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
 }
-set scan_enable_pad u_pad_scan_en
+# scan_en qualified by test_mode, at the output of this RTL cell
+set scan_enable_driver {u_scan_enable_gate X}
 set scan_in_pad_pattern u_pad_rf0_d_%d
 set scan_tail_pattern {scan_tail\D*(\d+)}
 set lockup_master sg13g2_dllrq_1
@@ -224,7 +225,7 @@ set reset_tree_trunk_master sg13g2_buf_16
 set reset_tree_trunk_step 500.0
 set reset_tree_upper_layers Metal4-Metal5
 # scan_en reaches every scan flop and clock gate, and gets a tree of the same kind
-set reset_tree_extra_sources {u_pad_scan_en/p2c scan_en}
+set reset_tree_extra_sources {u_scan_enable_gate/X scan_enable}
 # The reset pins behind spi_cs_n need hold padding for their removal checks
 # against the clock tree, so its tree leaves the leaf nets to hold repair. The
 # rst_n pad reaches only the synchronizer and both reset muxes, and gets no tree.

@@ -4,7 +4,8 @@
 include tools/bist_sim.mk
 
 BIST_BUILD ?= $(BUILD)/bist
-BIST_BENCH := tb/baltrum_bench_pkg.sv tb/spi_bus.sv tb/spi_host.sv tb/sram_fault_inject.sv tb/bist_faults_tb.sv
+BIST_BENCH ?= $(addprefix $(SRC)/,tb/baltrum_bench_pkg.sv tb/spi_bus.sv tb/spi_host.sv tb/sram_fault_inject.sv \
+    tb/bist_faults_tb.sv)
 BIST_RUNS := good pin_faults spi_faults again
 
 # Cycles from the bist_start edge to bist_done on the RTL, which a netlist must repeat

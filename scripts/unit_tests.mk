@@ -24,7 +24,7 @@ unit-runs: $(UNIT_RUNS:%=unit-run-%)
 # A run's failures are judged afterwards, so every run goes on to its end.
 $(UNIT_RUNS:%=unit-run-%): unit-run-%:
 	@mkdir -p $(UNIT_BUILD)
-	@SIM_ARGS="$(UNIT_SIM_ARGS)" bash tests/unit/$(firstword $(subst ., ,$*))/run.sh $(word 2,$(subst ., ,$*)) \
+	@SIM_ARGS="$(UNIT_SIM_ARGS)" RTL=$(SRC)/rtl bash tests/unit/$(firstword $(subst ., ,$*))/run.sh $(word 2,$(subst ., ,$*)) \
 	    > $(UNIT_BUILD)/$*.log 2>&1 || true
 	@echo "$*: $$(grep -c '^case' $(UNIT_BUILD)/$*.log) cases run, output in $(UNIT_BUILD)/$*.log"
 

@@ -1,13 +1,14 @@
 # Sign-off of baltrum, the whole chip as one flat level
 include = "signoff/baltrum.limits.toml"
-design = "design.json"
+design = "$src/design.json"
 # A flat chip of some 80,000 cells on a 2.7 mm die: every tool gets three
 # times its usual time
 patience = 3
 
 [vars]
-# The flow's build folder and the layout stage that files.def names; the
-# flow's last stage by default
+# The patched sources of release 1.5, the flow's build folder and the layout
+# stage that files.def names
+src = "build/repair"
 flow = "build/baltrum"
 stage = "7_eco"
 
@@ -37,15 +38,15 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-model = "tb/sram_models.sv"
+model = "$src/tb/sram_models.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = "tb/sram_models.sv"
+model = "$src/tb/sram_models.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-model = "tb/sram_models.sv"
+model = "$src/tb/sram_models.sv"
 
 [[mode]]
 name = "func"
@@ -194,10 +195,11 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platfo
 # the main runs miss, and would add some 3.6 ms of simulated time to them.
 [[extra_bench]]
 top = "baltrum_xtb"
-files = ["tb/baltrum_bench_pkg.sv", "tb/spi_bus.sv", "tb/bench_pins.sv", "tb/spi_host.sv",
-         "tb/air_packet.sv", "tb/baltrum_reference.sv", "tb/baltrum_modulator.sv",
-         "tb/baltrum_scoreboard.sv", "tb/baltrum_env.sv", "tb/baltrum_runs.sv", "tb/baltrum_corner_runs.sv",
-         "tb/radio_model.sv", "tb/rctl_monitor.sv", "tb/core_frame_checker.sv",
-         "tb/baltrum_xtb.sv"]
+files = ["$src/tb/baltrum_bench_pkg.sv", "$src/tb/spi_bus.sv", "$src/tb/bench_pins.sv", "$src/tb/spi_host.sv",
+         "$src/tb/air_packet.sv", "$src/tb/baltrum_reference.sv", "$src/tb/baltrum_modulator.sv",
+         "$src/tb/baltrum_scoreboard.sv", "$src/tb/baltrum_env.sv", "$src/tb/baltrum_runs.sv",
+         "$src/tb/baltrum_corner_runs.sv", "$src/tb/baltrum_pin_runs.sv", "$src/tb/baltrum_sync_runs.sv",
+         "$src/tb/radio_model.sv", "$src/tb/rctl_monitor.sv", "$src/tb/core_frame_checker.sv",
+         "$src/tb/baltrum_xtb.sv"]
 plusargs = ["+test=gfsk_drift", "+test=dpsk_weak"]
 timescale = "1ns/1ps"
