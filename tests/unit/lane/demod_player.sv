@@ -25,6 +25,8 @@ module lane_demod #(
   input  logic [19:0] loop_state_in,
   output logic [19:0] loop_state_out,
   input  logic        search_en,
+  input  logic [16:0] sync_le,
+  input  logic [16:0] sync_classic,
   input  logic [1:0]  decide_mode,
   input  logic        loop_hold,
   output logic        sync_found,

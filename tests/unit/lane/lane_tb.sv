@@ -51,6 +51,10 @@ module lane_tb;
   logic        pkt_ready_evt;
   logic        pkt_drop_evt;
 
+  // Sync thresholds at their reset values: error limit [16:10], weight [9:0]
+  logic [16:0] sync_le = {7'd2, 10'd54};
+  logic [16:0] sync_classic = {7'd4, 10'd96};
+
   // The reset starts inactive and is asserted at 1 ns, because a two-state simulator sees no
   // edge on a reset that is low from time zero and would leave the registers at their start values.
   initial #1ns dp_rst_n = 1'b0;
