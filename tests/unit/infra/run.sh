@@ -4,16 +4,17 @@
 set -u
 cd "$(dirname "$0")/../../.."
 out=${OUT:-build/unit_infra}
+rtl=${RTL:-rtl}
 lib=$PDK_ROOT/ihp-sg13g2/libs.ref
 sram=$lib/sg13g2_sram/verilog
 cells="$lib/sg13g2_stdcell/verilog/sg13g2_stdcell.v $lib/sg13g2_stdcell/verilog/sg13g2_udp.v"
 macros="$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 
 declare -A sources
-sources[spi_tb]="rtl/sync_2ff.sv rtl/clock_gate.sv rtl/spi_target.sv rtl/host_regs.sv $cells"
-sources[host_regs_tb]="rtl/clock_gate.sv rtl/host_regs.sv $cells"
-sources[bist_tb]="rtl/sync_2ff.sv rtl/clock_gate.sv rtl/bist_collar.sv rtl/mbist.sv rtl/sram_512x32.sv rtl/sram_512x64.sv rtl/sram_64x64.sv $macros $cells"
-sources[clock_reset_tb]="rtl/sync_2ff.sv rtl/clock_mux.sv rtl/scan_tail.sv rtl/clock_reset.sv $cells"
+sources[spi_tb]="$rtl/sync_2ff.sv $rtl/clock_gate.sv $rtl/spi_target.sv $rtl/host_regs.sv $cells"
+sources[host_regs_tb]="$rtl/clock_gate.sv $rtl/host_regs.sv $cells"
+sources[bist_tb]="$rtl/sync_2ff.sv $rtl/clock_gate.sv $rtl/bist_collar.sv $rtl/mbist.sv $rtl/sram_512x32.sv $rtl/sram_512x64.sv $rtl/sram_64x64.sv $macros $cells"
+sources[clock_reset_tb]="$rtl/sync_2ff.sv $rtl/clock_mux.sv $rtl/scan_tail.sv $rtl/clock_reset.sv $cells"
 
 benches=()
 plusargs=()

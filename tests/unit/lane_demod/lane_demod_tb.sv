@@ -80,6 +80,8 @@ module lane_demod_tb;
     .loop_state_in  (loop_state_in),
     .loop_state_out (loop_state_out),
     .search_en      (search_en),
+    .sync_le        ({7'd2, 10'd54}),
+    .sync_classic   ({7'd4, 10'd96}),
     .decide_mode    (decide_mode),
     .loop_hold      (loop_hold),
     .sync_found     (sync_found),

@@ -6,12 +6,13 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 work=${WORK:-$root/build/unit_lane_demod}
 cells=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sizes=${*:-4 6}
+rtl=$(cd "$root" && cd "${RTL:-rtl}" && pwd)
 mkdir -p "$work"
 
 # The clock gate holds a kit cell, so the kit's cell models are read too.
-sources="$cells/sg13g2_udp.v $cells/sg13g2_stdcell.v $root/rtl/clock_gate.sv"
+sources="$cells/sg13g2_udp.v $cells/sg13g2_stdcell.v $rtl/clock_gate.sv"
 for name in rx_capture nco_derotator phase_extract freq_loop timing_loop symbol_decide access_correlator lane_demod; do
-  sources="$sources $root/rtl/$name.sv"
+  sources="$sources $rtl/$name.sv"
 done
 
 failed=0

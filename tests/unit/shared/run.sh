@@ -4,6 +4,7 @@ set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$root/build/unit_shared}
+rtl=$(cd "$root" && cd "${RTL:-rtl}" && pwd)
 model=${SRAM_MODEL:-$root/tests/unit/shared/tb_sram_model.sv}
 tests=${TESTS:-"move cancel held underrun collide remap stats commit worst short_lead reset quiet"}
 
@@ -18,15 +19,15 @@ gate_model=$root/tests/unit/lane/sg13g2_slgcp_1.sv
 
 mkdir -p "$out"
 for unit in slot_scheduler context_manager channel_quality radio_ctrl; do
-    verilator --lint-only -Wall --top-module $unit "$root/tests/unit/shared/lint.vlt" "$root/rtl/$unit.sv" \
-        "$root/rtl/clock_gate.sv" "$gate_model"
+    verilator --lint-only -Wall --top-module $unit "$root/tests/unit/shared/lint.vlt" "$rtl/$unit.sv" \
+        "$rtl/clock_gate.sv" "$gate_model"
 done
 
 verilator --binary --timing -j "${VERILATOR_JOBS:-2}" --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --x-initial unique --top-module shared_units_tb -Mdir "$out/obj" -o shared_units_tb \
-    "$model" "$root/rtl/clock_gate.sv" "$gate_model" \
-    "$root/rtl/slot_scheduler.sv" "$root/rtl/context_manager.sv" \
-    "$root/rtl/channel_quality.sv" "$root/rtl/radio_ctrl.sv" \
+    "$model" "$rtl/clock_gate.sv" "$gate_model" \
+    "$rtl/slot_scheduler.sv" "$rtl/context_manager.sv" \
+    "$rtl/channel_quality.sv" "$rtl/radio_ctrl.sv" \
     "$root/tests/unit/shared/shared_units_tb.sv" > "$out/build.log"
 
 status=0
