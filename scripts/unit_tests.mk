@@ -28,16 +28,18 @@ $(UNIT_RUNS:%=unit-run-%): unit-run-%:
 	    > $(UNIT_BUILD)/$*.log 2>&1 || true
 	@echo "$*: $$(grep -c '^case' $(UNIT_BUILD)/$*.log) cases run, output in $(UNIT_BUILD)/$*.log"
 
-# The judgement on the same logs with a listed miss left out, a made-up one added,
-# a passing case listed and a run cut short
+# The judgement on the same logs with a failing case that no line lists, a
+# made-up miss added, a passing case listed and a run cut short
 unit-tests-negative: unit-tests
 	@mkdir -p $(CHECKS_BUILD)
-	grep -v "^lane_demod " $(UNIT_MISSES) > $(CHECKS_BUILD)/unit_misses_left_out.txt
+	rm -rf $(CHECKS_BUILD)/unit_failed && mkdir -p $(CHECKS_BUILD)/unit_failed
+	sed 's/^case le_good  *pass$$/case le_good              FAIL/' $(UNIT_BUILD)/bit_unit.log > $(CHECKS_BUILD)/unit_failed/bit_unit.log
 	{ cat $(UNIT_MISSES); echo "shared no_such_case Made up, so the list no longer matches the benches"; } \
 	    > $(CHECKS_BUILD)/unit_misses_made_up.txt
 	{ cat $(UNIT_MISSES); echo "bit_unit le_good Passes, so the list no longer matches the benches"; } \
 	    > $(CHECKS_BUILD)/unit_misses_passing.txt
-	$(call expect_fail,unit_miss_left_out,$(call UNIT_RESULTS,$(CHECKS_BUILD)/unit_misses_left_out.txt),lane_demod le2m_late_mirror/6: FAIL)
+	$(call expect_fail,unit_case_failed,$(PYTHON) scripts/check_unit_results.py --misses $(UNIT_MISSES) \
+	    $(CHECKS_BUILD)/unit_failed/bit_unit.log,bit_unit le_good: FAIL)
 	$(call expect_fail,unit_miss_made_up,$(call UNIT_RESULTS,$(CHECKS_BUILD)/unit_misses_made_up.txt),shared no_such_case: listed miss that did not run)
 	$(call expect_fail,unit_miss_passing,$(call UNIT_RESULTS,$(CHECKS_BUILD)/unit_misses_passing.txt),bit_unit le_good: listed miss passes)
 	rm -rf $(CHECKS_BUILD)/unit_cut && mkdir -p $(CHECKS_BUILD)/unit_cut

@@ -143,7 +143,7 @@ from = ["u_core/u_clock_reset/u_reset_sync/stage2_q"]
 to = ["u_core/u_spi_target/req_we", "u_core/u_spi_target/req_addr", "u_core/u_spi_target/req_wdata",
       "u_core/u_spi_target/req_toggle"]
 modes = ["func"]
-reason = "the synchronized chip reset releases these SCK-side registers without an SCK synchronizer; they load only at the end of a command header or data word, never at the first SCK edge of a transfer, so an SCK edge at the release cannot change them"
+reason = "the synchronized chip reset releases these SCK-side registers without an SCK synchronizer. An SCK edge can meet the release only in a transfer that was under way when rst_n fell, and that transfer is refused: taken is 0, so req_toggle and req_wdata hold at every edge. req_we and req_addr can load at such an edge, but clk reads them only after a toggle, and the next transfer that is taken loads both at the end of its header, at or before its first toggle"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -153,13 +153,22 @@ reason = "request toggle, taken into clk through the two-flop synchronizer u_req
 [[crossing]]
 scheme = "qualified"
 from = ["u_core/u_spi_target/req_we", "u_core/u_spi_target/req_addr", "u_core/u_spi_target/req_wdata"]
-reason = "holding registers, written a full bit before the toggle and read in clk only once the synchronized toggle has changed"
+reason = "holding registers, loaded at the SCK edge that toggles the request or earlier: req_we and req_addr at the end of the header (for a read, the edge of its first toggle), req_wdata and a write's address increment with the write's toggle, a read's address increment with its prefetch toggle. clk reads them only once the toggle has passed both flip-flops of u_req_sync, at least two clk periods after that edge, and the functional constraints bound every path from spi_sck to clk to one clk period (set_max_delay 8.333 -ignore_clock_latency, SPI target section), so they have settled by then. They do not change again for at least eight SCK periods. A bound of two clk periods or more would void this reason"
 
 # clk into the SCK side
 [[crossing]]
 scheme = "other"
 from = ["u_core/u_host_regs/rsp_rdata", "u_core/u_spi_target/cs_wait"]
-reason = "read data settles during the dummy byte, 320 ns before SCK loads it; the reset flag changes only while chip select is high and SCK stands still"
+reason = "read data settles during the dummy byte, 320 ns before SCK loads it, and during a data word before the next word boundary. The reset flag cs_wait is read on the SCK side only by taken, at the first SCK edge of a transfer. A reset in the middle of a transfer needs no sample of the flag: rst_n_core clears taken and the MISO register at once, the MISO register's data is gated by taken, so spi_miso stays low until spi_cs_n rises, and no request toggles for the rest of the transfer. The flag clears only while chip select is seen high, so the first SCK edge samples a steady flag unless spi_cs_n fell in the cycles before it clears, and then the transfer is taken whole or refused whole. A metastable taken has a full SCK period before it is first used. Paths from both are bounded to one clk period from clk to spi_sck (set_max_delay 8.333 -ignore_clock_latency)"
+
+# The chip reset clears taken and the MISO register directly, so that
+# spi_miso falls with rst_n in the middle of a read.
+[[crossing]]
+scheme = "other"
+from = ["u_core/u_clock_reset/u_reset_sync/stage2_q"]
+to = ["u_core/u_spi_target/taken", "u_core/u_spi_target/spi_miso"]
+modes = ["func"]
+reason = "the synchronized chip reset clears taken and the MISO register at once and releases them without an SCK synchronizer. At the release the data input of each equals its reset value 0: taken loads only at the first SCK edge of a transfer, from the reset flag, which stays set for at least four clk cycles after the release, and the MISO register's data includes taken. An SCK edge at the release therefore leaves both at 0. Recovery is bounded to one clk period from clk to spi_sck (set_max_delay 8.333 -ignore_clock_latency)"
 
 # Supply feeds for the IR analysis: one point on the strap over each rail of
 # the ten core supply pads (the flow's 3_pdn prints them as "pdn: feed"). They follow the die size, so they are written again whenever

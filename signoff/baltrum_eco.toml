@@ -137,16 +137,6 @@ from = ["spi_cs_n"]
 modes = ["func"]
 reason = "chip select, taken into clk through the two-flop synchronizer u_cs_sync"
 
-# The holding registers and request toggle are reset by the chip reset alone,
-# which reaches them from the clk-side synchronizer through the reset bypass.
-[[crossing]]
-scheme = "other"
-from = ["u_core/u_clock_reset/u_reset_sync/stage2_q"]
-to = ["u_core/u_spi_target/req_we", "u_core/u_spi_target/req_addr", "u_core/u_spi_target/req_wdata",
-      "u_core/u_spi_target/req_toggle"]
-modes = ["func"]
-reason = "the synchronized chip reset releases these SCK-side registers without an SCK synchronizer; they load only at the end of a command header or data word, never at the first SCK edge of a transfer, so an SCK edge at the release cannot change them"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core/u_spi_target/req_toggle"]
@@ -155,13 +145,15 @@ reason = "request toggle, taken into clk through the two-flop synchronizer u_req
 [[crossing]]
 scheme = "qualified"
 from = ["u_core/u_spi_target/req_we", "u_core/u_spi_target/req_addr", "u_core/u_spi_target/req_wdata"]
-reason = "holding registers, written a full bit before the toggle and read in clk only once the synchronized toggle has changed"
+reason = "holding registers, loaded at the SCK edge that toggles the request or earlier: req_we and req_addr at the end of the header (for a read, the edge of its first toggle), req_wdata and a write's address increment with the write's toggle, a read's address increment with its prefetch toggle. clk reads them only once the toggle has passed both flip-flops of u_req_sync, at least two clk periods after that edge, and the functional constraints bound every path from spi_sck to clk to one clk period (set_max_delay 8.333 -ignore_clock_latency, SPI target section), so they have settled by then. They do not change again for at least eight SCK periods. A bound of two clk periods or more would void this reason"
 
-# clk into the SCK side
+# clk into the SCK side. Release 1.4's RTL bears out no reason for the reset
+# flag cs_wait, nor for the holding registers' reset release: both stand in
+# signoff/pending.
 [[crossing]]
 scheme = "other"
-from = ["u_core/u_host_regs/rsp_rdata", "u_core/u_spi_target/cs_wait"]
-reason = "read data settles during the dummy byte, 320 ns before SCK loads it; the reset flag changes only while chip select is high and SCK stands still"
+from = ["u_core/u_host_regs/rsp_rdata"]
+reason = "read data settles during the dummy byte, 320 ns before SCK loads it, and during a data word before the next word boundary"
 
 # Supply feeds for the IR analysis: one point on the strap over each rail of
 # the ten core supply pads (the flow's 3_pdn prints them as "pdn: feed"). They follow the die size, so they are written again whenever
