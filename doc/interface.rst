@@ -107,17 +107,19 @@ Resets
      - what it clears
    * - chip reset
      - ``rst_n`` low, released through a two-stage synchronizer on ``clk``
-     - everything, the registers below to their reset values and the SPI holding registers
+     - everything, the registers below to their reset values and the SPI holding registers. ``spi_miso`` goes low as ``rst_n`` falls
    * - SPI frame reset
      - ``spi_cs_n`` high
-     - the SPI bit counter and shift register only
+     - the SPI bit counter and shift registers, and ``spi_miso``
    * - soft reset
      - ``CTRL.soft_reset``, set by ``rst_n``
-     - the lanes, slot scheduler, context manager and channel-quality unit, with their registers; the SPI target, host registers, interrupt logic and BIST stay up
+     - the lanes, slot scheduler, context manager and channel-quality unit, with their registers. The SPI target, host registers, interrupt logic, BIST and radio controller stay up, and the radio controller ends the frame under way (see below)
 
-After ``rst_n`` rises, ``spi_cs_n`` must be seen high by the core for three ``clk`` cycles before a transfer is taken. A transfer whose ``spi_cs_n`` fell earlier, or that was under way when ``rst_n`` fell, is refused whole: it makes no access, and ``spi_miso`` stays low. The next transfer after ``spi_cs_n`` has risen again is taken normally.
+After ``rst_n`` rises, ``spi_cs_n`` must be seen high by the core for three ``clk`` cycles before a transfer is taken. A transfer whose ``spi_cs_n`` fell earlier is refused whole: it makes no access, and ``spi_miso`` is low throughout. A transfer that is under way when ``rst_n`` falls makes no access from then on. In a read, ``spi_miso`` goes low as ``rst_n`` falls, without waiting for an edge of ``spi_sck``, and stays low until ``spi_cs_n`` rises, also after ``rst_n`` has risen again. The next transfer after ``spi_cs_n`` has risen again is taken normally.
 
 A unit in soft reset accepts nothing. A lane under soft reset takes no radio samples (its counters do not move), and the SPI target refuses every register and memory access to the units in soft reset, with the status given under `Refused accesses`_. ``CTRL.soft_reset`` reads 1 after ``rst_n``, so the host releases the datapath after setting it up. A lane accepts the first sample strobe after the release, and a register access that reaches the core in the first cycle after the release is taken.
+
+The radio controller is not reset by the soft reset, so ``rctl_data`` and ``rctl_le`` change only at falling edges of ``rctl_clk`` through a soft reset too. The soft reset takes effect at the fourth ``clk`` edge after the ``spi_sck`` edge that takes the 32nd bit of the ``CTRL`` write, or at the fifth when the request synchronizer takes the request one cycle late. A frame whose ``rctl_le`` has risen at or before that edge is sent whole and followed by its two periods with ``rctl_le`` low, so it ends at most 16 ``rctl_clk`` periods (1.33 us) later. The frames that were still waiting are dropped, and no frame begins while the soft reset holds. After the release, frames are sent again from the next fetch point.
 
 SPI transfers
 =============
@@ -262,9 +264,13 @@ The other host addresses, ``0x08`` to ``0x0F`` and ``0x12`` to ``0x1F``, are unm
 Sync thresholds
 ---------------
 
-Every lane looks for its link's sync word or access address by judging each window of the last 64 (Classic) or 32 (LE) symbols against it. The thresholds come from the register of the link's mode, ``SYNC_LE`` for LE 1M and LE 2M and ``SYNC_CLASSIC`` for BR and both EDR modes. Each symbol of a window gives a soft value from -7 to +7, the phase change over the symbol in steps of 22.5 degrees (LE) or 11.25 degrees (Classic) with the offset removed, or an erasure when the sample was below the presence level. A term agrees when its sign is that of the expected bit, and the agreeing weight of a window is the sum of the magnitudes of its agreeing terms. A wrong sign is an erasure, or a term of the opposite sign whose magnitude is 1 or more (LE) or 2 or more (Classic). A window matches when it has at most ``error_limit`` wrong signs and an agreeing weight of at least ``weight``. Note that the limit counts wrong signs, not bit errors: a Classic bit error between two opposite bits can give a term of magnitude 1, which is not counted. An erasure adds nothing to the weight, so the largest agreeing weight of a window is 7 per term, 224 for LE and 448 for Classic.
+Every lane looks for its link's sync word or access address by judging each window of the last 64 (Classic) or 32 (LE) symbols against it. The thresholds come from the register of the link's mode, ``SYNC_LE`` for LE 1M and LE 2M and ``SYNC_CLASSIC`` for BR and both EDR modes. Each symbol of a window gives a soft value from -7 to +7, the phase change over the symbol in steps of 22.5 degrees (LE) or 11.25 degrees (Classic) with the offset removed, rounded down, or an erasure when the sample was below the presence level. A term agrees when its sign is that of the expected bit, and the agreeing weight of a window is the sum of the magnitudes of its agreeing terms. A term is faint when its value is 0 or -1 (a phase change of less than one step either way). A term is doubtful when it is faint, erased or of the opposite sign. A term is wrong when it is erased, or when it is of the opposite sign and not faint (LE) or of magnitude 2 or more (Classic). A window matches when it has at most ``error_limit`` wrong terms, at most ``error_limit`` + 4 (LE) or ``error_limit`` + 5 (Classic) doubtful terms, and an agreeing weight of at least ``weight``. An erasure adds nothing to the weight, so the largest agreeing weight of a window is 7 per term, 224 for LE and 448 for Classic.
 
-The reset values are the thresholds that release 1.3 had as constants: at most two wrong signs and a weight of 54 for LE, at most four and 96 for Classic. With them a lane finds the signals of `Signals received`_. As an example, writing ``0x00010040`` to ``SYNC_LE`` asks every LE window for at most one wrong sign and an agreeing weight of at least 64.
+The reset values are at most two wrong terms and a weight of 54 for LE, and at most four and 96 for Classic. With them a lane finds the signals of `Signals received`_. As an example, writing ``0x00010040`` to ``SYNC_LE`` asks every LE window for at most one wrong term, at most five doubtful terms and an agreeing weight of at least 64.
+
+A lane judges a window only when all of its symbols arrived after the lane last started to search. It starts to search after a restore and after each packet has ended (`Slots and schedule`_), so it can sync again only 64 (Classic) or 32 (LE) symbols later, and it syncs once on each packet. A packet that follows within that time is still found when its sync word or access address arrives after the previous packet ended.
+
+With the reset values, a window on the symbol grid matches only if it is within four (Classic) or two (LE) bit errors of the sync word or access address. A window at any other sample phase matches only if the symbol-grid window nearest to it is within nine (Classic) or six (LE) bit errors (at exactly half a symbol off the grid, one of the two nearest). This holds at every sample phase for a signal without noise and with the offset removed. On random GFSK data with noise 20 dB below the signal, the correlator repair runs of release 1.5 (run record 22) found no false sync in 319,072 searched Classic symbols or in 159,680 searched symbols each of LE 1M and LE 2M (``CORR_PHASES`` = 4).
 
 One write sets both thresholds of one mode, so a comparison never pairs a new weight with an old error limit. A write applies to every comparison made after the ``clk`` cycle in which it is carried out, and a comparison in that cycle may use the old or the new pair. A write while a lane searches, or while the lanes swap links, changes only the comparisons that follow it. A match that a lane has already made stands and is reported, and a packet under way is received to its end. After a swap the lane compares with the register of its new link's mode.
 
@@ -273,11 +279,9 @@ Only the chip reset (``rst_n``) returns the two registers to their reset values.
 Both ends of the range are legal, and the outcome follows from the rules of the lanes:
 
 - A weight above the largest agreeing weight (225 or more for LE, 449 or more for Classic) finds nothing. A lane with a link of that mode finds no sync in any slot, so ``SYNCS`` stays as it is and nothing is stored. As in any slot without a sync, each slot in which the lane had the link and was not held counts one interference for that link and channel in the channel statistics (`Slots and schedule`_), and a count that reaches its ``CQ_THRESH`` threshold queues a rebuild of the link's hop map.
-- A weight of 0 with an error limit of at least the number of terms (32 for LE, 64 for Classic) lets every window match, noise included. A lane with a link of that mode syncs on noise as soon as its history has refilled, 32 (LE) or 64 (Classic) symbols after a restore or after its previous packet ended. Each such sync counts in ``SYNCS``, and the packet read from noise ends as a false sync did in release 1.3 (`Lane registers`_, `Packets in the buffer`_). An LE packet fails its CRC and is stored with the CRC-good bit of ``DESC`` clear and its packet-ready event, or is dropped and counted in ``BUF_DROPS`` when both halves are full, and ``CRC_FAILS`` counts it in either case. A Classic packet fails its HEC in about 255 of 256 cases, counts in ``HEC_FAILS`` and stores nothing, and one that passes the HEC ends as a CRC failure. Every one of these packet ends counts one CRC failure for the link and channel in the channel statistics. A lane that is inside such a packet at the fetch point is held, so its schedule entry is skipped and counted in ``SKIPS``, and a packet that a swap cuts counts in ``ABORTS``.
+- A weight of 0 with an error limit of at least the number of terms (32 for LE, 64 for Classic) lets every window match, noise included. A lane with a link of that mode syncs on noise as soon as its history has refilled, 32 (LE) or 64 (Classic) symbols after a restore or after its previous packet ended. Each such sync counts in ``SYNCS``, and the packet read from noise ends as any false sync does (`Lane registers`_, `Packets in the buffer`_). An LE packet fails its CRC and is stored with the CRC-good bit of ``DESC`` clear and its packet-ready event, or is dropped and counted in ``BUF_DROPS`` when both halves are full, and ``CRC_FAILS`` counts it in either case. A Classic packet fails its HEC in about 255 of 256 cases, counts in ``HEC_FAILS`` and stores nothing, and one that passes the HEC ends as a CRC failure. Every one of these packet ends counts one CRC failure for the link and channel in the channel statistics. A lane that is inside such a packet at the fetch point is held, so its schedule entry is skipped and counted in ``SKIPS``, and a packet that a swap cuts counts in ``ABORTS``.
 
 Writing the reset values back ends the false syncs. The lane finishes the packet that it is in and then searches with the new pair.
-
-Release 1.3 had no register at ``0x10`` or ``0x11``. A read of either returned ``0xBAD00003`` and set ``STATUS.refused_read``, and a write changed nothing and set ``STATUS.refused_write``. Now both are read and written as above and set no ``STATUS`` bit. With the reset values every other address, every pin and every lane behaves exactly as in release 1.3. The first free words, ``0x08`` and ``0x09``, were not taken because a read of ``BIST_CTRL`` or ``BIST_STATUS`` fetches them ahead, so software written for 1.3 sees ``STATUS.refused_read`` set after such a read and would see it clear if they were registers.
 
 Slot and channel-quality registers
 ----------------------------------
@@ -495,7 +499,7 @@ Each lane's buffer has two halves of 256 words: half 0 at words 0 to 255 and hal
 Slots and schedule
 ==================
 
-When ``CTRL.sched_enable`` is set the slot timer runs. Each slot lasts ``SLOT_LEN`` cycles, and ``SLOT_NUMBER`` increments at each boundary. ``RETUNE_LEAD`` cycles before a boundary (the fetch point) the scheduler fetches entry ``(SLOT_NUMBER + 1) mod SCHED_LEN``, with ``SLOT_NUMBER + 1`` taken in 16 bits. Slot *n* thus uses entry *n* mod ``SCHED_LEN``, and after slot 0xFFFF the next slot is 0 and takes entry 0. At the fetch point:
+When ``CTRL.sched_enable`` is set the slot timer runs. Each slot lasts ``SLOT_LEN`` cycles, and ``SLOT_NUMBER`` increments at each boundary, wrapping from 0xFFFF to 0. ``RETUNE_LEAD`` cycles before a boundary (the fetch point) the scheduler fetches entry ``(SLOT_NUMBER + 1) mod SCHED_LEN``, with ``SLOT_NUMBER + 1`` taken in 16 bits. Slot *n* thus uses entry *n* mod ``SCHED_LEN`` across the wrap too. For example, with ``SCHED_LEN`` 3 the fetches in slots 0xFFFC to 0xFFFF take entries 1, 2, 0 and 0, and those in slots 0, 1 and 2 take entries 1, 2 and 0. At the fetch point:
 
 1. If the entry is not ready, the next slot is an underrun: every radio goes idle, ``UNDERRUNS`` counts it and ``IRQ_STATUS`` bit 10 is set. Otherwise the entry is consumed, and its ready bit is cleared unless ``CTRL.sched_repeat`` is set.
 2. Each lane's hold decision for the next slot is latched now: a lane that is inside a packet (sync found, packet not ended) is held. A held lane's radio entry is skipped and counted in ``SKIPS``, no control frame is sent for it, and its lane keeps its link at the boundary.
@@ -646,7 +650,7 @@ EDR packets (types other than 0x3 on an EDR link) switch after the header to DPS
 Signals received
 ----------------
 
-The lanes decode GFSK with modulation index 0.28 to 0.35 (BR) and 0.45 to 0.55 (LE) and BT 0.5, and DPSK whose phase at each symbol centre is the ideal one, at amplitudes of 12 to 31 codes, with a carrier offset of up to +-75 kHz, a symbol-rate offset of up to +-50 ppm, and noise 20 dB or more below the signal. With the reset values of ``SYNC_LE`` and ``SYNC_CLASSIC``, a sync word or access address is found with up to four (Classic) or two (LE) bit errors.
+The lanes decode GFSK with modulation index 0.28 to 0.35 (BR) and 0.45 to 0.55 (LE) and BT 0.5, and DPSK whose phase at each symbol centre is the ideal one, at amplitudes of 12 to 31 codes, with a carrier offset of up to +-75 kHz, a symbol-rate offset of up to +-50 ppm, and noise 20 dB or more below the signal. Between two centres the DPSK phase may follow either of two paths. It may run straight from one centre's phase to the next, or it may hold each centre's phase for between a third and 0.4 of a symbol on either side of the centre and run straight in between. A step of pi may turn either way. With the reset values of ``SYNC_LE`` and ``SYNC_CLASSIC``, a sync word or access address is found with up to four (Classic) or two (LE) bit errors, provided that no more than five (Classic) or four (LE) further symbols of it read a phase change of less than one step (11.25 or 22.5 degrees) once the offset is removed.
 
 Packets in the buffer
 =====================

@@ -53,7 +53,7 @@ The control bus is launched when ``rctl_clk`` falls (entering phase 5) and sampl
 Resets
 ======
 
-``rst_n`` asserts asynchronously and is released through a two-stage synchronizer. A soft reset bit, written over SPI, holds the datapath (lanes, scheduler, context manager, channel quality) in reset while the SPI target, the host registers, the interrupt logic and the BIST stay up. SCK runs only during a transfer, so the SCK domain cannot release a reset through a synchronizer of its own: its bit counter and shift register are reset by ``spi_cs_n`` high, and a ``clk``-side flag, set by ``rst_n`` and cleared once a synchronized ``spi_cs_n`` has been seen high, is sampled at every SCK edge into a sticky refuse bit. A transfer that starts while the flag is set is therefore refused whole rather than taken with a bit missing. The request toggle and the holding registers are reset by ``rst_n`` alone, so a word whose last bit has been taken is written even when ``spi_cs_n`` rises 2 ns later.
+``rst_n`` asserts asynchronously and is released through a two-stage synchronizer. A soft reset bit, written over SPI, holds the datapath (lanes, scheduler, context manager, channel quality) in reset while the SPI target, the host registers, the interrupt logic, the BIST and the radio controller stay up. The radio controller finishes the frame under way, so the control bus changes only at falling edges of ``rctl_clk``. SCK runs only during a transfer, so the SCK domain cannot release a reset through a synchronizer of its own. Its bit counter and shift registers are reset by ``spi_cs_n`` high. A ``clk``-side flag, set by ``rst_n`` and cleared once a synchronized ``spi_cs_n`` has been seen high, is sampled at the first SCK edge of each transfer into a ``taken`` bit, which ``rst_n`` also clears at once, together with the MISO register. A transfer that starts while the flag is set is therefore refused whole rather than taken with a bit missing, and one under way when ``rst_n`` falls makes no access from then on. The request toggle and the holding registers are reset by ``rst_n`` alone, so a word whose last bit has been taken is written even when ``spi_cs_n`` rises 2 ns later.
 
 The release takes three rising edges of ``clk``. The first two carry it through the two synchronizer stages, and at the third the frame counter leaves its reset value for phase 0, so ``rf_clk`` and ``rctl_clk`` rise first at the third rising edge after ``rst_n`` rises. A release close to an edge may be taken by the first stage one edge later, which makes it the fourth. The second stage's D is still low while the first stage is in reset, so a late release at either stage costs one cycle at most, and the spread over every phase of ``rst_n`` against ``clk`` is one cycle. The datapath reset register follows ``rst_n_core`` one edge later still, but ``CTRL.soft_reset`` reads 1 after ``rst_n``, so the datapath waits for the host. The testbench releases ``rst_n`` at eight phases of the period, each at least a sixteenth of a period from an edge, and counts the ``clk`` rises up to the first ``rctl_clk`` rise.
 
@@ -62,7 +62,7 @@ For the same reason the functional constraints take the release of ``rst_n`` at 
 Reset distribution
 ------------------
 
-After synthesis two nets carry almost every asynchronous reset. ``dp_rst_n`` leaves the datapath reset mux (``u_dp_reset_bypass``) and reaches 13,606 reset pins, every register of the lanes, the scheduler, the context manager and channel quality. ``rst_n_core`` leaves the chip reset mux (``u_reset_bypass``) and reaches the other 824: the SPI target's holding registers, the host registers, the BIST sequencer and collars, and clock and reset itself. Both muxes belong to ``clock_reset``, which the floorplan puts in the south-west corner of the core next to the ``clk`` and ``rst_n`` pads, while their loads are spread over the whole core. ``scan_en`` comes from its pad on the west side and reaches the 14,506 scan enables and the test enables of the 124 clock gates. Two small nets come straight from pads: ``rst_n`` to the two stages of its synchronizer, and ``spi_cs_n`` to the 74 registers of the SCK side.
+After synthesis two nets carry almost every asynchronous reset. ``dp_rst_n`` leaves the datapath reset mux (``u_dp_reset_bypass``) and reaches 13,606 reset pins, every register of the lanes, the scheduler, the context manager and channel quality. ``rst_n_core`` leaves the chip reset mux (``u_reset_bypass``) and reaches the other 824: the SPI target's holding registers, the host registers, the BIST sequencer and collars, and clock and reset itself. Both muxes belong to ``clock_reset``, which the floorplan puts in the south-west corner of the core next to the ``clk`` and ``rst_n`` pads, while their loads are spread over the whole core. ``scan_en`` comes from its pad on the west side through an AND with ``test_mode`` (``u_scan_enable_gate`` in ``baltrum_chip``), and the gate's output reaches the 14,506 scan enables, the test enables of the 124 clock gates and the scan-output muxes. Two small nets come straight from pads: ``rst_n`` to the two stages of its synchronizer, and ``spi_cs_n`` to the 74 registers of the SCK side.
 
 Release 1.1 left these nets to the flow's repair, which strings buffers along a net in the order it meets the loads. The reset nets of that layout (record 18, measured by ``make check-reset-insertion`` on sign-off's parasitics):
 

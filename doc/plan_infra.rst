@@ -37,7 +37,7 @@ A phase counter in ``clock_reset`` counts 0 to 9 on ``clk``. Every forwarded clo
      - 9
      - one per sample period (not used in the core at present)
 
-The radio words are therefore captured at the fourth ``clk`` edge after the ``rf_clk`` rise that requested them, which the constraints time as a multicycle path from ``rf_clk``. Assertions in ``clock_reset`` back each of these multicycle paths. They check on every cycle that ``i_capture`` is high exactly in phase 3 and ``q_capture`` exactly in phase 8, that each capture comes three cycles after an ``rf_clk`` rise with ``rf_iq`` high (I) or low (Q) at that rise, that ``rf_clk`` rises only entering phase 0 or 5, and that ``rctl_data`` and ``rctl_le`` from ``radio_ctrl`` change only at the edge entering phase 5. The last one is the control bus's launch assumption, so a fault in ``radio_ctrl`` fires it too. All of them are off while ``test_mode`` is high.
+The radio words are therefore captured at the fourth ``clk`` edge after the ``rf_clk`` rise that requested them, which the constraints time as a multicycle path from ``rf_clk``. Assertions in ``clock_reset`` back each of these multicycle paths. They check on every cycle that ``i_capture`` is high exactly in phase 3 and ``q_capture`` exactly in phase 8, that each capture comes three cycles after an ``rf_clk`` rise with ``rf_iq`` high (I) or low (Q) at that rise, that ``rf_clk`` rises only entering phase 0 or 5, and that ``rctl_data`` and ``rctl_le`` from ``radio_ctrl`` change only at the edge entering phase 5. The last one is the control bus's launch assumption, so a fault in ``radio_ctrl`` fires it too. All of them are off in chip reset and while ``test_mode`` is high.
 
 Timing exceptions inside one clock
 ==================================
@@ -54,7 +54,7 @@ Sign-off asks for a proof or an assertion for each multicycle or false path that
    * - ``rf_iq``, multicycle 3 and 2 from ``clk``
      - ``rf_iq`` is decoded from the phase counter alone and changes only entering phases 2 and 7; the ``rf_clk`` assertion in ``clock_reset`` ties the rises to phases 0 and 5
    * - ``rctl_data`` and ``rctl_le``, multicycle 5 and 4 from ``clk``
-     - assertions in ``clock_reset`` on ``rctl_fall`` and on every change of the two outputs, which may change only at the edge entering phase 5
+     - assertions in ``clock_reset`` on ``rctl_fall`` and on every change of the two outputs, which may change only at the edge entering phase 5. They are off only in chip reset and test mode, so they also hold through a soft reset
    * - ``spi_cs_n`` to the reset of the falling-edge MISO register, multicycle 2 and 1 on ``spi_sck``
      - proof below, and the testbench's check that ``spi_miso`` is low during every command byte
    * - capture mode, false path to every scan input (``SCD``)
@@ -62,7 +62,7 @@ Sign-off asks for a proof or an assertion for each multicycle or false path that
 
 The MISO register is released by ``spi_cs_n`` falling, which the specification allows up to 30 ns after an SCK rise. The falling SCK edge 20 ns after that rise may therefore see the register still in reset, or just released. Either way its output stays 0, because the register's reset value is 0 and its data input is 0 at that edge (the first bit of a transfer is a command bit, and ``spi_miso`` is low for the whole command byte). So only the next falling edge, 40 ns later, can take a value that differs from reset, and recovery and removal are checked against that edge. The testbench checks that ``spi_miso`` stays low through the command bytes of every read.
 
-In capture mode ``scan_en`` is held at 0 by case analysis, and the scan tree only buffers it, so every scan flip-flop's ``SCE`` pin is 0. The kit's scan flip-flop takes ``SCD`` only while ``SCE`` is 1, so nothing launched into ``SCD`` can be captured in that mode.
+In capture mode ``scan_en`` is held at 0 by case analysis. It reaches the scan flip-flops through an AND with ``test_mode`` (``u_scan_enable_gate`` in ``baltrum_chip``) and then only through the buffers of its tree, so every scan flip-flop's ``SCE`` pin is 0. The kit's scan flip-flop takes ``SCD`` only while ``SCE`` is 1, so nothing launched into ``SCD`` can be captured in that mode.
 
 Resets
 ======
@@ -77,23 +77,29 @@ Resets
    * - ``rst_n_core``
      - ``rst_n`` low, at once
      - second ``clk`` edge after ``rst_n`` rises (``sync_2ff`` with its input tied high)
-     - every ``clk`` register outside the datapath, the SPI holding registers, BIST
+     - every ``clk`` register outside the datapath (``radio_ctrl`` and BIST included), and the SPI holding registers and MISO below
    * - ``dp_rst_n``
      - with ``rst_n_core``, or one edge after ``CTRL.soft_reset`` is set
      - one edge after ``CTRL.soft_reset`` is cleared
-     - lanes, ``slot_scheduler``, ``context_manager``, ``channel_quality``, ``radio_ctrl``
+     - lanes, ``slot_scheduler``, ``context_manager``, ``channel_quality``
    * - SPI frame
      - ``spi_cs_n`` high, at once
      - ``spi_cs_n`` low, while SCK is idle
-     - bit counter, stage, both shift registers, MISO, the sticky refuse bit
+     - bit counter, stage, both shift registers
    * - SPI holding
      - ``rst_n_core`` low
      - with ``rst_n_core``
-     - request toggle, ``req_we``, address, write data
+     - request toggle, ``req_we``, address, write data, ``taken``
+   * - MISO
+     - ``spi_cs_n`` high or ``rst_n_core`` low, at once
+     - the later of the two releases
+     - the falling-edge MISO register
 
 In test mode ``rst_n_core`` and ``dp_rst_n`` are taken straight from the ``rst_n`` pin, so that scan controls every asynchronous reset.
 
-The SCK domain has no clock of its own outside a transfer, so it cannot release a reset through a synchronizer. Its frame state is reset by ``spi_cs_n`` directly, and ``rst_n`` reaches it through a flag on the ``clk`` side (``cs_wait``). The flag is set by ``rst_n_core`` and cleared once the synchronized ``spi_cs_n`` has been high for three consecutive cycles. Every SCK rising edge samples the flag into a sticky ``refuse`` bit, which only ``spi_cs_n`` high clears. A request is sent only when neither the flag nor the refuse bit is set, so a transfer that began before ``spi_cs_n`` was seen high after reset, or that was under way when ``rst_n`` fell, makes no access at all and keeps MISO low. Because the flag can only clear while ``spi_cs_n`` is high, a transfer is either taken whole or refused whole. The refuse bit matters when ``spi_cs_n`` falls inside the three-cycle window: the flag is still up at the first SCK edge and clears before the word ends.
+The SCK domain has no clock of its own outside a transfer, so it cannot release a reset through a synchronizer. Its frame state is reset by ``spi_cs_n`` directly, and the chip reset reaches it in two ways. A ``clk``-side flag (``cs_wait``) is set by ``rst_n_core`` and cleared once the synchronized ``spi_cs_n`` has been high for three consecutive cycles. The first SCK edge of every transfer loads the inverted flag into ``taken``, and no later edge reads the flag. ``rst_n_core`` also clears ``taken`` and the MISO register directly. A request is sent only while ``taken`` is set, and MISO shows read data only while it is set, so a transfer that began before ``spi_cs_n`` was seen high after reset makes no access. A transfer under way when ``rst_n`` falls makes none from then on and drops MISO at once. For example, when ``rst_n`` falls 5 ns after the SCK rise of bit 26 of a read and rises 42 ns later, MISO goes low at the fall, the falling edges after the release load 0 because ``taken`` is clear, and the prefetch toggles stop. Because the flag can only clear while ``spi_cs_n`` is high, a transfer is either taken whole or refused whole. When ``spi_cs_n`` falls within the three-cycle window, the first SCK edge may see the flag either way, and the transfer then goes either way as a whole.
+
+MISO is cleared through a gate from ``spi_cs_n`` and ``rst_n_core``, because it must drop as ``rst_n`` falls in the middle of a read. Its release by ``rst_n_core`` inside a transfer is harmless, because its data input includes ``taken``, which is 0 at that release.
 
 SPI target
 ==========
@@ -103,7 +109,7 @@ Transfers
 
 The SCK side counts bits in three stages: command and address (16 bits), the dummy byte (8 bits, reads only) and data words (32 bits, repeating). At the 16th rising edge the address is loaded into the holding register ``req_addr``. For a write, each 32nd data bit is taken straight from ``spi_mosi`` into ``req_wdata`` at the same edge, and the request toggle flips. Each word after the first increments the address in that same edge. Since the toggle and holding registers are not reset by ``spi_cs_n``, a word whose last bit has been taken is carried out even when ``spi_cs_n`` rises 2 ns later, and a word cut short never toggles the request.
 
-A read toggles the request at the 16th edge to fetch the first word. At the last dummy-byte edge (edge 24) the output shift register loads the host registers' read data register, the address increments, and a new request fetches the next word. MISO is a falling-edge register that shows the top bit of the output shift register during data words of a read, and is low otherwise. From then on, every 32nd edge loads the prefetched word and requests the next, so the core has a whole word time (1.28 us at 25 MHz) for every later access. Note that the prefetch reads two words past the end of every read transfer. No register has a read side effect, but a prefetch into a refused region sets ``STATUS.refused_read``.
+A read toggles the request at the 16th edge to fetch the first word. At the last dummy-byte edge (edge 24) the output shift register loads the host registers' read data register, the address increments, and a new request fetches the next word. MISO is a falling-edge register that shows the top bit of the output shift register during data words of a read that was taken, and is low otherwise. From then on, every 32nd edge loads the prefetched word and requests the next, so the core has a whole word time (1.28 us at 25 MHz) for every later access. Note that the prefetch reads two words past the end of every read transfer. No register has a read side effect, but a prefetch into a refused region sets ``STATUS.refused_read``.
 
 On the ``clk`` side the toggle passes through ``sync_2ff``, and an edge detector gives ``host_regs`` a one-cycle request. The address, direction and write data come straight from the SCK holding registers. They changed with the toggle, at least two ``clk`` edges before the request is seen, and do not change again until the next toggle.
 
@@ -268,7 +274,7 @@ The unit benches are in tests/unit/infra and run with ``tests/unit/infra/run.sh`
    * - bench
      - what it checks
    * - ``spi_tb``
-     - over the pins: first read after reset returns ``ID``, MISO low during command, address and dummy byte, register write and read back, a six-word write and a streamed six-word read behind a unit that acknowledges 34 cycles after its select, single-word writes with ``spi_cs_n`` rising 2 ns and 20 ns after the last SCK rise at ten offsets against ``clk``, a word cut one bit short (nothing written), a two-word burst with the second word cut, a write begun before ``rst_n`` rose (refused), a write whose first SCK edge met the reset flag (refused by the sticky bit), ``rst_n`` pulsed in mid-read (MISO low, next read exact), and two refusals
+     - over the pins: first read after reset returns ``ID``, MISO low during command, address and dummy byte, register write and read back, a six-word write and a streamed six-word read behind a unit that acknowledges 34 cycles after its select, single-word writes with ``spi_cs_n`` rising 2 ns and 20 ns after the last SCK rise at ten offsets against ``clk``, a word cut one bit short (nothing written), a two-word burst with the second word cut, a write begun before ``rst_n`` rose (refused), a write whose first SCK edge met the reset flag (refused whole), ``rst_n`` pulsed in mid-read (MISO low, next read exact), and two refusals
    * - ``host_regs_tb``
      - every refusal and its status word, that a refused access selects no unit, an access in the first cycle after the datapath reset releases (taken), the decode and local address of every unit range, ``STATUS`` W1C, ``CTRL`` fields and ``clear_counters``, an event in the cycle of its W1C, ``host_irq``, ``BIST_CTRL`` and ``BIST_STATUS``
    * - ``bist_tb``

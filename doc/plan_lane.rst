@@ -137,7 +137,13 @@ GFSK decisions compare the phase change from one boundary to the next (the frequ
 
 DPSK decisions need the phase at the true centre, where the specification puts the ideal phase, and the true centre lies up to half a sample from the centre sample. We assume only that the phase runs roughly straight on each side of a centre, with a kink at the centre. From the frequencies of the three samples before the centre sample and the four after it we take a curvature term, ``(2f(c+1) - f(c+3) - f(c+4) - 2f(c) + f(c-2) + f(c-3)) / 8``, which is zero on two straight lines and averages out the noise of the centre sample (its variance drops to 0.44 of one sample's). The fraction then moves the estimate along the slopes: ``theta = p(c) + curvature - fraction * (3 s_near + s_far) / 4``, where ``s_near`` is the slope on the side of the true centre where the centre sample lies. This is exact for a phase that is straight between centres at any fraction up to half a sample. The old 1, 2, 1 smoothing was off by a quarter of the slope change at the centre, up to 6.6 degrees on time and 11 degrees half a sample off, which 8DPSK cannot afford on top of the noise.
 
-The fraction is measured on symmetric symbols, where the step out of a centre is the exact opposite of the step into it (nine of the ten EDR sync symbols, and about one payload symbol in 16 for 8DPSK and in 8 for pi/4-DQPSK). There the phase is symmetric about the true centre for any symmetric pulse, so ``p(c+1) - p(c-1)`` and ``p(c+2) - p(c-2)`` are zero when the centre sample is on time and twice the slope times the offset otherwise. Only steps of pi/2 and 3 pi/4 are used, because pi/4 gives too little slope against the noise. Each measurement moves the fraction a quarter of the way. Beyond half a sample the fraction asks the timing loop for a step, and the step itself moves the fraction by a whole sample. A step that the fraction did not ask for, such as a GFSK step that is still pending when the DPSK part starts, leaves it alone. The decision comes four samples after the centre plus five cycles, still well before the next step point.
+The fraction is measured at the boundary sample between two centres, six samples before the centre sample. When the phase path from one centre to the next is symmetric about the midpoint between them, it passes that midpoint at exactly half the step and runs straight there. The phase at the boundary sample less the mean of the two centre phases is then the slope times the offset, whatever the path does near the centres. For that phase we weight the samples before, at and after the boundary 1, 2, 1, which is exact on a straight stretch and has 3/8 of the noise power of one sample. The phase change from the sample before the boundary to the one after it gives twice the slope, and a divider turns the quotient into the offset in sixteenths of a sample, limited to one sample. The divider takes a cycle for the sign and then one quotient bit a cycle. Each half of the step is wrapped on its own, so a step of pi is measured in the direction it was taken.
+
+As an example, a path held flat for a third of a symbol at each centre ramps over the middle four samples. A step of pi then rises 512 LSB a sample at the midpoint, and a boundary sample a quarter sample late sits 128 LSB past half the step. The change across the boundary is 1,024 LSB, so the quotient is 4/16 of a sample. The straight path gives the same quotient with a third of the slope. The measurement stays exact while the path is straight for a sample and a half either side of the midpoint.
+
+Only steps of 3 pi/4 and pi are used, because smaller steps give too little slope against the noise. That is every EDR sync symbol and about three payload symbols in eight for 8DPSK and one in two for pi/4-DQPSK. A symbol in which the timing loop stepped between its boundary and its centre is not measured, because the two are then five or seven samples apart. Each measurement moves the fraction an eighth of the way, rounded to the nearest sixteenth. Beyond half a sample the fraction asks the timing loop for a step, and the step itself moves the fraction by a whole sample. A step that the fraction did not ask for, such as a GFSK step that is still pending when the DPSK part starts, leaves it alone. The decision comes four samples after the centre plus five cycles, and the fraction is updated seven cycles later, still well before the next step point.
+
+Note that the centre estimate above assumes two straight lines that meet at the centre. A path held flat for a third of a symbol or more at each centre also works, because the samples around the centre then agree. Shorter holds do not. In the DPSK timing runs of release 1.5 a path held flat for one to three samples lost symbols even with no noise and no symbol-rate offset, and one held flat for a quarter of a symbol lost symbols at the weakest signal. The interface specification (Air formats, Signals received) therefore names only the straight path and holds of a third to 0.4 of a symbol.
 
 The change from one centre to the next, less the threshold (the residual offset over one symbol), is rounded to the nearest multiple of pi/4 and Gray coded, which gives the tables of the interface specification, section Air formats. 8DPSK uses all eight octants, pi/4-DQPSK the quadrants of the odd multiples. While the loop holds, the distance of each decision from its ideal point refines the threshold with a gain of 1/16, so a residual offset of the held integrator is followed through a long payload.
 
@@ -148,29 +154,49 @@ Every 12/``CORR_PHASES`` samples the correlator takes the phase change over the 
 
 The offset is removed with the same idea as in the GFSK threshold: a running mean (factor 1/8) of the positive and one of the negative symbol phase changes, whose midpoint is subtracted. This follows the loop during acquisition and is not moved by runs of equal bits. A step goes to a mean by its own sign and not by its side of the midpoint. Strong noise before a packet can leave a mean far outside the signal, and with a split at the midpoint that mean would then never be updated again. The sign is safe as long as the offset left over one symbol stays below the weakest bit, about 35 degrees for BR. The means hold over samples below about 6 codes.
 
-After each entry the 64 (LE 32) entries one symbol apart that end with it are compared with the sync word, eight terms per cycle. A term agrees when its sign matches the expected bit, and the correlator sums the weights of agreeing and disagreeing terms and counts the wrong signs. A zero term is never counted as wrong. A match needs at most a number of wrong signs and at least an agreeing weight, which were constants up to release 1.3. From release 1.4 they come from the host registers ``SYNC_LE`` and ``SYNC_CLASSIC`` (interface specification, Host registers, Sync thresholds, and the plan, Release 1.4 ECO), whose reset values are the old constants:
+After each entry the 64 (LE 32) entries one symbol apart that end with it are compared with the sync word, eight terms per cycle. Each term is judged on its soft value:
+
+* A term agrees when its sign is that of the expected bit. The agreeing weight of a window is the sum of the magnitudes of its agreeing terms, and the score used for timing is the agreeing less the disagreeing weight.
+* A term is faint when its soft value is 0 or -1, which is a phase change of less than one step either way (22.5 degrees for LE, 11.25 degrees for Classic). Because the soft value is taken with an arithmetic shift, 0 covers [0, 1) and -1 covers [-1, 0), so this band is symmetric about zero.
+* A term is doubtful when it is faint, erased or of the other sign.
+* A term is wrong when it is erased, or when it is of the other sign and not faint (LE) or of magnitude 2 or more (Classic).
+
+A window matches when it has at most ``error_limit`` wrong terms, at most ``error_limit`` + 4 (LE) or ``error_limit`` + 5 (Classic) doubtful terms, and an agreeing weight of at least ``weight``. The limit and the weight come from the host registers ``SYNC_LE`` and ``SYNC_CLASSIC`` (interface specification, Host registers, Sync thresholds), and the allowance of 4 or 5 doubtful terms is fixed in the RTL.
 
 .. list-table::
    :header-rows: 1
 
    * - 
-     - wrong signs at most (reset value)
+     - wrong terms at most (reset value)
+     - doubtful terms at most
      - agreeing weight at least (reset value)
    * - Classic (64 terms)
-     - 4, counting only terms of weight 2 or more
+     - 4
+     - 9
      - 96
    * - LE (32 terms)
-     - 2, counting every term of weight 1 or more
+     - 2
+     - 6
      - 54
 
-Isolated BR bits come out weak, so a Classic term of weight 1 is not counted. LE keeps the stricter count, because 32 terms leave little room. On noise a term is wrong with a probability of about 0.47, which gives about 6e-7 false matches per entry, or about 1.5e-3 per slot of search at ``CORR_PHASES`` = 4, counting the wrong signs alone. The LE weight of 54 (an average of about 1.7, or 38 degrees, per term) lowers this further, but the lower figure has not been estimated. A zero term costs nothing, so the weight is what stops a window of many zero terms, such as the preamble read half a symbol off, from matching on its runs. It has to sit above such windows and below the true ones at h = 0.45. At ``CORR_PHASES`` = 4 it is 4 under the lowest true window and 3 over the highest false window that we have seen, which is a thin margin both ways. From release 1.4 the host can move it if the real signal needs another value. At 6 the two overlap (see the h = 0.45 fix below). Classic false matches are below 1e-9 per entry. A Classic match can come half a symbol early, when runs still agree and transitions read near zero. The correlator therefore keeps the best match (agreeing less disagreeing weight) over the following half symbol (one entry at LE 2M) and reports ``sync_found`` at the end of that window with the best entry's sample index and phase. The timing loop takes the index as its timing phase and the decisions take the phase as the last boundary, so the next ``sym_valid`` is the first symbol after the sync word or access address. A restore or a sync empties the history count, and a new match needs 64 (LE 32) symbols of new entries. From a restore until it is applied at the next sample strobe, the mode and sync word already belong to the new link while the NCO and the phases still belong to the old one. The correlator takes no entries then, and it drops an entry or a correlation in flight together with its ``busy`` flag.
+The doubtful count keeps windows off the symbol grid from matching. Half a symbol off the grid, every term that spans a bit transition reads close to zero, so a window there would be judged on its runs of equal bits alone if those terms counted neither as wrong nor as weight. An LE access address could then match 7 to 9 symbols early on the preamble and its own runs (two wrong signs and a weight of about 56 for ``0x4183075F``), and Classic payload whose neighbouring bits either agreed with the sync word or differed could match with four or fewer wrong signs and a weight over 96. As doubtful terms, they give a window half a symbol off one doubtful term per transition that it spans.
 
-A step taken while the sample was below the presence level is stored as an erasure (the soft value -8, so real values are limited to +-7). An erasure counts as a wrong sign and weighs nothing. The radios send zero words between packets, and as zero terms these never counted as wrong, so the last 16 symbols of an LE 2M packet followed by silence could match the access address on their own.
+The allowance above the error limit is there because true windows have faint terms too. Isolated bits come out small, and while the offset removal is still settling on the first symbols of the word, a residual offset pushes the isolated bits of one sign towards zero. In the correlator repair runs of release 1.5 (run record 22) we replayed the soft values of 589 unit testbench packets at ``CORR_PHASES`` = 4, each with the maximum number of bit errors, against candidate rules. Counting faint terms as wrong with no allowance lost 120 of 458 LE packets and 66 of 131 Classic ones. With an allowance of 4 no LE packet was lost, and Classic needed 5 to lose nothing beyond one BR packet at h = 0.28 that the rule without a doubtful count misses too. For Classic a wrong sign needs magnitude 2, because isolated BR bits at h = 0.28 often read one step. Such a term of the other sign is still doubtful.
+
+**What the thresholds guarantee.** Consider a signal without noise and with the offset removed, and a window whose entries lie a fraction p of a symbol after the symbol grid. Call A the grid window that starts p of a symbol earlier and B the one that starts 1 - p later, and let d(A) and d(B) be their bit errors against the word. A term whose two bits are equal reads that bit at full strength (at least 3.6 steps for LE at h = 0.45 and 4.5 steps for BR at h = 0.28), so it is doubtful exactly where that bit is wrong. A term across a transition is either faint, and doubtful, or takes the sign of the bit that covers more of it. For p below one half that is the bit of A, so the window has at least d(A) doubtful terms. For p above one half it has at least d(B). At exactly one half every transition term is faint, and the count is at least (d(A) + d(B))/2. A window at any sample phase therefore has at least as many doubtful terms as the bit errors of the grid window nearest to it, and on the grid itself its wrong terms are its bit errors. With the reset values a window on the grid matches only with at most 4 (Classic) or 2 (LE) bit errors, and a window at any other phase only if the nearest grid window has at most 9 (Classic) or 6 (LE) bit errors. As an example, a crafted Classic payload whose grid windows are all 12 or more bits from the sync word counts 24 to 40 doubtful terms half a symbol off and can never match.
+
+On random data the grid windows set the rate. A grid window of random bits is within 4 of 64 bits with a probability of 3.7e-14 and within 2 of 32 bits with a probability of 1.2e-7, before the weight is applied, and a window half a symbol off has a term that is doubtful with a probability of 3/4. Classic false matches stay below 1e-9 per entry. The measured rates are given in the interface specification (Host registers, Sync thresholds).
+
+A Classic or LE match can come up to half a symbol early, on a window next to the true one. The correlator keeps the best match (agreeing less disagreeing weight) over the following half symbol (one entry at LE 2M) and reports ``sync_found`` at the end of that window with the best entry's sample index and phase. The timing loop takes the index as its timing phase and the decisions take the phase as the last boundary, so the next ``sym_valid`` is the first symbol after the sync word or access address. The doubtful count makes the first match fall within half a symbol of the true one, so this short window is enough.
+
+The history count (``filled``) holds the entries taken since the search last started. It is cleared by a restore and by every entry that arrives while the bit unit is not searching, and a window is judged only once all of its 64 (LE 32) symbols are new entries (``filled`` reaches 64, 32 or 16 times ``CORR_PHASES`` for Classic, LE 1M and LE 2M). A packet's own symbols therefore never complete a window when the search starts again at its end, and a lane can sync again only after 64 (Classic) or 32 (LE) symbols that arrived after the packet ended. A packet that follows closely is still found, because its whole sync word arrives after the search has started. From a restore until it is applied at the next sample strobe, the mode and sync word already belong to the new link while the NCO and the phases still belong to the old one. The correlator takes no entries then, and it drops an entry or a correlation in flight together with its ``busy`` flag.
+
+A step taken while the sample was below the presence level is stored as an erasure (the soft value -8, so real values are limited to +-7). An erasure is wrong and doubtful and weighs nothing. The radios send zero words between packets, and without this the last symbols of an LE 2M packet followed by silence could match the access address on their own.
 
 Correlator budget
 ~~~~~~~~~~~~~~~~~
 
-An entry is taken in cycle 9 of its sample (E). The symbol step, the offset removal and the soft value take cycles E to E+2, the history shifts at the end of E+3, eight read cycles follow (four for LE), and the result is judged in E+13.
+An entry is taken in cycle 9 of its sample (E). The symbol step, the offset removal and the soft value take cycles E to E+2, the history shifts at the end of E+3, eight read cycles follow (four for LE), and the result is judged in E+13. Each read cycle counts the doubtful terms of its group with a tree of the same depth as the count of wrong terms beside it, and the judgement compares that total with the error limit plus 4 or 5 in parallel with the other two comparisons. The count adds 11 flip-flops per lane (a 4-bit group count and a 7-bit total), 44 for the chip.
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +229,7 @@ An entry is taken in cycle 9 of its sample (E). The symbol step, the offset remo
      - 46 cycles (20 at LE 2M)
      - 46 cycles (30 at LE 2M)
 
-An assertion in ``access_correlator`` checks that no entry arrives while the previous correlation is busy, and such an entry would also raise ``sample_dropped``. The read side needs, for each of the eight terms, one 8-input selection by group (and a second, 4-input one for LE 2M) of 4 bits, and the same for the sync word bits.
+An assertion in ``access_correlator`` checks that no entry arrives while the previous correlation is busy, and such an entry would also raise ``sample_dropped``. The read side needs, for each of the eight terms, one 8-input selection by group (and a second, 4-input one for LE 2M) of 4 bits, and the same for the sync word bits. It also forms, for each of the eight terms, a faint flag (soft value 0 or -1) and a doubtful flag, and counts the doubtful flags.
 
 Size
 ----
@@ -225,7 +251,7 @@ Synthesis to generic gates (``yosys`` with ``read_slang`` and ``synth``, with a 
 
 These are two-input gates before technology mapping, so they only compare the two settings. The history is 1,024 or 1,536 of the flip-flops.
 
-The fixes after top-level integration (below) add to this. At ``CORR_PHASES`` = 4 the same synthesis now gives 10,921 generic cells and 2,025 flip-flops, against 9,484 and 1,925 for the chain before the fixes in the same run. Almost all of it is the DPSK centre estimate in ``symbol_decide`` (2,875 cells against 1,059), of which the 6 by 15 bit multiplier of the fraction is about 520. That is about 5,700 generic cells more for the four lanes. The size at 6 has not been synthesized again.
+The fixes after top-level integration (below) add to this. At ``CORR_PHASES`` = 4 the same synthesis gives 10,921 generic cells and 2,025 flip-flops, against 9,484 and 1,925 for the chain before the fixes in the same run. Almost all of it is the DPSK centre estimate in ``symbol_decide`` (2,875 cells against 1,059), of which the 6 by 15 bit multiplier of the fraction is about 520. That is about 5,700 generic cells more for the four lanes. The size at 6 has not been synthesized again. The correlator's doubtful count and the DPSK fraction measurement at the boundary add 11 and 32 flip-flops per lane to these figures, counted from the RTL and not synthesized.
 
 Verification
 ------------
@@ -314,11 +340,11 @@ The unit testbench (``tests/unit/lane_demod``) holds its own GFSK and DPSK modul
      - +35 kHz, -20 ppm, integrator restored at +92 kHz
      - 20
      - 40 bits
-     - no error at 4, early sync and 18 bit errors at 6 (listed miss)
+     - no error
 
 The restores are 37 samples apart, so they meet every phase of the correlator's entries. The flat-envelope cases (``+pulse=1``) turn the phase linearly from one centre to the next at a constant amplitude, as the top-level testbench does, and ``+shift`` moves the symbol grid by a fraction of a sample. In the silence cases the radio sends exact zero words after the packet, and the packet's last 16 bits repeat the first half of the access address, so the silence would complete a match.
 
-With the LE weight of 54, 57 of the 58 runs (29 cases at both sizes, ``run.sh`` at ``CORR_PHASES`` 4 and 6) pass under Verilator. The listed miss ``le2m_late_mirror`` fails at 6 as the table says, with a false window of 58 about 15 symbols before the end of the access address. Under the simulator in four states, where the cases are other packets (see Known weaknesses), 56 of the 58 runs pass. There ``8dpsk_flat_up`` failed at both sizes with 18 symbol errors in 1,010, all of them one octant low, from symbol 6 to symbol 84 (see The four-state 8DPSK failure below). Against the RTL as it was before the fixes, the restore cases stop on the correlator assertion, the flat 8DPSK cases have 143 to 260 symbol errors in 1,010 and the flat pi/4-DQPSK case 3, and the LE 2M silence case finds two syncs. The LE 1M silence case passes there too, so it does not show that fault.
+All 58 runs (29 cases at both sizes, ``run.sh`` at ``CORR_PHASES`` 4 and 6) pass under Verilator in the correlator repair runs of release 1.5 (run record 22). ``le2m_late_mirror`` syncs on the true window at both sizes. The false window of 58 that the testbench prints for it at 6 has no wrong sign beyond the limit but too many doubtful terms, because the ``weights`` line judges windows by wrong terms alone. Its ``other windows`` figure can therefore name windows that the doubtful count rejects. Under the simulator in four states, where the cases are other packets (see Known weaknesses), 56 of the 58 runs passed before the fix described under The four-state 8DPSK failure, and these runs were not repeated on release 1.5. There ``8dpsk_flat_up`` failed at both sizes with 18 symbol errors in 1,010, all of them one octant low, from symbol 6 to symbol 84 (see The four-state 8DPSK failure below). Against the RTL as it was before the fixes, the restore cases stop on the correlator assertion, the flat 8DPSK cases have 143 to 260 symbol errors in 1,010 and the flat pi/4-DQPSK case 3, and the LE 2M silence case finds two syncs. The LE 1M silence case passes there too, so it does not show that fault.
 
 The four-state 8DPSK failure
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -342,8 +368,10 @@ Known weaknesses
 * In tracking the integrator wanders by up to +-13 kHz on LE, because the cluster means depend on the mix of bit patterns. Decisions are not affected, since the threshold follows. Updating the cluster means only from bits between two equal neighbours would remove this.
 * The testbench's DPSK pulses are a linear interpolation of I and Q, or of the phase at a flat envelope, not the root raised cosine of a real transmitter. The centre estimate is exact for the second and close for the first. How close it comes for a real pulse has not been measured.
 * The fraction starts at zero for every packet and is first measured on the second EDR sync symbol, so the first sync steps are decided with the GFSK timing alone. The bit unit skips them, but the unit testbench checks them.
-* LE false matches on noise are not measured, only estimated above.
-* The LE weight rests on the true and false windows seen in the runs of the h = 0.45 fix (Fixes after top-level integration), and its margins at ``CORR_PHASES`` = 4 are thin. A packet rarer than those runs can fall on the wrong side of it. From release 1.4 the weight and the error limit of each mode are host registers, so a part in the field can be retuned if the radios' real signal moves either edge. The margins of the reset value are still 4 and 3, and no other value has been qualified by a sweep.
+* The doubtful allowance (4 for LE, 5 for Classic) rests on replaying the soft values of about 830 unit testbench runs (``CORR_PHASES`` = 4 and 6, LE at h = 0.45 to 0.55 after near and far restores, BR at h = 0.28 to 0.35, amplitude 12 to 31, +-75 kHz, +-50 ppm, maximum bit errors). At the reset error limits, 4 for Classic lost two BR runs at h = 0.28 that 5 keeps, so the Classic margin is one term at the low end of the modulation index.
+* The bound of 6 bit errors for LE windows off the grid is loose for 32 terms. The LE false rate on random data is set by the grid windows (1.2e-7 each before the weight), and 0 false syncs in 159,680 symbols bounds the rest only to about 2e-5 per symbol with 95% confidence.
+* The guarantee is derived for a signal without noise and with the offset removed. Noise, or an offset residual of more than one step, can move a transition term out of the faint band. The measured rates include noise 20 dB below the signal and offsets up to +-75 kHz.
+* The LE weight rests on the true and false windows seen in the runs of the h = 0.45 fix (Fixes after top-level integration), and its margins at ``CORR_PHASES`` = 4 are thin. A packet rarer than those runs can fall on the wrong side of it. The weight and the error limit of each mode are host registers, so a part in the field can be retuned if the radios' real signal moves either edge. The margins of the reset value are 4 and 3, and no other value has been qualified by a sweep.
 * An LE 1M packet at -75 kHz after an integrator restored at +92 kHz (``+restore_offset=8000``) misses its access address in 10 of 180 runs (amplitudes 12 and 31, grid shifts 0 to 3 samples, seeds 200 to 229), with the same number of failures before and after the LE weight change. The mirror case and LE 2M did not miss in those runs. The cause has not been looked for. At h = 0.45 and amplitude 12, with the integrator restored at 75 kHz against the carrier (seeds 400 to 499, 400 runs), 3 runs miss by wrong signs with every LE weight tried (64, 48 and 54), and one LE 1M run (seed 481) finds its access address and then misreads one bit.
 * At h = 0.45 the unit testbench gives higher LE weights than the top level. Without a far restore its lowest is 68 at 20 dB (160 runs), against 58 at the top level on a packet without noise. Both modulators use a Gaussian pulse at BT 0.5, but they sample it differently, and at the top level the restored integrator belongs to the link's previous packet, whose offset was drawn anew. Which of these lowers the weight has not been traced.
 * The four-state simulator draws other random numbers than Verilator, so under it the cases of ``cases.txt`` are other packets with other noise. The ``_far`` cases, ``le2m_late_h55`` and ``le2m_late_mirror`` reach their low or false weights only under Verilator.
@@ -419,7 +447,7 @@ We first lowered the LE weight to 48, 10 under the lowest true window seen at th
 
 The weight of 48 let false windows through again. We swept ``le2m_late`` and its mirror (+35 kHz after an integrator restored at +92 kHz) over seeds 31 to 430, with the grid 2.5 to 3.5 samples off. At ``CORR_PHASES`` = 4, the size of the chip, one access address (seed 375) has windows 1.6 and 4.6 symbols early that score 50 and 51 at h = 0.55. With 48 the lane took it and misread 18 and 21 of the 40 bits that follow. The highest false windows at h = 0.45 and 0.5 were 40 and 46. The case ``le2m_late_h55`` holds this packet and failed at both sizes with 48.
 
-The LE weight is now 54, and from release 1.4 it is the reset value of ``SYNC_LE``. True windows at ``CORR_PHASES`` = 4 scored 58 and over (58 at the top level, 59 in the unit testbench) and false ones 51 and under, so 54 leaves margins of 4 and 3. These margins are thin. Any weight from 52 to 58 would have separated the windows seen, and 54 sits near the middle. At ``CORR_PHASES`` = 6, which the chip does not use, true and false windows overlap, so no weight alone separates them there. Another access address (seed 129) has a window about 15 symbols early that scores 58 at h = 0.45 and 62 at h = 0.5, and a false window of 53 at h = 0.55, while true windows there go down to 60. The case ``le2m_late_mirror`` holds it at h = 0.45 and stays in the unit testbench as a listed miss at 6. A correlator that counts near-zero terms against a match would be needed to separate these.
+The LE weight is now 54, and from release 1.4 it is the reset value of ``SYNC_LE``. True windows at ``CORR_PHASES`` = 4 scored 58 and over (58 at the top level, 59 in the unit testbench) and false ones 51 and under, so 54 leaves margins of 4 and 3. These margins are thin. Any weight from 52 to 58 would have separated the windows seen, and 54 sits near the middle. At ``CORR_PHASES`` = 6, which the chip does not use, true and false windows overlap, so no weight alone separates them there. Another access address (seed 129) has a window about 15 symbols early that scores 58 at h = 0.45 and 62 at h = 0.5, and a false window of 53 at h = 0.55, while true windows there go down to 60. The case ``le2m_late_mirror`` holds it at h = 0.45. The doubtful count of the correlator (see The access correlator) rejects that window at both sizes.
 
 .. list-table::
    :header-rows: 1
@@ -479,5 +507,4 @@ Still open:
 
 * 8DPSK with the linear I and Q pulse of the unit testbench has more symbol errors than before (see Known weaknesses), about 1e-4 per symbol at 20 dB.
 * ``8dpsk_flat_up`` has one symbol error under the simulator in four states at both sizes, on the first EDR sync symbol (see The four-state 8DPSK failure). The GFSK timing loop's pull-in can still step the wrong way at half a sample off the grid.
-* At ``CORR_PHASES`` = 6 no LE weight separates true and false windows, and ``le2m_late_mirror`` syncs early there (listed miss).
 

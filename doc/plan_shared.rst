@@ -1,12 +1,12 @@
 Shared units
 ============
 
-Four units sit between the lanes and move every radio from one link to the next at each slot boundary. The slot scheduler (``slot_scheduler``) keeps the slot timer and the host's schedule. At the fetch point it hands the next entry to the channel-quality unit (``channel_quality``), which picks each radio's next channel and whitening seed. The radio controller (``radio_ctrl``) then sends the radios their frames. At the boundary the context manager (``context_manager``) saves the free lanes' loop state and restores the next links. Everything runs on ``clk`` and is reset by the datapath reset, so a soft reset clears all four units together.
+Four units sit between the lanes and move every radio from one link to the next at each slot boundary. The slot scheduler (``slot_scheduler``) keeps the slot timer and the host's schedule. At the fetch point it hands the next entry to the channel-quality unit (``channel_quality``), which picks each radio's next channel and whitening seed. The radio controller (``radio_ctrl``) then sends the radios their frames. At the boundary the context manager (``context_manager``) saves the free lanes' loop state and restores the next links. Everything runs on ``clk``. The scheduler, context manager and channel-quality unit are reset by the datapath reset, so a soft reset clears them together. The radio controller is reset by the chip reset alone (see `Radio frames`_).
 
 Slot timing
 -----------
 
-The scheduler counts down the cycles left in the slot. ``slot_strobe`` is asserted in the last cycle of a slot, and ``SLOT_NUMBER`` moves on at the edge that ends it. ``fetch`` is asserted exactly ``RETUNE_LEAD`` cycles before ``slot_strobe``. In the cycle before ``fetch`` the scheduler reads entry ``(SLOT_NUMBER + 1) mod SCHED_LEN``, consumes its ready bit and latches ``lane_in_packet`` as ``held``, so ``next_valid``, ``next_link`` and ``held`` are valid with ``fetch`` and stay until the next fetch. With the default settings a slot looks like this (cycles counted from the start of the slot):
+The scheduler counts down the cycles left in the slot. ``slot_strobe`` is asserted in the last cycle of a slot, and ``SLOT_NUMBER`` moves on at the edge that ends it. ``fetch`` is asserted exactly ``RETUNE_LEAD`` cycles before ``slot_strobe``. In the cycle before ``fetch`` the scheduler reads entry ``(SLOT_NUMBER + 1) mod SCHED_LEN``, with the sum taken in 16 bits, consumes its ready bit and latches ``lane_in_packet`` as ``held``, so ``next_valid``, ``next_link`` and ``held`` are valid with ``fetch`` and stay until the next fetch. With the default settings a slot looks like this (cycles counted from the start of the slot):
 
 .. code-block:: text
 
@@ -34,9 +34,11 @@ The timer takes ``SLOT_LEN`` and ``RETUNE_LEAD`` at each boundary and whenever `
    * - ``SCHED_LEN`` of 0, or above 16
      - acts as 1, or as 16
    * - ``SLOT_NUMBER`` or ``SCHED_LEN`` written
-     - the entry index (``SLOT_NUMBER mod SCHED_LEN``) is recomputed bit by bit in 18 cycles; a fetch in between uses the old index and length
+     - the entry index (``SLOT_NUMBER mod SCHED_LEN``) is recomputed bit by bit in 18 cycles. A fetch in between uses the old index and length
 
-Clearing ``sched_enable`` stops the timer and restarts the slot when it is set again. If that happens between a fetch and its boundary, the fetched entry has been consumed but is never used. We keep the entry index as a register that steps at each boundary rather than divide at every fetch, because a 16-bit remainder by a variable length is too deep for one cycle. ``UNDERRUNS`` and ``SKIPS`` wrap. ``SKIPS`` counts a radio when its lane is held and the fetched entry is ready and valid for that radio. In an underrun a held lane still keeps its link, and only the free lanes go idle. A host write to the entry that is fetched in the same cycle does not change the fetch, and the written entry stays ready.
+Clearing ``sched_enable`` stops the timer and restarts the slot when it is set again. If that happens between a fetch and its boundary, the fetched entry has been consumed but is never used. ``UNDERRUNS`` and ``SKIPS`` wrap. ``SKIPS`` counts a radio when its lane is held and the fetched entry is ready and valid for that radio. In an underrun a held lane still keeps its link, and only the free lanes go idle. A host write to the entry that is fetched in the same cycle does not change the fetch, and the written entry stays ready.
+
+We keep the entry index as a register that steps at each boundary rather than divide at every fetch, because a 16-bit remainder by a variable length is too deep for one cycle. Stepping alone goes wrong at the wrap of ``SLOT_NUMBER``, because 65,536 is a multiple of ``SCHED_LEN`` only for lengths 1, 2, 4, 8 and 16. The fetch in slot 0xFFFF therefore takes entry 0, and the index becomes 0 at that boundary. The extra term is a 16-bit compare of ``SLOT_NUMBER`` with 0xFFFF beside the existing compare of the stepped index with the length, so the fetch path gets no deeper.
 
 Context swap
 ------------
@@ -105,6 +107,8 @@ Radio frames
 ------------
 
 ``sel_done`` starts the radio controller, which sends one frame for every radio that is not held, radio 0 first. ``rctl_data`` and ``rctl_le`` are registers that change only at the edge that ends an ``rctl_fall`` cycle, which is the edge at which ``rctl_clk`` falls, and the radios sample them half a period later.
+
+The radio controller runs on the chip reset, so a soft reset does not cut a frame at a ``clk`` edge inside an ``rctl_clk`` period. While the datapath is in reset the core gives it a start with no radio to send, which drops the frames that have not begun. The frame under way ends whole, with its two idle periods, and its bits were loaded before the channel-quality unit was reset. This keeps the launch at phase 5, which the control bus's output budget of 41.667 - 12 ns rests on, and ``rctl_launch_phase`` in ``clock_reset`` checks it through soft resets.
 
 .. list-table::
    :header-rows: 1
