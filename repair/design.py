@@ -16,6 +16,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--design", required=True)
 parser.add_argument("--prefix", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--extra-bench", metavar="PLUSARG", action="append",
+                    help="make the extra bench (baltrum_xtb) the bench, with these runs")
 args = parser.parse_args()
 
 design = json.load(open(args.design))
@@ -35,6 +37,11 @@ for after, added in ADDED_BENCH:
     if after not in bench:
         raise SystemExit("design.py: %s is not in the bench" % after)
     bench.insert(bench.index(after) + 1, added)
+
+if args.extra_bench:
+    bench[bench.index("tb/baltrum_tb.sv")] = "tb/baltrum_xtb.sv"
+    design["bench"]["top"] = "baltrum_xtb"
+    design["bench"]["plusargs"] = args.extra_bench
 
 design["files"] = [patched(path) for path in design["files"]]
 design["bench"]["files"] = [patched(path) for path in bench]

@@ -40,9 +40,20 @@ $(REPAIR14)/design.json: $(SRC)/sources.inputs
 	for patch in eco/rtl.patch eco/tb.patch repair/tb.patch; do patch -s -p1 --no-backup-if-mismatch -d $(REPAIR14) < $$patch; done
 	$(PYTHON) repair/design.py --design design.json --prefix $(REPAIR14) --out $@
 
-repair-bench-1p4: $(REPAIR14)/design.json signoff-function
-	signoff run $(CONFIG) -D src=$(REPAIR14) --only bench --out $(REPAIR14_OUT) -j $(FUNCTION_THREADS) \
-	    > $(REPAIR14)/bench.log 2>&1 || true
-	grep -E "^(PASS|FAIL|ERROR) +bench" $(REPAIR14)/bench.log
-	$(call FAILING_RUN,$(REPAIR14_OUT)/bench)
+# The extra bench's run of the same sources, as the bench of a design description of its own
+$(REPAIR14)x/design.json: $(REPAIR14)/design.json
+	rm -rf $(REPAIR14)x
+	mkdir -p $(REPAIR14)x
+	cp -r $(REPAIR14)/tb $(REPAIR14)x/
+	$(PYTHON) repair/design.py --design design.json --prefix $(REPAIR14) --out $@ --extra-bench +test=dpsk_flat_centres
+
+repair-bench-1p4: $(REPAIR14)/design.json $(REPAIR14)x/design.json signoff-function
+	rm -rf $(REPAIR14_OUT) && mkdir -p $(REPAIR14_OUT)/logs
+	signoff run $(CONFIG) -D src=$(REPAIR14) --only bench --out $(REPAIR14_OUT)/main -j $(FUNCTION_THREADS) \
+	    > $(REPAIR14_OUT)/main.log 2>&1 || true
+	signoff run $(CONFIG) -D src=$(REPAIR14)x --only bench --out $(REPAIR14_OUT)/extra -j $(FUNCTION_THREADS) \
+	    > $(REPAIR14_OUT)/extra.log 2>&1 || true
+	grep -E "^(PASS|FAIL|ERROR) +bench" $(REPAIR14_OUT)/main.log $(REPAIR14_OUT)/extra.log
+	cp $(REPAIR14_OUT)/main/bench/run.*.log $(REPAIR14_OUT)/extra/bench/run.*.log $(REPAIR14_OUT)/logs/
+	$(call FAILING_RUN,$(REPAIR14_OUT)/logs)
 	$(call expect_fail,failing_on_1p5,$(call FAILING_RUN,$(BUILD)/signoff/function/bench),not failed in)

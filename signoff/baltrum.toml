@@ -202,6 +202,8 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platfo
 # main bench's environment. Long LE 2M packets at the symbol-rate offset
 # limit and long 3-DH3 packets at the smallest signal catch no mutant that
 # the main runs miss, and would add some 3.6 ms of simulated time to them.
+# Four 3-DH5 packets at +50 ppm whose phase is flat around each symbol centre
+# add another 4.5 ms.
 [[extra_bench]]
 top = "baltrum_xtb"
 files = ["$src/tb/baltrum_bench_pkg.sv", "$src/tb/spi_bus.sv", "$src/tb/bench_pins.sv", "$src/tb/spi_host.sv",
@@ -210,5 +212,5 @@ files = ["$src/tb/baltrum_bench_pkg.sv", "$src/tb/spi_bus.sv", "$src/tb/bench_pi
          "$src/tb/baltrum_corner_runs.sv", "$src/tb/baltrum_pin_runs.sv", "$src/tb/baltrum_sync_runs.sv",
          "$src/tb/radio_model.sv", "$src/tb/rctl_monitor.sv", "$src/tb/core_frame_checker.sv",
          "$src/tb/baltrum_xtb.sv"]
-plusargs = ["+test=gfsk_drift", "+test=dpsk_weak"]
+plusargs = ["+test=gfsk_drift", "+test=dpsk_weak", "+test=dpsk_flat_centres"]
 timescale = "1ns/1ps"
