@@ -246,7 +246,7 @@ The result on the release 1.1 layout (record 18) is 19.95 mW over the peak windo
 Test
 ====
 
-Every register is a muxed scan flop, in six chains balanced within 5%, with scan inputs on ``rf0_d[5:0]`` and scan outputs on ``rf_iq``, ``rctl_data``, ``rctl_le``, ``host_irq``, ``bist_done`` and ``spi_miso``. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with the test enable driven by ``scan_en``. Lockup latches go where a chain crosses between clock-tree branches that can be skewed against each other. Memory BIST runs March C- on all seven macros at once through their BIST ports, from a central sequencer and a collar in each SRAM wrapper.
+Every register is a muxed scan flop, in six chains balanced within 5%, with scan inputs on ``rf0_d[5:0]`` and scan outputs on ``rf_iq``, ``rctl_data``, ``rctl_le``, ``host_irq``, ``bist_done`` and ``spi_miso``. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper. Their test enables and every scan flop's scan enable take ``scan_en`` through an AND with ``test_mode`` (``u_scan_enable_gate`` in ``baltrum_chip``), so ``scan_en`` acts only in test mode. Lockup latches go where a chain crosses between clock-tree branches that can be skewed against each other. Memory BIST runs March C- on all seven macros at once through their BIST ports, from a central sequencer and a collar in each SRAM wrapper.
 
 Release 1.4 ECO
 ===============
@@ -334,3 +334,35 @@ The ECO's sign-off configuration holds the 1.3 database as its start and allows 
      - the copied cones, the boundary registers' nets, the stitched chain and the new clock, reset and scan-enable connections
 
 Every 1.3 figure that sign-off measures must hold on the ECO'd database, the same limits apply, and the ECO's netlist must be equal to the resynthesized patched RTL. Every own check (scan shift through every chain, four-state reset, BIST on the final netlist, reset insertion, clock insertion and skew, gate enables, parasitics comparison, supply reports, pinout) runs on the ECO'd database. The 1.3 bench runs unchanged on the ECO's RTL and final netlist, and the ECO's bench adds the cases of the test plan for the two registers (``sync_registers``, ``sync_le_weight``, ``sync_classic_errors``, ``sync_mid_traffic``, ``sync_noise``, ``sync_resets``). Record 21 gives the results.
+
+Release 1.5 repairs
+===================
+
+Release 1.5 repairs seven faults that release 1.4 showed at its pins. The interface specification states the repaired behaviour, and the test plan (Release 1.5: repairs at the pins) gives a test for each that fails on release 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - repair
+     - described in
+   * - ``access_correlator`` (each lane)
+     - the entry count restarts while the search is off, and a window also needs at most the error limit plus 4 (LE) or 5 (Classic) doubtful terms, so windows off the symbol grid no longer match on their runs alone
+     - lane plan, The access correlator
+   * - ``symbol_decide`` (each lane)
+     - the DPSK centre fraction is measured at the boundary between two centres
+     - lane plan, Timing and decisions
+   * - ``slot_scheduler``
+     - the fetch in slot 0xFFFF takes entry 0
+     - shared units plan, Slot timing
+   * - ``spi_target``
+     - the chip reset clears the MISO register and the ``taken`` flag at once
+     - infrastructure plan, Resets
+   * - ``baltrum_core``, ``clock_reset``
+     - the radio controller runs on the chip reset, and a soft reset drops the frames not yet begun
+     - shared units plan, Radio frames
+   * - ``baltrum_chip``, scan insertion
+     - ``scan_en`` reaches the scan flops, clock gates and scan-output muxes through an AND with ``test_mode``
+     - Test, above
+
+Two of these reach every lane's datapath and one reaches every scan flop, whose scan enable an ECO would have to move to a new net, some 14,700 pins. So release 1.5 is not an ECO. The repaired RTL is placed and routed anew with the 1.3 flow, floorplan, pads, power grid and constraints, which are unchanged apart from the scan insertion and the scan-enable tree starting at the new gate. ``rtl/`` and ``constraints/`` stay as release 1.3 froze them, and ``constraints/`` needs no change. The repaired RTL and bench are patches in ``repair/`` that make applies after release 1.4's patches in ``eco/``, to copies of ``rtl/`` and ``tb/``. The scripts of the 1.4 ECO stay in ``eco/`` but are no longer part of the build, and run at commit 648926f (release 1.4 is 07e95c0).

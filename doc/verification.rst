@@ -318,6 +318,57 @@ Readings of the specification:
 
 The BIST fault bench (``bist_faults_tb``) now changes ``test_mode`` only with ``clk`` stopped, and flags a change within a period of a ``clk`` edge or with ``spi_cs_n`` low, as the main benches do. With its clock stop disabled the check fails in three of its four runs. The ECO level's four-state and netlist BIST runs use the patched copy.
 
+Release 1.5: repairs at the pins
+--------------------------------
+
+Release 1.5 repairs seven faults that release 1.4 showed at its pins, and each has a test here that fails on release 1.4's RTL and passes on release 1.5's. Every message of these tests starts with the scenario's name and a colon, so ``make repair-bench-1p4`` can run the bench of release 1.5 on release 1.4's RTL and require each listed test to fail there with its own message (repair/failing_on_1p4.txt). The same judgement on release 1.5's passing logs fails, as it should.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scenario
+     - run
+     - what it sends and checks
+     - release 1.4
+   * - ``sync_packet_end``
+     - ``contexts``
+     - four LE 1M links (access address ``0x0BE7D079``) each receive two empty PDUs followed by silence, with the symbol grids at every quarter sample against the correlator's entries. ``SYNCS`` read ten symbols into each silence must count the packets sent, and ``CRC_FAILS`` and the link's failure count stay 0
+     - a second sync after 17 of 128 packets over 16 seeds, in every run
+   * - ``sync_half_symbol``
+     - ``contexts``
+     - LE 1M and LE 2M packets with the access address ``0x4183075F`` at h 0.45 and 0.50 must all be found and stored. A BR DH3 whose HEC fails ends in 65 bits whose neighbours either equal the sync word's bit there or differ (30 to 40 equal pairs, every grid window 12 bits or more from the sync word, computed by the bench), and ``SYNCS`` and ``HEC_FAILS`` must stay at 1
+     - fails every seed of 16: 22 of 32 DH3 synced again, the LE 1M packets lost in 7 runs and LE 2M in 12
+   * - ``dpsk_flat_centres``
+     - extra bench
+     - four 3-DH5 of 1,021 random bytes at +50 ppm without noise, amplitudes 12 to 31 and -8 to +75 kHz, the phase held at its ideal value for a third of a symbol either side of each centre (a modulator option). Every payload bit is compared and the CRC must be good
+     - 13 of 16 packets stored with a bad CRC over 4 seeds, 4 to 501 bits wrong
+   * - ``reset_mid_read``
+     - ``spi_resets``
+     - ``rst_n`` falls 5 ns after the SCK rise of bit 26 of a read of ``ID``, and again 10 ns after the SCK fall that put out a 1. ``spi_miso`` must be low 2 ns after the fall (a margin for the pad, not a measured delay) until ``spi_cs_n`` rises, the sampled words hold only the bits before the fall, and ``STATUS`` and ``CTRL`` show no access
+     - ``spi_miso`` still 1 after the fall in both cases
+   * - ``slot_wrap``
+     - ``spi_resets``
+     - ``SLOT_NUMBER`` 0xFFFC, ``SCHED_LEN`` 3, each entry turning on one radio with its own link. The fetches in slots 0xFFFC to 0x0001 must take entries 1, 2, 0, 0, 1, 2, seen in the control frames
+     - the fetches in slots 0xFFFF, 0 and 1 take entries 1, 2 and 0
+   * - ``soft_reset_frames``
+     - ``spi_resets``
+     - the last bit of a ``CTRL.soft_reset`` write lands inside the second control frame after a fetch point. ``rctl_data`` and ``rctl_le`` may change only at falling edges of ``rctl_clk``, the frame under way must arrive whole, and the frames of the next fetch after the release must be exact
+     - ``rctl_le`` falls at a ``clk`` edge that is no falling edge, and the radio sees an 8-bit frame
+   * - ``scan_en_in_operation``
+     - ``spi_resets``
+     - ``scan_en`` high for 17,200 cycles with ``test_mode`` low while four LE 2M links receive and lane 3 is inside a packet at a fetch point. Frames, packets, lane counters, ``SKIPS`` and statistics must match the reference model
+     - no lane finds a sync, and radio 3 gets a frame it should not
+
+The reference model takes the slot number in 16 bits, as the specification does, and the bench's frame checker takes ``scan_en`` only together with ``test_mode``. The new scenarios add about 960 us to ``contexts`` and 1.0 ms to ``spi_resets``, and the twelve main runs took 59 s of Verilator time in all under load (sign-off's note asks for 40 s). The netlist runs of sign-off (``gatesim``) run all six main-bench scenarios on the synthesized and final netlists, which is where ``scan_en_in_operation`` meets the scan flip-flops.
+
+Limits of these tests:
+
+- ``sync_packet_end`` and ``sync_half_symbol`` place their symbol grids against the correlator's entries, which the lane plan fixes, not the interface specification. The Classic form of a sync after a packet's end is not tested, because the packet builder cannot place a sync word across the end of a header whose HEC fails.
+- ``dpsk_flat_centres`` runs at +50 ppm only, and no trajectory held for less than a third of a symbol is run (the lane plan lists short holds as a weakness).
+- The delay from the fall of ``rst_n`` to ``spi_miso`` is not timed, since no check times a path through an asynchronous clear.
+
+The unit benches run on release 1.5's RTL. ``le2m_late_mirror/6``, a listed miss up to release 1.4, passes and has left the list of misses.
+
 Extra benches
 =============
 
