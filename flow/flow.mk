@@ -7,6 +7,10 @@
 BUILD ?= build
 THREADS ?= 8
 FLOW_BUILD ?= $(BUILD)/baltrum
+# The final layout that the hand-off items and the parasitics comparison
+# read, set here because the views target names it as a prerequisite
+FINAL_BUILD ?= $(FLOW_BUILD)
+FINAL_STAGE ?= 7_eco
 DESIGN_JSON ?= design.json
 PYTHON ?= python3
 
@@ -130,11 +134,6 @@ $(FLOW_BUILD)/baltrum.gds: $(FLOW_BUILD)/7_eco.odb $(GDS_SCRIPTS)
 	    >> $(FLOW_BUILD)/8_gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/8_gds.log; exit 1; }
 	mv $@.new $@
 	grep "^8_gds" $(FLOW_BUILD)/8_gds.log
-
-# The final layout that the hand-off items and the parasitics comparison
-# read: the flow's last stage, or a later one on top of it (release 1.4's ECO)
-FINAL_BUILD ?= $(FLOW_BUILD)
-FINAL_STAGE ?= 7_eco
 
 # Hand-off views
 # The GDS and the parasitics are those that sign-off judged: its report must
