@@ -281,8 +281,10 @@ if {[llength $scan_port] && $mode eq "shift"} {
                 if {[get_lib_cells -quiet -of_objects $cell] eq ""} continue
                 set master [get_property $cell ref_name]
                 set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
-                # The pad that scan_en enters by is passed as well.
-                set through [expr {[dict exists $buffer_cells $master] || $net eq $port_net}]
+                # The pad that scan_en enters by, and the gate that qualifies it
+                # with test_mode (high in shift mode), are passed as well.
+                set through [expr {[dict exists $buffer_cells $master] || $net eq $port_net
+                                   || [get_full_name $cell] eq "u_scan_enable_gate"}]
                 if {$through && [llength $outputs] == 1 && [llength [set out_net [get_nets -quiet -of_objects $outputs]]]} {
                     lappend next $out_net
                 } else {
