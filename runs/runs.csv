@@ -46,3 +46,4 @@ run,record,rtl,stage reached,cells,registers,core_um,utilization_pct,wns_ns,tns_
 45,20_release_1p3.rst,7d0ef54,whole sign-off from a clean checkout repeated on a new machine (release 1.3),75011,14506,1961.76,57.5,+0.665,0.000,+0.090,,0,SIGNOFF PASS with the same runs/signoff.csv and picture; own checks passed; make exit 0 in 1 h 11 min; --release SIGNOFF PASS (30 passed; mutants 27 of 30 and 15 of 20 on the main bench; record 20 of 20); extra DRC rules 0 counted markers; utilization corrected from 55.7: that was the own check on the placed design (55.68%) while the column holds the routed layout's figure (sign-off cell area 1.644 mm2 plus the SRAMs over the core; 57.52% by the utilization script on the rebuilt final DEF); of the 1.84 points between them the clock-tree stage adds 1.69 and hold repair and the routed ECO 0.15
 46,21_release_1p4.rst,9b5aebb,ECO of release 1.4 on the 1.3 routed database and whole sign-off of the ECO level from a clean checkout,75236,14540,1961.76,57.9,+0.376,0.000,+0.090,,1,SIGNOFF FAIL on drc alone: Metal2 and fill 24.60% in the window (800 800) to (1600 1600) against 25%; supply IR report stopped on two DEFs among the run's inputs; every other check and own check passed; 3046 cells added 1596 removed 0 moved 7291 nets rerouted
 47,21_release_1p4.rst,07e95c0,ECO of release 1.4 and whole sign-off of the ECO level from a clean checkout (release 1.4),75236,14540,1961.76,57.9,+0.376,0.000,+0.090,,0,SIGNOFF PASS: 30 passed; Metal2 fill squares of 3.18 um on the ECO's GDS; own checks and hand-off items passed; 1.3 bench passed on the final netlist; 20.18 mW; make exit 0 in 1 h 28 min; recorded in runs/signoff.csv as baltrum_eco; --release SIGNOFF PASS (31 passed; mutants 27 of 30 and 15 of 20 on the main bench; record 20 of 20)
+48,22_release_1p5.rst,3ebbd04,whole sign-off of the repaired RTL laid out anew from a clean checkout (release 1.5),77566,14716,1961.76,58.6,+0.503,0.000,+0.102,,0,SIGNOFF PASS: 29 passed; own checks passed; hand-off views stopped on an unset make variable (make exit 2) and passed with every other hand-off item at 3977678 on the same build; 20.85 mW; main bench alone catches 27 of 30 and 15 of 20 mutants; bench 59 s; make 1 h 21 min

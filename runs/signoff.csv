@@ -3,20 +3,20 @@ baltrum,bench_cycles_per_sample,10
 baltrum,bench_peak_end_ns,1.26435e+06
 baltrum,bench_peak_start_ns,869950
 baltrum,bench_samples_dropped,0
-baltrum,cell_area_um2,1.6439e+06
+baltrum,cell_area_um2,1.68657e+06
 baltrum,core_area_um2,3.84862e+06
 baltrum,die_area_um2,7.43108e+06
-baltrum,excepted_endpoints,15139
+baltrum,excepted_endpoints,15324
 baltrum,exceptions,24
-baltrum,hold_slack_ns,0.089988
+baltrum,hold_slack_ns,0.101521
 baltrum,max_delays_ns,63.332
 baltrum,multicycles,24
 baltrum,period_ns,8.333
-baltrum,power_mw,20.0724
-baltrum,setup_slack_ns,0.665167
-baltrum,synth_cells,75011
-baltrum,timed_endpoints,119411
-baltrum,wire_length_um,4.65084e+06
+baltrum,power_mw,20.855
+baltrum,setup_slack_ns,0.502795
+baltrum,synth_cells,77566
+baltrum,timed_endpoints,121090
+baltrum,wire_length_um,4.93314e+06
 baltrum_eco,bench_cycles_per_sample,10
 baltrum_eco,bench_peak_end_ns,1.26435e+06
 baltrum_eco,bench_peak_start_ns,869950
