@@ -62,7 +62,7 @@ For the same reason the functional constraints take the release of ``rst_n`` at 
 Reset distribution
 ------------------
 
-After synthesis two nets carry almost every asynchronous reset. ``dp_rst_n`` leaves the datapath reset mux (``u_dp_reset_bypass``) and reaches 13,606 reset pins, every register of the lanes, the scheduler, the context manager and channel quality. ``rst_n_core`` leaves the chip reset mux (``u_reset_bypass``) and reaches the other 824: the SPI target's holding registers, the host registers, the BIST sequencer and collars, and clock and reset itself. Both muxes belong to ``clock_reset``, which the floorplan puts in the south-west corner of the core next to the ``clk`` and ``rst_n`` pads, while their loads are spread over the whole core. ``scan_en`` comes from its pad on the west side through an AND with ``test_mode`` (``u_scan_enable_gate`` in ``baltrum_chip``), and the gate's output reaches the 14,506 scan enables, the test enables of the 124 clock gates and the scan-output muxes. Two small nets come straight from pads: ``rst_n`` to the two stages of its synchronizer, and ``spi_cs_n`` to the 74 registers of the SCK side.
+After synthesis two nets carry almost every asynchronous reset. ``dp_rst_n`` leaves the datapath reset mux (``u_dp_reset_bypass``) and reaches 13,755 reset pins (record 22), every register of the lanes, the scheduler, the context manager and channel quality. ``rst_n_core`` leaves the chip reset mux (``u_reset_bypass``) and reaches the other 886: the SPI target's holding registers, the host registers, the radio controller, the BIST sequencer and collars, and clock and reset itself. Both muxes belong to ``clock_reset``, which the floorplan puts in the south-west corner of the core next to the ``clk`` and ``rst_n`` pads, while their loads are spread over the whole core. ``scan_en`` comes from its pad on the west side through an AND with ``test_mode`` (``u_scan_enable_gate`` in ``baltrum_chip``), and the gate's output reaches the 14,716 scan enables, the test enables of the 124 clock gates and the scan-output muxes. Two small nets come straight from pads: ``rst_n`` to the two stages of its synchronizer, and ``spi_cs_n`` to the 74 registers of the SCK side.
 
 Release 1.1 left these nets to the flow's repair, which strings buffers along a net in the order it meets the loads. The reset nets of that layout (record 18, measured by ``make check-reset-insertion`` on sign-off's parasitics):
 

@@ -62,10 +62,10 @@ check-reset-x:
 	@grep -q "^reset-x: PASS" $(CHECKS_BUILD)/reset_x/run.log
 
 check-reset-x-negative:
-	rm -rf $(CHECKS_BUILD)/reset_x_bad && mkdir -p $(CHECKS_BUILD)/reset_x_bad
-	cp -r rtl $(CHECKS_BUILD)/reset_x_bad/
+	rm -rf $(CHECKS_BUILD)/reset_x_bad && mkdir -p $(CHECKS_BUILD)/reset_x_bad/rtl
+	cp $(CHECK_RTL) $(CHECKS_BUILD)/reset_x_bad/rtl/
 	patch -s -p1 -d $(CHECKS_BUILD)/reset_x_bad < $(CHECKS_CASES)/reset_x_rctl_le_no_reset.patch
-	$(call expect_fail,reset_x_bad,$(call RESET_X_RUN,$(addprefix $(CHECKS_BUILD)/reset_x_bad/,$(CHECK_RTL))),reset-x: rctl_le unknown)
+	$(call expect_fail,reset_x_bad,$(call RESET_X_RUN,$(addprefix $(CHECKS_BUILD)/reset_x_bad/rtl/,$(notdir $(CHECK_RTL)))),reset-x: rctl_le unknown)
 
 # Supply EM from sign-off's current tables
 SUPPLY_EM = $(PYTHON) scripts/check_supply_em.py --lef $(TECH_LEF) $(CELL_LEFS)
