@@ -36,11 +36,21 @@ Each release is a commit whose RTL, constraints, flow, benches and checks were s
      - 21 (runs/21_release_1p4.rst)
      - SIGNOFF PASS of the ECO level, own checks passed
      - SIGNOFF PASS (main bench 27 of 30, 15 of 20; record 20 of 20)
+   * - 1.5 (repairs, laid out anew)
+     - ``da48f9b``
+     - 22 (runs/22_release_1p5.rst)
+     - SIGNOFF PASS at ``3ebbd04``, own checks passed; hand-off views passed at ``3977678`` on the same build
+     - not ended when this table was written
+
+Release 1.5
+-----------
+
+Release 1.5 is commit da48f9b. It repairs seven faults that release 1.4 showed at its pins: a second sync on a packet's own end, windows off the symbol grid matching on their runs, the schedule entry after ``SLOT_NUMBER`` wraps, 8DPSK timing on paths flat around the centres, ``spi_miso`` after ``rst_n`` falls in a read, a soft reset cutting a control frame, and ``scan_en`` acting with ``test_mode`` low (plan, Release 1.5 repairs). The repaired RTL is placed and routed anew with the 1.3 flow and constraints, and the level is ``baltrum`` with its own locked limits. ``rtl/`` and ``constraints/`` stay as 1.3 froze them, and make applies ``eco/`` and then ``repair/`` patches to copies. Each repair has a bench test that fails on release 1.4 (``make repair-bench-1p4``). The whole sign-off of ``3ebbd04`` ended in ``SIGNOFF PASS`` with every own check passing. Its hand-off views stopped on a make variable that only the ECO's make files had set, which ``3977678`` moves, and every hand-off item then passed on the same build. ``18c72ae`` makes the reset-insertion report walk ``scan_en`` through its new gate, rerun on that build, and ``da48f9b`` copies the release's RTL for the four-state reset check's bad input, which CI's first dry run stopped on. The scripts of the 1.4 ECO stay in ``eco/`` outside the build and run at 648926f. runs/22_release_1p5.rst gives the run and the README the targets.
 
 Release 1.4
 -----------
 
-Release 1.4 is commit 07e95c0, a functional ECO on the routed database of release 1.3. It makes the correlator's four sync constants two host registers, ``SYNC_LE`` (``0x10``) and ``SYNC_CLASSIC`` (``0x11``), reset to the 1.3 values. ``rtl/``, ``constraints/`` and the rules that build the 1.3 database are those of 7d0ef54, and ``make signoff`` rebuilds that database, applies ``eco/rtl.patch`` and ``eco/tb.patch`` to copies, runs the ECO stage on the database and signs off the ECO level (``signoff/baltrum_eco.toml``, with a [frozen] table against the 1.3 routed DEF). The README gives its targets against 1.3's, and runs/21_release_1p4.rst the run: ``SIGNOFF PASS`` with 30 checks, every own check and hand-off item passing on the ECO'd layout. The ECO added 3,046 cells, removed 1,596, moved none and rerouted 7,291 nets. Missed: setup is +0.376 ns against 1.3's +0.665 ns, met but not held. ``make signoff-1p3`` keeps the 1.3 level's own sign-off.
+Release 1.4 is commit 07e95c0, a functional ECO on the routed database of release 1.3. It makes the correlator's four sync constants two host registers, ``SYNC_LE`` (``0x10``) and ``SYNC_CLASSIC`` (``0x11``), reset to the 1.3 values. ``rtl/``, ``constraints/`` and the rules that build the 1.3 database are those of 7d0ef54, and ``make signoff`` rebuilds that database, applies ``eco/rtl.patch`` and ``eco/tb.patch`` to copies, runs the ECO stage on the database and signs off the ECO level (``signoff/baltrum_eco.toml``, with a [frozen] table against the 1.3 routed DEF). The README gives its targets against 1.3's, and runs/21_release_1p4.rst the run: ``SIGNOFF PASS`` with 30 checks, every own check and hand-off item passing on the ECO'd layout. The ECO added 3,046 cells, removed 1,596, moved none and rerouted 7,291 nets. Missed: setup is +0.376 ns against 1.3's +0.665 ns, met but not held. At 648926f, ``make signoff-1p3`` keeps the 1.3 level's own sign-off.
 
 Release 1.3
 -----------

@@ -16,7 +16,11 @@ had set it earlier. Commit ``3977678`` moves the two settings ahead of their
 first use and changes nothing else that the layout or sign-off reads (no
 stage's inputs changed). ``make -k handoff`` on the same build at that commit
 then passed every item: views, supply reports, pinout, BIST on the final
-netlist and the picture. ``runs/signoff.csv`` holds the run's figures under
+netlist and the picture. A CI dry run of ``3977678`` then stopped on the
+four-state reset check's bad input, which still copied ``rtl/`` while the
+check reads the release's patched copies; ``da48f9b``, the release commit,
+copies those instead, and the check fails on its bad input as it should.
+``runs/signoff.csv`` holds the run's figures under
 ``baltrum``, ``signoff_excerpt.txt`` its report lines, and ``runs/layout.png``
 is the picture of its GDS.
 
