@@ -369,6 +369,8 @@ Limits of these tests:
 
 The unit benches run on release 1.5's RTL. ``le2m_late_mirror/6``, a listed miss up to release 1.4, passes and has left the list of misses.
 
+Sign-off's mutant draw on release 1.5 (record 22) holds the same mutants as release 1.4's with the same survivors, 4, 6 and 16 over all modules and 92, 95, 99, 104 and 105 in control logic, so the main bench catches 27 of 30 and 15 of 20. Mutant 105 (the fraction's reset value) now lies in the repaired ``symbol_decide``, and its measured reason in `Proofs of the survivors`_ was taken on the old fraction rule and has not been measured again. ``make mutant-proofs`` was not rerun, since its patches follow release 1.3's lines.
+
 Extra benches
 =============
 
