@@ -168,10 +168,24 @@ and 16 over all modules, 92, 95, 99, 104 and 105 in control logic). Mutant
 105 now lies in the repaired ``symbol_decide``; its measured reason in the
 test plan was taken on the old fraction rule and was not measured again.
 
+The release check
+-----------------
+
+``signoff run signoff/baltrum.toml --release --out build/signoff/release``
+on the same build, at ``3977678``, ended in ``SIGNOFF PASS`` after 75 minutes
+on 8 threads beside a CI dry run: 30 checks passed, the mutant check 27 of 30
+and 15 of 20 on the main bench alone, and the record check 20 of 20 figures
+within their tolerance of the rows that this run wrote.
+
+::
+
+    PASS  mutants      2 of 2 items passed, 4410 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS baltrum: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Not run or open
 ---------------
 
-- ``signoff run --release`` on this build: see the runs table.
 - The kit's extra DRC rules on the 1.5 GDS, and ``make mutant-proofs`` (its
   patches follow release 1.3's line numbers).
 - The Classic form of a sync after a packet's end has no test, and

@@ -47,3 +47,4 @@ run,record,rtl,stage reached,cells,registers,core_um,utilization_pct,wns_ns,tns_
 46,21_release_1p4.rst,9b5aebb,ECO of release 1.4 on the 1.3 routed database and whole sign-off of the ECO level from a clean checkout,75236,14540,1961.76,57.9,+0.376,0.000,+0.090,,1,SIGNOFF FAIL on drc alone: Metal2 and fill 24.60% in the window (800 800) to (1600 1600) against 25%; supply IR report stopped on two DEFs among the run's inputs; every other check and own check passed; 3046 cells added 1596 removed 0 moved 7291 nets rerouted
 47,21_release_1p4.rst,07e95c0,ECO of release 1.4 and whole sign-off of the ECO level from a clean checkout (release 1.4),75236,14540,1961.76,57.9,+0.376,0.000,+0.090,,0,SIGNOFF PASS: 30 passed; Metal2 fill squares of 3.18 um on the ECO's GDS; own checks and hand-off items passed; 1.3 bench passed on the final netlist; 20.18 mW; make exit 0 in 1 h 28 min; recorded in runs/signoff.csv as baltrum_eco; --release SIGNOFF PASS (31 passed; mutants 27 of 30 and 15 of 20 on the main bench; record 20 of 20)
 48,22_release_1p5.rst,3ebbd04,whole sign-off of the repaired RTL laid out anew from a clean checkout (release 1.5),77566,14716,1961.76,58.6,+0.503,0.000,+0.102,,0,SIGNOFF PASS: 29 passed; own checks passed; hand-off views stopped on an unset make variable (make exit 2) and passed with every other hand-off item at 3977678 on the same build; 20.85 mW; main bench alone catches 27 of 30 and 15 of 20 mutants; bench 59 s; make 1 h 21 min
+49,22_release_1p5.rst,3977678,release check of record 22's build (release 1.5),77566,14716,1961.76,58.6,+0.503,0.000,+0.102,,0,signoff run --release: SIGNOFF PASS (30 passed; main bench alone catches 27 of 30 and 15 of 20 mutants; record 20 of 20) in 75 min beside a CI dry run
