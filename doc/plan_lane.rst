@@ -143,7 +143,7 @@ As an example, a path held flat for a third of a symbol at each centre ramps ove
 
 Only steps of 3 pi/4 and pi are used, because smaller steps give too little slope against the noise. That is every EDR sync symbol and about three payload symbols in eight for 8DPSK and one in two for pi/4-DQPSK. A symbol in which the timing loop stepped between its boundary and its centre is not measured, because the two are then five or seven samples apart. Each measurement moves the fraction an eighth of the way, rounded to the nearest sixteenth. Beyond half a sample the fraction asks the timing loop for a step, and the step itself moves the fraction by a whole sample. A step that the fraction did not ask for, such as a GFSK step that is still pending when the DPSK part starts, leaves it alone. The decision comes four samples after the centre plus five cycles, and the fraction is updated seven cycles later, still well before the next step point.
 
-Note that the centre estimate above assumes two straight lines that meet at the centre. A path held flat for a third of a symbol or more at each centre also works, because the samples around the centre then agree. Shorter holds do not. In the DPSK timing runs of release 1.5 a path held flat for one to three samples lost symbols even with no noise and no symbol-rate offset, and one held flat for a quarter of a symbol lost symbols at the weakest signal. The interface specification (Air formats, Signals received) therefore names only the straight path and holds of a third to 0.4 of a symbol.
+Note that the centre estimate above assumes two straight lines that meet at the centre. A path held flat for a third of a symbol or more at each centre also works, because the samples around the centre then agree. Shorter holds do not. In the DPSK timing runs of release 1.5 a path held flat for one to three samples lost symbols even with no noise and no symbol-rate offset, and one held flat for a quarter of a symbol lost symbols at the weakest signal. The interface specification (Air formats, Signals received) therefore names three paths between centres: the phase running straight, the phase held for a third to 0.4 of a symbol at each centre, and I and Q running straight from one centre's ideal point to the next. The last is the unit testbench's default DPSK pulse, on which the centre estimate is close but not exact (Known weaknesses); its cases ``dqpsk_up``, ``dqpsk_down``, ``8dpsk_up`` and ``8dpsk_down`` (+-50 ppm, +-75 kHz, amplitudes 12 to 31, noise 20 dB below) pass under Verilator in the correlator repair runs of release 1.5 (run record 22, described below). Holds shorter than a third of a symbol are not named.
 
 The change from one centre to the next, less the threshold (the residual offset over one symbol), is rounded to the nearest multiple of pi/4 and Gray coded, which gives the tables of the interface specification, section Air formats. 8DPSK uses all eight octants, pi/4-DQPSK the quadrants of the odd multiples. While the loop holds, the distance of each decision from its ideal point refines the threshold with a gain of 1/16, so a residual offset of the held integrator is followed through a long payload.
 
