@@ -42,7 +42,7 @@ Releases 1.0 (1fab253), 1.1 (791fce7), 1.2 (3989608), 1.3 (7d0ef54) and 1.4 (07e
 
 Closed in 1.5:
 - The seven repairs in the RTL, each with a test of the main or extra bench that fails on release 1.4's RTL with its own message and passes on 1.5's: `sync_packet_end`, `sync_half_symbol` (contexts), `dpsk_flat_centres` (extra bench), `reset_mid_read`, `slot_wrap`, `soft_reset_frames`, `scan_en_in_operation` (spi_resets). `make repair-bench-1p4` runs 1.5's bench on 1.4's RTL and requires each to fail there; the same judgement fails on 1.5's passing logs. The test plan (Release 1.5: repairs at the pins) gives what each checks.
-- The correlator's rule and its guarantee: with the reset values a window on the symbol grid matches within four (Classic) or two (LE) bit errors, and a window at any other phase only if the nearest grid window is within nine or six (interface specification, Sync thresholds). No false sync in 319,072 Classic and 2 x 159,680 LE searched symbols of random data at 20 dB SNR. The DPSK trajectories decoded at +-50 ppm are stated in Signals received.
+- The correlator's rule and its guarantee: with the reset values a window on the symbol grid matches within four (Classic) or two (LE) bit errors, and a window at any other phase only if the nearest grid window is within nine or six (interface specification, Sync thresholds). No false sync in 319,072 Classic and 2 x 159,680 LE searched symbols of random data at 20 dB SNR. Signals received names the three DPSK paths between symbol centres that the lanes decode at +-50 ppm: the phase straight, the phase held for a third to 0.4 of a symbol at each centre, and I and Q straight from one ideal point to the next.
 - `scan_en` acts only in test mode: an AND with `test_mode` drives every scan enable, clock-gate test enable and scan-output mux, and the scan-enable tree starts at it (14,716 scan flops and 124 gates).
 - The radio controller runs on the chip reset, so a control frame under way at a soft reset ends whole, and `rctl_launch_phase` holds through soft resets with no disable for them, backing the control bus's multicycle path.
 - The SPI crossing reasons in `signoff/baltrum.toml` are those that 1.5's RTL bears out: the holding registers rest on the one-period bound from `spi_sck` to `clk`, the reset flag is read only by `taken` at a transfer's first edge, and the chip reset's direct clear of `taken` and the MISO register is a crossing of its own. For release 1.4's RTL (the ECO level) no true reason holds for the reset flag or the holding registers' reset release, so both stand in `signoff/pending` for that level, which is no longer run.
