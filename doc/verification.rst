@@ -369,7 +369,7 @@ Limits of these tests:
 
 The unit benches run on release 1.5's RTL. ``le2m_late_mirror/6``, a listed miss up to release 1.4, passes and has left the list of misses.
 
-Sign-off's mutant draw on release 1.5 (record 22) holds the same mutants as release 1.4's with the same survivors, 4, 6 and 16 over all modules and 92, 95, 99, 104 and 105 in control logic, so the main bench catches 27 of 30 and 15 of 20. Mutant 105 (the fraction's reset value) now lies in the repaired ``symbol_decide``, and its measured reason in `Proofs of the survivors`_ was taken on the old fraction rule and has not been measured again. ``make mutant-proofs`` was not rerun, since its patches follow release 1.3's lines.
+Sign-off's mutant draw on release 1.5 (record 22) holds the same mutants as release 1.4's with the same survivors, 4, 6 and 16 over all modules and 92, 95, 99, 104 and 105 in control logic, so the main bench catches 27 of 30 and 15 of 20. Mutant 105 (the fraction's reset value) now lies in the repaired ``symbol_decide``; its reason in `Proofs of the survivors`_ is measured again on release 1.5's RTL. ``make mutant-proofs`` was not rerun, since its patches follow release 1.3's lines.
 
 Extra benches
 =============
@@ -934,7 +934,7 @@ The case table's ``cut`` had no effect until now. read_slang flattens the design
 
 Both runs pass on the RTL at seeds 1 to 8 and fail with their mutant, patched or in sign-off's mutated design, at seeds 1 to 4. They also pass on the mutated design with no mutant on and with mutants 7, 95 and 105 (seed 1). The design was built as sign-off builds a bench, with the kit's SRAM models from the bench folder of the release 1.1 mutant check. Sign-off's mutant check itself was not run again.
 
-**Mutant 105** stays a survivor. A probe with the lane_demod unit testbench (not kept) compared the RTL and the mutant in 96 runs of 300 DPSK symbols at amplitude 12 and 20 dB: pi/4-DQPSK and 8DPSK, sample shifts of 0 to 0.75, both pulse shapes, +-75 kHz and +-50 ppm, seeds 501 to 506. Every symbol was decided alike except one 8DPSK symbol in one run, which the mutant got wrong. The RTL itself made one 8DPSK symbol error in each of 7 of those runs, about 5e-4 per symbol at the smallest signal, against the 1e-4 at 20 dB that the plan's lane section gives (Lane demodulation chain, Fixes after top-level integration). So the mutant shows only where noise puts a symbol on a decision boundary, where the specification asks for no particular answer, and a test for it would rest on one noise draw.
+**Mutant 105** stays a survivor. It makes the DPSK centre fraction rest at 8/16 of a sample instead of 0 outside a DPSK part, so each EDR part starts half a sample off and the measurement then pulls the fraction back an eighth of the difference per symbol. ``tests/unit/lane_demod/probe_mutant105.sh`` builds the lane_demod unit testbench (``CORR_PHASES`` 4) on the release's RTL and on the mutant and runs both on the same 96 runs of 300 payload symbols at amplitude 12 and 20 dB: pi/4-DQPSK and 8DPSK, sample shifts of 0 to 0.75, both of the testbench's pulses, +75 kHz with +50 ppm and -75 kHz with -50 ppm, seeds 501 to 506. Run at commit aa04fd6 on release 1.5's RTL, it found every payload symbol decided alike. The two differed only on the eighth of the ten EDR sync symbols, in three 8DPSK runs of seed 501 (the RTL wrong once, the mutant twice), and the bit unit skips the guard, reference and sync symbols (16 symbols) before an EDR payload. The RTL itself made 3 8DPSK payload symbol errors in 14,400, about 2e-4 per symbol at the smallest signal, and none in pi/4-DQPSK. So the mutant shows at the pins only where noise puts a payload symbol on a decision boundary, where the specification asks for no particular answer, and a test for it would rest on one noise draw. On release 1.4's fraction rule the same probe, not kept then, found one 8DPSK symbol that only the mutant got wrong and 7 runs with an RTL error.
 
 The negative case is mutant 94 (``in_data`` stuck at 1 in the lane 1 FEC decoder, caught by ``packet_types``), which the same set-up refutes at once. Mutants 16, 99 and 92 are proved, and 27 and 106 are caught by the extra bench. The case table expects a difference for those two and for 7, 95 and 105 at the smaller scopes. ``make mutant-proofs`` still fails, on 5 and 104, on the lane or core proofs of 7, 95 and 105 (all undecided) and on 18, whose set-up has no SRAM models. None of these survivors is replaced in sign-off's count, and the two caught ones count only once sign-off's mutant check runs with the new runs.
 

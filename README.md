@@ -53,7 +53,7 @@ Open and missed:
 - The routed utilization is 58.63%, above the 58% top of the band that our own check holds the placed design to (56.61%, in band); the repairs added 2,330 cells on the frozen outline.
 - The main bench's twelve runs took 59 s of Verilator time under load, against sign-off's guidance of 40 s. The new scenarios add about 2 ms of simulated time.
 - Not tested: the Classic form of a sync after a packet's end, and the flat DPSK path at +40 ppm. The delay from `rst_n` falling to `spi_miso` low is not timed, since nothing times a path through an asynchronous clear.
-- Mutant 105 now lies in the repaired `symbol_decide`; its measured reason was taken on the old fraction rule and not measured again. `make mutant-proofs` was not rerun (its patches follow release 1.3's lines).
+- `make mutant-proofs` was not rerun on 1.5 (its patches follow release 1.3's lines). Mutant 105, now in the repaired `symbol_decide`, has its reason measured again on 1.5's RTL by `tests/unit/lane_demod/probe_mutant105.sh` (test plan, Proofs of the survivors): no payload symbol differs in 96 smallest-signal runs.
 - Not run for 1.5: the kit's extra DRC rules on the GDS.
 - Left to stand-ins, as before: antenna at the pads (own `check-pad-antenna`), glitch power, the pads' own current and the I/O supplies, compare points on random cycles in the rtl check, the clock trunk's non-default spacing. Weaknesses and listed misses stay in doc/releases.rst, the lane plan and the test plan.
 
