@@ -650,7 +650,15 @@ EDR packets (types other than 0x3 on an EDR link) switch after the header to DPS
 Signals received
 ----------------
 
-The lanes decode GFSK with modulation index 0.28 to 0.35 (BR) and 0.45 to 0.55 (LE) and BT 0.5, and DPSK whose phase at each symbol centre is the ideal one, at amplitudes of 12 to 31 codes (for DPSK, the amplitude at the symbol centres), with a carrier offset of up to +-75 kHz, a symbol-rate offset of up to +-50 ppm, and noise 20 dB or more below the signal. Between two centres the DPSK signal may follow any of three paths. Its phase may run straight from one centre's phase to the next, or it may hold each centre's phase for between a third and 0.4 of a symbol on either side of the centre and run straight in between; on these two paths a step of pi may turn either way. Or its I and Q may run straight from one centre's ideal point to the next, so that the amplitude dips between centres and a step of pi passes through zero. With the reset values of ``SYNC_LE`` and ``SYNC_CLASSIC``, a sync word or access address is found with up to four (Classic) or two (LE) bit errors, provided that no more than five (Classic) or four (LE) further symbols of it read a phase change of less than one step (11.25 or 22.5 degrees) once the offset is removed.
+The lanes decode GFSK with modulation index 0.28 to 0.35 (BR) and 0.45 to 0.55 (LE) and BT 0.5, and DPSK whose phase at each symbol centre is the ideal one, at amplitudes of 12 to 31 codes (for DPSK, the amplitude at the symbol centres), with a carrier offset of up to +-75 kHz, a symbol-rate offset of up to +-50 ppm, and noise 20 dB or more below the signal. Between two centres the DPSK signal may follow any of three paths:
+
+- its phase runs straight from one centre's phase to the next;
+- its phase holds each centre's phase for between a third and 0.4 of a symbol on either side of the centre and runs straight in between;
+- its I and Q run straight from one centre's ideal point to the next, so that the amplitude dips between centres and a step of pi passes through zero.
+
+On the first two paths a step of pi may turn either way.
+
+With the reset values of ``SYNC_LE`` and ``SYNC_CLASSIC``, a sync word or access address is found with up to four (Classic) or two (LE) bit errors, provided that no more than five (Classic) or four (LE) further symbols of it read a phase change of less than one step (11.25 or 22.5 degrees) once the offset is removed.
 
 Packets in the buffer
 =====================
