@@ -19,6 +19,7 @@ module lane_demod_tb;
   int    restore_offset = 100;
   int    restores   = 0;
   int    pulse      = 0;
+  real   hold       = 1.0 / 3.0;
   real   shift      = 0.0;
   int    silence    = 0;
   real   given_index = 0.0;
@@ -238,6 +239,22 @@ module lane_demod_tb;
         magnitude = 0.0;
         phase     = 0.0;
         noise     = 0.0;
+      end else if (dpsk_start > 0 && pulse == 2 && tau >= dpsk_start + 0.5) begin
+        // Constant envelope, phase held for hold of a symbol either side of each
+        // centre and linear in between
+        int  k;
+        real a;
+        real b;
+        k = int'($floor(tau - 0.5));
+        a = tau - 0.5 - k;
+        if (k - dpsk_start + 1 >= dpsk_steps.size()) begin
+          k = dpsk_start + dpsk_steps.size() - 2;
+          a = 1.0;
+        end
+        if (a <= hold) b = 0.0;
+        else if (a >= 1.0 - hold) b = 1.0;
+        else b = (a - hold) / (1.0 - 2.0 * hold);
+        phase = dpsk_angle(k) + b * (dpsk_angle(k + 1) - dpsk_angle(k));
       end else if (dpsk_start > 0 && pulse == 1 && tau >= dpsk_start + 0.5) begin
         // Constant envelope, phase linear from one centre to the next
         int  k;
@@ -343,8 +360,8 @@ module lane_demod_tb;
         int step;
         if (mode == 4) step = 2 * draw(packet_file, 3) + 1;
         else step = draw(packet_file, 7);
-        // The flat pulse turns the short way, from -3 pi/4 to pi
-        if (pulse == 1 && step > 4) step = step - 8;
+        // The constant-envelope pulses turn the short way, from -3 pi/4 to pi
+        if (pulse >= 1 && step > 4) step = step - 8;
         dpsk_steps.push_back(step);
       end
       for (int k = 0; k < 4; k++) dpsk_steps.push_back(0);
@@ -463,6 +480,7 @@ module lane_demod_tb;
     void'($value$plusargs("restore_offset=%d", restore_offset));
     void'($value$plusargs("restores=%d", restores));
     void'($value$plusargs("pulse=%d", pulse));
+    void'($value$plusargs("hold=%f", hold));
     void'($value$plusargs("shift=%f", shift));
     void'($value$plusargs("silence=%d", silence));
     void'($value$plusargs("index=%f", given_index));
