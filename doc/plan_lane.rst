@@ -342,9 +342,11 @@ The unit testbench (``tests/unit/lane_demod``) holds its own GFSK and DPSK modul
      - 40 bits
      - no error
 
-The restores are 37 samples apart, so they meet every phase of the correlator's entries. The flat-envelope cases (``+pulse=1``) turn the phase linearly from one centre to the next at a constant amplitude, as the top-level testbench does, and ``+shift`` moves the symbol grid by a fraction of a sample. In the silence cases the radio sends exact zero words after the packet, and the packet's last 16 bits repeat the first half of the access address, so the silence would complete a match.
+The restores are 37 samples apart, so they meet every phase of the correlator's entries. The flat-envelope cases (``+pulse=1``) turn the phase linearly from one centre to the next at a constant amplitude, as the top-level testbench does, and ``+shift`` moves the symbol grid by a fraction of a sample. The held cases (``+pulse=2``) hold each centre's phase for ``+hold`` of a symbol (a third unless given) on either side of the centre and turn it linearly in between, at a constant amplitude, as ``dpsk_flat_centres`` of the top-level extra bench does. In the silence cases the radio sends exact zero words after the packet, and the packet's last 16 bits repeat the first half of the access address, so the silence would complete a match.
 
 All 58 runs (29 cases at both sizes, ``run.sh`` at ``CORR_PHASES`` 4 and 6) pass under Verilator in the correlator repair runs of release 1.5 (run record 22). ``le2m_late_mirror`` syncs on the true window at both sizes. The false window of 58 that the testbench prints for it at 6 has no wrong sign beyond the limit but too many doubtful terms, because the ``weights`` line judges windows by wrong terms alone. Its ``other windows`` figure can therefore name windows that the doubtful count rejects. Under the simulator in four states, where the cases are other packets (see Known weaknesses), 56 of the 58 runs passed before the fix described under The four-state 8DPSK failure, and these runs were not repeated on release 1.5. There ``8dpsk_flat_up`` failed at both sizes with 18 symbol errors in 1,010, all of them one octant low, from symbol 6 to symbol 84 (see The four-state 8DPSK failure below). Against the RTL as it was before the fixes, the restore cases stop on the correlator assertion, the flat 8DPSK cases have 143 to 260 symbol errors in 1,010 and the flat pi/4-DQPSK case 3, and the LE 2M silence case finds two syncs. The LE 1M silence case passes there too, so it does not show that fault.
+
+The four held cases (``8dpsk_held_up``, ``8dpsk_held_down``, ``8dpsk_held_04`` and ``dqpsk_held``: 3,000 symbols each at +40, -40 and -50 ppm and +-75 kHz, holds of a third and 0.4 of a symbol, amplitudes 12 and 31) came with the held pulse after release 1.5. At commit 3e03342 ``run.sh`` passes all 66 runs (33 cases at both sizes) on release 1.5's RTL (``RTL=build/repair/rtl``). On release 1.4's RTL (``RTL=build/repair14/rtl``, the sources of ``make repair-bench-1p4``) the three 8DPSK held cases fail at both sizes, with 6, 36 and 174 symbol errors in 3,010 at ``CORR_PHASES`` 4, and 6, 31 and 172 at 6, while ``dqpsk_held`` passes and ``le2m_late_mirror/6`` fails as it did there before.
 
 The four-state 8DPSK failure
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -364,7 +364,7 @@ The reference model takes the slot number in 16 bits, as the specification does,
 Limits of these tests:
 
 - ``sync_packet_end`` and ``sync_half_symbol`` place their symbol grids against the correlator's entries, which the lane plan fixes, not the interface specification. The Classic form of a sync after a packet's end is not tested, because the packet builder cannot place a sync word across the end of a header whose HEC fails.
-- ``dpsk_flat_centres`` runs at +50 ppm only, and no trajectory held for less than a third of a symbol is run (the lane plan lists short holds as a weakness).
+- ``dpsk_flat_centres`` runs at +50 ppm only, and no trajectory held for less than a third of a symbol is run (the lane plan lists short holds as a weakness). The held path at +40, -40 and -50 ppm runs only in the lane unit bench (lane plan, the held cases), where its three 8DPSK cases fail on release 1.4's RTL.
 - The delay from the fall of ``rst_n`` to ``spi_miso`` is not timed, since no check times a path through an asynchronous clear.
 
 The unit benches run on release 1.5's RTL. ``le2m_late_mirror/6``, a listed miss up to release 1.4, passes and has left the list of misses.

@@ -4,7 +4,7 @@ Baltrum-MLR is a four-radio Bluetooth receiver baseband, the whole chip of an au
 
 <img src="runs/layout.png" width="360" alt="the routed chip with its pad ring and seal ring">
 
-**Release 1.5 is commit da48f9b.** It repairs seven faults that release 1.4 showed at its pins: a lane syncing again on its own packet's end, correlator windows half a symbol off the grid matching on their runs alone, the wrong schedule entry after `SLOT_NUMBER` wraps, 8DPSK timing lost on phase paths flat around the symbol centres, `spi_miso` going on after `rst_n` falls in a read, a soft reset cutting a radio control frame, and `scan_en` acting while `test_mode` is low. The repaired RTL is placed and routed anew with the 1.3 flow, floorplan and constraints. `rtl/` and `constraints/` stay as release 1.3 froze them, and make applies release 1.4's patches (`eco/`) and then the repairs (`repair/rtl.patch`, `repair/tb.patch`) to copies. Figures come from one `make signoff THREADS=8 SIGNOFF_ARGS=--record` of 3ebbd04 from a clean checkout, with the hand-off items passing on the same build at 3977678 and the reset report rerun at 18c72ae; da48f9b mends the four-state reset check's bad input for CI. None of the three changes a layout or sign-off input (record 22: runs/22_release_1p5.rst, runs/signoff.csv, runs/signoff_excerpt.txt); the picture is that build's GDS. Later commits change only the README, runs/, doc/ and a probe script of the lane unit bench (`tests/unit/lane_demod/probe_mutant105.sh`), none of them a layout or sign-off input.
+**Release 1.5 is commit da48f9b.** It repairs seven faults that release 1.4 showed at its pins: a lane syncing again on its own packet's end, correlator windows half a symbol off the grid matching on their runs alone, the wrong schedule entry after `SLOT_NUMBER` wraps, 8DPSK timing lost on phase paths flat around the symbol centres, `spi_miso` going on after `rst_n` falls in a read, a soft reset cutting a radio control frame, and `scan_en` acting while `test_mode` is low. The repaired RTL is placed and routed anew with the 1.3 flow, floorplan and constraints. `rtl/` and `constraints/` stay as release 1.3 froze them, and make applies release 1.4's patches (`eco/`) and then the repairs (`repair/rtl.patch`, `repair/tb.patch`) to copies. Figures come from one `make signoff THREADS=8 SIGNOFF_ARGS=--record` of 3ebbd04 from a clean checkout, with the hand-off items passing on the same build at 3977678 and the reset report rerun at 18c72ae; da48f9b mends the four-state reset check's bad input for CI. None of the three changes a layout or sign-off input (record 22: runs/22_release_1p5.rst, runs/signoff.csv, runs/signoff_excerpt.txt); the picture is that build's GDS. Later commits change only the README, runs/, doc/ and the lane unit bench (a held DPSK pulse with four cases, and a probe of mutant 105), none of them a layout or sign-off input.
 
 **Status.** The whole run of record 22 ended in `SIGNOFF PASS` (29 checks passed; frozen, rebuilt, levels, faults and record had nothing to judge), and every own check passed. The hand-off views of that make call stopped on a make variable that only release 1.4's ECO make files had set (make exit 2). 3977678 sets it in the flow's make file, changing no layout input, and `make -k handoff` on the same build then passed every hand-off item. `signoff run signoff/baltrum.toml --release` on the same build, in its own output folder, ended in `SIGNOFF PASS` (30 passed in 75 minutes beside CI; mutants 27 of 30 and 15 of 20 on the main bench, the record check 20 of 20). Release 1.5 is signed off as a release.
 
@@ -52,7 +52,7 @@ Closed in 1.5:
 Open and missed:
 - The routed utilization is 58.63%, above the 58% top of the band that our own check holds the placed design to (56.61%, in band); the repairs added 2,330 cells on the frozen outline.
 - The main bench's twelve runs took 59 s of Verilator time under load, against sign-off's guidance of 40 s. The new scenarios add about 2 ms of simulated time.
-- Not tested: the Classic form of a sync after a packet's end, and the flat DPSK path at +40 ppm. The delay from `rst_n` falling to `spi_miso` low is not timed, since nothing times a path through an asynchronous clear.
+- Not tested: the Classic form of a sync after a packet's end. The held DPSK path at +-40 ppm runs only in the lane unit bench (four held cases, whose three 8DPSK ones fail on 1.4's RTL); the top-level bench runs it at +50 ppm. The delay from `rst_n` falling to `spi_miso` low is not timed, since nothing times a path through an asynchronous clear.
 - `make mutant-proofs` was not rerun on 1.5 (its patches follow release 1.3's lines). Mutant 105, now in the repaired `symbol_decide`, has its reason measured again on 1.5's RTL by `tests/unit/lane_demod/probe_mutant105.sh` (test plan, Proofs of the survivors): no payload symbol differs in 96 smallest-signal runs.
 - Not run for 1.5: the kit's extra DRC rules on the GDS.
 - Left to stand-ins, as before: antenna at the pads (own `check-pad-antenna`), glitch power, the pads' own current and the I/O supplies, compare points on random cycles in the rtl check, the clock trunk's non-default spacing. Weaknesses and listed misses stay in doc/releases.rst, the lane plan and the test plan.
