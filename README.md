@@ -42,18 +42,23 @@ Releases 1.0 (1fab253), 1.1 (791fce7), 1.2 (3989608), 1.3 (7d0ef54) and 1.4 (07e
 
 Closed in 1.5:
 - The seven repairs in the RTL, each with a test of the main or extra bench that fails on release 1.4's RTL with its own message and passes on 1.5's: `sync_packet_end`, `sync_half_symbol` (contexts), `dpsk_flat_centres` (extra bench), `reset_mid_read`, `slot_wrap`, `soft_reset_frames`, `scan_en_in_operation` (spi_resets). `make repair-bench-1p4` runs 1.5's bench on 1.4's RTL and requires each to fail there; the same judgement fails on 1.5's passing logs. The test plan (Release 1.5: repairs at the pins) gives what each checks.
-- The correlator's rule and its guarantee: with the reset values a window on the symbol grid matches within four (Classic) or two (LE) bit errors, and a window at any other phase only if the nearest grid window is within nine or six (interface specification, Sync thresholds). No false sync in 319,072 Classic and 2 x 159,680 LE searched symbols of random data at 20 dB SNR. Signals received names the three DPSK paths between symbol centres that the lanes decode at +-50 ppm: the phase straight, the phase held for a third to 0.4 of a symbol at each centre, and I and Q straight from one ideal point to the next.
+- The correlator's rule and its guarantee: with the reset values a window on the symbol grid matches within four (Classic) or two (LE) bit errors, and a window at any other phase only if the nearest grid window is within nine or six (interface specification, Sync thresholds). No false sync in 319,072 Classic and 2 x 159,680 LE searched symbols of random data at 20 dB SNR. The DPSK paths between symbol centres that the lanes decode at +-50 ppm are stated in Signals received.
 - `scan_en` acts only in test mode: an AND with `test_mode` drives every scan enable, clock-gate test enable and scan-output mux, and the scan-enable tree starts at it (14,716 scan flops and 124 gates).
 - The radio controller runs on the chip reset, so a control frame under way at a soft reset ends whole, and `rctl_launch_phase` holds through soft resets with no disable for them, backing the control bus's multicycle path.
 - The SPI crossing reasons in `signoff/baltrum.toml` are those that 1.5's RTL bears out: the holding registers rest on the one-period bound from `spi_sck` to `clk`, the reset flag is read only by `taken` at a transfer's first edge, and the chip reset's direct clear of `taken` and the MISO register is a crossing of its own. For release 1.4's RTL (the ECO level) no true reason holds for the reset flag or the holding registers' reset release, so both stand in `signoff/pending` for that level, which is no longer run.
 - The interface specification closes fourteen points where a reader had to guess (read prefetch of two words, access order, refusal order, `0x3E`/`0x3F`, the slot-number wrap, commits before selection, mode off and disabled lanes, short `RETUNE_LEAD`, payload write timing, an empty map, memories after a soft reset, the W1C, counter-clear and release rows of Where requests meet).
 - The unit benches run on the release's RTL (the run scripts take `RTL`), and `le2m_late_mirror/6`, a listed miss up to 1.4, passes and left the list.
 
+Closed since 1.5, changing no layout or sign-off input:
+- Signals received (interface specification, Air formats) names all three DPSK paths between symbol centres that the lanes decode: the phase straight, the phase held for a third to 0.4 of a symbol at each centre, and I and Q straight from one centre's ideal point to the next, the last being the lane unit bench's default pulse.
+- The lane unit bench has a held DPSK pulse and four 3,000-symbol cases on it at +40, -40 and -50 ppm; all 66 runs pass on 1.5's RTL, and the three 8DPSK cases fail on 1.4's (lane plan).
+- Mutant 105's reason is measured again on 1.5's RTL (`tests/unit/lane_demod/probe_mutant105.sh`; test plan, Proofs of the survivors): in 96 DPSK runs at the smallest signal no payload symbol differs from the RTL's.
+
 Open and missed:
 - The routed utilization is 58.63%, above the 58% top of the band that our own check holds the placed design to (56.61%, in band); the repairs added 2,330 cells on the frozen outline.
 - The main bench's twelve runs took 59 s of Verilator time under load, against sign-off's guidance of 40 s. The new scenarios add about 2 ms of simulated time.
 - Not tested: the Classic form of a sync after a packet's end. The held DPSK path at +-40 ppm runs only in the lane unit bench (four held cases, whose three 8DPSK ones fail on 1.4's RTL); the top-level bench runs it at +50 ppm. The delay from `rst_n` falling to `spi_miso` low is not timed, since nothing times a path through an asynchronous clear.
-- `make mutant-proofs` was not rerun on 1.5 (its patches follow release 1.3's lines). Mutant 105, now in the repaired `symbol_decide`, has its reason measured again on 1.5's RTL by `tests/unit/lane_demod/probe_mutant105.sh` (test plan, Proofs of the survivors): no payload symbol differs in 96 smallest-signal runs.
+- `make mutant-proofs` was not rerun on 1.5 (its patches follow release 1.3's lines).
 - Not run for 1.5: the kit's extra DRC rules on the GDS.
 - Left to stand-ins, as before: antenna at the pads (own `check-pad-antenna`), glitch power, the pads' own current and the I/O supplies, compare points on random cycles in the rtl check, the clock trunk's non-default spacing. Weaknesses and listed misses stay in doc/releases.rst, the lane plan and the test plan.
 
@@ -61,8 +66,8 @@ Open and missed:
 
 `.ci/run` installs what it needs and runs `make test THREADS=8 FUNCTION_THREADS=$(nproc)`. A dry run on a clean clone of da48f9b, with an empty HOME, passed in 22 minutes 3 seconds while the release check ran on 8 threads beside it; the times below are read off the step folders and are rounded to the half minute.
 
-| step | what it runs | time |
-|---|---|---|
+| what it runs | time |
+|---|---|
 | sign-off's function checks: lock, design, bench, coverage, and mutants with the extra bench (15 threads) | about 16 min |
 | release 1.5's bench on release 1.4's RTL, main and extra, each new test failing with its own message, and the judgement failing on 1.5's logs | about 1 min |
 | the flow from synthesis to scan stitching, with the constraint checks of each mode | about 1 min |
