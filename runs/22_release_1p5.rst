@@ -1,5 +1,5 @@
 Release 1.5: seven repairs at the pins, laid out anew
-====================================================
+=====================================================
 
 ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran in a fresh clone of
 commit ``3ebbd04`` with an empty build folder (record 22). It made the patched
@@ -199,3 +199,29 @@ Not run or open
   release 1.4's RTL, for which no true reason holds for the reset flag into
   the SCK side or for the holding registers' reset release. Both stand in
   ``signoff/pending``; the level is no longer run.
+
+Later runs on the same build
+----------------------------
+
+These ran after the release, on record 22's build of ``3ebbd04`` from a clone
+of ``da48f9b``, and change no layout or sign-off input.
+
+The kit's extra DRC rules: ``make extra-drc THREADS=8`` (``signoff run
+signoff/baltrum_extra_drc.toml --only drc --out build/signoff/extra_drc -j
+8``) passed in 4,347 s: 863 KLayout rules, 0 counted markers, the GDS equal
+to the routed database in wires and cells. As in the whole run, 713 markers
+where a bond pad meets its I/O cell lie inside the kit's black boxes and are
+not counted, and density is left to the whole run's drc check::
+
+    PASS  drc          3 of 3 items passed, 4347 s
+    SIGNOFF PARTIAL baltrum_extra_drc (not signed off): 1 passed; not run: ...
+
+The main bench alone: ``signoff run signoff/baltrum.toml --only bench --out
+build/signoff/bench_only -j 8``, beside the extra DRC rules' last
+single-threaded deck and nothing else, passed 16 of 16 items. Its twelve runs
+took 41 s of Verilator time in all, against the 40 s that sign-off's note
+asks for (59 s under load in the whole run)::
+
+    PASS  bench        16 of 16 items passed, 43 s
+            note: the runs took 41 s in all; over 40 s makes gatesim and mutants slow
+    figures: bench_cycles_per_sample=10 bench_samples_dropped=0 bench_peak_start_ns=8.6995e+05 bench_peak_end_ns=1.2644e+06

@@ -48,3 +48,5 @@ run,record,rtl,stage reached,cells,registers,core_um,utilization_pct,wns_ns,tns_
 47,21_release_1p4.rst,07e95c0,ECO of release 1.4 and whole sign-off of the ECO level from a clean checkout (release 1.4),75236,14540,1961.76,57.9,+0.376,0.000,+0.090,,0,SIGNOFF PASS: 30 passed; Metal2 fill squares of 3.18 um on the ECO's GDS; own checks and hand-off items passed; 1.3 bench passed on the final netlist; 20.18 mW; make exit 0 in 1 h 28 min; recorded in runs/signoff.csv as baltrum_eco; --release SIGNOFF PASS (31 passed; mutants 27 of 30 and 15 of 20 on the main bench; record 20 of 20)
 48,22_release_1p5.rst,3ebbd04,whole sign-off of the repaired RTL laid out anew from a clean checkout (release 1.5),77566,14716,1961.76,58.6,+0.503,0.000,+0.102,,0,SIGNOFF PASS: 29 passed; own checks passed; hand-off views stopped on an unset make variable (make exit 2) and passed with every other hand-off item at 3977678 on the same build; 20.85 mW; main bench alone catches 27 of 30 and 15 of 20 mutants; bench 59 s; make 1 h 21 min
 49,22_release_1p5.rst,3977678,release check of record 22's build (release 1.5),77566,14716,1961.76,58.6,+0.503,0.000,+0.102,,0,signoff run --release: SIGNOFF PASS (30 passed; main bench alone catches 27 of 30 and 15 of 20 mutants; record 20 of 20) in 75 min beside a CI dry run
+50,22_release_1p5.rst,da48f9b,kit's extra DRC rules on record 22's GDS (release 1.5),77566,14716,1961.76,58.6,+0.503,0.000,+0.102,,0,make extra-drc THREADS=8: drc PASS in 4347 s (863 rules; 0 counted markers; 713 pad markers in the kit's black boxes not counted; density not checked here)
+51,22_release_1p5.rst,da48f9b,main bench alone on record 22's build (release 1.5),77566,14716,1961.76,58.6,+0.503,0.000,+0.102,,0,signoff run --only bench: 16 of 16 items passed; the twelve runs took 41 s (guidance 40 s) beside one single-threaded DRC deck

@@ -52,14 +52,14 @@ Closed in 1.5:
 Closed since 1.5, changing no layout or sign-off input:
 - Signals received (interface specification, Air formats) names all three DPSK paths between symbol centres that the lanes decode: the phase straight, the phase held for a third to 0.4 of a symbol at each centre, and I and Q straight from one centre's ideal point to the next, the last being the lane unit bench's default pulse.
 - The lane unit bench has a held DPSK pulse and four 3,000-symbol cases on it at +40, -40 and -50 ppm; all 66 runs pass on 1.5's RTL, and the three 8DPSK cases fail on 1.4's (lane plan).
+- The kit's extra DRC rules pass on 1.5's GDS: 863 rules, 0 counted markers (`make extra-drc` on record 22's build; runs/22_release_1p5.rst, Later runs on the same build; runs table row 50).
 - Mutant 105's reason is measured again on 1.5's RTL (`tests/unit/lane_demod/probe_mutant105.sh`; test plan, Proofs of the survivors): in 96 DPSK runs at the smallest signal no payload symbol differs from the RTL's.
 
 Open and missed:
 - The routed utilization is 58.63%, above the 58% top of the band that our own check holds the placed design to (56.61%, in band); the repairs added 2,330 cells on the frozen outline.
-- The main bench's twelve runs took 59 s of Verilator time under load, against sign-off's guidance of 40 s. The new scenarios add about 2 ms of simulated time.
+- The main bench's twelve runs take 41 s of Verilator time with the machine nearly idle (runs table row 51) and took 59 s under load in the whole run, against sign-off's guidance of 40 s. The new scenarios add about 2 ms of simulated time.
 - Not tested: the Classic form of a sync after a packet's end. The held DPSK path at +-40 ppm runs only in the lane unit bench (four held cases, whose three 8DPSK ones fail on 1.4's RTL); the top-level bench runs it at +50 ppm. The delay from `rst_n` falling to `spi_miso` low is not timed, since nothing times a path through an asynchronous clear.
 - `make mutant-proofs` was not rerun on 1.5 (its patches follow release 1.3's lines).
-- Not run for 1.5: the kit's extra DRC rules on the GDS.
 - Left to stand-ins, as before: antenna at the pads (own `check-pad-antenna`), glitch power, the pads' own current and the I/O supplies, compare points on random cycles in the rtl check, the clock trunk's non-default spacing. Weaknesses and listed misses stay in doc/releases.rst, the lane plan and the test plan.
 
 ## CI
