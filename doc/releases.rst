@@ -45,7 +45,7 @@ Each release is a commit whose RTL, constraints, flow, benches and checks were s
 Release 1.5
 -----------
 
-Release 1.5 is commit da48f9b. It repairs seven faults that release 1.4 showed at its pins: a second sync on a packet's own end, windows off the symbol grid matching on their runs, the schedule entry after ``SLOT_NUMBER`` wraps, 8DPSK timing on paths flat around the centres, ``spi_miso`` after ``rst_n`` falls in a read, a soft reset cutting a control frame, and ``scan_en`` acting with ``test_mode`` low (plan, Release 1.5 repairs). The repaired RTL is placed and routed anew with the 1.3 flow and constraints, and the level is ``baltrum`` with its own locked limits. ``rtl/`` and ``constraints/`` stay as 1.3 froze them, and make applies ``eco/`` and then ``repair/`` patches to copies. Each repair has a bench test that fails on release 1.4 (``make repair-bench-1p4``). The whole sign-off of ``3ebbd04`` ended in ``SIGNOFF PASS`` with every own check passing. Its hand-off views stopped on a make variable that only the ECO's make files had set, which ``3977678`` moves, and every hand-off item then passed on the same build. ``18c72ae`` makes the reset-insertion report walk ``scan_en`` through its new gate, rerun on that build, and ``da48f9b`` copies the release's RTL for the four-state reset check's bad input, which CI's first dry run stopped on. The scripts of the 1.4 ECO stay in ``eco/`` outside the build and run at 648926f. ``signoff run signoff/baltrum.toml --release`` on the same build ended in ``SIGNOFF PASS`` (30 passed, record 20 of 20). runs/22_release_1p5.rst gives the run and the README the targets.
+Release 1.5 is commit da48f9b. It repairs seven faults that release 1.4 showed at its pins: a second sync on a packet's own end, windows off the symbol grid matching on their runs, the schedule entry after ``SLOT_NUMBER`` wraps, 8DPSK timing on paths flat around the centres, ``spi_miso`` after ``rst_n`` falls in a read, a soft reset cutting a control frame, and ``scan_en`` acting with ``test_mode`` low (plan, Release 1.5 repairs). The repaired RTL is placed and routed anew with the 1.3 flow and constraints, and the level is ``baltrum`` with its own locked limits. ``rtl/`` and ``constraints/`` stay as 1.3 froze them, and make applies ``eco/`` and then ``repair/`` patches to copies. Each repair has a bench test that fails on release 1.4 (``make repair-bench-1p4``). The whole sign-off of ``3ebbd04`` ended in ``SIGNOFF PASS`` with every own check passing. Its hand-off views stopped on a make variable that only the ECO's make files had set, which ``3977678`` moves, and every hand-off item then passed on the same build. ``18c72ae`` makes the reset-insertion report walk ``scan_en`` through its new gate, rerun on that build, and ``da48f9b`` copies the release's RTL for the four-state reset check's bad input, which CI's first dry run stopped on. The scripts of the 1.4 ECO stay in ``eco/`` outside the build and run at 648926f. ``signoff run signoff/baltrum.toml --release`` on the same build ended in ``SIGNOFF PASS`` (30 passed, record 20 of 20). runs/22_release_1p5.rst gives the run and the README the targets. Later, on the same build, the kit's extra DRC rules passed with 0 counted markers, and the main bench alone took 41 s against sign-off's guidance of 40 s (runs/22_release_1p5.rst, Later runs on the same build).
 
 Release 1.4
 -----------
