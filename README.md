@@ -36,7 +36,7 @@ Releases 1.0 (1fab253), 1.1 (791fce7), 1.2 (3989608), 1.3 (7d0ef54) and 1.4 (07e
 | mutants, main bench alone (what a release counts) | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | **27 of 30, 15 of 20** | sign-off mutants |
 | flow's parasitics against sign-off's | 50 ps, 5% | 12 of 12 | 4 corner and mode pairs, all within | own check |
 | main bench's twelve runs in Verilator | 40 s (sign-off's guidance) | 30.4 s | 59 s under load (missed) | sign-off bench note |
-| CI, `bash .ci/run` on a clean clone | 20 minutes | 15 min 53 s | 22 min 3 s beside the release check (missed) | CI steps below |
+| CI, `bash .ci/run` on a clean clone | 20 minutes | 15 min 53 s | 22 min 3 s beside the release check (missed); 15 min 45 s alone at e718e42 | CI steps below |
 
 ## Closed and open
 
@@ -64,7 +64,7 @@ Open and missed:
 
 ## CI
 
-`.ci/run` installs what it needs and runs `make test THREADS=8 FUNCTION_THREADS=$(nproc)`. A dry run on a clean clone of da48f9b, with an empty HOME, passed in 22 minutes 3 seconds while the release check ran on 8 threads beside it; the times below are read off the step folders and are rounded to the half minute.
+`.ci/run` installs what it needs and runs `make test THREADS=8 FUNCTION_THREADS=$(nproc)`. A dry run on a clean clone of e718e42, with an empty HOME and nothing else running, passed in 15 minutes 45 seconds, within the 20-minute aim. The step times below come from an earlier dry run of da48f9b, which passed in 22 minutes 3 seconds while the release check ran on 8 threads beside it; they are read off the step folders and rounded to the half minute.
 
 | what it runs | time |
 |---|---|
