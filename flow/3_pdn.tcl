@@ -140,6 +140,20 @@ proc add_cuts {swire area} {
     odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
 }
 
+# The pad's own shapes of a pin on a layer, placed
+proc pad_pin_boxes {inst pin layer} {
+    set found {}
+    foreach mpin [[[$inst findITerm $pin] getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[$box getTechLayer] ne $layer} continue
+            set rect [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            [$inst getTransform] apply $rect
+            lappend found [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+    }
+    return $found
+}
+
 proc intersection {a b} {
     lassign $a ax0 ay0 ax1 ay1
     lassign $b bx0 by0 bx1 by1
@@ -227,7 +241,23 @@ foreach side {north south east west} {
             set swire [odb::dbSWire_create $net ROUTED]
             odb::dbSBox_create $swire $strap_layer {*}$placed STRIPE
             if {$strap_layer ne $ring_layer} { add_cuts $swire [intersection $placed $ring] }
-            if {$strap_layer ne $layer_tm1} { add_cuts $swire [intersection $placed $rail] }
+            if {$strap_layer ne $layer_tm1} {
+                # Where the pad's own TopMetal2 of this pin lies over the rail,
+                # the pad's own TopVia2 array joins the two under it, and the
+                # strap joins that TopMetal2 by overlap. Cuts of ours there
+                # would fall on the pad's and break the kit's TopVia2 width
+                # and space rules (TV2.a, TV2.b).
+                set end [intersection $placed $rail]
+                set on_pad 0
+                foreach box [pad_pin_boxes $inst $pin $layer_tm2] {
+                    if {[overlaps $box $end]} { set on_pad 1 }
+                }
+                if {$on_pad} {
+                    puts "pdn: $name $net_name strap joins the pad's own TopMetal2"
+                } else {
+                    add_cuts $swire $end
+                }
+            }
             incr straps
 
             # Feed point for the IR analysis: the strap over the pad's rail

@@ -118,9 +118,12 @@ set stripe_pitch 75.6
 set stripe_offset 13.6
 set sram_strap_width 4.0
 set sram_strap_pitch 20.0
-# Straps from each supply pad's rails to the ring
+# Straps from each supply pad's rails to the ring. A strap is wider than 5 um
+# and runs beside the other net's wires for more than 50 um, so the kit's
+# rule TM2.bR asks 5 um of space beside it on TopMetal2; the same clearance
+# holds on TopMetal1.
 set pad_strap_width 12.0
-set pad_strap_clearance 3.5
+set pad_strap_clearance 5.0
 
 # Scan
 set scan_chains 6

@@ -177,12 +177,12 @@ reason = "the synchronized chip reset clears taken and the MISO register at once
 sources.VDD = [
     ["TopMetal2", 1192.0, 2432.5], ["TopMetal2", 1306.0, 2432.5], ["TopMetal2", 640.0, 293.5],
     ["TopMetal2", 820.0, 293.5], ["TopMetal2", 2080.0, 293.5], ["TopMetal2", 2260.0, 293.5],
-    ["TopMetal2", 2437.0, 1448.0], ["TopMetal2", 2432.5, 1586.0], ["TopMetal2", 293.5, 1270.0],
+    ["TopMetal2", 2437.0, 1448.0], ["TopMetal2", 2432.5, 1587.0], ["TopMetal2", 293.5, 1271.0],
     ["TopMetal2", 289.0, 1436.0],
 ]
 sources.VSS = [
-    ["TopMetal1", 1201.0, 2412.5], ["TopMetal1", 1306.0, 2412.5], ["TopMetal1", 640.0, 313.5],
-    ["TopMetal1", 823.0, 313.5], ["TopMetal1", 2080.0, 313.5], ["TopMetal1", 2260.0, 313.5],
+    ["TopMetal1", 1202.0, 2412.5], ["TopMetal1", 1306.0, 2412.5], ["TopMetal1", 640.0, 313.5],
+    ["TopMetal1", 824.0, 313.5], ["TopMetal1", 2080.0, 313.5], ["TopMetal1", 2260.0, 313.5],
     ["TopMetal2", 2417.0, 1474.7], ["TopMetal2", 2417.0, 1566.0], ["TopMetal2", 309.0, 1250.0],
     ["TopMetal2", 309.0, 1462.7],
 ]
