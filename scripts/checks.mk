@@ -159,6 +159,29 @@ check-pad-antenna-cases:
 	$(PAD_ANTENNA) --def $(CHECKS_CASES)/pad_antenna_short.def
 	$(call expect_fail,pad_antenna_long_c2p,$(PAD_ANTENNA) --def $(CHECKS_CASES)/pad_antenna_long_c2p.def,data FAIL)
 
+# The kit's main and maximal DRC decks on the band between the pad cells and
+# the core, cut out of the final GDS, and rule TM2.bR measured there
+KIT_RUN_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+PAD_RING_DRC = $(PYTHON) scripts/check_pad_ring_drc.py --drc $(KIT_RUN_DRC) --mp $(THREADS)
+PAD_RING_BAD := $(CHECKS_BUILD)/pad_ring_bad
+
+.PHONY: check-pad-ring-drc check-pad-ring-drc-cases
+checks: check-pad-ring-drc
+checks-negative: check-pad-ring-drc-cases
+
+check-pad-ring-drc:
+	$(PAD_RING_DRC) --gds $(CHECKS_FLOW)/baltrum.gds --def $(ROUTED_DEF) --config flow/config.tcl \
+	    --run-dir $(CHECKS_BUILD)/pad_ring_drc
+
+# A pad rail under two overlapping cut arrays and a wide strap 4 um beside a
+# wide wire: TV2.a, TV2.b and TM2.bR must each be reported (main deck only)
+check-pad-ring-drc-cases:
+	$(PYTHON) $(CHECKS_CASES)/make_pad_ring_bad.py $(PAD_RING_BAD)
+	$(call expect_fail,pad_ring_drc_bad,$(PAD_RING_DRC) --main-only --gds $(PAD_RING_BAD)/bad_chip.gds \
+	    --def $(PAD_RING_BAD)/bad_chip.def --config $(PAD_RING_BAD)/bad_config.tcl --run-dir $(PAD_RING_BAD)/run,pad-ring-drc: FAIL)
+	@for rule in TV2.a TV2.b TM2.bR; do grep -q "^pad-ring-drc: $$rule [0-9]" $(CHECKS_BUILD)/pad_ring_drc_bad.out || \
+	    { echo "pad_ring_drc_bad: $$rule not reported"; exit 1; }; done
+
 # Reset trees and clock gate enables, one router session for each corner and
 # mode, on the database and parasitics that sign-off judged
 RESET_LIMIT ?= 3.5
