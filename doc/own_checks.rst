@@ -67,6 +67,10 @@ Where each script stands
      - setup and hold of every gate's enable met in every mode at the slow and fast corners
      - yes, record 19; passes on the 1.1 layout too
      - an enable behind 20 delay cells, an enable from an unconstrained port, a netlist with another gate count
+   * - pad ring DRC (``check-pad-ring-drc``)
+     - the kit's main and maximal decks and rule TM2.bR clean between the pad cells and the core
+     - yes, record 23; fails on release 1.5's layout (TV2.a, TV2.b, TM2.bR)
+     - a constructed pad rail under two overlapping cut arrays and a wide strap 4 um beside a wide wire
 
 Results on the releases
 -----------------------
@@ -306,6 +310,21 @@ The I/O cells' own wiring beyond their LEF pins is not counted. We probed it onc
 On the supply nets only the gates inside the I/O cells are counted. The gates that the rails reach in the core (decaps and tie cells) would only lower the ratio, but the metal inside the SRAMs and standard cells beyond their LEF pins is missing too.
 
 The via rules (Ant.d and Ant.f) and the poly and contact rules (Ant.a and Ant.c) are not judged. The ratio takes the whole net at once, as the kit's deck does, and not layer by layer as the wafer is built.
+
+Pad ring DRC
+------------
+
+The band between the pad cells and the core holds the pads' inner supply rails, the core ring, and the straps and cuts that the flow draws from one to the other (``flow/3_pdn.tcl``), so the flow's own TopMetal shapes meet the pad cells' shapes there. Sign-off's DRC counts no marker inside the kit's pad cells, and a fault made where the flow's cuts fall on a pad's own cuts did not show in it. ``make check-pad-ring-drc`` (in ``make checks``) therefore runs the kit's decks on that band itself. ``scripts/check_pad_ring_drc.py`` cuts the band out of the final GDS in four windows, one a side, from 60 um inside the pad cells (320 um from the die edge, so from 260 um) to the core's edge (380 um), each widened by a 10 um margin. It runs the kit's ``run_drc.py`` on the cut-out in deep mode with the main deck and the maximal deck (``sg13g2_maximal.drc``), density left out, and counts every marker that touches a window. Markers that lie wholly in the margin come from the cut's own edges (sliced shapes in the pad cells and at the core's edge) and are listed per rule but not judged.
+
+The deck's own line for rule TM2.bR (5.0 um of space beside a TopMetal2 line wider than 5.0 um where the two run side by side for more than 50.0 um; SG13G2 Layout Rules, section 5.25) checks the separation between TopMetal2 and its own wide part. Those two layers overlap, and the line reported nothing on the bad input below or on release 1.5's layout, though both break the rule. The script measures TM2.bR itself on the band's merged TopMetal2: every pair of edges less than 5.0 um apart over a projection of more than 50.0 um, where either edge belongs to a part wider than 5.0 um.
+
+The check fails on any marker in a window, on a run of ``run_drc.py`` that ends other than finished with markers found (exit 1 with its closing lines) or clean (exit 0), on a missing results database, on a maximal deck that did not run to its end, and on a band without TopMetal2.
+
+Its bad input, written by ``tests/cases/own_checks/make_pad_ring_bad.py`` (a 1,000 um die with a pad rail under two overlapping cut arrays, and a 12 um strap 4 um beside a 20 um wire over 70 um), fails with TV2.a, TV2.b and TM2.bR each reported (``make check-pad-ring-drc-cases``, main deck only, in ``make checks-negative`` and so in CI).
+
+On release 1.5's layout (the flow rebuilt at ``1b73f89``) the main deck reported 180 TV2.a and 180 TV2.b markers in the windows, over the rails of the five VDD pads, where the flow's VDD strap put its cuts on the pad's own TopVia2 array, and the measurement found TM2.bR at (330.58, 1262.00) and (2393.46, 1578.00) um, where a 12 um strap ran 4 um beside the other net's wire on the west and east sides. The maximal deck was stopped unfinished on that layout. The outcome on the mended layout is in record 23.
+
+The check covers the band only. Elsewhere sign-off's DRC stands, and the kit's extra rules run on the whole chip in ``make extra-drc``.
 
 Reset insertion
 ---------------

@@ -211,7 +211,7 @@ The west side and the south-west corner stay free of macros. The clock enters at
 Power
 =====
 
-The core ring is on TopMetal1 and TopMetal2, fed from the ten core supply pads, at least one VDD and VSS pair on every side. The grid runs TopMetal1 vertically and TopMetal2 horizontally over the Metal1 rails, with Metal5 straps across each SRAM's Metal4 supply pins. Static drop is linear in current, so the specification's 2% at 1.25 times peak power is 1.6% at peak, and sign-off judges 1.6% over the peak-load window of the workload at the slow corner. By the same scaling, the supply current at peak may reach 0.48 of each LEF DC limit (60% at 1.25 times), which our own script checks on every ring segment, strap, rail and via from sign-off's current tables.
+The core ring is on TopMetal1 and TopMetal2, fed from the ten core supply pads, at least one VDD and VSS pair on every side. The grid runs TopMetal1 vertically and TopMetal2 horizontally over the Metal1 rails, with Metal5 straps across each SRAM's Metal4 supply pins. Each pad rail that the ring's own pad connection misses gets a 12 um strap of its own to the ring (``flow/3_pdn.tcl``), kept 5 um from the other net's TopMetal wires, since a line wider than 5 um running beside another for more than 50 um needs that much on TopMetal2 (SG13G2 Layout Rules, section 5.25, TM2.bR). A strap on TopMetal2 that ends on a rail under the pad's own TopMetal2 joins that metal by overlap, since the pad's own TopVia2 array already ties it to the rail and cuts of the flow's own there would overlap the pad's (section 5.24, TV2.a and TV2.b); elsewhere the strap has cut arrays of its own. Static drop is linear in current, so the specification's 2% at 1.25 times peak power is 1.6% at peak, and sign-off judges 1.6% over the peak-load window of the workload at the slow corner. By the same scaling, the supply current at peak may reach 0.48 of each LEF DC limit (60% at 1.25 times), which our own script checks on every ring segment, strap, rail and via from sign-off's current tables.
 
 Where the power goes
 --------------------

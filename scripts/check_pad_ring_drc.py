@@ -8,7 +8,8 @@ pad cells' shapes. The script cuts that band out of the chip's GDS (four
 windows, one a side, each widened by a margin so the cut edges fall outside
 it), runs the kit's run_drc.py on the cut-out with the main deck and, unless
 --main-only, the maximal deck, and counts every marker that touches a window.
-It measures TM2.bR itself, since the deck's line for that rule reports nothing.
+It measures TM2.bR itself, since the deck's line for that rule was seen to
+report nothing on layouts that break it.
 Markers that lie wholly in the margin are the cut's own edges and are counted
 apart, not judged.
 
@@ -144,7 +145,8 @@ def main():
     databases = sorted(run_dir.glob("*.lyrdb"))
     if not databases:
         failed.append("no results database")
-    if "sg13g2_maximal" in decks and "Completed running Sg13g2_maximal checks" not in log:
+    # The maximal deck's own closing line
+    if "sg13g2_maximal" in decks and "Number of DRC errors for maximum rule set" not in log:
         failed.append("the maximal deck did not run to its end")
 
     counted = {}
@@ -164,9 +166,9 @@ def main():
                 margin_only[rule] = margin_only.get(rule, 0) + len(placed)
         print(f"pad-ring-drc: read {path.name}")
 
-    # TM2.bR, measured here: the deck's own line for it separates TopMetal2
-    # from its own wide part, and a separation between overlapping layers
-    # reports nothing, so on a layout that breaks the rule it stays silent.
+    # TM2.bR, measured here: the deck's own line for it checks the separation
+    # between TopMetal2 and its own wide part, two layers that overlap, and it
+    # reported nothing on layouts that break the rule.
     band = db.Layout()
     band.read(str(band_gds))
     layer = band.find_layer(134, 0)
