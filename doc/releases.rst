@@ -41,9 +41,22 @@ Each release is a commit whose RTL, constraints, flow, benches and checks were s
      - 22 (runs/22_release_1p5.rst)
      - SIGNOFF PASS at ``3ebbd04``, own checks passed; hand-off views passed at ``3977678`` on the same build
      - SIGNOFF PASS (main bench 27 of 30, 15 of 20; record 20 of 20)
+   * - 1.6 (pad straps mended)
+     - ``86e2a34``
+     - 23 (runs/23_release_1p6.rst)
+     - SIGNOFF PASS at ``92b4a25``, own checks (pad ring DRC among them) and hand-off items passed
+     - SIGNOFF PASS (main bench 27 of 30, 15 of 20; record 20 of 20)
+
+Release 1.6
+-----------
+
+Release 1.6 is commit 86e2a34, release 1.5 with the supply straps between the pads and the core ring mended (``1161033``). On release 1.5's GDS the VDD strap's own TopVia2 cuts lay over each VDD pad's own cut array, breaking the kit's rules TV2.a and TV2.b at the five VDD pads, and a 12 um strap ran 4 um beside the other net's ring connection on the west and east sides, breaking TM2.bR. The whole sign-off, whose DRC counts nothing inside the kit's pad cells, passed both. The strap now joins the pad's own TopMetal2 by overlap where that metal lies over its rail, and keeps 5 um from the other net. ``make check-pad-ring-drc``, our own check, runs the kit's main and maximal decks on the band between the pad cells and the core and measures TM2.bR there; on 1.5's layout its main deck found 180 TV2.a and 180 TV2.b markers and its measurement 2 TM2.bR pairs (the maximal deck was stopped there unfinished), and on 1.6's it finds none with both decks. The core's placement and signal routing are byte for byte those of 1.5, and sign-off's recorded figures are equal. runs/23_release_1p6.rst gives the run and the README the targets. ``signoff run signoff/baltrum.toml --release`` on the same build ended in ``SIGNOFF PASS`` (30 passed, the mutant check 27 of 30 and 15 of 20 on the main bench alone, record 20 of 20). Not run on 1.6: the kit's extra rules over the whole chip (``make extra-drc``) and ``make mutant-proofs``.
 
 Release 1.5
 -----------
+
+Release 1.5's GDS breaks the kit's rules TV2.a, TV2.b and TM2.bR at the supply straps of its pad ring (release 1.6).
+
 
 Release 1.5 is commit da48f9b. It repairs seven faults that release 1.4 showed at its pins: a second sync on a packet's own end, windows off the symbol grid matching on their runs, the schedule entry after ``SLOT_NUMBER`` wraps, 8DPSK timing on paths flat around the centres, ``spi_miso`` after ``rst_n`` falls in a read, a soft reset cutting a control frame, and ``scan_en`` acting with ``test_mode`` low (plan, Release 1.5 repairs). The repaired RTL is placed and routed anew with the 1.3 flow and constraints, and the level is ``baltrum`` with its own locked limits. ``rtl/`` and ``constraints/`` stay as 1.3 froze them, and make applies ``eco/`` and then ``repair/`` patches to copies. Each repair has a bench test that fails on release 1.4 (``make repair-bench-1p4``). The whole sign-off of ``3ebbd04`` ended in ``SIGNOFF PASS`` with every own check passing. Its hand-off views stopped on a make variable that only the ECO's make files had set, which ``3977678`` moves, and every hand-off item then passed on the same build. ``18c72ae`` makes the reset-insertion report walk ``scan_en`` through its new gate, rerun on that build, and ``da48f9b`` copies the release's RTL for the four-state reset check's bad input, which CI's first dry run stopped on. The scripts of the 1.4 ECO stay in ``eco/`` outside the build and run at 648926f. ``signoff run signoff/baltrum.toml --release`` on the same build ended in ``SIGNOFF PASS`` (30 passed, record 20 of 20). runs/22_release_1p5.rst gives the run and the README the targets. Later, on the same build, the kit's extra DRC rules passed with 0 counted markers, and the main bench alone took 41 s against sign-off's guidance of 40 s (runs/22_release_1p5.rst, Later runs on the same build).
 

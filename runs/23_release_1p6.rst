@@ -133,6 +133,23 @@ main deck reported 180 TV2.a and 180 TV2.b markers in the band, all over the
 five VDD pads' rails, and the measurement found TM2.bR at the two places
 above. The maximal deck was stopped unfinished there.
 
+The release check
+-----------------
+
+``signoff run signoff/baltrum.toml --release --out build/signoff/release -j 8``
+on the same build, at ``86e2a34``, ended in ``SIGNOFF PASS`` after 68
+minutes; it ran beside the own checks and hand-off items of the make call
+above for its first 45 minutes. 30 checks passed, the mutant check 27 of 30
+and 15 of 20 on the main bench alone with the same survivors as release 1.5
+(4, 6 and 16 over all modules; 92, 95, 99, 104 and 105 in control logic),
+and the record check 20 of 20 figures within their tolerance of
+runs/signoff.csv. Its bench runs took 58 s under that load::
+
+    PASS  mutants      2 of 2 items passed, 4033 s
+    PASS  rtl          7 of 7 items passed, 4085 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS baltrum: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Not run or open
 ---------------
 
@@ -142,7 +159,8 @@ Not run or open
 - The pad ring check covers the band only. A fault elsewhere that lies
   inside a kit cell, such as an SRAM, is not looked for by it.
 - The main bench's twelve runs took 48 s of Verilator time under load in the
-  whole run, against sign-off's guidance of 40 s.
+  whole run and 58 s in the release check, against sign-off's guidance of
+  40 s.
 - Open as in release 1.5: routed utilization 58.63% over our 58% band; the
   Classic sync after a packet's end untested; the held DPSK path at +-40 ppm
   only at unit level; the ``spi_miso`` delay after ``rst_n`` falls untimed;

@@ -50,3 +50,6 @@ run,record,rtl,stage reached,cells,registers,core_um,utilization_pct,wns_ns,tns_
 49,22_release_1p5.rst,3977678,release check of record 22's build (release 1.5),77566,14716,1961.76,58.6,+0.503,0.000,+0.102,,0,signoff run --release: SIGNOFF PASS (30 passed; main bench alone catches 27 of 30 and 15 of 20 mutants; record 20 of 20) in 75 min beside a CI dry run
 50,22_release_1p5.rst,da48f9b,kit's extra DRC rules on record 22's GDS (release 1.5),77566,14716,1961.76,58.6,+0.503,0.000,+0.102,,0,make extra-drc THREADS=8: drc PASS in 4347 s (863 rules; 0 counted markers; 713 pad markers in the kit's black boxes not counted; density not checked here)
 51,22_release_1p5.rst,da48f9b,main bench alone on record 22's build (release 1.5),77566,14716,1961.76,58.6,+0.503,0.000,+0.102,,0,signoff run --only bench: 16 of 16 items passed; the twelve runs took 41 s (guidance 40 s) beside one single-threaded DRC deck
+52,23_release_1p6.rst,1b73f89,pad ring DRC on release 1.5's flow rebuilt before the mend (main deck),77566,14716,1961.76,58.6,+0.503,0.000,+0.102,,0,check-pad-ring-drc's main deck: 180 TV2.a and 180 TV2.b markers over the five VDD pads' rails; TM2.bR measured at (330.58 1262.00) and (2393.46 1578.00); maximal deck stopped unfinished
+53,23_release_1p6.rst,92b4a25,whole sign-off of the mended pad straps (release 1.6),77566,14716,1961.76,58.6,+0.503,0.000,+0.102,,0,SIGNOFF PASS: 29 passed; own checks passed with the script of 86e2a34 (pad ring DRC 0 markers in the band with both decks); hand-off items passed; 20.85 mW; IR 0.080%; bench 48 s under load; make 1 h 56 min
+54,23_release_1p6.rst,86e2a34,release check of record 23's build (release 1.6),77566,14716,1961.76,58.6,+0.503,0.000,+0.102,,0,signoff run --release: SIGNOFF PASS (30 passed; main bench alone catches 27 of 30 and 15 of 20 mutants; record 20 of 20) in 68 min; bench 58 s under load
