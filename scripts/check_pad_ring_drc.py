@@ -150,6 +150,7 @@ def main():
         failed.append("the maximal deck did not run to its end")
 
     counted = {}
+    unparsed = {}
     margin_only = {}
     locations = {}
     for path in databases:
@@ -157,7 +158,11 @@ def main():
         database.load(str(path))
         for item in database.each_item():
             rule = database.category_by_id(item.category_id()).name().strip("'")
-            placed = marker_boxes(database, item.cell_id(), item_box(item))
+            box = item_box(item)
+            if box.empty():
+                unparsed[rule] = unparsed.get(rule, 0) + 1
+                continue
+            placed = marker_boxes(database, item.cell_id(), box)
             inside = [b for b in placed if any(b.touches(w) for w in boxes)]
             if inside:
                 counted[rule] = counted.get(rule, 0) + len(inside)
@@ -193,6 +198,8 @@ def main():
         print(f"pad-ring-drc: measured TM2.bR (space {TM2_BR_SPACE} um beside a line wider than "
               f"{TM2_BR_WIDTH} um over a run of more than {TM2_BR_RUN} um) on {metal.count()} TopMetal2 shapes")
 
+    for rule in sorted(unparsed):
+        failed.append(f"{rule}: {unparsed[rule]} markers without a shape that could be read")
     for rule in sorted(margin_only):
         print(f"pad-ring-drc: margin only, not judged: {rule} {margin_only[rule]}")
     for rule in sorted(counted):
