@@ -318,7 +318,7 @@ The band between the pad cells and the core holds the pads' inner supply rails, 
 
 The deck's own line for rule TM2.bR (5.0 um of space beside a TopMetal2 line wider than 5.0 um where the two run side by side for more than 50.0 um; SG13G2 Layout Rules, section 5.25) checks the separation between TopMetal2 and its own wide part. Those two layers overlap, and the line reported nothing on the bad input below or on release 1.5's layout, though both break the rule. The script measures TM2.bR itself on the band's merged TopMetal2: every pair of edges less than 5.0 um apart over a projection of more than 50.0 um, where either edge belongs to a part wider than 5.0 um.
 
-The check fails on any marker in a window, on a run of ``run_drc.py`` that ends other than finished with markers found (exit 1 with its closing lines) or clean (exit 0), on a missing results database, on a maximal deck that did not run to its end, and on a band without TopMetal2.
+The check fails on any marker in a window, on a run of ``run_drc.py`` that ends other than finished with markers found (exit 1 with its closing lines) or clean (exit 0), on a missing results database, on a maximal deck that did not run to its end, on a marker whose shape it cannot read, and on a band without TopMetal2.
 
 Its bad input, written by ``tests/cases/own_checks/make_pad_ring_bad.py`` (a 1,000 um die with a pad rail under two overlapping cut arrays, and a 12 um strap 4 um beside a 20 um wire over 70 um), fails with TV2.a, TV2.b and TM2.bR each reported (``make check-pad-ring-drc-cases``, main deck only, in ``make checks-negative`` and so in CI).
 
