@@ -38,7 +38,7 @@ Releases 1.0 (1fab253), 1.1 (791fce7), 1.2 (3989608), 1.3 (7d0ef54), 1.4 (07e95c
 | mutants, main bench alone (what a release counts) | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | **27 of 30, 15 of 20** | sign-off mutants |
 | flow's parasitics against sign-off's | 50 ps, 5% | 4 corner and mode pairs, all within | 4 corner and mode pairs, all within | own check |
 | main bench's twelve runs in Verilator | 40 s (sign-off's guidance) | 59 s under load; 41 s alone | 48 s in the whole run, 58 s in the release check, both under load (missed) | sign-off bench note |
-| CI, `bash .ci/run` on a clean clone | 20 minutes | 15 min 45 s alone at e718e42 | 23 min 43 s beside the whole sign-off (missed) | CI steps below |
+| CI, `bash .ci/run` on a clean clone | 20 minutes | 15 min 45 s alone at e718e42 | 19 min 3 s alone at 796cce5 | CI steps below |
 
 ## Closed and open
 
@@ -66,14 +66,14 @@ Open and missed:
 - The pad ring check covers the band between the pad cells and the core. Sign-off's DRC counts no marker inside the kit's pad cells and SRAMs, and a fault where the flow's shapes meet an SRAM's own is looked for by neither. The kit's extra rules over the whole chip (`make extra-drc`, over an hour) were not run on 1.6's GDS; the band that changed is run with the maximal deck by the pad ring check.
 - The routed utilization is 58.63%, above the 58% top of the band that our own check holds the placed design to (56.61%, in band); the repairs of 1.5 added 2,330 cells on the frozen outline.
 - The main bench's twelve runs took 48 s of Verilator time under load in record 23's whole run and 58 s in its release check, and 41 s with the machine nearly idle on 1.5's build (runs table row 51), against sign-off's guidance of 40 s.
-- CI's dry run of 86e2a34 passed in 23 minutes 43 seconds while the whole sign-off ran beside it, over the 20-minute aim; alone, e718e42 took 15 minutes 45 seconds, and the new bad case adds about 22 s.
+- CI takes 19 minutes alone (796cce5), a minute inside the 20-minute aim, against 15 minutes 45 seconds at e718e42; the pad ring check's bad case accounts for about 22 s of the difference, and the rest was not broken down.
 - Not tested: the Classic form of a sync after a packet's end. The held DPSK path at +-40 ppm runs only in the lane unit bench (four held cases, whose three 8DPSK ones fail on 1.4's RTL); the top-level bench runs it at +50 ppm. The delay from `rst_n` falling to `spi_miso` low is not timed, since nothing times a path through an asynchronous clear.
 - `make mutant-proofs` was not rerun on 1.5 or 1.6 (its patches follow release 1.3's lines).
 - Left to stand-ins, as before: antenna at the pads (own `check-pad-antenna`), glitch power, the pads' own current and the I/O supplies, compare points on random cycles in the rtl check, the clock trunk's non-default spacing. Weaknesses and listed misses stay in doc/releases.rst, the lane plan and the test plan.
 
 ## CI
 
-`.ci/run` installs what it needs and runs `make test THREADS=8 FUNCTION_THREADS=$(nproc)`. A dry run on a clean clone of 86e2a34 with an empty HOME passed in 23 minutes 43 seconds while record 23's whole sign-off ran beside it, over the 20-minute aim; a dry run of e718e42 with nothing else running had passed in 15 minutes 45 seconds. The step times below come from an earlier dry run of da48f9b, which passed in 22 minutes 3 seconds while the release check ran on 8 threads beside it; they are read off the step folders and rounded to the half minute. The pad ring check's bad input, new since, took 22 s in the dry run of 86e2a34.
+`.ci/run` installs what it needs and runs `make test THREADS=8 FUNCTION_THREADS=$(nproc)`. A dry run on a clean clone of 796cce5 with an empty HOME and nothing else running passed in 19 minutes 3 seconds, within the 20-minute aim (cf0f161 alone: 19 minutes 4 seconds; 86e2a34 beside record 23's whole sign-off: 23 minutes 43 seconds; e718e42 alone, before the pad ring check: 15 minutes 45 seconds). The step times below come from an earlier dry run of da48f9b, which passed in 22 minutes 3 seconds while the release check ran on 8 threads beside it; they are read off the step folders and rounded to the half minute. The pad ring check's bad input, new since, took 22 s in the dry run of 86e2a34.
 
 | what it runs | time |
 |---|---|
