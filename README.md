@@ -4,7 +4,7 @@ Baltrum-MLR is a four-radio Bluetooth receiver baseband, the whole chip of an au
 
 <img src="runs/layout.png" width="360" alt="the routed chip with its pad ring and seal ring">
 
-**Release 1.6 is commit 86e2a34.** It is release 1.5 with the supply straps between the pads and the core ring mended. In 1.5 the VDD strap put TopVia2 cuts of its own over each VDD pad's own cut array (the kit's rules TV2.a and TV2.b), and on the west and east sides a 12 um strap ran 4 um beside the other net's ring connection (TM2.bR, 5 um); the whole sign-off's DRC, which counts nothing inside the kit's pad cells, did not show either. The strap now joins the pad's own TopMetal2 by overlap and keeps 5 um from the other net (1161033), and a check of our own, `make check-pad-ring-drc`, runs the kit's main and maximal decks on the band between the pad cells and the core and measures TM2.bR there (92b4a25, 86e2a34). The RTL, constraints, floorplan and every other flow setting are release 1.5's: `rtl/` and `constraints/` as release 1.3 froze them, with make applying release 1.4's patches (`eco/`) and the repairs (`repair/`) to copies. Figures come from one `make signoff THREADS=8 SIGNOFF_ARGS=--record` at 92b4a25 on a build made from an empty folder with the layout inputs of 1161033, the own checks running the script of 86e2a34 (record 23: runs/23_release_1p6.rst, runs/signoff_excerpt.txt); the picture is that build's GDS. Later commits change only the READMEs, runs/ and doc/.
+**Release 1.6 is commit 86e2a34.** It is release 1.5 with the supply straps between the pads and the core ring mended. In 1.5 the VDD strap put TopVia2 cuts of its own over each VDD pad's own cut array (the kit's rules TV2.a and TV2.b), and on the west and east sides a 12 um strap ran 4 um beside the other net's ring connection (TM2.bR, 5 um); the whole sign-off's DRC, which counts nothing inside the kit's pad cells, did not show either. The strap now joins the pad's own TopMetal2 by overlap and keeps 5 um from the other net (1161033), and a check of our own, `make check-pad-ring-drc`, runs the kit's main and maximal decks on the band between the pad cells and the core and measures TM2.bR there (92b4a25, 86e2a34). The RTL, constraints, floorplan and every other flow setting are release 1.5's: `rtl/` and `constraints/` as release 1.3 froze them, with make applying release 1.4's patches (`eco/`) and the repairs (`repair/`) to copies. Figures come from one `make signoff THREADS=8 SIGNOFF_ARGS=--record` at 92b4a25 on a build made from an empty folder with the layout inputs of 1161033, the own checks running the script of 86e2a34 (record 23: runs/23_release_1p6.rst, runs/signoff_excerpt.txt); the picture is that build's GDS. Later commits change only the READMEs, runs/, doc/, the picture script (a detail window, for the strap pictures) and the pad ring check, which now also fails on a marker whose shape it cannot read (ee2fc42; every marker of record 23's run has a readable shape, so its verdict stands).
 
 **Status.** The whole run of record 23 ended in `SIGNOFF PASS` (29 checks passed; frozen, rebuilt, levels, faults and record had nothing to judge). Every own check passed, the pad ring DRC among them, and every hand-off item passed in the same make call, which exited 0. `signoff run signoff/baltrum.toml --release` on the same build, in its own output folder, ended in `SIGNOFF PASS` (30 passed in 68 minutes; mutants 27 of 30 and 15 of 20 on the main bench, the record check 20 of 20). Release 1.6 is signed off as a release. Release 1.5's GDS breaks TV2.a, TV2.b and TM2.bR at its pad straps; use 1.6's.
 
